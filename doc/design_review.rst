@@ -1,0 +1,135 @@
+anoa-svc design review
+======================
+
+The plan was reviewed before design work by working concrete cases through it. Findings DR1 to DR11 come from the
+first review of the plan, and R1 to R6 from a second set of cases worked through the revised plan. Every finding
+below was fixed in the plan, and the table gives the test or run that covers it. DR9 and DR10 are covered only at
+the first full sign-off pass, because they need the routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - With row j in SRAM j mod 4 and every level produced in the same period, SRAM A3 needs 148 accesses in the
+       128 cycles of period 203 and A2 needs 198 in periods 8j+6. The pipeline cannot keep one pixel a cycle.
+     - high
+     - Coarse work moved to odd periods and each B0 row spread over the four SRAMs of its group. The schedule was
+       revised again by R3 and R4 and is generated with the slot table.
+     - Slot-table generator (``scripts/slot_table.py``, fails on the rejected schedule), and the SRAM wrapper
+       assertion ``one_access`` in every bench run
+   * - DR2
+     - The weight SRAM needs 140 accesses in the 128 cycles of period 206.
+     - high
+     - The schedule change of DR1
+     - As DR1
+   * - DR3
+     - Two G1 rows, two G2 rows and seven B0 rows land in one SRAM, 255 of its 256 words.
+     - high
+     - B0 packed densely, 17 words for one component of a row, and spread over the four SRAMs of a group
+     - Slot-table generator, capacity check at 3 and 4 bands
+   * - DR4
+     - Two reads followed by a stall overwrite the first word in the tap register before it is used, in every SRAM.
+       ``fakeram_256x64`` gives X after a cycle with ``ce_in`` low, so the word cannot be read again later.
+     - high
+     - The SRAM pin registers keep the last access while the pipeline is stalled, so the SRAM repeats it and
+       ``rd_out`` holds its value until the tap register takes it.
+     - Bench runs ``stall_phase`` (a stall in each cycle after a read of each SRAM) and ``backpressure``
+   * - DR5
+     - Both input readies came from one stall term. A gap of ten cycles on B overflows A's FIFO, and a stripe that
+       follows at once overflows both FIFOs during the flush.
+     - high
+     - Each input ready is a register of its own, from the refused-beat term, the room in that source's FIFO for
+       the beats in flight, and the flush.
+     - ``backpressure`` with independent gaps on A and B, and the ``back_to_back`` case, with assertions on FIFO
+       overflow and on the four-cycle ready rule
+   * - DR6
+     - A ring write that has crossed to the core and waits for the next stripe is lost by a core reset of minimum
+       length, and the ring reads back a value that the datapath never uses.
+     - medium
+     - The core fetches the whole configuration image at every stripe start.
+     - Run ``ring``, with a ring write, a core reset at minimum length and then a stripe that must use the new
+       value
+   * - DR7
+     - The registered readies and ``m_axis_tvalid`` keep their values for about three edges after ``rst_n`` falls,
+       so beats are taken while the pin says reset. ``ring_rst_n`` does the same on the ring.
+     - medium
+     - The plan's gating by the raw reset pin was replaced by the fix of R5. The window of three edges is specified,
+       and beats taken in it are discarded by the reset.
+     - Runs ``reset_core``, ``reset_ring`` and ``reset_both`` with the three-edge assertion
+   * - DR8
+     - A row of 127 beats on A leaves A one beat ahead of B, ``tlast`` comes early, and the shift lasts until reset.
+     - medium
+     - A framing error ends the stripe with sticky status bits and zero padding, and each source realigns at its
+       next ``tuser[0]``.
+     - Cases ``short_row``, ``long_row``, ``mid_start``, ``missing_last``, ``marker_mismatch`` and
+       ``early_error``, each followed by a clean stripe checked against the model
+   * - DR9
+     - ``signoff`` adds 1.2 mW to the Liberty power of each SRAM, whose clock pin alone gives 2.85 mW, so the block
+       draws about 70 mW. Point feeds on a 40 um bump grid drop about 3% on average and 5% over a source group.
+     - medium
+     - The grid is sized for the figure that ``signoff`` computes, each bump feeds as a 16 um footprint, and the M8
+       and M9 straps are denser over the source groups.
+     - The ``ir`` check of the first full sign-off run, with the feed in ``power.sources`` (first full pass)
+   * - DR10
+     - A row of macros right below the strip over 117 of the 200 um leaves about 2,600 of the strip's 4,500 cells
+       without rows beneath them. The second revision would either fill the open columns to 100% or move far more
+       than 20% of the cells.
+     - medium
+     - Every macro stands at least 15 um below the strip, and the source groups stand against the west and east
+       edges. A placement blockage over the whole strip was not taken, because the base must use its full outline.
+     - The floorplan check in CI and the second revision's ``cells_moved`` figure (first full pass)
+   * - DR11
+     - The plan compared 0.47 pixel a cycle with the whole clock, while a frame at 60 frames a second needs about
+       0.64 of the clock.
+     - low
+     - Corrected. The specification derives the rate with the flush of D0 row periods.
+     - The workload run's ``FIGURE output_pixels_per_kcycle`` and the specification's derivation
+   * - R1
+     - A sink that waits for ``m_axis_tvalid`` before it raises ``m_axis_tready`` hangs the block, because the
+       stall was taken from ``m_axis_tready`` alone.
+     - high
+     - Only a refused beat or a full FIFO stalls the pipeline and the input readies. A refused beat still drops both
+       input readies within four cycles.
+     - ``backpressure``, with a sink that raises ready only after valid and long stretches of ready low while valid
+       is low
+   * - R2
+     - Realignment drops a mid-stripe ``tuser[0]`` beat and leaves A one stripe ahead of B. A core reset can do the
+       same when the sources resume at different stripes.
+     - medium
+     - A ``tuser[0]`` beat that ends a stripe is kept as the first beat of the next. For a core reset, the
+       specification states as a system rule that both sources resume at a common stripe start, because accepted
+       beats are lost and the stream carries no stripe number.
+     - Case ``mid_start`` and run ``reset_core``
+   * - R3
+     - With odd level-0 rows formed one period early, the level-0 expand and blend lanes get two rows in even
+       periods.
+     - high
+     - Every level-0 row r is formed in period r+4, one row a period. The odd rows wait one more period in the G0
+       row buffers, read before they are overwritten. The generator checks that each engine has one job at a time.
+     - Slot-table generator
+   * - R4
+     - One period chains six steps that each need the previous step's row in the same period.
+     - high
+     - Every shared job reads only rows written in an earlier period. The generator checks every read against its
+       write and computes the latency and the flush (D0).
+     - Slot-table generator
+   * - R5
+     - Gating the handshake outputs by the raw reset pin, the fix of DR7, sends asynchronous edges to the stream and
+       ring partners.
+     - medium
+     - No gating by a raw pin. The synchronized reset clears the handshake registers first and the logic behind them
+       one cycle later. A transfer can complete at the first three edges after a reset pin falls, and the reset
+       discards it.
+     - Runs ``reset_core``, ``reset_ring`` and ``reset_both`` with the three-edge assertion
+   * - R6
+     - The weight index of Cb and Cr samples was undefined, so the model and the RTL could blend chroma differently.
+     - medium
+     - Cb sample q and Cr sample q both use W(k) at column 2q. The blend lane holds the weight of the even column
+       for the odd one.
+     - Model self-test and every directed case

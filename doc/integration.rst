@@ -1,0 +1,96 @@
+anoa-svc integration notes
+==========================
+
+anoa-svc is one flat hard block that blends the seam of two camera streams. It sits against the stream switch of
+the vision fabric, with all stream pins on its south edge. The ports, framing and registers are specified in the
+anoa-svc interface, and the design in the anoa-svc specification.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Pin
+     - To provide
+   * - ``clk``
+     - Core clock, 943 ps (1.06 GHz) in functional use and 10 ns during scan shift
+   * - ``ring_clk``
+     - Ring clock, 10 ns, asynchronous to ``clk``, also 10 ns during scan shift
+   * - ``rst_n``
+     - Core reset, active low, asserted and released asynchronously, low for at least 40 ns
+   * - ``ring_rst_n``
+     - Ring reset, active low, asserted and released asynchronously, low for at least 40 ns
+
+Both clocks enter on the west edge. The resets are synchronized inside the block, need no sequence, and can be
+applied alone or together. A ring reset drops the bytes that pass the node while it lasts, including packets for
+other nodes of the ring.
+
+After a core reset both sources must resume at a common stripe start. Beats accepted before the reset are lost and
+the stream carries no stripe number, so the block cannot realign sources that resume at different stripes. The
+output stripe in progress at a core reset ends without ``tlast``, and the sink must drop it.
+
+Register ring
+-------------
+
+The parameter ``RING_NODE_ID`` (6 bits, default ``6'h05``) sets the node id to which the block answers, and must
+be unique on the ring. Each node adds two ``ring_clk`` cycles of latency. ``ring_in_valid`` and ``ring_in_data``
+are on the west edge and ``ring_out_valid`` and ``ring_out_data`` on the east edge, with 4.5 ns outside the block
+in each direction. The registers hold their values through a core reset.
+
+Pins and budgets
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Edge
+     - Pins
+     - Budget outside the block
+   * - south
+     - ``s_axis_a_*``, ``s_axis_b_*``, ``m_axis_*``, interleaved in the switch's bit-sliced order
+     - 380 ps in and out
+   * - west
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, above the source A group
+     - 4.5 ns for ``ring_in_*``
+   * - east
+     - ``ring_out_*``
+     - 4.5 ns
+   * - north
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 3 ns in shift for the chain ends
+
+The stream pins follow the switch from west to east. For each bit index i from 0 upward they are
+``s_axis_a_tdata[i]``, ``s_axis_b_tdata[i]`` (i < 24) and ``m_axis_tdata[i]`` (i < 24), followed by one triple for
+each control signal in the order ``tuser[0]``, ``tuser[1]``, ``tlast``, ``tvalid``, ``tready``. Both input
+readies fall at most four cycles after a refused output beat.
+
+The block's signals use M1 to M7. Its grid uses M5, M6, M8 and M9, with the supply pins on M9. The static drop
+was judged with the SoC's bumps on an assumed 40 um grid for each rail over the block, each feeding a 16 um
+footprint on the M9 straps. The block draws about 70 mW (estimate).
+
+Scan
+----
+
+The block has full scan with 16 chains. Chains 0 to 14 are on ``clk`` and chain 15 on ``ring_clk``, each from
+``scan_in[n]`` to ``scan_out[n]``. The scan flops have only an inverting output, so a chain of odd length inverts
+its data. In functional use ``scan_en`` and ``test_mode`` are held at 0. In the ``shift`` mode both are 1 and
+both clocks run at 10 ns, and every clock gate is open. The delivered netlist holds the stitched chains, while the
+RTL drives ``scan_out`` low.
+
+Views
+-----
+
+Both revisions are delivered with the same set of views: GDS, LEF, Liberty at each sign-off corner, the gate-level
+netlist, SPEF, and the SDC of the ``func`` and ``shift`` modes. Timing is signed off at SS, 0.63 V, 100 C, and hold
+also at FF.
+
+Second revision
+---------------
+
+The base revision keeps the full outline until the SoC floorplan review approves the growth of the depth engine to
+the north. The second revision then gives up a strip along the north edge, about 7.8 um (estimate). Its south, west
+and east pins are exactly where they are in the base, and its north pins move down with the edge in the same
+order. The netlist is equivalent to the frozen RTL, and only cell sizes and buffers differ from the base.

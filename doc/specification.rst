@@ -1,0 +1,498 @@
+anoa-svc specification
+======================
+
+anoa-svc is the multiband seam blender of the surround-view SoC. It blends the seam where two adjacent fisheye
+cameras overlap, taking the remapped images of both cameras as vertical stripes 128 pixels wide (96 output columns
+and a halo of 16 on each side) in 10-bit YCbCr 4:2:2. Source A also carries an 8-bit blend weight for each pixel.
+Each stripe is split into four bands of a Laplacian pyramid, the bands of A and B are blended with the Gaussian
+pyramid of the weight, and the blended pyramid is collapsed into the 96 output columns.
+
+The block is one flat hard macro, top module ``anoa_svc``, in ASAP7 with the core clock ``clk`` at 943 ps. It holds
+eleven ``fakeram_256x64`` SRAMs and about 50,000 standard cells (estimate). Each source moves one pixel a clock, so
+the output runs at 0.75 pixel a clock inside a stripe. Two revisions ship from one frozen RTL: the base outline, and
+a second revision that gives up a strip along the north edge by an ECO on the routed base database.
+
+The ports, the stream framing, the register ring and the resets are specified in the anoa-svc interface.
+
+Algorithm
+---------
+
+Planes and levels
+~~~~~~~~~~~~~~~~~
+
+Each stripe of H rows is processed as three pixel planes at level 0: Y (128 x H), Cb (64 x H, from stream columns
+0, 2, 4 and so on) and Cr (64 x H, from columns 1, 3, 5 and so on), and the weight plane W0 (128 x H) from
+``s_axis_a_tdata[31:24]``. With N = ``NUM_BANDS`` bands, levels k = 0 to N−1 have widths 128>>k for Y and W and
+64>>k for Cb and Cr, and heights H_k = ceil(H / 2^k). Every filter works on its own plane and level, and the
+4:2:2 interleave is kept at every level, with stream column 2q as Cb sample q and column 2q+1 as Cr sample q.
+
+Borders
+~~~~~~~
+
+Every filter reflects at the four edges of its plane without repeating the edge sample (row −1 is row 1)::
+
+    reflect(n, N) = -n            if n < 0
+                    2(N-1) - n    if n >= N
+                    n             otherwise
+
+A stripe has at least 16 rows, so the coarsest level at four bands is at least two rows high and every reflected
+index lies inside its plane.
+
+Reduce
+~~~~~~
+
+The reduce filter is the separable binomial kernel w = (1, 4, 6, 4, 1) taken at even rows and columns::
+
+    G(k+1)[i][j] = ( sum over a, b in -2..2 of
+                     w[a] w[b] G(k)[reflect(2i+a, H_k)][reflect(2j+b, W_k)]  + 128 ) >> 8
+
+The result has 10 bits for the pixel planes. The weight pyramid W(k+1) is formed from W(k) in the same way and has
+8 bits.
+
+Expand and Laplacian
+~~~~~~~~~~~~~~~~~~~~
+
+Expand interpolates a coarse plane X (H_c x W_c) to the fine size (H_f x W_f)::
+
+    E[r][c] = ( sum over vertical taps v and horizontal taps h of
+                v h X[reflect(row, H_c)][reflect(col, W_c)]  + 32 ) >> 6
+
+For an even fine row r = 2i the coarse rows are i−1, i and i+1 with weights 1, 6 and 1, and for an odd row
+r = 2i+1 they are i and i+1 with weights 4 and 4. Columns follow the same rule. ">>" is an arithmetic shift (floor)
+for signed values. The Laplacian bands are L(k) = G(k) − Expand(G(k+1)) for k < N−1, 11 bits signed, and
+L(N−1) = G(N−1).
+
+Blend
+~~~~~
+
+Each band of A and B is blended with the weight at the same level, rounding half up::
+
+    B(k) = LB + ( (w * (LA - LB) + 128) >>> 8 )
+
+The weight for Y sample (r, c) is W(k)[r][c]. For Cb sample (r, q) and for Cr sample (r, q) it is W(k)[r][2q], so
+both chroma samples of a pair use the weight of the even luma column. The correction term lies between 0 and
+LA − LB, so B(k) stays within the 11 bits of the bands.
+
+Collapse and output
+~~~~~~~~~~~~~~~~~~~
+
+The collapse starts at the coarsest band, R(N−1) = B(N−1), and adds each expanded level to the next finer band,
+R(k) = B(k) + Expand(R(k+1)), 13 bits signed. Output beat j of row r is stream column c = j+16, with
+Y = clamp(R0_Y[r][c], 0, 1023), and C = clamp(R0_Cb[r][c/2]) for even c or clamp(R0_Cr[r][(c−1)/2]) for odd c,
+both to 0 to 1023. ``m_axis_tdata`` is {4'b0, C, Y}.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Quantity
+     - Width
+     - Rounding
+   * - G(k), pixel planes
+     - 10 bits unsigned
+     - (sum + 128) >> 8
+   * - W(k), weight
+     - 8 bits unsigned
+     - (sum + 128) >> 8
+   * - Expand
+     - that of its input
+     - (sum + 32) >> 6, floor for signed values
+   * - L(k), k < N−1
+     - 11 bits signed
+     - exact
+   * - B(k)
+     - 11 bits signed
+     - (w (LA − LB) + 128) >>> 8, half up
+   * - R(k)
+     - 13 bits signed
+     - exact, R(0) between −3,069 and 4,092 at four bands
+   * - Output Y and C
+     - 10 bits unsigned
+     - clamp to 0 to 1023
+
+Band count
+~~~~~~~~~~
+
+``NUM_BANDS`` is 4 and may be set to 3. Five bands do not fit the memories (B0 would wait about 56 row periods
+and need 118 kbit, estimates), so the RTL rejects any value other than 3 and 4 at elaboration. The throughput does
+not depend on the band count, but the latency D0 does.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Unit
+     - Modules
+     - Function
+   * - reduce
+     - ``anoa_reduce``
+     - Level-0 engines for A, B (Y and C) and W at one pixel a cycle, and one shared engine for every coarser level
+       of A, B and W
+   * - expand
+     - ``anoa_expand``
+     - Level-0 expand and subtract for A and B, and one shared engine for the coarser levels
+   * - blend
+     - ``anoa_blend``
+     - Level-0 lane (Y and C each cycle) and a shared lane, with a two-stage multiply
+   * - collapse
+     - ``anoa_collapse``
+     - Level-0 lane for the 96 output columns, a shared lane, and the clamp
+   * - stripe sequencer
+     - ``anoa_stripe_seq``
+     - Row and level counters, the fixed access-slot table of every SRAM, row rotation, mirrored and flush rows, and
+       the advance enable
+   * - line buffers
+     - ``anoa_line_buffer`` (A and B), ``anoa_weight_buffer``, ``anoa_band_buffer``
+     - SRAM wrappers, word packing, the row-rotation mux and the vertical tap registers
+   * - streams
+     - ``anoa_stream_in`` (two), ``anoa_stream_out``
+     - Input skid FIFOs, framing checks and the output FIFO
+   * - ring
+     - ``anoa_ring_node``, ``anoa_cfg_cdc``
+     - Register ring node, registers, and the crossings between ``ring_clk`` and ``clk``
+   * - wrappers
+     - ``anoa_sram``, ``anoa_clock_gate``, ``anoa_sync``
+     - ``fakeram_256x64``, ``ICGx1_ASAP7_75t_R`` and the two-stage synchronizer
+
+The level-0 filters of both sources and of the weight run at one pixel a cycle. Each coarser level has a quarter of
+the pixels of the level above, so one shared engine of each kind serves all coarser levels of A, B and W. The shared
+engines take their turns from the slot table of the sequencer, and no unit arbitrates. The sequencer runs one row
+period of 128 cycles for each source row. Every level-0 row r is formed in period r+4, and the odd rows wait one
+more period in the G0 row buffers, read before they are overwritten. Every shared job reads only rows written in an
+earlier period. The periods, the output latency D0 and the period classes are given in section "Schedule and memory
+map", which is generated with the slot table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - SRAMs
+     - Instances
+     - Contents
+   * - A0 to A3
+     - ``u_line_a.u_sram_0`` to ``u_line_a.u_sram_3``
+     - Gaussian rows of A, Y component of B0
+   * - B0 to B3
+     - ``u_line_b.u_sram_0`` to ``u_line_b.u_sram_3``
+     - Gaussian rows of B, C component of B0
+   * - W
+     - ``u_weight.u_sram``
+     - Weight pyramid
+   * - C0 and C1
+     - ``u_band.u_sram_0``, ``u_band.u_sram_1``
+     - Coarser blended bands and partial collapse results
+
+Each SRAM does one access a cycle, a read or a write. Rows of every level rotate over the four SRAMs of a source
+(row j in SRAM j mod 4), so the four stored taps of a five-row filter come from four SRAMs in one cycle and the
+fifth tap is the live row. B0, the level-0 blended band, waits longest for its coarser levels, and its rows for the
+96 output columns do not fit the 32 kbit of the two band SRAMs. It is therefore kept in the source groups and each
+B0 row is spread over all four SRAMs of its group, because the SRAM that takes the live row's write cannot take B0
+traffic as well. The slot-table generator (``scripts/slot_table.py``) places every access of every period class
+and fails when any SRAM exceeds 128 accesses in a period or 256 words, at 3 and at 4 bands. The SRAM wrapper
+asserts in simulation that no two requests meet in one cycle (assertion ``one_access``).
+
+All SRAM inputs come from pin registers in the wrapper beside the macro pins. ``fakeram_256x64`` drives X on
+``rd_out`` after a cycle with ``ce_in`` low, so a read cannot simply wait through a stall. The pin registers load
+a new access only when the pipeline advances and otherwise keep the last one, which the SRAM repeats (a repeated
+write rewrites the same word). ``rd_out`` therefore keeps its value until the tap register takes it at the next
+advance.
+
+The cell count at four bands is about 50,000 (estimate until the first synthesis). The expected shares are line
+buffers and SRAM interfaces 12k, reduce 12k, expand 6k, blend 4k, collapse 5k, sequencer 3k, streams 3k, and ring
+and crossings 2k (estimates).
+
+Flow control and throughput
+---------------------------
+
+One advance enable moves the whole pipeline and the slot table. It is high when the output FIFO has room and, except
+during a flush, both input FIFOs hold a pixel. ``m_axis_tready`` is registered at its pin. A refused beat
+(``m_axis_tvalid`` high and the pin register low) is copied into one stall register for each unit region, which
+drives the clock gates, pipeline enables and SRAM loads of that region. Each input ready is a register of its own,
+set from the refused-beat term, the room in that source's FIFO for every beat in flight, and the flush. Each input
+ready therefore falls at most four cycles after a refused beat, as the three-beat skid buffers of the stream switch
+require, and a gap on one source or a flush cannot overflow the FIFO of the other. The output FIFO holds every beat
+in flight at that latency with one to spare.
+
+Inside a stripe the pipeline consumes one pixel pair a cycle and a row in 128 cycles, and it sends the 96 output
+columns of one row in the same time, 96/128 = 0.75 output pixel a cycle. After the last of the H rows, the pyramid
+is flushed for D0 row periods with no input consumed. A stripe therefore takes (H + D0)·128 cycles for 96·H output
+pixels, and the average rate is
+
+    96·H / ((H + D0)·128) output pixels a cycle.
+
+A 3840 x 2160 composite is 40 stripes of 96 output columns. At 60 frames a second it needs
+40·(2160 + D0)·128·60 clock cycles a second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure at H = 2160
+     - Value
+   * - Output pixels a cycle inside a stripe
+     - 0.750
+   * - Output pixels a second
+     - 497.7 M
+   * - Row periods per stripe at D0 = 35
+     - 2,195 (estimate)
+   * - Output pixels a cycle on average at D0 = 35
+     - 0.738 (estimate)
+   * - Cycles a second at D0 = 35
+     - 674.3 M (estimate)
+   * - Share of the 1.0604 GHz clock at D0 = 35
+     - 0.64 (estimate)
+
+The margin of 36% covers source gaps, output stalls and the configuration fetch at each stripe start (about 30 to
+55 ns, under 0.02% of a stripe, estimate). The workload run of the testbench measures the rate inside a stripe
+(``FIGURE output_pixels_per_kcycle``), against the specification's goal of at least 745 output pixels per
+1000 cycles.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs the whole datapath. ``ring_clk`` (10 ns, asynchronous) runs only the ring node, its registers and the
+ring side of the crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - Settings
+   * - ``func``
+     - 943 ps
+     - 10 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Each reset pin passes a plain two-stage ``anoa_sync`` in its own domain, and every flip-flop resets synchronously,
+because no ASAP7 scan flop has an asynchronous reset. The datapath registers need no reset, and the valid and state
+registers do. The synchronized reset clears the port handshake registers first and the logic behind them one cycle
+later, and no output is gated by a raw reset pin. A reset of one domain leaves the other running, and each crossing
+returns to idle on either reset. The observable rules and the minimum reset lengths are given in the anoa-svc
+interface, section "Resets".
+
+The two crossings (``anoa_cfg_cdc``) are four-phase handshakes. The request and the acknowledge each pass an
+``anoa_sync``, and the data wait in a hold register that is stable while the request is up and is sampled only when
+the synchronized handshake says so. The hold registers are not reset, so a reset of one side never disturbs data
+that the other side is sampling. After a core reset the acknowledge synchronizers read 0 for two cycles whatever the
+ring side holds, so the core raises no request in those cycles and waits out an acknowledge from before the reset.
+The configuration image crosses from ``ring_clk`` to ``clk`` at every stripe start, and the status crosses the other
+way continuously. Every crossing and both reset pins are bounded in the SDC by a maximum delay of at most one
+destination period, ignoring clock latency, with the hold check removed.
+
+Every flip-flop is a scan flop. The flow swaps each ``DFFHQN`` for an ``SDFH`` by its own odb scripts and stitches
+16 chains by location at global placement: chains 0 to 14 on ``clk`` and chain 15 on ``ring_clk``, balanced to
+within a few flops. ``SDFH`` has only a QN output, so each flop passes its bit on inverted and a chain of odd
+length inverts from ``scan_in`` to ``scan_out``. No chain ends on the first stage of a synchronizer, because that
+flop can be metastable after a capture and would drive ``scan_out`` directly.
+
+Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``anoa_clock_gate``, one gate for each pipeline group, driven by
+the stall register of its region. The SE pin of every gate is tied to ``scan_en``, so all gates are open during
+shift.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.6 times as wide as it is tall, sized for 50% standard-cell utilization over the core
+less the macros. The flow computes it from the synthesized cell area A_cells::
+
+    A_core = 7,725 um2 + A_cells / 0.5
+    width  = sqrt(1.6 A_core)
+    height = sqrt(A_core / 1.6)
+
+A strip along the north edge of 9% of the area left free for cells is kept for the second revision, and a band of
+15 um below it is free of macros, so that the cells of the strip can be legalized into the rows right below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00 um, 702.2 um2
+   * - Eleven SRAMs
+     - 7,725 um2
+   * - Core (estimate)
+     - 200 x 125 um, 25,000 um2
+   * - Area free for cells
+     - 17,275 um2 (estimate)
+   * - Cell area at 50%
+     - 8,640 um2 (estimate)
+   * - North strip, 9% of the free area
+     - 1,555 um2, 7.8 um tall (estimate)
+   * - Highest macro edge, below the strip and the 15 um band
+     - 102.2 um (estimate)
+   * - Top of a source group of two stacked SRAMs over the 14 um routing band
+     - 98.0 um
+   * - Spare height
+     - 4.2 um (estimate)
+
+Two stacked SRAMs fit while height − strip − 15 um ≥ 14 um + 2 x 42 um, which holds from a core height of about
+120.2 um, that is, for a synthesized cell area of at least about 7,700 um2 (estimate). If the outline is lower,
+each source group becomes a row of four SRAMs with two channels. Such a row is 42 um tall and 66.9 um of macro
+width plus two channels, so both groups take 133.8 um plus four channels of the 192 um that the outline then
+has.
+
+Macros
+~~~~~~
+
+::
+
+     north: scan pins                                      strip, about 8 um
+     +----------------------------------------------------------------+
+     |                     band of 15 um without macros               |
+     | clk, ring in                                         ring out  |
+     | A0 | ch | A1        W   C0 | ch | C1          B1 | ch | B0     |
+     |    | A  |       shared reduce, expand, blend     | B  |        |
+     | A2 |taps| A3   A level 0   collapse   B level 0 B3 |taps| B2    |
+     |  routing band, 14 um       input registers, output FIFO       |
+     +----------------------------------------------------------------+
+     south: interleaved A, B and output pins in the middle of the edge
+
+Each source group is a 2x2 block of SRAMs whose pins face one vertical channel between its two columns. The channel
+holds the group's tap registers, pin registers and the row-rotation mux. ``fakeram_256x64`` has all its signal pins
+on one long side, so the column west of a channel is mirrored and the column east of it is not. Group A stands
+against the west edge and group B against the east edge, clear of the south edge by a routing band of at least
+14 um, which holds standard-cell rows with their taps and leaves both channel mouths open. W and the facing pair C0
+and C1 stand north of the centre, above the shared engines and the collapse lane. Macros sit on the manufacturing
+grid, with soft blockages at the channel mouths. Pins, macros and blockages are placed by scripts that find objects
+by name query.
+
+Pins
+~~~~
+
+All stream pins take the middle of the south edge, facing the stream switch, in its bit-sliced order. For each bit
+index i from 0 upward, west to east, they are ``s_axis_a_tdata[i]``, ``s_axis_b_tdata[i]`` (i < 24) and
+``m_axis_tdata[i]`` (i < 24). The control bits follow in the same pattern, one triple for each signal, in the order
+``tuser[0]``, ``tuser[1]``, ``tlast``, ``tvalid``, ``tready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - Edge
+     - Pins
+     - Count
+   * - south
+     - Both sources and the output, interleaved
+     - 95
+   * - west
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``, above group A
+     - 13
+   * - east
+     - ``ring_out_valid``, ``ring_out_data``
+     - 9
+   * - north
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 34
+
+Clock tree
+----------
+
+``clk`` and ``ring_clk`` enter on the west edge above group A. The ``clk`` tree is balanced over the register sinks,
+and the SRAM clock pins are tapped about 60 ps ahead of them. The early tap gives the SRAM reads 60 ps more time and
+gives the SRAM inputs their 50 ps of hold without rows of hold buffers, leaving about 20 ps of hold slack at FF
+(estimate). The clock gates are part of the tree. The root and branch buffers are placed outside the north strip, so
+that they stay in place in the second revision.
+
+If the SDC limits the slew on clock paths, the tree is built to meet that limit at the slow corner. The slew is
+measured on the final layout at every pin of the clock tree (buffers, gates, muxes and clock pins) at each corner and
+mode by the project's own script, and ``make signoff`` fails where one is over.
+
+Timing budgets
+--------------
+
+Setup is closed at SS, 0.63 V, 100 C, with an uncertainty of 28 ps for setup and 8 ps for hold and 5% OCV on
+cells and nets, early and late. The SRAMs have only a typical Liberty view, so they carry a 10% derate and every
+figure that rests on them is an estimate. Hold is also checked at FF. Stream ports have 380 ps outside the block in
+and out, and ring ports 4.5 ns of the 10 ns ``ring_clk`` period. The specification limits SLVT cells to 35% of
+all cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Path
+     - Budget at SS
+   * - SRAM clock pin to tap register
+     - About 380 ps of 943, of which 240 ps is the access with the derate and about 140 ps the wire, the
+       row-rotation mux and the setup (estimates)
+   * - Input pin to first register, last register to output pin
+     - 380 ps outside, under 500 ps inside against the 535 ps left after the uncertainty
+   * - ``m_axis_tready`` to stall register
+     - One cycle, register at the pin
+   * - Stall register to every enable
+     - One cycle inside a unit region
+   * - Logic between registers
+     - At most 650 ps
+   * - Clock-domain crossings and reset pins
+     - At most one destination period, no hold check
+
+The SRAM read is fixed at one cycle into the vertical tap registers, which sit in front of the SRAM pins. Its
+access is 218 ps in the typical view and 240 ps with the derate. The logic budget of 650 ps leaves 293 ps of the
+cycle for the 28 ps uncertainty, about 35 ps of OCV, and the clock-to-QN and setup of the ``SDFH`` flop with its
+scan mux, about 160 ps at SS for RVT at 40 ps slews. About 70 ps remain for clock skew and slew (estimates).
+
+Power and static IR drop
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Power
+   * - SRAM clock pin from the Liberty view, 2 x 1.345 pJ a cycle at 1.06 GHz
+     - 2.85 mW (estimate)
+   * - SRAM leakage from the Liberty view
+     - 0.13 mW (estimate)
+   * - Added for each SRAM by the specification (1.2 mW)
+     - 1.2 mW
+   * - One SRAM
+     - about 4.2 mW (estimate)
+   * - Eleven SRAMs
+     - about 46 mW (estimate)
+   * - Block
+     - about 70 mW, 2.8 W/mm2 (estimate)
+
+``signoff`` adds the specification's 1.2 mW for each SRAM to the power that the SRAM's Liberty view already gives,
+so the grid is sized for about 4.2 mW an SRAM. The specification's limit on static drop is 3% of the supply on each
+rail.
+
+The grid has M1 and M2 rails, M5 and M6 straps over the whole core, including the SRAMs, whose obstructions stop at
+M4, and M8 and M9 straps with the supply pins on M9. The M8 and M9 straps are denser over the source groups, where
+the SRAMs and the channel registers draw most. Signals route on M1 to M7 and nothing above. The drop is judged with
+the feed at the SoC's bumps over the block, an assumed grid of 40 um for each rail, about 15 bumps a rail over the
+base outline (estimate). Each bump feeds the M9 straps as a footprint of 16 um rather than as a point, because point
+feeds on a 40 um grid would give about 3% on average and 5% over a source group (estimates). The feed is given to
+``signoff`` in ``power.sources``.
+
+Second revision
+---------------
+
+After base sign-off the die gives up the north strip, about 7.8 um (estimate), by an ECO on the routed base
+database:
+
+* South, west and east pins stay exactly in place, and the north pins move down with the edge in the same order.
+* The macros and the clock root and branch buffers stay where they are, all of them outside the strip.
+* The cells in the strip, about 9% of all cells (estimate), are legalized into the rows just south of it with every
+  other cell locked, so that at most 20% of the standard cells move.
+* The netlist changes only by sizing and buffering and stays equivalent to the frozen RTL.
+* Utilization rises from 50% to 0.50 / 0.91 = 55%.
+
+The frozen RTL and scripts stay as they are, so ``make`` rebuilds the base database, and the ECO is a script on
+that database. The second revision has its own sign-off configuration with the same limits, a ``[frozen]`` table
+and its own targets.

@@ -1,0 +1,356 @@
+module anoa_collapse (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   advance,
+  input  logic                   test_enable,
+  input  logic [6:0]             tick,
+
+  // output lane: collapsed level-1 rows at ticks 8, 10 .., blended level 0 from tick 32
+  input  logic                   output_active,
+  input  logic                   output_odd,
+  input  logic [2:0][1:0]        output_select,
+  input  logic [2:0][25:0]       level1,
+  output logic [2:0]             level1_take,
+  output logic                   level1_last,
+  input  logic [10:0]            blend0_y,
+  input  logic [10:0]            blend0_c,
+  output logic                   blend0_take,
+  output logic                   blend0_last,
+  output logic                   pixel_valid,
+  output logic                   pixel_last,
+  output logic [9:0]             pixel_y,
+  output logic [9:0]             pixel_c,
+
+  // shared lane
+  input  logic                   collapse_start,
+  input  logic [7:0]             collapse_width,
+  input  logic [1:0]             collapse_kind,
+  input  logic                   collapse_odd,
+  input  logic [2:0][1:0]        collapse_select,
+  input  logic [2:0][25:0]       coarse,
+  output logic [2:0]             coarse_take,
+  output logic                   coarse_last,
+  input  logic [21:0]            stored,
+  output logic                   stored_take,
+  output logic                   stored_last,
+  input  logic signed [10:0]     blend_y,
+  input  logic signed [10:0]     blend_c,
+  output logic                   collapse_push,
+  output logic                   collapse_last,
+  output logic [25:0]            collapsed
+);
+
+  localparam logic [1:0] KIND_TOP = 2'd2;
+  localparam logic [1:0] KIND_COLLAPSE = 2'd3;
+
+  logic level0_clk;
+  logic shared_clk;
+  logic shared_step;
+
+  assign shared_step = advance && !tick[0];
+
+  anoa_clock_gate u_gate_level0 (
+    .clk(clk),
+    .enable(advance),
+    .test_enable(test_enable),
+    .gated_clk(level0_clk)
+  );
+
+  anoa_clock_gate u_gate_shared (
+    .clk(clk),
+    .enable(shared_step),
+    .test_enable(test_enable),
+    .gated_clk(shared_clk)
+  );
+
+  // output lane
+  logic       coarse0_active;
+  logic [7:0] coarse0_count;
+  logic       coarse0_end;
+  logic [7:0] fine0_column;
+  logic       odd0;
+  logic [2:0][1:0] select0;
+  logic       coarse0_odd;
+  logic [2:0][1:0] coarse0_select;
+
+  always_ff @(posedge clk) begin
+    if (advance && tick == 7'd8) begin
+      odd0 <= output_odd;
+      select0 <= output_select;
+    end
+  end
+
+  assign coarse0_odd = (tick == 7'd8) ? output_odd : odd0;
+  assign coarse0_select = (tick == 7'd8) ? output_select : select0;
+
+  anoa_column_counter u_coarse0 (
+    .clk(clk),
+    .reset(reset),
+    .step(advance),
+    .start(tick == 7'd8 && output_active),
+    .length(8'd135),
+    .active(coarse0_active),
+    .column(coarse0_count),
+    .last()
+  );
+
+  anoa_column_counter u_fine0 (
+    .clk(clk),
+    .reset(reset),
+    .step(advance),
+    .start(tick == 7'd14 && output_active),
+    .length(8'd128),
+    .active(),
+    .column(fine0_column),
+    .last()
+  );
+
+  logic coarse0_strobe;
+  logic coarse0_read;
+
+  // the window keeps shifting past the row, so that its right edge is formed in step
+  assign coarse0_strobe = coarse0_active && !coarse0_count[0];
+  assign coarse0_read = coarse0_strobe && coarse0_count <= 8'd126;
+  assign coarse0_end = coarse0_count == 8'd126;
+  assign level1_last = coarse0_read && coarse0_end;
+
+  always_comb begin
+    level1_take = '0;
+    for (int tap = 0; tap < 3; tap++) begin
+      if (coarse0_read && !(coarse0_odd && tap == 0)) begin
+        level1_take[coarse0_select[tap]] = 1'b1;
+      end
+    end
+  end
+
+  logic signed [2:0][12:0] taps0_y;
+  logic signed [2:0][12:0] taps0_c;
+
+  always_comb begin
+    for (int tap = 0; tap < 3; tap++) begin
+      taps0_y[tap] = level1[coarse0_select[tap]][12:0];
+      taps0_c[tap] = level1[coarse0_select[tap]][25:13];
+    end
+  end
+
+  logic signed [12:0] expand0_y;
+  logic signed [12:0] expand0_c;
+
+  anoa_expand_lane #(.BITS(12), .CHROMA(1'b0)) u_level0_y (
+    .clk(level0_clk), .strobe(coarse0_strobe), .tap(taps0_y), .odd_row(coarse0_odd),
+    .column(fine0_column), .width(8'd128), .result(expand0_y));
+  anoa_expand_lane #(.BITS(12), .CHROMA(1'b1)) u_level0_c (
+    .clk(level0_clk), .strobe(coarse0_strobe), .tap(taps0_c), .odd_row(coarse0_odd),
+    .column(fine0_column), .width(8'd128), .result(expand0_c));
+
+  // output columns 16 .. 111: blended level 0 read at ticks 32 .. 127, pixels at 34 .. 129
+  logic blend0_active;
+
+  anoa_column_counter u_blend0 (
+    .clk(clk),
+    .reset(reset),
+    .step(advance),
+    .start(tick == 7'd32 && output_active),
+    .length(8'd96),
+    .active(blend0_active),
+    .column(),
+    .last(blend0_last)
+  );
+
+  assign blend0_take = blend0_active;
+
+  logic signed [12:0] sum0_y;
+  logic signed [12:0] sum0_c;
+  logic [1:0]         valid0;
+  logic [1:0]         last0;
+
+  always_ff @(posedge level0_clk) begin
+    sum0_y <= $signed(13'(signed'(blend0_y))) + expand0_y;
+    sum0_c <= $signed(13'(signed'(blend0_c))) + expand0_c;
+  end
+
+  always_ff @(posedge level0_clk) begin
+    pixel_y <= sum0_y < 0 ? 10'd0 : (sum0_y > 13'sd1023 ? 10'd1023 : sum0_y[9:0]);
+    pixel_c <= sum0_c < 0 ? 10'd0 : (sum0_c > 13'sd1023 ? 10'd1023 : sum0_c[9:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid0 <= '0;
+      last0 <= '0;
+    end else if (advance) begin
+      valid0 <= {valid0[0], blend0_active};
+      last0 <= {last0[0], blend0_active && blend0_last};
+    end
+  end
+
+  assign pixel_valid = valid0[1];
+  assign pixel_last = last0[1];
+
+  // shared lane: coarse rows every fourth tick, the band at step 8 + column
+  logic [7:0] width;
+  logic [1:0] kind;
+  logic       odd;
+  logic [2:0][1:0] select;
+  logic [8:0] starts;
+  logic [7:0] job_width;
+  logic [1:0] job_kind;
+  logic       job_odd;
+  logic [2:0][1:0] job_select;
+
+  always_ff @(posedge clk) begin
+    if (advance && collapse_start) begin
+      width <= collapse_width;
+      kind <= collapse_kind;
+      odd <= collapse_odd;
+      select <= collapse_select;
+    end
+  end
+
+  assign job_width = collapse_start ? collapse_width : width;
+  assign job_kind = collapse_start ? collapse_kind : kind;
+  assign job_odd = collapse_start ? collapse_odd : odd;
+  assign job_select = collapse_start ? collapse_select : select;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      starts <= '0;
+    end else if (shared_step) begin
+      starts <= {starts[7:0], collapse_start};
+    end
+  end
+
+  logic       coarse_active;
+  logic [7:0] coarse_count;
+  logic       coarse_end;
+  logic [7:0] fine_column;
+
+  anoa_column_counter u_coarse (
+    .clk(clk),
+    .reset(reset),
+    .step(shared_step),
+    .start(collapse_start && collapse_kind != KIND_TOP),
+    .length(job_width + 8'd7),
+    .active(coarse_active),
+    .column(coarse_count),
+    .last()
+  );
+
+  anoa_column_counter u_fine (
+    .clk(clk),
+    .reset(reset),
+    .step(shared_step),
+    .start(starts[5]),
+    .length(width),
+    .active(),
+    .column(fine_column),
+    .last()
+  );
+
+  logic coarse_strobe;
+  logic coarse_read;
+
+  assign coarse_strobe = coarse_active && !tick[0] && !coarse_count[0];
+  assign coarse_read = coarse_strobe && coarse_count <= job_width - 8'd2;
+  assign coarse_end = coarse_count == job_width - 8'd2;
+  assign coarse_last = coarse_read && coarse_end;
+
+  always_comb begin
+    coarse_take = '0;
+    for (int tap = 0; tap < 3; tap++) begin
+      if (coarse_read && !(job_odd && tap == 0)) begin
+        coarse_take[job_select[tap]] = 1'b1;
+      end
+    end
+  end
+
+  logic signed [2:0][12:0] taps_y;
+  logic signed [2:0][12:0] taps_c;
+
+  always_comb begin
+    for (int tap = 0; tap < 3; tap++) begin
+      taps_y[tap] = coarse[job_select[tap]][12:0];
+      taps_c[tap] = coarse[job_select[tap]][25:13];
+    end
+  end
+
+  logic signed [12:0] expand_y;
+  logic signed [12:0] expand_c;
+
+  anoa_expand_lane #(.BITS(12), .CHROMA(1'b0)) u_shared_y (
+    .clk(shared_clk), .strobe(coarse_strobe), .tap(taps_y), .odd_row(job_odd),
+    .column(fine_column), .width(fine_width), .result(expand_y));
+  anoa_expand_lane #(.BITS(12), .CHROMA(1'b1)) u_shared_c (
+    .clk(shared_clk), .strobe(coarse_strobe), .tap(taps_c), .odd_row(job_odd),
+    .column(fine_column), .width(fine_width), .result(expand_c));
+
+  logic       band_active;
+  logic       band_end;
+
+  anoa_column_counter u_band (
+    .clk(clk),
+    .reset(reset),
+    .step(shared_step),
+    .start(starts[7]),
+    .length(width),
+    .active(band_active),
+    .column(),
+    .last(band_end)
+  );
+
+  // the next job starts while this one is still being formed: each stage keeps its own copy
+  logic [7:0] fine_width;
+  logic       stored_band;
+  logic       top;
+
+  always_ff @(posedge clk) begin
+    if (shared_step && starts[5]) begin
+      fine_width <= width;
+    end
+    if (shared_step && starts[7]) begin
+      stored_band <= (kind == KIND_COLLAPSE);
+      top <= (kind == KIND_TOP);
+    end
+  end
+
+  logic band_stored;
+
+  assign band_stored = starts[7] ? (kind == KIND_COLLAPSE) : stored_band;
+  assign stored_take = band_active && !tick[0] && band_stored;
+  assign stored_last = stored_take && band_end;
+
+  logic signed [10:0] band_y;
+  logic signed [10:0] band_c;
+  logic signed [12:0] sum_y;
+  logic signed [12:0] sum_c;
+
+  logic band_top;
+
+  assign band_top = starts[7] ? (kind == KIND_TOP) : top;
+  assign band_y = band_stored ? signed'(stored[10:0]) : blend_y;
+  assign band_c = band_stored ? signed'(stored[21:11]) : blend_c;
+
+  always_ff @(posedge shared_clk) begin
+    sum_y <= 13'(band_y) + (band_top ? 13'sd0 : expand_y);
+    sum_c <= 13'(band_c) + (band_top ? 13'sd0 : expand_c);
+  end
+
+  assign collapsed = {sum_c, sum_y};
+
+  logic [1:0] push_active;
+  logic [1:0] push_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      push_active <= '0;
+      push_last <= '0;
+    end else if (shared_step) begin
+      push_active <= {push_active[0], band_active};
+      push_last <= {push_last[0], band_active && band_end};
+    end
+  end
+
+  assign collapse_push = push_active[0] && !tick[0];
+  assign collapse_last = collapse_push && push_last[0];
+
+endmodule

@@ -1,0 +1,342 @@
+module anoa_expand (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   advance,
+  input  logic                   test_enable,
+  input  logic [6:0]             tick,
+
+  // level-0 band: row target-4 of both sources against their level-1 rows
+  input  logic                   band0_active,
+  input  logic                   band0_odd,
+  input  logic [2:0][1:0]        band0_select,
+  input  logic [19:0]            live_a,
+  input  logic [19:0]            live_b,
+  input  logic [1:0][19:0]       level1_a,
+  input  logic [1:0][19:0]       level1_b,
+  output logic [1:0]             level1_take,
+  output logic                   level1_last,
+  input  logic [19:0]            fine0_a,
+  input  logic [19:0]            fine0_b,
+  output logic signed [10:0]     band0_ay,
+  output logic signed [10:0]     band0_ac,
+  output logic signed [10:0]     band0_by,
+  output logic signed [10:0]     band0_bc,
+
+  // shared band
+  input  logic                   band_start,
+  input  logic [7:0]             band_width,
+  input  logic [1:0]             band_kind,
+  input  logic                   band_odd,
+  input  logic [2:0][1:0]        band_select,
+  input  logic [2:0][19:0]       coarse_a,
+  input  logic [2:0][19:0]       coarse_b,
+  output logic [2:0]             coarse_take,
+  output logic                   coarse_last,
+  input  logic [19:0]            fine_a,
+  input  logic [19:0]            fine_b,
+  output logic                   fine_take,
+  output logic                   fine_last,
+  output logic signed [10:0]     band_ay,
+  output logic signed [10:0]     band_ac,
+  output logic signed [10:0]     band_by,
+  output logic signed [10:0]     band_bc
+);
+
+  localparam logic [1:0] KIND_TOP = 2'd2;
+
+  logic level0_clk;
+  logic shared_clk;
+  logic shared_step;
+
+  assign shared_step = advance && !tick[0];
+
+  anoa_clock_gate u_gate_level0 (
+    .clk(clk),
+    .enable(advance),
+    .test_enable(test_enable),
+    .gated_clk(level0_clk)
+  );
+
+  anoa_clock_gate u_gate_shared (
+    .clk(clk),
+    .enable(shared_step),
+    .test_enable(test_enable),
+    .gated_clk(shared_clk)
+  );
+
+  // level 0: coarse columns at ticks 8, 10 .. 134, fine columns formed from tick 14
+  logic       coarse0_active;
+  logic [7:0] coarse0_count;
+  logic       coarse0_end;
+  logic       fine0_active;
+  logic [7:0] fine0_column;
+  logic       fine0_end;
+  logic       odd0;
+  logic [2:0][1:0] select0;
+
+  always_ff @(posedge clk) begin
+    if (advance && tick == 7'd8) begin
+      odd0 <= band0_odd;
+      select0 <= band0_select;
+    end
+  end
+
+  anoa_column_counter u_coarse0_counter (
+    .clk(clk),
+    .reset(reset),
+    .step(advance),
+    .start(tick == 7'd8 && band0_active),
+    .length(8'd135),
+    .active(coarse0_active),
+    .column(coarse0_count),
+    .last()
+  );
+
+  anoa_column_counter u_fine0_counter (
+    .clk(clk),
+    .reset(reset),
+    .step(advance),
+    .start(tick == 7'd14 && band0_active),
+    .length(8'd128),
+    .active(fine0_active),
+    .column(fine0_column),
+    .last(fine0_end)
+  );
+
+  logic coarse0_strobe;
+  logic coarse0_read;
+  logic [2:0][1:0] coarse0_select;
+  logic coarse0_odd;
+
+  // the window keeps shifting past the row, so that its right edge is formed in step
+  assign coarse0_strobe = coarse0_active && !coarse0_count[0];
+  assign coarse0_read = coarse0_strobe && coarse0_count <= 8'd126;
+  assign coarse0_end = coarse0_count == 8'd126;
+  assign coarse0_select = (tick == 7'd8) ? band0_select : select0;
+  assign coarse0_odd = (tick == 7'd8) ? band0_odd : odd0;
+
+  always_comb begin
+    level1_take = '0;
+    for (int tap = 0; tap < 3; tap++) begin
+      if (coarse0_read && coarse0_select[tap] != 2'd2 && !(coarse0_odd && tap == 0)) begin
+        level1_take[coarse0_select[tap][0]] = 1'b1;
+      end
+    end
+  end
+
+  assign level1_last = coarse0_read && coarse0_end;
+
+  logic signed [2:0][10:0] taps0_ay;
+  logic signed [2:0][10:0] taps0_ac;
+  logic signed [2:0][10:0] taps0_by;
+  logic signed [2:0][10:0] taps0_bc;
+
+  always_comb begin
+    for (int tap = 0; tap < 3; tap++) begin
+      logic [19:0] pixel_a;
+      logic [19:0] pixel_b;
+      pixel_a = (coarse0_select[tap] == 2'd2) ? live_a : level1_a[coarse0_select[tap][0]];
+      pixel_b = (coarse0_select[tap] == 2'd2) ? live_b : level1_b[coarse0_select[tap][0]];
+      taps0_ay[tap] = {1'b0, pixel_a[9:0]};
+      taps0_ac[tap] = {1'b0, pixel_a[19:10]};
+      taps0_by[tap] = {1'b0, pixel_b[9:0]};
+      taps0_bc[tap] = {1'b0, pixel_b[19:10]};
+    end
+  end
+
+  logic signed [10:0] expand0_ay;
+  logic signed [10:0] expand0_ac;
+  logic signed [10:0] expand0_by;
+  logic signed [10:0] expand0_bc;
+
+  anoa_expand_lane #(.BITS(10), .CHROMA(1'b0)) u_level0_ay (
+    .clk(level0_clk), .strobe(coarse0_strobe), .tap(taps0_ay), .odd_row(coarse0_odd),
+    .column(fine0_column), .width(8'd128), .result(expand0_ay));
+  anoa_expand_lane #(.BITS(10), .CHROMA(1'b1)) u_level0_ac (
+    .clk(level0_clk), .strobe(coarse0_strobe), .tap(taps0_ac), .odd_row(coarse0_odd),
+    .column(fine0_column), .width(8'd128), .result(expand0_ac));
+  anoa_expand_lane #(.BITS(10), .CHROMA(1'b0)) u_level0_by (
+    .clk(level0_clk), .strobe(coarse0_strobe), .tap(taps0_by), .odd_row(coarse0_odd),
+    .column(fine0_column), .width(8'd128), .result(expand0_by));
+  anoa_expand_lane #(.BITS(10), .CHROMA(1'b1)) u_level0_bc (
+    .clk(level0_clk), .strobe(coarse0_strobe), .tap(taps0_bc), .odd_row(coarse0_odd),
+    .column(fine0_column), .width(8'd128), .result(expand0_bc));
+
+  // the fine level-0 row waits 15 ticks for its expanded level 1
+  logic [14:0][39:0] fine0_delay;
+
+  always_ff @(posedge level0_clk) begin
+    fine0_delay <= {fine0_delay[13:0], fine0_b, fine0_a};
+  end
+
+  always_ff @(posedge level0_clk) begin
+    band0_ay <= $signed({1'b0, fine0_delay[14][9:0]}) - expand0_ay;
+    band0_ac <= $signed({1'b0, fine0_delay[14][19:10]}) - expand0_ac;
+    band0_by <= $signed({1'b0, fine0_delay[14][29:20]}) - expand0_by;
+    band0_bc <= $signed({1'b0, fine0_delay[14][39:30]}) - expand0_bc;
+  end
+
+  // shared band: coarse columns every fourth tick, fine columns from step 6
+  logic       coarse_active;
+  logic [7:0] coarse_count;
+  logic       coarse_end;
+  logic       fine_active;
+  logic [7:0] fine_column;
+  logic       fine_end;
+  logic [7:0] width;
+  logic [1:0] kind;
+  logic       odd;
+  logic [2:0][1:0] select;
+  logic [5:0] band_starts;
+
+  always_ff @(posedge clk) begin
+    if (advance && band_start) begin
+      width <= band_width;
+      kind <= band_kind;
+      odd <= band_odd;
+      select <= band_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      band_starts <= '0;
+    end else if (shared_step) begin
+      band_starts <= {band_starts[4:0], band_start};
+    end
+  end
+
+  logic [7:0] job_width;
+  logic [1:0] job_kind;
+  logic       job_odd;
+  logic [2:0][1:0] job_select;
+
+  assign job_width = band_start ? band_width : width;
+  assign job_kind = band_start ? band_kind : kind;
+  assign job_odd = band_start ? band_odd : odd;
+  assign job_select = band_start ? band_select : select;
+
+  anoa_column_counter u_coarse_counter (
+    .clk(clk),
+    .reset(reset),
+    .step(shared_step),
+    .start(band_start && band_kind != KIND_TOP),
+    .length(job_width + 8'd7),
+    .active(coarse_active),
+    .column(coarse_count),
+    .last()
+  );
+
+  anoa_column_counter u_fine_counter (
+    .clk(clk),
+    .reset(reset),
+    .step(shared_step),
+    .start(band_starts[5]),
+    .length(width),
+    .active(fine_active),
+    .column(fine_column),
+    .last(fine_end)
+  );
+
+  logic coarse_strobe;
+  logic coarse_read;
+
+  assign coarse_strobe = coarse_active && !tick[0] && !coarse_count[0];
+  assign coarse_read = coarse_strobe && coarse_count <= job_width - 8'd2;
+  assign coarse_end = coarse_count == job_width - 8'd2;
+  assign coarse_last = coarse_read && coarse_end;
+
+  always_comb begin
+    coarse_take = '0;
+    for (int tap = 0; tap < 3; tap++) begin
+      if (coarse_read && !(job_odd && tap == 0)) begin
+        coarse_take[job_select[tap]] = 1'b1;
+      end
+    end
+  end
+
+  logic signed [2:0][10:0] taps_ay;
+  logic signed [2:0][10:0] taps_ac;
+  logic signed [2:0][10:0] taps_by;
+  logic signed [2:0][10:0] taps_bc;
+
+  always_comb begin
+    for (int tap = 0; tap < 3; tap++) begin
+      taps_ay[tap] = {1'b0, coarse_a[job_select[tap]][9:0]};
+      taps_ac[tap] = {1'b0, coarse_a[job_select[tap]][19:10]};
+      taps_by[tap] = {1'b0, coarse_b[job_select[tap]][9:0]};
+      taps_bc[tap] = {1'b0, coarse_b[job_select[tap]][19:10]};
+    end
+  end
+
+  logic signed [10:0] expand_ay;
+  logic signed [10:0] expand_ac;
+  logic signed [10:0] expand_by;
+  logic signed [10:0] expand_bc;
+
+  anoa_expand_lane #(.BITS(10), .CHROMA(1'b0)) u_shared_ay (
+    .clk(shared_clk), .strobe(coarse_strobe), .tap(taps_ay), .odd_row(job_odd),
+    .column(fine_column), .width(fine_width), .result(expand_ay));
+  anoa_expand_lane #(.BITS(10), .CHROMA(1'b1)) u_shared_ac (
+    .clk(shared_clk), .strobe(coarse_strobe), .tap(taps_ac), .odd_row(job_odd),
+    .column(fine_column), .width(fine_width), .result(expand_ac));
+  anoa_expand_lane #(.BITS(10), .CHROMA(1'b0)) u_shared_by (
+    .clk(shared_clk), .strobe(coarse_strobe), .tap(taps_by), .odd_row(job_odd),
+    .column(fine_column), .width(fine_width), .result(expand_by));
+  anoa_expand_lane #(.BITS(10), .CHROMA(1'b1)) u_shared_bc (
+    .clk(shared_clk), .strobe(coarse_strobe), .tap(taps_bc), .odd_row(job_odd),
+    .column(fine_column), .width(fine_width), .result(expand_bc));
+
+  // the fine row is read as its expanded coarse row arrives, two steps after formation
+  logic       subtract_active;
+  logic [7:0] subtract_column;
+  logic       subtract_end;
+  logic [1:0] fine_starts;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fine_starts <= '0;
+    end else if (shared_step) begin
+      fine_starts <= {fine_starts[0], band_starts[5]};
+    end
+  end
+
+  anoa_column_counter u_subtract_counter (
+    .clk(clk),
+    .reset(reset),
+    .step(shared_step),
+    .start(fine_starts[1]),
+    .length(width),
+    .active(subtract_active),
+    .column(subtract_column),
+    .last(subtract_end)
+  );
+
+  assign fine_take = subtract_active && !tick[0];
+  assign fine_last = fine_take && subtract_end;
+
+  // the next job starts while this one is still being formed: each stage keeps its own copy
+  logic       top;
+  logic [7:0] fine_width;
+
+  always_ff @(posedge clk) begin
+    if (shared_step && band_starts[5]) begin
+      fine_width <= width;
+    end
+    if (shared_step && fine_starts[1]) begin
+      top <= (kind == KIND_TOP);
+    end
+  end
+
+  logic top_now;
+
+  assign top_now = fine_starts[1] ? (kind == KIND_TOP) : top;
+
+  always_ff @(posedge shared_clk) begin
+    band_ay <= $signed({1'b0, fine_a[9:0]}) - (top_now ? 11'sd0 : expand_ay);
+    band_ac <= $signed({1'b0, fine_a[19:10]}) - (top_now ? 11'sd0 : expand_ac);
+    band_by <= $signed({1'b0, fine_b[9:0]}) - (top_now ? 11'sd0 : expand_by);
+    band_bc <= $signed({1'b0, fine_b[19:10]}) - (top_now ? 11'sd0 : expand_bc);
+  end
+
+endmodule

@@ -1,0 +1,191 @@
+module anoa_read_port #(
+  parameter int SAMPLE = 20,
+  parameter bit DENSE = 1'b0,
+  parameter int SRAMS = 4,
+  parameter bit RING = 1'b0,
+  parameter int RING_FIRST = 0,
+  parameter int RING_LAST = 255
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   advance,
+  input  logic                   load,
+  input  logic [1:0]             load_sram,
+  input  logic [7:0]             load_address,
+  input  logic [5:0]             load_words,
+  output logic                   request,
+  output logic [1:0]             request_sram,
+  output logic [7:0]             request_address,
+  output logic [1:0]             urgency,
+  input  logic                   grant,
+  input  logic [SRAMS-1:0][63:0] read_data,
+  input  logic                   take,
+  input  logic                   last,
+  output logic [SAMPLE-1:0]      sample
+);
+
+  localparam int PER_WORD = 64 / SAMPLE;
+  localparam int DEPTH = 3;
+
+  // request side
+  logic [5:0] words_left;
+  logic [1:0] sram;
+  logic [1:0] sub;
+  logic [7:0] address;
+  logic       pending;
+  logic [1:0] pending_sram;
+  logic [7:0] pending_address;
+  logic [5:0] pending_words;
+  logic [1:0] outstanding;
+  logic       finishing;
+  logic [1:0] next_sram;
+  logic [7:0] next_address;
+  logic [1:0] next_sub;
+
+  assign request = (words_left != 6'd0) && (outstanding != 2'd3);
+  assign request_sram = sram;
+  assign request_address = address;
+  assign urgency = 2'd3 - outstanding;
+  assign finishing = (words_left == 6'd0) || (words_left == 6'd1 && grant);
+
+  always_comb begin
+    next_sram = (sram == 2'(SRAMS - 1)) ? 2'd0 : sram + 2'd1;
+    next_sub = (sub == 2'(SRAMS - 1)) ? 2'd0 : sub + 2'd1;
+    next_address = address;
+    if (RING) begin
+      if (sram == 2'(SRAMS - 1)) begin
+        next_address = (address == 8'(RING_LAST)) ? 8'(RING_FIRST) : address + 8'd1;
+      end
+    end else if (sub == 2'(SRAMS - 1)) begin
+      next_address = address + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      words_left <= '0;
+      pending <= 1'b0;
+    end else if (advance) begin
+      if (finishing && pending) begin
+        words_left <= pending_words;
+        sram <= pending_sram;
+        address <= pending_address;
+        sub <= '0;
+        pending <= 1'b0;
+      end else if (finishing && load) begin
+        words_left <= load_words;
+        sram <= load_sram;
+        address <= load_address;
+        sub <= '0;
+      end else if (grant) begin
+        words_left <= words_left - 6'd1;
+        sram <= next_sram;
+        address <= next_address;
+        sub <= next_sub;
+      end
+      if (load && (!finishing || pending)) begin
+        pending <= 1'b1;
+        pending_sram <= load_sram;
+        pending_address <= load_address;
+        pending_words <= load_words;
+      end
+    end
+  end
+
+  // return path: pins, then the SRAM, then capture
+  logic       return_1;
+  logic       return_2;
+  logic [1:0] return_sram_1;
+  logic [1:0] return_sram_2;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      return_1 <= 1'b0;
+      return_2 <= 1'b0;
+    end else if (advance) begin
+      return_1 <= grant;
+      return_2 <= return_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      return_sram_1 <= sram;
+      return_sram_2 <= return_sram_1;
+    end
+  end
+
+  // word FIFO, entry 0 is the head
+  logic [DEPTH-1:0][63:0] entry;
+  logic [1:0]             count;
+  logic [1:0]             pops;
+  logic [63:0]            returned;
+  logic [6:0]             offset;
+  logic [6:0]             next_offset;
+  logic [127:0]           window;
+
+  assign returned = read_data[return_sram_2];
+  assign window = {entry[1], entry[0]};
+
+  always_comb begin
+    pops = 2'd0;
+    next_offset = offset;
+    if (take) begin
+      if (DENSE) begin
+        next_offset = offset + 7'(SAMPLE);
+        if (last) begin
+          pops = (next_offset > 7'd64) ? 2'd2 : 2'd1;
+          next_offset = '0;
+        end else if (next_offset >= 7'd64) begin
+          pops = 2'd1;
+          next_offset = next_offset - 7'd64;
+        end
+      end else begin
+        next_offset = offset + 7'd1;
+        if (last || offset == 7'(PER_WORD - 1)) begin
+          pops = 2'd1;
+          next_offset = '0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (DENSE) begin
+      sample = SAMPLE'(window >> offset);
+    end else begin
+      sample = SAMPLE'(entry[0] >> (offset * SAMPLE));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= '0;
+      offset <= '0;
+      outstanding <= '0;
+    end else if (advance) begin
+      count <= count + 2'(return_2) - pops;
+      offset <= next_offset;
+      outstanding <= outstanding + 2'(grant) - pops;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int index = 0; index < DEPTH; index++) begin
+        if (32'(index) + 32'(pops) < 32'(count)) begin
+          entry[index] <= entry[index + 32'(pops)];
+        end else if (return_2 && 32'(index) == 32'(count) - 32'(pops)) begin
+          entry[index] <= returned;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && advance && take) begin
+      word_present: assert (count >= 2'(pops) && count != 2'd0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,89 @@
+module anoa_stream_out (
+  input  logic        clk,
+  input  logic        port_reset,
+  input  logic        reset,
+  input  logic        push,
+  input  logic [26:0] beat,
+  output logic [23:0] tdata,
+  output logic [1:0]  tuser,
+  output logic        tlast,
+  output logic        tvalid,
+  input  logic        tready,
+  output logic        stall,
+  output logic        room,
+  output logic        stripe_done
+);
+
+  localparam int DEPTH = 8;
+
+  logic                   ready_pin;
+  logic [DEPTH-1:0][26:0] entry;
+  logic [3:0]             count;
+  logic [3:0]             after;
+  logic [2:0]             read_index;
+  logic [2:0]             write_index;
+  logic                   load;
+  logic                   accepted;
+
+  // tready is registered at its pin; only a refused beat stalls the block
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      ready_pin <= 1'b0;
+    end else begin
+      ready_pin <= tready;
+    end
+  end
+
+  assign stall = tvalid && !ready_pin;
+  assign accepted = tvalid && tready;
+  assign load = (count != 4'd0) && (!tvalid || accepted);
+  assign after = count + 4'(push) - 4'(load);
+  assign room = after <= 4'(DEPTH - 4);
+  assign stripe_done = accepted && tlast;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= '0;
+      read_index <= '0;
+      write_index <= '0;
+    end else begin
+      count <= after;
+      if (load) begin
+        read_index <= read_index + 3'd1;
+      end
+      if (push) begin
+        write_index <= write_index + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_index] <= beat;
+    end
+  end
+
+  // output registers
+  always_ff @(posedge clk) begin
+    if (port_reset || reset) begin
+      tvalid <= 1'b0;
+    end else if (load) begin
+      tvalid <= 1'b1;
+    end else if (accepted) begin
+      tvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      {tlast, tuser, tdata} <= entry[read_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      no_overflow: assert (!(push && count == 4'(DEPTH) && !load));
+    end
+  end
+
+endmodule

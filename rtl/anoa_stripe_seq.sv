@@ -1,0 +1,735 @@
+module anoa_stripe_seq
+  import anoa_schedule_pkg::*;
+#(
+  parameter int NUM_BANDS = 4
+) (
+  input  logic             clk,
+  input  logic             reset,
+
+  // source heads
+  input  logic             a_valid,
+  input  logic [2:0]       a_markers,
+  input  logic             a_available,
+  input  logic             b_valid,
+  input  logic [2:0]       b_markers,
+  input  logic             b_available,
+  output logic             a_pop,
+  output logic             b_pop,
+
+  // output side
+  input  logic             stall,
+  input  logic             out_room,
+
+  // configuration and status
+  output logic             config_request,
+  input  logic             config_done,
+  input  logic [11:0]      config_rows,
+  output logic [5:0]       status_events,
+
+  // pipeline
+  output logic             advance,
+  output logic [6:0]       tick,
+  output logic             live,
+  output logic             present,
+
+  // level-0 lanes
+  output logic             reduce0_active,
+  output logic [4:0][2:0]  reduce0_select,
+  output logic             band0_active,
+  output logic             band0_odd,
+  output logic [2:0][1:0]  band0_select,
+  output logic             output_active,
+  output logic             output_odd,
+  output logic             output_first_row,
+  output logic             output_last_row,
+  output logic [2:0][1:0]  output_select,
+
+  // shared engines
+  output logic             reduce_start,
+  output logic [7:0]       reduce_width,
+  output logic [4:0][2:0]  reduce_select,
+  output logic             band_start,
+  output logic [7:0]       band_width,
+  output logic [1:0]       band_kind,
+  output logic             band_odd,
+  output logic [2:0][1:0]  band_select,
+  output logic             collapse_start,
+  output logic [7:0]       collapse_width,
+  output logic [1:0]       collapse_kind,
+  output logic             collapse_odd,
+  output logic [2:0][1:0]  collapse_select,
+
+  // SRAM port jobs
+  output logic [15:0]      source_read_load,
+  output logic [15:0][1:0] source_read_sram,
+  output logic [15:0][7:0] source_read_address,
+  output logic [15:0][5:0] source_read_words,
+  output logic [3:0]       source_write_load,
+  output logic [3:0][1:0]  source_write_sram,
+  output logic [3:0][7:0]  source_write_address,
+  output logic [9:0]       weight_read_load,
+  output logic [9:0][7:0]  weight_read_address,
+  output logic [9:0][5:0]  weight_read_words,
+  output logic [2:0]       weight_write_load,
+  output logic [2:0][7:0]  weight_write_address,
+  output logic [6:0]       band_read_load,
+  output logic [6:0][1:0]  band_read_sram,
+  output logic [6:0][7:0]  band_read_address,
+  output logic [6:0][5:0]  band_read_words,
+  output logic [1:0]       band_write_load,
+  output logic [1:0][1:0]  band_write_sram,
+  output logic [1:0][7:0]  band_write_address
+);
+
+  localparam int LATENCY = (NUM_BANDS == 4) ? OUTPUT_LATENCY_4 : OUTPUT_LATENCY_3;
+  localparam int B0_RING = (NUM_BANDS == 4) ? B0_RING_4 : B0_RING_3;
+  localparam int B0_BASE = (NUM_BANDS == 4) ? SOURCE_B0_BASE_4 : SOURCE_B0_BASE_3;
+  localparam int B1_RING = (NUM_BANDS == 4) ? B1_RING_4 : 2;
+  localparam int B1_BASE = (NUM_BANDS == 4) ? BAND_B1_BASE_4 : 0;
+  localparam int DRAIN = 48;
+
+  // kinds of band and collapse jobs
+  localparam logic [1:0] KIND_BAND = 2'd0;
+  localparam logic [1:0] KIND_FUSE = 2'd1;
+  localparam logic [1:0] KIND_TOP = 2'd2;
+  localparam logic [1:0] KIND_COLLAPSE = 2'd3;
+
+  typedef enum logic [1:0] {IDLE, FETCH, RUN} state_t;
+
+  state_t      state;
+  logic [12:0] period;
+  logic [11:0] rows;
+  logic        padding;
+  logic [11:0] configured;
+  logic        advancing;
+
+  assign advance = advancing;
+
+  function automatic logic [12:0] reflect(input logic signed [13:0] row, input logic [12:0] size);
+    if (row < 0) begin
+      return 13'(-row);
+    end else if (row >= $signed({1'b0, size})) begin
+      return 13'(2 * (14'(size) - 14'sd1) - row);
+    end
+    return 13'(row);
+  endfunction
+
+  // heights of every level
+  logic [12:0] height [4];
+
+  always_comb begin
+    height[0] = 13'(rows);
+    height[1] = 13'((rows + 12'd1) >> 1);
+    height[2] = 13'((rows + 12'd3) >> 2);
+    height[3] = 13'((rows + 12'd7) >> 3);
+  end
+
+  // stripe control
+  logic start_ready;
+  logic last_tick;
+  logic period_end;
+  logic consume;
+  logic mismatch;
+  logic [2:0] a_expected;
+  logic [2:0] a_wrong;
+  logic [2:0] b_wrong;
+  logic first_beat;
+
+  assign start_ready = a_valid && b_valid && a_markers[0] && b_markers[0];
+  assign last_tick = (tick == 7'd127);
+  assign period_end = (period == 13'(rows) + 13'(LATENCY)) && (tick == 7'(DRAIN));
+  assign consume = (state == RUN) && (period < 13'(rows)) && !padding;
+  assign present = (state == RUN) && (period < 13'(rows));
+  assign first_beat = (period == 13'd0) && (tick == 7'd0);
+
+  always_comb begin
+    a_expected[0] = first_beat;
+    a_expected[1] = last_tick;
+    a_expected[2] = last_tick && (period == 13'(configured) - 13'd1);
+    a_wrong = a_markers ^ a_expected;
+    b_wrong = b_markers ^ a_expected;
+    mismatch = advancing && consume && ((a_wrong != 3'd0) || (b_wrong != 3'd0));
+  end
+
+  // the pair that breaks the framing is not taken as pixels
+  assign live = consume && (a_wrong == 3'd0) && (b_wrong == 3'd0);
+
+  assign status_events = mismatch ? {b_wrong, a_wrong} : 6'd0;
+
+  // pops: consumed pairs, a pair dropped at the very first beat, and discards
+  logic a_discard;
+  logic b_discard;
+
+  assign a_discard = !consume && a_valid && !a_markers[0];
+  assign b_discard = !consume && b_valid && !b_markers[0];
+  assign a_pop = (advancing && consume && (!mismatch || first_beat)) || a_discard;
+  assign b_pop = (advancing && consume && (!mismatch || first_beat)) || b_discard;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state <= IDLE;
+      period <= '0;
+      tick <= '0;
+      rows <= 12'd16;
+      configured <= 12'd16;
+      padding <= 1'b0;
+      config_request <= 1'b0;
+    end else begin
+      config_request <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (start_ready) begin
+            state <= FETCH;
+            config_request <= 1'b1;
+          end
+        end
+        FETCH: begin
+          if (config_done) begin
+            state <= RUN;
+            rows <= (config_rows < 12'd16) ? 12'd16 : config_rows;
+            configured <= (config_rows < 12'd16) ? 12'd16 : config_rows;
+            period <= '0;
+            tick <= '0;
+            padding <= 1'b0;
+          end
+        end
+        default: begin
+          if (advancing) begin
+            tick <= tick + 7'd1;
+            if (last_tick) begin
+              period <= period + 13'd1;
+            end
+            if (mismatch) begin
+              padding <= 1'b1;
+              rows <= (period < 13'd15) ? 12'd16 : 12'(period) + 12'd1;
+            end
+            if (period_end) begin
+              state <= IDLE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // advance for the next cycle, from next-cycle conditions
+  logic [6:0]  next_tick;
+  logic [12:0] next_period;
+  logic        next_run;
+  logic        next_consume;
+
+  always_comb begin
+    next_tick = advancing && state == RUN ? tick + 7'd1 : tick;
+    next_period = advancing && state == RUN && last_tick ? period + 13'd1 : period;
+    next_run = (state == RUN && !(advancing && period_end)) || (state == FETCH && config_done);
+    next_consume = next_run && (state == FETCH || (next_period < 13'(rows) && !padding && !mismatch));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      advancing <= 1'b0;
+    end else begin
+      advancing <= next_run && !stall && out_room && (!next_consume || (a_available && b_available));
+    end
+  end
+
+  // job rows for a target period: the next one near the end of a period
+  logic [12:0] target;
+  logic        late;
+
+  assign late = tick[6];
+  assign target = late ? period + 13'd1 : period;
+
+  // level-0 reduce: taps are rows target-4 .. target, the last one live
+  logic        reduce0_valid;
+  logic [12:0] reduce0_row;
+  logic [4:0][2:0] reduce0_map;
+  logic [3:0]  g0_used;
+
+  always_comb begin
+    reduce0_row = (target >> 1) - 13'd1;
+    reduce0_valid = !target[0] && target >= 13'd2 && reduce0_row < height[1];
+    g0_used = '0;
+    for (int tap = 0; tap < 5; tap++) begin
+      logic [12:0] row;
+      row = reflect($signed({1'b0, target}) - 14'sd4 + 14'(tap), height[0]);
+      reduce0_map[tap] = (row == target) ? 3'd4 : 3'(row - (target - 13'd4));
+      if (reduce0_valid && row != target) begin
+        g0_used[row - (target - 13'd4)] = 1'b1;
+      end
+    end
+  end
+
+  // level-0 band: row target-4 against the level-1 rows around it
+  logic        band0_valid;
+  logic [12:0] band0_row;
+  logic [2:0][12:0] band0_taps;
+  logic [1:0][12:0] band0_rows;
+  logic [1:0]  band0_used;
+  logic [2:0][2:0] band0_map;
+
+  assign band0_row = target - 13'd4;
+  assign band0_valid = target >= 13'd4 && band0_row < height[0];
+
+  always_comb begin
+    for (int tap = 0; tap < 3; tap++) begin
+      band0_taps[tap] = reflect($signed({1'b0, band0_row >> 1}) - 14'sd1 + 14'(tap), height[1]);
+    end
+  end
+
+  anoa_tap_map #(.TAPS(3), .PORTS(2)) u_band0_map (
+    .row(band0_taps),
+    .used({1'b1, 1'b1, !band0_row[0]} & {3{band0_valid}}),
+    .live_row(reduce0_row),
+    .live_used(reduce0_valid),
+    .port_row(band0_rows),
+    .port_used(band0_used),
+    .select(band0_map)
+  );
+
+  // output lane: row target-LATENCY against the level-1 collapsed rows
+  logic        output_valid;
+  logic [12:0] output_row;
+  logic [2:0][12:0] output_taps;
+  logic [2:0][12:0] output_rows;
+  logic [2:0]  output_used;
+  logic [2:0][2:0] output_map;
+
+  assign output_row = target - 13'(LATENCY);
+  assign output_valid = target >= 13'(LATENCY) && output_row < height[0];
+
+  always_comb begin
+    for (int tap = 0; tap < 3; tap++) begin
+      output_taps[tap] = reflect($signed({1'b0, output_row >> 1}) - 14'sd1 + 14'(tap), height[1]);
+    end
+  end
+
+  anoa_tap_map #(.TAPS(3), .PORTS(3)) u_output_map (
+    .row(output_taps),
+    .used({1'b1, 1'b1, !output_row[0]} & {3{output_valid}}),
+    .live_row('0),
+    .live_used(1'b0),
+    .port_row(output_rows),
+    .port_used(output_used),
+    .select(output_map)
+  );
+
+  // shared reduce: level-1 rows into level 2 (and level-2 rows into level 3)
+  logic        reduce_valid;
+  logic        reduce_late;
+  logic [1:0]  reduce_level;
+  logic [12:0] reduce_row;
+  logic [4:0][12:0] reduce_taps;
+  logic [4:0][12:0] reduce_rows;
+  logic [4:0]  reduce_used;
+  logic [4:0][2:0] reduce_map;
+
+  always_comb begin
+    reduce_valid = 1'b0;
+    reduce_late = 1'b0;
+    reduce_level = 2'd1;
+    reduce_row = (target - 13'd7) >> 2;
+    if (target[1:0] == 2'd3 && target >= 13'd7 && reduce_row < height[2]) begin
+      reduce_valid = 1'b1;
+    end
+    if (NUM_BANDS == 4 && target[2:0] == 3'd0 && target >= 13'd16 && ((target - 13'd16) >> 3) < height[3]) begin
+      reduce_valid = 1'b1;
+      reduce_late = 1'b1;
+      reduce_level = 2'd2;
+      reduce_row = (target - 13'd16) >> 3;
+    end
+    for (int tap = 0; tap < 5; tap++) begin
+      reduce_taps[tap] = reflect($signed({1'b0, reduce_row << 1}) - 14'sd2 + 14'(tap), height[reduce_level]);
+    end
+  end
+
+  anoa_tap_map #(.TAPS(5), .PORTS(5)) u_reduce_map (
+    .row(reduce_taps),
+    .used({5{reduce_valid}}),
+    .live_row('0),
+    .live_used(1'b0),
+    .port_row(reduce_rows),
+    .port_used(reduce_used),
+    .select(reduce_map)
+  );
+
+  // shared band and collapse jobs
+  logic        band_valid;
+  logic        band_late;
+  logic [1:0]  band_job;
+  logic [1:0]  band_level;
+  logic [12:0] band_row;
+  logic        collapse_valid;
+  logic [12:0] collapse_row;
+  logic [2:0][12:0] band_taps;
+  logic [2:0][12:0] band_rows;
+  logic [2:0]  band_used;
+  logic [2:0][2:0] band_map;
+  logic [2:0][12:0] collapse_taps;
+  logic [2:0][12:0] collapse_rows;
+  logic [2:0]  collapse_used;
+  logic [2:0][2:0] collapse_map;
+
+  always_comb begin
+    band_valid = 1'b0;
+    band_late = 1'b0;
+    band_job = KIND_BAND;
+    band_level = 2'd1;
+    band_row = '0;
+    collapse_valid = 1'b0;
+    collapse_row = (target - 13'd32) >> 1;
+    if (NUM_BANDS == 4) begin
+      if (!target[0] && target >= 13'd16 && ((target - 13'd16) >> 1) < height[1]) begin
+        band_valid = 1'b1;
+        band_row = (target - 13'd16) >> 1;
+      end
+      if (target[1:0] == 2'd3 && target >= 13'd27 && ((target - 13'd27) >> 2) < height[2]) begin
+        band_valid = 1'b1;
+        band_job = KIND_FUSE;
+        band_level = 2'd2;
+        band_row = (target - 13'd27) >> 2;
+      end
+      if (target[2:0] == 3'd1 && target >= 13'd17 && ((target - 13'd17) >> 3) < height[3]) begin
+        band_valid = 1'b1;
+        band_late = 1'b1;
+        band_job = KIND_TOP;
+        band_level = 2'd3;
+        band_row = (target - 13'd17) >> 3;
+      end
+      collapse_valid = !target[0] && target >= 13'd32 && collapse_row < height[1];
+    end else begin
+      if (target[1:0] == 2'd0 && target >= 13'd8 && ((target - 13'd8) >> 2) < height[2]) begin
+        band_valid = 1'b1;
+        band_late = 1'b1;
+        band_job = KIND_TOP;
+        band_level = 2'd2;
+        band_row = (target - 13'd8) >> 2;
+      end
+      if (target[0] && target >= 13'd13 && ((target - 13'd13) >> 1) < height[1]) begin
+        band_valid = 1'b1;
+        band_job = KIND_FUSE;
+        band_level = 2'd1;
+        band_row = (target - 13'd13) >> 1;
+      end
+    end
+    for (int tap = 0; tap < 3; tap++) begin
+      band_taps[tap] = reflect($signed({1'b0, band_row >> 1}) - 14'sd1 + 14'(tap), height[band_level + 2'd1]);
+      collapse_taps[tap] = reflect($signed({1'b0, collapse_row >> 1}) - 14'sd1 + 14'(tap), height[2]);
+    end
+  end
+
+  anoa_tap_map #(.TAPS(3), .PORTS(3)) u_band_map (
+    .row(band_taps),
+    .used({1'b1, 1'b1, !band_row[0]} & {3{band_valid && band_job != KIND_TOP}}),
+    .live_row('0),
+    .live_used(1'b0),
+    .port_row(band_rows),
+    .port_used(band_used),
+    .select(band_map)
+  );
+
+  anoa_tap_map #(.TAPS(3), .PORTS(3)) u_collapse_map (
+    .row(collapse_taps),
+    .used({1'b1, 1'b1, !collapse_row[0]} & {3{collapse_valid}}),
+    .live_row('0),
+    .live_used(1'b0),
+    .port_row(collapse_rows),
+    .port_used(collapse_used),
+    .select(collapse_map)
+  );
+
+  // memory map
+  function automatic logic [7:0] source_address(input logic [1:0] level, input logic [12:0] row);
+    case (level)
+      2'd0: return 8'(SOURCE_G0_BASE_4) + 8'(row[1:0]) * 8'd11;
+      2'd1: return 8'(SOURCE_G1_BASE_4) + 8'(row[2:0]) * 8'd6;
+      2'd2: return (NUM_BANDS == 4) ? 8'(SOURCE_G2_BASE_4) + 8'(row[2:0]) * 8'd3
+                                    : 8'(SOURCE_G2_BASE_3) + 8'(row[1:0]) * 8'd3;
+      default: return 8'(SOURCE_G3_BASE_4) + 8'(row[1:0]) * 8'd2;
+    endcase
+  endfunction
+
+  function automatic logic [5:0] source_words(input logic [1:0] level);
+    case (level)
+      2'd0: return 6'd43;
+      2'd1: return 6'd22;
+      2'd2: return 6'd11;
+      default: return 6'd6;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] weight_address(input logic [1:0] level, input logic [12:0] row);
+    case (level)
+      2'd0: return 8'(WEIGHT_W0_BASE_4) + 8'(row[1:0]) * 8'd16;
+      2'd1: return 8'(WEIGHT_W1_BASE_4) + 8'(row[2:0]) * 8'd8;
+      2'd2: return (NUM_BANDS == 4) ? 8'(WEIGHT_W2_BASE_4) + 8'(row[2:0]) * 8'd4
+                                    : 8'(WEIGHT_W2_BASE_3) + 8'(row[1:0]) * 8'd4;
+      default: return 8'(WEIGHT_W3_BASE_4) + 8'(row[0]) * 8'd2;
+    endcase
+  endfunction
+
+  function automatic logic [5:0] weight_words(input logic [1:0] level);
+    return 6'd16 >> level;
+  endfunction
+
+  function automatic logic [7:0] band_address(input logic [1:0] level, input logic [12:0] row);
+    case (level)
+      2'd1: return (NUM_BANDS == 4) ? 8'(BAND_R1_BASE_4) + 8'(row[1:0]) * 8'd16
+                                    : 8'(BAND_R1_BASE_3) + 8'(row[1:0]) * 8'd16;
+      2'd2: return (NUM_BANDS == 4) ? 8'(BAND_R2_BASE_4) + 8'(row[1:0]) * 8'd8
+                                    : 8'(BAND_R2_BASE_3) + 8'(row[1:0]) * 8'd8;
+      default: return 8'(BAND_R3_BASE_4) + 8'(row[1:0]) * 8'd4;
+    endcase
+  endfunction
+
+  // ring pointers of the level-0 and level-1 blended rows
+  logic [9:0] b0_write;
+  logic [9:0] b0_read;
+  logic [8:0] b1_write;
+  logic [8:0] b1_read;
+
+  function automatic logic [9:0] b0_step(input logic [9:0] index);
+    return (index + 10'd17 >= 10'(B0_RING)) ? index + 10'd17 - 10'(B0_RING) : index + 10'd17;
+  endfunction
+
+  function automatic logic [8:0] b1_step(input logic [8:0] index);
+    return (index + 9'd22 >= 9'(B1_RING)) ? index + 9'd22 - 9'(B1_RING) : index + 9'd22;
+  endfunction
+
+  // job loads at their ticks
+  logic load_level0;
+  logic load_early;
+  logic load_late;
+  logic start_period;
+  logic start_early;
+  logic start_late;
+
+  assign load_level0 = advancing && state == RUN && tick == 7'd111;
+  assign load_early = advancing && state == RUN && tick == 7'd127;
+  assign load_late = advancing && state == RUN && tick == 7'(START_REDUCE2 - PREFETCH - 1);
+  assign start_period = advancing && state == RUN && tick == 7'd0;
+  assign start_early = advancing && state == RUN && tick == 7'(START_REDUCE1);
+  assign start_late = advancing && state == RUN && tick == 7'(START_REDUCE2);
+
+  always_comb begin
+    source_read_load = '0;
+    source_read_sram = '0;
+    source_read_address = '0;
+    source_read_words = '0;
+    weight_read_load = '0;
+    weight_read_address = '0;
+    weight_read_words = '0;
+    band_read_load = '0;
+    band_read_sram = '0;
+    band_read_address = '0;
+    band_read_words = '0;
+    source_write_load = '0;
+    source_write_sram = '0;
+    source_write_address = '0;
+    weight_write_load = '0;
+    weight_write_address = '0;
+    band_write_load = '0;
+    band_write_sram = '0;
+    band_write_address = '0;
+
+    // level-0 taps, level-1 taps of the band lane, the blended row and the collapsed taps
+    for (int port = 0; port < 4; port++) begin
+      logic [12:0] row;
+      row = target - 13'd4 + 13'(port);
+      source_read_load[port] = load_level0 && (g0_used[port] || (port == 0 && band0_valid));
+      source_read_sram[port] = row[1:0];
+      source_read_address[port] = source_address(2'd0, row);
+      source_read_words[port] = 6'd43;
+      weight_read_load[port] = source_read_load[port];
+      weight_read_address[port] = weight_address(2'd0, row);
+      weight_read_words[port] = 6'd16;
+    end
+    for (int port = 0; port < 2; port++) begin
+      source_read_load[4 + port] = load_level0 && band0_used[port];
+      source_read_sram[4 + port] = band0_rows[port][1:0];
+      source_read_address[4 + port] = source_address(2'd1, band0_rows[port]);
+      source_read_words[4 + port] = 6'd22;
+    end
+    source_read_load[6] = load_level0 && output_valid;
+    source_read_sram[6] = b0_read[1:0];
+    source_read_address[6] = 8'(B0_BASE) + 8'(b0_read >> 2);
+    source_read_words[6] = 6'd17;
+    for (int port = 0; port < 3; port++) begin
+      band_read_load[port] = load_level0 && output_used[port];
+      band_read_address[port] = band_address(2'd1, output_rows[port]);
+      band_read_words[port] = 6'd32;
+    end
+
+    // shared reduce
+    for (int port = 0; port < 5; port++) begin
+      source_read_load[11 + port] = (reduce_late ? load_late : load_early) && reduce_used[port];
+      source_read_sram[11 + port] = reduce_rows[port][1:0];
+      source_read_address[11 + port] = source_address(reduce_level, reduce_rows[port]);
+      source_read_words[11 + port] = source_words(reduce_level);
+      weight_read_load[5 + port] = source_read_load[11 + port];
+      weight_read_address[5 + port] = weight_address(reduce_level, reduce_rows[port]);
+      weight_read_words[5 + port] = weight_words(reduce_level);
+    end
+
+    // shared band: fine row, weights, coarse rows
+    source_read_load[7] = (band_late ? load_late : load_early) && band_valid;
+    source_read_sram[7] = band_row[1:0];
+    source_read_address[7] = source_address(band_level, band_row);
+    source_read_words[7] = source_words(band_level);
+    weight_read_load[4] = source_read_load[7];
+    weight_read_address[4] = weight_address(band_level, band_row);
+    weight_read_words[4] = weight_words(band_level);
+    for (int port = 0; port < 3; port++) begin
+      source_read_load[8 + port] = load_early && band_used[port];
+      source_read_sram[8 + port] = band_rows[port][1:0];
+      source_read_address[8 + port] = source_address(band_level + 2'd1, band_rows[port]);
+      source_read_words[8 + port] = source_words(band_level + 2'd1);
+    end
+
+    // shared collapse: the coarse collapsed rows and the stored level-1 band
+    for (int port = 0; port < 3; port++) begin
+      if (band_valid && band_job == KIND_FUSE) begin
+        band_read_load[3 + port] = load_early && band_used[port];
+        band_read_address[3 + port] = band_address(band_level + 2'd1, band_rows[port]);
+        band_read_words[3 + port] = 6'd32 >> band_level;
+      end else begin
+        band_read_load[3 + port] = load_early && collapse_used[port];
+        band_read_address[3 + port] = band_address(2'd2, collapse_rows[port]);
+        band_read_words[3 + port] = 6'd16;
+      end
+    end
+    band_read_load[6] = load_early && collapse_valid;
+    band_read_sram[6] = 2'(b1_read[0]);
+    band_read_address[6] = 8'(B1_BASE) + 8'(b1_read >> 1);
+    band_read_words[6] = 6'd22;
+
+    // writes of the level-0 lanes
+    source_write_load[0] = start_period && period < 13'(rows);
+    source_write_sram[0] = period[1:0];
+    source_write_address[0] = source_address(2'd0, period);
+    weight_write_load[0] = source_write_load[0];
+    weight_write_address[0] = weight_address(2'd0, period);
+    source_write_load[1] = start_period && reduce0_valid;
+    source_write_sram[1] = reduce0_row[1:0];
+    source_write_address[1] = source_address(2'd1, reduce0_row);
+    weight_write_load[1] = source_write_load[1];
+    weight_write_address[1] = weight_address(2'd1, reduce0_row);
+    source_write_load[2] = start_period && band0_valid;
+    source_write_sram[2] = b0_write[1:0];
+    source_write_address[2] = 8'(B0_BASE) + 8'(b0_write >> 2);
+
+    // writes of the shared engines
+    source_write_load[3] = (reduce_late ? start_late : start_early) && reduce_valid;
+    source_write_sram[3] = reduce_row[1:0];
+    source_write_address[3] = source_address(reduce_level + 2'd1, reduce_row);
+    weight_write_load[2] = source_write_load[3];
+    weight_write_address[2] = weight_address(reduce_level + 2'd1, reduce_row);
+    band_write_load[0] = start_early && band_valid && band_job == KIND_BAND;
+    band_write_sram[0] = 2'(b1_write[0]);
+    band_write_address[0] = 8'(B1_BASE) + 8'(b1_write >> 1);
+    if (collapse_valid) begin
+      band_write_load[1] = start_early;
+      band_write_address[1] = band_address(2'd1, collapse_row);
+    end else begin
+      band_write_load[1] = (band_late ? start_late : start_early) && band_valid && band_job != KIND_BAND;
+      band_write_address[1] = band_address(band_level, band_row);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || (state == FETCH)) begin
+      b0_write <= '0;
+      b0_read <= '0;
+      b1_write <= '0;
+      b1_read <= '0;
+    end else begin
+      if (source_write_load[2]) begin
+        b0_write <= b0_step(b0_write);
+      end
+      if (source_read_load[6]) begin
+        b0_read <= b0_step(b0_read);
+      end
+      if (band_write_load[0]) begin
+        b1_write <= b1_step(b1_write);
+      end
+      if (band_read_load[6]) begin
+        b1_read <= b1_step(b1_read);
+      end
+    end
+  end
+
+  // engine controls, taken when each job starts
+  always_ff @(posedge clk) begin
+    if (reset || state != RUN) begin
+      reduce0_active <= 1'b0;
+      band0_active <= 1'b0;
+      output_active <= 1'b0;
+    end else if (start_period) begin
+      reduce0_active <= reduce0_valid;
+      reduce0_select <= reduce0_map;
+      band0_active <= band0_valid;
+      band0_odd <= band0_row[0];
+      for (int tap = 0; tap < 3; tap++) begin
+        band0_select[tap] <= band0_map[tap][1:0];
+      end
+      output_active <= output_valid;
+      output_odd <= output_row[0];
+      output_last_row <= output_row == height[0] - 13'd1;
+      output_first_row <= output_row == 13'd0;
+      for (int tap = 0; tap < 3; tap++) begin
+        output_select[tap] <= output_map[tap][1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reduce_start <= 1'b0;
+      band_start <= 1'b0;
+      collapse_start <= 1'b0;
+    end else if (advancing) begin
+      reduce_start <= 1'b0;
+      band_start <= 1'b0;
+      collapse_start <= 1'b0;
+      if (state == RUN) begin
+        if (tick == 7'(START_REDUCE1 - 1) || tick == 7'(START_REDUCE2 - 1)) begin
+          if (reduce_valid && (reduce_late == (tick == 7'(START_REDUCE2 - 1)))) begin
+            reduce_start <= 1'b1;
+            reduce_width <= 8'd128 >> reduce_level;
+            reduce_select <= reduce_map;
+          end
+          if (band_valid && (band_late == (tick == 7'(START_REDUCE2 - 1)))) begin
+            band_start <= 1'b1;
+            band_width <= 8'd128 >> band_level;
+            band_kind <= band_job;
+            band_odd <= band_row[0];
+            for (int tap = 0; tap < 3; tap++) begin
+              band_select[tap] <= band_map[tap][1:0];
+            end
+          end
+          if (collapse_valid && tick == 7'(START_REDUCE1 - 1)) begin
+            collapse_start <= 1'b1;
+            collapse_width <= 8'd64;
+            collapse_kind <= KIND_COLLAPSE;
+            collapse_odd <= collapse_row[0];
+            for (int tap = 0; tap < 3; tap++) begin
+              collapse_select[tap] <= collapse_map[tap][1:0];
+            end
+          end
+        end
+        if (tick == 7'(START_REDUCE1 + 7) || tick == 7'(START_REDUCE2 + 7)) begin
+          if (band_valid && band_job != KIND_BAND && (band_late == (tick == 7'(START_REDUCE2 + 7)))) begin
+            collapse_start <= 1'b1;
+            collapse_width <= 8'd128 >> band_level;
+            collapse_kind <= band_job;
+            collapse_odd <= band_row[0];
+            for (int tap = 0; tap < 3; tap++) begin
+              collapse_select[tap] <= band_map[tap][1:0];
+            end
+          end
+        end
+      end
+    end
+  end
+
+endmodule

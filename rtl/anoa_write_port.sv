@@ -1,0 +1,167 @@
+module anoa_write_port #(
+  parameter int SAMPLE = 20,
+  parameter bit DENSE = 1'b0,
+  parameter int SRAMS = 4,
+  parameter bit RING = 1'b0,
+  parameter int RING_FIRST = 0,
+  parameter int RING_LAST = 255
+) (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              advance,
+  input  logic              load,
+  input  logic [1:0]        load_sram,
+  input  logic [7:0]        load_address,
+  input  logic              push,
+  input  logic              last,
+  input  logic [SAMPLE-1:0] sample,
+  output logic              request,
+  output logic [1:0]        request_sram,
+  output logic [7:0]        request_address,
+  output logic [63:0]       request_data,
+  output logic [1:0]        urgency,
+  input  logic              grant
+);
+
+  localparam int PER_WORD = 64 / SAMPLE;
+  localparam int DEPTH = 3;
+
+  // row descriptors
+  logic       pending;
+  logic [1:0] pending_sram;
+  logic [7:0] pending_address;
+  logic       open;
+  logic [1:0] sram;
+  logic [1:0] sub;
+  logic [7:0] address;
+
+  // packer
+  logic [63+SAMPLE:0] stored;
+  logic [6:0]         fill;
+  logic [63+SAMPLE:0] merged;
+  logic [6:0]         merged_fill;
+  logic               emit;
+  logic [63:0]        emitted;
+  logic [63+SAMPLE:0] next_packed;
+  logic [6:0]         next_fill;
+
+  always_comb begin
+    merged = stored | ((64 + SAMPLE)'(sample) << fill);
+    merged_fill = fill + 7'(SAMPLE);
+    emit = 1'b0;
+    emitted = merged[63:0];
+    next_packed = merged;
+    next_fill = merged_fill;
+    if (DENSE) begin
+      if (merged_fill >= 7'd64) begin
+        emit = 1'b1;
+        next_packed = merged >> 64;
+        next_fill = merged_fill - 7'd64;
+      end
+      if (last) begin
+        emit = 1'b1;
+        next_packed = '0;
+        next_fill = '0;
+      end
+    end else if (last || merged_fill == 7'(PER_WORD * SAMPLE)) begin
+      emit = 1'b1;
+      next_packed = '0;
+      next_fill = '0;
+    end
+  end
+
+  // address of the word being emitted
+  logic [1:0] word_sram;
+  logic [1:0] word_sub;
+  logic [7:0] word_address;
+  logic [1:0] step_sram;
+  logic [1:0] step_sub;
+  logic [7:0] step_address;
+
+  always_comb begin
+    word_sram = open ? sram : pending_sram;
+    word_address = open ? address : pending_address;
+    word_sub = open ? sub : 2'd0;
+    step_sram = (word_sram == 2'(SRAMS - 1)) ? 2'd0 : word_sram + 2'd1;
+    step_sub = (word_sub == 2'(SRAMS - 1)) ? 2'd0 : word_sub + 2'd1;
+    step_address = word_address;
+    if (RING) begin
+      if (word_sram == 2'(SRAMS - 1)) begin
+        step_address = (word_address == 8'(RING_LAST)) ? 8'(RING_FIRST) : word_address + 8'd1;
+      end
+    end else if (word_sub == 2'(SRAMS - 1)) begin
+      step_address = word_address + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= 1'b0;
+      open <= 1'b0;
+      stored <= '0;
+      fill <= '0;
+    end else if (advance) begin
+      if (load) begin
+        pending <= 1'b1;
+        pending_sram <= load_sram;
+        pending_address <= load_address;
+      end
+      if (push) begin
+        stored <= next_packed;
+        fill <= next_fill;
+        if (!open) begin
+          pending <= load;
+          sram <= pending_sram;
+          address <= pending_address;
+          sub <= '0;
+        end
+        open <= !last;
+        if (emit) begin
+          sram <= step_sram;
+          address <= step_address;
+          sub <= step_sub;
+        end
+      end
+    end
+  end
+
+  // word FIFO of {sram, address, data}
+  logic [DEPTH-1:0][73:0] entry;
+  logic [1:0]             count;
+  logic                   pushed;
+
+  assign pushed = push && emit;
+  assign request = count != 2'd0;
+  assign urgency = count;
+  assign request_sram = entry[0][73:72];
+  assign request_address = entry[0][71:64];
+  assign request_data = entry[0][63:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count <= '0;
+    end else if (advance) begin
+      count <= count + 2'(pushed) - 2'(grant);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int index = 0; index < DEPTH; index++) begin
+        if (grant && 32'(index) + 1 < 32'(count)) begin
+          entry[index] <= entry[index + 1];
+        end else if (pushed && 32'(index) == 32'(count) - 32'(grant)) begin
+          entry[index] <= {word_sram, word_address, emitted};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && advance && push) begin
+      no_overflow: assert (!(pushed && !grant && count == 2'(DEPTH)));
+      row_described: assert (open || pending);
+    end
+  end
+
+endmodule
