@@ -52,6 +52,8 @@ module anoa_band_buffer
     .READ_SAMPLE({8'd22, 8'd26, 8'd26, 8'd26, 8'd26, 8'd26, 8'd26}),
     .READ_DENSE(7'b1000000),
     .READ_RING(7'b1111111),
+    .READ_DEEP(7'b1000000),
+    .READ_BOOST(7'b0000000),
     .WRITE_SAMPLE({8'd26, 8'd22}),
     .WRITE_DENSE(2'b01),
     .WRITE_RING(2'b11),

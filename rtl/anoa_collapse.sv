@@ -193,6 +193,9 @@ module anoa_collapse (
   logic       odd;
   logic [2:0][1:0] select;
   logic [8:0] starts;
+  logic [7:0] fine_width;
+  logic       stored_band;
+  logic       top;
   logic [7:0] job_width;
   logic [1:0] job_kind;
   logic       job_odd;
@@ -299,10 +302,6 @@ module anoa_collapse (
   );
 
   // the next job starts while this one is still being formed: each stage keeps its own copy
-  logic [7:0] fine_width;
-  logic       stored_band;
-  logic       top;
-
   always_ff @(posedge clk) begin
     if (shared_step && starts[5]) begin
       fine_width <= width;

@@ -188,6 +188,8 @@ module anoa_expand (
   logic       odd;
   logic [2:0][1:0] select;
   logic [5:0] band_starts;
+  logic [7:0] fine_width;
+  logic       top;
 
   always_ff @(posedge clk) begin
     if (advance && band_start) begin
@@ -316,9 +318,6 @@ module anoa_expand (
   assign fine_last = fine_take && subtract_end;
 
   // the next job starts while this one is still being formed: each stage keeps its own copy
-  logic       top;
-  logic [7:0] fine_width;
-
   always_ff @(posedge clk) begin
     if (shared_step && band_starts[5]) begin
       fine_width <= width;

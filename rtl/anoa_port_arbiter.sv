@@ -4,7 +4,7 @@ module anoa_port_arbiter #(
 ) (
   input  logic [PORTS-1:0]            request,
   input  logic [PORTS-1:0][1:0]       sram,
-  input  logic [PORTS-1:0][1:0]       urgency,
+  input  logic [PORTS-1:0][2:0]       urgency,
   output logic [PORTS-1:0]            grant,
   output logic [SRAMS-1:0][PORTS-1:0] select
 );
@@ -12,10 +12,10 @@ module anoa_port_arbiter #(
   // most urgent port first, then the lowest index
   always_comb begin
     for (int target = 0; target < SRAMS; target++) begin
-      logic [1:0] best;
+      logic [2:0] best;
       logic       found;
       select[target] = '0;
-      best = 2'd0;
+      best = 3'd0;
       found = 1'b0;
       for (int port = 0; port < PORTS; port++) begin
         if (request[port] && 32'(sram[port]) == target && (!found || urgency[port] > best)) begin

@@ -6,6 +6,8 @@ module anoa_port_group #(
   parameter logic [READS-1:0][7:0] READ_SAMPLE = '0,
   parameter logic [READS-1:0] READ_DENSE = '0,
   parameter logic [READS-1:0] READ_RING = '0,
+  parameter logic [READS-1:0] READ_DEEP = '0,
+  parameter logic [READS-1:0] READ_BOOST = '0,
   parameter logic [WRITES-1:0][7:0] WRITE_SAMPLE = '0,
   parameter logic [WRITES-1:0] WRITE_DENSE = '0,
   parameter logic [WRITES-1:0] WRITE_RING = '0,
@@ -39,7 +41,7 @@ module anoa_port_group #(
 
   logic [PORTS-1:0]      request;
   logic [PORTS-1:0][1:0] target;
-  logic [PORTS-1:0][1:0] urgency;
+  logic [PORTS-1:0][2:0] urgency;
   logic [PORTS-1:0]      grant;
 
   // read ports
@@ -53,7 +55,9 @@ module anoa_port_group #(
       .SRAMS(SRAMS),
       .RING(READ_RING[port]),
       .RING_FIRST(RING_FIRST),
-      .RING_LAST(RING_LAST)
+      .RING_LAST(RING_LAST),
+      .DEPTH(READ_DEEP[port] ? 3 : 2),
+      .BOOST(READ_BOOST[port])
     ) u_port (
       .clk(clk),
       .reset(reset),

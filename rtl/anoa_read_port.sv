@@ -4,7 +4,9 @@ module anoa_read_port #(
   parameter int SRAMS = 4,
   parameter bit RING = 1'b0,
   parameter int RING_FIRST = 0,
-  parameter int RING_LAST = 255
+  parameter int RING_LAST = 255,
+  parameter int DEPTH = 3,
+  parameter bit BOOST = 1'b0
 ) (
   input  logic                   clk,
   input  logic                   reset,
@@ -16,7 +18,7 @@ module anoa_read_port #(
   output logic                   request,
   output logic [1:0]             request_sram,
   output logic [7:0]             request_address,
-  output logic [1:0]             urgency,
+  output logic [2:0]             urgency,
   input  logic                   grant,
   input  logic [SRAMS-1:0][63:0] read_data,
   input  logic                   take,
@@ -25,7 +27,6 @@ module anoa_read_port #(
 );
 
   localparam int PER_WORD = 64 / SAMPLE;
-  localparam int DEPTH = 3;
 
   // request side
   logic [5:0] words_left;
@@ -42,10 +43,11 @@ module anoa_read_port #(
   logic [7:0] next_address;
   logic [1:0] next_sub;
 
-  assign request = (words_left != 6'd0) && (outstanding != 2'd3);
+  // the emptier port goes first; the full-rate level-0 taps before all others
+  assign request = (words_left != 6'd0) && (outstanding != 2'(DEPTH));
   assign request_sram = sram;
   assign request_address = address;
-  assign urgency = 2'd3 - outstanding;
+  assign urgency = {BOOST, 2'd3 - outstanding};
   assign finishing = (words_left == 6'd0) || (words_left == 6'd1 && grant);
 
   always_comb begin
@@ -151,10 +153,15 @@ module anoa_read_port #(
   end
 
   always_comb begin
+    sample = '0;
     if (DENSE) begin
       sample = SAMPLE'(window >> offset);
     end else begin
-      sample = SAMPLE'(entry[0] >> (offset * SAMPLE));
+      for (int slot = 0; slot < PER_WORD; slot++) begin
+        if (offset == 7'(slot)) begin
+          sample = entry[0][slot * SAMPLE +: SAMPLE];
+        end
+      end
     end
   end
 

@@ -44,6 +44,8 @@ module anoa_weight_buffer (
     .READ_SAMPLE({8'd8, 8'd8, 8'd8, 8'd8, 8'd8, 8'd8, 8'd8, 8'd8, 8'd8, 8'd8}),
     .READ_DENSE(10'b0000000000),
     .READ_RING(10'b0000000000),
+    .READ_DEEP(10'b1111101111),
+    .READ_BOOST(10'b0000000000),
     .WRITE_SAMPLE({8'd8, 8'd8, 8'd8}),
     .WRITE_DENSE(3'b000),
     .WRITE_RING(3'b000)

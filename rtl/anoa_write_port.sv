@@ -19,7 +19,7 @@ module anoa_write_port #(
   output logic [1:0]        request_sram,
   output logic [7:0]        request_address,
   output logic [63:0]       request_data,
-  output logic [1:0]        urgency,
+  output logic [2:0]        urgency,
   input  logic              grant
 );
 
@@ -42,7 +42,7 @@ module anoa_write_port #(
   logic [6:0]         merged_fill;
   logic               emit;
   logic [63:0]        emitted;
-  logic [63+SAMPLE:0] next_packed;
+  logic [63+SAMPLE:0] next_stored;
   logic [6:0]         next_fill;
 
   always_comb begin
@@ -50,23 +50,33 @@ module anoa_write_port #(
     merged_fill = fill + 7'(SAMPLE);
     emit = 1'b0;
     emitted = merged[63:0];
-    next_packed = merged;
+    next_stored = merged;
     next_fill = merged_fill;
     if (DENSE) begin
       if (merged_fill >= 7'd64) begin
         emit = 1'b1;
-        next_packed = merged >> 64;
+        next_stored = merged >> 64;
         next_fill = merged_fill - 7'd64;
       end
       if (last) begin
         emit = 1'b1;
-        next_packed = '0;
+        next_stored = '0;
         next_fill = '0;
       end
-    end else if (last || merged_fill == 7'(PER_WORD * SAMPLE)) begin
-      emit = 1'b1;
-      next_packed = '0;
-      next_fill = '0;
+    end else begin
+      // fixed slots: no shifter, and a partly filled last word keeps stale slots nobody reads
+      merged = stored;
+      for (int slot = 0; slot < PER_WORD; slot++) begin
+        if (fill == 7'(slot * SAMPLE)) begin
+          merged[slot * SAMPLE +: SAMPLE] = sample;
+        end
+      end
+      emitted = merged[63:0];
+      next_stored = merged;
+      if (last || merged_fill == 7'(PER_WORD * SAMPLE)) begin
+        emit = 1'b1;
+        next_fill = '0;
+      end
     end
   end
 
@@ -107,7 +117,7 @@ module anoa_write_port #(
         pending_address <= load_address;
       end
       if (push) begin
-        stored <= next_packed;
+        stored <= next_stored;
         fill <= next_fill;
         if (!open) begin
           pending <= load;
@@ -132,7 +142,7 @@ module anoa_write_port #(
 
   assign pushed = push && emit;
   assign request = count != 2'd0;
-  assign urgency = count;
+  assign urgency = {1'b0, count};
   assign request_sram = entry[0][73:72];
   assign request_address = entry[0][71:64];
   assign request_data = entry[0][63:0];

@@ -17,12 +17,26 @@ import sys
 PERIOD = 128
 WORDS = 256
 PREFETCH = 16
+SHARED_PREFETCH = 16
 
 # lane latencies in ticks, as built in the RTL
 REDUCE_LATENCY = 7
 EXPAND_LATENCY = 8
 BLEND_LATENCY = 3
 FIFO_DEPTH = 3
+# ports with the deeper FIFO: the full-rate level-0 taps; every other read port holds two words
+DEEP_PORTS = {("a", "g0_tap0"), ("a", "g0_tap1"), ("a", "g0_tap2"), ("a", "g0_tap3"),
+              ("b", "g0_tap0"), ("b", "g0_tap1"), ("b", "g0_tap2"), ("b", "g0_tap3")}
+
+
+def boosted(group, port):
+    return (group, port) in DEEP_PORTS
+
+
+def depth(group, port):
+    if boosted(group, port) or port.startswith(("red_tap", "w0_tap")) or port in ("b0_out", "coll_band"):
+        return FIFO_DEPTH
+    return 2
 READ_LATENCY = 3
 STEP = 2
 START = {"reduce1": 16, "reduce2": 48, "top3": 48, "fuse2": 16, "band1": 16, "collapse1": 16,
@@ -194,7 +208,7 @@ class Stream:
         self.kind = kind
         self.job = job
         self.period = period
-        self.gate = PERIOD * period + START.get(job, 0) - PREFETCH
+        self.gate = PERIOD * period + START.get(job, 0) - (SHARED_PREFETCH if job in START else PREFETCH)
         self.words = []
 
     def add(self, target, key, first, last):
@@ -489,9 +503,9 @@ def simulate(stripe, errors, record):
                         continue
                     while released[key] < index and flat[key][released[key]][1][3] < tick:
                         released[key] += 1
-                    if index - released[key] >= FIFO_DEPTH:
+                    if index - released[key] >= depth(*key):
                         continue
-                    level = FIFO_DEPTH - (index - released[key])
+                    level = FIFO_DEPTH - (index - released[key]) + (4 if boosted(*key) else 0)
                 else:
                     if tick <= first:
                         continue
@@ -600,6 +614,7 @@ def emit_package(path):
     for name, value in sorted(START.items()):
         lines.append("  localparam int START_%s = %d;" % (name.upper(), value))
     lines.append("  localparam int PREFETCH = %d;" % PREFETCH)
+    lines.append("  localparam int SHARED_PREFETCH = %d;" % SHARED_PREFETCH)
     lines.append("  localparam int FIFO_DEPTH = %d;" % FIFO_DEPTH)
     lines.append("  localparam int REDUCE_LATENCY = %d;" % REDUCE_LATENCY)
     lines.append("  localparam int EXPAND_LATENCY = %d;" % EXPAND_LATENCY)

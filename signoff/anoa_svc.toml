@@ -1,0 +1,46 @@
+include = "signoff/anoa_svc.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# functional operation
+[[mode]]
+name = "func"
+sdc = ["constraints/anoa_svc_func.sdc"]
+
+# scan shift at 100 MHz on both clocks
+[[mode]]
+name = "shift"
+sdc = ["constraints/anoa_svc_shift.sdc"]
+
+# both reset pins reach only their two-stage synchronisers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronised in its own domain"
+
+# request and acknowledge of the configuration and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.config_req", "u_cfg.config_ack", "u_cfg.status_req", "u_cfg.status_ack"]
+reason = "four-phase handshake levels, each through a two-stage synchroniser"
+
+# data held stable while a request is up, sampled when the synchronised handshake says so
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.ring_config_hold", "u_cfg.core_status_hold"]
+reason = "configuration image and status held in their hold registers for the whole handshake"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped and stitched by the flow after synthesis"
