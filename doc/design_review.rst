@@ -37,8 +37,8 @@ the first full sign-off pass, because they need the routed layout.
      - Two reads followed by a stall overwrite the first word in the tap register before it is used, in every SRAM.
        ``fakeram_256x64`` gives X after a cycle with ``ce_in`` low, so the word cannot be read again later.
      - high
-     - The SRAM pin registers keep the last access while the pipeline is stalled, so the SRAM repeats it and
-       ``rd_out`` holds its value until the tap register takes it.
+     - Each SRAM access happens once, in an advancing cycle, and a 64-bit hold register in the SRAM wrapper takes
+       ``rd_out`` in the cycle after it; the read port takes the hold register at the next advance.
      - Bench runs ``stall_phase`` (a stall in each cycle after a read of each SRAM) and ``backpressure``
    * - DR5
      - Both input readies came from one stall term. A gap of ten cycles on B overflows A's FIFO, and a stripe that

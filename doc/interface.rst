@@ -482,8 +482,9 @@ Concurrent requests
      - Events not yet taken by the ring side are lost. ``STRIPE_COUNT`` can show the count from before the reset once
        more before it shows 0.
    * - ``ring_rst_n`` during a status transfer
-     - Events already taken by the ring side are cleared with ``STATUS``. Events still held by the core are set in
-       ``STATUS`` after the reset.
+     - The transfer that the core requested before the ring side left reset is acknowledged and dropped, so its
+       events and its count do not reach the cleared registers. Events that occur after it are reported by the next
+       transfer.
    * - A reset and a transfer on its ports
      - The transfer can complete only inside the three-edge window of `Resets`_, and an input beat taken in it is
        discarded.

@@ -158,12 +158,11 @@ Units
      - ``fakeram_256x64``, ``ICGx1_ASAP7_75t_R`` and the two-stage synchronizer
 
 The level-0 filters of both sources and of the weight run at one pixel a cycle. Each coarser level has a quarter of
-the pixels of the level above, so one shared engine of each kind serves all coarser levels of A, B and W. The shared
-engines take their turns from the slot table of the sequencer, and no unit arbitrates. The sequencer runs one row
-period of 128 cycles for each source row. Every level-0 row r is formed in period r+4, and the odd rows wait one
-more period in the G0 row buffers, read before they are overwritten. Every shared job reads only rows written in an
-earlier period. The periods, the output latency D0 and the period classes are given in section "Schedule and memory
-map", which is generated with the slot table.
+the pixels of the level above, so one shared engine of each kind serves all coarser levels of A, B and W at one
+column every second cycle. The engines take fixed turns: each job has a fixed period and start cycle, given in
+section "Schedule and memory map". The sequencer runs one row period of 128 cycles for each source row. Every
+level-0 row r is formed in period r+4, and the odd rows wait one more period in the G0 row buffers, read before they
+are overwritten. Every shared job reads only rows written in an earlier period.
 
 .. list-table::
    :header-rows: 1
@@ -183,26 +182,22 @@ map", which is generated with the slot table.
      - Weight pyramid
    * - C0 and C1
      - ``u_band.u_sram_0``, ``u_band.u_sram_1``
-     - Coarser blended bands and partial collapse results
+     - B1, the blended level-1 band, and the collapsed rows R1 to R3
 
-Each SRAM does one access a cycle, a read or a write. Rows of every level rotate over the four SRAMs of a source
-(row j in SRAM j mod 4), so the four stored taps of a five-row filter come from four SRAMs in one cycle and the
-fifth tap is the live row. B0, the level-0 blended band, waits longest for its coarser levels, and its rows for the
-96 output columns do not fit the 32 kbit of the two band SRAMs. It is therefore kept in the source groups and each
-B0 row is spread over all four SRAMs of its group, because the SRAM that takes the live row's write cannot take B0
-traffic as well. The slot-table generator (``scripts/slot_table.py``) places every access of every period class
-and fails when any SRAM exceeds 128 accesses in a period or 256 words, at 3 and at 4 bands. The SRAM wrapper
-asserts in simulation that no two requests meet in one cycle (assertion ``one_access``).
+Each SRAM does one access a cycle, a read or a write. Word w of a Gaussian row r lies in SRAM (w + r) mod 4 of its
+group, so the four stored taps of a five-row filter meet four different SRAMs at every word, and each SRAM carries a
+quarter of every row. B0, the level-0 blended band, waits longest for its coarser levels, and its rows for the 96
+output columns do not fit the 32 kbit of the two band SRAMs. It is therefore kept in the source groups, packed densely
+(11-bit samples across word boundaries, 17 words a row) in a ring of words spread over the four SRAMs of its group.
+The SRAM wrapper asserts in simulation that no two requests meet in one cycle (assertion ``one_access``).
 
-All SRAM inputs come from pin registers in the wrapper beside the macro pins. ``fakeram_256x64`` drives X on
-``rd_out`` after a cycle with ``ce_in`` low, so a read cannot simply wait through a stall. The pin registers load
-a new access only when the pipeline advances and otherwise keep the last one, which the SRAM repeats (a repeated
-write rewrites the same word). ``rd_out`` therefore keeps its value until the tap register takes it at the next
-advance.
+All SRAM inputs come from pin registers in the wrapper beside the macro pins, loaded when the pipeline advances;
+``ce_in`` is the pin register's enable gated by the advance, so each access happens once. ``fakeram_256x64`` drives X
+on ``rd_out`` after a cycle with ``ce_in`` low, so a read cannot wait through a stall: a 64-bit hold register in the
+wrapper takes ``rd_out`` in the cycle after each access, and the read port takes the hold register when the next
+advance comes after a stall.
 
-The cell count at four bands is about 50,000 (estimate until the first synthesis). The expected shares are line
-buffers and SRAM interfaces 12k, reduce 12k, expand 6k, blend 4k, collapse 5k, sequencer 3k, streams 3k, and ring
-and crossings 2k (estimates).
+The cell counts of the first synthesis are given in section "Schedule and memory map".
 
 Flow control and throughput
 ---------------------------
@@ -298,6 +293,97 @@ flop can be metastable after a capture and would drive ``scan_out`` directly.
 Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``anoa_clock_gate``, one gate for each pipeline group, driven by
 the stall register of its region. The SE pin of every gate is tied to ``scan_en``, so all gates are open during
 shift.
+
+Schedule and memory map
+-----------------------
+
+Periods are counted from the first row of a stripe. The jobs of a stripe of H rows run in these periods, where a
+row index past the bottom of its level is reflected and a job whose own row lies outside its level is skipped.
+
+.. list-table:: Jobs at four bands
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Job
+     - Period
+     - Start cycle
+     - Engine
+   * - level-1 row G1(j)
+     - 2j + 2
+     - 1
+     - level-0 reduce
+   * - level-0 band and blend B0(r)
+     - r + 4
+     - 8
+     - level-0 band lane
+   * - G2(i)
+     - 4i + 7
+     - 16
+     - shared reduce
+   * - G3(h)
+     - 8h + 16
+     - 48
+     - shared reduce
+   * - top blend R3(h)
+     - 8h + 17
+     - 48
+     - shared band, then shared collapse
+   * - level-2 band and collapse R2(i)
+     - 4i + 27
+     - 16
+     - shared band, then shared collapse
+   * - level-1 band B1(m)
+     - 2m + 16
+     - 16
+     - shared band
+   * - level-1 collapse R1(m)
+     - 2m + 32
+     - 16
+     - shared collapse
+   * - output row r
+     - r + 35
+     - 8
+     - output lane
+
+At three bands the coarsest level is 2: G2(i) in period 4i + 7, the top blend R2(i) in 4i + 8 from cycle 48, the
+fused level-1 band and collapse R1(m) in 2m + 13, and output row r in r + 16. The output latency D0 is therefore 35
+row periods at four bands and 16 at three, and a stripe takes H + D0 periods and 48 cycles. Each engine has at most
+one job in a period. The shared engines take one column every second cycle, so a 64-column job spans the whole
+period, and each pipeline stage keeps its own copy of the job's width and kind while the next job starts.
+
+The line buffers have one port for each row stream: a read port with a FIFO of two or three words that unpacks
+samples as the engine takes them, and a write port that packs samples into a FIFO of three words with their
+addresses. At every cycle each SRAM serves one requesting port: the one with the fewest words in hand (a read) or
+the most words waiting (a write), the full-rate level-0 source taps before all others, and the lower port number on
+a tie. Read ports start a job 16 cycles before its first column.
+
+``scripts/slot_table.py`` models these ports and this arbitration cycle by cycle over whole stripes of 16 to 48, 64,
+100, 131 and 257 rows at three and four bands. It fails when a word arrives after its first use, a FIFO would
+overflow, a read finds another row's word (read before write, or overwritten), an engine has two jobs in one period,
+a job reads a row written in its own period, an SRAM needs more than 128 accesses in a period, or a group needs more
+than 256 words. Run on the schedule that the design review rejected (``--rejected``) it fails on all of these. With
+``--emit`` it writes ``rtl/anoa_schedule_pkg.sv`` and the steady-state access tables ``doc/generated/slot_table_3.csv``
+and ``doc/generated/slot_table_4.csv``, one line for each cycle of each period class with the port served by each
+SRAM.
+
+.. list-table:: Memory map in words of each SRAM (four bands; three bands in parentheses)
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Group
+     - Regions
+     - Words used
+   * - A and B
+     - G0 4 rows of 11, G1 8 of 6, G2 8 (4) of 3, G3 4 of 2, B0 ring of 132 (68)
+     - 256 (172) of 256
+   * - W
+     - W0 4 rows of 16, W1 8 of 8, W2 8 (4) of 4, W3 2 of 2
+     - 164 (144) of 256
+   * - C0 and C1
+     - B1 ring of 99 (none), R1 4 rows of 16, R2 4 of 8, R3 4 of 4
+     - 211 (96) of 256
+
+The generator reports a peak demand of 118 accesses in a period of 128 at four bands and 92 at three.
 
 Floorplan
 ---------

@@ -151,16 +151,29 @@ module anoa_cfg_cdc (
     end
   end
 
-  // status, ring side
+  // status, ring side; a transfer already requested when the ring reset ends
+  // carries a count and events from before that reset, so it is acknowledged and dropped
+  logic       status_stale;
+  logic [1:0] ring_settle;
+
   assign status_sample = status_req_synced && !status_ack;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       status_ack <= 1'b0;
       ring_status_update <= 1'b0;
+      status_stale <= 1'b1;
+      ring_settle <= '0;
     end else begin
       status_ack <= status_req_synced;
-      ring_status_update <= status_sample;
+      ring_status_update <= status_sample && !status_stale;
+      if (ring_settle != 2'd3) begin
+        ring_settle <= ring_settle + 2'd1;
+      end
+      // the synchroniser shows the core's request only two cycles after the reset
+      if ((ring_settle == 2'd3 && !status_req_synced) || status_sample) begin
+        status_stale <= 1'b0;
+      end
     end
   end
 

@@ -117,17 +117,31 @@ module anoa_read_port #(
     end
   end
 
-  // word FIFO, entry 0 is the head
+  // word FIFO: entries load in turn, the head and the word after it are read by pointer
   logic [DEPTH-1:0][63:0] entry;
   logic [1:0]             count;
   logic [1:0]             pops;
+  logic [1:0]             head;
+  logic [1:0]             second;
+  logic [1:0]             tail;
   logic [63:0]            returned;
+  logic [63:0]            head_word;
+  logic [63:0]            second_word;
   logic [6:0]             offset;
   logic [6:0]             next_offset;
   logic [127:0]           window;
 
+  function automatic logic [1:0] step(input logic [1:0] index, input logic [1:0] amount);
+    logic [2:0] sum;
+    sum = 3'(index) + 3'(amount);
+    return (sum >= 3'(DEPTH)) ? 2'(sum - 3'(DEPTH)) : 2'(sum);
+  endfunction
+
   assign returned = read_data[return_sram_2];
-  assign window = {entry[1], entry[0]};
+  assign second = step(head, 2'd1);
+  assign head_word = entry[head];
+  assign second_word = entry[second];
+  assign window = {second_word, head_word};
 
   always_comb begin
     pops = 2'd0;
@@ -159,7 +173,7 @@ module anoa_read_port #(
     end else begin
       for (int slot = 0; slot < PER_WORD; slot++) begin
         if (offset == 7'(slot)) begin
-          sample = entry[0][slot * SAMPLE +: SAMPLE];
+          sample = head_word[slot * SAMPLE +: SAMPLE];
         end
       end
     end
@@ -170,21 +184,23 @@ module anoa_read_port #(
       count <= '0;
       offset <= '0;
       outstanding <= '0;
+      head <= '0;
+      tail <= '0;
     end else if (advance) begin
       count <= count + 2'(return_2) - pops;
       offset <= next_offset;
       outstanding <= outstanding + 2'(grant) - pops;
+      head <= step(head, pops);
+      if (return_2) begin
+        tail <= step(tail, 2'd1);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        if (32'(index) + 32'(pops) < 32'(count)) begin
-          entry[index] <= entry[index + 32'(pops)];
-        end else if (return_2 && 32'(index) == 32'(count) - 32'(pops)) begin
-          entry[index] <= returned;
-        end
+    for (int index = 0; index < DEPTH; index++) begin
+      if (advance && return_2 && tail == 2'(index)) begin
+        entry[index] <= returned;
       end
     end
   end

@@ -42,6 +42,7 @@ package anoa_schedule_pkg;
   localparam int START_TOP2 = 48;
   localparam int START_TOP3 = 48;
   localparam int PREFETCH = 16;
+  localparam int SHARED_PREFETCH = 16;
   localparam int FIFO_DEPTH = 3;
   localparam int REDUCE_LATENCY = 7;
   localparam int EXPAND_LATENCY = 8;

@@ -131,8 +131,9 @@ module anoa_svc #(
     .ring_stripe_rows(ring_rows), .ring_status_update(ring_status_update),
     .ring_status_events(ring_status_events), .ring_stripe_count(ring_stripe_count));
 
+  // the node's output register is the ring port, so it takes the first reset
   anoa_ring_node #(.NODE_ID(RING_NODE_ID), .NUM_BANDS(NUM_BANDS)) u_ring (
-    .ring_clk(ring_clk), .ring_reset(ring_reset),
+    .ring_clk(ring_clk), .ring_reset(ring_port_reset),
     .ring_in_valid(ring_in_valid), .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid), .ring_out_data(ring_out_data),
     .stripe_rows(ring_rows),

@@ -135,34 +135,44 @@ module anoa_write_port #(
     end
   end
 
-  // word FIFO of {sram, address, data}
+  // word FIFO of {sram, address, data}, loaded in turn and read at its head
   logic [DEPTH-1:0][73:0] entry;
   logic [1:0]             count;
+  logic [1:0]             head;
+  logic [1:0]             tail;
   logic                   pushed;
+
+  function automatic logic [1:0] step(input logic [1:0] index);
+    return (index == 2'(DEPTH - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
 
   assign pushed = push && emit;
   assign request = count != 2'd0;
   assign urgency = {1'b0, count};
-  assign request_sram = entry[0][73:72];
-  assign request_address = entry[0][71:64];
-  assign request_data = entry[0][63:0];
+  assign request_sram = entry[head][73:72];
+  assign request_address = entry[head][71:64];
+  assign request_data = entry[head][63:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= '0;
+      head <= '0;
+      tail <= '0;
     end else if (advance) begin
       count <= count + 2'(pushed) - 2'(grant);
+      if (grant) begin
+        head <= step(head);
+      end
+      if (pushed) begin
+        tail <= step(tail);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int index = 0; index < DEPTH; index++) begin
-        if (grant && 32'(index) + 1 < 32'(count)) begin
-          entry[index] <= entry[index + 1];
-        end else if (pushed && 32'(index) == 32'(count) - 32'(grant)) begin
-          entry[index] <= {word_sram, word_address, emitted};
-        end
+    for (int index = 0; index < DEPTH; index++) begin
+      if (advance && pushed && tail == 2'(index)) begin
+        entry[index] <= {word_sram, word_address, emitted};
       end
     end
   end

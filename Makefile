@@ -1,0 +1,24 @@
+.DEFAULT_GOAL := ci
+
+include flow/Makefile
+
+SIGNOFF_CHECKS ?= lock,design,bench
+
+.PHONY: ci check-model check-schedule check-signoff
+
+# the test command of every landing
+ci: check-model check-schedule check-signoff ci-place ci-early
+
+check-model:
+	python3 model/check_model.py
+
+# the generator must pass the built schedule and reject the one the design review rejected
+check-schedule:
+	mkdir -p build
+	python3 scripts/slot_table.py --rows 16 17 18 21 33 64
+	if python3 scripts/slot_table.py --rejected --rows 40 > build/rejected_schedule.log; then \
+	    echo "the rejected schedule passed the slot-table check"; exit 1; fi
+	grep -q "needs .* accesses in period" build/rejected_schedule.log
+
+check-signoff:
+	signoff run signoff/anoa_svc.toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci
