@@ -52,7 +52,7 @@ module anoa_band_buffer
     .READ_SAMPLE({8'd22, 8'd26, 8'd26, 8'd26, 8'd26, 8'd26, 8'd26}),
     .READ_DENSE(7'b1000000),
     .READ_RING(7'b1111111),
-    .READ_DEEP(7'b1000000),
+    .READ_DEEP(7'b1000111),
     .READ_BOOST(7'b0000000),
     .WRITE_SAMPLE({8'd26, 8'd22}),
     .WRITE_DENSE(2'b01),
@@ -61,6 +61,9 @@ module anoa_band_buffer
     .RING_LAST(B1_LAST)
   ) u_ports (
     .clk(port_clk),
+    .word_clk(clk),
+    .test_enable(test_enable),
+    .tick(advance),
     .reset(reset),
     .advance(1'b1),
     .read_load(read_load),
@@ -84,10 +87,10 @@ module anoa_band_buffer
   );
 
   anoa_sram #(.PORTS(PORTS)) u_sram_0 (
-    .clk(clk), .reset(reset), .advance(advance), .request(sram_request[0]), .write(sram_write),
+    .clk(clk), .reset(reset), .advance(advance), .test_enable(test_enable), .request(sram_request[0]), .write(sram_write),
     .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[0]));
   anoa_sram #(.PORTS(PORTS)) u_sram_1 (
-    .clk(clk), .reset(reset), .advance(advance), .request(sram_request[1]), .write(sram_write),
+    .clk(clk), .reset(reset), .advance(advance), .test_enable(test_enable), .request(sram_request[1]), .write(sram_write),
     .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[1]));
 
 endmodule

@@ -63,6 +63,26 @@ module anoa_collapse (
     .gated_clk(shared_clk)
   );
 
+  // the expand windows shift only on coarse columns
+  logic level0_clk_window;
+  logic shared_clk_window;
+  logic coarse0_shift;
+  logic coarse_shift;
+
+  anoa_clock_gate u_gate_level0_window (
+    .clk(clk),
+    .enable(coarse0_shift),
+    .test_enable(test_enable),
+    .gated_clk(level0_clk_window)
+  );
+
+  anoa_clock_gate u_gate_shared_window (
+    .clk(clk),
+    .enable(coarse_shift),
+    .test_enable(test_enable),
+    .gated_clk(shared_clk_window)
+  );
+
   // output lane
   logic       coarse0_active;
   logic [7:0] coarse0_count;
@@ -110,6 +130,7 @@ module anoa_collapse (
 
   // the window keeps shifting past the row, so that its right edge is formed in step
   assign coarse0_strobe = coarse0_active && !coarse0_count[0];
+  assign coarse0_shift = advance && coarse0_strobe;
   assign coarse0_read = coarse0_strobe && coarse0_count <= 8'd126;
   assign coarse0_end = coarse0_count == 8'd126;
   assign level1_last = coarse0_read && coarse0_end;
@@ -137,10 +158,10 @@ module anoa_collapse (
   logic signed [12:0] expand0_c;
 
   anoa_expand_lane #(.BITS(12), .CHROMA(1'b0)) u_level0_y (
-    .clk(level0_clk), .strobe(coarse0_strobe), .tap(taps0_y), .odd_row(coarse0_odd),
+    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_y), .odd_row(coarse0_odd),
     .column(fine0_column), .width(8'd128), .result(expand0_y));
   anoa_expand_lane #(.BITS(12), .CHROMA(1'b1)) u_level0_c (
-    .clk(level0_clk), .strobe(coarse0_strobe), .tap(taps0_c), .odd_row(coarse0_odd),
+    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_c), .odd_row(coarse0_odd),
     .column(fine0_column), .width(8'd128), .result(expand0_c));
 
   // output columns 16 .. 111: blended level 0 read at ticks 32 .. 127, pixels at 34 .. 129
@@ -254,6 +275,7 @@ module anoa_collapse (
   logic coarse_read;
 
   assign coarse_strobe = coarse_active && !tick[0] && !coarse_count[0];
+  assign coarse_shift = shared_step && coarse_strobe;
   assign coarse_read = coarse_strobe && coarse_count <= job_width - 8'd2;
   assign coarse_end = coarse_count == job_width - 8'd2;
   assign coarse_last = coarse_read && coarse_end;
@@ -281,10 +303,10 @@ module anoa_collapse (
   logic signed [12:0] expand_c;
 
   anoa_expand_lane #(.BITS(12), .CHROMA(1'b0)) u_shared_y (
-    .clk(shared_clk), .strobe(coarse_strobe), .tap(taps_y), .odd_row(job_odd),
+    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_y), .odd_row(job_odd),
     .column(fine_column), .width(fine_width), .result(expand_y));
   anoa_expand_lane #(.BITS(12), .CHROMA(1'b1)) u_shared_c (
-    .clk(shared_clk), .strobe(coarse_strobe), .tap(taps_c), .odd_row(job_odd),
+    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_c), .odd_row(job_odd),
     .column(fine_column), .width(fine_width), .result(expand_c));
 
   logic       band_active;

@@ -64,6 +64,26 @@ module anoa_expand (
     .gated_clk(shared_clk)
   );
 
+  // the expand windows shift only on coarse columns
+  logic level0_clk_window;
+  logic shared_clk_window;
+  logic coarse0_shift;
+  logic coarse_shift;
+
+  anoa_clock_gate u_gate_level0_window (
+    .clk(clk),
+    .enable(coarse0_shift),
+    .test_enable(test_enable),
+    .gated_clk(level0_clk_window)
+  );
+
+  anoa_clock_gate u_gate_shared_window (
+    .clk(clk),
+    .enable(coarse_shift),
+    .test_enable(test_enable),
+    .gated_clk(shared_clk_window)
+  );
+
   // level 0: coarse columns at ticks 8, 10 .. 134, fine columns formed from tick 14
   logic       coarse0_active;
   logic [7:0] coarse0_count;
@@ -110,6 +130,7 @@ module anoa_expand (
 
   // the window keeps shifting past the row, so that its right edge is formed in step
   assign coarse0_strobe = coarse0_active && !coarse0_count[0];
+  assign coarse0_shift = advance && coarse0_strobe;
   assign coarse0_read = coarse0_strobe && coarse0_count <= 8'd126;
   assign coarse0_end = coarse0_count == 8'd126;
   assign coarse0_select = (tick == 7'd8) ? band0_select : select0;
@@ -150,16 +171,16 @@ module anoa_expand (
   logic signed [10:0] expand0_bc;
 
   anoa_expand_lane #(.BITS(10), .CHROMA(1'b0)) u_level0_ay (
-    .clk(level0_clk), .strobe(coarse0_strobe), .tap(taps0_ay), .odd_row(coarse0_odd),
+    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_ay), .odd_row(coarse0_odd),
     .column(fine0_column), .width(8'd128), .result(expand0_ay));
   anoa_expand_lane #(.BITS(10), .CHROMA(1'b1)) u_level0_ac (
-    .clk(level0_clk), .strobe(coarse0_strobe), .tap(taps0_ac), .odd_row(coarse0_odd),
+    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_ac), .odd_row(coarse0_odd),
     .column(fine0_column), .width(8'd128), .result(expand0_ac));
   anoa_expand_lane #(.BITS(10), .CHROMA(1'b0)) u_level0_by (
-    .clk(level0_clk), .strobe(coarse0_strobe), .tap(taps0_by), .odd_row(coarse0_odd),
+    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_by), .odd_row(coarse0_odd),
     .column(fine0_column), .width(8'd128), .result(expand0_by));
   anoa_expand_lane #(.BITS(10), .CHROMA(1'b1)) u_level0_bc (
-    .clk(level0_clk), .strobe(coarse0_strobe), .tap(taps0_bc), .odd_row(coarse0_odd),
+    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_bc), .odd_row(coarse0_odd),
     .column(fine0_column), .width(8'd128), .result(expand0_bc));
 
   // the fine level-0 row waits 15 ticks for its expanded level 1
@@ -244,6 +265,7 @@ module anoa_expand (
   logic coarse_read;
 
   assign coarse_strobe = coarse_active && !tick[0] && !coarse_count[0];
+  assign coarse_shift = shared_step && coarse_strobe;
   assign coarse_read = coarse_strobe && coarse_count <= job_width - 8'd2;
   assign coarse_end = coarse_count == job_width - 8'd2;
   assign coarse_last = coarse_read && coarse_end;
@@ -277,16 +299,16 @@ module anoa_expand (
   logic signed [10:0] expand_bc;
 
   anoa_expand_lane #(.BITS(10), .CHROMA(1'b0)) u_shared_ay (
-    .clk(shared_clk), .strobe(coarse_strobe), .tap(taps_ay), .odd_row(job_odd),
+    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_ay), .odd_row(job_odd),
     .column(fine_column), .width(fine_width), .result(expand_ay));
   anoa_expand_lane #(.BITS(10), .CHROMA(1'b1)) u_shared_ac (
-    .clk(shared_clk), .strobe(coarse_strobe), .tap(taps_ac), .odd_row(job_odd),
+    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_ac), .odd_row(job_odd),
     .column(fine_column), .width(fine_width), .result(expand_ac));
   anoa_expand_lane #(.BITS(10), .CHROMA(1'b0)) u_shared_by (
-    .clk(shared_clk), .strobe(coarse_strobe), .tap(taps_by), .odd_row(job_odd),
+    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_by), .odd_row(job_odd),
     .column(fine_column), .width(fine_width), .result(expand_by));
   anoa_expand_lane #(.BITS(10), .CHROMA(1'b1)) u_shared_bc (
-    .clk(shared_clk), .strobe(coarse_strobe), .tap(taps_bc), .odd_row(job_odd),
+    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_bc), .odd_row(job_odd),
     .column(fine_column), .width(fine_width), .result(expand_bc));
 
   // the fine row is read as its expanded coarse row arrives, two steps after formation

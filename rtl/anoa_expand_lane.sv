@@ -3,7 +3,7 @@ module anoa_expand_lane #(
   parameter bit CHROMA = 1'b0
 ) (
   input  logic                        clk,
-  input  logic                        strobe,
+  input  logic                        window_clk,
   input  logic signed [2:0][BITS:0]   tap,
   input  logic                        odd_row,
   input  logic [7:0]                  column,
@@ -27,10 +27,9 @@ module anoa_expand_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (strobe) begin
-      window <= {window[4:0], next_vertical};
-    end
+  // the window shifts once for each coarse column, on its own gated clock
+  always_ff @(posedge window_clk) begin
+    window <= {window[4:0], next_vertical};
   end
 
   // window positions of the horizontal taps for the fine column being formed

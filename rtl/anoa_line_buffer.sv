@@ -53,8 +53,8 @@ module anoa_line_buffer
     .READ_SAMPLE({8'd20, 8'd20, 8'd20, 8'd20, 8'd20, 8'd20, 8'd20, 8'd20, 8'd20, 8'd11, 8'd20, 8'd20, 8'd20, 8'd20, 8'd20, 8'd20}),
     .READ_DENSE(16'b0000000001000000),
     .READ_RING(16'b0000000001000000),
-    .READ_DEEP(16'b1111100001001111),
-    .READ_BOOST(16'b0000000000001111),
+    .READ_DEEP(16'b1111100011111111),
+    .READ_BOOST(16'b0000000000111111),
     .WRITE_SAMPLE({8'd20, 8'd11, 8'd20, 8'd20}),
     .WRITE_DENSE(4'b0100),
     .WRITE_RING(4'b0100),
@@ -62,6 +62,9 @@ module anoa_line_buffer
     .RING_LAST(B0_BASE + B0_RING / 4 - 1)
   ) u_ports (
     .clk(port_clk),
+    .word_clk(clk),
+    .test_enable(test_enable),
+    .tick(advance),
     .reset(reset),
     .advance(1'b1),
     .read_load(read_load),
@@ -85,16 +88,16 @@ module anoa_line_buffer
   );
 
   anoa_sram #(.PORTS(PORTS)) u_sram_0 (
-    .clk(clk), .reset(reset), .advance(advance), .request(sram_request[0]), .write(sram_write),
+    .clk(clk), .reset(reset), .advance(advance), .test_enable(test_enable), .request(sram_request[0]), .write(sram_write),
     .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[0]));
   anoa_sram #(.PORTS(PORTS)) u_sram_1 (
-    .clk(clk), .reset(reset), .advance(advance), .request(sram_request[1]), .write(sram_write),
+    .clk(clk), .reset(reset), .advance(advance), .test_enable(test_enable), .request(sram_request[1]), .write(sram_write),
     .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[1]));
   anoa_sram #(.PORTS(PORTS)) u_sram_2 (
-    .clk(clk), .reset(reset), .advance(advance), .request(sram_request[2]), .write(sram_write),
+    .clk(clk), .reset(reset), .advance(advance), .test_enable(test_enable), .request(sram_request[2]), .write(sram_write),
     .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[2]));
   anoa_sram #(.PORTS(PORTS)) u_sram_3 (
-    .clk(clk), .reset(reset), .advance(advance), .request(sram_request[3]), .write(sram_write),
+    .clk(clk), .reset(reset), .advance(advance), .test_enable(test_enable), .request(sram_request[3]), .write(sram_write),
     .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[3]));
 
 endmodule

@@ -15,6 +15,9 @@ module anoa_port_group #(
   parameter int RING_LAST = 255
 ) (
   input  logic                                  clk,
+  input  logic                                  word_clk,
+  input  logic                                  test_enable,
+  input  logic                                  tick,
   input  logic                                  reset,
   input  logic                                  advance,
   input  logic [READS-1:0]                      read_load,
@@ -60,6 +63,9 @@ module anoa_port_group #(
       .BOOST(READ_BOOST[port])
     ) u_port (
       .clk(clk),
+      .word_clk(word_clk),
+      .test_enable(test_enable),
+      .tick(tick),
       .reset(reset),
       .advance(advance),
       .load(read_load[port]),
@@ -95,6 +101,9 @@ module anoa_port_group #(
       .RING_LAST(RING_LAST)
     ) u_port (
       .clk(clk),
+      .word_clk(word_clk),
+      .test_enable(test_enable),
+      .tick(tick),
       .reset(reset),
       .advance(advance),
       .load(write_load[port]),

@@ -9,6 +9,9 @@ module anoa_read_port #(
   parameter bit BOOST = 1'b0
 ) (
   input  logic                   clk,
+  input  logic                   word_clk,
+  input  logic                   test_enable,
+  input  logic                   tick,
   input  logic                   reset,
   input  logic                   advance,
   input  logic                   load,
@@ -94,19 +97,23 @@ module anoa_read_port #(
     end
   end
 
-  // return path: pins, then the SRAM, then capture
+  // return path: pins, the SRAM, its read register, then capture
   logic       return_1;
   logic       return_2;
+  logic       return_3;
   logic [1:0] return_sram_1;
   logic [1:0] return_sram_2;
+  logic [1:0] return_sram_3;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       return_1 <= 1'b0;
       return_2 <= 1'b0;
+      return_3 <= 1'b0;
     end else if (advance) begin
       return_1 <= grant;
       return_2 <= return_1;
+      return_3 <= return_2;
     end
   end
 
@@ -114,6 +121,7 @@ module anoa_read_port #(
     if (advance) begin
       return_sram_1 <= sram;
       return_sram_2 <= return_sram_1;
+      return_sram_3 <= return_sram_2;
     end
   end
 
@@ -137,7 +145,7 @@ module anoa_read_port #(
     return (sum >= 3'(DEPTH)) ? 2'(sum - 3'(DEPTH)) : 2'(sum);
   endfunction
 
-  assign returned = read_data[return_sram_2];
+  assign returned = read_data[return_sram_3];
   assign second = step(head, 2'd1);
   assign head_word = entry[head];
   assign second_word = entry[second];
@@ -187,22 +195,33 @@ module anoa_read_port #(
       head <= '0;
       tail <= '0;
     end else if (advance) begin
-      count <= count + 2'(return_2) - pops;
+      count <= count + 2'(return_3) - pops;
       offset <= next_offset;
       outstanding <= outstanding + 2'(grant) - pops;
       head <= step(head, pops);
-      if (return_2) begin
+      if (return_3) begin
         tail <= step(tail, 2'd1);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (advance && return_2 && tail == 2'(index)) begin
-        entry[index] <= returned;
-      end
+  // each entry has its own clock gate, which costs less than 64 enable muxes
+  for (genvar index = 0; index < DEPTH; index++) begin : slots
+    logic        entry_clk;
+    logic [63:0] word;
+
+    anoa_clock_gate u_gate (
+      .clk(word_clk),
+      .enable(tick && advance && return_3 && tail == 2'(index)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= returned;
     end
+
+    assign entry[index] = word;
   end
 
   always_ff @(posedge clk) begin

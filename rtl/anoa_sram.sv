@@ -4,6 +4,7 @@ module anoa_sram #(
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   advance,
+  input  logic                   test_enable,
   input  logic [PORTS-1:0]       request,
   input  logic [PORTS-1:0]       write,
   input  logic [PORTS-1:0][7:0]  address,
@@ -81,7 +82,20 @@ module anoa_sram #(
     end
   end
 
-  assign read_data = accessed ? ram_data : hold;
+  // the word leaves the macro through a register beside it, one advance later,
+  // so that rd_out drives one short net whatever port reads it
+  logic read_clk;
+
+  anoa_clock_gate u_gate_read (
+    .clk(clk),
+    .enable(advance),
+    .test_enable(test_enable),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= accessed ? ram_data : hold;
+  end
 
   // one access a cycle, written out because read_slang has no $onehot0
   always_ff @(posedge clk) begin

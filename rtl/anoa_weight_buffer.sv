@@ -51,6 +51,9 @@ module anoa_weight_buffer (
     .WRITE_RING(3'b000)
   ) u_ports (
     .clk(port_clk),
+    .word_clk(clk),
+    .test_enable(test_enable),
+    .tick(advance),
     .reset(reset),
     .advance(1'b1),
     .read_load(read_load),
@@ -74,7 +77,7 @@ module anoa_weight_buffer (
   );
 
   anoa_sram #(.PORTS(PORTS)) u_sram (
-    .clk(clk), .reset(reset), .advance(advance), .request(sram_request[0]), .write(sram_write),
+    .clk(clk), .reset(reset), .advance(advance), .test_enable(test_enable), .request(sram_request[0]), .write(sram_write),
     .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[0]));
 
 endmodule

@@ -7,6 +7,9 @@ module anoa_write_port #(
   parameter int RING_LAST = 255
 ) (
   input  logic              clk,
+  input  logic              word_clk,
+  input  logic              test_enable,
+  input  logic              tick,
   input  logic              reset,
   input  logic              advance,
   input  logic              load,
@@ -169,12 +172,23 @@ module anoa_write_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (advance && pushed && tail == 2'(index)) begin
-        entry[index] <= {word_sram, word_address, emitted};
-      end
+  // each entry has its own clock gate, which costs less than 74 enable muxes
+  for (genvar index = 0; index < DEPTH; index++) begin : slots
+    logic        entry_clk;
+    logic [73:0] word;
+
+    anoa_clock_gate u_gate (
+      .clk(word_clk),
+      .enable(tick && advance && pushed && tail == 2'(index)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= {word_sram, word_address, emitted};
     end
+
+    assign entry[index] = word;
   end
 
   always_ff @(posedge clk) begin

@@ -30,14 +30,14 @@ DEEP_PORTS = {("a", "g0_tap0"), ("a", "g0_tap1"), ("a", "g0_tap2"), ("a", "g0_ta
 
 
 def boosted(group, port):
-    return (group, port) in DEEP_PORTS
+    return (group, port) in DEEP_PORTS or (group in ("a", "b") and port.startswith("g1_tap"))
 
 
 def depth(group, port):
-    if boosted(group, port) or port.startswith(("red_tap", "w0_tap")) or port in ("b0_out", "coll_band"):
+    if boosted(group, port) or port.startswith(("red_tap", "w0_tap", "g1_tap", "r1_tap", "band_fine")) or port in ("b0_out", "coll_band"):
         return FIFO_DEPTH
     return 2
-READ_LATENCY = 3
+READ_LATENCY = 4
 STEP = 2
 START = {"reduce1": 16, "reduce2": 48, "top3": 48, "fuse2": 16, "band1": 16, "collapse1": 16,
          "top2": 48, "fuse1": 16}
@@ -583,7 +583,7 @@ def run(bands, rows, rejected=False, record=None, quiet=False):
     peak = max(demand.values())
     for (group, sram, period), count in sorted(demand.items()):
         if count > PERIOD:
-            errors.append("SRAM %s%d needs %d accesses in period %d" % (group, sram, count, period))
+            errors.insert(0, "SRAM %s%d needs %d accesses in period %d" % (group, sram, count, period))
             break
     if not quiet:
         print("bands %d rows %d: periods %d, peak demand %d of %d, words source %d weight %d band %d, %s"
