@@ -3,12 +3,12 @@ module anoa_port_group #(
   parameter int READS = 1,
   parameter int WRITES = 1,
   parameter int WIDTH = 20,
-  parameter logic [READS-1:0][7:0] READ_SAMPLE = '0,
+  parameter logic [8*READS-1:0] READ_SAMPLE = '0,
   parameter logic [READS-1:0] READ_DENSE = '0,
   parameter logic [READS-1:0] READ_RING = '0,
   parameter logic [READS-1:0] READ_DEEP = '0,
   parameter logic [READS-1:0] READ_BOOST = '0,
-  parameter logic [WRITES-1:0][7:0] WRITE_SAMPLE = '0,
+  parameter logic [8*WRITES-1:0] WRITE_SAMPLE = '0,
   parameter logic [WRITES-1:0] WRITE_DENSE = '0,
   parameter logic [WRITES-1:0] WRITE_RING = '0,
   parameter int RING_FIRST = 0,
@@ -49,7 +49,7 @@ module anoa_port_group #(
 
   // read ports
   for (genvar port = 0; port < READS; port++) begin : reads
-    localparam int SAMPLE = int'(READ_SAMPLE[port]);
+    localparam int SAMPLE = int'(READ_SAMPLE[8*port +: 8]);
     logic [SAMPLE-1:0] sample;
 
     anoa_read_port #(
@@ -90,7 +90,7 @@ module anoa_port_group #(
 
   // write ports
   for (genvar port = 0; port < WRITES; port++) begin : writes
-    localparam int SAMPLE = int'(WRITE_SAMPLE[port]);
+    localparam int SAMPLE = int'(WRITE_SAMPLE[8*port +: 8]);
 
     anoa_write_port #(
       .SAMPLE(SAMPLE),
