@@ -65,7 +65,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=stall_phase",
+      "+test=reset_core +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_ring +seed=1",
+      "+test=reset_ring +seed=2",
+      "+test=reset_both +seed=1",
+      "+test=reset_both +seed=2",
+      "+test=ring"
     ]
   },
   "spec": "doc/specification.rst",

@@ -206,6 +206,13 @@ def case_missing_last():
     return error_case(34, damage, anoa_model.B_LAST, 20)
 
 
+def case_early_last():
+    def damage(a, b):
+        a[position(17, 127)] = set_markers(a[position(17, 127)], last=1)
+        return a, b
+    return error_case(37, damage, anoa_model.A_LAST, 18)
+
+
 def case_marker_mismatch():
     def damage(a, b):
         a[position(15, 77)] = set_markers(a[position(15, 77)], row_end=1)
@@ -243,6 +250,7 @@ CASES = {
     "long_row": case_long_row,
     "mid_start": case_mid_start,
     "missing_last": case_missing_last,
+    "early_last": case_early_last,
     "marker_mismatch": case_marker_mismatch,
     "early_error": case_early_error,
     "workload": case_workload,

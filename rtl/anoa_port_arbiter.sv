@@ -9,27 +9,39 @@ module anoa_port_arbiter #(
   output logic [SRAMS-1:0][PORTS-1:0] select
 );
 
-  // most urgent port first, then the lowest index
+  // the most urgent level present at each SRAM, then the lowest port of that level;
+  // every level is decoded in parallel so that no comparison runs along the ports
+  logic [SRAMS-1:0][7:0][PORTS-1:0] level_request;
+  logic [SRAMS-1:0][7:0]            level_present;
+  logic [SRAMS-1:0][7:0]            level_chosen;
+
   always_comb begin
     for (int target = 0; target < SRAMS; target++) begin
-      logic [2:0] best;
-      logic       found;
-      select[target] = '0;
-      best = 3'd0;
-      found = 1'b0;
-      for (int port = 0; port < PORTS; port++) begin
-        if (request[port] && 32'(sram[port]) == target && (!found || urgency[port] > best)) begin
-          best = urgency[port];
-          found = 1'b1;
+      for (int level = 0; level < 8; level++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          level_request[target][level][port] = request[port] && sram[port] == 2'(target) && urgency[port] == 3'(level);
         end
+        level_present[target][level] = |level_request[target][level];
       end
-      found = 1'b0;
-      for (int port = 0; port < PORTS; port++) begin
-        if (!found && request[port] && 32'(sram[port]) == target && urgency[port] == best) begin
-          select[target][port] = 1'b1;
-          found = 1'b1;
-        end
+    end
+  end
+
+  always_comb begin
+    for (int target = 0; target < SRAMS; target++) begin
+      for (int level = 0; level < 8; level++) begin
+        level_chosen[target][level] = level_present[target][level] && ((level_present[target] >> (level + 1)) == '0);
       end
+    end
+  end
+
+  always_comb begin
+    for (int target = 0; target < SRAMS; target++) begin
+      logic [PORTS-1:0] candidates;
+      candidates = '0;
+      for (int level = 0; level < 8; level++) begin
+        candidates = candidates | (level_chosen[target][level] ? level_request[target][level] : '0);
+      end
+      select[target] = candidates & ~(candidates - 1'b1);
     end
     grant = '0;
     for (int target = 0; target < SRAMS; target++) begin

@@ -181,6 +181,8 @@ module anoa_stripe_seq
           if (start_ready) begin
             state <= FETCH;
             config_request <= 1'b1;
+            period <= '0;
+            tick <= '0;
           end
         end
         FETCH: begin
@@ -241,202 +243,276 @@ module anoa_stripe_seq
   assign target = late ? period + 13'd1 : period;
 
   // level-0 reduce: taps are rows target-4 .. target, the last one live
-  logic        reduce0_valid;
-  logic [12:0] reduce0_row;
-  logic [4:0][2:0] reduce0_map;
-  logic [3:0]  g0_used;
+  logic        reduce0_valid_d;
+  logic [12:0] reduce0_row_d;
+  logic [4:0][2:0] reduce0_map_d;
+  logic [3:0]  g0_used_d;
 
   always_comb begin
-    reduce0_row = (target >> 1) - 13'd1;
-    reduce0_valid = !target[0] && target >= 13'd2 && reduce0_row < height[1];
-    g0_used = '0;
+    reduce0_row_d = (target >> 1) - 13'd1;
+    reduce0_valid_d = !target[0] && target >= 13'd2 && reduce0_row_d < height[1];
+    g0_used_d = '0;
     for (int tap = 0; tap < 5; tap++) begin
       logic [12:0] row;
       row = reflect($signed({1'b0, target}) - 14'sd4 + 14'(tap), height[0]);
-      reduce0_map[tap] = (row == target) ? 3'd4 : 3'(row - (target - 13'd4));
-      if (reduce0_valid && row != target) begin
-        g0_used[row - (target - 13'd4)] = 1'b1;
+      reduce0_map_d[tap] = (row == target) ? 3'd4 : 3'(row - (target - 13'd4));
+      if (reduce0_valid_d && row != target) begin
+        g0_used_d[row - (target - 13'd4)] = 1'b1;
       end
     end
   end
 
   // level-0 band: row target-4 against the level-1 rows around it
-  logic        band0_valid;
-  logic [12:0] band0_row;
+  logic        band0_valid_d;
+  logic [12:0] band0_row_d;
   logic [2:0][12:0] band0_taps;
-  logic [1:0][12:0] band0_rows;
-  logic [1:0]  band0_used;
-  logic [2:0][2:0] band0_map;
+  logic [1:0][12:0] band0_rows_d;
+  logic [1:0]  band0_used_d;
+  logic [2:0][2:0] band0_map_d;
 
-  assign band0_row = target - 13'd4;
-  assign band0_valid = target >= 13'd4 && band0_row < height[0];
+  assign band0_row_d = target - 13'd4;
+  assign band0_valid_d = target >= 13'd4 && band0_row_d < height[0];
 
   always_comb begin
     for (int tap = 0; tap < 3; tap++) begin
-      band0_taps[tap] = reflect($signed({1'b0, band0_row >> 1}) - 14'sd1 + 14'(tap), height[1]);
+      band0_taps[tap] = reflect($signed({1'b0, band0_row_d >> 1}) - 14'sd1 + 14'(tap), height[1]);
     end
   end
 
   anoa_tap_map #(.TAPS(3), .PORTS(2)) u_band0_map (
     .row(band0_taps),
-    .used({1'b1, 1'b1, !band0_row[0]} & {3{band0_valid}}),
-    .live_row(reduce0_row),
-    .live_used(reduce0_valid),
-    .port_row(band0_rows),
-    .port_used(band0_used),
-    .select(band0_map)
+    .used({1'b1, 1'b1, !band0_row_d[0]} & {3{band0_valid_d}}),
+    .live_row(reduce0_row_d),
+    .live_used(reduce0_valid_d),
+    .port_row(band0_rows_d),
+    .port_used(band0_used_d),
+    .select(band0_map_d)
   );
 
   // output lane: row target-LATENCY against the level-1 collapsed rows
-  logic        output_valid;
-  logic [12:0] output_row;
+  logic        output_valid_d;
+  logic [12:0] output_row_d;
   logic [2:0][12:0] output_taps;
-  logic [2:0][12:0] output_rows;
-  logic [2:0]  output_used;
-  logic [2:0][2:0] output_map;
+  logic [2:0][12:0] output_rows_d;
+  logic [2:0]  output_used_d;
+  logic [2:0][2:0] output_map_d;
 
-  assign output_row = target - 13'(LATENCY);
-  assign output_valid = target >= 13'(LATENCY) && output_row < height[0];
+  assign output_row_d = target - 13'(LATENCY);
+  assign output_valid_d = target >= 13'(LATENCY) && output_row_d < height[0];
 
   always_comb begin
     for (int tap = 0; tap < 3; tap++) begin
-      output_taps[tap] = reflect($signed({1'b0, output_row >> 1}) - 14'sd1 + 14'(tap), height[1]);
+      output_taps[tap] = reflect($signed({1'b0, output_row_d >> 1}) - 14'sd1 + 14'(tap), height[1]);
     end
   end
 
   anoa_tap_map #(.TAPS(3), .PORTS(3)) u_output_map (
     .row(output_taps),
-    .used({1'b1, 1'b1, !output_row[0]} & {3{output_valid}}),
+    .used({1'b1, 1'b1, !output_row_d[0]} & {3{output_valid_d}}),
     .live_row('0),
     .live_used(1'b0),
-    .port_row(output_rows),
-    .port_used(output_used),
-    .select(output_map)
+    .port_row(output_rows_d),
+    .port_used(output_used_d),
+    .select(output_map_d)
   );
 
   // shared reduce: level-1 rows into level 2 (and level-2 rows into level 3)
-  logic        reduce_valid;
-  logic        reduce_late;
-  logic [1:0]  reduce_level;
-  logic [12:0] reduce_row;
+  logic        reduce_valid_d;
+  logic        reduce_late_d;
+  logic [1:0]  reduce_level_d;
+  logic [12:0] reduce_row_d;
   logic [4:0][12:0] reduce_taps;
-  logic [4:0][12:0] reduce_rows;
-  logic [4:0]  reduce_used;
-  logic [4:0][2:0] reduce_map;
+  logic [4:0][12:0] reduce_rows_d;
+  logic [4:0]  reduce_used_d;
+  logic [4:0][2:0] reduce_map_d;
 
   always_comb begin
-    reduce_valid = 1'b0;
-    reduce_late = 1'b0;
-    reduce_level = 2'd1;
-    reduce_row = (target - 13'd7) >> 2;
-    if (target[1:0] == 2'd3 && target >= 13'd7 && reduce_row < height[2]) begin
-      reduce_valid = 1'b1;
+    reduce_valid_d = 1'b0;
+    reduce_late_d = 1'b0;
+    reduce_level_d = 2'd1;
+    reduce_row_d = (target - 13'd7) >> 2;
+    if (target[1:0] == 2'd3 && target >= 13'd7 && reduce_row_d < height[2]) begin
+      reduce_valid_d = 1'b1;
     end
     if (NUM_BANDS == 4 && target[2:0] == 3'd0 && target >= 13'd16 && ((target - 13'd16) >> 3) < height[3]) begin
-      reduce_valid = 1'b1;
-      reduce_late = 1'b1;
-      reduce_level = 2'd2;
-      reduce_row = (target - 13'd16) >> 3;
+      reduce_valid_d = 1'b1;
+      reduce_late_d = 1'b1;
+      reduce_level_d = 2'd2;
+      reduce_row_d = (target - 13'd16) >> 3;
     end
     for (int tap = 0; tap < 5; tap++) begin
-      reduce_taps[tap] = reflect($signed({1'b0, reduce_row << 1}) - 14'sd2 + 14'(tap), height[reduce_level]);
+      reduce_taps[tap] = reflect($signed({1'b0, reduce_row_d << 1}) - 14'sd2 + 14'(tap), height[reduce_level_d]);
     end
   end
 
   anoa_tap_map #(.TAPS(5), .PORTS(5)) u_reduce_map (
     .row(reduce_taps),
-    .used({5{reduce_valid}}),
+    .used({5{reduce_valid_d}}),
     .live_row('0),
     .live_used(1'b0),
-    .port_row(reduce_rows),
-    .port_used(reduce_used),
-    .select(reduce_map)
+    .port_row(reduce_rows_d),
+    .port_used(reduce_used_d),
+    .select(reduce_map_d)
   );
 
   // shared band and collapse jobs
-  logic        band_valid;
-  logic        band_late;
-  logic [1:0]  band_job;
-  logic [1:0]  band_level;
-  logic [12:0] band_row;
-  logic        collapse_valid;
-  logic [12:0] collapse_row;
+  logic        band_valid_d;
+  logic        band_late_d;
+  logic [1:0]  band_job_d;
+  logic [1:0]  band_level_d;
+  logic [12:0] band_row_d;
+  logic        collapse_valid_d;
+  logic [12:0] collapse_row_d;
   logic [2:0][12:0] band_taps;
-  logic [2:0][12:0] band_rows;
-  logic [2:0]  band_used;
-  logic [2:0][2:0] band_map;
+  logic [2:0][12:0] band_rows_d;
+  logic [2:0]  band_used_d;
+  logic [2:0][2:0] band_map_d;
   logic [2:0][12:0] collapse_taps;
-  logic [2:0][12:0] collapse_rows;
-  logic [2:0]  collapse_used;
-  logic [2:0][2:0] collapse_map;
+  logic [2:0][12:0] collapse_rows_d;
+  logic [2:0]  collapse_used_d;
+  logic [2:0][2:0] collapse_map_d;
 
   always_comb begin
-    band_valid = 1'b0;
-    band_late = 1'b0;
-    band_job = KIND_BAND;
-    band_level = 2'd1;
-    band_row = '0;
-    collapse_valid = 1'b0;
-    collapse_row = (target - 13'd32) >> 1;
+    band_valid_d = 1'b0;
+    band_late_d = 1'b0;
+    band_job_d = KIND_BAND;
+    band_level_d = 2'd1;
+    band_row_d = '0;
+    collapse_valid_d = 1'b0;
+    collapse_row_d = (target - 13'd32) >> 1;
     if (NUM_BANDS == 4) begin
       if (!target[0] && target >= 13'd16 && ((target - 13'd16) >> 1) < height[1]) begin
-        band_valid = 1'b1;
-        band_row = (target - 13'd16) >> 1;
+        band_valid_d = 1'b1;
+        band_row_d = (target - 13'd16) >> 1;
       end
       if (target[1:0] == 2'd3 && target >= 13'd27 && ((target - 13'd27) >> 2) < height[2]) begin
-        band_valid = 1'b1;
-        band_job = KIND_FUSE;
-        band_level = 2'd2;
-        band_row = (target - 13'd27) >> 2;
+        band_valid_d = 1'b1;
+        band_job_d = KIND_FUSE;
+        band_level_d = 2'd2;
+        band_row_d = (target - 13'd27) >> 2;
       end
       if (target[2:0] == 3'd1 && target >= 13'd17 && ((target - 13'd17) >> 3) < height[3]) begin
-        band_valid = 1'b1;
-        band_late = 1'b1;
-        band_job = KIND_TOP;
-        band_level = 2'd3;
-        band_row = (target - 13'd17) >> 3;
+        band_valid_d = 1'b1;
+        band_late_d = 1'b1;
+        band_job_d = KIND_TOP;
+        band_level_d = 2'd3;
+        band_row_d = (target - 13'd17) >> 3;
       end
-      collapse_valid = !target[0] && target >= 13'd32 && collapse_row < height[1];
+      collapse_valid_d = !target[0] && target >= 13'd32 && collapse_row_d < height[1];
     end else begin
       if (target[1:0] == 2'd0 && target >= 13'd8 && ((target - 13'd8) >> 2) < height[2]) begin
-        band_valid = 1'b1;
-        band_late = 1'b1;
-        band_job = KIND_TOP;
-        band_level = 2'd2;
-        band_row = (target - 13'd8) >> 2;
+        band_valid_d = 1'b1;
+        band_late_d = 1'b1;
+        band_job_d = KIND_TOP;
+        band_level_d = 2'd2;
+        band_row_d = (target - 13'd8) >> 2;
       end
       if (target[0] && target >= 13'd13 && ((target - 13'd13) >> 1) < height[1]) begin
-        band_valid = 1'b1;
-        band_job = KIND_FUSE;
-        band_level = 2'd1;
-        band_row = (target - 13'd13) >> 1;
+        band_valid_d = 1'b1;
+        band_job_d = KIND_FUSE;
+        band_level_d = 2'd1;
+        band_row_d = (target - 13'd13) >> 1;
       end
     end
     for (int tap = 0; tap < 3; tap++) begin
-      band_taps[tap] = reflect($signed({1'b0, band_row >> 1}) - 14'sd1 + 14'(tap), height[band_level + 2'd1]);
-      collapse_taps[tap] = reflect($signed({1'b0, collapse_row >> 1}) - 14'sd1 + 14'(tap), height[2]);
+      band_taps[tap] = reflect($signed({1'b0, band_row_d >> 1}) - 14'sd1 + 14'(tap), height[band_level_d + 2'd1]);
+      collapse_taps[tap] = reflect($signed({1'b0, collapse_row_d >> 1}) - 14'sd1 + 14'(tap), height[2]);
     end
   end
 
   anoa_tap_map #(.TAPS(3), .PORTS(3)) u_band_map (
     .row(band_taps),
-    .used({1'b1, 1'b1, !band_row[0]} & {3{band_valid && band_job != KIND_TOP}}),
+    .used({1'b1, 1'b1, !band_row_d[0]} & {3{band_valid_d && band_job_d != KIND_TOP}}),
     .live_row('0),
     .live_used(1'b0),
-    .port_row(band_rows),
-    .port_used(band_used),
-    .select(band_map)
+    .port_row(band_rows_d),
+    .port_used(band_used_d),
+    .select(band_map_d)
   );
 
   anoa_tap_map #(.TAPS(3), .PORTS(3)) u_collapse_map (
     .row(collapse_taps),
-    .used({1'b1, 1'b1, !collapse_row[0]} & {3{collapse_valid}}),
+    .used({1'b1, 1'b1, !collapse_row_d[0]} & {3{collapse_valid_d}}),
     .live_row('0),
     .live_used(1'b0),
-    .port_row(collapse_rows),
-    .port_used(collapse_used),
-    .select(collapse_map)
+    .port_row(collapse_rows_d),
+    .port_used(collapse_used_d),
+    .select(collapse_map_d)
   );
+
+
+  // the job rows follow the target period, which holds for 64 cycles, so they are registered
+  logic  reduce0_valid;
+  logic [12:0] reduce0_row;
+  logic [4:0][2:0] reduce0_map;
+  logic [3:0] g0_used;
+  logic  band0_valid;
+  logic [12:0] band0_row;
+  logic [1:0][12:0] band0_rows;
+  logic [1:0] band0_used;
+  logic [2:0][2:0] band0_map;
+  logic  output_valid;
+  logic [12:0] output_row;
+  logic [2:0][12:0] output_rows;
+  logic [2:0] output_used;
+  logic [2:0][2:0] output_map;
+  logic  reduce_valid;
+  logic  reduce_late;
+  logic [1:0] reduce_level;
+  logic [12:0] reduce_row;
+  logic [4:0][12:0] reduce_rows;
+  logic [4:0] reduce_used;
+  logic [4:0][2:0] reduce_map;
+  logic  band_valid;
+  logic  band_late;
+  logic [1:0] band_job;
+  logic [1:0] band_level;
+  logic [12:0] band_row;
+  logic [2:0][12:0] band_rows;
+  logic [2:0] band_used;
+  logic [2:0][2:0] band_map;
+  logic  collapse_valid;
+  logic [12:0] collapse_row;
+  logic [2:0][12:0] collapse_rows;
+  logic [2:0] collapse_used;
+  logic [2:0][2:0] collapse_map;
+
+  always_ff @(posedge clk) begin
+    reduce0_valid <= reduce0_valid_d;
+    reduce0_row <= reduce0_row_d;
+    reduce0_map <= reduce0_map_d;
+    g0_used <= g0_used_d;
+    band0_valid <= band0_valid_d;
+    band0_row <= band0_row_d;
+    band0_rows <= band0_rows_d;
+    band0_used <= band0_used_d;
+    band0_map <= band0_map_d;
+    output_valid <= output_valid_d;
+    output_row <= output_row_d;
+    output_rows <= output_rows_d;
+    output_used <= output_used_d;
+    output_map <= output_map_d;
+    reduce_valid <= reduce_valid_d;
+    reduce_late <= reduce_late_d;
+    reduce_level <= reduce_level_d;
+    reduce_row <= reduce_row_d;
+    reduce_rows <= reduce_rows_d;
+    reduce_used <= reduce_used_d;
+    reduce_map <= reduce_map_d;
+    band_valid <= band_valid_d;
+    band_late <= band_late_d;
+    band_job <= band_job_d;
+    band_level <= band_level_d;
+    band_row <= band_row_d;
+    band_rows <= band_rows_d;
+    band_used <= band_used_d;
+    band_map <= band_map_d;
+    collapse_valid <= collapse_valid_d;
+    collapse_row <= collapse_row_d;
+    collapse_rows <= collapse_rows_d;
+    collapse_used <= collapse_used_d;
+    collapse_map <= collapse_map_d;
+  end
 
   // memory map
   function automatic logic [7:0] source_address(input logic [1:0] level, input logic [12:0] row);
@@ -511,129 +587,161 @@ module anoa_stripe_seq
   assign start_early = advancing && state == RUN && tick == 7'(START_REDUCE1);
   assign start_late = advancing && state == RUN && tick == 7'(START_REDUCE2);
 
+  // descriptor values are registered a cycle before any load uses them
+  logic [15:0][1:0] source_read_sram_d;
+  logic [15:0][7:0] source_read_address_d;
+  logic [15:0][5:0] source_read_words_d;
+  logic [9:0][7:0] weight_read_address_d;
+  logic [9:0][5:0] weight_read_words_d;
+  logic [6:0][1:0] band_read_sram_d;
+  logic [6:0][7:0] band_read_address_d;
+  logic [6:0][5:0] band_read_words_d;
+  logic [3:0][1:0] source_write_sram_d;
+  logic [3:0][7:0] source_write_address_d;
+  logic [2:0][7:0] weight_write_address_d;
+  logic [1:0][1:0] band_write_sram_d;
+  logic [1:0][7:0] band_write_address_d;
+
   always_comb begin
     source_read_load = '0;
-    source_read_sram = '0;
-    source_read_address = '0;
-    source_read_words = '0;
+    source_read_sram_d = '0;
+    source_read_address_d = '0;
+    source_read_words_d = '0;
     weight_read_load = '0;
-    weight_read_address = '0;
-    weight_read_words = '0;
+    weight_read_address_d = '0;
+    weight_read_words_d = '0;
     band_read_load = '0;
-    band_read_sram = '0;
-    band_read_address = '0;
-    band_read_words = '0;
+    band_read_sram_d = '0;
+    band_read_address_d = '0;
+    band_read_words_d = '0;
     source_write_load = '0;
-    source_write_sram = '0;
-    source_write_address = '0;
+    source_write_sram_d = '0;
+    source_write_address_d = '0;
     weight_write_load = '0;
-    weight_write_address = '0;
+    weight_write_address_d = '0;
     band_write_load = '0;
-    band_write_sram = '0;
-    band_write_address = '0;
+    band_write_sram_d = '0;
+    band_write_address_d = '0;
 
     // level-0 taps, level-1 taps of the band lane, the blended row and the collapsed taps
     for (int port = 0; port < 4; port++) begin
       logic [12:0] row;
       row = target - 13'd4 + 13'(port);
       source_read_load[port] = load_level0 && (g0_used[port] || (port == 0 && band0_valid));
-      source_read_sram[port] = row[1:0];
-      source_read_address[port] = source_address(2'd0, row);
-      source_read_words[port] = 6'd43;
+      source_read_sram_d[port] = row[1:0];
+      source_read_address_d[port] = source_address(2'd0, row);
+      source_read_words_d[port] = 6'd43;
       weight_read_load[port] = source_read_load[port];
-      weight_read_address[port] = weight_address(2'd0, row);
-      weight_read_words[port] = 6'd16;
+      weight_read_address_d[port] = weight_address(2'd0, row);
+      weight_read_words_d[port] = 6'd16;
     end
     for (int port = 0; port < 2; port++) begin
       source_read_load[4 + port] = load_level0 && band0_used[port];
-      source_read_sram[4 + port] = band0_rows[port][1:0];
-      source_read_address[4 + port] = source_address(2'd1, band0_rows[port]);
-      source_read_words[4 + port] = 6'd22;
+      source_read_sram_d[4 + port] = band0_rows[port][1:0];
+      source_read_address_d[4 + port] = source_address(2'd1, band0_rows[port]);
+      source_read_words_d[4 + port] = 6'd22;
     end
     source_read_load[6] = load_level0 && output_valid;
-    source_read_sram[6] = b0_read[1:0];
-    source_read_address[6] = 8'(B0_BASE) + 8'(b0_read >> 2);
-    source_read_words[6] = 6'd17;
+    source_read_sram_d[6] = b0_read[1:0];
+    source_read_address_d[6] = 8'(B0_BASE) + 8'(b0_read >> 2);
+    source_read_words_d[6] = 6'd17;
     for (int port = 0; port < 3; port++) begin
       band_read_load[port] = load_level0 && output_used[port];
-      band_read_address[port] = band_address(2'd1, output_rows[port]);
-      band_read_words[port] = 6'd32;
+      band_read_address_d[port] = band_address(2'd1, output_rows[port]);
+      band_read_words_d[port] = 6'd32;
     end
 
     // shared reduce
     for (int port = 0; port < 5; port++) begin
       source_read_load[11 + port] = (reduce_late ? load_late : load_early) && reduce_used[port];
-      source_read_sram[11 + port] = reduce_rows[port][1:0];
-      source_read_address[11 + port] = source_address(reduce_level, reduce_rows[port]);
-      source_read_words[11 + port] = source_words(reduce_level);
+      source_read_sram_d[11 + port] = reduce_rows[port][1:0];
+      source_read_address_d[11 + port] = source_address(reduce_level, reduce_rows[port]);
+      source_read_words_d[11 + port] = source_words(reduce_level);
       weight_read_load[5 + port] = source_read_load[11 + port];
-      weight_read_address[5 + port] = weight_address(reduce_level, reduce_rows[port]);
-      weight_read_words[5 + port] = weight_words(reduce_level);
+      weight_read_address_d[5 + port] = weight_address(reduce_level, reduce_rows[port]);
+      weight_read_words_d[5 + port] = weight_words(reduce_level);
     end
 
     // shared band: fine row, weights, coarse rows
     source_read_load[7] = (band_late ? load_late : load_early) && band_valid;
-    source_read_sram[7] = band_row[1:0];
-    source_read_address[7] = source_address(band_level, band_row);
-    source_read_words[7] = source_words(band_level);
+    source_read_sram_d[7] = band_row[1:0];
+    source_read_address_d[7] = source_address(band_level, band_row);
+    source_read_words_d[7] = source_words(band_level);
     weight_read_load[4] = source_read_load[7];
-    weight_read_address[4] = weight_address(band_level, band_row);
-    weight_read_words[4] = weight_words(band_level);
+    weight_read_address_d[4] = weight_address(band_level, band_row);
+    weight_read_words_d[4] = weight_words(band_level);
     for (int port = 0; port < 3; port++) begin
       source_read_load[8 + port] = load_early && band_used[port];
-      source_read_sram[8 + port] = band_rows[port][1:0];
-      source_read_address[8 + port] = source_address(band_level + 2'd1, band_rows[port]);
-      source_read_words[8 + port] = source_words(band_level + 2'd1);
+      source_read_sram_d[8 + port] = band_rows[port][1:0];
+      source_read_address_d[8 + port] = source_address(band_level + 2'd1, band_rows[port]);
+      source_read_words_d[8 + port] = source_words(band_level + 2'd1);
     end
 
     // shared collapse: the coarse collapsed rows and the stored level-1 band
     for (int port = 0; port < 3; port++) begin
       if (band_valid && band_job == KIND_FUSE) begin
         band_read_load[3 + port] = load_early && band_used[port];
-        band_read_address[3 + port] = band_address(band_level + 2'd1, band_rows[port]);
-        band_read_words[3 + port] = 6'd32 >> band_level;
+        band_read_address_d[3 + port] = band_address(band_level + 2'd1, band_rows[port]);
+        band_read_words_d[3 + port] = 6'd32 >> band_level;
       end else begin
         band_read_load[3 + port] = load_early && collapse_used[port];
-        band_read_address[3 + port] = band_address(2'd2, collapse_rows[port]);
-        band_read_words[3 + port] = 6'd16;
+        band_read_address_d[3 + port] = band_address(2'd2, collapse_rows[port]);
+        band_read_words_d[3 + port] = 6'd16;
       end
     end
     band_read_load[6] = load_early && collapse_valid;
-    band_read_sram[6] = 2'(b1_read[0]);
-    band_read_address[6] = 8'(B1_BASE) + 8'(b1_read >> 1);
-    band_read_words[6] = 6'd22;
+    band_read_sram_d[6] = 2'(b1_read[0]);
+    band_read_address_d[6] = 8'(B1_BASE) + 8'(b1_read >> 1);
+    band_read_words_d[6] = 6'd22;
 
     // writes of the level-0 lanes
     source_write_load[0] = start_period && period < 13'(rows);
-    source_write_sram[0] = period[1:0];
-    source_write_address[0] = source_address(2'd0, period);
+    source_write_sram_d[0] = target[1:0];
+    source_write_address_d[0] = source_address(2'd0, target);
     weight_write_load[0] = source_write_load[0];
-    weight_write_address[0] = weight_address(2'd0, period);
+    weight_write_address_d[0] = weight_address(2'd0, target);
     source_write_load[1] = start_period && reduce0_valid;
-    source_write_sram[1] = reduce0_row[1:0];
-    source_write_address[1] = source_address(2'd1, reduce0_row);
+    source_write_sram_d[1] = reduce0_row[1:0];
+    source_write_address_d[1] = source_address(2'd1, reduce0_row);
     weight_write_load[1] = source_write_load[1];
-    weight_write_address[1] = weight_address(2'd1, reduce0_row);
+    weight_write_address_d[1] = weight_address(2'd1, reduce0_row);
     source_write_load[2] = start_period && band0_valid;
-    source_write_sram[2] = b0_write[1:0];
-    source_write_address[2] = 8'(B0_BASE) + 8'(b0_write >> 2);
+    source_write_sram_d[2] = b0_write[1:0];
+    source_write_address_d[2] = 8'(B0_BASE) + 8'(b0_write >> 2);
 
     // writes of the shared engines
     source_write_load[3] = (reduce_late ? start_late : start_early) && reduce_valid;
-    source_write_sram[3] = reduce_row[1:0];
-    source_write_address[3] = source_address(reduce_level + 2'd1, reduce_row);
+    source_write_sram_d[3] = reduce_row[1:0];
+    source_write_address_d[3] = source_address(reduce_level + 2'd1, reduce_row);
     weight_write_load[2] = source_write_load[3];
-    weight_write_address[2] = weight_address(reduce_level + 2'd1, reduce_row);
+    weight_write_address_d[2] = weight_address(reduce_level + 2'd1, reduce_row);
     band_write_load[0] = start_early && band_valid && band_job == KIND_BAND;
-    band_write_sram[0] = 2'(b1_write[0]);
-    band_write_address[0] = 8'(B1_BASE) + 8'(b1_write >> 1);
+    band_write_sram_d[0] = 2'(b1_write[0]);
+    band_write_address_d[0] = 8'(B1_BASE) + 8'(b1_write >> 1);
     if (collapse_valid) begin
       band_write_load[1] = start_early;
-      band_write_address[1] = band_address(2'd1, collapse_row);
+      band_write_address_d[1] = band_address(2'd1, collapse_row);
     end else begin
       band_write_load[1] = (band_late ? start_late : start_early) && band_valid && band_job != KIND_BAND;
-      band_write_address[1] = band_address(band_level, band_row);
+      band_write_address_d[1] = band_address(band_level, band_row);
     end
+  end
+
+
+  always_ff @(posedge clk) begin
+    source_read_sram <= source_read_sram_d;
+    source_read_address <= source_read_address_d;
+    source_read_words <= source_read_words_d;
+    weight_read_address <= weight_read_address_d;
+    weight_read_words <= weight_read_words_d;
+    band_read_sram <= band_read_sram_d;
+    band_read_address <= band_read_address_d;
+    band_read_words <= band_read_words_d;
+    source_write_sram <= source_write_sram_d;
+    source_write_address <= source_write_address_d;
+    weight_write_address <= weight_write_address_d;
+    band_write_sram <= band_write_sram_d;
+    band_write_address <= band_write_address_d;
   end
 
   always_ff @(posedge clk) begin
@@ -658,6 +766,18 @@ module anoa_stripe_seq
     end
   end
 
+  // a framing error on the last column of a row makes the next row the stripe's bottom one after the job rows
+  // were registered: its reduce then takes row target-2 for the missing live row
+  logic late_error;
+
+  always_ff @(posedge clk) begin
+    if (reset || start_period) begin
+      late_error <= 1'b0;
+    end else if (mismatch && last_tick && period >= 13'd15) begin
+      late_error <= 1'b1;
+    end
+  end
+
   // engine controls, taken when each job starts
   always_ff @(posedge clk) begin
     if (reset || state != RUN) begin
@@ -666,7 +786,7 @@ module anoa_stripe_seq
       output_active <= 1'b0;
     end else if (start_period) begin
       reduce0_active <= reduce0_valid;
-      reduce0_select <= reduce0_map;
+      reduce0_select <= late_error ? {3'd2, reduce0_map[3:0]} : reduce0_map;
       band0_active <= band0_valid;
       band0_odd <= band0_row[0];
       for (int tap = 0; tap < 3; tap++) begin
