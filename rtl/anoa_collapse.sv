@@ -93,15 +93,16 @@ module anoa_collapse (
   logic       coarse0_odd;
   logic [2:0][1:0] coarse0_select;
 
+  // the row's taps are kept for its coarse window, which runs into the next period
   always_ff @(posedge clk) begin
-    if (advance && tick == 7'd8) begin
+    if (advance && tick == 7'd7) begin
       odd0 <= output_odd;
       select0 <= output_select;
     end
   end
 
-  assign coarse0_odd = (tick == 7'd8) ? output_odd : odd0;
-  assign coarse0_select = (tick == 7'd8) ? output_select : select0;
+  assign coarse0_odd = odd0;
+  assign coarse0_select = select0;
 
   anoa_column_counter u_coarse0 (
     .clk(clk),
@@ -231,10 +232,11 @@ module anoa_collapse (
     end
   end
 
-  assign job_width = collapse_start ? collapse_width : width;
-  assign job_kind = collapse_start ? collapse_kind : kind;
-  assign job_odd = collapse_start ? collapse_odd : odd;
-  assign job_select = collapse_start ? collapse_select : select;
+  // the sequencer holds a job's settings until the next job starts, after its coarse reads
+  assign job_width = collapse_width;
+  assign job_kind = collapse_kind;
+  assign job_odd = collapse_odd;
+  assign job_select = collapse_select;
 
   always_ff @(posedge clk) begin
     if (reset) begin

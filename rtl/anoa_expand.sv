@@ -94,8 +94,9 @@ module anoa_expand (
   logic       odd0;
   logic [2:0][1:0] select0;
 
+  // the row's taps are kept for its coarse window, which runs into the next period
   always_ff @(posedge clk) begin
-    if (advance && tick == 7'd8) begin
+    if (advance && tick == 7'd7) begin
       odd0 <= band0_odd;
       select0 <= band0_select;
     end
@@ -133,8 +134,8 @@ module anoa_expand (
   assign coarse0_shift = advance && coarse0_strobe;
   assign coarse0_read = coarse0_strobe && coarse0_count <= 8'd126;
   assign coarse0_end = coarse0_count == 8'd126;
-  assign coarse0_select = (tick == 7'd8) ? band0_select : select0;
-  assign coarse0_odd = (tick == 7'd8) ? band0_odd : odd0;
+  assign coarse0_select = select0;
+  assign coarse0_odd = odd0;
 
   always_comb begin
     level1_take = '0;
@@ -234,10 +235,11 @@ module anoa_expand (
   logic       job_odd;
   logic [2:0][1:0] job_select;
 
-  assign job_width = band_start ? band_width : width;
-  assign job_kind = band_start ? band_kind : kind;
-  assign job_odd = band_start ? band_odd : odd;
-  assign job_select = band_start ? band_select : select;
+  // the sequencer holds a job's settings until the next job starts, after its coarse reads
+  assign job_width = band_width;
+  assign job_kind = band_kind;
+  assign job_odd = band_odd;
+  assign job_select = band_select;
 
   anoa_column_counter u_coarse_counter (
     .clk(clk),

@@ -5,6 +5,7 @@ module anoa_reduce (
   input  logic                  test_enable,
   input  logic [6:0]            tick,
   input  logic                  row_present,
+  input  logic                  live_taken,
   input  logic [19:0]           live_a,
   input  logic [19:0]           live_b,
   input  logic [7:0]            live_weight,
@@ -69,25 +70,36 @@ module anoa_reduce (
     .gated_clk(shared_clk)
   );
 
-  // live pixels, registered; rows beyond a framing error arrive here as zeros
+  // live pixels, registered as they arrive; a pixel not taken (after a framing
+  // error, or the breaking pair itself) is zeroed after the register
+  logic [19:0] live_a_raw;
+  logic [19:0] live_b_raw;
+  logic [7:0]  live_weight_raw;
   logic [19:0] live_a_q;
   logic [19:0] live_b_q;
   logic [7:0]  live_weight_q;
   logic        live_q;
+  logic        taken_q;
 
   always_ff @(posedge level0_clk) begin
-    live_a_q <= live_a;
-    live_b_q <= live_b;
-    live_weight_q <= live_weight;
+    live_a_raw <= live_a;
+    live_b_raw <= live_b;
+    live_weight_raw <= live_weight;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       live_q <= 1'b0;
+      taken_q <= 1'b0;
     end else if (advance) begin
       live_q <= row_present;
+      taken_q <= live_taken;
     end
   end
+
+  assign live_a_q = taken_q ? live_a_raw : 20'd0;
+  assign live_b_q = taken_q ? live_b_raw : 20'd0;
+  assign live_weight_q = taken_q ? live_weight_raw : 8'd0;
 
   assign live_push = live_q;
   assign live_last = live_q && (tick == 7'd0);
@@ -190,14 +202,15 @@ module anoa_reduce (
     end
   end
 
-  assign active_select = reduce_start ? reduce_select : select;
+  // the sequencer holds a job's settings until the next job starts, after this one's inputs
+  assign active_select = reduce_select;
 
   anoa_column_counter u_shared_counter (
     .clk(clk),
     .reset(reset),
     .step(shared_step),
     .start(reduce_start),
-    .length(reduce_start ? reduce_width : width),
+    .length(reduce_width),
     .active(shared_active),
     .column(shared_column),
     .last(shared_last)
@@ -226,7 +239,7 @@ module anoa_reduce (
 
   logic [7:0] lane_width;
 
-  assign lane_width = reduce_start ? reduce_width : width;
+  assign lane_width = reduce_width;
 
   logic [9:0] shared_ay;
   logic [9:0] shared_ac;

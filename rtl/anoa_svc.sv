@@ -293,13 +293,13 @@ module anoa_svc #(
   logic [19:0] shared_out_b;
   logic [7:0]  shared_out_weight;
 
-  assign live_a = live ? a_data[19:0] : 20'd0;
-  assign live_b = live ? b_data[19:0] : 20'd0;
-  assign live_weight = live ? a_data[31:24] : 8'd0;
+  assign live_a = a_data[19:0];
+  assign live_b = b_data[19:0];
+  assign live_weight = a_data[31:24];
 
   anoa_reduce u_reduce (
     .clk(clk), .reset(reset), .advance(advance), .test_enable(scan_en), .tick(tick),
-    .row_present(present), .live_a(live_a), .live_b(live_b), .live_weight(live_weight),
+    .row_present(present), .live_taken(live), .live_a(live_a), .live_b(live_b), .live_weight(live_weight),
     .reduce0_active(reduce0_active), .reduce0_select(reduce0_select), .band0_active(band0_active),
     .reduce_start(reduce_start), .reduce_width(reduce_width), .reduce_select(reduce_select),
     .level0_a(a_sample[3:0]), .level0_b(b_sample[3:0]),
