@@ -34,14 +34,22 @@ module anoa_port_arbiter #(
     end
   end
 
+  // the lowest candidate wins: a log-depth prefix OR marks every port with a lower candidate
+  localparam int STAGES = 5;
+
   always_comb begin
     for (int target = 0; target < SRAMS; target++) begin
       logic [PORTS-1:0] candidates;
+      logic [PORTS-1:0] lower;
       candidates = '0;
       for (int level = 0; level < 8; level++) begin
         candidates = candidates | (level_chosen[target][level] ? level_request[target][level] : '0);
       end
-      select[target] = candidates & ~(candidates - 1'b1);
+      lower = candidates << 1;
+      for (int stage = 0; stage < STAGES; stage++) begin
+        lower = lower | (lower << (1 << stage));
+      end
+      select[target] = candidates & ~lower;
     end
     grant = '0;
     for (int target = 0; target < SRAMS; target++) begin

@@ -11,6 +11,7 @@ module anoa_reduce (
   input  logic [7:0]            live_weight,
   input  logic                  reduce0_active,
   input  logic [4:0][2:0]       reduce0_select,
+  input  logic [3:0]            level0_ports,
   input  logic                  band0_active,
   input  logic                  reduce_start,
   input  logic [7:0]            reduce_width,
@@ -109,40 +110,24 @@ module anoa_reduce (
 
   // level-0 taps for column tick-1; column 127 falls on tick 0 of the next period
   logic [7:0] level0_column;
-  logic [3:0] level0_used;
-
-  assign level0_column = 8'(tick - 7'd1);
-
-  always_comb begin
-    level0_used = '0;
-    for (int tap = 0; tap < 5; tap++) begin
-      if (reduce0_active && reduce0_select[tap] != 3'd4) begin
-        level0_used[reduce0_select[tap][1:0]] = 1'b1;
-      end
-    end
-    if (band0_active) begin
-      level0_used[0] = 1'b1;
-    end
-  end
-
-  assign level0_take = level0_used;
+  // the sequencer registers which of the four row ports this period reads
+  assign level0_take = level0_ports;
   assign level0_last = (tick == 7'd0);
 
   logic [4:0][19:0] taps_a;
   logic [4:0][19:0] taps_b;
   logic [4:0][7:0]  taps_weight;
 
+  // each tap takes the live pixel, a zero for an untaken one, or a row port
   always_comb begin
     for (int tap = 0; tap < 5; tap++) begin
-      if (reduce0_select[tap] == 3'd4) begin
-        taps_a[tap] = live_a_q;
-        taps_b[tap] = live_b_q;
-        taps_weight[tap] = live_weight_q;
-      end else begin
-        taps_a[tap] = level0_a[reduce0_select[tap][1:0]];
-        taps_b[tap] = level0_b[reduce0_select[tap][1:0]];
-        taps_weight[tap] = level0_weight[reduce0_select[tap][1:0]];
-      end
+      logic use_live;
+      logic use_port;
+      use_live = (reduce0_select[tap] == 3'd4) && taken_q;
+      use_port = (reduce0_select[tap] != 3'd4);
+      taps_a[tap] = ({20{use_live}} & live_a_raw) | ({20{use_port}} & level0_a[reduce0_select[tap][1:0]]);
+      taps_b[tap] = ({20{use_live}} & live_b_raw) | ({20{use_port}} & level0_b[reduce0_select[tap][1:0]]);
+      taps_weight[tap] = ({8{use_live}} & live_weight_raw) | ({8{use_port}} & level0_weight[reduce0_select[tap][1:0]]);
     end
   end
 

@@ -39,7 +39,14 @@ module anoa_stream_out (
   assign load = (count != 4'd0) && (!tvalid || accepted);
   assign after = count + 4'(push) - 4'(load);
   assign room = after <= 4'(DEPTH - 4);
-  assign stripe_done = accepted && tlast;
+  // the stripe counter takes the completion a cycle late, away from the tready pin
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stripe_done <= 1'b0;
+    end else begin
+      stripe_done <= accepted && tlast;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -28,6 +28,7 @@ module anoa_stripe_seq
 
   // pipeline
   output logic             advance,
+  output logic             advance_next,
   output logic [6:0]       tick,
   output logic             live,
   output logic             present,
@@ -35,6 +36,7 @@ module anoa_stripe_seq
   // level-0 lanes
   output logic             reduce0_active,
   output logic [4:0][2:0]  reduce0_select,
+  output logic [3:0]       level0_ports,
   output logic             band0_active,
   output logic             band0_odd,
   output logic [2:0][1:0]  band0_select,
@@ -227,12 +229,10 @@ module anoa_stripe_seq
     next_consume = next_run && (state == FETCH || (next_period < 13'(rows) && !padding && !mismatch));
   end
 
+  assign advance_next = !reset && next_run && !stall && out_room && (!next_consume || (a_available && b_available));
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      advancing <= 1'b0;
-    end else begin
-      advancing <= next_run && !stall && out_room && (!next_consume || (a_available && b_available));
-    end
+    advancing <= advance_next;
   end
 
   // job rows for a target period: the next one near the end of a period
@@ -782,11 +782,13 @@ module anoa_stripe_seq
   always_ff @(posedge clk) begin
     if (reset || state != RUN) begin
       reduce0_active <= 1'b0;
+      level0_ports <= '0;
       band0_active <= 1'b0;
       output_active <= 1'b0;
     end else if (start_period) begin
       reduce0_active <= reduce0_valid;
       reduce0_select <= late_error ? {3'd2, reduce0_map[3:0]} : reduce0_map;
+      level0_ports <= g0_used | {3'b000, band0_valid};
       band0_active <= band0_valid;
       band0_odd <= band0_row[0];
       for (int tap = 0; tap < 3; tap++) begin

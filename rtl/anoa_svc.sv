@@ -141,11 +141,13 @@ module anoa_svc #(
 
   // stripe sequencer
   logic             advance;
+  logic             advance_next;
   logic [6:0]       tick;
   logic             live;
   logic             present;
   logic             reduce0_active;
   logic [4:0][2:0]  reduce0_select;
+  logic [3:0]       level0_ports;
   logic             band0_active;
   logic             band0_odd;
   logic [2:0][1:0]  band0_select;
@@ -196,8 +198,8 @@ module anoa_svc #(
     .stall(stall), .out_room(out_room),
     .config_request(config_request), .config_done(config_done), .config_rows(config_rows),
     .status_events(status_events),
-    .advance(advance), .tick(tick), .live(live), .present(present),
-    .reduce0_active(reduce0_active), .reduce0_select(reduce0_select),
+    .advance(advance), .advance_next(advance_next), .tick(tick), .live(live), .present(present),
+    .reduce0_active(reduce0_active), .reduce0_select(reduce0_select), .level0_ports(level0_ports),
     .band0_active(band0_active), .band0_odd(band0_odd), .band0_select(band0_select),
     .output_active(output_active), .output_odd(output_odd), .output_first_row(output_first_row),
     .output_last_row(output_last_row), .output_select(output_select),
@@ -217,6 +219,28 @@ module anoa_svc #(
     .band_read_address(band_read_address), .band_read_words(band_read_words),
     .band_write_load(band_write_load), .band_write_sram(band_write_sram),
     .band_write_address(band_write_address));
+
+  // one copy of the advance register for each region, as the plan's stall copies,
+  // so that no single net spans the die; keep stops synthesis merging them
+  (* keep *) logic advance_line_a;
+  (* keep *) logic advance_line_b;
+  (* keep *) logic advance_weight;
+  (* keep *) logic advance_band;
+  (* keep *) logic advance_reduce;
+  (* keep *) logic advance_expand;
+  (* keep *) logic advance_blend;
+  (* keep *) logic advance_collapse;
+
+  always_ff @(posedge clk) begin
+    advance_line_a <= advance_next;
+    advance_line_b <= advance_next;
+    advance_weight <= advance_next;
+    advance_band <= advance_next;
+    advance_reduce <= advance_next;
+    advance_expand <= advance_next;
+    advance_blend <= advance_next;
+    advance_collapse <= advance_next;
+  end
 
   // line buffers
   logic [15:0]       a_take;
@@ -245,28 +269,28 @@ module anoa_svc #(
   logic [1:0][25:0]  c_push_sample;
 
   anoa_line_buffer #(.NUM_BANDS(NUM_BANDS)) u_line_a (
-    .clk(clk), .reset(reset), .advance(advance), .test_enable(scan_en),
+    .clk(clk), .reset(reset), .advance(advance_line_a), .test_enable(scan_en),
     .read_load(source_read_load), .read_sram(source_read_sram), .read_address(source_read_address),
     .read_words(source_read_words), .read_take(a_take), .read_last(a_last), .read_sample(a_sample),
     .write_load(source_write_load), .write_sram(source_write_sram), .write_address(source_write_address),
     .write_push(a_push), .write_last(a_push_last), .write_sample(a_push_sample));
 
   anoa_line_buffer #(.NUM_BANDS(NUM_BANDS)) u_line_b (
-    .clk(clk), .reset(reset), .advance(advance), .test_enable(scan_en),
+    .clk(clk), .reset(reset), .advance(advance_line_b), .test_enable(scan_en),
     .read_load(source_read_load), .read_sram(source_read_sram), .read_address(source_read_address),
     .read_words(source_read_words), .read_take(b_take), .read_last(b_last), .read_sample(b_sample),
     .write_load(source_write_load), .write_sram(source_write_sram), .write_address(source_write_address),
     .write_push(b_push), .write_last(b_push_last), .write_sample(b_push_sample));
 
   anoa_weight_buffer u_weight (
-    .clk(clk), .reset(reset), .advance(advance), .test_enable(scan_en),
+    .clk(clk), .reset(reset), .advance(advance_weight), .test_enable(scan_en),
     .read_load(weight_read_load), .read_address(weight_read_address), .read_words(weight_read_words),
     .read_take(w_take), .read_last(w_last), .read_sample(w_sample),
     .write_load(weight_write_load), .write_address(weight_write_address),
     .write_push(w_push), .write_last(w_push_last), .write_sample(w_push_sample));
 
   anoa_band_buffer #(.NUM_BANDS(NUM_BANDS)) u_band (
-    .clk(clk), .reset(reset), .advance(advance), .test_enable(scan_en),
+    .clk(clk), .reset(reset), .advance(advance_band), .test_enable(scan_en),
     .read_load(band_read_load), .read_sram(band_read_sram), .read_address(band_read_address),
     .read_words(band_read_words), .read_take(c_take), .read_last(c_last), .read_sample(c_sample),
     .write_load(band_write_load), .write_sram(band_write_sram), .write_address(band_write_address),
@@ -298,9 +322,10 @@ module anoa_svc #(
   assign live_weight = a_data[31:24];
 
   anoa_reduce u_reduce (
-    .clk(clk), .reset(reset), .advance(advance), .test_enable(scan_en), .tick(tick),
+    .clk(clk), .reset(reset), .advance(advance_reduce), .test_enable(scan_en), .tick(tick),
     .row_present(present), .live_taken(live), .live_a(live_a), .live_b(live_b), .live_weight(live_weight),
-    .reduce0_active(reduce0_active), .reduce0_select(reduce0_select), .band0_active(band0_active),
+    .reduce0_active(reduce0_active), .reduce0_select(reduce0_select), .level0_ports(level0_ports),
+    .band0_active(band0_active),
     .reduce_start(reduce_start), .reduce_width(reduce_width), .reduce_select(reduce_select),
     .level0_a(a_sample[3:0]), .level0_b(b_sample[3:0]),
     .level0_weight({w_sample[3], w_sample[2], w_sample[1], w_sample[0]}),
@@ -339,7 +364,7 @@ module anoa_svc #(
   logic signed [10:0] band_bc;
 
   anoa_expand u_expand (
-    .clk(clk), .reset(reset), .advance(advance), .test_enable(scan_en), .tick(tick),
+    .clk(clk), .reset(reset), .advance(advance_expand), .test_enable(scan_en), .tick(tick),
     .band0_active(band0_active), .band0_odd(band0_odd), .band0_select(band0_select),
     .live_a(level1_a), .live_b(level1_b),
     .level1_a(a_sample[5:4]), .level1_b(b_sample[5:4]), .level1_take(level1_take),
@@ -365,7 +390,7 @@ module anoa_svc #(
   logic signed [10:0] blend_c;
 
   anoa_blend u_blend (
-    .clk(clk), .reset(reset), .advance(advance), .test_enable(scan_en), .tick(tick),
+    .clk(clk), .reset(reset), .advance(advance_blend), .test_enable(scan_en), .tick(tick),
     .band0_active(band0_active), .weight0(w_sample[0]),
     .band0_ay(band0_ay), .band0_ac(band0_ac), .band0_by(band0_by), .band0_bc(band0_bc),
     .blend0_push(blend0_push), .blend0_last(blend0_last), .blend0_y(blend0_y), .blend0_c(blend0_c),
@@ -396,7 +421,7 @@ module anoa_svc #(
   logic [25:0] collapsed;
 
   anoa_collapse u_collapse (
-    .clk(clk), .reset(reset), .advance(advance), .test_enable(scan_en), .tick(tick),
+    .clk(clk), .reset(reset), .advance(advance_collapse), .test_enable(scan_en), .tick(tick),
     .output_active(output_active), .output_odd(output_odd), .output_select(output_select),
     .level1(c_sample[2:0]), .level1_take(r1_take), .level1_last(r1_last),
     .blend0_y(a_sample[6][10:0]), .blend0_c(b_sample[6][10:0]), .blend0_take(b0_take), .blend0_last(b0_last),

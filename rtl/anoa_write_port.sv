@@ -152,9 +152,27 @@ module anoa_write_port #(
   assign pushed = push && emit;
   assign request = count != 2'd0;
   assign urgency = {1'b0, count};
-  assign request_sram = entry[head][73:72];
-  assign request_address = entry[head][71:64];
-  assign request_data = entry[head][63:0];
+
+  // the head word is kept in its own register, chosen before the grant is known,
+  // so that the arbiter and the SRAM pins see it straight from a flop
+  logic [73:0] head_word;
+  logic [73:0] incoming;
+  logic [73:0] keep_head;
+  logic [73:0] next_head;
+
+  assign incoming = {word_sram, word_address, emitted};
+  assign keep_head = (count == 2'd0) ? incoming : entry[head];
+  assign next_head = (count == 2'd1) ? incoming : entry[step(head)];
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      head_word <= grant ? next_head : keep_head;
+    end
+  end
+
+  assign request_sram = head_word[73:72];
+  assign request_address = head_word[71:64];
+  assign request_data = head_word[63:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
