@@ -231,6 +231,7 @@ module anoa_stripe_seq
 
   assign advance_next = !reset && next_run && !stall && out_room && (!next_consume || (a_available && b_available));
 
+  (* keep *)
   always_ff @(posedge clk) begin
     advancing <= advance_next;
   end

@@ -69,6 +69,7 @@ module anoa_svc #(
   assign port_reset = !core_sync;
   assign ring_port_reset = !ring_sync;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     reset <= port_reset;
   end
@@ -220,26 +221,71 @@ module anoa_svc #(
     .band_write_load(band_write_load), .band_write_sram(band_write_sram),
     .band_write_address(band_write_address));
 
-  // one copy of the advance register for each region, as the plan's stall copies,
-  // so that no single net spans the die; keep stops synthesis merging them
-  (* keep *) logic advance_line_a;
-  (* keep *) logic advance_line_b;
-  (* keep *) logic advance_weight;
-  (* keep *) logic advance_band;
-  (* keep *) logic advance_reduce;
-  (* keep *) logic advance_expand;
-  (* keep *) logic advance_blend;
-  (* keep *) logic advance_collapse;
+  // one copy of the advance and reset registers for each region, as the plan's stall copies, so
+  // that no single net spans the die; keep on each register stops synthesis merging the copies
+  logic advance_line_a;
+  logic reset_line_a;
+  logic advance_line_b;
+  logic reset_line_b;
+  logic advance_weight;
+  logic reset_weight;
+  logic advance_band;
+  logic reset_band;
+  logic advance_reduce;
+  logic reset_reduce;
+  logic advance_expand;
+  logic reset_expand;
+  logic advance_blend;
+  logic reset_blend;
+  logic advance_collapse;
+  logic reset_collapse;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     advance_line_a <= advance_next;
+    reset_line_a <= port_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     advance_line_b <= advance_next;
+    reset_line_b <= port_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     advance_weight <= advance_next;
+    reset_weight <= port_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     advance_band <= advance_next;
+    reset_band <= port_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     advance_reduce <= advance_next;
+    reset_reduce <= port_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     advance_expand <= advance_next;
+    reset_expand <= port_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     advance_blend <= advance_next;
+    reset_blend <= port_reset;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     advance_collapse <= advance_next;
+    reset_collapse <= port_reset;
   end
 
   // line buffers
@@ -269,28 +315,28 @@ module anoa_svc #(
   logic [1:0][25:0]  c_push_sample;
 
   anoa_line_buffer #(.NUM_BANDS(NUM_BANDS)) u_line_a (
-    .clk(clk), .reset(reset), .advance(advance_line_a), .test_enable(scan_en),
+    .clk(clk), .reset(reset_line_a), .advance(advance_line_a), .test_enable(scan_en),
     .read_load(source_read_load), .read_sram(source_read_sram), .read_address(source_read_address),
     .read_words(source_read_words), .read_take(a_take), .read_last(a_last), .read_sample(a_sample),
     .write_load(source_write_load), .write_sram(source_write_sram), .write_address(source_write_address),
     .write_push(a_push), .write_last(a_push_last), .write_sample(a_push_sample));
 
   anoa_line_buffer #(.NUM_BANDS(NUM_BANDS)) u_line_b (
-    .clk(clk), .reset(reset), .advance(advance_line_b), .test_enable(scan_en),
+    .clk(clk), .reset(reset_line_b), .advance(advance_line_b), .test_enable(scan_en),
     .read_load(source_read_load), .read_sram(source_read_sram), .read_address(source_read_address),
     .read_words(source_read_words), .read_take(b_take), .read_last(b_last), .read_sample(b_sample),
     .write_load(source_write_load), .write_sram(source_write_sram), .write_address(source_write_address),
     .write_push(b_push), .write_last(b_push_last), .write_sample(b_push_sample));
 
   anoa_weight_buffer u_weight (
-    .clk(clk), .reset(reset), .advance(advance_weight), .test_enable(scan_en),
+    .clk(clk), .reset(reset_weight), .advance(advance_weight), .test_enable(scan_en),
     .read_load(weight_read_load), .read_address(weight_read_address), .read_words(weight_read_words),
     .read_take(w_take), .read_last(w_last), .read_sample(w_sample),
     .write_load(weight_write_load), .write_address(weight_write_address),
     .write_push(w_push), .write_last(w_push_last), .write_sample(w_push_sample));
 
   anoa_band_buffer #(.NUM_BANDS(NUM_BANDS)) u_band (
-    .clk(clk), .reset(reset), .advance(advance_band), .test_enable(scan_en),
+    .clk(clk), .reset(reset_band), .advance(advance_band), .test_enable(scan_en),
     .read_load(band_read_load), .read_sram(band_read_sram), .read_address(band_read_address),
     .read_words(band_read_words), .read_take(c_take), .read_last(c_last), .read_sample(c_sample),
     .write_load(band_write_load), .write_sram(band_write_sram), .write_address(band_write_address),
@@ -322,7 +368,7 @@ module anoa_svc #(
   assign live_weight = a_data[31:24];
 
   anoa_reduce u_reduce (
-    .clk(clk), .reset(reset), .advance(advance_reduce), .test_enable(scan_en), .tick(tick),
+    .clk(clk), .reset(reset_reduce), .advance(advance_reduce), .test_enable(scan_en), .tick(tick),
     .row_present(present), .live_taken(live), .live_a(live_a), .live_b(live_b), .live_weight(live_weight),
     .reduce0_active(reduce0_active), .reduce0_select(reduce0_select), .level0_ports(level0_ports),
     .band0_active(band0_active),
@@ -364,7 +410,7 @@ module anoa_svc #(
   logic signed [10:0] band_bc;
 
   anoa_expand u_expand (
-    .clk(clk), .reset(reset), .advance(advance_expand), .test_enable(scan_en), .tick(tick),
+    .clk(clk), .reset(reset_expand), .advance(advance_expand), .test_enable(scan_en), .tick(tick),
     .band0_active(band0_active), .band0_odd(band0_odd), .band0_select(band0_select),
     .live_a(level1_a), .live_b(level1_b),
     .level1_a(a_sample[5:4]), .level1_b(b_sample[5:4]), .level1_take(level1_take),
@@ -390,7 +436,7 @@ module anoa_svc #(
   logic signed [10:0] blend_c;
 
   anoa_blend u_blend (
-    .clk(clk), .reset(reset), .advance(advance_blend), .test_enable(scan_en), .tick(tick),
+    .clk(clk), .reset(reset_blend), .advance(advance_blend), .test_enable(scan_en), .tick(tick),
     .band0_active(band0_active), .weight0(w_sample[0]),
     .band0_ay(band0_ay), .band0_ac(band0_ac), .band0_by(band0_by), .band0_bc(band0_bc),
     .blend0_push(blend0_push), .blend0_last(blend0_last), .blend0_y(blend0_y), .blend0_c(blend0_c),
@@ -421,7 +467,7 @@ module anoa_svc #(
   logic [25:0] collapsed;
 
   anoa_collapse u_collapse (
-    .clk(clk), .reset(reset), .advance(advance_collapse), .test_enable(scan_en), .tick(tick),
+    .clk(clk), .reset(reset_collapse), .advance(advance_collapse), .test_enable(scan_en), .tick(tick),
     .output_active(output_active), .output_odd(output_odd), .output_select(output_select),
     .level1(c_sample[2:0]), .level1_take(r1_take), .level1_last(r1_last),
     .blend0_y(a_sample[6][10:0]), .blend0_c(b_sample[6][10:0]), .blend0_take(b0_take), .blend0_last(b0_last),
