@@ -9,51 +9,32 @@ module anoa_port_arbiter #(
   output logic [SRAMS-1:0][PORTS-1:0] select
 );
 
-  // the most urgent level present at each SRAM, then the lowest port of that level;
-  // every level is decoded in parallel so that no comparison runs along the ports
-  logic [SRAMS-1:0][7:0][PORTS-1:0] level_request;
-  logic [SRAMS-1:0][7:0]            level_present;
-  logic [SRAMS-1:0][7:0]            level_chosen;
+  // the most urgent request at each SRAM wins, the lower port on a tie; every pair of ports is
+  // compared at once, so the depth is one comparison and one wide AND whatever the port count
+  logic [PORTS-1:0][PORTS-1:0] beaten;
 
   always_comb begin
-    for (int target = 0; target < SRAMS; target++) begin
-      for (int level = 0; level < 8; level++) begin
-        for (int port = 0; port < PORTS; port++) begin
-          level_request[target][level][port] = request[port] && sram[port] == 2'(target) && urgency[port] == 3'(level);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int other = 0; other < PORTS; other++) begin
+        if (other == port) begin
+          beaten[port][other] = 1'b0;
+        end else if (other < port) begin
+          beaten[port][other] = request[other] && sram[other] == sram[port] && urgency[other] >= urgency[port];
+        end else begin
+          beaten[port][other] = request[other] && sram[other] == sram[port] && urgency[other] > urgency[port];
         end
-        level_present[target][level] = |level_request[target][level];
       end
     end
   end
 
   always_comb begin
-    for (int target = 0; target < SRAMS; target++) begin
-      for (int level = 0; level < 8; level++) begin
-        level_chosen[target][level] = level_present[target][level] && ((level_present[target] >> (level + 1)) == '0);
-      end
+    for (int port = 0; port < PORTS; port++) begin
+      grant[port] = request[port] && beaten[port] == '0;
     end
-  end
-
-  // the lowest candidate wins: a log-depth prefix OR marks every port with a lower candidate
-  localparam int STAGES = 5;
-
-  always_comb begin
     for (int target = 0; target < SRAMS; target++) begin
-      logic [PORTS-1:0] candidates;
-      logic [PORTS-1:0] lower;
-      candidates = '0;
-      for (int level = 0; level < 8; level++) begin
-        candidates = candidates | (level_chosen[target][level] ? level_request[target][level] : '0);
+      for (int port = 0; port < PORTS; port++) begin
+        select[target][port] = grant[port] && sram[port] == 2'(target);
       end
-      lower = candidates << 1;
-      for (int stage = 0; stage < STAGES; stage++) begin
-        lower = lower | (lower << (1 << stage));
-      end
-      select[target] = candidates & ~lower;
-    end
-    grant = '0;
-    for (int target = 0; target < SRAMS; target++) begin
-      grant = grant | select[target];
     end
   end
 

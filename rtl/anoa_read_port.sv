@@ -47,10 +47,11 @@ module anoa_read_port #(
   logic [1:0] next_sub;
 
   // the emptier port goes first; the full-rate level-0 taps before all others
-  assign request = (words_left != 6'd0) && (outstanding != 2'(DEPTH));
+  logic       words_next;
+  logic [1:0] outstanding_next;
+
   assign request_sram = sram;
   assign request_address = address;
-  assign urgency = {BOOST, 2'd3 - outstanding};
   assign finishing = (words_left == 6'd0) || (words_left == 6'd1 && grant);
 
   always_comb begin
@@ -187,6 +188,31 @@ module anoa_read_port #(
     end
   end
 
+  // the request and its urgency are registered from the next state, with every comparison made
+  // ahead of the grant, so that the arbiter starts from flip-flops
+  always_comb begin
+    outstanding_next = outstanding + 2'(grant) - pops;
+    if (finishing && pending) begin
+      words_next = pending_words != 6'd0;
+    end else if (finishing && load) begin
+      words_next = load_words != 6'd0;
+    end else if (grant) begin
+      words_next = words_left != 6'd1;
+    end else begin
+      words_next = words_left != 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request <= 1'b0;
+      urgency <= {BOOST, 2'd3};
+    end else if (advance) begin
+      request <= words_next && outstanding_next != 2'(DEPTH);
+      urgency <= {BOOST, 2'd3 - outstanding_next};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= '0;
@@ -197,7 +223,7 @@ module anoa_read_port #(
     end else if (advance) begin
       count <= count + 2'(return_3) - pops;
       offset <= next_offset;
-      outstanding <= outstanding + 2'(grant) - pops;
+      outstanding <= outstanding_next;
       head <= step(head, pops);
       if (return_3) begin
         tail <= step(tail, 2'd1);
