@@ -165,7 +165,7 @@ module anoa_collapse (
     .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_c), .odd_row(coarse0_odd),
     .column(fine0_column), .width(8'd128), .result(expand0_c));
 
-  // output columns 16 .. 111: blended level 0 read at ticks 32 .. 127, pixels at 34 .. 129
+  // output columns 16 .. 111: blended level 0 read at ticks 32 .. 127, pixels at 35 .. 130
   logic blend0_active;
 
   anoa_column_counter u_blend0 (
@@ -181,14 +181,26 @@ module anoa_collapse (
 
   assign blend0_take = blend0_active;
 
+  logic [10:0]        blend0_y_q;
+  logic [10:0]        blend0_c_q;
+  logic signed [12:0] expand0_y_q;
+  logic signed [12:0] expand0_c_q;
   logic signed [12:0] sum0_y;
   logic signed [12:0] sum0_c;
-  logic [1:0]         valid0;
-  logic [1:0]         last0;
+  logic [2:0]         valid0;
+  logic [2:0]         last0;
+
+  // the blended sample comes from a port at the far edge, so both addends are registered first
+  always_ff @(posedge level0_clk) begin
+    blend0_y_q <= blend0_y;
+    blend0_c_q <= blend0_c;
+    expand0_y_q <= expand0_y;
+    expand0_c_q <= expand0_c;
+  end
 
   always_ff @(posedge level0_clk) begin
-    sum0_y <= $signed(13'(signed'(blend0_y))) + expand0_y;
-    sum0_c <= $signed(13'(signed'(blend0_c))) + expand0_c;
+    sum0_y <= $signed(13'(signed'(blend0_y_q))) + expand0_y_q;
+    sum0_c <= $signed(13'(signed'(blend0_c_q))) + expand0_c_q;
   end
 
   always_ff @(posedge level0_clk) begin
@@ -201,13 +213,13 @@ module anoa_collapse (
       valid0 <= '0;
       last0 <= '0;
     end else if (advance) begin
-      valid0 <= {valid0[0], blend0_active};
-      last0 <= {last0[0], blend0_active && blend0_last};
+      valid0 <= {valid0[1:0], blend0_active};
+      last0 <= {last0[1:0], blend0_active && blend0_last};
     end
   end
 
-  assign pixel_valid = valid0[1];
-  assign pixel_last = last0[1];
+  assign pixel_valid = valid0[2];
+  assign pixel_last = last0[2];
 
   // shared lane: coarse rows every fourth tick, the band at step 8 + column
   logic [7:0] width;

@@ -30,6 +30,7 @@ module anoa_stripe_seq
   output logic             advance,
   output logic             advance_next,
   output logic [6:0]       tick,
+  output logic [6:0]       tick_next,
   output logic             live,
   output logic             present,
 
@@ -171,7 +172,6 @@ module anoa_stripe_seq
     if (reset) begin
       state <= IDLE;
       period <= '0;
-      tick <= '0;
       rows <= 12'd16;
       configured <= 12'd16;
       padding <= 1'b0;
@@ -184,7 +184,6 @@ module anoa_stripe_seq
             state <= FETCH;
             config_request <= 1'b1;
             period <= '0;
-            tick <= '0;
           end
         end
         FETCH: begin
@@ -193,13 +192,11 @@ module anoa_stripe_seq
             rows <= (config_rows < 12'd16) ? 12'd16 : config_rows;
             configured <= (config_rows < 12'd16) ? 12'd16 : config_rows;
             period <= '0;
-            tick <= '0;
             padding <= 1'b0;
           end
         end
         default: begin
           if (advancing) begin
-            tick <= tick + 7'd1;
             if (last_tick) begin
               period <= period + 13'd1;
             end
@@ -214,6 +211,25 @@ module anoa_stripe_seq
         end
       endcase
     end
+  end
+
+  // the tick's next value is an output too, so that each region can keep its own copy
+  always_comb begin
+    tick_next = tick;
+    if (reset) begin
+      tick_next = '0;
+    end else if (state == IDLE && start_ready) begin
+      tick_next = '0;
+    end else if (state == FETCH && config_done) begin
+      tick_next = '0;
+    end else if (state != IDLE && state != FETCH && advancing) begin
+      tick_next = tick + 7'd1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    tick <= tick_next;
   end
 
   // advance for the next cycle, from next-cycle conditions
@@ -241,7 +257,11 @@ module anoa_stripe_seq
   logic        late;
 
   assign late = tick[6];
-  assign target = late ? period + 13'd1 : period;
+
+  // the target holds for 64 cycles, so a register in front of the job-row logic costs one cycle of it
+  always_ff @(posedge clk) begin
+    target <= late ? period + 13'd1 : period;
+  end
 
   // level-0 reduce: taps are rows target-4 .. target, the last one live
   logic        reduce0_valid_d;

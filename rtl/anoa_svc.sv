@@ -143,6 +143,7 @@ module anoa_svc #(
   // stripe sequencer
   logic             advance;
   logic             advance_next;
+  logic [6:0]       tick_next;
   logic [6:0]       tick;
   logic             live;
   logic             present;
@@ -199,7 +200,7 @@ module anoa_svc #(
     .stall(stall), .out_room(out_room),
     .config_request(config_request), .config_done(config_done), .config_rows(config_rows),
     .status_events(status_events),
-    .advance(advance), .advance_next(advance_next), .tick(tick), .live(live), .present(present),
+    .advance(advance), .advance_next(advance_next), .tick(tick), .tick_next(tick_next), .live(live), .present(present),
     .reduce0_active(reduce0_active), .reduce0_select(reduce0_select), .level0_ports(level0_ports),
     .band0_active(band0_active), .band0_odd(band0_odd), .band0_select(band0_select),
     .output_active(output_active), .output_odd(output_odd), .output_first_row(output_first_row),
@@ -221,7 +222,7 @@ module anoa_svc #(
     .band_write_load(band_write_load), .band_write_sram(band_write_sram),
     .band_write_address(band_write_address));
 
-  // one copy of the advance and reset registers for each region, as the plan's stall copies, so
+  // one copy of the advance, reset and tick registers for each region, as the plan's stall copies, so
   // that no single net spans the die; keep on each register stops synthesis merging the copies
   logic advance_line_a;
   logic reset_line_a;
@@ -233,12 +234,16 @@ module anoa_svc #(
   logic reset_band;
   logic advance_reduce;
   logic reset_reduce;
+  logic [6:0] tick_reduce;
   logic advance_expand;
   logic reset_expand;
+  logic [6:0] tick_expand;
   logic advance_blend;
   logic reset_blend;
+  logic [6:0] tick_blend;
   logic advance_collapse;
   logic reset_collapse;
+  logic [6:0] tick_collapse;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -268,24 +273,28 @@ module anoa_svc #(
   always_ff @(posedge clk) begin
     advance_reduce <= advance_next;
     reset_reduce <= port_reset;
+    tick_reduce <= tick_next;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     advance_expand <= advance_next;
     reset_expand <= port_reset;
+    tick_expand <= tick_next;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     advance_blend <= advance_next;
     reset_blend <= port_reset;
+    tick_blend <= tick_next;
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     advance_collapse <= advance_next;
     reset_collapse <= port_reset;
+    tick_collapse <= tick_next;
   end
 
   // line buffers
@@ -368,7 +377,7 @@ module anoa_svc #(
   assign live_weight = a_data[31:24];
 
   anoa_reduce u_reduce (
-    .clk(clk), .reset(reset_reduce), .advance(advance_reduce), .test_enable(scan_en), .tick(tick),
+    .clk(clk), .reset(reset_reduce), .advance(advance_reduce), .test_enable(scan_en), .tick(tick_reduce),
     .row_present(present), .live_taken(live), .live_a(live_a), .live_b(live_b), .live_weight(live_weight),
     .reduce0_active(reduce0_active), .reduce0_select(reduce0_select), .level0_ports(level0_ports),
     .band0_active(band0_active),
@@ -410,7 +419,7 @@ module anoa_svc #(
   logic signed [10:0] band_bc;
 
   anoa_expand u_expand (
-    .clk(clk), .reset(reset_expand), .advance(advance_expand), .test_enable(scan_en), .tick(tick),
+    .clk(clk), .reset(reset_expand), .advance(advance_expand), .test_enable(scan_en), .tick(tick_expand),
     .band0_active(band0_active), .band0_odd(band0_odd), .band0_select(band0_select),
     .live_a(level1_a), .live_b(level1_b),
     .level1_a(a_sample[5:4]), .level1_b(b_sample[5:4]), .level1_take(level1_take),
@@ -436,7 +445,7 @@ module anoa_svc #(
   logic signed [10:0] blend_c;
 
   anoa_blend u_blend (
-    .clk(clk), .reset(reset_blend), .advance(advance_blend), .test_enable(scan_en), .tick(tick),
+    .clk(clk), .reset(reset_blend), .advance(advance_blend), .test_enable(scan_en), .tick(tick_blend),
     .band0_active(band0_active), .weight0(w_sample[0]),
     .band0_ay(band0_ay), .band0_ac(band0_ac), .band0_by(band0_by), .band0_bc(band0_bc),
     .blend0_push(blend0_push), .blend0_last(blend0_last), .blend0_y(blend0_y), .blend0_c(blend0_c),
@@ -467,7 +476,7 @@ module anoa_svc #(
   logic [25:0] collapsed;
 
   anoa_collapse u_collapse (
-    .clk(clk), .reset(reset_collapse), .advance(advance_collapse), .test_enable(scan_en), .tick(tick),
+    .clk(clk), .reset(reset_collapse), .advance(advance_collapse), .test_enable(scan_en), .tick(tick_collapse),
     .output_active(output_active), .output_odd(output_odd), .output_select(output_select),
     .level1(c_sample[2:0]), .level1_take(r1_take), .level1_last(r1_last),
     .blend0_y(a_sample[6][10:0]), .blend0_c(b_sample[6][10:0]), .blend0_take(b0_take), .blend0_last(b0_last),
