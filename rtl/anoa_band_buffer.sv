@@ -30,9 +30,10 @@ module anoa_band_buffer
 
   logic port_clk;
 
+  // the gate also opens during reset, which the registers behind it take synchronously
   anoa_clock_gate u_gate (
     .clk(clk),
-    .enable(advance),
+    .enable(advance || reset),
     .test_enable(test_enable),
     .gated_clk(port_clk)
   );

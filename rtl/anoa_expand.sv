@@ -50,16 +50,17 @@ module anoa_expand (
 
   assign shared_step = advance && !tick[0];
 
+  // the gate also opens during reset, which the registers behind it take synchronously
   anoa_clock_gate u_gate_level0 (
     .clk(clk),
-    .enable(advance),
+    .enable(advance || reset),
     .test_enable(test_enable),
     .gated_clk(level0_clk)
   );
 
   anoa_clock_gate u_gate_shared (
     .clk(clk),
-    .enable(shared_step),
+    .enable(shared_step || reset),
     .test_enable(test_enable),
     .gated_clk(shared_clk)
   );
