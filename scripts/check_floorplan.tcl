@@ -345,38 +345,55 @@ proc clock_source {net} {
     set source_of_net($net) $source
     return $source
 }
+# the next scan input or scan_out behind a flop's output, through the buffers and inverters of the repair
+proc next_hop {net} {
+    set inputs {}
+    set ports {}
+    set pending [list $net]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            lappend ports [$bterm getName]
+        }
+        foreach load [net_loads $net] {
+            set inst [$load getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$load getMTerm] getName] eq "SI"} {
+                lappend inputs $inst
+            } elseif {[regexp {^(BUF|HB|INV)} $master] && [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return [list $inputs $ports]
+}
+
 set chains {}
 set bad {}
 set chained [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
-    set bterm [$block findBTerm "scan_in\[$chain\]"]
-    set net [$bterm getNet]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set clocks {}
     set last ""
     set ended 0
     while {$net ne "NULL" && $length < 100000} {
-        if {[$block findBTerm "scan_out\[$chain\]"] in [$net getBTerms]} {
+        lassign [next_hop $net] inputs ports
+        if {"scan_out\[$chain\]" in $ports} {
             set ended 1
             break
         }
-        set next "NULL"
-        foreach load [net_loads $net] {
-            set inst [$load getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match SDFH* $master] && [[$load getMTerm] getName] eq "SI"} {
-                incr length
-                dict incr chained [$inst getName]
-                lappend clocks [clock_source [[$inst findITerm CLK] getNet]]
-                set last [$inst getName]
-                set next [[$inst findITerm QN] getNet]
-                break
-            }
-            if {[string match BUF* $master] || [string match HB* $master]} {
-                set next [[$inst findITerm Y] getNet]
-            }
-        }
-        set net $next
+        if {[llength $inputs] != 1} break
+        set inst [lindex $inputs 0]
+        incr length
+        dict incr chained [$inst getName]
+        lappend clocks [clock_source [[$inst findITerm CLK] getNet]]
+        set last [$inst getName]
+        set net [[$inst findITerm QN] getNet]
     }
     set clocks [lsort -unique $clocks]
     set wanted [expr {$chain < 15 ? "clk" : "ring_clk"}]

@@ -20,6 +20,43 @@ sdc = ["constraints/anoa_svc_func.sdc"]
 name = "shift"
 sdc = ["constraints/anoa_svc_shift.sdc"]
 
+# scan ports: in func they are timed like the stream pins, because SDFH samples SI whatever SE is;
+# in shift they carry the chains at 100 MHz
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# the stream and ring budgets hold in the shift mode too
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+
 # both reset pins reach only their two-stage synchronisers
 [[crossing]]
 scheme = "reset"
