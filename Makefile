@@ -2,7 +2,7 @@
 
 include flow/Makefile
 
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci check-model check-schedule check-signoff
 

@@ -8,7 +8,7 @@ Each stripe is split into four bands of a Laplacian pyramid, the bands of A and 
 pyramid of the weight, and the blended pyramid is collapsed into the 96 output columns.
 
 The block is one flat hard macro, top module ``anoa_svc``, in ASAP7 with the core clock ``clk`` at 943 ps. It holds
-eleven ``fakeram_256x64`` SRAMs and about 50,000 standard cells (estimate). Each source moves one pixel a clock, so
+eleven ``fakeram_256x64`` SRAMs and about 134,000 standard cells (section "Size and band count"). Each source moves one pixel a clock, so
 the output runs at 0.75 pixel a clock inside a stripe. Two revisions ship from one frozen RTL: the base outline, and
 a second revision that gives up a strip along the north edge by an ECO on the routed base database.
 
@@ -197,7 +197,7 @@ on ``rd_out`` after a cycle with ``ce_in`` low, so a read cannot wait through a 
 wrapper takes ``rd_out`` in the cycle after each access, and the read port takes the hold register when the next
 advance comes after a stall.
 
-The cell counts of the first synthesis are given in section "Schedule and memory map".
+The cell counts of the syntheses are given in section "Size and band count".
 
 Flow control and throughput
 ---------------------------
@@ -384,6 +384,38 @@ SRAM.
      - 211 (96) of 256
 
 The generator reports a peak demand of 118 accesses in a period of 128 at four bands and 92 at three.
+
+Size and band count
+~~~~~~~~~~~~~~~~~~~
+
+The plan estimated about 50,000 standard cells. The first syntheses at full size came out at two and a half times
+that, and the band count moves the size very little, because most cells sit in the 49 read and 13 write ports of
+the SRAM groups (their word FIFOs, unpacking muxes and arbitration), whose number is the same at three and four bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Synthesis (ORFS, slow corner, 943 ps)
+     - Cells, SRAMs included
+     - Flip-flops
+     - Commit of the RTL
+   * - Four bands
+     - 132,975
+     - 23,512
+     - 5e95316
+   * - Three bands
+     - 130,972
+     - 23,289
+     - 5e95316
+   * - Four bands, with the region copies of advance and reset
+     - 133,923
+     - 23,542
+     - 8f0baec
+
+Three bands are 1.5% smaller. Four bands are kept, as the plan has them, since neither count comes near 50,000
+and the fourth band carries the lowest frequencies of the seam. The specification's size limit, 1.5 times
+100,000 cells, holds for both. The figures come from ``make synth`` and ``make synth-3-bands``.
 
 Floorplan
 ---------
