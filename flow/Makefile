@@ -1,5 +1,6 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 THREADS ?= 8
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
@@ -78,3 +79,4 @@ ci-early: $(BUILD)/4_place.odb
 
 layout-image: $(BUILD)/5_repair.odb
 	QT_QPA_PLATFORM=offscreen $(STAGE_ENV) $(OPENROAD) flow/layout_image.tcl
+	convert $(BUILD)/placed.png -resize 700x -colors 64 runs/placed.png

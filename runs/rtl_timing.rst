@@ -1,0 +1,141 @@
+RTL timing at placement
+=======================
+
+Four runs of ``make repair`` (synthesis, floorplan, scan swap, global placement, placement repair; 6 threads),
+each on a new commit of the RTL, with the worst paths read after each and fixed in the RTL before the next. Setup
+is at SS in the ``func`` mode with ideal clocks, placement parasitics, 5% OCV and 28 ps of uncertainty. The SRAMs
+have only a typical view, so every slack is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 14 14 20
+
+   * - Build
+     - Commit
+     - Cells after synthesis
+     - WNS before repair_timing (ps)
+     - WNS after repair (ps)
+     - TNS after repair (ns)
+     - Failing endpoints after repair
+   * - flow2
+     - 5e95316
+     - 132,975
+     - −856.3
+     - −234.6
+     - −469.7
+     - 4,267
+   * - flow3
+     - 8f0baec
+     - 133,923
+     - −501.0
+     - −200.5
+     - −356.6
+     - 3,545
+   * - flow4
+     - 009357b
+     - 137,398
+     - −509.4
+     - −272.0
+     - −117.2
+     - 1,777
+   * - flow5
+     - f930a6f
+     - 136,685
+     - −573.1
+     - −114.6
+     - −33.9
+     - 801
+
+The specification's period is 943 ps, and the target for this stage is a WNS no worse than −47 ps.
+
+flow2: the advance copies were merged
+-------------------------------------
+
+The worst path ran from the sequencer's advance register through 20 buffers to the clock-gate enable of a B read
+port::
+
+   Startpoint: u_seq.advance$_DFF_P_
+   Endpoint: u_line_b.u_ports.reads[8].u_port.slots[0].u_gate.u_icg (rising clock gating-check end-point clocked by clk)
+        8   39.8   79.2  141.4 v _125005_/Y (BUFx2_ASAP7_75t_SL)
+        ...
+        1   11.5  116.9 1672.9 ^ _233724_/Y (AND4x1_ASAP7_75t_SL)
+                     -853.1   slack (VIOLATED)
+
+The RTL had eight copies of the advance register, one for each region, but synthesis merged registers with equal
+inputs, so the netlist had one register with about 5,600 loads across the die. Each copy is now a separate
+always block with the ``keep`` attribute, which Yosys honours on the cells of that block, and the synchronized
+reset has the same copies (commit 8f0baec).
+
+flow3: the arbitration loop
+---------------------------
+
+With the fan-out gone, the failing endpoints were the write-port head words, the SRAM pin registers and the read
+ports' address and word counters, and their startpoints the read ports' word counters and SRAM selects. The loop
+was: word counter, request logic, an arbiter of about 16 logic levels (decode by urgency level, priority across the
+levels, a prefix OR over the ports), the grant, and then a 64-bit multiplexer. The arbiter was replaced by a
+pairwise one, in which every pair of ports is compared at once and a port wins when no other port beats it, and
+each read port registers its request and urgency from its next state (commit 009357b). The two arbiters were proven
+equal with a SAT miter in Yosys at 7, 9, 13 and 20 ports, and the directed cases ran cycle for cycle as before.
+The change added 3,475 cells.
+
+flow4: tick fan-out, job target and the output adder
+----------------------------------------------------
+
+The failing endpoints fell from 3,545 to 1,777 and TNS by two thirds, but the worst slack moved to three other
+paths:
+
+::
+
+   Startpoint: u_line_a.u_ports.reads[6].u_port.head[0]$_SDFF_PP0_
+   Endpoint: u_collapse.sum0_y[12]$_DFF_P_
+        1    7.7   47.7  587.0 v _157286_/Y (OR3x2_ASAP7_75t_SL)
+        1   10.1   40.0  627.0 v wire233/Y (BUFx6f_ASAP7_75t_L)
+        ...
+        1    0.6   32.2 1163.6 v _233048_/Y (XNOR2x2_ASAP7_75t_SL)
+                     -271.6   slack (VIOLATED)
+
+   Startpoint: u_seq.period[1]$_SDFFE_PP0P_
+   Endpoint: u_seq.g0_used[3]$_DFF_P_
+                     -272.0   slack (VIOLATED)
+
+The blended level-0 sample crossed from the west edge into a 13-bit ripple adder in the same cycle, the period
+counter ran through the target adder and the row reflection into the tap map, and the tick counter fed column
+starts in every region from one register. The output lane now registers both addends (the output pixels come one
+cycle later in the period, well inside the drain of 48 cycles), the target has its own register (it holds for 64
+cycles, and the first job load comes 47 cycles after it changes), and the four engine regions each keep a copy of
+the tick, loaded from the sequencer's next tick (commit f930a6f).
+
+flow5
+-----
+
+The three changes brought TNS from −117.2 ns to −33.9 ns and the failing endpoints from 1,777 to 801, and the
+worst slack to −114.6 ps, still 68 ps short of the stage's target. The after-repair database gives 138,901 cells
+(taps aside) with 15.6% SLVT, 54.9% utilization as placed, and every floorplan and scan check passing.
+
+The worst paths are now inside the shared reduce lanes, which take a column every second cycle: the job width
+into the border selection of the taps and on into the adder, and read-port samples into the vertical adder::
+
+   Startpoint: u_seq.reduce_width[4]$_DFFE_PP_
+   Endpoint: u_reduce.u_shared_bc.sum[16]$_DFF_P_
+                     -114.0   slack (VIOLATED)
+
+   Startpoint: u_line_a.u_ports.reads[12].u_port.head[1]$_SDFF_PP0_
+   Endpoint: u_reduce.u_shared_ac.vertical[12]$_DFF_P_
+                     -108.4   slack (VIOLATED)
+
+Each is about 1,000 ps of logic. The fix is a register stage in the lanes (border flags decoded a column ahead,
+and the port sample registered before the vertical sum), which changes the lane latency that the slot-table
+generator and the sequencer use, so it is left for the next change of the RTL. The gap stands in
+``signoff/pending`` as ``placed_wns``.
+
+The next commit, 7574343, opens the region clock gates during reset as well (a reset bug, found with random
+initial values); it adds an OR gate in front of each region gate's enable and was not part of this run.
+
+What was not checked
+--------------------
+
+Hold was not judged, because the clocks are ideal before the clock tree. The clock-gate enables are timed against
+an ideal clock, so their slack will change with the tree. A registered grant, which would cut the arbitration loop
+in two, was tried in the slot-table model first and rejected there: with a port idle for a cycle after each grant,
+the level-0 source write FIFOs overflowed (four words and more) behind the boosted level-0 taps, and a level-1
+band read arrived one cycle late.
