@@ -57,3 +57,11 @@ parasitics are estimated from placement, so these figures are estimates.
      - not routed
      - not run
      - 20,226
+   * - `flow6 <rtl_timing.rst>`_
+     - placement repair
+     - −159.0
+     - −53.5
+     - not judged
+     - not routed
+     - not run
+     - 20,125

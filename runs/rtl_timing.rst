@@ -1,7 +1,7 @@
 RTL timing at placement
 =======================
 
-Four runs of ``make repair`` (synthesis, floorplan, scan swap, global placement, placement repair; 6 threads),
+Five runs of ``make repair`` (synthesis, floorplan, scan swap, global placement, placement repair; 6 threads),
 each on a new commit of the RTL, with the worst paths read after each and fixed in the RTL before the next. Setup
 is at SS in the ``func`` mode with ideal clocks, placement parasitics, 5% OCV and 28 ps of uncertainty. The SRAMs
 have only a typical view, so every slack is an estimate.
@@ -45,6 +45,13 @@ have only a typical view, so every slack is an estimate.
      - −114.6
      - −33.9
      - 801
+   * - flow6
+     - 7574343
+     - 135,919
+     - −795.1
+     - −159.0
+     - −53.5
+     - 1,114
 
 The specification's period is 943 ps, and the target for this stage is a WNS no worse than −47 ps.
 
@@ -126,10 +133,26 @@ into the border selection of the taps and on into the adder, and read-port sampl
 Each is about 1,000 ps of logic. The fix is a register stage in the lanes (border flags decoded a column ahead,
 and the port sample registered before the vertical sum), which changes the lane latency that the slot-table
 generator and the sequencer use, so it is left for the next change of the RTL. The gap stands in
-``signoff/pending`` as ``placed_wns``.
+``signoff/pending`` as ``placed_wns``, with the figure of flow6.
 
-The next commit, 7574343, opens the region clock gates during reset as well (a reset bug, found with random
-initial values); it adds an OR gate in front of each region gate's enable and was not part of this run.
+flow6
+-----
+
+Commit 7574343 opens the region clock gates during reset as well (a reset bug, found with random initial values),
+which adds an OR gate in front of each region gate's enable and changes nothing else. Its run ended at −159.0 ps
+WNS, −53.5 ns TNS and 1,114 failing endpoints, 44 ps worse than flow5 on an almost equal netlist, so placement
+repair alone moves the worst slack by that much from run to run. The worst path is the same class as in flow5, in
+the level-0 reduce lane this time::
+
+   Startpoint: u_reduce.taken_q$_SDFFE_PP0P_
+   Endpoint: u_reduce.u_level0_bc.vertical[13]$_DFF_P_
+        2   19.8   87.4   60.8  122.8 ^ rebuffer1930/Y (BUFx3_ASAP7_75t_L)
+        ...
+        1    3.3   30.5   31.3 1049.5 v _238708_/Y (AO21x1_ASAP7_75t_SL)
+                            -159.0   slack (VIOLATED)
+
+Utilization as placed is 54.9%, SLVT 14.7% of 137,913 cells after repair, and every floorplan and scan check
+passes. flow6 is the run of the commit that the README's layout figures describe.
 
 What was not checked
 --------------------

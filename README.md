@@ -9,7 +9,7 @@ in ASAP7, top module `anoa_svc`, with the core clock `clk` at 943 ps (1.06 GHz),
 
 ![Placed block](runs/placed.png)
 
-The picture is the placed and repaired block of run flow5 in `runs/rtl_timing.rst` (four SRAMs of source A on the west edge, four of
+The picture is the placed and repaired block of run flow6 in `runs/rtl_timing.rst` (four SRAMs of source A on the west edge, four of
 source B on the east edge, the weight SRAM and the two band SRAMs north of the centre, all stream pins on the
 south edge).
 
@@ -18,21 +18,21 @@ and placement repair at full size. Clock tree, routing and the full sign-off run
 
 ## Targets and results
 
-The layout figures come from run flow5 (`make repair`, 6 threads) on commit f930a6f, recorded in
-`runs/rtl_timing.rst`; the testbench figures from `signoff run --only lock,design,bench` on commit 7574343, which
-differs from f930a6f only by the clock-gate enables during reset. Timing before the clock tree uses ideal clocks
+The layout figures come from run flow6 (`make repair`, 6 threads) and the testbench figures from
+`signoff run --only lock,design,bench,mutants`, both on commit 7574343 (the RTL of this landing), recorded in
+`runs/rtl_timing.rst`. Timing before the clock tree uses ideal clocks
 and placement parasitics, and the SRAMs have only a typical Liberty view, so every slack here is an estimate.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | WNS -114.6 ps, TNS -33.9 ns, 801 endpoints (stage target -47 ps) | flow5, placement repair |
-| Setup of `ring_clk` paths, ring ports 4.5 ns outside | WNS >= 0 | +5,199.5 ps (worst at `ring_out_data[3]`) | flow5, placement repair |
+| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | WNS -159.0 ps, TNS -53.5 ns, 1,114 endpoints (stage target -47 ps; -114.6 ps in flow5 on f930a6f) | flow6, placement repair |
+| Setup of `ring_clk` paths, ring ports 4.5 ns outside | WNS >= 0 | +5,181.1 ps (worst at `ring_out_data[6]`) | flow6, placement repair |
 | Hold at FF, 8 ps uncertainty | WNS >= 0 | not measured (needs the clock tree) | |
 | Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles | `signoff run --only bench`, workload |
-| Utilization of the base outline | 50% | 50.0% synthesized, 54.9% as placed | flow5, `scripts/check_floorplan.tcl` |
-| SLVT share of cells | at most 35% | 15.6% after placement repair | flow5 |
-| Cells (size limit 1.5 x 100,000) | 150,000 | 136,685 after synthesis (the plan estimated 50,000) | flow5, synthesis |
-| Signal routing | M1 to M7 | M2 to M7 set in the flow; not routed | flow5, `scripts/check_floorplan.tcl` |
+| Utilization of the base outline | 50% | 50.0% synthesized, 54.9% as placed | flow6, `scripts/check_floorplan.tcl` |
+| SLVT share of cells | at most 35% | 14.7% after placement repair | flow6 |
+| Cells (size limit 1.5 x 100,000) | 150,000 | 135,919 after synthesis (the plan estimated 50,000) | flow6, synthesis |
+| Signal routing | M1 to M7 | M2 to M7 set in the flow; not routed | flow6, `scripts/check_floorplan.tcl` |
 | Static IR drop with 1.2 mW per SRAM | 3% per rail | not run | |
 | Second revision: strip, 55% utilization, 20% of cells moved | | not started | |
 
@@ -51,10 +51,10 @@ Closed:
 
 Open (the misses stand in `signoff/pending` too, under the keys named):
 
-- Placed setup in `func` is 68 ps short of the stage target: WNS -114.6 ps against -47 ps (`placed_wns`). The
-  worst paths are in the shared reduce lanes (job width into the border selection and the adder, and read-port
-  samples into the vertical adder) and need a register stage there, with the lane latency moved in the
-  sequencer and the slot-table generator.
+- Placed setup in `func` is short of the stage target of -47 ps: WNS -159.0 ps (flow6), and -114.6 ps in the
+  previous run on an almost equal netlist (`placed_wns`). The worst paths are in the reduce lanes (tap selection
+  and read-port samples into the vertical adders, the job width into the border selection and the adder) and
+  need a register stage there, with the lane latency moved in the sequencer and the slot-table generator.
 - Clock tree, routing, antenna repair, fill, GDS and the full `signoff run` have not been done, so hold at FF,
   IR drop, DRC, LVS and the routed timing are unknown (`placed_hold`). The power grid adds thin M7 straps between
   M6 and M8, and its via pitches from M6 to M9 have not been checked by DRC.
@@ -65,7 +65,7 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   sequencer's level-0 port mask (`g0_used_d`), and the reset value of the weight SRAM's pin enable.
 - The four-state Icarus run and the scan flush simulation do not exist yet (`icarus_x_check`, `scan_flush`).
   Icarus does not parse the RTL's variable indexing of packed arrays.
-- Size: 136,685 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too
+- Size: 135,919 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too
   and are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification
   explains in section "Size and band count".
 - The second revision (the north strip by ECO) has not been started, and RTL freeze has not been declared.
