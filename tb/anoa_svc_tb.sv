@@ -534,6 +534,7 @@ module anoa_svc_tb;
   int     sink_hold = 0;
   bit     sink_level = 1'b1;
   bit     sink_taken = 1'b0;
+  bit     sink_block = 1'b0;
   longint stall_edge = -1;
 
   function automatic void present_beat(int s);
@@ -631,7 +632,7 @@ module anoa_svc_tb;
       end
       default: ready = 1'b1;
     endcase
-    if (stall_edge == cycle + 1) ready = 1'b0;
+    if (stall_edge == cycle + 1 || sink_block) ready = 1'b0;
     m_axis_tready = ready;
   endfunction
 
@@ -1483,9 +1484,15 @@ module anoa_svc_tb;
 
       $display("reset_core round %0d: kind %0d, %s then %s, rst_n low at cycle %0d (output beat %0d of %0d)",
                round, kind, case_name[0], case_name[1], cycle, out_next, out_end);
-      sources_steady();
+      // every other reset comes while the pipeline stands still, with its clock gates closed
+      if (round % 2 == 1) begin
+        src_gap_left = '{1 << 30, 1 << 30};
+        sink_block = 1'b1;
+        wait_cycles(40);
+      end else sources_steady();
       random_phase();
       core_reset_pulse();
+      sink_block = 1'b0;
       junk = (kind == 2 || rows_programmed != case_rows[1]) ? 1 << 30 : roll(rng_main, 4);
       restart_sources(1, junk, junk);
       if (roll(rng_main, 2) == 1) flow_light();

@@ -60,9 +60,11 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   M6 and M8, and its via pitches from M6 to M9 have not been checked by DRC.
 - The coverage build of the testbench gives three chroma values off by one in the workload run, while the same
   RTL passes without instrumentation (`anoa_svc:coverage`). Coverage is not in CI yet.
-- Mutants pass the check's threshold, but four survivors have no test yet: bit 7 of the level-0 expand column
-  stuck at 0 in its border test, the reset term of the weight group's clock-gate enable, a stuck-at-1 in the
-  sequencer's level-0 port mask (`g0_used_d`), and the reset value of the weight SRAM's pin enable.
+- Mutants pass the check's threshold, with three survivors for which no change at the ports was found: bit 7 of
+  the level-0 expand column stuck at 0 (set only while the counter is idle after a 128-column row, whose result
+  is never pushed), a stuck-at-1 in the sequencer's level-0 port mask (`g0_used_d`, extra reads that the idle
+  engine discards), and the reset value of the weight SRAM's pin enable (extra reads that no port captures, and
+  one stale write that the stripe overwrites before it is read). None was proven equivalent.
 - The four-state Icarus run and the scan flush simulation do not exist yet (`icarus_x_check`, `scan_flush`).
   Icarus does not parse the RTL's variable indexing of packed arrays.
 - Size: 135,919 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too
