@@ -22,3 +22,20 @@ check-schedule:
 
 check-signoff:
 	signoff run signoff/anoa_svc.toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci
+
+.PHONY: signoff own-checks
+
+# the full sign-off from a clean build: the flow to GDS, the command in full, then the project's own checks;
+# every part runs, and the target fails if any of them failed
+signoff:
+	$(MAKE) finish BUILD=build/flow THREADS=$(THREADS)
+	status=0; \
+	signoff run signoff/anoa_svc.toml || status=1; \
+	$(MAKE) own-checks BUILD=build/flow || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	CHECK_DB=$(BUILD)/final.odb $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/check_final.log scripts/check_floorplan.tcl \
+	    || status=1; \
+	exit $$status

@@ -16,13 +16,19 @@ STAGE_ENV := FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
-.PHONY: synth-3-bands synth floorplan scan place repair ci-place check-floorplan ci-early layout-image FORCE
+.PHONY: synth-3-bands synth floorplan scan place repair clock-tree clock-repair global-route detail-route eco finish ci-place check-floorplan ci-early layout-image FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 scan: $(BUILD)/3_scan.odb
 place: $(BUILD)/4_place.odb
 repair: $(BUILD)/5_repair.odb
+clock-tree: $(BUILD)/6_clock_tree.odb
+clock-repair: $(BUILD)/6_clock_repair.odb
+global-route: $(BUILD)/7_global_route.odb
+detail-route: $(BUILD)/8_detail_route.odb
+eco: $(BUILD)/9_eco.odb
+finish: $(BUILD)/final.gds
 
 # a stage reruns when the content of its inputs changes, so each stamp is rewritten only on a new hash
 define stamp
@@ -37,6 +43,12 @@ $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/power_g
 $(eval $(call stamp,scan,$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(SETTINGS)))
 $(eval $(call stamp,place,$(BUILD)/3_scan.odb flow/global_place.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,repair,$(BUILD)/4_place.odb flow/repair.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,clock_tree,$(BUILD)/5_repair.odb flow/clock_tree.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,clock_repair,$(BUILD)/6_clock_tree.odb flow/clock_repair.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,global_route,$(BUILD)/6_clock_repair.odb flow/global_route.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,detail_route,$(BUILD)/7_global_route.odb flow/detail_route.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,eco,$(BUILD)/8_detail_route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,finish,$(BUILD)/9_eco.odb flow/finish.tcl $(SETTINGS) $(CONSTRAINTS)))
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.hash
 	rm -rf $(ORFS_WORK)
@@ -57,6 +69,38 @@ $(BUILD)/4_place.odb: $(BUILD)/stamps/place.hash
 
 $(BUILD)/5_repair.odb: $(BUILD)/stamps/repair.hash
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/5_repair.log flow/repair.tcl
+
+$(BUILD)/6_clock_tree.odb: $(BUILD)/stamps/clock_tree.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/6_clock_tree.log flow/clock_tree.tcl
+
+$(BUILD)/6_clock_repair.odb: $(BUILD)/stamps/clock_repair.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/6_clock_repair.log flow/clock_repair.tcl
+
+$(BUILD)/7_global_route.odb: $(BUILD)/stamps/global_route.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/7_global_route.log flow/global_route.tcl
+
+$(BUILD)/8_detail_route.odb: $(BUILD)/stamps/detail_route.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/8_detail_route.log flow/detail_route.tcl
+
+$(BUILD)/9_eco.odb: $(BUILD)/stamps/eco.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/9_eco.log flow/eco.tcl
+
+$(BUILD)/final.odb: $(BUILD)/stamps/finish.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/finish.log flow/finish.tcl
+
+# GDS from the final DEF and the kit's cell layouts; the SRAM abstracts have no layout, so they stay empty cells
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(BUILD)/klayout.lyt --reference-dir $(abspath $(BUILD)) \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+	GDS_ALLOW_EMPTY='fakeram.*' $(TIME) klayout -zz -rd design_name=anoa_svc -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
+	    -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1
 
 # the same synthesis at three bands, for the band-count comparison of the specification
 synth-3-bands: $(BUILD)/stamps/synth.hash
@@ -80,3 +124,7 @@ ci-early: $(BUILD)/4_place.odb
 layout-image: $(BUILD)/5_repair.odb
 	QT_QPA_PLATFORM=offscreen $(STAGE_ENV) $(OPENROAD) flow/layout_image.tcl
 	convert $(BUILD)/placed.png -resize 700x -colors 64 runs/placed.png
+
+# the bump feed for the drop analysis, from the straps of the floorplan
+bump-sources: $(BUILD)/2_floorplan.odb
+	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/bump_sources.log scripts/bump_sources.tcl

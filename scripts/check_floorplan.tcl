@@ -444,7 +444,7 @@ set gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     incr gates
-    if {![string match *u_icg [$inst getName]] || [[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+    if {![regexp {u_icg(_split_[0-9]+)?$} [$inst getName]] || [[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
         lappend bad "[$inst getName] is a [[$inst getMaster] getName]"
     }
     if {[clock_source [[$inst findITerm SE] getNet]] ne "scan_en"} {
@@ -452,6 +452,20 @@ foreach inst [$block getInsts] {
     }
 }
 judge clock_gates [expr {$gates > 0 && [llength $bad] == 0}] [expr {[llength $bad] ? [join $bad ", "] : "$gates gates on scan_en"}]
+
+# SLVT share of the standard cells, taps and fill aside
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match FILLER* [$master getName]]} continue
+    incr counted
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set share [expr {100.0 * $slvt / max($counted, 1)}]
+judge slvt_share [expr {$counted > 0 && $share <= 35.0}] [format "%.1f%% of %d cells are SLVT, 35%% allowed" $share $counted]
 
 # routing layers of the flow
 judge routing_layers [expr {$max_routing_layer eq "M7"}] "signals on $min_routing_layer to $max_routing_layer"

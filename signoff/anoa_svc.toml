@@ -1,11 +1,11 @@
-include = "signoff/anoa_svc.limits.toml"
+include = ["signoff/anoa_svc.limits.toml", "signoff/anoa_svc.bumps.toml"]
 design = "design.json"
 patience = 6
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -81,3 +81,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped and stitched by the flow after synthesis"
+
+# output ready to both input readies, over every run that refuses output beats
+[[goal]]
+figure = "bench_max_ready_latency_cycles"
+max = 4
+
+# the 4-cycle ready rule of the testbench must catch readies that fall late
+[[fault]]
+name = "ready_late"
+patch = "tests/faults/ready_late.patch"
+fails = "bench"

@@ -130,6 +130,7 @@ module anoa_svc_tb;
   // verdict
   function automatic void finish_run();
     $display("FIGURE cycles %0d", cycle);
+    if (ready_latency >= 0) $display("FIGURE ready_latency_cycles %0d", ready_latency);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures in test %s", failures, test_name);
     $finish;
@@ -707,6 +708,8 @@ module anoa_svc_tb;
   int          frame_rows = 0;
   bit          frame_start = 1'b1;
   int          refused_run = 0;
+  int          ready_latency = -1;
+  bit          ready_fall_seen = 1'b0;
   bit          refused_before = 1'b0;
   logic [26:0] refused_payload = '0;
   longint      idle_cycles = 0;
@@ -842,7 +845,14 @@ module anoa_svc_tb;
       if (refused_run >= 4 && (s_axis_a_tready || s_axis_b_tready))
         fail($sformatf("input ready (a %0d, b %0d) at the edge after %0d refused output beats",
                        s_axis_a_tready, s_axis_b_tready, refused_run));
+
+      // ready-to-ready latency: refused beats before both input readies are low
+      if (refused_run > 0 && !ready_fall_seen && !s_axis_a_tready && !s_axis_b_tready) begin
+        ready_fall_seen = 1'b1;
+        if (refused_run > ready_latency) ready_latency = refused_run;
+      end
     end
+    if (!(m_axis_tvalid && !m_axis_tready)) ready_fall_seen = 1'b0;
     refused_before = m_axis_tvalid && !m_axis_tready;
     refused_payload = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
     refused_run = (m_axis_tvalid && !m_axis_tready) ? refused_run + 1 : 0;

@@ -1,0 +1,259 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage $flow_build/5_repair.odb {slow fast}
+read_constraints constraints/anoa_svc_func.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the mode pins stay free here, so that the shift paths from each QN to the next SI get their hold repair
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# north strip, as the floorplan sizes it
+set core [$block getCoreArea]
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+}
+set core_width [expr {double([$core dx]) / $dbu}]
+set free_area [expr {$core_width * [$core dy] / $dbu - $macro_area}]
+set strip_bottom [expr {round(([$core yMax] - 0.09 * $free_area / $core_width * $dbu))}]
+
+# a clock gate with many sinks is split by location, so that no gated branch is much deeper than an ungated
+# cluster; otherwise the tree puts every gate's clock pin ahead of the registers by the deepest branch's delay
+set gate_sinks 64
+proc split_sinks {sinks} {
+    global gate_sinks
+    if {[llength $sinks] <= $gate_sinks} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+set split_gates 0
+set gate_copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set output [$gate findITerm GCLK]
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] - x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] <= 3 * $gate_sinks / 2} continue
+    set groups [split_sinks $sinks]
+    set copy 0
+    foreach group $groups {
+        if {$copy == 0} {
+            set instance $gate
+        } else {
+            set instance [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$copy"]
+            foreach pin {CLK ENA SE} {
+                [$instance findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[[$output getNet] getName]_split_$copy"]
+            [$instance findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_copies
+        }
+        set xs [lmap sink $group {lindex $sink 1}]
+        set ys [lmap sink $group {lindex $sink 2}]
+        $instance setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $instance setPlacementStatus PLACED
+        incr copy
+    }
+    incr split_gates
+}
+puts "clock gates: $split_gates split into $gate_copies more copies"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
+# the SRAM clock pins leave the tree build and are tapped ahead of the registers afterwards
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+}
+
+# the platform estimates clock wires at 51 ohm/um, and the tree runs on M5 with its 19 ohm/um
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 -balance_levels \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock arrivals at the slow corner, midway between early and late, by the helper that the port budgets use
+proc arrival {pin_name} {
+    set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+    return [expr {[dict get [::clock_arrival::at_vertex $vertex rise 1] clk slow] * 1e12}]
+}
+
+# a buffer fed from the clk pin through buffers alone, with no clock gate on the way
+proc ungated {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        return [ungated [[$driver findITerm A] getNet]]
+    }
+    return 0
+}
+
+sta::worst_slack_cmd max
+set register_arrivals {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set times [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/CLK] vertices] 0] rise 1]
+        if {![dict exists $times clk]} continue
+        lappend register_arrivals [expr {[dict get $times clk slow] * 1e12}]
+    }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+puts [format "clock tree: mean clk arrival %.1f ps over %d registers" $register_mean [llength $register_arrivals]]
+
+# each SRAM gets its own buffer, fed from the tree net whose arrival puts the SRAM about 60 ps ahead of the registers
+set sram_lead 60.0
+set tap_buffer_delay 60.0
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || ![ungated $net]} continue
+    lassign [$inst getLocation] x y
+    lappend candidates [list $inst $net $x $y [arrival [$inst getName]/Y]]
+}
+if {[llength $candidates] == 0} {
+    error "clock tree: no buffer of the clk tree to tap the SRAMs from"
+}
+set sram_taps {}
+foreach entry $sram_clocks {
+    lassign $entry pin old_net
+    set sram [$pin getInst]
+    lassign [$pin getAvgXY] - pin_x pin_y
+    set name "sram_clock_tap_[llength [$block getInsts]]"
+    set buffer [odb::dbInst_create $block $tap_master $name]
+    set tap_net [odb::dbNet_create $block "${name}_net"]
+    $tap_net setSigType CLOCK
+    [$buffer findITerm Y] connect $tap_net
+    $pin connect $tap_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend sram_taps [list $sram $buffer $pin_x $pin_y $tap_buffer_delay]
+}
+
+# the tap source is chosen from the estimated buffer and wire delay first, then twice more from the measured one
+proc choose_taps {} {
+    global sram_taps candidates register_mean sram_lead dbu
+    set target [expr {$register_mean - $sram_lead}]
+    set updated {}
+    foreach tap $sram_taps {
+        lassign $tap sram buffer pin_x pin_y delay lead
+        if {$lead ne "" && abs($lead - $sram_lead) <= 15.0} {
+            lappend updated $tap
+            continue
+        }
+        set best ""
+        set best_cost 1e30
+        foreach candidate $candidates {
+            lassign $candidate inst net x y time
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            set cost [expr {abs($time + $delay - $target) + 0.05 * $distance}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $candidate
+            }
+        }
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect [lindex $best 1]
+        lappend updated [list $sram $buffer $pin_x $pin_y $delay "" [lindex $best 4]]
+    }
+    set sram_taps $updated
+}
+proc measure_taps {} {
+    global sram_taps register_mean
+    sta::worst_slack_cmd max
+    set updated {}
+    foreach tap $sram_taps {
+        lassign $tap sram buffer pin_x pin_y delay lead source_time
+        if {$source_time eq ""} {
+            lappend updated $tap
+            continue
+        }
+        set time [arrival [$sram getName]/clk]
+        puts [format "sram tap: %s from %s, clock at %.1f ps, %.1f ps ahead of the registers" [$sram getName] \
+            [[[$buffer findITerm A] getNet] getName] $time [expr {$register_mean - $time}]]
+        lappend updated [list $sram $buffer $pin_x $pin_y [expr {$time - $source_time}] [expr {$register_mean - $time}]]
+    }
+    set sram_taps $updated
+}
+for {set round 0} {$round < 3} {incr round} {
+    choose_taps
+    detailed_placement
+    estimate_parasitics -placement
+    measure_taps
+}
+sta::worst_slack_cmd max
+foreach tap $sram_taps {
+    set sram [lindex $tap 0]
+    set time [arrival [$sram getName]/clk]
+    puts [format "sram tap: %s clock at %.1f ps, %.1f ps ahead of the registers" [$sram getName] $time \
+        [expr {$register_mean - $time}]]
+}
+global_connect
+
+# root and branch buffers stay out of the north strip, so that the second revision keeps them in place
+proc drives_tree {inst} {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        set load [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([string match BUF* [$load getName]] || [string match ICG* [$load getName]])} {
+            return 1
+        }
+    }
+    return 0
+}
+set row_height [expr {round(0.27 * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![string match clkbuf* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$y + [[$inst getMaster] getHeight] > $strip_bottom && [drives_tree $inst]} {
+        $inst setLocation $x [expr {$strip_bottom - 2 * $row_height}]
+        incr moved
+    }
+}
+puts "clock tree: $moved branch buffers moved below the strip"
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+write_db $flow_build/6_clock_tree.odb
