@@ -159,10 +159,14 @@ module anoa_write_port #(
   logic [73:0] incoming;
   logic [73:0] keep_head;
   logic [73:0] next_head;
+  logic [1:0]  head_step;
 
+  // step(head) gets a signal of its own: with --coverage-line, Verilator 5.046 selects from an array of words
+  // wider than 64 bits, at an index that calls a function, with the index of the previous evaluation
   assign incoming = {word_sram, word_address, emitted};
+  assign head_step = step(head);
   assign keep_head = (count == 2'd0) ? incoming : entry[head];
-  assign next_head = (count == 2'd1) ? incoming : entry[step(head)];
+  assign next_head = (count == 2'd1) ? incoming : entry[head_step];
 
   always_ff @(posedge clk) begin
     if (advance) begin

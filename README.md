@@ -58,8 +58,12 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
 - Clock tree, routing, antenna repair, fill, GDS and the full `signoff run` have not been done, so hold at FF,
   IR drop, DRC, LVS and the routed timing are unknown (`placed_hold`). The power grid adds thin M7 straps between
   M6 and M8, and its via pitches from M6 to M9 have not been checked by DRC.
-- The coverage build of the testbench gives three chroma values off by one in the workload run, while the same
-  RTL passes without instrumentation (`anoa_svc:coverage`). Coverage is not in CI yet.
+- Coverage passes (`signoff run --only coverage`): 100% of lines (1,222 of 1,222) and 99.6% of branches (476 of
+  478; not reached: the two-word pop at the last take of a dense read row, `rtl/anoa_read_port.sv:162`, and the
+  else of `state == RUN` in the sequencer's start block, `rtl/anoa_stripe_seq.sv:837`). Its build used to give
+  chroma values off by one: with `--coverage-line`, Verilator 5.046 evaluated the write port's `entry[step(head)]`
+  (a function call indexing words wider than 64 bits) with the index of the previous evaluation, so the index is
+  now a signal of its own. Coverage is not in CI yet, and must be from RTL freeze on.
 - Mutants pass the check's threshold, with three survivors for which no change at the ports was found: bit 7 of
   the level-0 expand column stuck at 0 (set only while the counter is idle after a 128-column row, whose result
   is never pushed), a stuck-at-1 in the sequencer's level-0 port mask (`g0_used_d`, extra reads that the idle
