@@ -132,7 +132,14 @@ module anoa_collapse (
 
   // the window keeps shifting past the row, so that its right edge is formed in step
   assign coarse0_strobe = coarse0_active && !coarse0_count[0];
-  assign coarse0_shift = advance && coarse0_strobe;
+  // the lanes register their taps, so each window shifts one step after its coarse column
+  logic coarse0_pending;
+
+  always_ff @(posedge level0_clk) begin
+    coarse0_pending <= coarse0_strobe;
+  end
+
+  assign coarse0_shift = advance && coarse0_pending;
   assign coarse0_read = coarse0_strobe && coarse0_count <= 8'd126;
   assign coarse0_end = coarse0_count == 8'd126;
   assign level1_last = coarse0_read && coarse0_end;
@@ -290,7 +297,13 @@ module anoa_collapse (
   logic coarse_read;
 
   assign coarse_strobe = coarse_active && !tick[0] && !coarse_count[0];
-  assign coarse_shift = shared_step && coarse_strobe;
+  logic coarse_pending;
+
+  always_ff @(posedge shared_clk) begin
+    coarse_pending <= coarse_strobe;
+  end
+
+  assign coarse_shift = shared_step && coarse_pending;
   assign coarse_read = coarse_strobe && coarse_count <= job_width - 8'd2;
   assign coarse_end = coarse_count == job_width - 8'd2;
   assign coarse_last = coarse_read && coarse_end;

@@ -14,16 +14,26 @@ module anoa_expand_lane #(
   localparam int VERTICAL = BITS + 5;
   localparam int TOTAL = BITS + 9;
 
+  // every input is registered one step ahead, and the rounding is folded into the horizontal sum in
+  // place of a result register, so the lane latency is unchanged; the window clock follows one step late
+  logic signed [2:0][BITS:0] tap_q;
+  logic                      odd_row_q;
+
+  always_ff @(posedge clk) begin
+    tap_q <= tap;
+    odd_row_q <= odd_row;
+  end
+
   // vertical 1-6-1 on even rows, 4-4 on odd rows, taken at each coarse column
   logic signed [VERTICAL-1:0] next_vertical;
   logic signed [5:0][VERTICAL-1:0] window;
 
   always_comb begin
-    if (odd_row) begin
-      next_vertical = (VERTICAL'(signed'(tap[1])) <<< 2) + (VERTICAL'(signed'(tap[2])) <<< 2);
+    if (odd_row_q) begin
+      next_vertical = (VERTICAL'(signed'(tap_q[1])) <<< 2) + (VERTICAL'(signed'(tap_q[2])) <<< 2);
     end else begin
-      next_vertical = VERTICAL'(signed'(tap[0])) + VERTICAL'(signed'(tap[2])) + (VERTICAL'(signed'(tap[1])) <<< 2)
-                    + (VERTICAL'(signed'(tap[1])) <<< 1);
+      next_vertical = VERTICAL'(signed'(tap_q[0])) + VERTICAL'(signed'(tap_q[2])) + (VERTICAL'(signed'(tap_q[1])) <<< 2)
+                    + (VERTICAL'(signed'(tap_q[1])) <<< 1);
     end
   end
 
@@ -32,46 +42,58 @@ module anoa_expand_lane #(
     window <= {window[4:0], next_vertical};
   end
 
-  // window positions of the horizontal taps for the fine column being formed
-  logic [2:0] first;
-  logic [2:0] second;
-  logic [2:0] third;
-  logic       odd_column;
+  // window positions of the horizontal taps, decoded a step ahead from the next column
+  logic [2:0] first_next;
+  logic [2:0] second_next;
+  logic [2:0] third_next;
+  logic       odd_next;
   logic [7:0] plane;
 
   always_comb begin
     plane = CHROMA ? column >> 1 : column;
-    odd_column = plane[0];
+    odd_next = plane[0];
     if (!CHROMA) begin
-      first = 3'd3;
-      second = 3'd2;
-      third = 3'd1;
-      if (!odd_column && column == 8'd0) begin
-        first = 3'd1;
+      first_next = 3'd3;
+      second_next = 3'd2;
+      third_next = 3'd1;
+      if (!odd_next && column == 8'd0) begin
+        first_next = 3'd1;
       end
-      if (!odd_column && column == width - 8'd2) begin
-        third = 3'd3;
+      if (!odd_next && column == width - 8'd2) begin
+        third_next = 3'd3;
       end
-      if (odd_column && column == width - 8'd1) begin
-        second = 3'd4;
+      if (odd_next && column == width - 8'd1) begin
+        second_next = 3'd4;
       end
     end else begin
-      first = odd_column ? 3'd3 : 3'd4;
-      second = odd_column ? 3'd1 : 3'd2;
-      third = 3'd0;
-      if (!odd_column && plane == 8'd0) begin
-        first = 3'd0;
+      first_next = odd_next ? 3'd3 : 3'd4;
+      second_next = odd_next ? 3'd1 : 3'd2;
+      third_next = 3'd0;
+      if (!odd_next && plane == 8'd0) begin
+        first_next = 3'd0;
       end
-      if (!odd_column && plane == (width >> 1) - 8'd2) begin
-        third = 3'd4;
+      if (!odd_next && plane == (width >> 1) - 8'd2) begin
+        third_next = 3'd4;
       end
-      if (odd_column && plane == (width >> 1) - 8'd1) begin
-        second = 3'd5;
+      if (odd_next && plane == (width >> 1) - 8'd1) begin
+        second_next = 3'd5;
       end
     end
   end
 
-  // horizontal 1-6-1 or 4-4, then round
+  logic [2:0] first;
+  logic [2:0] second;
+  logic [2:0] third;
+  logic       odd_column;
+
+  always_ff @(posedge clk) begin
+    first <= first_next;
+    second <= second_next;
+    third <= third_next;
+    odd_column <= odd_next;
+  end
+
+  // horizontal 1-6-1 or 4-4 with the rounding constant
   logic signed [TOTAL-1:0] sum;
   logic signed [TOTAL-1:0] a;
   logic signed [TOTAL-1:0] b;
@@ -84,14 +106,12 @@ module anoa_expand_lane #(
 
   always_ff @(posedge clk) begin
     if (odd_column) begin
-      sum <= (a <<< 2) + (b <<< 2);
+      sum <= (a <<< 2) + (b <<< 2) + TOTAL'(32);
     end else begin
-      sum <= a + c + (b <<< 2) + (b <<< 1);
+      sum <= a + c + (b <<< 2) + (b <<< 1) + TOTAL'(32);
     end
   end
 
-  always_ff @(posedge clk) begin
-    result <= (BITS + 1)'((sum + TOTAL'(32)) >>> 6);
-  end
+  assign result = sum[BITS+6:6];
 
 endmodule

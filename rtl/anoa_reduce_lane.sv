@@ -13,16 +13,31 @@ module anoa_reduce_lane #(
   localparam int SUM = BITS + 4;
   localparam int TOTAL = BITS + 8;
 
+  // every input is registered before the vertical sum, and the rounding is folded into the
+  // horizontal sum in place of a result register, so the lane latency is unchanged
+  logic [4:0][BITS-1:0] tap_q;
+  logic                 first_q;
+  logic [7:0]           width_q;
+
+  always_ff @(posedge clk) begin
+    tap_q <= tap;
+    first_q <= first;
+    width_q <= width;
+  end
+
   // vertical 1-4-6-4-1
   logic [SUM-1:0] vertical;
   logic [8:0][SUM-1:0] history;
   logic [9:0][SUM-1:0] window;
   logic [8:0] newest;
+  logic [8:0] newest_next;
+
+  assign newest_next = first_q ? 9'd0 : (newest == 9'd511 ? newest : newest + 9'd1);
 
   always_ff @(posedge clk) begin
-    vertical <= SUM'(tap[0]) + SUM'(tap[4]) + (SUM'(tap[1]) << 2) + (SUM'(tap[3]) << 2)
-              + (SUM'(tap[2]) << 2) + (SUM'(tap[2]) << 1);
-    newest <= first ? 9'd0 : (newest == 9'd511 ? newest : newest + 9'd1);
+    vertical <= SUM'(tap_q[0]) + SUM'(tap_q[4]) + (SUM'(tap_q[1]) << 2) + (SUM'(tap_q[3]) << 2)
+              + (SUM'(tap_q[2]) << 2) + (SUM'(tap_q[2]) << 1);
+    newest <= newest_next;
   end
 
   always_ff @(posedge clk) begin
@@ -35,45 +50,55 @@ module anoa_reduce_lane #(
   // back-to-back rows restart the column count while the last outputs of the row
   // before are still formed, so its right edge is found on a count that runs on
   logic [8:0] tail;
+  logic [8:0] tail_next;
+
+  assign tail_next = first_q ? newest + 9'd1 : tail + 9'd1;
 
   always_ff @(posedge clk) begin
-    tail <= first ? newest + 9'd1 : tail + 9'd1;
+    tail <= tail_next;
   end
 
-  // positions of the five horizontal taps in the window, and the edges
-  logic [4:0][3:0] position;
-  logic            left_edge;
-  logic            right_edge;
-  logic            odd;
-  logic [8:0]      right;
-
-  assign right = CHROMA ? (newest[1] ? 9'(width) + 9'd2 : 9'(width)) : 9'(width) + 9'd2;
+  // edges decoded a column ahead, from the next count and the next width
+  logic       odd_next;
+  logic [8:0] right_next;
+  logic       left_edge;
+  logic       right_edge;
+  logic       odd;
 
   always_comb begin
-    odd = newest[1];
+    odd_next = CHROMA && newest_next[1];
+    right_next = (!CHROMA || newest_next[1]) ? 9'(width) + 9'd2 : 9'(width);
+  end
+
+  always_ff @(posedge clk) begin
+    odd <= odd_next;
+    left_edge <= newest_next == (odd_next ? 9'd6 : 9'd4);
+    right_edge <= (newest_next == right_next) || (BACK_TO_BACK && tail_next == right_next);
+  end
+
+  // positions of the five horizontal taps in the window
+  logic [4:0][3:0] position;
+
+  always_comb begin
     if (!CHROMA) begin
       position[0] = 4'd6;
       position[1] = 4'd5;
       position[2] = 4'd4;
       position[3] = 4'd3;
       position[4] = 4'd2;
-      left_edge = (newest == 9'd4);
     end else if (!odd) begin
       position[0] = 4'd8;
       position[1] = 4'd6;
       position[2] = 4'd4;
       position[3] = 4'd2;
       position[4] = 4'd0;
-      left_edge = (newest == 9'd4);
     end else begin
       position[0] = 4'd9;
       position[1] = 4'd7;
       position[2] = 4'd5;
       position[3] = 4'd3;
       position[4] = 4'd1;
-      left_edge = (newest == 9'd6);
     end
-    right_edge = (newest == right) || (BACK_TO_BACK && tail == right);
   end
 
   logic [4:0][SUM-1:0] horizontal;
@@ -86,16 +111,15 @@ module anoa_reduce_lane #(
     horizontal[4] = right_edge ? window[position[2]] : window[position[4]];
   end
 
-  // horizontal 1-4-6-4-1, then round
+  // horizontal 1-4-6-4-1 with the rounding constant
   logic [TOTAL-1:0] sum;
 
   always_ff @(posedge clk) begin
     sum <= TOTAL'(horizontal[0]) + TOTAL'(horizontal[4]) + (TOTAL'(horizontal[1]) << 2)
-         + (TOTAL'(horizontal[3]) << 2) + (TOTAL'(horizontal[2]) << 2) + (TOTAL'(horizontal[2]) << 1);
+         + (TOTAL'(horizontal[3]) << 2) + (TOTAL'(horizontal[2]) << 2) + (TOTAL'(horizontal[2]) << 1)
+         + TOTAL'(128);
   end
 
-  always_ff @(posedge clk) begin
-    result <= BITS'((sum + TOTAL'(128)) >> 8);
-  end
+  assign result = sum[TOTAL-1:8];
 
 endmodule
