@@ -4,6 +4,8 @@ module anoa_blend (
   input  logic               advance,
   input  logic               test_enable,
   input  logic [6:0]         tick,
+  input  logic                  tick_17,
+  input  logic                  tick_36,
 
   // level 0: bands at tick 17 + column, weights of the same row read at tick 1 + column
   input  logic               band0_active,
@@ -70,7 +72,7 @@ module anoa_blend (
     .clk(clk),
     .reset(reset),
     .step(advance),
-    .start(tick == 7'd17 && band0_active),
+    .start(tick_17 && band0_active),
     .length(8'd128),
     .active(),
     .column(column0),
@@ -91,7 +93,7 @@ module anoa_blend (
     .clk(clk),
     .reset(reset),
     .step(advance),
-    .start(tick == 7'd36 && band0_active),
+    .start(tick_36 && band0_active),
     .length(8'd96),
     .active(blend0_active),
     .column(),

@@ -4,6 +4,9 @@ module anoa_collapse (
   input  logic                   advance,
   input  logic                   test_enable,
   input  logic [6:0]             tick,
+  input  logic                  tick_8,
+  input  logic                  tick_14,
+  input  logic                  tick_32,
 
   // output lane: collapsed level-1 rows at ticks 8, 10 .., blended level 0 from tick 32
   input  logic                   output_active,
@@ -27,6 +30,7 @@ module anoa_collapse (
   input  logic [1:0]             collapse_kind,
   input  logic                   collapse_odd,
   input  logic [2:0][1:0]        collapse_select,
+  input  logic [2:0]             collapse_ports,
   input  logic [2:0][25:0]       coarse,
   output logic [2:0]             coarse_take,
   output logic                   coarse_last,
@@ -91,14 +95,22 @@ module anoa_collapse (
   logic [7:0] fine0_column;
   logic       odd0;
   logic [2:0][1:0] select0;
+  logic [2:0] ports0;
   logic       coarse0_odd;
   logic [2:0][1:0] coarse0_select;
 
-  // the row's taps are kept for its coarse window, which runs into the next period
+  // the row's taps are kept for its coarse window, which runs into the next period, with the
+  // ports they read
   always_ff @(posedge clk) begin
     if (advance && tick == 7'd7) begin
       odd0 <= output_odd;
       select0 <= output_select;
+      ports0 <= '0;
+      for (int tap = 0; tap < 3; tap++) begin
+        if (!(output_odd && tap == 0)) begin
+          ports0[output_select[tap]] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -109,7 +121,7 @@ module anoa_collapse (
     .clk(clk),
     .reset(reset),
     .step(advance),
-    .start(tick == 7'd8 && output_active),
+    .start(tick_8 && output_active),
     .length(8'd135),
     .active(coarse0_active),
     .column(coarse0_count),
@@ -120,7 +132,7 @@ module anoa_collapse (
     .clk(clk),
     .reset(reset),
     .step(advance),
-    .start(tick == 7'd14 && output_active),
+    .start(tick_14 && output_active),
     .length(8'd128),
     .active(),
     .column(fine0_column),
@@ -144,14 +156,7 @@ module anoa_collapse (
   assign coarse0_end = coarse0_count == 8'd126;
   assign level1_last = coarse0_read && coarse0_end;
 
-  always_comb begin
-    level1_take = '0;
-    for (int tap = 0; tap < 3; tap++) begin
-      if (coarse0_read && !(coarse0_odd && tap == 0)) begin
-        level1_take[coarse0_select[tap]] = 1'b1;
-      end
-    end
-  end
+  assign level1_take = coarse0_read ? ports0 : '0;
 
   logic signed [2:0][12:0] taps0_y;
   logic signed [2:0][12:0] taps0_c;
@@ -180,7 +185,7 @@ module anoa_collapse (
     .clk(clk),
     .reset(reset),
     .step(advance),
-    .start(tick == 7'd32 && output_active),
+    .start(tick_32 && output_active),
     .length(8'd96),
     .active(blend0_active),
     .column(),
@@ -189,8 +194,12 @@ module anoa_collapse (
 
   assign blend0_take = blend0_active;
 
+  logic [10:0]        blend0_y_port;
+  logic [10:0]        blend0_c_port;
   logic [10:0]        blend0_y_q;
   logic [10:0]        blend0_c_q;
+  logic signed [12:0] expand0_y_1;
+  logic signed [12:0] expand0_c_1;
   logic signed [12:0] expand0_y_q;
   logic signed [12:0] expand0_c_q;
   logic signed [12:0] sum0_y;
@@ -198,18 +207,24 @@ module anoa_collapse (
   logic [2:0]         valid0;
   logic [2:0]         last0;
 
-  // the blended sample comes from a port at the far edge, so both addends are registered first
+  // the blended sample comes from a port at the far edge, so it crosses the die in two register
+  // stages, and the sum and its clamp share the last one
   always_ff @(posedge level0_clk) begin
-    blend0_y_q <= blend0_y;
-    blend0_c_q <= blend0_c;
-    expand0_y_q <= expand0_y;
-    expand0_c_q <= expand0_c;
+    blend0_y_port <= blend0_y;
+    blend0_c_port <= blend0_c;
+    expand0_y_1 <= expand0_y;
+    expand0_c_1 <= expand0_c;
   end
 
   always_ff @(posedge level0_clk) begin
-    sum0_y <= $signed(13'(signed'(blend0_y_q))) + expand0_y_q;
-    sum0_c <= $signed(13'(signed'(blend0_c_q))) + expand0_c_q;
+    blend0_y_q <= blend0_y_port;
+    blend0_c_q <= blend0_c_port;
+    expand0_y_q <= expand0_y_1;
+    expand0_c_q <= expand0_c_1;
   end
+
+  assign sum0_y = $signed(13'(signed'(blend0_y_q))) + expand0_y_q;
+  assign sum0_c = $signed(13'(signed'(blend0_c_q))) + expand0_c_q;
 
   always_ff @(posedge level0_clk) begin
     pixel_y <= sum0_y < 0 ? 10'd0 : (sum0_y > 13'sd1023 ? 10'd1023 : sum0_y[9:0]);
@@ -308,14 +323,7 @@ module anoa_collapse (
   assign coarse_end = coarse_count == job_width - 8'd2;
   assign coarse_last = coarse_read && coarse_end;
 
-  always_comb begin
-    coarse_take = '0;
-    for (int tap = 0; tap < 3; tap++) begin
-      if (coarse_read && !(job_odd && tap == 0)) begin
-        coarse_take[job_select[tap]] = 1'b1;
-      end
-    end
-  end
+  assign coarse_take = coarse_read ? collapse_ports : '0;
 
   logic signed [2:0][12:0] taps_y;
   logic signed [2:0][12:0] taps_c;

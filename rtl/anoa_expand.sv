@@ -4,6 +4,8 @@ module anoa_expand (
   input  logic                   advance,
   input  logic                   test_enable,
   input  logic [6:0]             tick,
+  input  logic                  tick_8,
+  input  logic                  tick_14,
 
   // level-0 band: row target-4 of both sources against their level-1 rows
   input  logic                   band0_active,
@@ -28,6 +30,7 @@ module anoa_expand (
   input  logic [1:0]             band_kind,
   input  logic                   band_odd,
   input  logic [2:0][1:0]        band_select,
+  input  logic [2:0]             band_ports,
   input  logic [2:0][19:0]       coarse_a,
   input  logic [2:0][19:0]       coarse_b,
   output logic [2:0]             coarse_take,
@@ -94,12 +97,20 @@ module anoa_expand (
   logic       fine0_end;
   logic       odd0;
   logic [2:0][1:0] select0;
+  logic [1:0] ports0;
 
-  // the row's taps are kept for its coarse window, which runs into the next period
+  // the row's taps are kept for its coarse window, which runs into the next period, with the
+  // ports they read
   always_ff @(posedge clk) begin
     if (advance && tick == 7'd7) begin
       odd0 <= band0_odd;
       select0 <= band0_select;
+      ports0 <= '0;
+      for (int tap = 0; tap < 3; tap++) begin
+        if (band0_select[tap] != 2'd2 && !(band0_odd && tap == 0)) begin
+          ports0[band0_select[tap][0]] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -107,7 +118,7 @@ module anoa_expand (
     .clk(clk),
     .reset(reset),
     .step(advance),
-    .start(tick == 7'd8 && band0_active),
+    .start(tick_8 && band0_active),
     .length(8'd135),
     .active(coarse0_active),
     .column(coarse0_count),
@@ -118,7 +129,7 @@ module anoa_expand (
     .clk(clk),
     .reset(reset),
     .step(advance),
-    .start(tick == 7'd14 && band0_active),
+    .start(tick_14 && band0_active),
     .length(8'd128),
     .active(fine0_active),
     .column(fine0_column),
@@ -145,14 +156,7 @@ module anoa_expand (
   assign coarse0_select = select0;
   assign coarse0_odd = odd0;
 
-  always_comb begin
-    level1_take = '0;
-    for (int tap = 0; tap < 3; tap++) begin
-      if (coarse0_read && coarse0_select[tap] != 2'd2 && !(coarse0_odd && tap == 0)) begin
-        level1_take[coarse0_select[tap][0]] = 1'b1;
-      end
-    end
-  end
+  assign level1_take = coarse0_read ? ports0 : '0;
 
   assign level1_last = coarse0_read && coarse0_end;
 
@@ -286,14 +290,7 @@ module anoa_expand (
   assign coarse_end = coarse_count == job_width - 8'd2;
   assign coarse_last = coarse_read && coarse_end;
 
-  always_comb begin
-    coarse_take = '0;
-    for (int tap = 0; tap < 3; tap++) begin
-      if (coarse_read && !(job_odd && tap == 0)) begin
-        coarse_take[job_select[tap]] = 1'b1;
-      end
-    end
-  end
+  assign coarse_take = coarse_read ? band_ports : '0;
 
   logic signed [2:0][10:0] taps_ay;
   logic signed [2:0][10:0] taps_ac;

@@ -4,6 +4,8 @@ module anoa_reduce (
   input  logic                  advance,
   input  logic                  test_enable,
   input  logic [6:0]            tick,
+  input  logic                  tick_0,
+  input  logic                  tick_8,
   input  logic                  row_present,
   input  logic                  live_taken,
   input  logic [19:0]           live_a,
@@ -16,6 +18,7 @@ module anoa_reduce (
   input  logic                  reduce_start,
   input  logic [7:0]            reduce_width,
   input  logic [4:0][2:0]       reduce_select,
+  input  logic [4:0]            reduce_ports,
 
   // level-0 taps (source ports 0-3, weight ports 0-3) and shared taps (source 11-15, weight 5-9)
   input  logic [3:0][19:0]      level0_a,
@@ -104,7 +107,7 @@ module anoa_reduce (
   assign live_weight_q = taken_q ? live_weight_raw : 8'd0;
 
   assign live_push = live_q;
-  assign live_last = live_q && (tick == 7'd0);
+  assign live_last = live_q && tick_0;
   assign live_a_sample = live_a_q;
   assign live_b_sample = live_b_q;
   assign live_weight_sample = live_weight_q;
@@ -113,7 +116,7 @@ module anoa_reduce (
   logic [7:0] level0_column;
   // the sequencer registers which of the four row ports this period reads
   assign level0_take = level0_ports;
-  assign level0_last = (tick == 7'd0);
+  assign level0_last = tick_0;
 
   logic [4:0][19:0] taps_a;
   logic [4:0][19:0] taps_b;
@@ -164,7 +167,7 @@ module anoa_reduce (
     .clk(clk),
     .reset(reset),
     .step(advance),
-    .start(tick == 7'd8 && reduce0_active),
+    .start(tick_8 && reduce0_active),
     .length(8'd127),
     .active(level1_active),
     .column(level1_count),
@@ -202,14 +205,7 @@ module anoa_reduce (
     .last(shared_last)
   );
 
-  always_comb begin
-    shared_take = '0;
-    for (int tap = 0; tap < 5; tap++) begin
-      if (shared_active && !tick[0]) begin
-        shared_take[active_select[tap]] = 1'b1;
-      end
-    end
-  end
+  assign shared_take = (shared_active && !tick[0]) ? reduce_ports : '0;
 
   logic [4:0][19:0] shared_taps_a;
   logic [4:0][19:0] shared_taps_b;

@@ -51,16 +51,19 @@ module anoa_stripe_seq
   output logic             reduce_start,
   output logic [7:0]       reduce_width,
   output logic [4:0][2:0]  reduce_select,
+  output logic [4:0]       reduce_ports,
   output logic             band_start,
   output logic [7:0]       band_width,
   output logic [1:0]       band_kind,
   output logic             band_odd,
   output logic [2:0][1:0]  band_select,
+  output logic [2:0]       band_ports,
   output logic             collapse_start,
   output logic [7:0]       collapse_width,
   output logic [1:0]       collapse_kind,
   output logic             collapse_odd,
   output logic [2:0][1:0]  collapse_select,
+  output logic [2:0]       collapse_ports,
 
   // SRAM port jobs
   output logic [15:0]      source_read_load,
@@ -117,14 +120,23 @@ module anoa_stripe_seq
     return 13'(row);
   endfunction
 
-  // heights of every level
+  // heights of every level, and the period's place against the rows, registered from the next
+  // period and row count
   logic [12:0] height [4];
+  logic [12:0] period_d;
+  logic [11:0] rows_d;
+  logic        in_rows;
+  logic        next_in_rows;
+  logic        drain_period;
 
-  always_comb begin
-    height[0] = 13'(rows);
-    height[1] = 13'((rows + 12'd1) >> 1);
-    height[2] = 13'((rows + 12'd3) >> 2);
-    height[3] = 13'((rows + 12'd7) >> 3);
+  always_ff @(posedge clk) begin
+    height[0] <= 13'(rows_d);
+    height[1] <= 13'((rows_d + 12'd1) >> 1);
+    height[2] <= 13'((rows_d + 12'd3) >> 2);
+    height[3] <= 13'((rows_d + 12'd7) >> 3);
+    in_rows <= period_d < 13'(rows_d);
+    next_in_rows <= 13'(period_d + 13'd1) < 13'(rows_d);
+    drain_period <= period_d == 13'(rows_d) + 13'(LATENCY);
   end
 
   // stripe control
@@ -140,9 +152,9 @@ module anoa_stripe_seq
 
   assign start_ready = a_valid && b_valid && a_markers[0] && b_markers[0];
   assign last_tick = (tick == 7'd127);
-  assign period_end = (period == 13'(rows) + 13'(LATENCY)) && (tick == 7'(DRAIN));
-  assign consume = (state == RUN) && (period < 13'(rows)) && !padding;
-  assign present = (state == RUN) && (period < 13'(rows));
+  assign period_end = drain_period && (tick == 7'(DRAIN));
+  assign consume = (state == RUN) && in_rows && !padding;
+  assign present = (state == RUN) && in_rows;
   assign first_beat = (period == 13'd0) && (tick == 7'd0);
 
   always_comb begin
@@ -168,11 +180,47 @@ module anoa_stripe_seq
   assign a_pop = (advancing && consume && (!mismatch || first_beat)) || a_discard;
   assign b_pop = (advancing && consume && (!mismatch || first_beat)) || b_discard;
 
+  always_comb begin
+    period_d = period;
+    rows_d = rows;
+    if (reset) begin
+      period_d = '0;
+      rows_d = 12'd16;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start_ready) begin
+            period_d = '0;
+          end
+        end
+        FETCH: begin
+          if (config_done) begin
+            rows_d = (config_rows < 12'd16) ? 12'd16 : config_rows;
+            period_d = '0;
+          end
+        end
+        default: begin
+          if (advancing) begin
+            if (last_tick) begin
+              period_d = period + 13'd1;
+            end
+            if (mismatch) begin
+              rows_d = (period < 13'd15) ? 12'd16 : 12'(period) + 12'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    period <= period_d;
+    rows <= rows_d;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      period <= '0;
-      rows <= 12'd16;
       configured <= 12'd16;
       padding <= 1'b0;
       config_request <= 1'b0;
@@ -183,26 +231,19 @@ module anoa_stripe_seq
           if (start_ready) begin
             state <= FETCH;
             config_request <= 1'b1;
-            period <= '0;
           end
         end
         FETCH: begin
           if (config_done) begin
             state <= RUN;
-            rows <= (config_rows < 12'd16) ? 12'd16 : config_rows;
             configured <= (config_rows < 12'd16) ? 12'd16 : config_rows;
-            period <= '0;
             padding <= 1'b0;
           end
         end
         default: begin
           if (advancing) begin
-            if (last_tick) begin
-              period <= period + 13'd1;
-            end
             if (mismatch) begin
               padding <= 1'b1;
-              rows <= (period < 13'd15) ? 12'd16 : 12'(period) + 12'd1;
             end
             if (period_end) begin
               state <= IDLE;
@@ -233,16 +274,13 @@ module anoa_stripe_seq
   end
 
   // advance for the next cycle, from next-cycle conditions
-  logic [6:0]  next_tick;
-  logic [12:0] next_period;
   logic        next_run;
   logic        next_consume;
 
   always_comb begin
-    next_tick = advancing && state == RUN ? tick + 7'd1 : tick;
-    next_period = advancing && state == RUN && last_tick ? period + 13'd1 : period;
     next_run = (state == RUN && !(advancing && period_end)) || (state == FETCH && config_done);
-    next_consume = next_run && (state == FETCH || (next_period < 13'(rows) && !padding && !mismatch));
+    next_consume = next_run && (state == FETCH || ((advancing && state == RUN && last_tick ? next_in_rows : in_rows)
+                                                   && !padding && !mismatch));
   end
 
   assign advance_next = !reset && next_run && !stall && out_room && (!next_consume || (a_available && b_available));
@@ -716,7 +754,7 @@ module anoa_stripe_seq
     band_read_words_d[6] = 6'd22;
 
     // writes of the level-0 lanes
-    source_write_load[0] = start_period && period < 13'(rows);
+    source_write_load[0] = start_period && in_rows;
     source_write_sram_d[0] = target[1:0];
     source_write_address_d[0] = source_address(2'd0, target);
     weight_write_load[0] = source_write_load[0];
@@ -825,6 +863,27 @@ module anoa_stripe_seq
     end
   end
 
+  // the ports each job reads, kept beside its tap selects so that the engines' take strobes need no decode
+  function automatic logic [4:0] reduce_mask(input logic [4:0][2:0] select);
+    logic [4:0] mask;
+    mask = '0;
+    for (int tap = 0; tap < 5; tap++) begin
+      mask[select[tap]] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [2:0] coarse_mask(input logic [2:0][2:0] select, input logic odd);
+    logic [2:0] mask;
+    mask = '0;
+    for (int tap = 0; tap < 3; tap++) begin
+      if (!(odd && tap == 0)) begin
+        mask[select[tap][1:0]] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (reset) begin
       reduce_start <= 1'b0;
@@ -840,6 +899,7 @@ module anoa_stripe_seq
             reduce_start <= 1'b1;
             reduce_width <= 8'd128 >> reduce_level;
             reduce_select <= reduce_map;
+            reduce_ports <= reduce_mask(reduce_map);
           end
           if (band_valid && (band_late == (tick == 7'(START_REDUCE2 - 1)))) begin
             band_start <= 1'b1;
@@ -849,6 +909,7 @@ module anoa_stripe_seq
             for (int tap = 0; tap < 3; tap++) begin
               band_select[tap] <= band_map[tap][1:0];
             end
+            band_ports <= coarse_mask(band_map, band_row[0]);
           end
           if (collapse_valid && tick == 7'(START_REDUCE1 - 1)) begin
             collapse_start <= 1'b1;
@@ -858,6 +919,7 @@ module anoa_stripe_seq
             for (int tap = 0; tap < 3; tap++) begin
               collapse_select[tap] <= collapse_map[tap][1:0];
             end
+            collapse_ports <= coarse_mask(collapse_map, collapse_row[0]);
           end
         end
         if (tick == 7'(START_REDUCE1 + 7) || tick == 7'(START_REDUCE2 + 7)) begin
@@ -869,6 +931,7 @@ module anoa_stripe_seq
             for (int tap = 0; tap < 3; tap++) begin
               collapse_select[tap] <= band_map[tap][1:0];
             end
+            collapse_ports <= coarse_mask(band_map, band_row[0]);
           end
         end
       end

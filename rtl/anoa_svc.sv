@@ -161,16 +161,19 @@ module anoa_svc #(
   logic             reduce_start;
   logic [7:0]       reduce_width;
   logic [4:0][2:0]  reduce_select;
+  logic [4:0]       reduce_ports;
   logic             band_start;
   logic [7:0]       band_width;
   logic [1:0]       band_kind;
   logic             band_odd;
   logic [2:0][1:0]  band_select;
+  logic [2:0]       band_ports;
   logic             collapse_start;
   logic [7:0]       collapse_width;
   logic [1:0]       collapse_kind;
   logic             collapse_odd;
   logic [2:0][1:0]  collapse_select;
+  logic [2:0]       collapse_ports;
 
   logic [15:0]       source_read_load;
   logic [15:0][1:0]  source_read_sram;
@@ -206,10 +209,11 @@ module anoa_svc #(
     .output_active(output_active), .output_odd(output_odd), .output_first_row(output_first_row),
     .output_last_row(output_last_row), .output_select(output_select),
     .reduce_start(reduce_start), .reduce_width(reduce_width), .reduce_select(reduce_select),
+    .reduce_ports(reduce_ports),
     .band_start(band_start), .band_width(band_width), .band_kind(band_kind), .band_odd(band_odd),
-    .band_select(band_select),
+    .band_select(band_select), .band_ports(band_ports),
     .collapse_start(collapse_start), .collapse_width(collapse_width), .collapse_kind(collapse_kind),
-    .collapse_odd(collapse_odd), .collapse_select(collapse_select),
+    .collapse_odd(collapse_odd), .collapse_select(collapse_select), .collapse_ports(collapse_ports),
     .source_read_load(source_read_load), .source_read_sram(source_read_sram),
     .source_read_address(source_read_address), .source_read_words(source_read_words),
     .source_write_load(source_write_load), .source_write_sram(source_write_sram),
@@ -223,7 +227,8 @@ module anoa_svc #(
     .band_write_address(band_write_address));
 
   // one copy of the advance, reset and tick registers for each region, as the plan's stall copies, so
-  // that no single net spans the die; keep on each register stops synthesis merging the copies
+  // that no single net spans the die; keep on each register stops synthesis merging the copies, and
+  // the ticks that start a region's counters are decoded into registers of their own
   logic advance_line_a;
   logic reset_line_a;
   logic advance_line_b;
@@ -235,15 +240,24 @@ module anoa_svc #(
   logic advance_reduce;
   logic reset_reduce;
   logic [6:0] tick_reduce;
+  logic       tick_reduce_0;
+  logic       tick_reduce_8;
   logic advance_expand;
   logic reset_expand;
   logic [6:0] tick_expand;
+  logic       tick_expand_8;
+  logic       tick_expand_14;
   logic advance_blend;
   logic reset_blend;
   logic [6:0] tick_blend;
+  logic       tick_blend_17;
+  logic       tick_blend_36;
   logic advance_collapse;
   logic reset_collapse;
   logic [6:0] tick_collapse;
+  logic       tick_collapse_8;
+  logic       tick_collapse_14;
+  logic       tick_collapse_32;
 
   (* keep *)
   always_ff @(posedge clk) begin
@@ -274,6 +288,8 @@ module anoa_svc #(
     advance_reduce <= advance_next;
     reset_reduce <= port_reset;
     tick_reduce <= tick_next;
+    tick_reduce_0 <= tick_next == 7'd0;
+    tick_reduce_8 <= tick_next == 7'd8;
   end
 
   (* keep *)
@@ -281,6 +297,8 @@ module anoa_svc #(
     advance_expand <= advance_next;
     reset_expand <= port_reset;
     tick_expand <= tick_next;
+    tick_expand_8 <= tick_next == 7'd8;
+    tick_expand_14 <= tick_next == 7'd14;
   end
 
   (* keep *)
@@ -288,6 +306,8 @@ module anoa_svc #(
     advance_blend <= advance_next;
     reset_blend <= port_reset;
     tick_blend <= tick_next;
+    tick_blend_17 <= tick_next == 7'd17;
+    tick_blend_36 <= tick_next == 7'd36;
   end
 
   (* keep *)
@@ -295,6 +315,9 @@ module anoa_svc #(
     advance_collapse <= advance_next;
     reset_collapse <= port_reset;
     tick_collapse <= tick_next;
+    tick_collapse_8 <= tick_next == 7'd8;
+    tick_collapse_14 <= tick_next == 7'd14;
+    tick_collapse_32 <= tick_next == 7'd32;
   end
 
   // line buffers
@@ -378,10 +401,12 @@ module anoa_svc #(
 
   anoa_reduce u_reduce (
     .clk(clk), .reset(reset_reduce), .advance(advance_reduce), .test_enable(scan_en), .tick(tick_reduce),
+    .tick_0(tick_reduce_0), .tick_8(tick_reduce_8),
     .row_present(present), .live_taken(live), .live_a(live_a), .live_b(live_b), .live_weight(live_weight),
     .reduce0_active(reduce0_active), .reduce0_select(reduce0_select), .level0_ports(level0_ports),
     .band0_active(band0_active),
     .reduce_start(reduce_start), .reduce_width(reduce_width), .reduce_select(reduce_select),
+    .reduce_ports(reduce_ports),
     .level0_a(a_sample[3:0]), .level0_b(b_sample[3:0]),
     .level0_weight({w_sample[3], w_sample[2], w_sample[1], w_sample[0]}),
     .level0_take(level0_take), .level0_last(level0_last),
@@ -420,6 +445,7 @@ module anoa_svc #(
 
   anoa_expand u_expand (
     .clk(clk), .reset(reset_expand), .advance(advance_expand), .test_enable(scan_en), .tick(tick_expand),
+    .tick_8(tick_expand_8), .tick_14(tick_expand_14),
     .band0_active(band0_active), .band0_odd(band0_odd), .band0_select(band0_select),
     .live_a(level1_a), .live_b(level1_b),
     .level1_a(a_sample[5:4]), .level1_b(b_sample[5:4]), .level1_take(level1_take),
@@ -427,7 +453,7 @@ module anoa_svc #(
     .fine0_a(a_sample[0]), .fine0_b(b_sample[0]),
     .band0_ay(band0_ay), .band0_ac(band0_ac), .band0_by(band0_by), .band0_bc(band0_bc),
     .band_start(band_start), .band_width(band_width), .band_kind(band_kind), .band_odd(band_odd),
-    .band_select(band_select),
+    .band_select(band_select), .band_ports(band_ports),
     .coarse_a(a_sample[10:8]), .coarse_b(b_sample[10:8]), .coarse_take(coarse_take), .coarse_last(coarse_last),
     .fine_a(a_sample[7]), .fine_b(b_sample[7]), .fine_take(fine_take), .fine_last(fine_last),
     .band_ay(band_ay), .band_ac(band_ac), .band_by(band_by), .band_bc(band_bc));
@@ -446,6 +472,7 @@ module anoa_svc #(
 
   anoa_blend u_blend (
     .clk(clk), .reset(reset_blend), .advance(advance_blend), .test_enable(scan_en), .tick(tick_blend),
+    .tick_17(tick_blend_17), .tick_36(tick_blend_36),
     .band0_active(band0_active), .weight0(w_sample[0]),
     .band0_ay(band0_ay), .band0_ac(band0_ac), .band0_by(band0_by), .band0_bc(band0_bc),
     .blend0_push(blend0_push), .blend0_last(blend0_last), .blend0_y(blend0_y), .blend0_c(blend0_c),
@@ -477,12 +504,13 @@ module anoa_svc #(
 
   anoa_collapse u_collapse (
     .clk(clk), .reset(reset_collapse), .advance(advance_collapse), .test_enable(scan_en), .tick(tick_collapse),
+    .tick_8(tick_collapse_8), .tick_14(tick_collapse_14), .tick_32(tick_collapse_32),
     .output_active(output_active), .output_odd(output_odd), .output_select(output_select),
     .level1(c_sample[2:0]), .level1_take(r1_take), .level1_last(r1_last),
     .blend0_y(a_sample[6][10:0]), .blend0_c(b_sample[6][10:0]), .blend0_take(b0_take), .blend0_last(b0_last),
     .pixel_valid(pixel_valid), .pixel_last(pixel_last), .pixel_y(pixel_y), .pixel_c(pixel_c),
     .collapse_start(collapse_start), .collapse_width(collapse_width), .collapse_kind(collapse_kind),
-    .collapse_odd(collapse_odd), .collapse_select(collapse_select),
+    .collapse_odd(collapse_odd), .collapse_select(collapse_select), .collapse_ports(collapse_ports),
     .coarse(c_sample[5:3]), .coarse_take(collapse_coarse_take), .coarse_last(collapse_coarse_last),
     .stored(c_sample[6][21:0]), .stored_take(stored_take), .stored_last(stored_last),
     .blend_y(blend_y), .blend_c(blend_c),
