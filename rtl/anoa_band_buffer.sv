@@ -39,6 +39,7 @@ module anoa_band_buffer
   );
 
   logic [1:0][PORTS-1:0]  sram_request;
+  logic [1:0][PORTS-1:0]  sram_write_select;
   logic [PORTS-1:0]       sram_write;
   logic [PORTS-1:0][7:0]  sram_address;
   logic [PORTS-1:0][63:0] sram_write_data;
@@ -81,6 +82,7 @@ module anoa_band_buffer
     .write_last(write_last),
     .write_sample(write_sample),
     .sram_request(sram_request),
+    .sram_write_select(sram_write_select),
     .sram_write(sram_write),
     .sram_address(sram_address),
     .sram_write_data(sram_write_data),
@@ -89,9 +91,9 @@ module anoa_band_buffer
 
   anoa_sram #(.PORTS(PORTS)) u_sram_0 (
     .clk(clk), .reset(reset), .advance(advance), .test_enable(test_enable), .request(sram_request[0]), .write(sram_write),
-    .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[0]));
+    .write_select(sram_write_select[0]), .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[0]));
   anoa_sram #(.PORTS(PORTS)) u_sram_1 (
     .clk(clk), .reset(reset), .advance(advance), .test_enable(test_enable), .request(sram_request[1]), .write(sram_write),
-    .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[1]));
+    .write_select(sram_write_select[1]), .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[1]));
 
 endmodule

@@ -39,6 +39,7 @@ module anoa_line_buffer
   );
 
   logic [3:0][PORTS-1:0]  sram_request;
+  logic [3:0][PORTS-1:0]  sram_write_select;
   logic [PORTS-1:0]       sram_write;
   logic [PORTS-1:0][7:0]  sram_address;
   logic [PORTS-1:0][63:0] sram_write_data;
@@ -82,6 +83,7 @@ module anoa_line_buffer
     .write_last(write_last),
     .write_sample(write_sample),
     .sram_request(sram_request),
+    .sram_write_select(sram_write_select),
     .sram_write(sram_write),
     .sram_address(sram_address),
     .sram_write_data(sram_write_data),
@@ -90,15 +92,15 @@ module anoa_line_buffer
 
   anoa_sram #(.PORTS(PORTS)) u_sram_0 (
     .clk(clk), .reset(reset), .advance(advance), .test_enable(test_enable), .request(sram_request[0]), .write(sram_write),
-    .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[0]));
+    .write_select(sram_write_select[0]), .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[0]));
   anoa_sram #(.PORTS(PORTS)) u_sram_1 (
     .clk(clk), .reset(reset), .advance(advance), .test_enable(test_enable), .request(sram_request[1]), .write(sram_write),
-    .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[1]));
+    .write_select(sram_write_select[1]), .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[1]));
   anoa_sram #(.PORTS(PORTS)) u_sram_2 (
     .clk(clk), .reset(reset), .advance(advance), .test_enable(test_enable), .request(sram_request[2]), .write(sram_write),
-    .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[2]));
+    .write_select(sram_write_select[2]), .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[2]));
   anoa_sram #(.PORTS(PORTS)) u_sram_3 (
     .clk(clk), .reset(reset), .advance(advance), .test_enable(test_enable), .request(sram_request[3]), .write(sram_write),
-    .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[3]));
+    .write_select(sram_write_select[3]), .address(sram_address), .write_data(sram_write_data), .read_data(sram_read_data[3]));
 
 endmodule

@@ -34,6 +34,7 @@ module anoa_port_group #(
   input  logic [WRITES-1:0]                     write_last,
   input  logic [WRITES-1:0][WIDTH-1:0]          write_sample,
   output logic [SRAMS-1:0][READS+WRITES-1:0]    sram_request,
+  output logic [SRAMS-1:0][READS+WRITES-1:0]    sram_write_select,
   output logic [READS+WRITES-1:0]               sram_write,
   output logic [READS+WRITES-1:0][7:0]          sram_address,
   output logic [READS+WRITES-1:0][63:0]         sram_write_data,
@@ -125,13 +126,15 @@ module anoa_port_group #(
 
   anoa_port_arbiter #(
     .PORTS(PORTS),
-    .SRAMS(SRAMS)
+    .SRAMS(SRAMS),
+    .FIRST_WRITE(READS)
   ) u_arbiter (
     .request(request),
     .sram(target),
     .urgency(urgency),
     .grant(grant),
-    .select(sram_request)
+    .select(sram_request),
+    .write_select(sram_write_select)
   );
 
 endmodule

@@ -7,6 +7,7 @@ module anoa_sram #(
   input  logic                   test_enable,
   input  logic [PORTS-1:0]       request,
   input  logic [PORTS-1:0]       write,
+  input  logic [PORTS-1:0]       write_select,
   input  logic [PORTS-1:0][7:0]  address,
   input  logic [PORTS-1:0][63:0] write_data,
   output logic [63:0]            read_data
@@ -33,7 +34,7 @@ module anoa_sram #(
     for (int port = 0; port < PORTS; port++) begin
       next_write = next_write | (request[port] & write[port]);
       next_address = next_address | ({8{request[port]}} & address[port]);
-      next_write_data = next_write_data | ({64{request[port]}} & write_data[port]);
+      next_write_data = next_write_data | ({64{write_select[port]}} & write_data[port]);
     end
   end
 

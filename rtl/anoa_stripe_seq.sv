@@ -140,6 +140,12 @@ module anoa_stripe_seq
   end
 
   // stripe control
+  logic tick_last;
+  logic tick_first;
+  logic tick_load_level0;
+  logic tick_load_late;
+  logic tick_start_early;
+  logic tick_start_late;
   logic start_ready;
   logic last_tick;
   logic period_end;
@@ -151,11 +157,11 @@ module anoa_stripe_seq
   logic first_beat;
 
   assign start_ready = a_valid && b_valid && a_markers[0] && b_markers[0];
-  assign last_tick = (tick == 7'd127);
+  assign last_tick = tick_last;
   assign period_end = drain_period && (tick == 7'(DRAIN));
   assign consume = (state == RUN) && in_rows && !padding;
   assign present = (state == RUN) && in_rows;
-  assign first_beat = (period == 13'd0) && (tick == 7'd0);
+  assign first_beat = (period == 13'd0) && tick_first;
 
   always_comb begin
     a_expected[0] = first_beat;
@@ -271,6 +277,16 @@ module anoa_stripe_seq
   (* keep *)
   always_ff @(posedge clk) begin
     tick <= tick_next;
+  end
+
+  // the ticks that end a period, load jobs and start them, decoded from the next tick
+  always_ff @(posedge clk) begin
+    tick_last <= tick_next == 7'd127;
+    tick_first <= tick_next == 7'd0;
+    tick_load_level0 <= tick_next == 7'd111;
+    tick_load_late <= tick_next == 7'(START_REDUCE2 - PREFETCH - 1);
+    tick_start_early <= tick_next == 7'(START_REDUCE1);
+    tick_start_late <= tick_next == 7'(START_REDUCE2);
   end
 
   // advance for the next cycle, from next-cycle conditions
@@ -639,12 +655,12 @@ module anoa_stripe_seq
   logic start_early;
   logic start_late;
 
-  assign load_level0 = advancing && state == RUN && tick == 7'd111;
-  assign load_early = advancing && state == RUN && tick == 7'd127;
-  assign load_late = advancing && state == RUN && tick == 7'(START_REDUCE2 - PREFETCH - 1);
-  assign start_period = advancing && state == RUN && tick == 7'd0;
-  assign start_early = advancing && state == RUN && tick == 7'(START_REDUCE1);
-  assign start_late = advancing && state == RUN && tick == 7'(START_REDUCE2);
+  assign load_level0 = advancing && state == RUN && tick_load_level0;
+  assign load_early = advancing && state == RUN && tick_last;
+  assign load_late = advancing && state == RUN && tick_load_late;
+  assign start_period = advancing && state == RUN && tick_first;
+  assign start_early = advancing && state == RUN && tick_start_early;
+  assign start_late = advancing && state == RUN && tick_start_late;
 
   // descriptor values are registered a cycle before any load uses them
   logic [15:0][1:0] source_read_sram_d;
