@@ -313,8 +313,45 @@ module anoa_stripe_seq
   assign late = tick[6];
 
   // the target holds for 64 cycles, so a register in front of the job-row logic costs one cycle of it
+  logic [12:0] target_d;
+
+  assign target_d = late ? period + 13'd1 : period;
+
   always_ff @(posedge clk) begin
-    target <= late ? period + 13'd1 : period;
+    target <= target_d;
+  end
+
+  // the candidate rows of the shared jobs and their period tests are registered beside the target,
+  // from its next value, so that only the height tests follow the register
+  logic [1:0]       reduce_hit;
+  logic [1:0][12:0] reduce_candidate;
+  logic [2:0]       band_hit;
+  logic [2:0][12:0] band_candidate;
+  logic             collapse_hit;
+  logic [12:0]      collapse_candidate;
+
+  always_ff @(posedge clk) begin
+    reduce_hit[0] <= target_d[1:0] == 2'd3 && target_d >= 13'd7;
+    reduce_candidate[0] <= (target_d - 13'd7) >> 2;
+    reduce_hit[1] <= NUM_BANDS == 4 && target_d[2:0] == 3'd0 && target_d >= 13'd16;
+    reduce_candidate[1] <= (target_d - 13'd16) >> 3;
+    if (NUM_BANDS == 4) begin
+      band_hit[0] <= !target_d[0] && target_d >= 13'd16;
+      band_candidate[0] <= (target_d - 13'd16) >> 1;
+      band_hit[1] <= target_d[1:0] == 2'd3 && target_d >= 13'd27;
+      band_candidate[1] <= (target_d - 13'd27) >> 2;
+      band_hit[2] <= target_d[2:0] == 3'd1 && target_d >= 13'd17;
+      band_candidate[2] <= (target_d - 13'd17) >> 3;
+    end else begin
+      band_hit[0] <= target_d[1:0] == 2'd0 && target_d >= 13'd8;
+      band_candidate[0] <= (target_d - 13'd8) >> 2;
+      band_hit[1] <= target_d[0] && target_d >= 13'd13;
+      band_candidate[1] <= (target_d - 13'd13) >> 1;
+      band_hit[2] <= 1'b0;
+      band_candidate[2] <= '0;
+    end
+    collapse_hit <= NUM_BANDS == 4 && !target_d[0] && target_d >= 13'd32;
+    collapse_candidate <= (target_d - 13'd32) >> 1;
   end
 
   // level-0 reduce: taps are rows target-4 .. target, the last one live
@@ -405,15 +442,15 @@ module anoa_stripe_seq
     reduce_valid_d = 1'b0;
     reduce_late_d = 1'b0;
     reduce_level_d = 2'd1;
-    reduce_row_d = (target - 13'd7) >> 2;
-    if (target[1:0] == 2'd3 && target >= 13'd7 && reduce_row_d < height[2]) begin
+    reduce_row_d = reduce_candidate[0];
+    if (reduce_hit[0] && reduce_candidate[0] < height[2]) begin
       reduce_valid_d = 1'b1;
     end
-    if (NUM_BANDS == 4 && target[2:0] == 3'd0 && target >= 13'd16 && ((target - 13'd16) >> 3) < height[3]) begin
+    if (reduce_hit[1] && reduce_candidate[1] < height[3]) begin
       reduce_valid_d = 1'b1;
       reduce_late_d = 1'b1;
       reduce_level_d = 2'd2;
-      reduce_row_d = (target - 13'd16) >> 3;
+      reduce_row_d = reduce_candidate[1];
     end
     for (int tap = 0; tap < 5; tap++) begin
       reduce_taps[tap] = reflect($signed({1'b0, reduce_row_d << 1}) - 14'sd2 + 14'(tap), height[reduce_level_d]);
@@ -454,39 +491,39 @@ module anoa_stripe_seq
     band_level_d = 2'd1;
     band_row_d = '0;
     collapse_valid_d = 1'b0;
-    collapse_row_d = (target - 13'd32) >> 1;
+    collapse_row_d = collapse_candidate;
     if (NUM_BANDS == 4) begin
-      if (!target[0] && target >= 13'd16 && ((target - 13'd16) >> 1) < height[1]) begin
+      if (band_hit[0] && band_candidate[0] < height[1]) begin
         band_valid_d = 1'b1;
-        band_row_d = (target - 13'd16) >> 1;
+        band_row_d = band_candidate[0];
       end
-      if (target[1:0] == 2'd3 && target >= 13'd27 && ((target - 13'd27) >> 2) < height[2]) begin
+      if (band_hit[1] && band_candidate[1] < height[2]) begin
         band_valid_d = 1'b1;
         band_job_d = KIND_FUSE;
         band_level_d = 2'd2;
-        band_row_d = (target - 13'd27) >> 2;
+        band_row_d = band_candidate[1];
       end
-      if (target[2:0] == 3'd1 && target >= 13'd17 && ((target - 13'd17) >> 3) < height[3]) begin
+      if (band_hit[2] && band_candidate[2] < height[3]) begin
         band_valid_d = 1'b1;
         band_late_d = 1'b1;
         band_job_d = KIND_TOP;
         band_level_d = 2'd3;
-        band_row_d = (target - 13'd17) >> 3;
+        band_row_d = band_candidate[2];
       end
-      collapse_valid_d = !target[0] && target >= 13'd32 && collapse_row_d < height[1];
+      collapse_valid_d = collapse_hit && collapse_row_d < height[1];
     end else begin
-      if (target[1:0] == 2'd0 && target >= 13'd8 && ((target - 13'd8) >> 2) < height[2]) begin
+      if (band_hit[0] && band_candidate[0] < height[2]) begin
         band_valid_d = 1'b1;
         band_late_d = 1'b1;
         band_job_d = KIND_TOP;
         band_level_d = 2'd2;
-        band_row_d = (target - 13'd8) >> 2;
+        band_row_d = band_candidate[0];
       end
-      if (target[0] && target >= 13'd13 && ((target - 13'd13) >> 1) < height[1]) begin
+      if (band_hit[1] && band_candidate[1] < height[1]) begin
         band_valid_d = 1'b1;
         band_job_d = KIND_FUSE;
         band_level_d = 2'd1;
-        band_row_d = (target - 13'd13) >> 1;
+        band_row_d = band_candidate[1];
       end
     end
     for (int tap = 0; tap < 3; tap++) begin
