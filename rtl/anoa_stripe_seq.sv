@@ -279,7 +279,9 @@ module anoa_stripe_seq
     tick <= tick_next;
   end
 
-  // the ticks that end a period, load jobs and start them, decoded from the next tick
+  // the ticks that end a period, load jobs and start them, decoded from the next tick; keep stops
+  // synthesis merging them with the equal decodes of the regions
+  (* keep *)
   always_ff @(posedge clk) begin
     tick_last <= tick_next == 7'd127;
     tick_first <= tick_next == 7'd0;
