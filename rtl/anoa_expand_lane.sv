@@ -81,15 +81,16 @@ module anoa_expand_lane #(
     end
   end
 
-  logic [2:0] first;
-  logic [2:0] second;
-  logic [2:0] third;
+  // one-hot, so that each tap is one level of and-or over the window
+  logic [5:0] first;
+  logic [5:0] second;
+  logic [5:0] third;
   logic       odd_column;
 
   always_ff @(posedge clk) begin
-    first <= first_next;
-    second <= second_next;
-    third <= third_next;
+    first <= 6'd1 << first_next;
+    second <= 6'd1 << second_next;
+    third <= 6'd1 << third_next;
     odd_column <= odd_next;
   end
 
@@ -99,10 +100,25 @@ module anoa_expand_lane #(
   logic signed [TOTAL-1:0] b;
   logic signed [TOTAL-1:0] c;
 
+  logic [VERTICAL-1:0] tap_first;
+  logic [VERTICAL-1:0] tap_second;
+  logic [VERTICAL-1:0] tap_third;
+
+  always_comb begin
+    tap_first = '0;
+    tap_second = '0;
+    tap_third = '0;
+    for (int index = 0; index < 6; index++) begin
+      tap_first = tap_first | ({VERTICAL{first[index]}} & window[index]);
+      tap_second = tap_second | ({VERTICAL{second[index]}} & window[index]);
+      tap_third = tap_third | ({VERTICAL{third[index]}} & window[index]);
+    end
+  end
+
   // elements of a packed array are unsigned: cast before widening
-  assign a = TOTAL'(signed'(window[first]));
-  assign b = TOTAL'(signed'(window[second]));
-  assign c = TOTAL'(signed'(window[third]));
+  assign a = TOTAL'(signed'(tap_first));
+  assign b = TOTAL'(signed'(tap_second));
+  assign c = TOTAL'(signed'(tap_third));
 
   always_ff @(posedge clk) begin
     if (odd_column) begin

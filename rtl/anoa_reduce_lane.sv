@@ -101,23 +101,41 @@ module anoa_reduce_lane #(
     end
   end
 
-  logic [4:0][SUM-1:0] horizontal;
+  // the three taps that reflect at the edges
+  logic [SUM-1:0] outer_left;
+  logic [SUM-1:0] inner_left;
+  logic [SUM-1:0] outer_right;
 
   always_comb begin
-    horizontal[0] = left_edge ? window[position[4]] : window[position[0]];
-    horizontal[1] = left_edge ? window[position[3]] : window[position[1]];
-    horizontal[2] = window[position[2]];
-    horizontal[3] = window[position[3]];
-    horizontal[4] = right_edge ? window[position[2]] : window[position[4]];
+    outer_left = left_edge ? window[position[4]] : window[position[0]];
+    inner_left = left_edge ? window[position[3]] : window[position[1]];
+    outer_right = right_edge ? window[position[2]] : window[position[4]];
+  end
+
+  // the centre and inner right taps never move at the edges, so their share of the sum is formed a
+  // column ahead from the window before it shifts
+  logic [TOTAL-1:0] inner_next;
+  logic [TOTAL-1:0] inner;
+
+  always_comb begin
+    if (CHROMA && odd_next) begin
+      inner_next = (TOTAL'(window[2]) << 2) + (TOTAL'(window[4]) << 2) + (TOTAL'(window[4]) << 1);
+    end else if (CHROMA) begin
+      inner_next = (TOTAL'(window[1]) << 2) + (TOTAL'(window[3]) << 2) + (TOTAL'(window[3]) << 1);
+    end else begin
+      inner_next = (TOTAL'(window[2]) << 2) + (TOTAL'(window[3]) << 2) + (TOTAL'(window[3]) << 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inner <= inner_next;
   end
 
   // horizontal 1-4-6-4-1 with the rounding constant
   logic [TOTAL-1:0] sum;
 
   always_ff @(posedge clk) begin
-    sum <= TOTAL'(horizontal[0]) + TOTAL'(horizontal[4]) + (TOTAL'(horizontal[1]) << 2)
-         + (TOTAL'(horizontal[3]) << 2) + (TOTAL'(horizontal[2]) << 2) + (TOTAL'(horizontal[2]) << 1)
-         + TOTAL'(128);
+    sum <= TOTAL'(outer_left) + TOTAL'(outer_right) + (TOTAL'(inner_left) << 2) + inner + TOTAL'(128);
   end
 
   assign result = sum[TOTAL-1:8];
