@@ -51,16 +51,19 @@ module anoa_stripe_seq
   output logic             reduce_start,
   output logic [7:0]       reduce_width,
   output logic [4:0][2:0]  reduce_select,
+  output logic [4:0]       reduce_ports,
   output logic             band_start,
   output logic [7:0]       band_width,
   output logic [1:0]       band_kind,
   output logic             band_odd,
   output logic [2:0][1:0]  band_select,
+  output logic [2:0]       band_ports,
   output logic             collapse_start,
   output logic [7:0]       collapse_width,
   output logic [1:0]       collapse_kind,
   output logic             collapse_odd,
   output logic [2:0][1:0]  collapse_select,
+  output logic [2:0]       collapse_ports,
 
   // SRAM port jobs
   output logic [15:0]      source_read_load,
@@ -117,17 +120,32 @@ module anoa_stripe_seq
     return 13'(row);
   endfunction
 
-  // heights of every level
+  // heights of every level, and the period's place against the rows, registered from the next
+  // period and row count
   logic [12:0] height [4];
+  logic [12:0] period_d;
+  logic [11:0] rows_d;
+  logic        in_rows;
+  logic        next_in_rows;
+  logic        drain_period;
 
-  always_comb begin
-    height[0] = 13'(rows);
-    height[1] = 13'((rows + 12'd1) >> 1);
-    height[2] = 13'((rows + 12'd3) >> 2);
-    height[3] = 13'((rows + 12'd7) >> 3);
+  always_ff @(posedge clk) begin
+    height[0] <= 13'(rows_d);
+    height[1] <= 13'((rows_d + 12'd1) >> 1);
+    height[2] <= 13'((rows_d + 12'd3) >> 2);
+    height[3] <= 13'((rows_d + 12'd7) >> 3);
+    in_rows <= period_d < 13'(rows_d);
+    next_in_rows <= 13'(period_d + 13'd1) < 13'(rows_d);
+    drain_period <= period_d == 13'(rows_d) + 13'(LATENCY);
   end
 
   // stripe control
+  logic tick_last;
+  logic tick_first;
+  logic tick_load_level0;
+  logic tick_load_late;
+  logic tick_start_early;
+  logic tick_start_late;
   logic start_ready;
   logic last_tick;
   logic period_end;
@@ -139,11 +157,11 @@ module anoa_stripe_seq
   logic first_beat;
 
   assign start_ready = a_valid && b_valid && a_markers[0] && b_markers[0];
-  assign last_tick = (tick == 7'd127);
-  assign period_end = (period == 13'(rows) + 13'(LATENCY)) && (tick == 7'(DRAIN));
-  assign consume = (state == RUN) && (period < 13'(rows)) && !padding;
-  assign present = (state == RUN) && (period < 13'(rows));
-  assign first_beat = (period == 13'd0) && (tick == 7'd0);
+  assign last_tick = tick_last;
+  assign period_end = drain_period && (tick == 7'(DRAIN));
+  assign consume = (state == RUN) && in_rows && !padding;
+  assign present = (state == RUN) && in_rows;
+  assign first_beat = (period == 13'd0) && tick_first;
 
   always_comb begin
     a_expected[0] = first_beat;
@@ -168,11 +186,47 @@ module anoa_stripe_seq
   assign a_pop = (advancing && consume && (!mismatch || first_beat)) || a_discard;
   assign b_pop = (advancing && consume && (!mismatch || first_beat)) || b_discard;
 
+  always_comb begin
+    period_d = period;
+    rows_d = rows;
+    if (reset) begin
+      period_d = '0;
+      rows_d = 12'd16;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start_ready) begin
+            period_d = '0;
+          end
+        end
+        FETCH: begin
+          if (config_done) begin
+            rows_d = (config_rows < 12'd16) ? 12'd16 : config_rows;
+            period_d = '0;
+          end
+        end
+        default: begin
+          if (advancing) begin
+            if (last_tick) begin
+              period_d = period + 13'd1;
+            end
+            if (mismatch) begin
+              rows_d = (period < 13'd15) ? 12'd16 : 12'(period) + 12'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    period <= period_d;
+    rows <= rows_d;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      period <= '0;
-      rows <= 12'd16;
       configured <= 12'd16;
       padding <= 1'b0;
       config_request <= 1'b0;
@@ -183,26 +237,19 @@ module anoa_stripe_seq
           if (start_ready) begin
             state <= FETCH;
             config_request <= 1'b1;
-            period <= '0;
           end
         end
         FETCH: begin
           if (config_done) begin
             state <= RUN;
-            rows <= (config_rows < 12'd16) ? 12'd16 : config_rows;
             configured <= (config_rows < 12'd16) ? 12'd16 : config_rows;
-            period <= '0;
             padding <= 1'b0;
           end
         end
         default: begin
           if (advancing) begin
-            if (last_tick) begin
-              period <= period + 13'd1;
-            end
             if (mismatch) begin
               padding <= 1'b1;
-              rows <= (period < 13'd15) ? 12'd16 : 12'(period) + 12'd1;
             end
             if (period_end) begin
               state <= IDLE;
@@ -232,17 +279,26 @@ module anoa_stripe_seq
     tick <= tick_next;
   end
 
+  // the ticks that end a period, load jobs and start them, decoded from the next tick; keep stops
+  // synthesis merging them with the equal decodes of the regions
+  (* keep *)
+  always_ff @(posedge clk) begin
+    tick_last <= tick_next == 7'd127;
+    tick_first <= tick_next == 7'd0;
+    tick_load_level0 <= tick_next == 7'd111;
+    tick_load_late <= tick_next == 7'(START_REDUCE2 - PREFETCH - 1);
+    tick_start_early <= tick_next == 7'(START_REDUCE1);
+    tick_start_late <= tick_next == 7'(START_REDUCE2);
+  end
+
   // advance for the next cycle, from next-cycle conditions
-  logic [6:0]  next_tick;
-  logic [12:0] next_period;
   logic        next_run;
   logic        next_consume;
 
   always_comb begin
-    next_tick = advancing && state == RUN ? tick + 7'd1 : tick;
-    next_period = advancing && state == RUN && last_tick ? period + 13'd1 : period;
     next_run = (state == RUN && !(advancing && period_end)) || (state == FETCH && config_done);
-    next_consume = next_run && (state == FETCH || (next_period < 13'(rows) && !padding && !mismatch));
+    next_consume = next_run && (state == FETCH || ((advancing && state == RUN && last_tick ? next_in_rows : in_rows)
+                                                   && !padding && !mismatch));
   end
 
   assign advance_next = !reset && next_run && !stall && out_room && (!next_consume || (a_available && b_available));
@@ -259,8 +315,45 @@ module anoa_stripe_seq
   assign late = tick[6];
 
   // the target holds for 64 cycles, so a register in front of the job-row logic costs one cycle of it
+  logic [12:0] target_d;
+
+  assign target_d = late ? period + 13'd1 : period;
+
   always_ff @(posedge clk) begin
-    target <= late ? period + 13'd1 : period;
+    target <= target_d;
+  end
+
+  // the candidate rows of the shared jobs and their period tests are registered beside the target,
+  // from its next value, so that only the height tests follow the register
+  logic [1:0]       reduce_hit;
+  logic [1:0][12:0] reduce_candidate;
+  logic [2:0]       band_hit;
+  logic [2:0][12:0] band_candidate;
+  logic             collapse_hit;
+  logic [12:0]      collapse_candidate;
+
+  always_ff @(posedge clk) begin
+    reduce_hit[0] <= target_d[1:0] == 2'd3 && target_d >= 13'd7;
+    reduce_candidate[0] <= (target_d - 13'd7) >> 2;
+    reduce_hit[1] <= NUM_BANDS == 4 && target_d[2:0] == 3'd0 && target_d >= 13'd16;
+    reduce_candidate[1] <= (target_d - 13'd16) >> 3;
+    if (NUM_BANDS == 4) begin
+      band_hit[0] <= !target_d[0] && target_d >= 13'd16;
+      band_candidate[0] <= (target_d - 13'd16) >> 1;
+      band_hit[1] <= target_d[1:0] == 2'd3 && target_d >= 13'd27;
+      band_candidate[1] <= (target_d - 13'd27) >> 2;
+      band_hit[2] <= target_d[2:0] == 3'd1 && target_d >= 13'd17;
+      band_candidate[2] <= (target_d - 13'd17) >> 3;
+    end else begin
+      band_hit[0] <= target_d[1:0] == 2'd0 && target_d >= 13'd8;
+      band_candidate[0] <= (target_d - 13'd8) >> 2;
+      band_hit[1] <= target_d[0] && target_d >= 13'd13;
+      band_candidate[1] <= (target_d - 13'd13) >> 1;
+      band_hit[2] <= 1'b0;
+      band_candidate[2] <= '0;
+    end
+    collapse_hit <= NUM_BANDS == 4 && !target_d[0] && target_d >= 13'd32;
+    collapse_candidate <= (target_d - 13'd32) >> 1;
   end
 
   // level-0 reduce: taps are rows target-4 .. target, the last one live
@@ -351,15 +444,15 @@ module anoa_stripe_seq
     reduce_valid_d = 1'b0;
     reduce_late_d = 1'b0;
     reduce_level_d = 2'd1;
-    reduce_row_d = (target - 13'd7) >> 2;
-    if (target[1:0] == 2'd3 && target >= 13'd7 && reduce_row_d < height[2]) begin
+    reduce_row_d = reduce_candidate[0];
+    if (reduce_hit[0] && reduce_candidate[0] < height[2]) begin
       reduce_valid_d = 1'b1;
     end
-    if (NUM_BANDS == 4 && target[2:0] == 3'd0 && target >= 13'd16 && ((target - 13'd16) >> 3) < height[3]) begin
+    if (reduce_hit[1] && reduce_candidate[1] < height[3]) begin
       reduce_valid_d = 1'b1;
       reduce_late_d = 1'b1;
       reduce_level_d = 2'd2;
-      reduce_row_d = (target - 13'd16) >> 3;
+      reduce_row_d = reduce_candidate[1];
     end
     for (int tap = 0; tap < 5; tap++) begin
       reduce_taps[tap] = reflect($signed({1'b0, reduce_row_d << 1}) - 14'sd2 + 14'(tap), height[reduce_level_d]);
@@ -400,39 +493,39 @@ module anoa_stripe_seq
     band_level_d = 2'd1;
     band_row_d = '0;
     collapse_valid_d = 1'b0;
-    collapse_row_d = (target - 13'd32) >> 1;
+    collapse_row_d = collapse_candidate;
     if (NUM_BANDS == 4) begin
-      if (!target[0] && target >= 13'd16 && ((target - 13'd16) >> 1) < height[1]) begin
+      if (band_hit[0] && band_candidate[0] < height[1]) begin
         band_valid_d = 1'b1;
-        band_row_d = (target - 13'd16) >> 1;
+        band_row_d = band_candidate[0];
       end
-      if (target[1:0] == 2'd3 && target >= 13'd27 && ((target - 13'd27) >> 2) < height[2]) begin
+      if (band_hit[1] && band_candidate[1] < height[2]) begin
         band_valid_d = 1'b1;
         band_job_d = KIND_FUSE;
         band_level_d = 2'd2;
-        band_row_d = (target - 13'd27) >> 2;
+        band_row_d = band_candidate[1];
       end
-      if (target[2:0] == 3'd1 && target >= 13'd17 && ((target - 13'd17) >> 3) < height[3]) begin
+      if (band_hit[2] && band_candidate[2] < height[3]) begin
         band_valid_d = 1'b1;
         band_late_d = 1'b1;
         band_job_d = KIND_TOP;
         band_level_d = 2'd3;
-        band_row_d = (target - 13'd17) >> 3;
+        band_row_d = band_candidate[2];
       end
-      collapse_valid_d = !target[0] && target >= 13'd32 && collapse_row_d < height[1];
+      collapse_valid_d = collapse_hit && collapse_row_d < height[1];
     end else begin
-      if (target[1:0] == 2'd0 && target >= 13'd8 && ((target - 13'd8) >> 2) < height[2]) begin
+      if (band_hit[0] && band_candidate[0] < height[2]) begin
         band_valid_d = 1'b1;
         band_late_d = 1'b1;
         band_job_d = KIND_TOP;
         band_level_d = 2'd2;
-        band_row_d = (target - 13'd8) >> 2;
+        band_row_d = band_candidate[0];
       end
-      if (target[0] && target >= 13'd13 && ((target - 13'd13) >> 1) < height[1]) begin
+      if (band_hit[1] && band_candidate[1] < height[1]) begin
         band_valid_d = 1'b1;
         band_job_d = KIND_FUSE;
         band_level_d = 2'd1;
-        band_row_d = (target - 13'd13) >> 1;
+        band_row_d = band_candidate[1];
       end
     end
     for (int tap = 0; tap < 3; tap++) begin
@@ -601,12 +694,12 @@ module anoa_stripe_seq
   logic start_early;
   logic start_late;
 
-  assign load_level0 = advancing && state == RUN && tick == 7'd111;
-  assign load_early = advancing && state == RUN && tick == 7'd127;
-  assign load_late = advancing && state == RUN && tick == 7'(START_REDUCE2 - PREFETCH - 1);
-  assign start_period = advancing && state == RUN && tick == 7'd0;
-  assign start_early = advancing && state == RUN && tick == 7'(START_REDUCE1);
-  assign start_late = advancing && state == RUN && tick == 7'(START_REDUCE2);
+  assign load_level0 = advancing && state == RUN && tick_load_level0;
+  assign load_early = advancing && state == RUN && tick_last;
+  assign load_late = advancing && state == RUN && tick_load_late;
+  assign start_period = advancing && state == RUN && tick_first;
+  assign start_early = advancing && state == RUN && tick_start_early;
+  assign start_late = advancing && state == RUN && tick_start_late;
 
   // descriptor values are registered a cycle before any load uses them
   logic [15:0][1:0] source_read_sram_d;
@@ -716,7 +809,7 @@ module anoa_stripe_seq
     band_read_words_d[6] = 6'd22;
 
     // writes of the level-0 lanes
-    source_write_load[0] = start_period && period < 13'(rows);
+    source_write_load[0] = start_period && in_rows;
     source_write_sram_d[0] = target[1:0];
     source_write_address_d[0] = source_address(2'd0, target);
     weight_write_load[0] = source_write_load[0];
@@ -825,6 +918,27 @@ module anoa_stripe_seq
     end
   end
 
+  // the ports each job reads, kept beside its tap selects so that the engines' take strobes need no decode
+  function automatic logic [4:0] reduce_mask(input logic [4:0][2:0] select);
+    logic [4:0] mask;
+    mask = '0;
+    for (int tap = 0; tap < 5; tap++) begin
+      mask[select[tap]] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [2:0] coarse_mask(input logic [2:0][2:0] select, input logic odd);
+    logic [2:0] mask;
+    mask = '0;
+    for (int tap = 0; tap < 3; tap++) begin
+      if (!(odd && tap == 0)) begin
+        mask[select[tap][1:0]] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (reset) begin
       reduce_start <= 1'b0;
@@ -840,6 +954,7 @@ module anoa_stripe_seq
             reduce_start <= 1'b1;
             reduce_width <= 8'd128 >> reduce_level;
             reduce_select <= reduce_map;
+            reduce_ports <= reduce_mask(reduce_map);
           end
           if (band_valid && (band_late == (tick == 7'(START_REDUCE2 - 1)))) begin
             band_start <= 1'b1;
@@ -849,6 +964,7 @@ module anoa_stripe_seq
             for (int tap = 0; tap < 3; tap++) begin
               band_select[tap] <= band_map[tap][1:0];
             end
+            band_ports <= coarse_mask(band_map, band_row[0]);
           end
           if (collapse_valid && tick == 7'(START_REDUCE1 - 1)) begin
             collapse_start <= 1'b1;
@@ -858,6 +974,7 @@ module anoa_stripe_seq
             for (int tap = 0; tap < 3; tap++) begin
               collapse_select[tap] <= collapse_map[tap][1:0];
             end
+            collapse_ports <= coarse_mask(collapse_map, collapse_row[0]);
           end
         end
         if (tick == 7'(START_REDUCE1 + 7) || tick == 7'(START_REDUCE2 + 7)) begin
@@ -869,6 +986,7 @@ module anoa_stripe_seq
             for (int tap = 0; tap < 3; tap++) begin
               collapse_select[tap] <= band_map[tap][1:0];
             end
+            collapse_ports <= coarse_mask(band_map, band_row[0]);
           end
         end
       end
