@@ -2,7 +2,7 @@
 
 include flow/Makefile
 
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci check-model check-schedule check-signoff
 

@@ -16,7 +16,7 @@ STAGE_ENV := FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
-.PHONY: synth-3-bands synth floorplan scan place repair clock-tree clock-repair global-route detail-route eco finish ci-place check-floorplan ci-early layout-image FORCE
+.PHONY: synth-3-bands synth floorplan scan place repair clock-tree clock-repair global-route detail-route eco finish ci-place check-floorplan ci-early layout-image routed-image FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -122,8 +122,12 @@ ci-early: $(BUILD)/4_place.odb
 	signoff run signoff/anoa_svc.toml --early $(BUILD)/4_place.odb
 
 layout-image: $(BUILD)/5_repair.odb
-	QT_QPA_PLATFORM=offscreen $(STAGE_ENV) $(OPENROAD) flow/layout_image.tcl
-	convert $(BUILD)/placed.png -resize 700x -colors 64 runs/placed.png
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=5_repair $(STAGE_ENV) $(OPENROAD) flow/layout_image.tcl
+	convert $(BUILD)/5_repair.png -resize 700x -colors 64 runs/placed.png
+
+routed-image: $(BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final $(STAGE_ENV) $(OPENROAD) flow/layout_image.tcl
+	convert $(BUILD)/final.png -resize 700x -colors 64 runs/routed.png
 
 # the bump feed for the drop analysis, from the straps of the floorplan
 bump-sources: $(BUILD)/2_floorplan.odb

@@ -10,11 +10,12 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# setup first, then hold with a margin for the extracted layout
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+# hold first with a margin for the extracted layout, because its buffers take room that routing must see; setup
+# gets a bounded pass here, since a full one at both corners ran past 45 minutes, and the rest after routing
+repair_timing -hold -hold_margin 10 -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -repair_tns 100
+repair_timing -setup -repair_tns 20 -max_iterations 600 -skip_last_gasp
 detailed_placement
 check_placement -verbose
 
