@@ -8,7 +8,7 @@ Each stripe is split into four bands of a Laplacian pyramid, the bands of A and 
 pyramid of the weight, and the blended pyramid is collapsed into the 96 output columns.
 
 The block is one flat hard macro, top module ``anoa_svc``, in ASAP7 with the core clock ``clk`` at 943 ps. It holds
-eleven ``fakeram_256x64`` SRAMs and about 134,000 standard cells (section "Size and band count"). Each source moves one pixel a clock, so
+eleven ``fakeram_256x64`` SRAMs and about 140,000 standard cells (section "Size and band count"). Each source moves one pixel a clock, so
 the output runs at 0.75 pixel a clock inside a stripe. Two revisions ship from one frozen RTL: the base outline, and
 a second revision that gives up a strip along the north edge by an ECO on the routed base database.
 
@@ -412,6 +412,10 @@ the SRAM groups (their word FIFOs, unpacking muxes and arbitration), whose numbe
      - 133,923
      - 23,542
      - 8f0baec
+   * - Four bands, with the register stages of the lanes and the sequencer
+     - 139,927
+     - 24,880
+     - 2461bbe
 
 Three bands are 1.5% smaller. Four bands are kept, as the plan has them, since neither count comes near 50,000
 and the fourth band carries the lowest frequencies of the seam. The specification's size limit, 1.5 times

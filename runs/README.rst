@@ -65,3 +65,35 @@ parasitics are estimated from placement, so these figures are estimates.
      - not routed
      - not run
      - 20,125
+   * - `flow7 <rtl_timing.rst>`_
+     - placement repair
+     - −105.4
+     - −1.3
+     - not judged
+     - not routed
+     - not run
+     - 20,469
+   * - `flow8 <rtl_timing.rst>`_
+     - placement repair
+     - −128.6
+     - −6.5
+     - not judged
+     - not routed
+     - not run
+     - 20,713
+   * - `flow9 <rtl_timing.rst>`_
+     - placement repair
+     - −47.5
+     - −0.06
+     - not judged
+     - not routed
+     - not run
+     - 20,667
+   * - `flow10 <rtl_timing.rst>`_
+     - placement repair
+     - −16.8
+     - −0.02
+     - not judged
+     - not routed
+     - not run
+     - 20,761

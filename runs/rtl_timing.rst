@@ -1,8 +1,8 @@
 RTL timing at placement
 =======================
 
-Five runs of ``make repair`` (synthesis, floorplan, scan swap, global placement, placement repair; 6 threads),
-each on a new commit of the RTL, with the worst paths read after each and fixed in the RTL before the next. Setup
+Nine runs of ``make repair`` (synthesis, floorplan, scan swap, global placement, placement repair; 6 threads up to
+flow6, 4 threads from flow7), each on a new commit of the RTL, with the worst paths read after each and fixed in the RTL before the next. Setup
 is at SS in the ``func`` mode with ideal clocks, placement parasitics, 5% OCV and 28 ps of uncertainty. The SRAMs
 have only a typical view, so every slack is an estimate.
 
@@ -52,6 +52,34 @@ have only a typical view, so every slack is an estimate.
      - −159.0
      - −53.5
      - 1,114
+   * - flow7
+     - 7f95f5f
+     - 139,216
+     - −501.9
+     - −105.4
+     - −1.3
+     - 27
+   * - flow8
+     - cfaea18
+     - 140,763
+     - −683.3
+     - −128.6
+     - −6.5
+     - 202
+   * - flow9
+     - 76116e4
+     - 140,079
+     - −588.7
+     - −47.5
+     - −0.06
+     - 6
+   * - flow10
+     - 2461bbe
+     - 139,927
+     - −338.9
+     - −16.8
+     - −0.02
+     - 4
 
 The specification's period is 943 ps, and the target for this stage is a WNS no worse than −47 ps.
 
@@ -153,6 +181,120 @@ the level-0 reduce lane this time::
 
 Utilization as placed is 54.9%, SLVT 14.7% of 137,913 cells after repair, and every floorplan and scan check
 passes. flow6 is the run of the commit that the README's layout figures describe.
+
+flow7: a register stage in the lanes without a latency change
+-------------------------------------------------------------
+
+The endpoints of flow6 were grouped by start and end register. Besides the reduce lanes, the same pattern failed in
+the expand lanes of ``u_expand`` and ``u_collapse`` (read-port samples through the tap multiplexer into the vertical
+sum and the window, and the fine column and width through the position decode into the horizontal sum), all at
+−95 to −130 ps.
+
+Each reduce and expand lane now registers its taps, first flag, row parity and width before the vertical sum, decodes
+its border and reflection flags (and the expand tap positions) a column ahead from the next count, and adds the
+rounding constant inside the horizontal sum, whose register then gives the result directly. The result register is
+gone, so the new stage costs no latency. The lane is the old one retimed by one register, so ``REDUCE_LATENCY``,
+the sequencer, the slot tables and the specification's schedule stay as they were. The expand and collapse windows
+shift one step after their coarse columns, from a registered copy of the strobe. Old and new lanes were run side by
+side in Verilator on random taps, widths, first flags, steps and strobes (400,000 cycles for each parameter set,
+no difference), and a mutant of each new lane (a wrong edge count, an unshifted window) was seen to differ.
+
+The run ended at −105.4 ps with 27 failing endpoints, all in the sequencer: the row count through the level heights
+and the reflection into the job rows and tap maps, and the row count through the period comparison into the advance
+enable::
+
+   Startpoint: u_seq.rows[1]$_SDFFE_PP0P_
+   Endpoint: advance_line_a$_DFF_P_
+                            -105.4   slack (VIOLATED)
+
+flow8: the other groups of flow6
+--------------------------------
+
+Commits 4cf07dc and cfaea18 took the remaining groups of flow6:
+
+- The ports that each shared job and each level-0 expand and output row read are registered beside their tap
+  selects (``reduce_ports``, ``band_ports``, ``collapse_ports``, ``ports0``), so the take strobes into the read
+  ports need no decode of the selects (−122 ps from ``coarse0_select``, −105 ps from ``reduce_select``).
+- The level heights and the period's comparisons with the row count are registered from the next period and row
+  count (−131 ps into ``reduce_map``, −103 ps into the advance copies).
+- Each region decodes the ticks that start its counters into registers of its own from the next tick, and so does
+  the sequencer for the ticks that load and start jobs (−104 ps from ``tick_reduce`` into the weight write ports,
+  −102 ps from ``u_seq.state`` into the read ports' addresses).
+- The blend lanes keep w (a − b) in carry-save form and add it in the last stage with the rounding and the base
+  (−98 ps into ``product``), checked against the old lane on 1,000,000 random inputs.
+- The level-0 blended sample crosses from the read port to the output lane in two register stages, and the sum and
+  the clamp share the last one (−118 ps into ``blend0_y_q``).
+- Each SRAM's write data follows the winner among its write ports alone (−114 ps from the write ports' counts into
+  ``pin_write_data``). Whenever a write wins, it is also the winner among the writes, and on a read the data pins
+  are not used, so the SRAM sees the same writes. The pin register holds other data on read cycles than before.
+
+The run ended worse, at −128.6 ps and 202 endpoints. Synthesis had merged the sequencer's new decode of tick 0 with
+the reduce region's equal copy, so the period start and the advance enable came from a flop at the far side of the
+die (−683 ps before repair, from ``tick_reduce_0`` into ``advance_line_a``), and repair left the lanes' horizontal
+sums at −111 ps::
+
+   Startpoint: u_reduce.u_level0_bc.left_edge$_DFF_P_
+   Endpoint: u_reduce.u_level0_bc.sum[17]$_DFF_P_
+                            -111.6   slack (VIOLATED)
+   Startpoint: u_seq.target[5]$_DFF_P_
+   Endpoint: u_seq.reduce_rows[53]$_DFF_P_
+                            -128.6   slack (VIOLATED)
+
+flow9 and flow10
+----------------
+
+Commit 94d16f5 registers the candidate rows of the shared reduce, band and collapse jobs and their period tests from
+the target's next value, so that only the height tests and the tap maps follow the target register, and 76116e4
+puts the sequencer's tick decodes in a ``keep`` block. flow9 ended at −47.5 ps with six failing endpoints, all in
+the horizontal sums of the shared reduce lanes (−47.5 ps in ``u_shared_ay``, −11.6 ps in ``u_shared_by``).
+
+Commit 2461bbe forms the share of the centre and inner right taps (4·h3 + 6·h2), which never move at the edges, a
+column ahead from the window before it shifts, so the last stage of each reduce lane adds four terms instead of
+seven. The expand lanes register their tap positions one-hot. flow10 ended at −16.8 ps and −18 ps of TNS, inside
+the stage target of −47 ps.
+
+Four endpoints still fail, all by less than 17 ps and all but one in the job-row logic of the sequencer, which
+holds its target for 64 cycles but is timed in one::
+
+   Startpoint: u_seq.band_candidate[11]$_DFF_P_
+   Endpoint: u_seq.reduce_map[13]$_DFF_P_
+                            -16.8   slack (VIOLATED)
+
+Synthesis shares the bits of the reduce and band candidates that are equal, hence the start in ``band_candidate``.
+The others are ``target`` into ``g0_used`` (−0.8 ps), ``height`` into ``band_rows`` (−0.5 ps) and a band port's head
+into ``u_collapse.sum_y`` (−0.0 ps). Placement repair moved the worst slack by up to 45 ps between nearly equal
+netlists before, so a later run can land below the target again. The next step is the height tests and the tap
+maps of the shared jobs, which can be pipelined by one more cycle inside the 47 cycles before the first load, with
+care for a framing error on the last columns of a row, which changes the row count late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure after placement repair
+     - flow6
+     - flow10
+   * - WNS (ps)
+     - −159.0
+     - −16.8
+   * - TNS (ns)
+     - −53.5
+     - −0.02
+   * - Failing endpoints
+     - 1,114
+     - 4
+   * - Cells after repair, taps aside
+     - 137,913
+     - 142,070
+   * - SLVT share
+     - 14.7%
+     - 10.2%
+
+The function was checked at every commit with ``make check-schedule``, ``make check-model`` and ``signoff run
+--only lock,design,bench`` (16 of 16 items, 752 output pixels per 1,000 cycles), and with the mutants check on the
+last commit. The lane latencies did not change, so the slot tables and ``rtl/anoa_schedule_pkg.sv`` were not
+regenerated. The floorplan check (``scripts/check_floorplan.tcl``) was not run on the new databases, and the
+utilization as placed was not measured again.
 
 What was not checked
 --------------------

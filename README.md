@@ -18,20 +18,20 @@ and placement repair at full size. Clock tree, routing and the full sign-off run
 
 ## Targets and results
 
-The layout figures come from run flow6 (`make repair`, 6 threads) and the testbench figures from
-`signoff run --only lock,design,bench,mutants`, both on commit 7574343 (the RTL of this landing), recorded in
-`runs/rtl_timing.rst`. Timing before the clock tree uses ideal clocks
+The setup, SLVT and cell-count figures come from run flow10 (`make repair`, 4 threads) on commit 2461bbe, the other
+layout figures from run flow6 on commit 7574343, and the testbench figures from
+`signoff run --only lock,design,bench,mutants` on the RTL of flow10, all recorded in `runs/rtl_timing.rst`. Timing before the clock tree uses ideal clocks
 and placement parasitics, and the SRAMs have only a typical Liberty view, so every slack here is an estimate.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | WNS -159.0 ps, TNS -53.5 ns, 1,114 endpoints (stage target -47 ps; -114.6 ps in flow5 on f930a6f) | flow6, placement repair |
+| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | WNS -16.8 ps, TNS -0.02 ns, 4 endpoints (stage target -47 ps met; -159.0 ps in flow6 on 7574343) | flow10, placement repair |
 | Setup of `ring_clk` paths, ring ports 4.5 ns outside | WNS >= 0 | +5,181.1 ps (worst at `ring_out_data[6]`) | flow6, placement repair |
 | Hold at FF, 8 ps uncertainty | WNS >= 0 | not measured (needs the clock tree) | |
 | Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles | `signoff run --only bench`, workload |
 | Utilization of the base outline | 50% | 50.0% synthesized, 54.9% as placed | flow6, `scripts/check_floorplan.tcl` |
-| SLVT share of cells | at most 35% | 14.7% after placement repair | flow6 |
-| Cells (size limit 1.5 x 100,000) | 150,000 | 135,919 after synthesis (the plan estimated 50,000) | flow6, synthesis |
+| SLVT share of cells | at most 35% | 10.2% after placement repair | flow10 |
+| Cells (size limit 1.5 x 100,000) | 150,000 | 139,927 after synthesis (the plan estimated 50,000) | flow10, synthesis |
 | Signal routing | M1 to M7 | M2 to M7 set in the flow; not routed | flow6, `scripts/check_floorplan.tcl` |
 | Static IR drop with 1.2 mW per SRAM | 3% per rail | not run | |
 | Second revision: strip, 55% utilization, 20% of cells moved | | not started | |
@@ -51,23 +51,27 @@ Closed:
 
 Open (the misses stand in `signoff/pending` too, under the keys named):
 
-- Placed setup in `func` is short of the stage target of -47 ps: WNS -159.0 ps (flow6), and -114.6 ps in the
-  previous run on an almost equal netlist (`placed_wns`). The worst paths are in the reduce lanes (tap selection
-  and read-port samples into the vertical adders, the job width into the border selection and the adder) and
-  need a register stage there, with the lane latency moved in the sequencer and the slot-table generator.
+- Placed setup in `func` meets the stage target of -47 ps (WNS -16.8 ps in flow10) but not yet WNS >= 0: four
+  endpoints (three in the sequencer's job-row logic, one from a band port into the collapse lane) fail by up to
+  17 ps, and
+  placement repair has moved the worst slack by up to 45 ps between nearly equal netlists. The floorplan and scan
+  check was not run again on the flow10 database.
 - Clock tree, routing, antenna repair, fill, GDS and the full `signoff run` have not been done, so hold at FF,
   IR drop, DRC, LVS and the routed timing are unknown (`placed_hold`). The power grid adds thin M7 straps between
   M6 and M8, and its via pitches from M6 to M9 have not been checked by DRC.
 - The coverage build of the testbench gives three chroma values off by one in the workload run, while the same
   RTL passes without instrumentation (`anoa_svc:coverage`). Coverage is not in CI yet.
-- Mutants pass the check's threshold, with three survivors for which no change at the ports was found: bit 7 of
+- Mutants pass the check's threshold (2 of 2 on the RTL of flow10). In that run the survivor on bit 7 of the
+  level-0 expand column is no longer drawn, and a new one survives that has not been examined: the enable of
+  entry 2 of band read port 2 (`u_band`, `tick && advance && return_3` stuck at 1). Earlier survivors for which
+  no change at the ports was found: bit 7 of
   the level-0 expand column stuck at 0 (set only while the counter is idle after a 128-column row, whose result
   is never pushed), a stuck-at-1 in the sequencer's level-0 port mask (`g0_used_d`, extra reads that the idle
   engine discards), and the reset value of the weight SRAM's pin enable (extra reads that no port captures, and
   one stale write that the stripe overwrites before it is read). None was proven equivalent.
 - The four-state Icarus run and the scan flush simulation do not exist yet (`icarus_x_check`, `scan_flush`).
   Icarus does not parse the RTL's variable indexing of packed arrays.
-- Size: 135,919 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too
+- Size: 139,927 cells (flow10) against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too
   and are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification
   explains in section "Size and band count".
 - The second revision (the north strip by ECO) has not been started, and RTL freeze has not been declared.
