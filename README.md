@@ -9,31 +9,35 @@ in ASAP7, top module `anoa_svc`, with the core clock `clk` at 943 ps (1.06 GHz),
 
 ![Placed block](runs/placed.png)
 
-The picture is the placed and repaired block of run flow6 in `runs/rtl_timing.rst` (four SRAMs of source A on the west edge, four of
-source B on the east edge, the weight SRAM and the two band SRAMs north of the centre, all stream pins on the
-south edge).
+The picture is the block of run flow10 after clock tree and global route (`runs/first_route.rst`): four SRAMs of
+source A on the west edge, four of source B on the east edge, the weight SRAM and the two band SRAMs north of the
+centre, all stream pins on the south edge.
 
-The block is **not signed off**. It has been taken through synthesis, floorplan, scan stitching, global placement
-and placement repair at full size. Clock tree, routing and the full sign-off run have not been done yet.
+The block is **not signed off**. It has been taken through synthesis, floorplan, scan stitching, placement, clock
+tree and global route at full size. Detailed routing, the ECO, fill, GDS and the full `signoff run` have not been
+done yet, and RTL freeze has not been declared.
 
 ## Targets and results
 
-The layout figures come from run flow6 (`make repair`, 6 threads) and the testbench figures from
-`signoff run --only lock,design,bench,mutants`, both on commit 7574343 (the RTL of this landing), recorded in
-`runs/rtl_timing.rst`. Timing before the clock tree uses ideal clocks
-and placement parasitics, and the SRAMs have only a typical Liberty view, so every slack here is an estimate.
+Layout figures come from run flow10 on commit 2461bbe (the RTL of this landing, apart from a signal rename in the
+write port, commit c24a911), recorded in `runs/rtl_timing.rst` (placement) and `runs/first_route.rst` (clock tree
+and global route). Testbench figures come from `signoff run --only lock,design,bench,coverage,mutants,faults` on
+commit 6f0ac1d. No routed or extracted timing exists yet, and the SRAMs have only a typical Liberty view, so every
+slack here is an estimate.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | WNS -159.0 ps, TNS -53.5 ns, 1,114 endpoints (stage target -47 ps; -114.6 ps in flow5 on f930a6f) | flow6, placement repair |
-| Setup of `ring_clk` paths, ring ports 4.5 ns outside | WNS >= 0 | +5,181.1 ps (worst at `ring_out_data[6]`) | flow6, placement repair |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | not measured (needs the clock tree) | |
-| Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles | `signoff run --only bench`, workload |
-| Utilization of the base outline | 50% | 50.0% synthesized, 54.9% as placed | flow6, `scripts/check_floorplan.tcl` |
-| SLVT share of cells | at most 35% | 14.7% after placement repair | flow6 |
-| Cells (size limit 1.5 x 100,000) | 150,000 | 135,919 after synthesis (the plan estimated 50,000) | flow6, synthesis |
-| Signal routing | M1 to M7 | M2 to M7 set in the flow; not routed | flow6, `scripts/check_floorplan.tcl` |
-| Static IR drop with 1.2 mW per SRAM | 3% per rail | not run | |
+| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | -72.9 ps, TNS -0.25 ns at global route; -16.8 ps at placement repair with ideal clocks | flow10 |
+| Setup of `ring_clk` paths, ring ports 4.5 ns outside | WNS >= 0 | +5,000.7 ps at global route (`ring_out_data[4]`) | flow10 |
+| Hold, 8 ps uncertainty | WNS >= 0 | +7.6 ps at global route, both corners loaded; not measured after routing | flow10 |
+| Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles | bench, workload |
+| Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs (`bench_max_ready_latency_cycles`) | bench |
+| Utilization of the base outline | 50% | 50.0% synthesized (flow6); the floorplan check was not run on flow10 | flow6 |
+| SLVT share of cells | at most 35% | 10.2% after placement repair | flow10 |
+| Cells (size limit 1.5 x 100,000) | 150,000 | 139,927 after synthesis (the plan estimated 50,000); about 161,000 with the tree and 13,076 hold buffers | flow10 |
+| Signal routing | M1 to M7 | global route on M2 to M7, no overflow; detailed route not finished | flow10 |
+| Static IR drop with 1.2 mW per SRAM | 3% per rail | not run; the bump feed is in `signoff/anoa_svc.bumps.toml` | |
+| Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` |
 | Second revision: strip, 55% utilization, 20% of cells moved | | not started | |
 
 ## Status
@@ -44,36 +48,34 @@ Closed:
 - Bit-exact reference model in `model/`, which writes the directed cases in `tests/cases/`.
 - Slot-table generator `scripts/slot_table.py`, which passes the built schedule at three and four bands and fails
   on the schedule that the design review rejected.
-- Full RTL in `rtl/`, one module per file, all eleven SRAMs, clock gates and synchronizers behind wrappers.
-- Self-checking testbench `tb/anoa_svc_tb.sv`: its 16 items pass, and the mutants check passes (2 of 2 items).
-- Constraints by mode and interface in `constraints/`, and the flow through placement repair in `flow/`, with the
-  floorplan and scan check `scripts/check_floorplan.tcl`.
+- Full RTL in `rtl/`, one module per file, all eleven SRAMs, clock gates and synchronizers behind wrappers. Placed
+  setup meets the trial-netlist target of -47 ps (-16.8 ps in flow10).
+- Self-checking testbench `tb/anoa_svc_tb.sv`: 16 of 16 items pass; coverage, mutants (2 of 2 items) and the
+  project's fault (late input readies, caught by the testbench) pass, and coverage runs in CI.
+- Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, of which
+  synthesis through global route have run on the full design.
 
 Open (the misses stand in `signoff/pending` too, under the keys named):
 
-- Placed setup in `func` is short of the stage target of -47 ps: WNS -159.0 ps (flow6), and -114.6 ps in the
-  previous run on an almost equal netlist (`placed_wns`). The worst paths are in the reduce lanes (tap selection
-  and read-port samples into the vertical adders, the job width into the border selection and the adder) and
-  need a register stage there, with the lane latency moved in the sequencer and the slot-table generator.
-- Clock tree, routing, antenna repair, fill, GDS and the full `signoff run` have not been done, so hold at FF,
-  IR drop, DRC, LVS and the routed timing are unknown (`placed_hold`). The power grid adds thin M7 straps between
-  M6 and M8, and its via pitches from M6 to M9 have not been checked by DRC.
-- Coverage passes (`signoff run --only coverage`): 100% of lines (1,222 of 1,222) and 99.6% of branches (476 of
-  478; not reached: the two-word pop at the last take of a dense read row, `rtl/anoa_read_port.sv:162`, and the
-  else of `state == RUN` in the sequencer's start block, `rtl/anoa_stripe_seq.sv:837`). Its build used to give
-  chroma values off by one: with `--coverage-line`, Verilator 5.046 evaluated the write port's `entry[step(head)]`
-  (a function call indexing words wider than 64 bits) with the index of the previous evaluation, so the index is
-  now a signal of its own. Coverage is not in CI yet, and must be from RTL freeze on.
-- Mutants pass the check's threshold, with three survivors for which no change at the ports was found: bit 7 of
-  the level-0 expand column stuck at 0 (set only while the counter is idle after a 128-column row, whose result
-  is never pushed), a stuck-at-1 in the sequencer's level-0 port mask (`g0_used_d`, extra reads that the idle
-  engine discards), and the reset value of the weight SRAM's pin enable (extra reads that no port captures, and
-  one stale write that the stripe overwrites before it is read). None was proven equivalent.
-- The four-state Icarus run and the scan flush simulation do not exist yet (`icarus_x_check`, `scan_flush`).
-  Icarus does not parse the RTL's variable indexing of packed arrays.
-- Size: 135,919 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too
-  and are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification
-  explains in section "Size and band count".
+- Detailed route of flow10 was started and had not finished at this landing. The ECO, fill, GDS, the routed
+  layout picture and the full `signoff run` (hold at FF, IR drop with the bump feed, DRC, LVS, extracted timing)
+  have therefore not run (`placed_hold`, `routed_wns`). The design review's DR9 and DR10 runs wait for them. The
+  power grid adds thin M7 straps between M6 and M8, and its via pitches from M6 to M9 have not been checked by DRC.
+- Setup at global route is -72.9 ps, worst in the shared reduce engine (`u_reduce.u_shared_bc`); the clock-gating
+  checks lose about 240 ps of skew at the split gates; hold repair needed 13,076 buffers, nearly all on shift paths
+  between branches of the tree (`runs/first_route.rst`). The clock slew at the typical corner (limit 60 ps) has not
+  been measured.
+- A full setup repair after the clock tree with both corners loaded did not finish a pass in 45 minutes, so the
+  clock-repair stage gives setup one bounded pass (`runs/clock_tree.rst`).
+- Mutants pass the check's threshold with three survivors for which no change at the ports was found, none proven
+  equivalent: a stuck-at-1 in the sequencer's level-0 port mask (`g0_used_d`, extra reads that the idle engine
+  discards), the enable of entry 2 of band read port 2 stuck at 1 (`tick && advance && return_3`, not examined),
+  and the reset value of the weight SRAM's pin enable (extra reads that no port captures, and one stale write that
+  the stripe overwrites before it is read).
+- The four-state Icarus run and the scan flush simulation are not on main yet (`icarus_x_check`, `scan_flush`).
+- Size: 139,927 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too and
+  are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification explains
+  in section "Size and band count".
 - The second revision (the north strip by ECO) has not been started, and RTL freeze has not been declared.
 
 ## Building and testing
@@ -82,15 +84,18 @@ The test command, run by CI through `.ci/run`:
 
     make ci
 
-It runs the model check, the slot-table check, `signoff run signoff/anoa_svc.toml --only lock,design,bench,mutants`,
-synthesis through global placement with the floorplan and scan check, and `signoff run --early` on the placed
-database. Other targets: `make repair` (placement repair), `make layout-image`, `make synth-3-bands`. Every stage
-writes its database under `build/flow/` and reruns only when the content of its inputs changes. `THREADS` sets
-the thread count (8 by default).
+It runs the model check, the slot-table check, `signoff run signoff/anoa_svc.toml --only
+lock,design,bench,coverage,mutants`, synthesis through global placement with the floorplan and scan check, and
+`signoff run --early` on the placed database. The flow's stages after that are `make repair`, `clock-tree`,
+`clock-repair`, `global-route`, `detail-route`, `eco` and `finish` (fill, extraction, netlist, DEF and GDS by
+KLayout); `make signoff` runs them all from a clean build and then `signoff run signoff/anoa_svc.toml` in full and
+the project's own checks. Every stage writes its database under `build/flow/` and reruns only when the content of
+its inputs changes. `THREADS` sets the thread count (8 by default). `make bump-sources` writes the bump feed of the
+drop analysis from the floorplan.
 
 Tools the project needs: `signoff` (the sign-off command of this machine, which is the project's sign-off),
 OpenROAD, OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator,
-Icarus Verilog, Python 3 with numpy, and GNU make.
+Icarus Verilog, KLayout, Python 3 with numpy, and GNU make.
 
 ## Layout of the repository
 
@@ -100,9 +105,10 @@ Icarus Verilog, Python 3 with numpy, and GNU make.
 | `rtl/` | The design; `anoa_schedule_pkg.sv` is written by `scripts/slot_table.py --emit` |
 | `model/` | Reference model and the generator of the directed cases |
 | `tests/cases/` | Directed cases written by `model/make_cases.py` |
+| `tests/faults/` | Deliberate faults that `signoff` plants to see the project's checks fail |
 | `tb/` | Testbench and the simulation models of the SRAM and the clock gate |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Makefile, ORFS synthesis settings and the Tcl stages |
-| `scripts/` | Slot-table generator and the floorplan and scan check |
-| `signoff/` | `signoff` configuration, the specification's limits and the pending list |
+| `scripts/` | Slot-table generator, the floorplan and scan check, and the bump-feed generator |
+| `signoff/` | `signoff` configuration, the specification's limits, the bump feed and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
