@@ -97,3 +97,19 @@ parasitics are estimated from placement, so these figures are estimates.
      - not routed
      - not run
      - 20,761
+   * - `flow6 clock tree <clock_tree.rst>`_
+     - clock tree (stopped in repair)
+     - −263.6
+     - −143.1
+     - −114.0 (both corners, placement parasitics)
+     - not routed
+     - not run
+     - not recorded
+   * - `flow10 global route <first_route.rst>`_
+     - global route
+     - −72.9
+     - −0.25
+     - +7.6 (both corners, global-route parasitics)
+     - 0
+     - not run
+     - about 23,180 (30,899 with the SRAMs)

@@ -1,0 +1,67 @@
+First pass through global route (flow10)
+========================================
+
+The placement-repaired database of flow10 (RTL of commit 2461bbe, with the reduce, expand and blend lanes
+registered, see ``runs/rtl_timing.rst``) was taken through the clock tree, clock repair and global route with
+10 threads. The stages were run one by one with ``openroad`` on that database, because the write port's coverage
+change (a signal rename, commit c24a911) had changed the RTL's content hash since its synthesis. Slack is at SS in
+``func`` with both corners loaded, propagated clocks and global-route parasitics, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Cells
+     - Time (s)
+   * - placement repair (ideal clocks)
+     - −16.8
+     - −0.018
+     - not judged
+     - 142,070
+     -
+   * - clock tree, before repair
+     - −185.6
+     - −28.0
+     - −109.7
+     -
+     - 255
+   * - clock repair (hold, then 20% of setup)
+     - −70.5
+     - −2.63
+     - −88.4
+     - 160,752
+     - 607
+   * - global route and its repair
+     - −72.9
+     - −0.254
+     - +7.6
+     - about 161,000
+     - 3,723
+
+The tree put the SRAM clock pins 50.4 to 74.8 ps ahead of the mean register arrival, and the gating check at the
+split clock gates still loses about 240 ps (setup skew 240.2 ps at the end of the global-route stage). After the
+tree the worst setup endpoints were the enables of the write-port slot gates, whose clock pins stand ahead of the
+registers by the depth of their branch.
+
+Hold repair inserted 13,076 buffers (3.2% of the area) and stopped at −88.6 ps (RSZ-0064), most of them on the
+shift paths from one flop's QN to the next SI between registers on different branches of the tree. The repair at
+global route then brought hold to +7.6 ps and setup TNS from −2.63 ns to −0.25 ns. The worst setup path is in the
+shared reduce engine::
+
+   Startpoint: u_reduce.u_shared_bc.vertical[2]$_DFF_P_
+   Endpoint: u_reduce.u_shared_bc.sum[17]$_DFF_P_
+                            -72.9   slack (VIOLATED)
+
+Global route has no overflow, with 56.8% of M2, 43.0% of M3, 41.1% of M4 and 0.6% of M7 used (layer adjustments
+0.45, 0.35 and 0.15). The placed area is 30,899 um2, 70% of the core less the macros as placed (the synthesized
+cells take 50%). The platform has no antenna diode cell (GRT-0246), so the global-route stage repaired none.
+
+Most of the global-route stage's hour went to the timing repair; the global routing itself took 26 s.
+
+Not done in this pass: detailed route was started after this record was written and had not finished at the
+landing, so DRC, antennas, extracted timing, the ECO, fill, GDS and the full ``signoff run`` are still open. The
+clock slew at the typical corner has not been measured.
