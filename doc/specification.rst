@@ -597,10 +597,12 @@ rail.
 The grid has M1 and M2 rails, M5 and M6 straps over the whole core, including the SRAMs, whose obstructions stop at
 M4, and M8 and M9 straps with the supply pins on M9. The M8 and M9 straps are denser over the source groups, where
 the SRAMs and the channel registers draw most. Signals route on M1 to M7 and nothing above. The drop is judged with
-the feed at the SoC's bumps over the block, an assumed grid of 40 um for each rail, about 15 bumps a rail over the
-base outline (estimate). Each bump feeds the M9 straps as a footprint of 16 um rather than as a point, because point
-feeds on a 40 um grid would give about 3% on average and 5% over a source group (estimates). The feed is given to
-``signoff`` in ``power.sources``.
+the feed at the SoC's bumps over the block, an assumed grid of 40 um for each rail, with the VSS grid offset by
+half a pitch in both directions from the VDD grid. Over the base outline this gives 24 VDD and 21 VSS bumps. Each
+bump feeds the M9 straps as a footprint of 16 um rather than as a point, because point feeds on a 40 um grid would
+give about 3% on average and 5% over a source group (estimates). The feed is given to ``signoff`` in
+``power.sources`` as three points on each M9 strap under each bump, written by ``scripts/bump_sources.tcl`` from
+the floorplan into ``signoff/anoa_svc.bumps.toml``.
 
 Second revision
 ---------------

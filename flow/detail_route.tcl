@@ -3,9 +3,9 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage $flow_build/7_global_route.odb slow
 file mkdir $flow_build/reports
 
-# M1 serves only pin access, and nothing routes above M7
-set route_options [list -bottom_routing_layer M1 -top_routing_layer M7 -droute_end_iter 64 -verbose 1 \
-    -output_drc $flow_build/reports/detail_route_drc.rpt -drc_report_iter_step 8]
+# the layers come from set_routing_layers in the settings, so nothing routes above M7
+set route_options [list -droute_end_iter 64 -verbose 1 -output_drc $flow_build/reports/detail_route_drc.rpt \
+    -drc_report_iter_step 8]
 detailed_route {*}$route_options
 
 # diodes for what the detailed routes still break, each round routed again
