@@ -77,6 +77,10 @@ check-floorplan: $(BUILD)/4_place.odb
 ci-early: $(BUILD)/4_place.odb
 	signoff run signoff/anoa_svc.toml --early $(BUILD)/4_place.odb
 
+# the gate netlist of a stage, for the gate-level checks of the top Makefile
+$(BUILD)/%.v: $(BUILD)/%.odb scripts/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/netlist_$*.log scripts/write_netlist.tcl
+
 layout-image: $(BUILD)/5_repair.odb
 	QT_QPA_PLATFORM=offscreen $(STAGE_ENV) $(OPENROAD) flow/layout_image.tcl
 	convert $(BUILD)/placed.png -resize 700x -colors 64 runs/placed.png
