@@ -4,7 +4,7 @@ include flow/Makefile
 
 SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: ci check-model check-schedule check-signoff
+.PHONY: ci check-model check-schedule check-signoff scan-flush x-check
 
 # the test command of every landing
 ci: check-model check-schedule check-signoff ci-place ci-early
@@ -22,3 +22,19 @@ check-schedule:
 
 check-signoff:
 	signoff run signoff/anoa_svc.toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci
+
+# gate-level checks on a netlist, by default the one written from the placement-repair database; any other
+# netlist of anoa_svc with ASAP7 cells (a routed build/flow/<stage>.v, build/flow/1_synth.v) is given by NETLIST.
+# Neither is in ci: CI stops at global placement, and each takes minutes at full size.
+NETLIST ?= $(BUILD)/5_repair.v
+SCAN_SIM ?= verilator
+
+# every scan chain shifts a pattern from scan_in to scan_out in exactly its traced length
+scan-flush: $(NETLIST)
+	python3 scripts/scan_flush.py $(NETLIST) --sim $(SCAN_SIM) --threads $(THREADS)
+
+# no control output unknown after reset, four-state under Icarus; X_SEEDS random starts under Verilator judge
+# each unknown output as a register without reset or as pessimism of the gate models
+X_SEEDS ?= 0
+x-check: $(NETLIST)
+	python3 scripts/x_check.py $(NETLIST) --seeds $(X_SEEDS) --threads $(THREADS)

@@ -65,3 +65,6 @@ parasitics are estimated from placement, so these figures are estimates.
      - not routed
      - not run
      - 20,125
+
+The gate-level checks (scan flush through all 16 chains, and the four-state check after reset) were run on the
+placed netlist of flow6; their record is `gate_checks <gate_checks.rst>`_.

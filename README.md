@@ -48,6 +48,9 @@ Closed:
 - Self-checking testbench `tb/anoa_svc_tb.sv`: its 16 items pass, and the mutants check passes (2 of 2 items).
 - Constraints by mode and interface in `constraints/`, and the flow through placement repair in `flow/`, with the
   floorplan and scan check `scripts/check_floorplan.tcl`.
+- Scan flush through all 16 chains on the placed netlist of flow6 (`make scan-flush`): every chain shows its
+  `scan_in` after exactly its traced length, 1,575 or 1,576 flops on `clk` and 145 on `ring_clk`
+  (`runs/gate_checks.rst`).
 
 Open (the misses stand in `signoff/pending` too, under the keys named):
 
@@ -65,8 +68,11 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   is never pushed), a stuck-at-1 in the sequencer's level-0 port mask (`g0_used_d`, extra reads that the idle
   engine discards), and the reset value of the weight SRAM's pin enable (extra reads that no port captures, and
   one stale write that the stripe overwrites before it is read). None was proven equivalent.
-- The four-state Icarus run and the scan flush simulation do not exist yet (`icarus_x_check`, `scan_flush`).
-  Icarus does not parse the RTL's variable indexing of packed arrays.
+- The four-state check (`make x-check`, on a gate netlist, since Icarus 13 cannot elaborate a variable index into
+  an array of two packed dimensions followed by a further select) fails on the placed netlist: `m_axis_tuser` and
+  `m_axis_tlast` are unknown from reset to the first output beat (the output register of `u_stream_out` has no
+  reset), and in `func` mode most `scan_out` bits show datapath registers without reset (`icarus_x_check`,
+  `runs/gate_checks.rst`). The other control outputs are known at every sample.
 - Size: 135,919 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too
   and are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification
   explains in section "Size and band count".
@@ -80,7 +86,19 @@ The test command, run by CI through `.ci/run`:
 
 It runs the model check, the slot-table check, `signoff run signoff/anoa_svc.toml --only lock,design,bench,mutants`,
 synthesis through global placement with the floorplan and scan check, and `signoff run --early` on the placed
-database. Other targets: `make repair` (placement repair), `make layout-image`, `make synth-3-bands`. Every stage
+database. Other targets: `make repair` (placement repair), `make layout-image`, `make synth-3-bands`, and the
+project's own gate-level checks, which are not in `make ci` (each takes minutes at full size, and CI stops at
+global placement):
+
+- `make scan-flush NETLIST=...`: traces the 16 scan chains in the netlist and shifts a pattern through them under
+  Verilator (`SCAN_SIM=icarus` for Icarus); each `scan_out` must show its `scan_in` after exactly the chain's
+  length and parity.
+- `make x-check NETLIST=...`: four-state run under Icarus through reset, a ring access and a stripe; no control
+  output may be unknown after reset. `X_SEEDS=8` also runs the netlist from 8 random starts under Verilator, to
+  tell a register without reset from pessimism of the gate models.
+
+`NETLIST` defaults to `build/flow/5_repair.v`, which `make` writes from the stage's database (any
+`build/flow/<stage>.v` likewise). Every stage
 writes its database under `build/flow/` and reruns only when the content of its inputs changes. `THREADS` sets
 the thread count (8 by default).
 
@@ -96,9 +114,9 @@ Icarus Verilog, Python 3 with numpy, and GNU make.
 | `rtl/` | The design; `anoa_schedule_pkg.sv` is written by `scripts/slot_table.py --emit` |
 | `model/` | Reference model and the generator of the directed cases |
 | `tests/cases/` | Directed cases written by `model/make_cases.py` |
-| `tb/` | Testbench and the simulation models of the SRAM and the clock gate |
+| `tb/` | Testbench, the benches of the scan flush and the four-state check, and the simulation models of the SRAM and the clock gate |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Makefile, ORFS synthesis settings and the Tcl stages |
-| `scripts/` | Slot-table generator and the floorplan and scan check |
+| `scripts/` | Slot-table generator, the floorplan and scan check, and the gate-level checks with their netlist variants |
 | `signoff/` | `signoff` configuration, the specification's limits and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
