@@ -113,3 +113,6 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0
      - not run
      - about 23,180 (30,899 with the SRAMs)
+
+The gate-level checks (scan flush through all 16 chains, and the four-state check after reset) were run on the
+placed netlist of flow6; their record is `gate_checks <gate_checks.rst>`_.

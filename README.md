@@ -54,6 +54,9 @@ Closed:
   project's fault (late input readies, caught by the testbench) pass, and coverage runs in CI.
 - Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, of which
   synthesis through global route have run on the full design.
+- Scan flush through all 16 chains on the placed netlist of flow6 (`make scan-flush`): every chain shows its
+  `scan_in` after exactly its traced length, 1,575 or 1,576 flops on `clk` and 145 on `ring_clk`
+  (`runs/gate_checks.rst`). It has not been run on the flow10 netlist.
 
 Open (the misses stand in `signoff/pending` too, under the keys named):
 
@@ -72,7 +75,12 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   discards), the enable of entry 2 of band read port 2 stuck at 1 (`tick && advance && return_3`, not examined),
   and the reset value of the weight SRAM's pin enable (extra reads that no port captures, and one stale write that
   the stripe overwrites before it is read).
-- The four-state Icarus run and the scan flush simulation are not on main yet (`icarus_x_check`, `scan_flush`).
+- The four-state check (`make x-check`, on a gate netlist, since Icarus 13 cannot elaborate a variable index into
+  an array of two packed dimensions followed by a further select) fails on the placed netlist of flow6:
+  `m_axis_tuser` and `m_axis_tlast` are unknown from reset to the first output beat (the output register of
+  `u_stream_out` has no reset), and in `func` mode most `scan_out` bits show datapath registers without reset
+  (`icarus_x_check`, `runs/gate_checks.rst`). The other control outputs are known at every sample. Both findings
+  call for an RTL change before freeze.
 - Size: 139,927 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too and
   are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification explains
   in section "Size and band count".
@@ -92,6 +100,16 @@ KLayout); `make signoff` runs them all from a clean build and then `signoff run 
 the project's own checks. Every stage writes its database under `build/flow/` and reruns only when the content of
 its inputs changes. `THREADS` sets the thread count (8 by default). `make bump-sources` writes the bump feed of the
 drop analysis from the floorplan.
+
+The project's own gate-level checks are not in `make ci` (each takes minutes at full size, and CI stops at global
+placement); `make signoff` runs them on the final netlist:
+
+- `make scan-flush NETLIST=...`: traces the 16 scan chains in the netlist and shifts a pattern through them under
+  Verilator (`SCAN_SIM=icarus` for Icarus); each `scan_out` must show its `scan_in` after exactly the chain's
+  length and parity.
+- `make x-check NETLIST=...`: four-state run under Icarus through reset, a ring access and a stripe; no control
+  output may be unknown after reset. `X_SEEDS=8` also runs the netlist from 8 random starts under Verilator, to
+  tell a register without reset from pessimism of the gate models.
 
 Tools the project needs: `signoff` (the sign-off command of this machine, which is the project's sign-off),
 OpenROAD, OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator,
