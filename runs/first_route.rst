@@ -62,6 +62,22 @@ cells take 50%). The platform has no antenna diode cell (GRT-0246), so the globa
 
 Most of the global-route stage's hour went to the timing repair; the global routing itself took 26 s.
 
-Not done in this pass: detailed route was started after this record was written and had not finished at the
-landing, so DRC, antennas, extracted timing, the ECO, fill, GDS and the full ``signoff run`` are still open. The
-clock slew at the typical corner has not been measured.
+Detailed route
+--------------
+
+The first start stopped at once, because the stage passed layer options that the router no longer takes
+(DRT-0509); the layers now come from the settings. The second start stopped in its first iteration, at about 20%,
+on pins of the SRAM ``u_line_a.u_sram_2``::
+
+   Failed to find a path between pin u_line_a.u_sram_2.u_ram/rd_out[30] and source aps:
+   ( 616 378 3 ) (Idx) / ( 19950 24108 ) (coords)
+   [ERROR DRT-0255] Maze Route cannot find path of net u_line_a.u_sram_2.ram_data\[30\] in worker of routeBox
+   ( 15960 23940 ) ( 19950 27930 ).
+
+The pins lie on the SRAM's east edge at x = 19.95 um, where the channel's standard cells, among them hold and
+clock buffers, stand right against the macro, since only the tap cells keep a halo. The likely fix, not yet tried,
+is a hard placement halo of about 2 um along the pin edge of every SRAM, so that each M4 pin has room to leave
+the macro.
+
+Not done in this pass: detailed routing, DRC, antennas, extracted timing, the ECO, fill, GDS and the full
+``signoff run``. The clock slew at the typical corner has not been measured.

@@ -32,10 +32,10 @@ slack here is an estimate.
 | Hold, 8 ps uncertainty | WNS >= 0 | +7.6 ps at global route, both corners loaded; not measured after routing | flow10 |
 | Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles | bench, workload |
 | Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs (`bench_max_ready_latency_cycles`) | bench |
-| Utilization of the base outline | 50% | 50.0% synthesized (flow6); the floorplan check was not run on flow10 | flow6 |
+| Utilization of the base outline | 50% | 50.0% synthesized, 55.0% as placed | `make ci-place` on commit bb55879, `scripts/check_floorplan.tcl` |
 | SLVT share of cells | at most 35% | 10.2% after placement repair | flow10 |
 | Cells (size limit 1.5 x 100,000) | 150,000 | 139,927 after synthesis (the plan estimated 50,000); about 161,000 with the tree and 13,076 hold buffers | flow10 |
-| Signal routing | M1 to M7 | global route on M2 to M7, no overflow; detailed route not finished | flow10 |
+| Signal routing | M1 to M7 | global route on M2 to M7, no overflow; detailed route stopped at SRAM pins (DRT-0255) | flow10 |
 | Static IR drop with 1.2 mW per SRAM | 3% per rail | not run; the bump feed is in `signoff/anoa_svc.bumps.toml` | |
 | Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` |
 | Second revision: strip, 55% utilization, 20% of cells moved | | not started | |
@@ -60,7 +60,9 @@ Closed:
 
 Open (the misses stand in `signoff/pending` too, under the keys named):
 
-- Detailed route of flow10 was started and had not finished at this landing. The ECO, fill, GDS, the routed
+- Detailed route of flow10 stopped in its first iteration: the router found no path from pins on the east edge
+  of `u_line_a.u_sram_2`, against which the channel's cells stand with no halo (DRT-0255, `runs/first_route.rst`).
+  A hard placement halo along every SRAM's pin edge is the likely fix and has not been tried. The ECO, fill, GDS, the routed
   layout picture and the full `signoff run` (hold at FF, IR drop with the bump feed, DRC, LVS, extracted timing)
   have therefore not run (`placed_hold`, `routed_wns`). The design review's DR9 and DR10 runs wait for them. The
   power grid adds thin M7 straps between M6 and M8, and its via pitches from M6 to M9 have not been checked by DRC.
