@@ -74,10 +74,12 @@ on pins of the SRAM ``u_line_a.u_sram_2``::
    [ERROR DRT-0255] Maze Route cannot find path of net u_line_a.u_sram_2.ram_data\[30\] in worker of routeBox
    ( 15960 23940 ) ( 19950 27930 ).
 
-The pins lie on the SRAM's east edge at x = 19.95 um, where the channel's standard cells, among them hold and
-clock buffers, stand right against the macro, since only the tap cells keep a halo. The likely fix, not yet tried,
-is a hard placement halo of about 2 um along the pin edge of every SRAM, so that each M4 pin has room to leave
-the macro.
+The SRAM (mirrored, at x 1.35 to 18.07 um) has these pins on M4 at its east edge, x = 18.06 um. A read of the
+global-route database shows the rows cut 2 um from the macro (the first tap cells at x = 20.09 um), so no cell
+stands against the pins, and no supply wire lies on M4 to M5 between 19.5 and 20.5 um at that height (the nearest
+are the M6 and M8 straps and the row rails). The access point that the router names, x = 19.95 um on the third
+routing layer, lies in that 2 um gap. The cause has not been found; the next steps are the router's pin-access
+report for these pins and a run of the maze log (``-output_maze``), before any change to the floorplan.
 
 Not done in this pass: detailed routing, DRC, antennas, extracted timing, the ECO, fill, GDS and the full
 ``signoff run``. The clock slew at the typical corner has not been measured.

@@ -60,9 +60,9 @@ Closed:
 
 Open (the misses stand in `signoff/pending` too, under the keys named):
 
-- Detailed route of flow10 stopped in its first iteration: the router found no path from pins on the east edge
-  of `u_line_a.u_sram_2`, against which the channel's cells stand with no halo (DRT-0255, `runs/first_route.rst`).
-  A hard placement halo along every SRAM's pin edge is the likely fix and has not been tried. The ECO, fill, GDS, the routed
+- Detailed route of flow10 stopped in its first iteration: the router found no path from M4 pins on the east edge
+  of `u_line_a.u_sram_2` (DRT-0255, `runs/first_route.rst`). The rows stop 2 um short of the macro, so no cell
+  stands against the pins; the cause has not been found. The ECO, fill, GDS, the routed
   layout picture and the full `signoff run` (hold at FF, IR drop with the bump feed, DRC, LVS, extracted timing)
   have therefore not run (`placed_hold`, `routed_wns`). The design review's DR9 and DR10 runs wait for them. The
   power grid adds thin M7 straps between M6 and M8, and its via pitches from M6 to M9 have not been checked by DRC.
