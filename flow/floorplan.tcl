@@ -66,7 +66,10 @@ set strip_bottom [expr {$core_top - $strip_height}]
 set strip_keepout 15.0
 set south_band 14.0
 set macro_top_limit [expr {$strip_bottom - $strip_keepout}]
-set macro_bottom [snap_up [expr {$core_bottom + $south_band}] $row_height]
+# an SRAM's M4 pins are on track only when its y is a multiple of the M4 pitch; off track, the router
+# cannot reach some of them (DRT-0255)
+set macro_pitch 0.048
+set macro_bottom [snap_up [expr {$core_bottom + $south_band}] $macro_pitch]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, strip %.2f um" \
     $cell_area $macro_area $die_width $die_height $strip_height]
 
@@ -89,7 +92,7 @@ proc put_sram {wrapper x y orientation} {
 }
 
 # each source group's pins face its own channel, so its west column is mirrored
-set upper_y [snap_up [expr {$macro_bottom + $sram_height}] $row_height]
+set upper_y [snap_up [expr {$macro_bottom + $sram_height}] $macro_pitch]
 if {$upper_y + $sram_height <= $macro_top_limit} {
     set groups_top [expr {$upper_y + $sram_height}]
     set a_west $core_left
@@ -128,7 +131,7 @@ if {$upper_y + $sram_height <= $macro_top_limit} {
 
 # weight and band SRAMs north of the centre, level with the top of the source groups
 set shared_top [expr {min($macro_top_limit, max($groups_top, $core_bottom + $core_height / 2.0 + $sram_height))}]
-set shared_y [expr {floor(($shared_top - $sram_height) / $row_height) * $row_height}]
+set shared_y [expr {floor(($shared_top - $sram_height) / $macro_pitch) * $macro_pitch}]
 set shared_width [expr {3.0 * $sram_width + $weight_channel + $channel}]
 set weight_x [snap [expr {$core_left + ($core_width - $shared_width) / 2.0}] $site_width]
 set band_x [snap_up [expr {$weight_x + $sram_width + $weight_channel}] $site_width]

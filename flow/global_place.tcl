@@ -84,12 +84,7 @@ proc keep_synchronisers {order} {
 
 proc stitch {chain order} {
     global block
-    set bterm [$block findBTerm "scan_in\[$chain\]"]
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $bterm connect $net
-    }
+    set net [port_net "scan_in\[$chain\]"]
     foreach inst $order {
         [$inst findITerm SI] connect $net
         set output [$inst findITerm QN]
@@ -100,11 +95,30 @@ proc stitch {chain order} {
         }
     }
 
+    # scan_out is held low outside test mode, as in the RTL, so it never shows an unreset register
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$bterm getNet]
     $bterm disconnect
-    $bterm connect $net
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [port_net test_mode]
+    set out_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $out_net
+    $bterm connect $out_net
+    $gate setLocation {*}[[lindex $order end] getLocation]
+    $gate setPlacementStatus PLACED
     drop_unused $tie_net
+}
+
+proc port_net {name} {
+    global block
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
 }
 
 # the tie behind each scan_out in the RTL goes once nothing else uses it

@@ -81,9 +81,18 @@ module anoa_stream_out (
     end
   end
 
+  // the markers are reset with tvalid, so no control output is unknown before the first beat
+  always_ff @(posedge clk) begin
+    if (port_reset || reset) begin
+      {tlast, tuser} <= '0;
+    end else if (load) begin
+      {tlast, tuser} <= entry[read_index][26:24];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      {tlast, tuser, tdata} <= entry[read_index];
+      tdata <= entry[read_index][23:0];
     end
   end
 

@@ -366,6 +366,12 @@ proc next_hop {net} {
                 lappend inputs $inst
             } elseif {[regexp {^(BUF|HB|INV)} $master] && [$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
                 lappend pending [[$inst findITerm Y] getNet]
+            } elseif {[string match AND2* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                # the output gate passes the chain when its other input is test_mode
+                set other [$inst findITerm [expr {[[$load getMTerm] getName] eq "A" ? "B" : "A"}]]
+                if {[$other getNet] ne "NULL" && [clock_source [$other getNet]] eq "test_mode"} {
+                    lappend pending [[$inst findITerm Y] getNet]
+                }
             }
         }
     }

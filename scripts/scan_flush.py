@@ -91,6 +91,12 @@ class Design:
                     out = self.pin_net(instance, kind[2])
                     if out is not None:
                         pending.append((out, parity ^ (kind[0] == "inverter")))
+                elif self.netlist.instances[instance][0].startswith("AND2x") and pin in ("A", "B"):
+                    # the output gate passes the chain when its other input is test_mode, high in shift mode
+                    other = self.pin_net(instance, "B" if pin == "A" else "A")
+                    out = self.pin_net(instance, "Y")
+                    if other is not None and out is not None and self.source(other, False)[:2] == ("test_mode", 0):
+                        pending.append((out, parity))
         return flops, ports
 
     def source(self, net, through_gates):
