@@ -28,10 +28,10 @@ check-signoff:
 # the full sign-off from a clean build: the flow to GDS, the command in full, then the project's own checks;
 # every part runs, and the target fails if any of them failed
 signoff:
-	$(MAKE) finish BUILD=build/flow THREADS=$(THREADS)
+	$(MAKE) finish BUILD=$(BUILD) THREADS=$(THREADS)
 	status=0; \
-	signoff run signoff/anoa_svc.toml || status=1; \
-	$(MAKE) own-checks BUILD=build/flow || status=1; \
+	signoff run signoff/anoa_svc.toml -D build=$(BUILD) || status=1; \
+	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 own-checks:

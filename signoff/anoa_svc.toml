@@ -2,10 +2,14 @@ include = ["signoff/anoa_svc.limits.toml", "signoff/anoa_svc.bumps.toml"]
 design = "design.json"
 patience = 6
 
+# the flow's build folder; make signoff passes its own with -D build=
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
