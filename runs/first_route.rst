@@ -81,5 +81,25 @@ are the M6 and M8 straps and the row rails). The access point that the router na
 routing layer, lies in that 2 um gap. The cause has not been found; the next steps are the router's pin-access
 report for these pins and a run of the maze log (``-output_maze``), before any change to the floorplan.
 
+Cause and fix
+-------------
+
+The SRAM's signal pins are 24 nm squares on M4 at a pitch of 288 nm, and M4 inside the macro is obstructed, so a
+pin can only be reached along its own M4 track from outside the macro or by a via up to M5. The M4 tracks lie at
+12 nm + k x 48 nm from the die's origin, and a pin's centre lies on one only when the macro's y is a multiple of
+48 nm. The floorplan put the SRAMs on the row grid (y = 15.39, 57.51 and 83.97 um, 30, 6 and 18 nm off the M4
+grid), so the router found no planar access point at all (``#macroValidPlanarAp = 0``, 973 via access points)
+and had to reach the pins from M5. On the mirrored SRAMs of group A the pin column (x = 18.046 to 18.070 um)
+lies under the VSS strap on M5 (x = 18.042 to 18.162 um), so those pins had no way out, and the failing boxes
+were the first that the router met.
+
+The floorplan now puts every SRAM's y on a multiple of the M4 pitch. As a test, the SRAMs of the flow10 global
+route database were moved onto the grid (by at most 30 nm, with the grid left as it was) and routed with five
+threads for one iteration: pin access found 695 planar access points and no via one, and the first 20% of the
+iteration routed with no violation where the earlier start had stopped. The test was stopped at 30%, with 10,603
+violations that were not examined (the grid was not rebuilt for the moved SRAMs, so it is not a clean layout). The router's memory reached
+31 GB at 30% of the first iteration (and 31 GB at 20% with 12 threads in the stopped flow10 run), close to the
+machine's 47 GB.
+
 Not done in this pass: detailed routing, DRC, antennas, extracted timing, the ECO, fill, GDS and the full
 ``signoff run``. The clock slew at the typical corner has not been measured.
