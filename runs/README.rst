@@ -116,3 +116,5 @@ parasitics are estimated from placement, so these figures are estimates.
 
 The gate-level checks (scan flush through all 16 chains, and the four-state check after reset) were run on the
 placed netlist of flow6; their record is `gate_checks <gate_checks.rst>`_.
+
+The mutant survivors of the testbench on commit 0b64568 are argued and probed in `mutants <mutants.rst>`_.

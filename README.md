@@ -72,11 +72,14 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   been measured.
 - A full setup repair after the clock tree with both corners loaded did not finish a pass in 45 minutes, so the
   clock-repair stage gives setup one bounded pass (`runs/clock_tree.rst`).
-- Mutants pass the check's threshold with three survivors for which no change at the ports was found, none proven
-  equivalent: a stuck-at-1 in the sequencer's level-0 port mask (`g0_used_d`, extra reads that the idle engine
-  discards), the enable of entry 2 of band read port 2 stuck at 1 (`tick && advance && return_3`, not examined),
-  and the reset value of the weight SRAM's pin enable (extra reads that no port captures, and one stale write that
-  the stripe overwrites before it is read).
+- Mutants pass the check's threshold on commit 0b64568 (28 of 30 drawn over all modules, 18 of 20 in control logic)
+  with four survivors that the check could not prove equivalent. By the arguments and probes in `runs/mutants.rst`
+  none of them can change a port, so no test catches them: the range check of the sequencer's level-0 port mask
+  (`g0_used_d`) stuck at 1, whose index is always in range; `tick && advance && return_3` stuck at 1 in the enable
+  of entry 2 of band read port 2, which replaces only word 0 of a level-1 row, a word that no output beat uses;
+  `output_active` set to 1 in reset and while idle, which no collapse start reads; and the reset value of the weight
+  SRAM's pin enable, which replays one write of the abandoned stripe that the next stripe overwrites before
+  reading it.
 - The four-state check (`make x-check`, on a gate netlist, since Icarus 13 cannot elaborate a variable index into
   an array of two packed dimensions followed by a further select) fails on the placed netlist of flow6:
   `m_axis_tuser` and `m_axis_tlast` are unknown from reset to the first output beat (the output register of
