@@ -87,6 +87,57 @@ Both revisions are delivered with the same set of views: GDS, LEF, Liberty at ea
 netlist, SPEF, and the SDC of the ``func`` and ``shift`` modes. Timing is signed off at SS, 0.63 V, 100 C, and hold
 also at FF.
 
+``make views`` writes them into ``build/flow/views/`` from the final database (``final.odb``) and its extracted
+parasitics (``final.spef``), with one OpenROAD session for each view written from the database
+(``flow/views.tcl``), and ``scripts/check_views.py`` then checks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 16 57
+
+   * - File
+     - View
+     - Made by
+   * - ``anoa_svc.gds``
+     - Layout
+     - Copy of ``final.gds``, streamed by KLayout from the final DEF. The SRAMs are empty cells, since their kit
+       has no layout of them
+   * - ``anoa_svc.lef``
+     - Abstract
+     - ``write_abstract_lef -bloat_occupied_layers``, with each pin on its layer at its edge, ``VDD`` and ``VSS``
+       on the M9 straps, and M1 to M9 obstructed over the whole block
+   * - ``anoa_svc_slow.lib``, ``anoa_svc_fast.lib``, ``anoa_svc_typical.lib``
+     - Liberty at SS, FF and TT
+     - ``write_timing_model``, one session a corner with only that corner's libraries loaded, the SPEF, and the
+       ``func`` constraints without ``set_driving_cell``
+   * - ``anoa_svc.v``
+     - Netlist
+     - Copy of ``final.v``, without fill, taps and supply ports
+   * - ``anoa_svc.spef``
+     - Parasitics
+     - Copy of ``final.spef``. The extraction has one model, so the one file serves every corner
+   * - ``anoa_svc_func.sdc``, ``anoa_svc_shift.sdc``
+     - Constraints
+     - ``write_sdc`` after the mode's constraints are read on the final database, with both corners and the SPEF
+       loaded
+
+Each Liberty view is written in a session of its own, because with several corners loaded the fast view gets the
+slow corner's clock-to-output, which would hide hold misses at the top. The check confirms that every
+clock-to-output and clock-tree arc is shortest at FF. The constraints' driving cells are left out of the Liberty
+views, because ``write_timing_model`` would count the clock port's driver into every arc, and the top puts its own
+drivers in front.
+
+The Liberty arcs include the block's clock tree, whose insertion delay at ``clk`` and ``ring_clk`` is given as
+``min_clock_tree_path`` and ``max_clock_tree_path``, so the top balances its tree to them. The arcs carry neither
+the on-chip variation derate nor the clock uncertainty of the constraints, which the top applies itself. Two groups
+of ports have no arc: ``scan_en`` and ``test_mode``, which ``func`` holds at 0, and ``tdata[23:20]`` of all three
+streams, which are ignored on the inputs and zero on the output. ``VDD`` and ``VSS`` appear as plain input pins
+without arcs, because ``write_timing_model`` writes no supply pins.
+
+In the SDC views, the port budgets count from the register whose clock arrival was nearest the mean, and that
+register is named by ``-reference_pin``. The SDC views keep the driving cells and loads. The typical view takes the
+cells' TT libraries, and the SRAM has only its typical view at every corner.
+
 Second revision
 ---------------
 

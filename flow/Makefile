@@ -136,3 +136,52 @@ routed-image: $(BUILD)/final.odb
 # the bump feed for the drop analysis, from the straps of the floorplan
 bump-sources: $(BUILD)/2_floorplan.odb
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/bump_sources.log scripts/bump_sources.tcl
+
+# hand-off views from the final database and its SPEF. VIEWS_DB and VIEWS_SPEF point the sessions at another
+# database, and an empty VIEWS_SPEF estimates from its global routes: 'make db-views
+# VIEWS_DB=build/dev/7_global_route.odb VIEWS_SPEF= VIEWS_DIR=build/dev/views' tries them before routing.
+VIEWS_DB ?= $(BUILD)/final.odb
+VIEWS_SPEF ?= $(BUILD)/final.spef
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_CORNERS := slow fast typical
+VIEW_MODES := func shift
+DB_VIEWS := $(VIEWS_DIR)/anoa_svc.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/anoa_svc_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/anoa_svc_$(mode).sdc)
+view_env = VIEW=$(1) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(VIEWS_DIR) $(STAGE_ENV)
+
+.PHONY: views db-views
+
+views: db-views $(VIEWS_DIR)/anoa_svc.v $(VIEWS_DIR)/anoa_svc.gds $(VIEWS_DIR)/anoa_svc.spef
+
+db-views: $(DB_VIEWS)
+	python3 scripts/check_views.py $(VIEWS_DIR)
+
+$(eval $(call stamp,views,$(VIEWS_DB) $(VIEWS_SPEF) flow/views.tcl $(SETTINGS) $(CONSTRAINTS)))
+
+# finish.tcl writes the SPEF along with the final database
+$(BUILD)/final.spef: $(BUILD)/final.odb ;
+
+$(VIEWS_DIR)/anoa_svc.lef: $(BUILD)/stamps/views.hash
+	@mkdir -p $(BUILD)/logs
+	$(call view_env,lef) $(TIME) $(OPENROAD) -log $(BUILD)/logs/views_lef.log flow/views.tcl
+
+$(VIEWS_DIR)/anoa_svc_%.lib: $(BUILD)/stamps/views.hash
+	@mkdir -p $(BUILD)/logs
+	$(call view_env,$*) $(TIME) $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/views.tcl
+
+$(VIEWS_DIR)/anoa_svc_%.sdc: $(BUILD)/stamps/views.hash
+	@mkdir -p $(BUILD)/logs
+	$(call view_env,$*) $(TIME) $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/views.tcl
+
+$(VIEWS_DIR)/anoa_svc.v: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD)/final.v $@
+
+$(VIEWS_DIR)/anoa_svc.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# the extraction has one model for every corner, so one SPEF serves both
+$(VIEWS_DIR)/anoa_svc.spef: $(BUILD)/final.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
