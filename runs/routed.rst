@@ -1,0 +1,89 @@
+Routed block (flow11)
+=====================
+
+Run flow11 is the first full pass of the flow from a clean build folder: ``make finish BUILD=build/flow11
+THREADS=10`` on commit 0b64568, which puts the SRAMs on the M4 track grid (``runs/first_route.rst``), resets the
+output markers ``m_axis_tuser`` and ``m_axis_tlast``, and holds each ``scan_out`` low outside test mode. Slack is at
+SS in ``func`` with both corners loaded and propagated clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 14 12
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Design area (um2)
+     - Time (s)
+   * - synthesis
+     -
+     -
+     -
+     - 25,974 (141,225 cells)
+     - about 300
+   * - placement repair (ideal clocks)
+     - −2.6
+     - −0.007
+     - not judged
+     - 28,550
+     - 894
+   * - clock tree
+     -
+     -
+     -
+     -
+     - 313
+   * - clock repair
+     - −45.3
+     - −1.25
+     - −51.4
+     - 30,669
+     - 785
+   * - global route and its repair
+     - −46.2
+     - −0.31
+     - +7.5
+     - 31,013
+     - 4,961
+
+Design area includes the eleven SRAMs (about 7,730 um2). The scan check of the placed database passes: 24,880 flops
+in 15 chains of 1,649 on ``clk`` and one of 145 on ``ring_clk``, SLVT 9.8% of 141,214 cells, utilization 50.0%
+synthesized and 54.9% as placed (``scripts/check_floorplan.tcl`` on ``4_place.odb``).
+
+Clock repair inserted 13,675 hold buffers, again mostly on the shift paths, and stopped at −51.4 ps (RSZ-0064).
+Global route has no overflow (M2 56.9%, M3 43.2%, M4 40.3%, M5 16.0%, M6 21.4%, M7 1.1%); its repair inserted
+204 buffers for setup and 140 for hold and left hold at +7.5 ps, short of its 10 ps margin. The worst setup paths
+at global route are the vertical sums of the shared reduce engines::
+
+   Startpoint: u_reduce.u_shared_ac.vertical[3]$_DFF_P_
+   Endpoint: u_reduce.u_shared_ac.sum[16]$_DFF_P_
+                                -46.2   slack (VIOLATED)
+   Startpoint: u_reduce.u_shared_bc.newest[1]$_DFF_P_
+   Endpoint: u_reduce.u_shared_bc.sum[17]$_DFF_P_
+                                -45.3   slack (VIOLATED)
+
+The clock-gating check at the split gates of the shared expand engine still loses 247 ps to skew (source latency
+444.5 ps at ``advance_expand``, 216.5 ps at ``u_expand.u_gate_shared.u_icg_split_1``).
+
+The gate-level checks ran on the placement-repair netlist of this run: ``make x-check`` passes (8 of 8 control
+outputs known at every sample after reset; ``m_axis_tdata[19:0]`` is unknown in Icarus while valid, which the
+check notes as pessimism of the gate models), and ``make scan-flush`` passes on all 16 chains.
+
+Detailed route
+--------------
+
+Pin access found a planar access point for every SRAM pin (973 of 973), and the first iteration routed the whole
+block without DRT-0255 in 42.5 minutes on 10 threads, leaving 50,802 violations::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0      0   2557      0    440      0    346      0     17      0      0      0      0
+   Metal Spacing      251      0   1101      0   2730      0   1177      0    245      0     10      0      1
+   Short                0      2   3472     95    874     30   1057     47    256     10     70      5      4
+   eolKeepOut           0      0  14970      0   1500      0   1708      0    111      0      0      0      0
+
+The router held 43 GB at the end of that iteration and 47 GB in the next, on a machine of 48 GB, so a 24 GB swap
+file was added while it ran.
+
+The run ended in the second iteration when its machine was shut down, and the build folder was lost with it. Run
+flow12 repeats it on the same flow and RTL from a clean build folder.
