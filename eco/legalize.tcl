@@ -1,0 +1,117 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set shrink_build $flow_build/shrink
+open_stage $shrink_build/1_outline.odb slow
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set top [$core yMax]
+file mkdir $shrink_build/reports
+
+# cells of the strip move, every other cell is locked where it stands
+set strip_cells {}
+set locked {}
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    incr cells
+    if {[[$inst getBBox] yMax] > $top} {
+        if {[$inst isFixed]} {
+            error "legalize: [$inst getName] in the strip is [$inst getPlacementStatus]"
+        }
+        lappend strip_cells [list $inst [$inst getLocation]]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [list $inst [$inst getLocation]]
+    }
+}
+puts [format "legalize: %d of %d standard cells stand in the strip (%.1f%%)" [llength $strip_cells] $cells \
+    [expr {100.0 * [llength $strip_cells] / $cells}]]
+
+# the default reach of 100 rows leaves some cells of the strip without a site where the rows below are full
+global_route -start_incremental
+detailed_placement -max_displacement {80 60} -report_file_name $shrink_build/reports/legalize.json
+foreach entry $locked {
+    [lindex $entry 0] setPlacementStatus PLACED
+}
+
+set moved 0
+foreach entry [concat $strip_cells $locked] {
+    lassign $entry inst location
+    if {[$inst getLocation] ne $location} {
+        incr moved
+    }
+}
+puts [format "legalize: %d of %d standard cells moved (%.1f%%, 20%% allowed)" $moved $cells [expr {100.0 * $moved / $cells}]]
+if {$moved > 0.2 * $cells} {
+    error "legalize: more than 20% of the standard cells moved"
+}
+check_placement -verbose
+
+# nets on a moved cell are routed again by the incremental global route, which follows their pins; the nets
+# of the north pins and those whose wires or guides left the die have no pin that moved in this session, so
+# they are handed to the global router by name after it
+set die_top [[$block getDieArea] yMax]
+set moved_nets [dict create]
+foreach entry $strip_cells {
+    foreach iterm [[lindex $entry 0] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set moved_nets [$net getName] $net
+        }
+    }
+}
+set other_nets [dict create]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[[$bterm getBBox] yMax] == $die_top && ![$net isSpecial] && ![dict exists $moved_nets [$net getName]]} {
+        dict set other_nets [$net getName] $net
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $moved_nets [$net getName]]} continue
+    set outside [expr {[$net getWire] ne "NULL" && [[[$net getWire] getBBox] yMax] > $die_top}]
+    foreach guide [$net getGuides] {
+        if {[[$guide getBox] yMax] > $die_top} {
+            set outside 1
+            break
+        }
+    }
+    if {$outside} {
+        dict set other_nets [$net getName] $net
+    }
+}
+foreach net [concat [dict values $moved_nets] [dict values $other_nets]] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "legalize: wires of [dict size $moved_nets] nets on moved cells and [dict size $other_nets] other nets destroyed"
+global_route -end_incremental -congestion_report_file $shrink_build/reports/congestion_legalize.rpt
+
+# grt::add_net_to_route limits the next global_route to the nets it names, and the guides of all others stay
+dict for {name net} $other_nets {
+    $net clearGuides
+    grt::add_net_to_route $net
+}
+if {[dict size $other_nets] > 0} {
+    global_route -congestion_report_file $shrink_build/reports/congestion_legalize_other.rpt
+}
+set unguided {}
+foreach net [concat [dict values $moved_nets] [dict values $other_nets]] {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set reach 0
+    foreach guide [$net getGuides] {
+        set reach [expr {max($reach, [[$guide getBox] yMax])}]
+    }
+    if {$reach == 0 || $reach > $die_top} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided] > 0} {
+    error "legalize: [llength $unguided] nets without guides inside the die, such as [lindex $unguided 0]"
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $shrink_build/2_legalize.odb

@@ -1,0 +1,236 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set base_path [expr {[info exists ::env(SHRINK_BASE)] ? $::env(SHRINK_BASE) : "$flow_build/9_eco.odb"}]
+set shrink_path [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_build/shrink/final.odb"}]
+set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "$flow_build/1_synth.v"}]
+foreach path [list $base_path $shrink_path $netlist] {
+    if {![file exists $path]} {
+        error "check_shrink: $path does not exist"
+    }
+}
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $base_path
+set base [[$base_db getChip] getBlock]
+read_db $shrink_path
+set shrink [ord::get_db_block]
+set dbu [$shrink getDbUnitsPerMicron]
+set failures 0
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc judge {name passed detail} {
+    if {$passed} {
+        puts "PASS  $name: $detail"
+    } else {
+        puts "FAIL  $name: $detail"
+        incr ::failures
+    }
+}
+
+proc listed {items} {
+    set shown [join [lrange $items 0 4] ", "]
+    if {[llength $items] > 5} {
+        append shown " and [expr {[llength $items] - 5}] more"
+    }
+    return $shown
+}
+
+# outline: the die and the core lose the same whole number of rows at the top, nothing else
+set base_die [$base getDieArea]
+set base_core [$base getCoreArea]
+set die [$shrink getDieArea]
+set core [$shrink getCoreArea]
+set cut [expr {[$base_die yMax] - [$die yMax]}]
+set row_height [[[lindex [$shrink getRows] 0] getSite] getHeight]
+set same_sides [expr {[$die xMin] == [$base_die xMin] && [$die xMax] == [$base_die xMax] && [$die yMin] == [$base_die yMin]
+    && [$core xMin] == [$base_core xMin] && [$core xMax] == [$base_core xMax] && [$core yMin] == [$base_core yMin]}]
+judge outline [expr {$cut > 0 && $cut % $row_height == 0 && [$base_core yMax] - [$core yMax] == $cut && $same_sides}] \
+    [format "die %.3f x %.3f um, %.3f um (%d rows) off the north edge of die and core" \
+    [um [$die dx]] [um [$die dy]] [um $cut] [expr {$cut / $row_height}]]
+
+# pins: south, west and east exactly in place, north ones lowered by the cut in the same order on the same layer
+proc pin_shapes {bterm dy} {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [expr {[$box yMin] + $dy}] [$box xMax] \
+                [expr {[$box yMax] + $dy}]]
+        }
+    }
+    return [lsort $shapes]
+}
+set moved {}
+set north_base {}
+set north_shrink {}
+set counts [dict create south 0 west 0 east 0 north 0]
+foreach bterm [$base getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    if {[$box yMin] == [$base_die yMin]} {
+        set side south
+    } elseif {[$box yMax] == [$base_die yMax]} {
+        set side north
+    } elseif {[$box xMin] == [$base_die xMin]} {
+        set side west
+    } else {
+        set side east
+    }
+    dict incr counts $side
+    set other [$shrink findBTerm $name]
+    if {$other eq "NULL"} {
+        lappend moved "$name missing"
+        continue
+    }
+    set shift [expr {$side eq "north" ? -$cut : 0}]
+    if {[pin_shapes $other 0] ne [pin_shapes $bterm $shift]} {
+        lappend moved "$name ($side)"
+    }
+    if {$side eq "north"} {
+        lappend north_base [list [$box xMin] $name]
+        set other_box [$other getBBox]
+        lappend north_shrink [list [$other_box xMin] $name]
+        if {[$other_box yMax] != [$die yMax]} {
+            lappend moved "$name off the north edge"
+        }
+    }
+}
+judge pins_in_place [expr {[llength $moved] == 0}] [expr {[llength $moved] ? "moved: [listed $moved]" :
+    "[dict get $counts south] south, [dict get $counts west] west and [dict get $counts east] east pins in place, [dict get $counts north] north pins lowered by [um $cut] um"}]
+set order_base [lmap pin [lsort -integer -index 0 $north_base] {lindex $pin 1}]
+set order_shrink [lmap pin [lsort -integer -index 0 $north_shrink] {lindex $pin 1}]
+judge north_order [expr {$order_base eq $order_shrink && [llength $order_base] > 0}] \
+    [expr {$order_base eq $order_shrink ? "[llength $order_base] north pins in the base order" : "north pins reordered"}]
+
+# macros in place
+set moved {}
+set macros 0
+foreach inst [$base getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macros
+    set other [$shrink findInst [$inst getName]]
+    if {$other eq "NULL" || [$other getLocation] ne [$inst getLocation] || [$other getOrient] ne [$inst getOrient]} {
+        lappend moved [$inst getName]
+    }
+}
+judge macros_in_place [expr {$macros == 11 && [llength $moved] == 0}] \
+    [expr {[llength $moved] ? "moved: [listed $moved]" : "$macros SRAMs in place"}]
+
+# root and branch buffers of the clock tree: the tree's buffers that drive further buffers or clock gates
+proc drives_tree {inst} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set load [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([string match BUF* [$load getName]] || [string match ICG* [$load getName]])} {
+            return 1
+        }
+    }
+    return 0
+}
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    return [[$iterm getNet] getName]
+}
+set changed {}
+set branches 0
+foreach inst [$base getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]] || ![drives_tree $inst]} continue
+    incr branches
+    set other [$shrink findInst [$inst getName]]
+    if {$other eq "NULL"} {
+        lappend changed "[$inst getName] removed"
+    } elseif {[$other getLocation] ne [$inst getLocation] || [$other getOrient] ne [$inst getOrient]} {
+        lappend changed "[$inst getName] moved"
+    } elseif {[[$other getMaster] getName] ne [[$inst getMaster] getName]} {
+        lappend changed "[$inst getName] resized"
+    } elseif {[pin_net $other A] ne [pin_net $inst A] || [pin_net $other Y] ne [pin_net $inst Y]} {
+        lappend changed "[$inst getName] reconnected"
+    }
+}
+judge clock_buffers [expr {$branches > 0 && [llength $changed] == 0}] \
+    [expr {[llength $changed] ? [listed $changed] : "$branches root and branch buffers unchanged"}]
+
+# share of standard cells moved or removed, taps and fill aside
+proc standard {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}
+        && ![string match FILLER* [$master getName]]}]
+}
+set cells 0
+set moved 0
+set removed 0
+foreach inst [$base getInsts] {
+    if {![standard $inst]} continue
+    incr cells
+    set other [$shrink findInst [$inst getName]]
+    if {$other eq "NULL"} {
+        incr removed
+    } elseif {[$other getLocation] ne [$inst getLocation] || [$other getOrient] ne [$inst getOrient]} {
+        incr moved
+    }
+}
+set added 0
+foreach inst [$shrink getInsts] {
+    if {[standard $inst] && [$base findInst [$inst getName]] eq "NULL"} {
+        incr added
+    }
+}
+set share [expr {100.0 * ($moved + $removed) / max($cells, 1)}]
+judge cells_moved [expr {$cells > 0 && $share <= 20.0}] \
+    [format "%d moved and %d removed of %d standard cells, %.1f%% (20%% allowed), %d added" $moved $removed $cells $share $added]
+
+# every instance inside the new core
+set outside {}
+foreach inst [$shrink getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        lappend outside [$inst getName]
+    }
+}
+judge inside_core [expr {[llength $outside] == 0}] \
+    [expr {[llength $outside] ? "outside the core: [listed $outside]" : "[llength [$shrink getInsts]] instances inside the core"}]
+
+# utilization of the new outline, from the synthesized cells as the base figure is, and as placed
+set db [ord::get_db]
+set macro_area 0.0
+set placed_area 0.0
+foreach inst [$shrink getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[standard $inst]} {
+        set placed_area [expr {$placed_area + $area}]
+    }
+}
+set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
+set synth_area 0.0
+set source [open $netlist]
+while {[gets $source line] >= 0} {
+    if {[regexp {^\s*([A-Za-z0-9_]+_ASAP7_75t_(?:R|L|SL))\s} $line -> cell]} {
+        set master [$db findMaster $cell]
+        if {$master eq "NULL"} {
+            error "check_shrink: $cell of the netlist has no LEF"
+        }
+        set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+close $source
+set utilization [expr {$synth_area / $free_area}]
+judge utilization [expr {abs($utilization - 0.55) <= 0.005}] \
+    [format "%.2f%% of %.0f um2 from the synthesized cells against 55%%, %.2f%% as placed" \
+    [expr {100 * $utilization}] $free_area [expr {100 * $placed_area / $free_area}]]
+
+if {$failures} {
+    puts "check_shrink: $failures checks failed on $shrink_path"
+    exit 1
+}
+puts "check_shrink: all checks passed on $shrink_path against $base_path"

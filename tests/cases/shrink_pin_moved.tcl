@@ -1,0 +1,13 @@
+# bad input of scripts/check_shrink.tcl: the second revision with s_axis_a_tdata[0] one M5 track east
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set bterm [$block findBTerm {s_axis_a_tdata[0]}]
+set bpin [lindex [$bterm getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set shape [list [$box getTechLayer] [expr {[$box xMin] + 48}] [$box yMin] [expr {[$box xMax] + 48}] [$box yMax]]
+set status [$bpin getPlacementStatus]
+odb::dbBPin_destroy $bpin
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin {*}$shape
+$bpin setPlacementStatus $status
+write_db $::env(BAD_DB)
