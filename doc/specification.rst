@@ -620,3 +620,70 @@ database:
 The frozen RTL and scripts stay as they are, so ``make`` rebuilds the base database, and the ECO is a script on
 that database. The second revision has its own sign-off configuration with the same limits, a ``[frozen]`` table
 and its own targets.
+
+Strip and outline
+~~~~~~~~~~~~~~~~~
+
+The ECO starts from the routed base before fill. The strip height is the floorplan's, 0.09 of the free area over
+the core width, and only the rows that lie wholly inside it are cut::
+
+    rows cut = floor(0.09 A_free / (core width x 0.27 um))
+
+The row that holds the lower edge of the strip stays, because the clock tree legalizes some branch buffers into it.
+Die and core lose the same height, so the die keeps its margin of 1.35 um on every side. The second revision's
+utilization is the synthesized cell area over A_free − rows cut x 0.27 um x core width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity (flow11 floorplan)
+     - Value
+   * - Core
+     - 267.732 x 166.320 um
+   * - Free area for cells
+     - 36,805 um2
+   * - Strip, 9% of the free area
+     - 12.37 um
+   * - Rows cut
+     - 45, 12.15 um, 8.84% of the free area
+   * - Second revision's die
+     - 270.432 x 156.870 um
+   * - Utilization, synthesized cells of 18,406 um2
+     - 50.0% on the base outline, 54.9% on the second revision's
+
+North pins keep their layer, x position and size and are lowered by the cut. The supply grid loses every rail,
+strap and via above the new core top, and each upright strap that crosses it ends on its last via below it, except
+on M9, whose straps are the supply pins and keep their overhang of the core edge. The SoC's bumps do not move with
+the edge, so the bump feed of the second revision is the base grid of 40 um, written from the second revision's
+straps.
+
+Legalization and routing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells whose top lies above the new core top are legalized into the rows below with every other cell locked.
+The search reaches 120 um sideways and 80 um down, because the rows right below the strip are nearly full, and the
+strip's cells are then swapped among themselves to shorten their wires. Every net on a moved cell gets a new global
+route from the incremental global route, which knows the routes of all others. The nets of the north pins and any
+net whose wires reach above the new core or whose guides reach above the new die are routed globally by name.
+The detailed router then routes the nets left without wires and keeps every other wire of the base.
+
+Timing is repaired at both corners by sizing and buffering only, without pin swaps or cloned gates. New and resized
+cells are legalized with every other cell locked, and the nets whose cells or connections changed are routed
+again. Fill, extraction, the netlist, the DEF and the GDS follow as in the base.
+
+Checks of the second revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_shrink.tcl`` compares the second revision with the database the ECO started from, and fails when
+any of these rules is broken:
+
+* Die and core lose the same whole number of rows at the north edge, and nothing else changes on the outline.
+* Every south, west and east pin has exactly its base shapes, and every north pin its base shapes lowered by the
+  cut, in the base order along the edge.
+* The eleven SRAMs keep location and orientation.
+* Every root and branch buffer of the clock tree (a ``clkbuf`` buffer that drives a buffer or a clock gate) keeps
+  its location, orientation, cell and nets.
+* At most 20% of the base's standard cells, taps and fill aside, are moved or removed.
+* Every instance lies inside the new core.
+* The synthesized cells take 55% of the new free area, within 0.5 points.

@@ -28,9 +28,12 @@ foreach inst [$block getInsts] {
 puts [format "legalize: %d of %d standard cells stand in the strip (%.1f%%)" [llength $strip_cells] $cells \
     [expr {100.0 * [llength $strip_cells] / $cells}]]
 
-# the default reach of 100 rows leaves some cells of the strip without a site where the rows below are full
+# the default reach of 100 rows leaves some cells of the strip without a site where the rows below are full;
+# the legal sites are taken nearest first, so the swaps of improve_placement among the strip's own cells then
+# win back about a quarter of the wire length that the move added
 global_route -start_incremental
-detailed_placement -max_displacement {80 60} -report_file_name $shrink_build/reports/legalize.json
+detailed_placement -max_displacement {120 80} -report_file_name $shrink_build/reports/legalize.json
+improve_placement
 foreach entry $locked {
     [lindex $entry 0] setPlacementStatus PLACED
 }
@@ -49,8 +52,8 @@ if {$moved > 0.2 * $cells} {
 check_placement -verbose
 
 # nets on a moved cell are routed again by the incremental global route, which follows their pins; the nets
-# of the north pins and those whose wires or guides left the die have no pin that moved in this session, so
-# they are handed to the global router by name after it
+# of the north pins, those with wires above the new core and those with guides outside the die have no pin
+# that moved in this session, so they are handed to the global router by name after it
 set die_top [[$block getDieArea] yMax]
 set moved_nets [dict create]
 foreach entry $strip_cells {
@@ -61,6 +64,18 @@ foreach entry $strip_cells {
         }
     }
 }
+set decoder [odb::dbWireDecoder]
+proc wire_top {wire} {
+    global decoder
+    $decoder begin $wire
+    set top 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set top [expr {max($top, [lindex [$decoder getPoint] 1])}]
+        }
+    }
+    return $top
+}
 set other_nets [dict create]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -70,7 +85,7 @@ foreach bterm [$block getBTerms] {
 }
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $moved_nets [$net getName]]} continue
-    set outside [expr {[$net getWire] ne "NULL" && [[[$net getWire] getBBox] yMax] > $die_top}]
+    set outside [expr {[$net getWire] ne "NULL" && [wire_top [$net getWire]] > $top}]
     foreach guide [$net getGuides] {
         if {[[$guide getBox] yMax] > $die_top} {
             set outside 1

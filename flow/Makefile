@@ -136,3 +136,67 @@ routed-image: $(BUILD)/final.odb
 # the bump feed for the drop analysis, from the straps of the floorplan
 bump-sources: $(BUILD)/2_floorplan.odb
 	$(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/bump_sources.log scripts/bump_sources.tcl
+
+# second revision: the north strip taken off the routed base by ECO, each stage under $(SHRINK)
+SHRINK := $(BUILD)/shrink
+SHRINK_STAGES := $(SHRINK)/1_outline.odb $(SHRINK)/2_legalize.odb $(SHRINK)/3_route.odb $(SHRINK)/4_repair.odb
+
+.PHONY: shrink check-shrink check-shrink-bad shrink-bump-sources views shrink-views
+
+shrink: $(SHRINK)/final.gds
+
+$(eval $(call stamp,shrink_outline,$(BUILD)/9_eco.odb eco/outline.tcl $(SETTINGS)))
+$(eval $(call stamp,shrink_legalize,$(SHRINK)/1_outline.odb eco/legalize.tcl $(SETTINGS)))
+$(eval $(call stamp,shrink_route,$(SHRINK)/2_legalize.odb eco/route.tcl $(SETTINGS)))
+$(eval $(call stamp,shrink_repair,$(SHRINK)/3_route.odb eco/repair.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,shrink_finish,$(SHRINK)/4_repair.odb eco/finish.tcl $(SETTINGS) $(CONSTRAINTS)))
+
+$(SHRINK)/1_outline.odb: $(BUILD)/stamps/shrink_outline.hash
+	mkdir -p $(SHRINK)/logs
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/1_outline.log eco/outline.tcl
+
+$(SHRINK)/2_legalize.odb: $(BUILD)/stamps/shrink_legalize.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/2_legalize.log eco/legalize.tcl
+
+$(SHRINK)/3_route.odb: $(BUILD)/stamps/shrink_route.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/3_route.log eco/route.tcl
+
+$(SHRINK)/4_repair.odb: $(BUILD)/stamps/shrink_repair.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/4_repair.log eco/repair.tcl
+
+$(SHRINK)/final.odb: $(BUILD)/stamps/shrink_finish.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/finish.log eco/finish.tcl
+
+# the base's GDS rule, run on the shrink folder; -o keeps that make from rebuilding the base flow there
+$(SHRINK)/final.gds: $(SHRINK)/final.odb
+	rm -f $@
+	$(MAKE) -f flow/Makefile BUILD=$(SHRINK) -o $(SHRINK)/final.odb $@
+
+check-shrink: $(SHRINK)/final.odb
+	CHECK_DB=$< $(STAGE_ENV) $(OPENROAD) -log $(SHRINK)/logs/check_shrink.log scripts/check_shrink.tcl
+
+# the check must fail on a second revision whose first south pin stands one track off its place
+check-shrink-bad: $(SHRINK)/final.odb
+	CHECK_DB=$< BAD_DB=$(SHRINK)/pin_moved.odb $(STAGE_ENV) $(OPENROAD) -log $(SHRINK)/logs/pin_moved.log \
+	    tests/cases/shrink_pin_moved.tcl
+	if CHECK_DB=$(SHRINK)/pin_moved.odb $(STAGE_ENV) $(OPENROAD) scripts/check_shrink.tcl \
+	    > $(SHRINK)/logs/check_shrink_bad.log 2>&1; then \
+	    echo "check_shrink passed a moved south pin"; exit 1; fi
+	grep "FAIL  pins_in_place" $(SHRINK)/logs/check_shrink_bad.log
+
+# the bump feed of the smaller die keeps the SoC's bump grid over the base outline
+shrink-bump-sources: $(SHRINK)/1_outline.odb
+	BUMP_DB=$< BUMP_GRID_DB=$(BUILD)/2_floorplan.odb BUMP_OUT=signoff/anoa_svc_shrink.bumps.toml $(STAGE_ENV) \
+	    $(OPENROAD) -log $(SHRINK)/logs/bump_sources.log scripts/bump_sources.tcl
+
+# abstract and timing views of both revisions, one corner a session; the slow session writes the abstract
+views: $(BUILD)/views/anoa_svc_slow.lib $(BUILD)/views/anoa_svc_fast.lib
+shrink-views: $(SHRINK)/views/anoa_svc_slow.lib $(SHRINK)/views/anoa_svc_fast.lib
+
+$(BUILD)/views/anoa_svc_%.lib: $(BUILD)/final.odb scripts/write_views.tcl
+	VIEW_DB=$< VIEW_SPEF=$(BUILD)/final.spef VIEW_CORNER=$* VIEW_DIR=$(BUILD)/views $(STAGE_ENV) \
+	    $(OPENROAD) -log $(BUILD)/logs/views_$*.log scripts/write_views.tcl
+
+$(SHRINK)/views/anoa_svc_%.lib: $(SHRINK)/final.odb scripts/write_views.tcl
+	VIEW_DB=$< VIEW_SPEF=$(SHRINK)/final.spef VIEW_CORNER=$* VIEW_DIR=$(SHRINK)/views $(STAGE_ENV) \
+	    $(OPENROAD) -log $(SHRINK)/logs/views_$*.log scripts/write_views.tcl

@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set shrink_build $flow_build/shrink
+open_stage $shrink_build/2_legalize.odb slow
+file mkdir $shrink_build/reports
+
+# the router keeps every wire of the base and routes the nets that the legalization left without one, along
+# the guides of its incremental global route
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts "route: $unrouted nets to route"
+set route_options [list -droute_end_iter 64 -verbose 1 -output_drc $shrink_build/reports/route_drc.rpt \
+    -drc_report_iter_step 8]
+detailed_route {*}$route_options
+
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_options
+}
+check_antennas -report_file $shrink_build/reports/route_antennas.rpt
+if {![design_is_routed]} {
+    error "route: nets are left unrouted"
+}
+
+global_connect
+write_db $shrink_build/3_route.odb
