@@ -114,5 +114,14 @@ parasitics are estimated from placement, so these figures are estimates.
      - not run
      - about 23,180 (30,899 with the SRAMs)
 
+   * - `second revision <second_revision.rst>`_
+     - cut and legalization on the flow11 global-route database
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not run
+     - not recorded (8.2% of the cells moved)
+
 The gate-level checks (scan flush through all 16 chains, and the four-state check after reset) were run on the
 placed netlist of flow6; their record is `gate_checks <gate_checks.rst>`_.

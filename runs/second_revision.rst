@@ -1,0 +1,90 @@
+Second revision by ECO
+======================
+
+The second revision gives up the north strip of the base outline by an ECO on the routed base database. The
+stages are ``eco/outline.tcl``, ``eco/legalize.tcl``, ``eco/route.tcl``, ``eco/repair.tcl`` and ``eco/finish.tcl``
+(``make shrink``), each with 4 threads, and ``scripts/check_shrink.tcl`` compares the result with the base
+(``make check-shrink``). The rules are derived in the specification, section "Second revision".
+
+Development on global-route databases
+-------------------------------------
+
+The routed base did not exist while the cut, the pin move, the grid trim and the legalization were written, so
+they were run on two databases that were globally but not detail routed: an earlier full-size run (``dev``) and
+the global-route database of flow11, whose floorplan is the current one. Both have the same floorplan rules, so
+the cut is 45 rows in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``dev``
+     - flow11 global route
+   * - Strip, 9% of the free area
+     - 12.317 um
+     - 12.372 um
+   * - Rows cut
+     - 45, 12.150 um
+     - 45, 12.150 um
+   * - Tap cells removed
+     - 320
+     - 320
+   * - Supply shapes removed, straps shortened
+     - 9,534, 203
+     - 9,534, 203
+   * - Cells in the strip and moved
+     - 12,927 of 165,025 (7.8%)
+     - 13,594 of 166,743 (8.2%)
+   * - Largest move
+     - 76.2 um
+     - 79.0 um
+   * - HPWL before the cut
+     - 828,292 um
+     - 831,319 um
+   * - HPWL after legalization
+     - 1,057,614 um (+28%)
+     - 1,117,748 um (+34%)
+   * - HPWL after the swaps of ``improve_placement``
+     - not run
+     - 1,027,505 um (+24%)
+   * - Nets whose wires were destroyed
+     - 13,677 on moved cells, 4 others
+     - 14,551 on moved cells, 4 others
+
+``check_power_grid`` found every shape of VDD and VSS connected after the trim and after the legalization, on
+both databases. The new straps end as pdngen ends its own: the VDD straps on M5 23 nm above the top rail (VDD at
+the new edge), the VSS straps on M5 on the VSS rail one row lower, M7 on the last M8 via, and M9 9 nm above the
+core edge, as in the base.
+
+The first legalization with the default search (100 rows, 500 sites) left 402 cells of the strip unplaced
+(DPL-0036). The search was widened, and cells of the strip now travel 24 um on average, because the rows below
+are about 70% full. Spreading the strip's cells over 30 um below the edge before the legalization made the wire
+longer (+30% on ``dev``), so it was dropped. The swaps of ``improve_placement``, with every other cell locked,
+take 8.1% off the wire length without moving any other cell.
+
+The incremental global route follows only the pins that move in its own session. A net whose pins stayed but
+whose guides ran through the strip kept its old guides, also after its guides were cleared or one of its cells
+was moved away and back. Those nets are routed by ``grt::add_net_to_route`` and a ``global_route`` that routes
+only them (3 nets in 3 s on ``dev``), and the stage stops if any rerouted net is left without guides inside the
+die.
+
+``scripts/check_shrink.tcl`` on the legalized ``dev`` database::
+
+   PASS  outline: die 269.784 x 156.330 um, 12.150 um (45 rows) off the north edge of die and core
+   PASS  pins_in_place: 95 south, 13 west and 9 east pins in place, 34 north pins lowered by 12.15 um
+   PASS  north_order: 34 north pins in the base order
+   PASS  macros_in_place: 11 SRAMs in place
+   PASS  clock_buffers: 1121 root and branch buffers unchanged
+   PASS  cells_moved: 12927 moved and 0 removed of 165025 standard cells, 7.8% (20% allowed), 0 added
+   PASS  inside_core: 170380 instances inside the core
+   PASS  utilization: 54.92% of 33307 um2 from the synthesized cells against 55%, 69.08% as placed
+
+It was seen to fail on a copy of that database with ``s_axis_a_tdata[0]`` moved one M5 track east
+(``tests/cases/shrink_pin_moved.tcl``, also ``make check-shrink-bad``)::
+
+   FAIL  pins_in_place: moved: s_axis_a_tdata[0] (south)
+   check_shrink: 1 checks failed on build/dev/shrink/pin_moved.odb
+
+``signoff run --only frozen`` with the second revision's ``[frozen]`` table on the same pair passed ports, logic
+and pin order, with ``cells_moved=12927`` and ``nets_rerouted=2``.

@@ -38,7 +38,7 @@ slack here is an estimate.
 | Signal routing | M1 to M7 | global route on M2 to M7, no overflow; detailed route stopped at SRAM pins (DRT-0255) | flow10 |
 | Static IR drop with 1.2 mW per SRAM | 3% per rail | not run; the bump feed is in `signoff/anoa_svc.bumps.toml` | |
 | Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` |
-| Second revision: strip, 55% utilization, 20% of cells moved | | not started | |
+| Second revision: strip, 55% utilization, 20% of cells moved | 55%, 20% | cut, legalization and `scripts/check_shrink.tcl` passed on the global-route database of flow11: 45 rows (12.15 um), 8.2% of cells moved; not yet run on a routed base (`runs/second_revision.rst`) | flow11 global route |
 
 ## Status
 
@@ -86,7 +86,10 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
 - Size: 139,927 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too and
   are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification explains
   in section "Size and band count".
-- The second revision (the north strip by ECO) has not been started, and RTL freeze has not been declared.
+- The second revision (the north strip by ECO, `eco/`) has been run through the cut, the pin move, the grid trim
+  and the legalization on global-route databases only (`runs/second_revision.rst`). Its routing, timing repair,
+  fill, GDS, views and `signoff run signoff/anoa_svc_shrink.toml` wait for the routed base. RTL freeze has not
+  been declared.
 
 ## Building and testing
 
@@ -102,6 +105,14 @@ KLayout); `make signoff` runs them all from a clean build and then `signoff run 
 the project's own checks. Every stage writes its database under `build/flow/` and reruns only when the content of
 its inputs changes. `THREADS` sets the thread count (8 by default). `make bump-sources` writes the bump feed of the
 drop analysis from the floorplan.
+
+The second revision is built by `make shrink` from the base's ECO database `build/flow/9_eco.odb`, before fill.
+Its stages `eco/outline.tcl`, `eco/legalize.tcl`, `eco/route.tcl`, `eco/repair.tcl` and `eco/finish.tcl` write
+`build/flow/shrink/1_outline.odb` to `final.odb`, and the base's GDS rule writes `final.gds` there. `make
+check-shrink` compares it with the base (pins, macros, clock root and branch buffers, cells moved, cells inside the
+new core, utilization), and `make check-shrink-bad` shows that check failing on a copy with one south pin moved.
+`make shrink-bump-sources` writes `signoff/anoa_svc_shrink.bumps.toml`, `make views shrink-views` the abstract and
+the timing views of both revisions, and `signoff run signoff/anoa_svc_shrink.toml` signs the second revision off.
 
 The project's own gate-level checks are not in `make ci` (each takes minutes at full size, and CI stops at global
 placement); `make signoff` runs them on the final netlist:
@@ -129,6 +140,7 @@ Icarus Verilog, KLayout, Python 3 with numpy, and GNU make.
 | `tb/` | Testbench and the simulation models of the SRAM and the clock gate |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Makefile, ORFS synthesis settings and the Tcl stages |
-| `scripts/` | Slot-table generator, the floorplan and scan check, and the bump-feed generator |
+| `eco/` | Stages of the second revision, an ECO on the routed base |
+| `scripts/` | Slot-table generator, the floorplan and scan check, the second revision's check, the bump-feed and view generators |
 | `signoff/` | `signoff` configuration, the specification's limits, the bump feed and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
