@@ -185,3 +185,60 @@ $(VIEWS_DIR)/anoa_svc.gds: $(BUILD)/final.gds
 $(VIEWS_DIR)/anoa_svc.spef: $(BUILD)/final.spef
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+# second revision: the north strip taken off the routed base by ECO, each stage under $(SHRINK)
+SHRINK := $(BUILD)/shrink
+SHRINK_STAGES := $(SHRINK)/1_outline.odb $(SHRINK)/2_legalize.odb $(SHRINK)/3_route.odb $(SHRINK)/4_repair.odb
+
+.PHONY: shrink check-shrink check-shrink-bad shrink-bump-sources shrink-views
+
+shrink: $(SHRINK)/final.gds
+
+$(eval $(call stamp,shrink_outline,$(BUILD)/9_eco.odb eco/outline.tcl $(SETTINGS)))
+$(eval $(call stamp,shrink_legalize,$(SHRINK)/1_outline.odb eco/legalize.tcl $(SETTINGS)))
+$(eval $(call stamp,shrink_route,$(SHRINK)/2_legalize.odb eco/route.tcl $(SETTINGS)))
+$(eval $(call stamp,shrink_repair,$(SHRINK)/3_route.odb eco/repair.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,shrink_finish,$(SHRINK)/4_repair.odb eco/finish.tcl $(SETTINGS) $(CONSTRAINTS)))
+
+$(SHRINK)/1_outline.odb: $(BUILD)/stamps/shrink_outline.hash
+	mkdir -p $(SHRINK)/logs
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/1_outline.log eco/outline.tcl
+
+$(SHRINK)/2_legalize.odb: $(BUILD)/stamps/shrink_legalize.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/2_legalize.log eco/legalize.tcl
+
+$(SHRINK)/3_route.odb: $(BUILD)/stamps/shrink_route.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/3_route.log eco/route.tcl
+
+$(SHRINK)/4_repair.odb: $(BUILD)/stamps/shrink_repair.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/4_repair.log eco/repair.tcl
+
+$(SHRINK)/final.odb: $(BUILD)/stamps/shrink_finish.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/finish.log eco/finish.tcl
+
+# the base's GDS rule, run on the shrink folder; -o keeps that make from rebuilding the base flow there
+$(SHRINK)/final.gds: $(SHRINK)/final.odb
+	rm -f $@
+	$(MAKE) -f flow/Makefile BUILD=$(SHRINK) -o $(SHRINK)/final.odb $@
+
+check-shrink: $(SHRINK)/final.odb
+	CHECK_DB=$< $(STAGE_ENV) $(OPENROAD) -log $(SHRINK)/logs/check_shrink.log scripts/check_shrink.tcl
+
+# the check must fail on a second revision whose first south pin stands one track off its place
+check-shrink-bad: $(SHRINK)/final.odb
+	CHECK_DB=$< BAD_DB=$(SHRINK)/pin_moved.odb $(STAGE_ENV) $(OPENROAD) -log $(SHRINK)/logs/pin_moved.log \
+	    tests/cases/shrink_pin_moved.tcl
+	if CHECK_DB=$(SHRINK)/pin_moved.odb $(STAGE_ENV) $(OPENROAD) scripts/check_shrink.tcl \
+	    > $(SHRINK)/logs/check_shrink_bad.log 2>&1; then \
+	    echo "check_shrink passed a moved south pin"; exit 1; fi
+	grep "FAIL  pins_in_place" $(SHRINK)/logs/check_shrink_bad.log
+
+# the bump feed of the smaller die keeps the SoC's bump grid over the base outline
+shrink-bump-sources: $(SHRINK)/1_outline.odb
+	BUMP_DB=$< BUMP_GRID_DB=$(BUILD)/2_floorplan.odb BUMP_OUT=signoff/anoa_svc_shrink.bumps.toml $(STAGE_ENV) \
+	    $(OPENROAD) -log $(SHRINK)/logs/bump_sources.log scripts/bump_sources.tcl
+
+# the hand-off views of the second revision, by the same sessions as the base's, in its own folder;
+# -o keeps that make from rebuilding the base flow there
+shrink-views: $(SHRINK)/final.odb
+	$(MAKE) -f flow/Makefile BUILD=$(SHRINK) -o $(SHRINK)/final.odb -o $(SHRINK)/final.spef \
+	    VIEWS_DB=$(SHRINK)/final.odb VIEWS_SPEF=$(SHRINK)/final.spef VIEWS_DIR=$(SHRINK)/views db-views
