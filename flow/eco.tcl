@@ -17,20 +17,97 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# placement of every cell before the repair, so that the nets of new, resized or moved cells can be found after it
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+proc signal_nets_of {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# wires of the given nets are removed, so that the router lays them anew from their new guides
+proc destroy_wires {nets} {
+    set count 0
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+proc route_eco {options} {
+    # a pin without access point (DRT-1231) can stop the router on nets that the repair did not touch: the nets
+    # named in its message lose their wires too, and the router runs again, twice at most
+    for {set attempt 0} {1} {incr attempt} {
+        if {![catch {detailed_route {*}$options} message]} {
+            return
+        }
+        if {$attempt >= 2} {
+            error "eco: detailed route failed: $message"
+        }
+        set block [ord::get_db_block]
+        set nets {}
+        foreach token [regexp -all -inline {[^\s,'"()]+} $message] {
+            set net [$block findNet $token]
+            if {$net eq "NULL"} {
+                set iterm [$block findITerm $token]
+                if {$iterm ne "NULL"} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net ne "NULL"} {
+                lappend nets $net
+            }
+        }
+        if {[llength $nets] == 0} {
+            error "eco: detailed route failed and names no net to clear: $message"
+        }
+        puts "eco: detailed route stopped ($message); wires of [destroy_wires $nets] nets removed, routing again"
+    }
+}
+
 # the last setup and hold misses are sized and buffered, and only the touched nets are routed again
+set before [cell_states]
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -repair_tns 100
 detailed_placement
+set touched {}
+set changed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+        lappend touched {*}[signal_nets_of $inst]
+        incr changed
+    }
+}
+puts "eco: $changed cells new, resized or moved; wires of [destroy_wires $touched] nets removed"
 global_route -end_incremental -congestion_report_file $flow_build/reports/congestion_eco.rpt
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $flow_build/reports/eco_drc.rpt
+set route_options [list -droute_end_iter 64 -verbose 1 -output_drc $flow_build/reports/eco_drc.rpt]
+route_eco $route_options
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route -droute_end_iter 64 -verbose 1 -output_drc $flow_build/reports/eco_drc.rpt
+    route_eco $route_options
 }
+check_antennas -report_file $flow_build/reports/eco_antennas.rpt
 if {![design_is_routed]} {
     error "eco: nets are left unrouted"
 }
-
 global_connect
 write_db $flow_build/9_eco.odb

@@ -6,9 +6,11 @@ read_constraints constraints/anoa_svc_func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 file mkdir $flow_build/reports
 
-# M2 and M3 carry the pin access under the dense cell rows, so they keep more spare tracks than the upper layers
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
+# M2 and M3 carry the pin access under the dense cell rows, so they keep more spare tracks than the upper layers.
+# At 0.45 and 0.35 (flow11) M2 was 57% used and held 22,100 of the 50,802 violations of the first detailed-route
+# iteration, 14,970 of them end-of-line keep-outs, while M5 to M7 stayed under 22%: more of M2 and M3 is kept free.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-M7 0.15
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $flow_build/reports/congestion.rpt -verbose
