@@ -113,7 +113,14 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0
      - not run
      - about 23,180 (30,899 with the SRAMs)
-
+   * - `flow11 <routed.rst>`_
+     - global route; detailed route lost in its second iteration
+     - −46.2
+     - −0.31
+     - +7.5 (both corners, global-route parasitics)
+     - 0
+     - 50,802 after the first detailed-route iteration
+     - about 23,280 (31,013 with the SRAMs)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged
@@ -124,6 +131,7 @@ parasitics are estimated from placement, so these figures are estimates.
      - not recorded (8.2% of the cells moved)
 
 The gate-level checks (scan flush through all 16 chains, and the four-state check after reset) were run on the
-placed netlist of flow6; their record is `gate_checks <gate_checks.rst>`_.
+placed netlist of flow6, where the four-state check failed (record `gate_checks <gate_checks.rst>`_), and again on
+the placement-repair netlist of flow11, where both pass (`routed <routed.rst>`_).
 
 The mutant survivors of the testbench on commit 0b64568 are argued and probed in `mutants <mutants.rst>`_.

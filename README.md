@@ -14,30 +14,30 @@ source A on the west edge, four of source B on the east edge, the weight SRAM an
 centre, all stream pins on the south edge.
 
 The block is **not signed off**. It has been taken through synthesis, floorplan, scan stitching, placement, clock
-tree and global route at full size. Detailed routing, the ECO, fill, GDS and the full `signoff run` have not been
-done yet, and RTL freeze has not been declared.
+tree and global route at full size, and detailed routing has run one full iteration on it. The ECO, fill, GDS and
+the full `signoff run` have not been done yet, and RTL freeze has not been declared.
 
 ## Targets and results
 
-Layout figures come from run flow10 on commit 2461bbe (the RTL of this landing, apart from a signal rename in the
-write port, commit c24a911), recorded in `runs/rtl_timing.rst` (placement) and `runs/first_route.rst` (clock tree
-and global route). Testbench figures come from `signoff run --only lock,design,bench,coverage,mutants,faults` on
-commit 6f0ac1d. No routed or extracted timing exists yet, and the SRAMs have only a typical Liberty view, so every
-slack here is an estimate.
+Layout figures come from run flow11 (`make finish BUILD=build/flow11 THREADS=10` on commit 0b64568, whose RTL is
+the RTL of this landing), recorded in `runs/routed.rst`; its detailed route was lost with its machine in the second
+iteration. Testbench figures come from `signoff run --only lock,design,bench,coverage,mutants,faults` on commit
+0b64568. No routed or extracted timing exists yet, and the SRAMs have only a typical Liberty view, so every slack
+here is an estimate.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | -72.9 ps, TNS -0.25 ns at global route; -16.8 ps at placement repair with ideal clocks | flow10 |
-| Setup of `ring_clk` paths, ring ports 4.5 ns outside | WNS >= 0 | +5,000.7 ps at global route (`ring_out_data[4]`) | flow10 |
-| Hold, 8 ps uncertainty | WNS >= 0 | +7.6 ps at global route, both corners loaded; not measured after routing | flow10 |
+| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | -46.2 ps, TNS -0.31 ns at global route (`u_reduce.u_shared_ac` vertical to sum); -2.6 ps at placement repair with ideal clocks | flow11 |
+| Setup of `ring_clk` paths, ring ports 4.5 ns outside | WNS >= 0 | +5,000.7 ps at global route of flow10 (`ring_out_data[4]`); not recorded in flow11 | flow10 |
+| Hold, 8 ps uncertainty | WNS >= 0 | +7.5 ps at global route, both corners loaded; not measured after routing | flow11 |
 | Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles | bench, workload |
 | Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs (`bench_max_ready_latency_cycles`) | bench |
-| Utilization of the base outline | 50% | 50.0% synthesized, 55.0% as placed | `make ci-place` on commit bb55879, `scripts/check_floorplan.tcl` |
-| SLVT share of cells | at most 35% | 10.2% after placement repair | flow10 |
-| Cells (size limit 1.5 x 100,000) | 150,000 | 139,927 after synthesis (the plan estimated 50,000); about 161,000 with the tree and 13,076 hold buffers | flow10 |
-| Signal routing | M1 to M7 | global route on M2 to M7, no overflow; detailed route stopped at SRAM pins (DRT-0255) | flow10 |
+| Utilization of the base outline | 50% | 50.0% synthesized, 54.9% as placed | flow11, `scripts/check_floorplan.tcl` |
+| SLVT share of cells | at most 35% | 9.8% of 141,214 cells as placed | flow11 |
+| Cells (size limit 1.5 x 100,000) | 150,000 | 141,225 after synthesis (the plan estimated 50,000), before the clock tree and 13,815 hold buffers | flow11 |
+| Signal routing | M1 to M7 | global route on M2 to M7, no overflow; first detailed-route iteration 50,802 violations, the run lost in the second | flow11 |
 | Static IR drop with 1.2 mW per SRAM | 3% per rail | not run; the bump feed is in `signoff/anoa_svc.bumps.toml` | |
-| Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` |
+| Coverage | 90% lines and branches | 100% of 1,339 lines, 99.6% of 502 branches | `signoff run --only coverage` on 0b64568 |
 | Second revision: strip, 55% utilization, 20% of cells moved | 55%, 20% | cut, legalization and `scripts/check_shrink.tcl` passed on the global-route database of flow11: 45 rows (12.15 um), 8.2% of cells moved; not yet run on a routed base (`runs/second_revision.rst`) | flow11 global route |
 
 ## Status
@@ -48,28 +48,30 @@ Closed:
 - Bit-exact reference model in `model/`, which writes the directed cases in `tests/cases/`.
 - Slot-table generator `scripts/slot_table.py`, which passes the built schedule at three and four bands and fails
   on the schedule that the design review rejected.
-- Full RTL in `rtl/`, one module per file, all eleven SRAMs, clock gates and synchronizers behind wrappers. Placed
-  setup meets the trial-netlist target of -47 ps (-16.8 ps in flow10).
+- Full RTL in `rtl/`, one module per file, all eleven SRAMs, clock gates and synchronizers behind wrappers.
 - Self-checking testbench `tb/anoa_svc_tb.sv`: 16 of 16 items pass; coverage, mutants (2 of 2 items) and the
   project's fault (late input readies, caught by the testbench) pass, and coverage runs in CI.
 - Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, of which
-  synthesis through global route have run on the full design.
-- Scan flush through all 16 chains on the placed netlist of flow6 (`make scan-flush`): every chain shows its
-  `scan_in` after exactly its traced length, 1,575 or 1,576 flops on `clk` and 145 on `ring_clk`
-  (`runs/gate_checks.rst`). It has not been run on the flow10 netlist.
+  synthesis through global route have run on the full design, and detailed route for one iteration.
+- Scan flush through all 16 chains (`make scan-flush`) and the four-state check (`make x-check`) pass on the
+  placement-repair netlist of flow11: every chain shows its `scan_in` after exactly its traced length, 1,649 flops
+  on each of 15 chains on `clk` and 145 on `ring_clk`, and all 8 control outputs are known at every sample after
+  reset (`runs/routed.rst`). Neither has run on a routed netlist.
+- Hand-off views (`make views`: abstract LEF, Liberty at SS, FF and TT one corner a session, SDC of both modes,
+  copies of netlist, GDS and SPEF, checked by `scripts/check_views.py`), tried on the global-route database of
+  flow10 only (`doc/integration.rst`).
 
 Open (the misses stand in `signoff/pending` too, under the keys named):
 
-- Detailed route of flow10 stopped in its first iteration: the router found no path from M4 pins on the east edge
-  of `u_line_a.u_sram_2` (DRT-0255, `runs/first_route.rst`). The rows stop 2 um short of the macro, so no cell
-  stands against the pins; the cause has not been found. The ECO, fill, GDS, the routed
+- Detailed route: the SRAM pins stood off the M4 track grid (DRT-0255 in flow10); the floorplan now puts every
+  SRAM on the grid, and flow11's first iteration routed the whole block, 50,802 violations left, 22,100 of them on
+  M2 (`runs/routed.rst`). The run was lost with its machine in the second iteration. The ECO, fill, GDS, the routed
   layout picture and the full `signoff run` (hold at FF, IR drop with the bump feed, DRC, LVS, extracted timing)
-  have therefore not run (`placed_hold`, `routed_wns`). The design review's DR9 and DR10 runs wait for them. The
-  power grid adds thin M7 straps between M6 and M8, and its via pitches from M6 to M9 have not been checked by DRC.
-- Setup at global route is -72.9 ps, worst in the shared reduce engine (`u_reduce.u_shared_bc`); the clock-gating
-  checks lose about 240 ps of skew at the split gates; hold repair needed 13,076 buffers, nearly all on shift paths
-  between branches of the tree (`runs/first_route.rst`). The clock slew at the typical corner (limit 60 ps) has not
-  been measured.
+  have therefore not run (`placed_hold`, `routed_wns`). The design review's DR9 and DR10 runs wait for them.
+- Setup at global route is -46.2 ps, worst in the vertical sums of the shared reduce engines; the clock-gating
+  checks lose about 247 ps of skew at the split gates of the shared expand engine; hold repair needed 13,675
+  buffers after the clock tree, nearly all on shift paths between branches of the tree (`runs/routed.rst`). The
+  clock slew at the typical corner (limit 60 ps) has not been measured.
 - A full setup repair after the clock tree with both corners loaded did not finish a pass in 45 minutes, so the
   clock-repair stage gives setup one bounded pass (`runs/clock_tree.rst`).
 - Mutants pass the check's threshold on commit 0b64568 (28 of 30 drawn over all modules, 18 of 20 in control logic)
@@ -80,13 +82,11 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   `output_active` set to 1 in reset and while idle, which no collapse start reads; and the reset value of the weight
   SRAM's pin enable, which replays one write of the abandoned stripe that the next stripe overwrites before
   reading it.
-- The four-state check (`make x-check`, on a gate netlist, since Icarus 13 cannot elaborate a variable index into
-  an array of two packed dimensions followed by a further select) fails on the placed netlist of flow6:
-  `m_axis_tuser` and `m_axis_tlast` are unknown from reset to the first output beat (the output register of
-  `u_stream_out` has no reset), and in `func` mode most `scan_out` bits show datapath registers without reset
-  (`icarus_x_check`, `runs/gate_checks.rst`). The other control outputs are known at every sample. Both findings
-  call for an RTL change before freeze.
-- Size: 139,927 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too and
+- The four-state check runs on a gate netlist, since Icarus 13 cannot elaborate a variable index into an array of
+  two packed dimensions followed by a further select; in it `m_axis_tdata[19:0]` is unknown while valid, which the
+  check judges as pessimism of the gate models (`icarus_x_check` stays pending until it passes on the routed
+  netlist).
+- Size: 141,225 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too and
   are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification explains
   in section "Size and band count".
 - The second revision (the north strip by ECO, `eco/`) has been run through the cut, the pin move, the grid trim
