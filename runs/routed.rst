@@ -87,3 +87,58 @@ file was added while it ran.
 
 The run ended in the second iteration when its machine was shut down, and the build folder was lost with it. Run
 flow12 repeats it on the same flow and RTL from a clean build folder.
+
+flow12
+------
+
+Run flow12 is ``make finish BUILD=build/flow12 THREADS=10`` on commit 269bc32 from a clean build folder. Its stages
+up to clock repair have the same inputs as flow11's and gave the same figures to the last digit (placement repair
+−2.63 ps, 738.7 s; clock tree 311.0 s; clock repair −45.3 ps, TNS −1.25 ns, hold −51.4 ps after 13,675 buffers,
+749.7 s). Global route keeps more of M2 and M3 free (adjustments 0.6 and 0.45 in place of 0.45 and 0.35), so that
+fewer wires crowd the pin access on M2 that held most of flow11's first detailed-route violations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18
+
+   * - Layer
+     - Demand flow11 (usage)
+     - Demand flow12 (usage)
+   * - M2
+     - 56.9%
+     - 274,246 (62.7%)
+   * - M3
+     - 43.2%
+     - 420,516 (47.2%)
+   * - M4
+     - 40.3%
+     - 504,245 (44.9%)
+   * - M5
+     - 16.0%
+     - 241,338 (20.4%)
+   * - M6
+     - 21.4%
+     - 217,543 (25.7%)
+   * - M7
+     - 1.1%
+     - 15,661 (1.8%)
+
+With the stronger adjustments the usable M2 capacity is 437,667 against 689,750 at 0.45, so M2 carries about 30%
+less wire than in flow11 (0.569 x 689,750 = 392,500), and M4 to M6 carry more; there is no overflow on any layer.
+
+The global-route stage took 4,228 s. Timing on the global routes started at −92.8 ps setup and −46.1 ps hold; its
+repair inserted 101 buffers for slew, 213 for setup and 4,043 for hold, and ended at −56.5 ps setup (TNS −0.29 ns)
+and +8.9 ps hold, with both corners loaded (design area 31,016 um2). The worst path is the same as in flow11::
+
+   Startpoint: u_reduce.u_shared_ac.vertical[3]$_DFF_P_
+   Endpoint: u_reduce.u_shared_ac.sum[16]$_DFF_P_
+     396.0 ^ u_reduce.u_shared_ac.vertical[3]$_DFF_P_/CLK (through u_reduce.u_gate_shared.u_icg_split_10)
+     498.2 ^ u_reduce.u_shared_ac.vertical[3]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     573.3 ^ hold18040/Y (BUFx2_ASAP7_75t_R)
+    1304.9 ^ u_reduce.u_shared_ac.sum[16]$_DFF_P_/D           (27 logic levels)
+    1292.7 ^ u_reduce.u_shared_ac.sum[16]$_DFF_P_/CLK (through u_reduce.u_gate_shared.u_icg_split_7, 349.7 ps late)
+                                -56.5   slack (VIOLATED)
+
+Two causes stand beside the logic depth: a hold buffer of 75 ps that the hold repair put at the launching register's
+output, shared with its short paths, and 46 ps of skew between two copies of the shared engine's clock gate, which
+the tree does not balance against each other. Neither is repaired by the flow yet.

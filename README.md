@@ -91,7 +91,8 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   in section "Size and band count".
 - The second revision (the north strip by ECO, `eco/`) has been run through the cut, the pin move, the grid trim
   and the legalization on global-route databases only (`runs/second_revision.rst`). Its routing, timing repair,
-  fill, GDS, views and `signoff run signoff/anoa_svc_shrink.toml` wait for the routed base. RTL freeze has not
+  fill, GDS and views wait for the routed base, and its `signoff` configuration (`[frozen]` against the base's
+  ECO database) has not been written. RTL freeze has not
   been declared.
 
 ## Building and testing
@@ -115,7 +116,7 @@ Its stages `eco/outline.tcl`, `eco/legalize.tcl`, `eco/route.tcl`, `eco/repair.t
 check-shrink` compares it with the base (pins, macros, clock root and branch buffers, cells moved, cells inside the
 new core, utilization), and `make check-shrink-bad` shows that check failing on a copy with one south pin moved.
 `make shrink-bump-sources` writes `signoff/anoa_svc_shrink.bumps.toml`, `make views shrink-views` the abstract and
-the timing views of both revisions, and `signoff run signoff/anoa_svc_shrink.toml` signs the second revision off.
+the timing views of both revisions. The second revision's `signoff` configuration has not been written yet.
 
 The project's own gate-level checks are not in `make ci` (each takes minutes at full size, and CI stops at global
 placement); `make signoff` runs them on the final netlist:
