@@ -83,7 +83,9 @@ the first full sign-off pass, because they need the routed layout.
      - medium
      - Every macro stands at least 15 um below the strip, and the source groups stand against the west and east
        edges. A placement blockage over the whole strip was not taken, because the base must use its full outline.
-     - The floorplan check in CI and the second revision's ``cells_moved`` figure (first full pass)
+     - The floorplan check in CI (the highest SRAM 28.82 um below the strip in run flow11) and the second
+       revision's ``cells_moved`` figure: 13,594 of 166,743 cells (8.2%) on the global-route database of flow11
+       (run record "Second revision by ECO"); not yet run on the routed base
    * - DR11
      - The plan compared 0.47 pixel a cycle with the whole clock, while a frame at 60 frames a second needs about
        0.64 of the clock.

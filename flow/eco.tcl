@@ -97,6 +97,27 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr changed
     }
 }
+# nets that the detailed route left with a violation are routed again from scratch too
+set drc_nets {}
+set drc_text ""
+if {[file exists $flow_build/reports/detail_route_drc.rpt]} {
+    set drc_file [open $flow_build/reports/detail_route_drc.rpt]
+    set drc_text [read $drc_file]
+    close $drc_file
+}
+foreach name [regexp -all -inline {net:[^ \t\n]+} $drc_text] {
+    set name [string range $name 4 end]
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "eco: net $name of the detailed-route violations not found"
+    }
+    lappend drc_nets $net
+}
+puts "eco: [llength [lsort -unique $drc_nets]] nets with detailed-route violations"
+lappend touched {*}$drc_nets
 puts "eco: $changed cells new, resized or moved; wires of [destroy_wires $touched] nets removed"
 global_route -end_incremental -congestion_report_file $flow_build/reports/congestion_eco.rpt
 set route_options [list -droute_end_iter 64 -verbose 1 -output_drc $flow_build/reports/eco_drc.rpt]
