@@ -142,3 +142,25 @@ and +8.9 ps hold, with both corners loaded (design area 31,016 um2). The worst p
 Two causes stand beside the logic depth: a hold buffer of 75 ps that the hold repair put at the launching register's
 output, shared with its short paths, and 46 ps of skew between two copies of the shared engine's clock gate, which
 the tree does not balance against each other. Neither is repaired by the flow yet.
+
+Detailed route of flow12
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route took 11,452 s on 10 threads (3 h 2 min, of which 3 h 1.7 min in the router), with a peak of
+47.2 GB, and the swap file again in place. Violations after each iteration: 45,679 (first, 35.9 min, against
+50,802 in flow11), 6,465, 5,077, 133, 5, 5, 4, and 4 from there to the 64th. The first iteration still had 13,230
+end-of-line keep-outs on M2. The four left are M4 spacing misses at the lowest pin of the four SRAMs ``u_sram_2`` and
+``u_sram_3`` of both line buffers::
+
+   violation type: Metal Spacing
+       srcs: inst:u_line_a.u_sram_2.u_ram net:u_line_a.u_sram_0.ram_data\[0\]
+       bbox = (18.0460, 57.3600) - (18.0700, 57.4080) on Layer M4
+
+The SRAM abstract covers its whole outline on M4 with an obstruction, pins included, and ``rd_out[0]`` stands 48 nm
+above the macro's lower edge; the cause has not been taken further. The ECO stage routes those four nets again from
+scratch. No antenna violation was found after the route (``check_antennas``: 0 nets, 0 pins), so no repair round ran.
+Wire length 966,174 um (M2 143,831, M3 257,898, M4 297,104, M5 132,979, M6 125,316, M7 9,043), 1,710,520 vias.
+
+Extracted at the start of the ECO stage (``extract_parasitics`` with the platform's rules, one SPEF read for both
+corners), the routed block reads −34.5 ps setup (TNS −0.22 ns) and +3.5 ps hold, against −56.5 ps and +8.9 ps on
+the global routes.
