@@ -84,7 +84,9 @@ proc route_eco {options} {
 # the last setup and hold misses are sized and buffered, and only the touched nets are routed again
 set before [cell_states]
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+# on the routed database the resizer cannot rebuild a net's tree from the global routes (RSZ-0074 in flow12), so
+# setup is repaired by sizing, Vt and pin swaps and buffer removal only
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin 5 -repair_tns 100
 detailed_placement
 set touched {}

@@ -96,3 +96,15 @@ max = 4
 name = "ready_late"
 patch = "tests/faults/ready_late.patch"
 fails = "bench"
+
+# the pixel's bits [23:20] are zero on the output and ignored on both inputs (interface, section "Ports")
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[20]", "m_axis_tdata[21]", "m_axis_tdata[22]", "m_axis_tdata[23]"]
+reason = "bits [23:20] of the blended pixel are zero by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_a_tdata[20]", "s_axis_a_tdata[21]", "s_axis_a_tdata[22]", "s_axis_a_tdata[23]",
+         "s_axis_b_tdata[20]", "s_axis_b_tdata[21]", "s_axis_b_tdata[22]", "s_axis_b_tdata[23]"]
+reason = "bits [23:20] of both source pixels are ignored by the interface"
