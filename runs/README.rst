@@ -121,6 +121,14 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0
      - 50,802 after the first detailed-route iteration
      - about 23,280 (31,013 with the SRAMs)
+   * - `flow12 <routed.rst>`_
+     - detailed route; ECO stopped, finish and sign-off without it (flow12n)
+     - −34.5 (extracted)
+     - −0.22
+     - +3.5 (both corners, extracted)
+     - 0
+     - 4 router violations; ``drc`` fails (see the record)
+     - about 23,290 (31,016 with the SRAMs, global route)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

@@ -164,3 +164,70 @@ Wire length 966,174 um (M2 143,831, M3 257,898, M4 297,104, M5 132,979, M6 125,3
 Extracted at the start of the ECO stage (``extract_parasitics`` with the platform's rules, one SPEF read for both
 corners), the routed block reads −34.5 ps setup (TNS −0.22 ns) and +3.5 ps hold, against −56.5 ps and +8.9 ps on
 the global routes.
+
+ECO stage
+~~~~~~~~~
+
+The ECO stage (``flow/eco.tcl``) did not complete on the routed database in four tries on this run:
+
+- with ``global_route -start_incremental`` around ``repair_timing``, the resizer stopped on RSZ-0074 (“Failed to
+  build tree from global routes for pin '_139284_/Y' and net '_087549_': found route to 1 pins, expected 4”), with
+  all moves and again with sizing, Vt and pin swaps only, and again after a full ``global_route`` in the session;
+- without it, ``repair_timing`` crashed (signal 11) in ``grt::GlobalRouter::addDirtyNet``, called from a pin swap
+  and, with pin swaps off, from ``dbInst::swapMaster`` of a resize.
+
+The fifth try runs a full global route first so that the router's callbacks have their data, estimates the nets
+that the resizer changes from placement, with the routed SPEF standing for all others, and sizes and swaps Vt only.
+
+Finish and sign-off without the ECO (flow12n)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+So that the routed block could be signed off while the ECO was tried, the detailed-route database was copied as the
+ECO database of a build folder of its own, flow12n, and ``make -o build/flow12n/9_eco.odb build/flow12n/final.gds
+BUILD=build/flow12n THREADS=4`` ran fill, extraction, the final netlist, DEF and GDS on it. The routed picture
+``routed.png`` is of that database. The project's own checks on it:
+
+- ``scripts/check_floorplan.tcl`` on ``final.odb``: all 14 checks pass (SLVT 11.1% of 166,764 cells; its
+  “as placed” utilization of 93.7% counts the fillers).
+- ``scripts/scan_flush.py build/flow12n/final.v --sim verilator``: 16 of 16 chains pass, 465 s.
+- ``scripts/x_check.py build/flow12n/final.v``: 8 of 8 control outputs known at every sample after reset, 355 s;
+  the 20 data bits of ``m_axis_tdata`` are unknown while valid (from ``u_stream_out.tdata``, registers without
+  reset), judged as pessimism of the gate models.
+
+``signoff run signoff/anoa_svc.toml -D build=build/flow12n --out build/signoff/flow12n`` (signoff 1.6d, on the
+configuration of commit 269bc32), as far as it had come when this record was written::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  design       14 of 14 items passed, 82 s
+   FAIL  structure    4 of 6 items passed, 85 s
+           fail constant_output: ... m_axis_tdata[20] to [23]
+           fail unread_input: ... s_axis_a_tdata[20] to [23], s_axis_b_tdata[20] to [23]
+   PASS  bench        16 of 16 items passed, 128 s
+   PASS  coverage     3 of 3 items passed, 205 s
+   PASS  equiv        6 of 6 items passed, 237 s
+   PASS  placement    4 of 4 items passed, 421 s
+   FAIL  lvs          6 of 7 items passed, 614 s
+           fail gds/wires: 13 wires, vias or pins of the database are missing from the GDS: on M2 at
+                152.754 40.347 um, on M2 at 163.596 46.665 um, ... and 8 more
+   PASS  gatesim      24 of 24 items passed, 868 s
+   FAIL  drc          2 of 8 items passed, 1011 s
+           fail rule/M2.S.6: 386 ...; stock blocks have none
+           fail rule/M3.S.6: 2567 ...; stock blocks have none
+           fail rule/M4.S.2: 4 ...; stock blocks have none
+           fail rule/V1.M2.EN.2: 41034 of 'enclosure of V1 by M2 on one side : 5nm'; stock blocks have none
+           fail rule/V1.S.3: 10 ...; stock blocks have none
+           note: the deck ran on 96 of the die's 476 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1055 s
+   FAIL  rtl          5 of 6 items passed, 1254 s
+           fail registers: 1769 of 25692 registers' next states differ from the RTL
+   PASS  power        4 of 4 items passed, 1855 s
+
+The ``structure`` misses are the pixel bits [23:20], which the interface (section “Ports”) makes zero on the output
+and ignored on the inputs; they are allowed in the configuration since. The four M4 spacing misses of the DRC are
+the router's. The enclosure and corner-spacing misses are many, and stock blocks have none, so they come from this
+flow; their cause has not been found. ``points.txt`` of the ``rtl`` check lists 1,651 unmatched registers (most in
+the read ports of the line buffers and the sequencer), 118 whose next state differs (among them
+``u_band.u_ports.writes[0].u_port.pending_address`` and ``u_band.u_sram_0.pin_write_data[52]`` and up) and 48
+undecided; equivalence of the final netlist with the synthesized one and the gate-level simulation pass, so the
+difference lies between the RTL and synthesis, and it has not been explained.

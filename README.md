@@ -7,37 +7,38 @@ result into the 96 output columns of each stripe, at one pixel a clock on each s
 in ASAP7, top module `anoa_svc`, with the core clock `clk` at 943 ps (1.06 GHz), the register-ring clock
 `ring_clk` at 10 ns, and eleven `fakeram_256x64` SRAMs.
 
-![Placed block](runs/placed.png)
+![Routed block](runs/routed.png)
 
-The picture is the block of run flow10 after clock tree and global route (`runs/first_route.rst`): four SRAMs of
-source A on the west edge, four of source B on the east edge, the weight SRAM and the two band SRAMs north of the
-centre, all stream pins on the south edge.
+The picture is the routed block of run flow12 after detailed route and fill, without the ECO (`runs/routed.rst`):
+four SRAMs of source A on the west edge, four of source B on the east edge, the weight SRAM and the two band SRAMs
+north of the centre, all stream pins on the south edge; signal and clock wires are shown, the supply grid is not.
 
-The block is **not signed off**. It has been taken through synthesis, floorplan, scan stitching, placement, clock
-tree and global route at full size, and detailed routing has run one full iteration on it. The ECO, fill, GDS and
-the full `signoff run` have not been done yet, and RTL freeze has not been declared.
+The block is **not signed off**. It has been taken through synthesis, scan stitching, placement, clock tree, global
+and detailed route, fill and GDS at full size (run flow12), and the first full `signoff run` has run on that GDS.
+The ECO stage does not complete on the routed database yet, `make signoff` has not run from a clean checkout, and
+RTL freeze has not been declared.
 
 ## Targets and results
 
-Layout figures come from run flow11 (`make finish BUILD=build/flow11 THREADS=10` on commit 0b64568, whose RTL is
-the RTL of this landing), recorded in `runs/routed.rst`; its detailed route was lost with its machine in the second
-iteration. Testbench figures come from `signoff run --only lock,design,bench,coverage,mutants,faults` on commit
-0b64568. No routed or extracted timing exists yet, and the SRAMs have only a typical Liberty view, so every slack
-here is an estimate.
+Layout figures come from run flow12 (`make finish BUILD=build/flow12 THREADS=10` on commit 269bc32, whose RTL is
+the RTL of this landing), recorded in `runs/routed.rst`. Its ECO stage stopped (see Open), so the finish stage ran on
+the detailed-route database itself (build folder flow12n), and `signoff run signoff/anoa_svc.toml -D
+build=build/flow12n` ran on that. Testbench figures come from `signoff run --only lock,design,bench,coverage,mutants,faults`
+on commit 0b64568 and again from the flow12n run.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | -46.2 ps, TNS -0.31 ns at global route (`u_reduce.u_shared_ac` vertical to sum); -2.6 ps at placement repair with ideal clocks | flow11 |
-| Setup of `ring_clk` paths, ring ports 4.5 ns outside | WNS >= 0 | +5,000.7 ps at global route of flow10 (`ring_out_data[4]`); not recorded in flow11 | flow10 |
-| Hold, 8 ps uncertainty | WNS >= 0 | +7.5 ps at global route, both corners loaded; not measured after routing | flow11 |
+| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | -34.5 ps, TNS -0.22 ns, 22 endpoints, extracted after detailed route (flow's own timing, `u_reduce.u_shared_ac` vertical to sum); -56.5 ps at global route | flow12 |
+| Setup of `ring_clk` paths, ring ports 4.5 ns outside | WNS >= 0 | +5,179.7 ps at global route (`ring_out_data[3]`) | flow12 |
+| Hold, 8 ps uncertainty | WNS >= 0 | +3.5 ps extracted after detailed route, both corners loaded (flow's own timing) | flow12 |
 | Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles | bench, workload |
 | Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs (`bench_max_ready_latency_cycles`) | bench |
-| Utilization of the base outline | 50% | 50.0% synthesized, 54.9% as placed | flow11, `scripts/check_floorplan.tcl` |
-| SLVT share of cells | at most 35% | 9.8% of 141,214 cells as placed | flow11 |
-| Cells (size limit 1.5 x 100,000) | 150,000 | 141,225 after synthesis (the plan estimated 50,000), before the clock tree and 13,815 hold buffers | flow11 |
-| Signal routing | M1 to M7 | global route on M2 to M7, no overflow; first detailed-route iteration 50,802 violations, the run lost in the second | flow11 |
-| Static IR drop with 1.2 mW per SRAM | 3% per rail | not run; the bump feed is in `signoff/anoa_svc.bumps.toml` | |
-| Coverage | 90% lines and branches | 100% of 1,339 lines, 99.6% of 502 branches | `signoff run --only coverage` on 0b64568 |
+| Utilization of the base outline | 50% | 50.0% synthesized, 54.9% as placed | flow12, `scripts/check_floorplan.tcl` |
+| SLVT share of cells | at most 35% | 11.1% of 166,764 cells in the final database | flow12n, `scripts/check_floorplan.tcl` |
+| Cells (size limit 1.5 x 100,000) | 150,000 | 141,225 after synthesis (`size` passes); 166,764 in the final database with the tree, 13,675 + 4,043 hold buffers | flow12 |
+| Signal routing | M1 to M7 | detailed route on M2 to M7, 4 router violations left (M4 spacing at SRAM pins); `drc` fails (see Open) | flow12, flow12n |
+| Static IR drop with 1.2 mW per SRAM | 3% per rail | see `runs/routed.rst` (the `ir` check of the flow12n run) | flow12n |
+| Coverage | 90% lines and branches | 100% of 1,339 lines, 99.6% of 502 branches | `signoff run --only coverage` on 0b64568; passes in flow12n |
 | Second revision: strip, 55% utilization, 20% of cells moved | 55%, 20% | cut, legalization and `scripts/check_shrink.tcl` passed on the global-route database of flow11: 45 rows (12.15 um), 8.2% of cells moved; not yet run on a routed base (`runs/second_revision.rst`) | flow11 global route |
 
 ## Status
@@ -53,25 +54,41 @@ Closed:
   project's fault (late input readies, caught by the testbench) pass, and coverage runs in CI.
 - Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, of which
   synthesis through global route have run on the full design, and detailed route for one iteration.
-- Scan flush through all 16 chains (`make scan-flush`) and the four-state check (`make x-check`) pass on the
-  placement-repair netlist of flow11: every chain shows its `scan_in` after exactly its traced length, 1,649 flops
-  on each of 15 chains on `clk` and 145 on `ring_clk`, and all 8 control outputs are known at every sample after
-  reset (`runs/routed.rst`). Neither has run on a routed netlist.
+- Scan flush through all 16 chains and the four-state check pass on the routed netlist of flow12n
+  (`scripts/scan_flush.py` and `scripts/x_check.py` on `build/flow12n/final.v`): every chain shows its `scan_in`
+  after exactly its traced length, 1,649 flops on each of 15 chains on `clk` and 145 on `ring_clk`, and all 8
+  control outputs are known at every sample after reset (`runs/routed.rst`). The floorplan, scan, SLVT and pin
+  checks of `scripts/check_floorplan.tcl` pass on its final database.
+- Routing: detailed route of the full block in 3 h 2 min on 10 threads, 45,679 violations after the first
+  iteration and 4 after the last, no antenna violation; fill, extraction, DEF, netlist and GDS by KLayout
+  (`runs/routed.rst`).
 - Hand-off views (`make views`: abstract LEF, Liberty at SS, FF and TT one corner a session, SDC of both modes,
   copies of netlist, GDS and SPEF, checked by `scripts/check_views.py`), tried on the global-route database of
   flow10 only (`doc/integration.rst`).
 
 Open (the misses stand in `signoff/pending` too, under the keys named):
 
-- Detailed route: the SRAM pins stood off the M4 track grid (DRT-0255 in flow10); the floorplan now puts every
-  SRAM on the grid, and flow11's first iteration routed the whole block, 50,802 violations left, 22,100 of them on
-  M2 (`runs/routed.rst`). The run was lost with its machine in the second iteration. The ECO, fill, GDS, the routed
-  layout picture and the full `signoff run` (hold at FF, IR drop with the bump feed, DRC, LVS, extracted timing)
-  have therefore not run (`placed_hold`, `routed_wns`). The design review's DR9 and DR10 runs wait for them.
-- Setup at global route is -46.2 ps, worst in the vertical sums of the shared reduce engines; the clock-gating
-  checks lose about 247 ps of skew at the split gates of the shared expand engine; hold repair needed 13,675
-  buffers after the clock tree, nearly all on shift paths between branches of the tree (`runs/routed.rst`). The
-  clock slew at the typical corner (limit 60 ps) has not been measured.
+- The first full `signoff run` (flow12n, without the ECO) fails; every miss stands in `signoff/pending`. Passed:
+  lock, size, design, bench, coverage, equiv, placement, gatesim, mutants and power. Failed: `drc` (on 96 of the
+  die's 476 windows: 41,034 M2 enclosures of V1 on one side, 2,567 M3 and 386 M2 corner spacings, 10 V1 corner
+  spacings and 4 M4 spacings, rules that stock blocks do not break, so the cause lies in this flow and has not been
+  found), `lvs` and `drc` on 13 wires or vias of the database missing from the GDS, `rtl` (1,769 of 25,692
+  registers not shown equal to the RTL: 1,651 unmatched, 118 with a different next state, among them
+  `u_band.u_ports.writes[0].u_port.pending_address` and `u_band.u_sram_0.pin_write_data[52]` and up, 48
+  undecided; the equivalence of final and synthesized netlists passes, as does gate-level simulation, so the
+  difference lies between the RTL and synthesis and has not been explained), and `structure` on the pixel bits
+  [23:20], which the interface makes zero or ignored and which are now allowed in the configuration. The run's
+  remaining checks are recorded in `runs/routed.rst`.
+- The ECO stage (`flow/eco.tcl`) does not yet complete on the routed database: with an incremental global route
+  the resizer stopped on RSZ-0074 (no global-route tree for a net), and without one it crashed in the global
+  router's dirty-net callback (signal 11), for sizing too. So `make finish` and `make signoff` stop at the ECO,
+  and the setup miss of -34.5 ps and the four router violations are not repaired (`routed_wns`).
+- Setup after detailed route is -34.5 ps, worst in the vertical sums of the shared reduce engines, where a hold
+  buffer of 75 ps sits at the launching register and 46 ps of skew lies between two copies of the engine's clock
+  gate; the clock-gating checks lose about 247 ps of skew at the split gates of the shared expand engine; hold
+  repair needed 13,675 buffers after the clock tree, nearly all on shift paths between branches of the tree, and
+  4,043 at global route (`runs/routed.rst`). The clock slew at the typical corner (limit 60 ps) has not been
+  measured by the project.
 - A full setup repair after the clock tree with both corners loaded did not finish a pass in 45 minutes, so the
   clock-repair stage gives setup one bounded pass (`runs/clock_tree.rst`).
 - Mutants pass the check's threshold on commit 0b64568 (28 of 30 drawn over all modules, 18 of 20 in control logic)
@@ -83,9 +100,8 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   SRAM's pin enable, which replays one write of the abandoned stripe that the next stripe overwrites before
   reading it.
 - The four-state check runs on a gate netlist, since Icarus 13 cannot elaborate a variable index into an array of
-  two packed dimensions followed by a further select; in it `m_axis_tdata[19:0]` is unknown while valid, which the
-  check judges as pessimism of the gate models (`icarus_x_check` stays pending until it passes on the routed
-  netlist).
+  two packed dimensions followed by a further select; in it `m_axis_tdata[19:0]` is unknown while valid (the
+  output data register of `u_stream_out` has no reset), which the check judges as pessimism of the gate models.
 - Size: 141,225 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too and
   are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification explains
   in section "Size and band count".
