@@ -10,6 +10,15 @@ file mkdir $flow_build/reports
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_build/8_detail_route.spef
+# the resizer estimates the nets that it changes from placement, since a database read from disk holds no global
+# routes to estimate them from (RSZ-0074 in flow12); the SPEF read after the estimate stands for every other net
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-M7 0.15
+# the global router's callbacks follow every cell change, and crash (signal 11 in GlobalRouter::addDirtyNet, flow12)
+# unless the router has routed in this session
+global_route -congestion_iterations 50
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_build/8_detail_route.spef
 }
@@ -83,11 +92,11 @@ proc route_eco {options} {
 
 # the last setup and hold misses are sized and buffered, and only the touched nets are routed again
 set before [cell_states]
-global_route -start_incremental
-# on the routed database the resizer cannot rebuild a net's tree from the global routes (RSZ-0074 in flow12), so
-# setup is repaired by sizing, Vt and pin swaps and buffer removal only
-repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin 5 -repair_tns 100
+# on the routed database every move that reconnects a pin (pin swap, buffering, cloning, and the buffers of hold
+# repair) crashed in the global router's dirty-net callback in flow12 (signal 11 in GlobalRouter::addDirtyNet),
+# so the ECO sizes and swaps Vt only, and hold is left to the global-route stage's repair
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal
 detailed_placement
 set touched {}
 set changed 0
@@ -121,7 +130,8 @@ foreach name [regexp -all -inline {net:[^ \t\n]+} $drc_text] {
 puts "eco: [llength [lsort -unique $drc_nets]] nets with detailed-route violations"
 lappend touched {*}$drc_nets
 puts "eco: $changed cells new, resized or moved; wires of [destroy_wires $touched] nets removed"
-global_route -end_incremental -congestion_report_file $flow_build/reports/congestion_eco.rpt
+# guides for the nets whose wires were removed
+global_route -congestion_iterations 50 -congestion_report_file $flow_build/reports/congestion_eco.rpt
 set route_options [list -droute_end_iter 64 -verbose 1 -output_drc $flow_build/reports/eco_drc.rpt]
 route_eco $route_options
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
