@@ -3,8 +3,8 @@ anoa-svc design review
 
 The plan was reviewed before design work by working concrete cases through it. Findings DR1 to DR11 come from the
 first review of the plan, and R1 to R6 from a second set of cases worked through the revised plan. Every finding
-below was fixed in the plan, and the table gives the test or run that covers it. DR9 and DR10 are covered only at
-the first full sign-off pass, because they need the routed layout.
+below was fixed in the plan, and the table gives the test or run that covers it. DR9 and DR10 need the routed
+layout: DR9 has run on it, DR10 so far only on a globally routed database.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,9 @@ the first full sign-off pass, because they need the routed layout.
      - medium
      - The grid is sized for the figure that ``signoff`` computes, each bump feeds as a 16 um footprint, and the M8
        and M9 straps are denser over the source groups.
-     - The ``ir`` check of the first full sign-off run, with the feed in ``power.sources`` (first full pass)
+     - The ``ir`` check with the feed in ``power.sources`` on the routed block of run flow12 (without its ECO):
+       1.08% on VDD (7.53 mV) and 1.15% on VSS (8.06 mV), against 3% (run record "Routed block"). The first full
+       run stopped on a stale feed whose points missed the M9 straps; the feed was generated again
    * - DR10
      - A row of macros right below the strip over 117 of the 200 um leaves about 2,600 of the strip's 4,500 cells
        without rows beneath them. The second revision would either fill the open columns to 100% or move far more
