@@ -14,6 +14,14 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# the database, DEF and netlists are written before the extraction, which drops the router's patch wires (the
+# sign-off's routing check on flow12n, whose final database had lost them, found thousands of corner-spacing and
+# enclosure misses that the router had not left)
+write_db $flow_build/final.odb
+write_def $flow_build/final.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $flow_build/final.v
+write_verilog -include_pwr_gnd -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $flow_build/final_pg.v
+
 # final parasitics and timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -30,7 +38,3 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_design_area
 
-write_db $flow_build/final.odb
-write_def $flow_build/final.def
-write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $flow_build/final.v
-write_verilog -include_pwr_gnd -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $flow_build/final_pg.v

@@ -176,8 +176,16 @@ The ECO stage (``flow/eco.tcl``) did not complete on the routed database in four
 - without it, ``repair_timing`` crashed (signal 11) in ``grt::GlobalRouter::addDirtyNet``, called from a pin swap
   and, with pin swaps off, from ``dbInst::swapMaster`` of a resize.
 
-The fifth try runs a full global route first so that the router's callbacks have their data, estimates the nets
-that the resizer changes from placement, with the routed SPEF standing for all others, and sizes and swaps Vt only.
+The fifth try ran a full global route first so that the router's callbacks have their data, estimated the nets
+that the resizer changes from placement, with the routed SPEF standing for all others, and sized and swapped Vt
+only. It passed the repair: 104 cells resized (94 Vt swaps, 10 up), setup from −34.5 ps to −20.8 ps (TNS −0.22 to
+−0.03 ns, 22 to 2 endpoints) in the flow's timing. It then removed the wires of 14 nets (those of the changed cells
+that had wires, and the four nets of the router's violations) and started the detailed route, which went over the
+whole block again (20% of its first iteration in 8.5 minutes, no violation, 40 GB). With the sign-off run of
+flow12n beside it the machine ran out of memory and the kernel stopped the router (signal 9, 1,486 s into the
+stage). Only 14 of the nets on the 110 changed cells had wires left after the session's global route, which
+points at the global route having removed the others' wires; that has not been checked, and it would explain the
+full second route. The ECO stage has therefore not completed.
 
 Finish and sign-off without the ECO (flow12n)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,7 +203,7 @@ BUILD=build/flow12n THREADS=4`` ran fill, extraction, the final netlist, DEF and
   reset), judged as pessimism of the gate models.
 
 ``signoff run signoff/anoa_svc.toml -D build=build/flow12n --out build/signoff/flow12n`` (signoff 1.6d, on the
-configuration of commit 269bc32), as far as it had come when this record was written::
+configuration of commit 269bc32)::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  size         2 of 2 items passed, 43 s
@@ -222,6 +230,38 @@ configuration of commit 269bc32), as far as it had come when this record was wri
    FAIL  rtl          5 of 6 items passed, 1254 s
            fail registers: 1769 of 25692 registers' next states differ from the RTL
    PASS  power        4 of 4 items passed, 1855 s
+   PASS  grid         7 of 7 items passed, 2305 s
+   ERROR ir           0 of 2 items passed, 2305 s
+           error drop/VDD: power.sources: ['M9', 241.034, 15.795] lies on no wire of VDD
+           error drop/VSS: power.sources: ['M9', 220.034, 35.795] lies on no wire of VSS
+   PASS  macros       7 of 7 items passed, 2447 s
+   PASS  crossings    5 of 5 items passed, 2450 s
+   FAIL  electrical   11 of 13 items passed, 3144 s
+           fail slew/func/SS: 567 pins over; worst _230994_/B 0.3928 ns (at most 0.32)
+           fail slew/shift/SS: 567 pins over; worst _230994_/B 0.3928 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 3150 s
+   FAIL  slack        35 of 36 items passed, 3155 s
+           fail setup/func/SS: -0.03451 ns (at least 0), u_reduce.u_shared_ac.history[44]$_DFF_P_/QN to
+                u_reduce.u_shared_ac.sum[16]$_DFF_P_/D; 22 of 50916 endpoints miss, by 0.219 ns in all
+   PASS  corners      11 of 11 items passed, 3155 s
+   PASS  exceptions   3 of 3 items passed, 4228 s
+   FAIL  clocks       14 of 16 items passed, 4228 s
+           fail slew/func/TT: 61.567 ps (at most 60), u_reduce.u_level0_weight.tap_q[28]$_DFF_P_/CLK; 7 of 24880
+                pins over
+           fail slew/shift/TT: the same
+   PASS  sdc          21 of 21 items passed, 4229 s
+   PASS  constrained  19 of 19 items passed, 4229 s
+
+Hold passes at every corner in both modes; the worst is +0.3 ps at FF, from ``s_axis_b_tdata[12]`` to
+``u_stream_b.beat[12]`` (``timing/func/FF/hold.rpt`` of the run). The setup miss equals the flow's own extracted
+figure (−34.5 ps, 22 endpoints).
+
+The ``ir`` error came from the bump feed committed before the SRAMs were put on the M4 grid: the M8 and M9 straps
+moved with them, and the feed's points no longer lay on them. ``make bump-sources BUILD=build/flow12`` wrote it
+again from the floorplan, and ``signoff run ... --only ir --out build/signoff/flow12n_ir`` on the same database
+passed: 1.0756% (7.53 mV) on VDD at ``u_line_a.u_sram_3.pin_write_data[58]`` and 1.1514% (8.06 mV) on VSS at
+``clkbuf_2_2__f_u_line_b.port_clk_split_9``, against 3%, 956 s. ``--only structure`` with the allowed pixel bits
+passed as well.
 
 The ``structure`` misses are the pixel bits [23:20], which the interface (section “Ports”) makes zero on the output
 and ignored on the inputs; they are allowed in the configuration since. The four M4 spacing misses of the DRC are
@@ -231,3 +271,10 @@ the read ports of the line buffers and the sequencer), 118 whose next state diff
 ``u_band.u_ports.writes[0].u_port.pending_address`` and ``u_band.u_sram_0.pin_write_data[52]`` and up) and 48
 undecided; equivalence of the final netlist with the synthesized one and the gate-level simulation pass, so the
 difference lies between the RTL and synthesis, and it has not been explained.
+
+The ``routing`` check of the same run (5,123 s) failed 17 of its 21 items: corner spacing on M2 to M7 (1,332 on M2,
+10,688 on M3, 4,738 on M4, 230 on M5, 15 on M6, 1 on M7), end-of-line keep-out and spacing on M3 and M4 (39), and
+metal spacing on M3 and M4 (11), with the note “no wire has a patch: extract_parasitics drops them, so write the
+database and the DEF before it”. ``flow/finish.tcl`` extracted before it wrote the final database and DEF, so the
+router's patch wires were lost in them, which also accounts for the enclosure misses of ``drc``. The finish stage
+now writes database, DEF and netlists before the extraction.
