@@ -69,20 +69,24 @@ Closed:
 Open (the misses stand in `signoff/pending` too, under the keys named):
 
 - The first full `signoff run` (flow12n, without the ECO) fails; every miss stands in `signoff/pending`. Passed:
-  lock, size, design, bench, coverage, equiv, placement, gatesim, mutants and power. Failed: `drc` (on 96 of the
-  die's 476 windows: 41,034 M2 enclosures of V1 on one side, 2,567 M3 and 386 M2 corner spacings, 10 V1 corner
-  spacings and 4 M4 spacings, rules that stock blocks do not break, so the cause lies in this flow and has not been
-  found), `lvs` and `drc` on 13 wires or vias of the database missing from the GDS, `rtl` (1,769 of 25,692
+  lock, size, design, bench, coverage, equiv, placement, gatesim, mutants, power, grid, macros, crossings,
+  parasitics, corners, exceptions, sdc, constrained and goals. Hold passes at every corner (worst +0.3 ps at FF).
+  `ir` stopped on a stale bump feed; generated again, it passes alone on the same database: 1.08% on VDD and
+  1.15% on VSS against 3%. `structure` failed on the pixel bits [23:20], which the interface makes zero or
+  ignored; allowed in the configuration, it passes alone. Failed: `slack` (setup -34.5 ps at SS, 22 endpoints),
+  `electrical` (567 pins over the 0.32 ns slew limit at SS), `clocks` (clock slew 61.6 ps at TT against 60 ps
+  at 7 pins), `routing` and `drc` (thousands of corner-spacing and V1 enclosure misses: the finish stage
+  extracted before writing the final database and DEF, which drops the router's patch wires; the stage now
+  writes first), `lvs` (13 wires or vias of the database missing from the GDS), and `rtl` (1,769 of 25,692
   registers not shown equal to the RTL: 1,651 unmatched, 118 with a different next state, among them
   `u_band.u_ports.writes[0].u_port.pending_address` and `u_band.u_sram_0.pin_write_data[52]` and up, 48
   undecided; the equivalence of final and synthesized netlists passes, as does gate-level simulation, so the
-  difference lies between the RTL and synthesis and has not been explained), and `structure` on the pixel bits
-  [23:20], which the interface makes zero or ignored and which are now allowed in the configuration. The run's
-  remaining checks are recorded in `runs/routed.rst`.
-- The ECO stage (`flow/eco.tcl`) does not yet complete on the routed database: with an incremental global route
-  the resizer stopped on RSZ-0074 (no global-route tree for a net), and without one it crashed in the global
-  router's dirty-net callback (signal 11), for sizing too. So `make finish` and `make signoff` stop at the ECO,
-  and the setup miss of -34.5 ps and the four router violations are not repaired (`routed_wns`).
+  difference lies between the RTL and synthesis and has not been explained). Details in `runs/routed.rst`.
+- The ECO stage (`flow/eco.tcl`) has not completed on the routed database: with an incremental global route the
+  resizer stopped on RSZ-0074, and without a global route in the session it crashed in the global router's
+  dirty-net callback (signal 11). With a full global route first and sizing and Vt swaps only, it repaired setup
+  from -34.5 to -20.8 ps in the flow's timing, but its detailed route went over the whole block again and ran out
+  of memory beside a sign-off run. So `make finish` and `make signoff` have not passed the ECO stage.
 - Setup after detailed route is -34.5 ps, worst in the vertical sums of the shared reduce engines, where a hold
   buffer of 75 ps sits at the launching register and 46 ps of skew lies between two copies of the engine's clock
   gate; the clock-gating checks lose about 247 ps of skew at the split gates of the shared expand engine; hold
