@@ -28,16 +28,16 @@ on commit 0b64568 and again from the flow12n run.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | -34.5 ps, TNS -0.22 ns, 22 endpoints, extracted after detailed route (flow's own timing, `u_reduce.u_shared_ac` vertical to sum); -56.5 ps at global route | flow12 |
+| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | -34.5 ps, TNS -0.22 ns, 22 of 50,916 endpoints (`signoff` `slack`, and the flow's own extracted timing alike; `u_reduce.u_shared_ac` to sum); -56.5 ps at global route | flow12n |
 | Setup of `ring_clk` paths, ring ports 4.5 ns outside | WNS >= 0 | +5,179.7 ps at global route (`ring_out_data[3]`) | flow12 |
-| Hold, 8 ps uncertainty | WNS >= 0 | +3.5 ps extracted after detailed route, both corners loaded (flow's own timing) | flow12 |
+| Hold, 8 ps uncertainty | WNS >= 0 | +0.3 ps at FF, met at every corner in both modes (`signoff` `slack`); +3.5 ps in the flow's timing | flow12n |
 | Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles | bench, workload |
 | Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs (`bench_max_ready_latency_cycles`) | bench |
 | Utilization of the base outline | 50% | 50.0% synthesized, 54.9% as placed | flow12, `scripts/check_floorplan.tcl` |
 | SLVT share of cells | at most 35% | 11.1% of 166,764 cells in the final database | flow12n, `scripts/check_floorplan.tcl` |
 | Cells (size limit 1.5 x 100,000) | 150,000 | 141,225 after synthesis (`size` passes); 166,764 in the final database with the tree, 13,675 + 4,043 hold buffers | flow12 |
 | Signal routing | M1 to M7 | detailed route on M2 to M7, 4 router violations left (M4 spacing at SRAM pins); `drc` fails (see Open) | flow12, flow12n |
-| Static IR drop with 1.2 mW per SRAM | 3% per rail | see `runs/routed.rst` (the `ir` check of the flow12n run) | flow12n |
+| Static IR drop with 1.2 mW per SRAM | 3% per rail | 1.08% on VDD, 1.15% on VSS with the bump feed (`signoff run --only ir`) | flow12n |
 | Coverage | 90% lines and branches | 100% of 1,339 lines, 99.6% of 502 branches | `signoff run --only coverage` on 0b64568; passes in flow12n |
 | Second revision: strip, 55% utilization, 20% of cells moved | 55%, 20% | cut, legalization and `scripts/check_shrink.tcl` passed on the global-route database of flow11: 45 rows (12.15 um), 8.2% of cells moved; not yet run on a routed base (`runs/second_revision.rst`) | flow11 global route |
 
