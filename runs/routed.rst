@@ -278,3 +278,14 @@ metal spacing on M3 and M4 (11), with the note “no wire has a patch: extract_p
 database and the DEF before it”. ``flow/finish.tcl`` extracted before it wrote the final database and DEF, so the
 router's patch wires were lost in them, which also accounts for the enclosure misses of ``drc``. The finish stage
 now writes database, DEF and netlists before the extraction.
+
+Finish with the patches kept (flow12p)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same detailed-route database went through the corrected finish stage in build folder flow12p (``make -o
+build/flow12p/9_eco.odb build/flow12p/final.gds BUILD=build/flow12p THREADS=4``), and ``signoff run
+signoff/anoa_svc.toml -D build=build/flow12p --only drc,lvs,routing --out build/signoff/flow12p`` ran on it. ``lvs``
+passes all 7 of its items (the GDS now holds every wire and via of the database) and ``drc`` all 3 on the 96 windows
+that the deck drew, including the four M4 spacings that the router had left at the SRAM pins; 76,394 markers lie in
+17 rules that stock blocks break too, which the check does not judge. Their only failing item was the stale pending
+row of each, which were removed.

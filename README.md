@@ -36,7 +36,7 @@ on commit 0b64568 and again from the flow12n run.
 | Utilization of the base outline | 50% | 50.0% synthesized, 54.9% as placed | flow12, `scripts/check_floorplan.tcl` |
 | SLVT share of cells | at most 35% | 11.1% of 166,764 cells in the final database | flow12n, `scripts/check_floorplan.tcl` |
 | Cells (size limit 1.5 x 100,000) | 150,000 | 141,225 after synthesis (`size` passes); 166,764 in the final database with the tree, 13,675 + 4,043 hold buffers | flow12 |
-| Signal routing | M1 to M7 | detailed route on M2 to M7, 4 router violations left (M4 spacing at SRAM pins); `drc` fails (see Open) | flow12, flow12n |
+| Signal routing | M1 to M7 | detailed route on M2 to M7, 4 router violations left (M4 spacing at SRAM pins); `drc` and `lvs` pass with the corrected finish stage | flow12, flow12p |
 | Static IR drop with 1.2 mW per SRAM | 3% per rail | 1.08% on VDD, 1.15% on VSS with the bump feed (`signoff run --only ir`) | flow12n |
 | Coverage | 90% lines and branches | 100% of 1,339 lines, 99.6% of 502 branches | `signoff run --only coverage` on 0b64568; passes in flow12n |
 | Second revision: strip, 55% utilization, 20% of cells moved | 55%, 20% | cut, legalization and `scripts/check_shrink.tcl` passed on the global-route database of flow11: 45 rows (12.15 um), 8.2% of cells moved; not yet run on a routed base (`runs/second_revision.rst`) | flow11 global route |
@@ -75,9 +75,10 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   1.15% on VSS against 3%. `structure` failed on the pixel bits [23:20], which the interface makes zero or
   ignored; allowed in the configuration, it passes alone. Failed: `slack` (setup -34.5 ps at SS, 22 endpoints),
   `electrical` (567 pins over the 0.32 ns slew limit at SS), `clocks` (clock slew 61.6 ps at TT against 60 ps
-  at 7 pins), `routing` and `drc` (thousands of corner-spacing and V1 enclosure misses: the finish stage
-  extracted before writing the final database and DEF, which drops the router's patch wires; the stage now
-  writes first), `lvs` (13 wires or vias of the database missing from the GDS), and `rtl` (1,769 of 25,692
+  at 7 pins), `routing`, `drc` and `lvs` (thousands of corner-spacing and V1 enclosure misses and 13 wires
+  missing from the GDS: the finish stage extracted before writing the final database and DEF, which drops the
+  router's patch wires; with the stage writing first, `drc` and `lvs` pass on the same routed database, flow12p),
+  and `rtl` (1,769 of 25,692
   registers not shown equal to the RTL: 1,651 unmatched, 118 with a different next state, among them
   `u_band.u_ports.writes[0].u_port.pending_address` and `u_band.u_sram_0.pin_write_data[52]` and up, 48
   undecided; the equivalence of final and synthesized netlists passes, as does gate-level simulation, so the
