@@ -127,7 +127,7 @@ parasitics are estimated from placement, so these figures are estimates.
      - −0.22
      - +3.5 (both corners, extracted)
      - 0
-     - 4 router violations; ``drc`` fails (see the record)
+     - 4 router violations; ``drc`` and ``lvs`` pass once the finish stage keeps the patch wires (flow12p)
      - about 23,290 (31,016 with the SRAMs, global route)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database

@@ -251,6 +251,15 @@ configuration of commit 269bc32)::
            fail slew/shift/TT: the same
    PASS  sdc          21 of 21 items passed, 4229 s
    PASS  constrained  19 of 19 items passed, 4229 s
+   FAIL  routing      4 of 21 items passed, 5123 s   (see below)
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       runs/signoff.csv has no row for anoa_svc: run once with --record, and commit it
+   figures: ... synth_cells=1.4121e+05 die_area_um2=45708 core_area_um2=44529 cell_area_um2=23126
+            wire_length_um=9.6617e+05 power_mw=94.773 period_ns=0.943 setup_slack_ns=-0.03451
+            hold_slack_ns=0.000319 timed_endpoints=1.0192e+05 exceptions=12 excepted_endpoints=160
+   SIGNOFF FAIL anoa_svc (not signed off): 20 passed; failed: rtl, structure, routing, ir, drc, lvs, slack,
+            clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels
 
 Hold passes at every corner in both modes; the worst is +0.3 ps at FF, from ``s_axis_b_tdata[12]`` to
 ``u_stream_b.beat[12]`` (``timing/func/FF/hold.rpt`` of the run). The setup miss equals the flow's own extracted
