@@ -16,6 +16,12 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# written before the extraction, which drops the router's patch wires (as in the base's finish stage)
+write_db $shrink_build/final.odb
+write_def $shrink_build/final.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $shrink_build/final.v
+write_verilog -include_pwr_gnd -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $shrink_build/final_pg.v
+
 # final parasitics and timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -31,8 +37,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_design_area
-
-write_db $shrink_build/final.odb
-write_def $shrink_build/final.def
-write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $shrink_build/final.v
-write_verilog -include_pwr_gnd -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $shrink_build/final_pg.v
