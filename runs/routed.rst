@@ -298,3 +298,7 @@ passes all 7 of its items (the GDS now holds every wire and via of the database)
 that the deck drew, including the four M4 spacings that the router had left at the SRAM pins; 76,394 markers lie in
 17 rules that stock blocks break too, which the check does not judge. Their only failing item was the stale pending
 row of each, which were removed.
+
+The ECO stage extracts at its start and writes its database at the end, so it drops the patch wires of every net
+that its own detailed route does not lay again; whether that route restores them has not been checked, since the
+stage has not completed.
