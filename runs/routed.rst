@@ -254,6 +254,7 @@ configuration of commit 269bc32)::
    FAIL  routing      4 of 21 items passed, 5123 s   (see below)
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 227 s
    ERROR record       runs/signoff.csv has no row for anoa_svc: run once with --record, and commit it
    figures: ... synth_cells=1.4121e+05 die_area_um2=45708 core_area_um2=44529 cell_area_um2=23126
             wire_length_um=9.6617e+05 power_mw=94.773 period_ns=0.943 setup_slack_ns=-0.03451
