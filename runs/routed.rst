@@ -298,7 +298,9 @@ signoff/anoa_svc.toml -D build=build/flow12p --only drc,lvs,routing --out build/
 passes all 7 of its items (the GDS now holds every wire and via of the database) and ``drc`` all 3 on the 96 windows
 that the deck drew, including the four M4 spacings that the router had left at the SRAM pins; 76,394 markers lie in
 17 rules that stock blocks break too, which the check does not judge. Their only failing item was the stale pending
-row of each, which were removed.
+row of each, which were removed. ``routing`` passes 4 of its 5 items; the fifth holds only the router's four M4
+spacing misses at the SRAM pins (``inst:u_line_a.u_sram_2.u_ram and u_line_a.u_sram_0.ram_data[0] at 18.058 57.384
+um`` and three like it), which stand in the pending list (1,413 s).
 
 The ECO stage extracts at its start and writes its database at the end, so it drops the patch wires of every net
 that its own detailed route does not lay again; whether that route restores them has not been checked, since the

@@ -77,7 +77,8 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   `electrical` (567 pins over the 0.32 ns slew limit at SS), `clocks` (clock slew 61.6 ps at TT against 60 ps
   at 7 pins), `routing`, `drc` and `lvs` (thousands of corner-spacing and V1 enclosure misses and 13 wires
   missing from the GDS: the finish stage extracted before writing the final database and DEF, which drops the
-  router's patch wires; with the stage writing first, `drc` and `lvs` pass on the same routed database, flow12p),
+  router's patch wires; with the stage writing first, `drc` and `lvs` pass on the same routed database, flow12p, and `routing` keeps
+  only the router's four M4 spacing misses at SRAM pins),
   and `rtl` (1,769 of 25,692
   registers not shown equal to the RTL: 1,651 unmatched, 118 with a different next state, among them
   `u_band.u_ports.writes[0].u_port.pending_address` and `u_band.u_sram_0.pin_write_data[52]` and up, 48
