@@ -23,7 +23,8 @@ RTL freeze has not been declared.
 Layout figures come from run flow12 (`make finish BUILD=build/flow12 THREADS=10` on commit 269bc32, whose RTL is
 the RTL of this landing), recorded in `runs/routed.rst`. Its ECO stage stopped (see Open), so the finish stage ran on
 the detailed-route database itself (build folder flow12n), and `signoff run signoff/anoa_svc.toml -D
-build=build/flow12n` ran on that. Testbench figures come from `signoff run --only lock,design,bench,coverage,mutants,faults`
+build=build/flow12n` ran on that; the corrected finish stage was then run on the same database as flow12p, on
+which `drc`, `lvs` and `routing` ran again (finish stage of commit a92be03). Testbench figures come from `signoff run --only lock,design,bench,coverage,mutants,faults`
 on commit 0b64568 and again from the flow12n run.
 
 | Target (specification) | Limit | Measured | Run |
@@ -52,8 +53,8 @@ Closed:
 - Full RTL in `rtl/`, one module per file, all eleven SRAMs, clock gates and synchronizers behind wrappers.
 - Self-checking testbench `tb/anoa_svc_tb.sv`: 16 of 16 items pass; coverage, mutants (2 of 2 items) and the
   project's fault (late input readies, caught by the testbench) pass, and coverage runs in CI.
-- Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, of which
-  synthesis through global route have run on the full design, and detailed route for one iteration.
+- Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, all of which
+  have run on the full design except the ECO stage, which has not completed (see Open).
 - Scan flush through all 16 chains and the four-state check pass on the routed netlist of flow12n
   (`scripts/scan_flush.py` and `scripts/x_check.py` on `build/flow12n/final.v`): every chain shows its `scan_in`
   after exactly its traced length, 1,649 flops on each of 15 chains on `clk` and 145 on `ring_clk`, and all 8
@@ -70,7 +71,7 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
 
 - The first full `signoff run` (flow12n, without the ECO) fails; every miss stands in `signoff/pending`. Passed:
   lock, size, design, bench, coverage, equiv, placement, gatesim, mutants, power, grid, macros, crossings,
-  parasitics, corners, exceptions, sdc, constrained and goals. Hold passes at every corner (worst +0.3 ps at FF).
+  parasitics, corners, exceptions, sdc, constrained, goals and faults. Hold passes at every corner (worst +0.3 ps at FF).
   `ir` stopped on a stale bump feed; generated again, it passes alone on the same database: 1.08% on VDD and
   1.15% on VSS against 3%. `structure` failed on the pixel bits [23:20], which the interface makes zero or
   ignored; allowed in the configuration, it passes alone. Failed: `slack` (setup -34.5 ps at SS, 22 endpoints),
