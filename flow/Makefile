@@ -47,7 +47,7 @@ $(eval $(call stamp,clock_tree,$(BUILD)/5_repair.odb flow/clock_tree.tcl $(SETTI
 $(eval $(call stamp,clock_repair,$(BUILD)/6_clock_tree.odb flow/clock_repair.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,global_route,$(BUILD)/6_clock_repair.odb flow/global_route.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,detail_route,$(BUILD)/7_global_route.odb flow/detail_route.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,eco,$(BUILD)/8_detail_route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,eco,$(BUILD)/8_detail_route.odb flow/extract.tcl flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,finish,$(BUILD)/9_eco.odb flow/finish.tcl $(SETTINGS) $(CONSTRAINTS)))
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.hash
@@ -83,6 +83,7 @@ $(BUILD)/8_detail_route.odb: $(BUILD)/stamps/detail_route.hash
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/8_detail_route.log flow/detail_route.tcl
 
 $(BUILD)/9_eco.odb: $(BUILD)/stamps/eco.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/9_extract.log flow/extract.tcl
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/9_eco.log flow/eco.tcl
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.hash

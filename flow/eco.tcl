@@ -1,32 +1,38 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-open_stage $flow_build/8_detail_route.odb {slow fast}
+# the typical corner is where the clock slew limit is judged
+set lib_files(typical) {}
+foreach vt {LVT RVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        lappend lib_files(typical) $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_$date.lib.gz
+    }
+    lappend lib_files(typical) $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
+}
+open_stage $flow_build/8_detail_route.odb {slow fast typical}
 set ::clock_tree_built 1
 read_constraints constraints/anoa_svc_func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
-file mkdir $flow_build/reports
-
-# parasitics extracted from the detailed routes, one model for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_build/8_detail_route.spef
-# the resizer estimates the nets that it changes from placement, since a database read from disk holds no global
-# routes to estimate them from (RSZ-0074 in flow12); the SPEF read after the estimate stands for every other net
-set_global_routing_layer_adjustment M2 0.6
-set_global_routing_layer_adjustment M3 0.45
-set_global_routing_layer_adjustment M4-M7 0.15
-# the global router's callbacks follow every cell change, and crash (signal 11 in GlobalRouter::addDirtyNet, flow12)
-# unless the router has routed in this session
-global_route -congestion_iterations 50
-estimate_parasitics -placement
-foreach corner {slow fast} {
+foreach corner {slow fast typical} {
     read_spef -corner $corner $flow_build/8_detail_route.spef
 }
+file mkdir $flow_build/reports
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# placement of every cell before the repair, so that the nets of new, resized or moved cells can be found after it
+# The ECO only swaps cells for their twins in another Vt, whose layout and pins are the same, so every wire stays
+# and the extracted parasitics stand. A cell swap reaches the global router's callbacks, which crash on a routed
+# database read from disk (signal 11 in GlobalRouter::addDirtyNet, flow12) unless incremental routing is open.
+# It is never closed, because closing it reroutes the swapped cells' nets globally and destroys their wires.
+global_route -start_incremental
+
+proc twin {master vt} {
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> base]} {
+        return NULL
+    }
+    return [[ord::get_db] findMaster $base$vt]
+}
+
 proc cell_states {} {
     set states [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -35,112 +41,262 @@ proc cell_states {} {
     return $states
 }
 
-proc signal_nets_of {inst} {
-    set nets {}
+# clock tree cells keep their Vt, so that the tree's skew stays as built
+proc in_clock_tree {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets $net
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
         }
     }
-    return $nets
+    return [string match ICG* [[$inst getMaster] getName]]
 }
 
-# wires of the given nets are removed, so that the router lays them anew from their new guides
-proc destroy_wires {nets} {
+# swapped cells and their former masters, for the hold check
+set swapped [dict create]
+proc swap_fast {inst} {
+    global swapped
+    set master [$inst getMaster]
+    set fast [twin $master SL]
+    if {$fast eq "NULL" || $fast eq $master || [in_clock_tree $inst]} {
+        return 0
+    }
+    if {![dict exists $swapped [$inst getName]]} {
+        dict set swapped [$inst getName] [$master getName]
+    }
+    $inst swapMaster $fast
+    return 1
+}
+
+proc insts_of_paths {path_ends} {
+    set insts {}
+    foreach path_end $path_ends {
+        foreach pin [[$path_end path] pins] {
+            if {![$pin is_top_level_port]} {
+                lappend insts [sta::sta_to_db_inst [$pin instance]]
+            }
+        }
+    }
+    return [lsort -unique $insts]
+}
+
+# setup: the resizer's Vt swaps first, then every cell left on a missing path
+set before [cell_states]
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_size_down -repair_tns 100
+foreach {name state} [cell_states] {
+    set old [dict get $before $name]
+    if {[lrange $old 1 end] ne [lrange $state 1 end] || [twin [[ord::get_db] findMaster [lindex $state 0]] SL] ne \
+            [twin [[ord::get_db] findMaster [lindex $old 0]] SL]} {
+        error "eco: the resizer changed $name beyond its Vt: $old -> $state"
+    }
+    if {[lindex $old 0] ne [lindex $state 0]} {
+        dict set swapped $name [lindex $old 0]
+    }
+}
+puts "eco: the resizer swapped [dict size $swapped] cells"
+for {set round 0} {$round < 4} {incr round} {
+    set misses [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
     set count 0
-    foreach net [lsort -unique $nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    foreach inst [insts_of_paths $misses] {
+        incr count [swap_fast $inst]
+    }
+    puts "eco: setup round $round, [llength $misses] endpoints, $count cells swapped"
+    if {$count == 0} {
+        break
+    }
+}
+
+# slew: the drivers of pins over the limit at the slow corner
+for {set round 0} {$round < 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner slow
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            set pin [get_ports -quiet $pin_name]
+        }
+        if {$pin eq ""} {
+            error "eco: slew violator $pin_name not found"
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            if {![$driver is_top_level_port]} {
+                lappend drivers [sta::sta_to_db_inst [$driver instance]]
+            }
+        }
+    }
+    set count 0
+    foreach inst [lsort -unique $drivers] {
+        incr count [swap_fast $inst]
+    }
+    puts "eco: slew round $round, [llength [lsort -unique $drivers]] drivers, $count cells swapped"
+    if {$count == 0} {
+        break
+    }
+}
+
+# hold: a swapped cell on a path that now misses hold goes back to its former Vt
+for {set round 0} {$round < 10} {incr round} {
+    set misses [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    set count 0
+    foreach inst [insts_of_paths $misses] {
+        set name [$inst getName]
+        if {[dict exists $swapped $name]} {
+            $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
+            dict unset swapped $name
             incr count
         }
     }
-    return $count
-}
-
-proc route_eco {options} {
-    # a pin without access point (DRT-1231) can stop the router on nets that the repair did not touch: the nets
-    # named in its message lose their wires too, and the router runs again, twice at most
-    for {set attempt 0} {1} {incr attempt} {
-        if {![catch {detailed_route {*}$options} message]} {
-            return
-        }
-        if {$attempt >= 2} {
-            error "eco: detailed route failed: $message"
-        }
-        set block [ord::get_db_block]
-        set nets {}
-        foreach token [regexp -all -inline {[^\s,'"()]+} $message] {
-            set net [$block findNet $token]
-            if {$net eq "NULL"} {
-                set iterm [$block findITerm $token]
-                if {$iterm ne "NULL"} {
-                    set net [$iterm getNet]
-                }
-            }
-            if {$net ne "NULL"} {
-                lappend nets $net
-            }
-        }
-        if {[llength $nets] == 0} {
-            error "eco: detailed route failed and names no net to clear: $message"
-        }
-        puts "eco: detailed route stopped ($message); wires of [destroy_wires $nets] nets removed, routing again"
+    puts "eco: hold round $round, [llength $misses] endpoints, $count cells restored"
+    if {$count == 0} {
+        break
     }
 }
 
-# the last setup and hold misses are sized and buffered, and only the touched nets are routed again
-set before [cell_states]
-# on the routed database every move that reconnects a pin (pin swap, buffering, cloning, and the buffers of hold
-# repair) crashed in the global router's dirty-net callback in flow12 (signal 11 in GlobalRouter::addDirtyNet),
-# so the ECO sizes and swaps Vt only, and hold is left to the global-route stage's repair
-repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_pin_swap -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal
-detailed_placement
-set touched {}
-set changed 0
-foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-        lappend touched {*}[signal_nets_of $inst]
-        incr changed
+# a clock cell is swapped on trial and kept only if setup gets no worse and hold no closer to a miss
+proc timing_state {} {
+    return [lmap value [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min]] {
+        expr {$value * 1e12}
+    }]
+}
+# gain and loss in ps: the least setup gain to keep the swap, and the most TNS that it may cost
+proc try_swap {inst master gain loss} {
+    global swapped
+    lassign [timing_state] setup tns hold
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    lassign [timing_state] new_setup new_tns new_hold
+    # hold keeps what it had, or 5 ps: sign-off read the worst hold of flow12, at an input port, 3 ps below this
+    # session's worst
+    if {$new_setup >= $setup + $gain && $new_tns >= $tns - $loss && ($new_hold >= 5.0 || $new_hold >= $hold - 0.01)} {
+        if {![dict exists $swapped [$inst getName]]} {
+            dict set swapped [$inst getName] [$old getName]
+        }
+        return 1
+    }
+    $inst swapMaster $old
+    return 0
+}
+
+# the clock cells from a register's clock pin up to the clock port
+proc clock_chain {inst} {
+    set chain {}
+    set net [[$inst findITerm CLK] getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "eco: clock net [$net getName] has no driver"
+        }
+        lappend chain $driver
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    return $chain
+}
+
+# setup: the launch branch of the worst path is made faster and its capture branch slower, where the rest of the
+# block allows it
+for {set round 0} {$round < 10} {incr round} {
+    set worst [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $worst] == 0} {
+        break
+    }
+    # the path's pins run from the endpoint back through the launching register to the clock port
+    set capture ""
+    set launch ""
+    foreach pin [[$worst path] pins] {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+            if {$capture eq ""} {
+                set capture $inst
+            } elseif {$inst ne $capture} {
+                set launch $inst
+                break
+            }
+        }
+    }
+    if {$launch eq "" || $capture eq ""} {
+        break
+    }
+    # a path end is freed by the next timing update
+    set slack [expr {[$worst slack] * 1e12}]
+    set launch_chain [clock_chain $launch]
+    set capture_chain [clock_chain $capture]
+    set count 0
+    foreach inst $launch_chain {
+        if {$inst ni $capture_chain} {
+            set fast [twin [$inst getMaster] SL]
+            if {$fast ne "NULL" && $fast ne [$inst getMaster]} {
+                incr count [try_swap $inst $fast 0.1 0.0]
+            }
+        }
+    }
+    foreach inst $capture_chain {
+        if {$inst ni $launch_chain} {
+            set slow [twin [$inst getMaster] R]
+            if {$slow ne "NULL" && $slow ne [$inst getMaster] && [string match *_L [[$inst getMaster] getName]]} {
+                incr count [try_swap $inst $slow 0.1 0.0]
+            }
+        }
+    }
+    puts "eco: clock round $round, [$capture getName] at [format %.1f $slack] ps, $count clock cells swapped"
+    if {$count == 0} {
+        break
     }
 }
-# nets that the detailed route left with a violation are routed again from scratch too
-set drc_nets {}
-set drc_text ""
-if {[file exists $flow_build/reports/detail_route_drc.rpt]} {
-    set drc_file [open $flow_build/reports/detail_route_drc.rpt]
-    set drc_text [read $drc_file]
-    close $drc_file
-}
-foreach name [regexp -all -inline {net:[^ \t\n]+} $drc_text] {
-    set name [string range $name 4 end]
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+
+# clock slew: the drivers of clock pins over 58 ps. The slew property is the worst over the loaded corners, so this
+# is stricter than the limit of 60 ps at the typical corner alone.
+proc clock_pins_over {limit} {
+    set pins {}
+    foreach pin [get_pins -quiet {*/CLK */clk}] {
+        if {[get_property $pin slew_max] > $limit} {
+            lappend pins $pin
+        }
     }
-    if {$net eq "NULL"} {
-        error "eco: net $name of the detailed-route violations not found"
+    return $pins
+}
+for {set round 0} {$round < 3} {incr round} {
+    set over [clock_pins_over 58.0]
+    set drivers {}
+    foreach pin $over {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend drivers [sta::sta_to_db_inst [$driver instance]]
+        }
     }
-    lappend drc_nets $net
+    set count 0
+    foreach inst [lsort -unique $drivers] {
+        set fast [twin [$inst getMaster] SL]
+        if {$fast ne "NULL" && $fast ne [$inst getMaster]} {
+            incr count [try_swap $inst $fast -1.0 2.0]
+        }
+    }
+    puts "eco: clock slew round $round, [llength $over] clock pins over 58 ps, [llength [lsort -unique $drivers]] drivers, $count swapped"
+    if {$count == 0} {
+        break
+    }
 }
-puts "eco: [llength [lsort -unique $drc_nets]] nets with detailed-route violations"
-lappend touched {*}$drc_nets
-puts "eco: $changed cells new, resized or moved; wires of [destroy_wires $touched] nets removed"
-# guides for the nets whose wires were removed
-global_route -congestion_iterations 50 -congestion_report_file $flow_build/reports/congestion_eco.rpt
-set route_options [list -droute_end_iter 64 -verbose 1 -output_drc $flow_build/reports/eco_drc.rpt]
-route_eco $route_options
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    route_eco $route_options
+puts "eco: [llength [clock_pins_over 60.0]] clock pins over 60 ps"
+
+set report [open $flow_build/reports/eco_swaps.rpt w]
+foreach {name old} $swapped {
+    puts $report "$name $old [[[[ord::get_db_block] findInst $name] getMaster] getName]"
 }
-check_antennas -report_file $flow_build/reports/eco_antennas.rpt
-if {![design_is_routed]} {
-    error "eco: nets are left unrouted"
-}
-global_connect
+close $report
+puts "eco: [dict size $swapped] cells in another Vt"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -violators -corner slow
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 write_db $flow_build/9_eco.odb
