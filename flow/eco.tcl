@@ -33,12 +33,14 @@ proc twin {master vt} {
     return [[ord::get_db] findMaster $base$vt]
 }
 
-proc cell_states {} {
-    set states [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+proc wired_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} {
+            incr count
+        }
     }
-    return $states
+    return $count
 }
 
 # clock tree cells keep their Vt, so that the tree's skew stays as built
@@ -80,22 +82,10 @@ proc insts_of_paths {path_ends} {
     return [lsort -unique $insts]
 }
 
-# setup: the resizer's Vt swaps first, then every cell left on a missing path
-set before [cell_states]
-repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_last_gasp -skip_gate_cloning -skip_buffering \
-    -skip_buffer_removal -skip_size_down -repair_tns 100
-foreach {name state} [cell_states] {
-    set old [dict get $before $name]
-    if {[lrange $old 1 end] ne [lrange $state 1 end] || [twin [[ord::get_db] findMaster [lindex $state 0]] SL] ne \
-            [twin [[ord::get_db] findMaster [lindex $old 0]] SL]} {
-        error "eco: the resizer changed $name beyond its Vt: $old -> $state"
-    }
-    if {[lindex $old 0] ne [lindex $state 0]} {
-        dict set swapped $name [lindex $old 0]
-    }
-}
-puts "eco: the resizer swapped [dict size $swapped] cells"
-for {set round 0} {$round < 4} {incr round} {
+# setup: every cell left on a missing path. The resizer's own Vt swaps are not used, since it reroutes the nets of
+# the cells that it changes globally and so destroys their wires (258 nets in flow12).
+set wired_before [wired_nets]
+for {set round 0} {$round < 6} {incr round} {
     set misses [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
     set count 0
     foreach inst [insts_of_paths $misses] {
@@ -299,4 +289,7 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -violators -corner slow
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+if {[wired_nets] != $wired_before} {
+    error "eco: [expr {$wired_before - [wired_nets]}] nets lost their wires"
+}
 write_db $flow_build/9_eco.odb
