@@ -26,11 +26,11 @@ check-signoff:
 .PHONY: signoff own-checks
 
 # the full sign-off from a clean build: the flow to GDS, the command in full, then the project's own checks;
-# every part runs, and the target fails if any of them failed
+# every part runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	$(MAKE) finish BUILD=$(BUILD) THREADS=$(THREADS)
 	status=0; \
-	signoff run signoff/anoa_svc.toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/anoa_svc.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
 

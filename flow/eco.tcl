@@ -26,7 +26,11 @@ report_tns
 # It is never closed, because closing it reroutes the swapped cells' nets globally and destroys their wires.
 global_route -start_incremental
 
+# clock gates stay the RVT cell that the specification names
 proc twin {master vt} {
+    if {[string match ICG* [$master getName]]} {
+        return NULL
+    }
     if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [$master getName] -> base]} {
         return NULL
     }
