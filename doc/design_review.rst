@@ -4,7 +4,7 @@ anoa-svc design review
 The plan was reviewed before design work by working concrete cases through it. Findings DR1 to DR11 come from the
 first review of the plan, and R1 to R6 from a second set of cases worked through the revised plan. Every finding
 below was fixed in the plan, and the table gives the test or run that covers it. DR9 and DR10 need the routed
-layout: DR9 has run on it, DR10 so far only on a globally routed database.
+layout: DR9 has run on it, and DR10 on the routed base up to the legalization of the second revision.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,8 @@ layout: DR9 has run on it, DR10 so far only on a globally routed database.
        edges. A placement blockage over the whole strip was not taken, because the base must use its full outline.
      - The floorplan check in CI (the highest SRAM 28.82 um below the strip in run flow11) and the second
        revision's ``cells_moved`` figure: 13,594 of 166,743 cells (8.2%) on the global-route database of flow11
-       (run record "Second revision by ECO"); not yet run on the routed base
+       and 13,612 of 166,764 (8.2%) on the routed ECO database of flow12, largest move 78.4 um (run record
+       "Second revision by ECO"); the second revision's routing and sign-off have not run yet
    * - DR11
      - The plan compared 0.47 pixel a cycle with the whole clock, while a frame at 60 frames a second needs about
        0.64 of the clock.

@@ -122,13 +122,21 @@ parasitics are estimated from placement, so these figures are estimates.
      - 50,802 after the first detailed-route iteration
      - about 23,280 (31,013 with the SRAMs)
    * - `flow12 <routed.rst>`_
-     - detailed route; ECO stopped, finish and sign-off without it (flow12n)
+     - detailed route, finish and sign-off without the ECO (flow12n, flow12p)
      - −34.5 (extracted)
      - −0.22
-     - +3.5 (both corners, extracted)
+     - +3.5 (both corners, extracted); +0.3 in ``signoff``
      - 0
      - 4 router violations; ``drc`` and ``lvs`` pass once the finish stage keeps the patch wires (flow12p)
      - about 23,290 (31,016 with the SRAMs, global route)
+   * - `flow12 with the ECO <routed.rst>`_
+     - ECO by Vt swaps, finish and ``make signoff`` in full (commit 4088a81)
+     - −3.9 (``signoff``)
+     - −0.004
+     - −0.1 (``signoff``, at one input); +3.5 in the flow
+     - 0
+     - 4 router violations; ``drc`` and ``lvs`` pass
+     - 23,126 (``signoff`` ``cell_area_um2``)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

@@ -302,6 +302,154 @@ row of each, which were removed. ``routing`` passes 4 of its 5 items; the fifth 
 spacing misses at the SRAM pins (``inst:u_line_a.u_sram_2.u_ram and u_line_a.u_sram_0.ram_data[0] at 18.058 57.384
 um`` and three like it), which stand in the pending list (1,413 s).
 
-The ECO stage extracts at its start and writes its database at the end, so it drops the patch wires of every net
-that its own detailed route does not lay again; whether that route restores them has not been checked, since the
-stage has not completed.
+The ECO stage of that time extracted at its start and wrote its database at the end, so it dropped the patch wires
+of every net that its own detailed route did not lay again. The stage that replaced it (below) extracts in a
+session of its own.
+
+ECO by Vt swaps (flow12, ``make signoff``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ECO that resized or buffered needed a new detailed route of the whole block, so the stage was rewritten to
+change nothing but the Vt of cells. ASAP7's L, R and SL cells share their layout and pins, so a swap leaves every
+wire in place and the extracted parasitics stand; only the GDS changes. ``flow/extract.tcl`` extracts the
+detailed-route database in a session of its own, and ``flow/eco.tcl`` reads that SPEF at the slow, fast and
+typical corners and swaps cells with ``dbInst swapMaster``:
+
+1. every data cell on the worst path of each setup miss to SL, in rounds until no miss has a cell left to swap;
+2. the driver of every pin over the slew limit at SS to SL;
+3. any swapped cell on a path that then misses hold back to its former Vt;
+4. on the worst path, the clock buffers of the launching branch (below the point it shares with the capture
+   branch) to SL and those of the capture branch from L to R, each on trial, kept only if setup WNS gains 0.1 ps, TNS gets
+   no worse and hold keeps its worst slack (or stays above 5 ps);
+5. the drivers of clock pins over 58 ps to SL, on the same kind of trial, with 1 ps of WNS allowed.
+
+Clock gates keep the RVT cell that the specification names. The slew property that step 5 reads is the worst over
+the three loaded corners, which makes it stricter than the limit at TT alone.
+
+A swap reaches the global router's callbacks, which crash on a database read from disk (signal 11 in
+``GlobalRouter::addDirtyNet``) unless incremental routing is open. The stage opens it and never closes it, since
+closing it reroutes the swapped cells' nets globally and removes their wires. The resizer's own Vt swaps
+(``repair_timing -sequence vt_swap``) were tried first and reached +0.6 ps, but the finish stage then read −13.5 ps
+of hold at SS: the resizer had rerouted the nets of its 92 cells globally and so removed the wires of 258 nets,
+which the extraction of the finish stage saw as bare pins. The stage now uses no resizer command, and it fails if
+any net has fewer wires at its end than at its start.
+
+``make signoff BUILD=build/flow12 THREADS=8 SIGNOFF_ARGS=--record`` ran from a clean clone of commit 4088a81 in
+77 minutes (17.3 GB peak). The stages from synthesis to detailed route were taken from flow12's build folder,
+because their inputs have the same content; extraction, ECO (662 s), finish, GDS, ``signoff run`` and the project's
+own checks ran anew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Figure (``signoff``)
+     - before the ECO (flow12n)
+     - after the ECO (flow12)
+   * - Setup at SS in ``func``
+     - −34.5 ps, 22 endpoints, TNS −0.22 ns
+     - −3.9 ps, 1 endpoint
+   * - Hold at FF
+     - +0.3 ps
+     - −0.1 ps, 1 endpoint
+   * - Pins over the slew limit at SS
+     - 567, worst 0.393 ns
+     - 21, worst 0.336 ns
+   * - Clock pins over 60 ps at TT
+     - 7, worst 61.6 ps
+     - 6, worst 60.7 ps
+   * - Cells in another Vt, SLVT share
+     - none, 11.1%
+     - 243 (171 from R, 72 from L), 11.2%
+   * - Power at TT
+     - 94.8 mW
+     - 94.8 mW
+
+The ECO's steps gave −34.5 to −23.7 ps by the data cells (129 cells in three rounds) and −23.7 to −3.9 ps by five
+clock buffers on trial. It took 95 drivers of slew misses and 14 drivers of clock pins to SL. Among the clock
+buffers now in SL are the leaf and branch buffers behind copy 12 of the clock gate of ``u_reduce.u_shared_bc``, on
+the launching side of the worst path. The worst path is still the vertical sum of that engine::
+
+   fail setup/func/SS: -0.003914 ns (at least 0), u_reduce.u_shared_bc.history[6]$_DFF_P_/QN to
+        u_reduce.u_shared_bc.sum[17]$_DFF_P_/D; 1 of 50916 endpoints miss, by 0.003914 ns in all
+   fail hold/func/FF: -0.000113 ns (at least 0), s_axis_b_tdata[12] to u_stream_b.beat[12]$_DFF_P_/D;
+        1 of 50914 endpoints miss, by 0.000113 ns in all
+
+The hold miss is new. The input's budget counts from the mean clock arrival at the registers (its external delay
+reads 214.8 ps before the ECO and 214.4 ps after), and the ECO's faster clock buffers moved that mean while the
+clock of ``u_stream_b.beat[12]`` stayed at 232.9 ps. The ECO's own session computes the input delays once, when it
+reads the constraints, and reads this path 3 ps better than ``signoff``, so its guard (no hold slack may fall) could
+not see it. The remaining slew misses have SLVT drivers, and the six clock pins of ``u_reduce.u_level0_weight`` sit
+at the end of one long leaf wire, whose driver went to SL and brought the slew from 61.6 to 60.7 ps.
+
+Summary of the run (signoff 1.6d)::
+
+   PASS  lock, size, structure, design, bench, placement, grid, equiv, coverage, crossings, lvs, macros,
+         gatesim, drc, mutants, parasitics, corners, power, exceptions, constrained, sdc, ir, goals, faults
+   OPEN  rtl          5 of 6 items passed, 1150 s
+   OPEN  electrical   11 of 13 items passed, 1191 s
+   OPEN  slack        33 of 36 items passed, 1194 s
+   OPEN  clocks       14 of 16 items passed, 1604 s
+   OPEN  routing      4 of 5 items passed, 2892 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row anoa_svc:record: remove the row
+   SIGNOFF FAIL anoa_svc (not signed off): 24 passed; failed: record; open: rtl, routing, slack, clocks,
+            electrical; not applicable: frozen, antenna, rebuilt, levels
+
+The run wrote ``runs/signoff.csv`` (``--record``), so the record row of the pending list was stale and has been
+removed. The project's own checks in the same run: ``scripts/check_floorplan.tcl`` passes all checks on the final
+database (395 clock gates on ``scan_en``, SLVT 11.2% of 166,764 cells), the scan flush passes all 16 chains (231 s),
+and the four-state check passes 8 of 8 control outputs (289 s; ``m_axis_tdata[19:0]`` unknown while valid, from
+``u_stream_out.tdata``, as before).
+
+An earlier ``make signoff`` on commit 13b32f7 had swapped one clock gate (``u_reduce.u_gate_shared.u_icg_split_12``)
+to SL: its sign-off read −3.8 ps of setup and +0.1 ps of hold, but ``scripts/check_floorplan.tcl`` failed on a gate
+cell that the specification does not name, and the scan flush and the four-state check could not run, having no
+model of that cell. The ECO has kept the gates in their RVT cell since.
+
+The register comparison with the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``rtl`` check pairs the registers of the final netlist with those of the RTL by name and proves their next
+states. Its failure was traced in the synthesis log (the ORFS script replayed on flow12's canonical RTLIL gives the
+same 24,880 flip-flop names as ``1_synth.v``). Of the RTL's 27,871 flip-flop bits, 24,832 keep their name, and
+synthesis did four things to the rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 40 34
+
+   * - Class
+     - Bits
+     - Step
+     - Examples
+   * - constant
+     - 1,235
+     - ``opt_dff`` ties a register whose next state is constant or its own value without a reset
+     - ``u_seq.source_read_words``; ``pending_words`` of the line-buffer read ports; ``fill[1:0]`` of the write ports
+   * - unused
+     - 1,484
+     - ``wreduce`` cuts unused top bits, ``opt_clean`` removes the rest
+     - ``u_collapse.u_level0_y.window[101:85]``; ``slots.word[63:52]`` of the read ports
+   * - merged
+     - 320
+     - ``opt_merge`` keeps one of equal registers
+     - the tap one-hots of the expand lanes ``ac``/``ay`` into ``bc``/``by``; ``head_word[62:52]`` into ``head_word[63]``
+   * - recoded
+     - 2 registers
+     - ``fsm`` recodes a state register to one-hot
+     - ``u_seq.band_level`` (3 bits) and ``reduce_level`` (2 bits)
+
+The comparison cannot follow three of them. A recoded state register keeps its name on different bits, so the
+check pairs unlike functions (the differing ``b1_write``, ``band_read_*``, ``collapse_*`` and
+``writes[*].pending_address``). A merged twin of a constant register leaves the survivor free in the induction,
+which then finds a state that no reset reaches (``u_band.u_sram_*.pin_write_data[52]`` and up). Registers without
+reset that are only loaded on a strobe start at 0 in the check while synthesis tied them to 1, and most unmatched
+groups come from those. No functional difference was found: the recoded machine's next state does not depend on
+its present state, every differing point fails only from an unreachable state, and equivalence with the
+synthesized netlist, the bench and the gate-level simulation pass.
+
+Synthesis with ``SYNTH_ARGS = -noabc -nofsm`` and ``signoff run --only rtl`` on that synthesized netlist (an
+unplaced database of it) gave 75 differing registers against 118, 1,675 unmatched and 49 undecided, with 781 fewer
+cells. The rest needs RTL that stores no constant or duplicated bits (the fixed-slot words of the write ports, the
+lanes' tap one-hots, and the unreset registers of the port FIFOs), which comes before RTL freeze.

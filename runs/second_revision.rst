@@ -88,3 +88,34 @@ It was seen to fail on a copy of that database with ``s_axis_a_tdata[0]`` moved 
 
 ``signoff run --only frozen`` with the second revision's ``[frozen]`` table on the same pair passed ports, logic
 and pin order, with ``cells_moved=12927`` and ``nets_rerouted=2``.
+
+On the routed base of flow12
+----------------------------
+
+The cut and the legalization ran on the ECO database of flow12 (``make build/flow12/shrink/2_legalize.odb
+BUILD=build/flow12 THREADS=4``, commit 4088a81), the first routed base. No root or branch buffer of the clock tree
+and no SRAM reaches into the strip, so the cut passed its own guard, and ``make shrink-bump-sources`` wrote the bump
+feed of the smaller die from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30
+
+   * - Figure
+     - flow12 routed base
+   * - Rows cut, tap cells removed
+     - 45 (12.150 um), 320
+   * - Supply shapes removed, straps shortened
+     - 9,534, 203
+   * - Cells in the strip and moved
+     - 13,612 of 166,764 (8.2%)
+   * - Largest move, mean move
+     - 78.4 um, 1.9 um
+   * - HPWL before the cut, after legalization, after ``improve_placement``
+     - 831,358 um, 1,118,099 um (+34%), 1,027,049 um (+24%)
+   * - Nets whose wires were destroyed
+     - 14,571 on moved cells, 9 others
+
+The routing, repair and finish stages of the second revision have not run on it: the detailed route that follows
+re-lays the 14,580 nets inside a database of the full block, which took 47 GB on the base, and it did not fit in this
+session beside the base's sign-off run.

@@ -9,38 +9,42 @@ in ASAP7, top module `anoa_svc`, with the core clock `clk` at 943 ps (1.06 GHz),
 
 ![Routed block](runs/routed.png)
 
-The picture is the routed block of run flow12 after detailed route and fill, without the ECO (`runs/routed.rst`):
-four SRAMs of source A on the west edge, four of source B on the east edge, the weight SRAM and the two band SRAMs
-north of the centre, all stream pins on the south edge; signal and clock wires are shown, the supply grid is not.
+The picture is the routed block of run flow12 after detailed route and fill (`runs/routed.rst`): four SRAMs of
+source A on the west edge, four of source B on the east edge, the weight SRAM and the two band SRAMs north of the
+centre, all stream pins on the south edge; signal and clock wires are shown, the supply grid is not. The ECO changes
+only the Vt of cells, so its wires are the same.
 
-The block is **not signed off**. It has been taken through synthesis, scan stitching, placement, clock tree, global
-and detailed route, fill and GDS at full size (run flow12), and the first full `signoff run` has run on that GDS.
-The ECO stage does not complete on the routed database yet, `make signoff` has not run from a clean checkout, and
-RTL freeze has not been declared.
+The block is **not signed off**. `make signoff BUILD=build/flow12 THREADS=8 SIGNOFF_ARGS=--record` ran from a clean
+clone of commit 4088a81: 24 checks pass, among them lock, drc, lvs and ir, and setup (−3.9 ps at one endpoint),
+hold at FF (−0.1 ps at one input), slew, clock slew, the register comparison with the RTL and four router spacing
+misses stay open, each with its row in `signoff/pending`. Its verdict was SIGNOFF FAIL only because the `record`
+check found the pending row of the record that this run wrote (`runs/signoff.csv`); that row is gone since. RTL freeze has not been declared, since the register comparison calls for RTL changes
+(see Open).
 
 ## Targets and results
 
-Layout figures come from run flow12 (`make finish BUILD=build/flow12 THREADS=10` on commit 269bc32, whose RTL is
-the RTL of this landing), recorded in `runs/routed.rst`. Its ECO stage stopped (see Open), so the finish stage ran on
-the detailed-route database itself (build folder flow12n), and `signoff run signoff/anoa_svc.toml -D
-build=build/flow12n` ran on that; the corrected finish stage was then run on the same database as flow12p, on
-which `drc`, `lvs` and `routing` ran again (finish stage of commit a92be03). Testbench figures come from `signoff run --only lock,design,bench,coverage,mutants,faults`
-on commit 0b64568 and again from the flow12n run.
+Figures come from that run (build folder flow12) unless the row says otherwise. Its stages from synthesis to
+detailed route were taken from the build folder of `make finish BUILD=build/flow12 THREADS=10` on commit 269bc32,
+because their inputs have the same content at 4088a81 (the flow reruns a stage only when the content of its inputs
+changes); the ECO, finish, GDS, `signoff run` and the project's own checks ran anew. The RTL is that of commit
+0b64568, unchanged since.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | -34.5 ps, TNS -0.22 ns, 22 of 50,916 endpoints (`signoff` `slack`, and the flow's own extracted timing alike; `u_reduce.u_shared_ac` to sum); -56.5 ps at global route | flow12n |
-| Setup of `ring_clk` paths, ring ports 4.5 ns outside | WNS >= 0 | +5,179.7 ps at global route (`ring_out_data[3]`) | flow12 |
-| Hold, 8 ps uncertainty | WNS >= 0 | +0.3 ps at FF, met at every corner in both modes (`signoff` `slack`); +3.5 ps in the flow's timing | flow12n |
+| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | −3.9 ps at 1 of 50,916 endpoints (`u_reduce.u_shared_bc` history to `sum[17]`), against −34.5 ps at 22 endpoints before the ECO; the flow's own extracted timing gives the same | flow12 |
+| Setup of `ring_clk` paths, ring ports 4.5 ns outside | WNS >= 0 | met in `signoff` `slack` | flow12 |
+| Hold, 8 ps uncertainty | WNS >= 0 | −0.1 ps at FF at one endpoint (`s_axis_b_tdata[12]` to `u_stream_b.beat[12]`), +0.3 ps before the ECO; met at SS and TT; +3.5 ps in the flow's timing | flow12 |
+| Slew at SS | 0.32 ns | 21 pins over, worst 0.336 ns, against 567 before the ECO | flow12 |
+| Clock-pin slew at TT | 60 ps | 60.7 ps at 6 of 24,880 clock pins | flow12 |
 | Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles | bench, workload |
 | Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs (`bench_max_ready_latency_cycles`) | bench |
 | Utilization of the base outline | 50% | 50.0% synthesized, 54.9% as placed | flow12, `scripts/check_floorplan.tcl` |
-| SLVT share of cells | at most 35% | 11.1% of 166,764 cells in the final database | flow12n, `scripts/check_floorplan.tcl` |
+| SLVT share of cells | at most 35% | 11.2% of 166,764 cells in the final database | flow12, `scripts/check_floorplan.tcl` |
 | Cells (size limit 1.5 x 100,000) | 150,000 | 141,225 after synthesis (`size` passes); 166,764 in the final database with the tree, 13,675 + 4,043 hold buffers | flow12 |
-| Signal routing | M1 to M7 | detailed route on M2 to M7, 4 router violations left (M4 spacing at SRAM pins); `drc` and `lvs` pass with the corrected finish stage | flow12, flow12p |
-| Static IR drop with 1.2 mW per SRAM | 3% per rail | 1.08% on VDD, 1.15% on VSS with the bump feed (`signoff run --only ir`) | flow12n |
-| Coverage | 90% lines and branches | 100% of 1,339 lines, 99.6% of 502 branches | `signoff run --only coverage` on 0b64568; passes in flow12n |
-| Second revision: strip, 55% utilization, 20% of cells moved | 55%, 20% | cut, legalization and `scripts/check_shrink.tcl` passed on the global-route database of flow11: 45 rows (12.15 um), 8.2% of cells moved; not yet run on a routed base (`runs/second_revision.rst`) | flow11 global route |
+| Signal routing | M1 to M7 | M2 to M7; `drc` and `lvs` pass; the router's 4 M4 spacing misses at SRAM pins stay | flow12 |
+| Static IR drop with 1.2 mW per SRAM | 3% per rail | passes with the bump feed (`signoff` `ir`) | flow12 |
+| Coverage | 90% lines and branches | 100% of 1,339 lines, 99.6% of 502 branches | `signoff run --only coverage` on 0b64568; passes in flow12 |
+| Second revision: strip, 55% utilization, 20% of cells moved | 55%, 20% | cut, legalization and `scripts/check_shrink.tcl` passed on the global-route database of flow11: 45 rows (12.15 um), 8.2% of cells moved; the cut also runs on the routed ECO database of flow12; not yet routed (`runs/second_revision.rst`) | flow11 global route |
 
 ## Status
 
@@ -53,49 +57,50 @@ Closed:
 - Full RTL in `rtl/`, one module per file, all eleven SRAMs, clock gates and synchronizers behind wrappers.
 - Self-checking testbench `tb/anoa_svc_tb.sv`: 16 of 16 items pass; coverage, mutants (2 of 2 items) and the
   project's fault (late input readies, caught by the testbench) pass, and coverage runs in CI.
-- Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, all of which
-  have run on the full design except the ECO stage, which has not completed (see Open).
-- Scan flush through all 16 chains and the four-state check pass on the routed netlist of flow12n
-  (`scripts/scan_flush.py` and `scripts/x_check.py` on `build/flow12n/final.v`): every chain shows its `scan_in`
-  after exactly its traced length, 1,649 flops on each of 15 chains on `clk` and 145 on `ring_clk`, and all 8
-  control outputs are known at every sample after reset (`runs/routed.rst`). The floorplan, scan, SLVT and pin
-  checks of `scripts/check_floorplan.tcl` pass on its final database.
-- Routing: detailed route of the full block in 3 h 2 min on 10 threads, 45,679 violations after the first
-  iteration and 4 after the last, no antenna violation; fill, extraction, DEF, netlist and GDS by KLayout
-  (`runs/routed.rst`).
+- Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, all run on the
+  full design, the ECO included.
+- `make signoff` from a clean clone (see above). Passed in `signoff`: lock, size, design, structure, bench,
+  coverage, equiv, mutants, gatesim, grid, placement, lvs, drc, power, crossings, macros, parasitics, corners, ir,
+  exceptions, constrained, sdc, goals and faults. Its figures are the record in `runs/signoff.csv`.
+- ECO by Vt swaps on the routed database (`flow/eco.tcl`): 243 cells swapped, wires and parasitics unchanged, setup
+  from −34.5 to −3.9 ps and slew misses at SS from 567 to 21 (`runs/routed.rst`).
+- Scan flush through all 16 chains, the four-state check after reset, and the floorplan, scan, SLVT and pin checks
+  of `scripts/check_floorplan.tcl` pass on the final netlist and database of flow12 (`runs/routed.rst`).
+- Routing: detailed route of the full block in 3 h 2 min on 10 threads, 4 violations left, no antenna violation;
+  fill, extraction, DEF, netlist and GDS by KLayout.
 - Hand-off views (`make views`: abstract LEF, Liberty at SS, FF and TT one corner a session, SDC of both modes,
   copies of netlist, GDS and SPEF, checked by `scripts/check_views.py`), tried on the global-route database of
   flow10 only (`doc/integration.rst`).
 
 Open (the misses stand in `signoff/pending` too, under the keys named):
 
-- The first full `signoff run` (flow12n, without the ECO) fails; every miss stands in `signoff/pending`. Passed:
-  lock, size, design, bench, coverage, equiv, placement, gatesim, mutants, power, grid, macros, crossings,
-  parasitics, corners, exceptions, sdc, constrained, goals and faults. Hold passes at every corner (worst +0.3 ps at FF).
-  `ir` stopped on a stale bump feed; generated again, it passes alone on the same database: 1.08% on VDD and
-  1.15% on VSS against 3%. `structure` failed on the pixel bits [23:20], which the interface makes zero or
-  ignored; allowed in the configuration, it passes alone. Failed: `slack` (setup -34.5 ps at SS, 22 endpoints),
-  `electrical` (567 pins over the 0.32 ns slew limit at SS), `clocks` (clock slew 61.6 ps at TT against 60 ps
-  at 7 pins), `routing`, `drc` and `lvs` (thousands of corner-spacing and V1 enclosure misses and 13 wires
-  missing from the GDS: the finish stage extracted before writing the final database and DEF, which drops the
-  router's patch wires; with the stage writing first, `drc` and `lvs` pass on the same routed database, flow12p, and `routing` keeps
-  only the router's four M4 spacing misses at SRAM pins),
-  and `rtl` (1,769 of 25,692
-  registers not shown equal to the RTL: 1,651 unmatched, 118 with a different next state, among them
-  `u_band.u_ports.writes[0].u_port.pending_address` and `u_band.u_sram_0.pin_write_data[52]` and up, 48
-  undecided; the equivalence of final and synthesized netlists passes, as does gate-level simulation, so the
-  difference lies between the RTL and synthesis and has not been explained). Details in `runs/routed.rst`.
-- The ECO stage (`flow/eco.tcl`) has not completed on the routed database: with an incremental global route the
-  resizer stopped on RSZ-0074, and without a global route in the session it crashed in the global router's
-  dirty-net callback (signal 11). With a full global route first and sizing and Vt swaps only, it repaired setup
-  from -34.5 to -20.8 ps in the flow's timing, but its detailed route went over the whole block again and ran out
-  of memory beside a sign-off run. So `make finish` and `make signoff` have not passed the ECO stage.
-- Setup after detailed route is -34.5 ps, worst in the vertical sums of the shared reduce engines, where a hold
-  buffer of 75 ps sits at the launching register and 46 ps of skew lies between two copies of the engine's clock
-  gate; the clock-gating checks lose about 247 ps of skew at the split gates of the shared expand engine; hold
-  repair needed 13,675 buffers after the clock tree, nearly all on shift paths between branches of the tree, and
-  4,043 at global route (`runs/routed.rst`). The clock slew at the typical corner (limit 60 ps) has not been
-  measured by the project.
+- `slack`: setup −3.9 ps at one endpoint, the vertical sum of the shared reduce engine `u_reduce.u_shared_bc`
+  (27 logic levels, every cell already SLVT). The launching and capturing registers sit behind different copies of
+  the engine's clock gate, whose branches the tree built 135 ps apart; the ECO took about 20 ps of that back by the
+  Vt of clock cells. Closing it needs a register stage in the reduce lanes or a tree that balances the gate copies,
+  and a new route.
+- `electrical`: 21 pins over the slew limit at SS (worst 0.336 ns), whose drivers are already SLVT; the global-route
+  repair fixed slew on estimated parasitics without a margin, and only resizing or buffering with a new route can
+  mend them.
+- `clocks`: clock-pin slew at TT 60.7 ps at 6 registers of `u_reduce.u_level0_weight`, on one long leaf wire whose
+  driver is already SLVT.
+- `routing`: the router's four M4 spacing misses at the lowest pin of `u_sram_2` and `u_sram_3` of both line
+  buffers.
+- `rtl`: 1,769 of 25,692 registers not shown equal to the RTL. No functional difference was found: synthesis
+  recoded two state registers of the sequencer to one-hot under their old names, folded registers that are
+  constant in every reachable state, merged equal registers, and tied registers without reset that the check starts
+  at 0; outputs, macro inputs, clocks and resets are all proved equal, and the bench passes on the netlists
+  (`runs/routed.rst`). Synthesis without FSM recoding (`-nofsm`) brings the differing registers from 118 to 75 on a
+  synthesized netlist; the rest needs RTL that stores no constant or duplicated bits. Those RTL changes come before
+  RTL freeze, which is therefore not declared.
+- The four-state check runs on a gate netlist, since Icarus 13 cannot elaborate a variable index into an array of
+  two packed dimensions followed by a further select; in it `m_axis_tdata[19:0]` is unknown while valid (the
+  output data register of `u_stream_out` has no reset), which the check judges as pessimism of the gate models.
+- `slack` also holds the hold miss at FF, −0.1 ps at the input `s_axis_b_tdata[12]`. The port budgets count from
+  the mean clock arrival at the registers, and the ECO's faster clock buffers moved that mean 0.4 ps earlier, so
+  the input now arrives earlier against a register clock that did not move. The ECO's session fixes the input
+  delays when it reads the constraints and reads that path 3 ps better than `signoff`, so its hold guard did not
+  see it.
 - A full setup repair after the clock tree with both corners loaded did not finish a pass in 45 minutes, so the
   clock-repair stage gives setup one bounded pass (`runs/clock_tree.rst`).
 - Mutants pass the check's threshold on commit 0b64568 (28 of 30 drawn over all modules, 18 of 20 in control logic)
@@ -106,17 +111,14 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   `output_active` set to 1 in reset and while idle, which no collapse start reads; and the reset value of the weight
   SRAM's pin enable, which replays one write of the abandoned stripe that the next stripe overwrites before
   reading it.
-- The four-state check runs on a gate netlist, since Icarus 13 cannot elaborate a variable index into an array of
-  two packed dimensions followed by a further select; in it `m_axis_tdata[19:0]` is unknown while valid (the
-  output data register of `u_stream_out` has no reset), which the check judges as pessimism of the gate models.
 - Size: 141,225 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too and
   are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification explains
   in section "Size and band count".
 - The second revision (the north strip by ECO, `eco/`) has been run through the cut, the pin move, the grid trim
-  and the legalization on global-route databases only (`runs/second_revision.rst`). Its routing, timing repair,
-  fill, GDS and views wait for the routed base, and its `signoff` configuration (`[frozen]` against the base's
-  ECO database) has not been written. RTL freeze has not
-  been declared.
+  and the legalization on global-route databases, and its cut on the routed ECO database of flow12, which wrote the
+  bump feed `signoff/anoa_svc_shrink.bumps.toml` (`runs/second_revision.rst`). Its routing, timing repair, fill, GDS
+  and views wait for a routed second revision. Its `signoff` configuration (`signoff/anoa_svc_shrink.toml`, with
+  `[frozen]` against the base's ECO database) passes `signoff validate` and has not been run.
 
 ## Building and testing
 
@@ -129,7 +131,8 @@ lock,design,bench,coverage,mutants`, synthesis through global placement with the
 `signoff run --early` on the placed database. The flow's stages after that are `make repair`, `clock-tree`,
 `clock-repair`, `global-route`, `detail-route`, `eco` and `finish` (fill, extraction, netlist, DEF and GDS by
 KLayout); `make signoff` runs them all from a clean build and then `signoff run signoff/anoa_svc.toml` in full and
-the project's own checks. Every stage writes its database under `build/flow/` and reruns only when the content of
+the project's own checks, and `SIGNOFF_ARGS=--record` makes that run renew `runs/signoff.csv`. The ECO changes only
+the Vt of cells on the routed database, so that no wire moves (`runs/routed.rst`). Every stage writes its database under `build/flow/` and reruns only when the content of
 its inputs changes. `THREADS` sets the thread count (8 by default). `make bump-sources` writes the bump feed of the
 drop analysis from the floorplan.
 
@@ -139,7 +142,11 @@ Its stages `eco/outline.tcl`, `eco/legalize.tcl`, `eco/route.tcl`, `eco/repair.t
 check-shrink` compares it with the base (pins, macros, clock root and branch buffers, cells moved, cells inside the
 new core, utilization), and `make check-shrink-bad` shows that check failing on a copy with one south pin moved.
 `make shrink-bump-sources` writes `signoff/anoa_svc_shrink.bumps.toml`, `make views shrink-views` the abstract and
-the timing views of both revisions. The second revision's `signoff` configuration has not been written yet.
+the timing views of both revisions. The second revision's `signoff` configuration, `signoff/anoa_svc_shrink.toml`,
+includes the locked limits and that bump feed and repeats the base's modes, port budgets, crossings, allowances and
+scan insertion. Its `[frozen]` table starts from `build/flow/9_eco.odb` and keeps the ports, the logic, the pin
+shapes (the 34 north pins excepted) and the pin order, and a goal holds the cells moved to 20%. It passes
+`signoff validate` and has not been run, since no routed second revision exists yet.
 
 The project's own gate-level checks are not in `make ci` (each takes minutes at full size, and CI stops at global
 placement); `make signoff` runs them on the final netlist:
