@@ -15,5 +15,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # the stock full and half adders map slow at the slow corner, so adders are left to abc
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+
+# state registers keep their RTL coding, so that the RTL check can pair them by name
+export SYNTH_ARGS = -noabc -nofsm
 export ASAP7_USE_VT = LVT RVT SLVT
