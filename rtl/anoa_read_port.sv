@@ -91,10 +91,17 @@ module anoa_read_port #(
       end
       if (load && (!finishing || pending)) begin
         pending <= 1'b1;
-        pending_sram <= load_sram;
-        pending_address <= load_address;
-        pending_words <= load_words;
       end
+    end
+  end
+
+  // the waiting job follows the load inputs while no job waits, so that a field that every job
+  // loads alike already holds its value in reset, as it does where synthesis ties it off
+  always_ff @(posedge clk) begin
+    if (!pending || (advance && load)) begin
+      pending_sram <= load_sram;
+      pending_address <= load_address;
+      pending_words <= load_words;
     end
   end
 

@@ -83,6 +83,15 @@ module anoa_write_port #(
     end
   end
 
+  // the waiting row follows the load inputs while no row waits, so that a field that every row
+  // loads alike already holds its value in reset, as it does where synthesis ties it off
+  always_ff @(posedge clk) begin
+    if (!pending || (advance && load)) begin
+      pending_sram <= load_sram;
+      pending_address <= load_address;
+    end
+  end
+
   // address of the word being emitted
   logic [1:0] word_sram;
   logic [1:0] word_sub;
@@ -116,8 +125,6 @@ module anoa_write_port #(
     end else if (advance) begin
       if (load) begin
         pending <= 1'b1;
-        pending_sram <= load_sram;
-        pending_address <= load_address;
       end
       if (push) begin
         stored <= next_stored;
