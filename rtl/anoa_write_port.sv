@@ -29,6 +29,9 @@ module anoa_write_port #(
   localparam int PER_WORD = 64 / SAMPLE;
   localparam int DEPTH = 3;
 
+  // bits of a fixed-slot word above its last slot are never filled, and are not stored
+  localparam logic [63:0] USED = DENSE ? '1 : 64'((65'd1 << (PER_WORD * SAMPLE)) - 65'd1);
+
   // row descriptors
   logic       pending;
   logic [1:0] pending_sram;
@@ -170,14 +173,14 @@ module anoa_write_port #(
 
   // step(head) gets a signal of its own: with --coverage-line, Verilator 5.046 selects from an array of words
   // wider than 64 bits, at an index that calls a function, with the index of the previous evaluation
-  assign incoming = {word_sram, word_address, emitted};
+  assign incoming = {word_sram, word_address, emitted & USED};
   assign head_step = step(head);
   assign keep_head = (count == 2'd0) ? incoming : entry[head];
   assign next_head = (count == 2'd1) ? incoming : entry[head_step];
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      head_word <= grant ? next_head : keep_head;
+      head_word <= (grant ? next_head : keep_head) & {10'h3ff, USED};
     end
   end
 
@@ -214,7 +217,7 @@ module anoa_write_port #(
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= {word_sram, word_address, emitted};
+      word <= incoming;
     end
 
     assign entry[index] = word;
