@@ -954,6 +954,11 @@ module anoa_stripe_seq
     return mask;
   endfunction
 
+  // the first tap of every reduce reads port 0, so only the other ports' takes are kept
+  logic [4:1] reduce_taken;
+
+  assign reduce_ports = {reduce_taken, 1'b1};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       reduce_start <= 1'b0;
@@ -969,7 +974,7 @@ module anoa_stripe_seq
             reduce_start <= 1'b1;
             reduce_width <= 8'd128 >> reduce_level;
             reduce_select <= reduce_map;
-            reduce_ports <= reduce_mask(reduce_map);
+            reduce_taken <= 4'(reduce_mask(reduce_map) >> 1);
           end
           if (band_valid && (band_late == (tick == 7'(START_REDUCE2 - 1)))) begin
             band_start <= 1'b1;
