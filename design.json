@@ -14,6 +14,7 @@
     "rtl/anoa_column_counter.sv",
     "rtl/anoa_tap_map.sv",
     "rtl/anoa_reduce_lane.sv",
+    "rtl/anoa_expand_taps.sv",
     "rtl/anoa_expand_lane.sv",
     "rtl/anoa_blend_lane.sv",
     "rtl/anoa_stream_in.sv",

@@ -168,15 +168,39 @@ module anoa_collapse (
     end
   end
 
+  // row parity and tap positions, registered beside the lanes' taps
+  logic       odd0_row;
+  logic       luma0_odd;
+  logic [5:0] luma0_first;
+  logic [5:0] luma0_second;
+  logic [5:0] luma0_third;
+  logic       chroma0_odd;
+  logic [5:0] chroma0_first;
+  logic [5:0] chroma0_second;
+  logic [5:0] chroma0_third;
+
+  always_ff @(posedge level0_clk) begin
+    odd0_row <= coarse0_odd;
+  end
+
+  anoa_expand_taps #(.CHROMA(1'b0)) u_luma0_taps (
+    .clk(level0_clk), .column(fine0_column), .width(8'd128),
+    .odd_column(luma0_odd), .first(luma0_first), .second(luma0_second), .third(luma0_third));
+  anoa_expand_taps #(.CHROMA(1'b1)) u_chroma0_taps (
+    .clk(level0_clk), .column(fine0_column), .width(8'd128),
+    .odd_column(chroma0_odd), .first(chroma0_first), .second(chroma0_second), .third(chroma0_third));
+
   logic signed [12:0] expand0_y;
   logic signed [12:0] expand0_c;
 
-  anoa_expand_lane #(.BITS(12), .CHROMA(1'b0)) u_level0_y (
-    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_y), .odd_row(coarse0_odd),
-    .column(fine0_column), .width(8'd128), .result(expand0_y));
-  anoa_expand_lane #(.BITS(12), .CHROMA(1'b1)) u_level0_c (
-    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_c), .odd_row(coarse0_odd),
-    .column(fine0_column), .width(8'd128), .result(expand0_c));
+  anoa_expand_lane #(.BITS(12)) u_level0_y (
+    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_y), .odd_row(odd0_row),
+    .odd_column(luma0_odd), .first(luma0_first), .second(luma0_second), .third(luma0_third),
+    .result(expand0_y));
+  anoa_expand_lane #(.BITS(12)) u_level0_c (
+    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_c), .odd_row(odd0_row),
+    .odd_column(chroma0_odd), .first(chroma0_first), .second(chroma0_second), .third(chroma0_third),
+    .result(expand0_c));
 
   // output columns 16 .. 111: blended level 0 read at ticks 32 .. 127, pixels at 35 .. 130
   logic blend0_active;
@@ -335,15 +359,38 @@ module anoa_collapse (
     end
   end
 
+  logic       odd_row;
+  logic       luma_odd;
+  logic [5:0] luma_first;
+  logic [5:0] luma_second;
+  logic [5:0] luma_third;
+  logic       chroma_odd;
+  logic [5:0] chroma_first;
+  logic [5:0] chroma_second;
+  logic [5:0] chroma_third;
+
+  always_ff @(posedge shared_clk) begin
+    odd_row <= job_odd;
+  end
+
+  anoa_expand_taps #(.CHROMA(1'b0)) u_luma_taps (
+    .clk(shared_clk), .column(fine_column), .width(fine_width),
+    .odd_column(luma_odd), .first(luma_first), .second(luma_second), .third(luma_third));
+  anoa_expand_taps #(.CHROMA(1'b1)) u_chroma_taps (
+    .clk(shared_clk), .column(fine_column), .width(fine_width),
+    .odd_column(chroma_odd), .first(chroma_first), .second(chroma_second), .third(chroma_third));
+
   logic signed [12:0] expand_y;
   logic signed [12:0] expand_c;
 
-  anoa_expand_lane #(.BITS(12), .CHROMA(1'b0)) u_shared_y (
-    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_y), .odd_row(job_odd),
-    .column(fine_column), .width(fine_width), .result(expand_y));
-  anoa_expand_lane #(.BITS(12), .CHROMA(1'b1)) u_shared_c (
-    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_c), .odd_row(job_odd),
-    .column(fine_column), .width(fine_width), .result(expand_c));
+  anoa_expand_lane #(.BITS(12)) u_shared_y (
+    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_y), .odd_row(odd_row),
+    .odd_column(luma_odd), .first(luma_first), .second(luma_second), .third(luma_third),
+    .result(expand_y));
+  anoa_expand_lane #(.BITS(12)) u_shared_c (
+    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_c), .odd_row(odd_row),
+    .odd_column(chroma_odd), .first(chroma_first), .second(chroma_second), .third(chroma_third),
+    .result(expand_c));
 
   logic       band_active;
   logic       band_end;

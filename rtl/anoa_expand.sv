@@ -178,23 +178,49 @@ module anoa_expand (
     end
   end
 
+  // row parity and tap positions, registered beside the lanes' taps, one set for the lanes of A and B
+  logic       odd0_row;
+  logic       luma0_odd;
+  logic [5:0] luma0_first;
+  logic [5:0] luma0_second;
+  logic [5:0] luma0_third;
+  logic       chroma0_odd;
+  logic [5:0] chroma0_first;
+  logic [5:0] chroma0_second;
+  logic [5:0] chroma0_third;
+
+  always_ff @(posedge level0_clk) begin
+    odd0_row <= coarse0_odd;
+  end
+
+  anoa_expand_taps #(.CHROMA(1'b0)) u_luma0_taps (
+    .clk(level0_clk), .column(fine0_column), .width(8'd128),
+    .odd_column(luma0_odd), .first(luma0_first), .second(luma0_second), .third(luma0_third));
+  anoa_expand_taps #(.CHROMA(1'b1)) u_chroma0_taps (
+    .clk(level0_clk), .column(fine0_column), .width(8'd128),
+    .odd_column(chroma0_odd), .first(chroma0_first), .second(chroma0_second), .third(chroma0_third));
+
   logic signed [10:0] expand0_ay;
   logic signed [10:0] expand0_ac;
   logic signed [10:0] expand0_by;
   logic signed [10:0] expand0_bc;
 
-  anoa_expand_lane #(.BITS(10), .CHROMA(1'b0)) u_level0_ay (
-    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_ay), .odd_row(coarse0_odd),
-    .column(fine0_column), .width(8'd128), .result(expand0_ay));
-  anoa_expand_lane #(.BITS(10), .CHROMA(1'b1)) u_level0_ac (
-    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_ac), .odd_row(coarse0_odd),
-    .column(fine0_column), .width(8'd128), .result(expand0_ac));
-  anoa_expand_lane #(.BITS(10), .CHROMA(1'b0)) u_level0_by (
-    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_by), .odd_row(coarse0_odd),
-    .column(fine0_column), .width(8'd128), .result(expand0_by));
-  anoa_expand_lane #(.BITS(10), .CHROMA(1'b1)) u_level0_bc (
-    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_bc), .odd_row(coarse0_odd),
-    .column(fine0_column), .width(8'd128), .result(expand0_bc));
+  anoa_expand_lane #(.BITS(10)) u_level0_ay (
+    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_ay), .odd_row(odd0_row),
+    .odd_column(luma0_odd), .first(luma0_first), .second(luma0_second), .third(luma0_third),
+    .result(expand0_ay));
+  anoa_expand_lane #(.BITS(10)) u_level0_ac (
+    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_ac), .odd_row(odd0_row),
+    .odd_column(chroma0_odd), .first(chroma0_first), .second(chroma0_second), .third(chroma0_third),
+    .result(expand0_ac));
+  anoa_expand_lane #(.BITS(10)) u_level0_by (
+    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_by), .odd_row(odd0_row),
+    .odd_column(luma0_odd), .first(luma0_first), .second(luma0_second), .third(luma0_third),
+    .result(expand0_by));
+  anoa_expand_lane #(.BITS(10)) u_level0_bc (
+    .clk(level0_clk), .window_clk(level0_clk_window), .tap(taps0_bc), .odd_row(odd0_row),
+    .odd_column(chroma0_odd), .first(chroma0_first), .second(chroma0_second), .third(chroma0_third),
+    .result(expand0_bc));
 
   // the fine level-0 row waits 15 ticks for its expanded level 1
   logic [14:0][39:0] fine0_delay;
@@ -306,23 +332,48 @@ module anoa_expand (
     end
   end
 
+  logic       odd_row;
+  logic       luma_odd;
+  logic [5:0] luma_first;
+  logic [5:0] luma_second;
+  logic [5:0] luma_third;
+  logic       chroma_odd;
+  logic [5:0] chroma_first;
+  logic [5:0] chroma_second;
+  logic [5:0] chroma_third;
+
+  always_ff @(posedge shared_clk) begin
+    odd_row <= job_odd;
+  end
+
+  anoa_expand_taps #(.CHROMA(1'b0)) u_luma_taps (
+    .clk(shared_clk), .column(fine_column), .width(fine_width),
+    .odd_column(luma_odd), .first(luma_first), .second(luma_second), .third(luma_third));
+  anoa_expand_taps #(.CHROMA(1'b1)) u_chroma_taps (
+    .clk(shared_clk), .column(fine_column), .width(fine_width),
+    .odd_column(chroma_odd), .first(chroma_first), .second(chroma_second), .third(chroma_third));
+
   logic signed [10:0] expand_ay;
   logic signed [10:0] expand_ac;
   logic signed [10:0] expand_by;
   logic signed [10:0] expand_bc;
 
-  anoa_expand_lane #(.BITS(10), .CHROMA(1'b0)) u_shared_ay (
-    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_ay), .odd_row(job_odd),
-    .column(fine_column), .width(fine_width), .result(expand_ay));
-  anoa_expand_lane #(.BITS(10), .CHROMA(1'b1)) u_shared_ac (
-    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_ac), .odd_row(job_odd),
-    .column(fine_column), .width(fine_width), .result(expand_ac));
-  anoa_expand_lane #(.BITS(10), .CHROMA(1'b0)) u_shared_by (
-    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_by), .odd_row(job_odd),
-    .column(fine_column), .width(fine_width), .result(expand_by));
-  anoa_expand_lane #(.BITS(10), .CHROMA(1'b1)) u_shared_bc (
-    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_bc), .odd_row(job_odd),
-    .column(fine_column), .width(fine_width), .result(expand_bc));
+  anoa_expand_lane #(.BITS(10)) u_shared_ay (
+    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_ay), .odd_row(odd_row),
+    .odd_column(luma_odd), .first(luma_first), .second(luma_second), .third(luma_third),
+    .result(expand_ay));
+  anoa_expand_lane #(.BITS(10)) u_shared_ac (
+    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_ac), .odd_row(odd_row),
+    .odd_column(chroma_odd), .first(chroma_first), .second(chroma_second), .third(chroma_third),
+    .result(expand_ac));
+  anoa_expand_lane #(.BITS(10)) u_shared_by (
+    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_by), .odd_row(odd_row),
+    .odd_column(luma_odd), .first(luma_first), .second(luma_second), .third(luma_third),
+    .result(expand_by));
+  anoa_expand_lane #(.BITS(10)) u_shared_bc (
+    .clk(shared_clk), .window_clk(shared_clk_window), .tap(taps_bc), .odd_row(odd_row),
+    .odd_column(chroma_odd), .first(chroma_first), .second(chroma_second), .third(chroma_third),
+    .result(expand_bc));
 
   // the fine row is read as its expanded coarse row arrives, two steps after formation
   logic       subtract_active;
