@@ -60,12 +60,11 @@ module anoa_blend (
   );
 
   // level-0 weights wait 16 ticks; both chroma samples of a pair take the even column's weight
-  logic [16:0][7:0] weight0_delay;
+  logic [15:0][7:0] weight0_delay;
   logic [7:0]       column0;
-  logic [7:0]       chroma_weight0;
 
   always_ff @(posedge level0_clk) begin
-    weight0_delay <= {weight0_delay[15:0], weight0};
+    weight0_delay <= {weight0_delay[14:0], weight0};
   end
 
   anoa_column_counter u_column0 (
@@ -79,12 +78,12 @@ module anoa_blend (
     .last()
   );
 
-  assign chroma_weight0 = column0[0] ? weight0_delay[16] : weight0_delay[15];
-
   anoa_blend_lane u_level0_y (
-    .clk(level0_clk), .band_a(band0_ay), .band_b(band0_by), .weight(weight0_delay[15]), .result(blend0_y));
+    .clk(level0_clk), .band_a(band0_ay), .band_b(band0_by), .weight(weight0_delay[15]), .keep_weight(1'b0),
+    .result(blend0_y));
   anoa_blend_lane u_level0_c (
-    .clk(level0_clk), .band_a(band0_ac), .band_b(band0_bc), .weight(chroma_weight0), .result(blend0_c));
+    .clk(level0_clk), .band_a(band0_ac), .band_b(band0_bc), .weight(weight0_delay[15]), .keep_weight(column0[0]),
+    .result(blend0_c));
 
   // output columns 16 .. 111 leave at ticks 36 .. 131
   logic blend0_active;
@@ -106,8 +105,6 @@ module anoa_blend (
   logic [7:0]  width;
   logic [1:0]  kind;
   logic [11:0] band_starts;
-  logic [7:0]  chroma_weight;
-  logic [7:0]  weight_hold;
   logic [7:0]  column;
   logic        weight_active;
 
@@ -139,16 +136,11 @@ module anoa_blend (
 
   assign weight_take = weight_active && !tick[0];
 
-  always_ff @(posedge shared_clk) begin
-    weight_hold <= weight;
-  end
-
-  assign chroma_weight = column[0] ? weight_hold : weight;
-
   anoa_blend_lane u_shared_y (
-    .clk(shared_clk), .band_a(band_ay), .band_b(band_by), .weight(weight), .result(blend_y));
+    .clk(shared_clk), .band_a(band_ay), .band_b(band_by), .weight(weight), .keep_weight(1'b0), .result(blend_y));
   anoa_blend_lane u_shared_c (
-    .clk(shared_clk), .band_a(band_ac), .band_b(band_bc), .weight(chroma_weight), .result(blend_c));
+    .clk(shared_clk), .band_a(band_ac), .band_b(band_bc), .weight(weight), .keep_weight(column[0]),
+    .result(blend_c));
 
   logic blend_active;
 

@@ -3,6 +3,7 @@ module anoa_blend_lane (
   input  logic signed [10:0] band_a,
   input  logic signed [10:0] band_b,
   input  logic [7:0]         weight,
+  input  logic               keep_weight,
   output logic signed [10:0] result
 );
 
@@ -11,10 +12,13 @@ module anoa_blend_lane (
   logic [7:0]         weight_1;
   logic signed [10:0] base_2;
 
+  // a chroma lane keeps the even column's weight through the odd column
   always_ff @(posedge clk) begin
     difference <= 12'(band_a) - 12'(band_b);
     base_1 <= band_b;
-    weight_1 <= weight;
+    if (!keep_weight) begin
+      weight_1 <= weight;
+    end
   end
 
   // w (a - b) is left in carry-save form, two words whose sum modulo 2^21 is the product, and
