@@ -98,6 +98,41 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 -balance_levels \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# a leaf buffer that the tree left far from its registers goes to their middle; in flow12 one stood 68 um from
+# its 10 registers, and that wire broke the clock slew limit at TT
+proc leaf_sinks {inst} {
+    set points {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} {
+            return {}
+        }
+        lassign [$iterm getAvgXY] - x y
+        lappend points [list $x $y]
+    }
+    return $points
+}
+set leaf_distance [expr {15 * $dbu}]
+set leaf_moves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set points [leaf_sinks $inst]
+    if {[llength $points] == 0} continue
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($x - $center_x) + abs($y - $center_y) > $leaf_distance} {
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        incr leaf_moves
+    }
+}
+puts "clock tree: $leaf_moves leaf buffers moved to their registers"
+detailed_placement
 estimate_parasitics -placement
 
 # clock arrivals at the slow corner, midway between early and late, by the helper that the port budgets use

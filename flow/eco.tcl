@@ -155,12 +155,23 @@ proc timing_state {} {
         expr {$value * 1e12}
     }]
 }
+# The port budgets count from the mean register clock arrival, which a clock cell's swap moves, so they are read
+# again for every trial. At 4088a81 they were not, and sign-off found an input 0.4 ps closer to a hold miss.
+proc read_port_budgets {} {
+    utl::teeStringBegin
+    uplevel #0 [list source constraints/anoa_svc_ports.sdc]
+    set messages [utl::teeStringEnd]
+    if {[regexp {\[WARNING STA-\d+\]} $messages]} {
+        error "eco: warnings while reading the port budgets"
+    }
+}
 # gain and loss in ps: the least setup gain to keep the swap, and the most TNS that it may cost
 proc try_swap {inst master gain loss} {
     global swapped
     lassign [timing_state] setup tns hold
     set old [$inst getMaster]
     $inst swapMaster $master
+    read_port_budgets
     lassign [timing_state] new_setup new_tns new_hold
     # hold keeps what it had, or 5 ps: sign-off read the worst hold of flow12, at an input port, 3 ps below this
     # session's worst
@@ -171,6 +182,7 @@ proc try_swap {inst master gain loss} {
         return 1
     }
     $inst swapMaster $old
+    read_port_budgets
     return 0
 }
 

@@ -19,7 +19,9 @@ global_route -congestion_iterations 50 -congestion_report_file $flow_build/repor
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+
+# flow12 routed with 567 pins up to 23% over the slow-corner slew limit, so the slews get a margin here
+repair_design -slew_margin 15
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -repair_tns 100
 global_route -start_incremental

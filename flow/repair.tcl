@@ -17,8 +17,9 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] ge
 }
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# slews are repaired with a margin, because routed wires come out longer than the placement estimate
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
