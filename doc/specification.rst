@@ -457,13 +457,14 @@ A strip along the north edge of 9% of the area left free for cells is kept for t
      - 1,555 um2, 7.8 um tall (estimate)
    * - Highest macro edge, below the strip and the 15 um band
      - 102.2 um (estimate)
-   * - Top of a source group of two stacked SRAMs over the 14 um routing band
-     - 98.0 um
+   * - Top of a source group of two stacked SRAMs, 0.48 um apart, over the 14 um routing band
+     - 98.5 um
    * - Spare height
-     - 4.2 um (estimate)
+     - 3.7 um (estimate)
 
-Two stacked SRAMs fit while height − strip − 15 um ≥ 14 um + 2 x 42 um, which holds from a core height of about
-120.2 um, that is, for a synthesized cell area of at least about 7,700 um2 (estimate). If the outline is lower,
+The two SRAMs of a stack stand ten M4 tracks (0.48 um) apart, because the wire from the upper SRAM's lowest pin
+breaks M4 spacing to an abutted SRAM below. Two stacked SRAMs fit while height − strip − 15 um ≥ 14 um + 2 x 42 um
++ 0.48 um, which holds from a core height of about 120.7 um, that is, for a synthesized cell area of at least about 7,700 um2 (estimate). If the outline is lower,
 each source group becomes a row of four SRAMs with two channels. Such a row is 42 um tall and 66.9 um of macro
 width plus two channels, so both groups take 133.8 um plus four channels of the 192 um that the outline then
 has.

@@ -91,8 +91,10 @@ proc put_sram {wrapper x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
-# each source group's pins face its own channel, so its west column is mirrored
-set upper_y [snap_up [expr {$macro_bottom + $sram_height}] $macro_pitch]
+# each source group's pins face its own channel, so its west column is mirrored. Stacked SRAMs stand ten M4
+# tracks apart: abutted, the wire from the upper one's lowest pin broke M4 spacing to the lower one (flow12).
+set stack_gap 0.48
+set upper_y [snap_up [expr {$macro_bottom + $sram_height + $stack_gap}] $macro_pitch]
 if {$upper_y + $sram_height <= $macro_top_limit} {
     set groups_top [expr {$upper_y + $sram_height}]
     set a_west $core_left
