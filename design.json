@@ -13,7 +13,6 @@
     "rtl/anoa_port_group.sv",
     "rtl/anoa_column_counter.sv",
     "rtl/anoa_tap_map.sv",
-    "rtl/anoa_reduce_columns.sv",
     "rtl/anoa_reduce_lane.sv",
     "rtl/anoa_expand_taps.sv",
     "rtl/anoa_expand_lane.sv",

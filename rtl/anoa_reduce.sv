@@ -140,35 +140,20 @@ module anoa_reduce (
   logic [9:0] level1_by;
   logic [9:0] level1_bc;
 
-  logic luma0_left;
-  logic luma0_right;
-  logic chroma0_odd;
-  logic chroma0_odd_next;
-  logic chroma0_left;
-  logic chroma0_right;
-
-  anoa_reduce_columns #(.BACK_TO_BACK(1'b1)) u_level0_columns (
-    .clk(level0_clk), .first(tick == 7'd1), .width(8'd128),
-    .luma_left(luma0_left), .luma_right(luma0_right), .chroma_odd(chroma0_odd),
-    .chroma_odd_next(chroma0_odd_next), .chroma_left(chroma0_left), .chroma_right(chroma0_right));
-
-  anoa_reduce_lane #(.BITS(10), .CHROMA(1'b0)) u_level0_ay (
+  anoa_reduce_lane #(.BITS(10), .CHROMA(1'b0), .BACK_TO_BACK(1'b1)) u_level0_ay (
     .clk(level0_clk), .tap({taps_a[4][9:0], taps_a[3][9:0], taps_a[2][9:0], taps_a[1][9:0], taps_a[0][9:0]}),
-    .odd(1'b0), .odd_next(1'b0), .left_edge(luma0_left), .right_edge(luma0_right), .result(level1_ay));
-  anoa_reduce_lane #(.BITS(10), .CHROMA(1'b1)) u_level0_ac (
+    .first(tick == 7'd1), .width(8'd128), .result(level1_ay));
+  anoa_reduce_lane #(.BITS(10), .CHROMA(1'b1), .BACK_TO_BACK(1'b1)) u_level0_ac (
     .clk(level0_clk), .tap({taps_a[4][19:10], taps_a[3][19:10], taps_a[2][19:10], taps_a[1][19:10], taps_a[0][19:10]}),
-    .odd(chroma0_odd), .odd_next(chroma0_odd_next), .left_edge(chroma0_left), .right_edge(chroma0_right),
-    .result(level1_ac));
-  anoa_reduce_lane #(.BITS(10), .CHROMA(1'b0)) u_level0_by (
+    .first(tick == 7'd1), .width(8'd128), .result(level1_ac));
+  anoa_reduce_lane #(.BITS(10), .CHROMA(1'b0), .BACK_TO_BACK(1'b1)) u_level0_by (
     .clk(level0_clk), .tap({taps_b[4][9:0], taps_b[3][9:0], taps_b[2][9:0], taps_b[1][9:0], taps_b[0][9:0]}),
-    .odd(1'b0), .odd_next(1'b0), .left_edge(luma0_left), .right_edge(luma0_right), .result(level1_by));
-  anoa_reduce_lane #(.BITS(10), .CHROMA(1'b1)) u_level0_bc (
+    .first(tick == 7'd1), .width(8'd128), .result(level1_by));
+  anoa_reduce_lane #(.BITS(10), .CHROMA(1'b1), .BACK_TO_BACK(1'b1)) u_level0_bc (
     .clk(level0_clk), .tap({taps_b[4][19:10], taps_b[3][19:10], taps_b[2][19:10], taps_b[1][19:10], taps_b[0][19:10]}),
-    .odd(chroma0_odd), .odd_next(chroma0_odd_next), .left_edge(chroma0_left), .right_edge(chroma0_right),
-    .result(level1_bc));
-  anoa_reduce_lane #(.BITS(8), .CHROMA(1'b0)) u_level0_weight (
-    .clk(level0_clk), .tap(taps_weight),
-    .odd(1'b0), .odd_next(1'b0), .left_edge(luma0_left), .right_edge(luma0_right), .result(level1_weight));
+    .first(tick == 7'd1), .width(8'd128), .result(level1_bc));
+  anoa_reduce_lane #(.BITS(8), .CHROMA(1'b0), .BACK_TO_BACK(1'b1)) u_level0_weight (
+    .clk(level0_clk), .tap(taps_weight), .first(tick == 7'd1), .width(8'd128), .result(level1_weight));
 
   assign level1_a = {level1_ac, level1_ay};
   assign level1_b = {level1_bc, level1_by};
@@ -243,35 +228,20 @@ module anoa_reduce (
   logic [9:0] shared_by;
   logic [9:0] shared_bc;
 
-  logic luma_left;
-  logic luma_right;
-  logic chroma_odd;
-  logic chroma_odd_next;
-  logic chroma_left;
-  logic chroma_right;
-
-  anoa_reduce_columns #(.BACK_TO_BACK(1'b0)) u_shared_columns (
-    .clk(shared_clk), .first(reduce_start), .width(lane_width),
-    .luma_left(luma_left), .luma_right(luma_right), .chroma_odd(chroma_odd),
-    .chroma_odd_next(chroma_odd_next), .chroma_left(chroma_left), .chroma_right(chroma_right));
-
   anoa_reduce_lane #(.BITS(10), .CHROMA(1'b0)) u_shared_ay (
     .clk(shared_clk), .tap({shared_taps_a[4][9:0], shared_taps_a[3][9:0], shared_taps_a[2][9:0], shared_taps_a[1][9:0], shared_taps_a[0][9:0]}),
-    .odd(1'b0), .odd_next(1'b0), .left_edge(luma_left), .right_edge(luma_right), .result(shared_ay));
+    .first(reduce_start), .width(lane_width), .result(shared_ay));
   anoa_reduce_lane #(.BITS(10), .CHROMA(1'b1)) u_shared_ac (
     .clk(shared_clk), .tap({shared_taps_a[4][19:10], shared_taps_a[3][19:10], shared_taps_a[2][19:10], shared_taps_a[1][19:10], shared_taps_a[0][19:10]}),
-    .odd(chroma_odd), .odd_next(chroma_odd_next), .left_edge(chroma_left), .right_edge(chroma_right),
-    .result(shared_ac));
+    .first(reduce_start), .width(lane_width), .result(shared_ac));
   anoa_reduce_lane #(.BITS(10), .CHROMA(1'b0)) u_shared_by (
     .clk(shared_clk), .tap({shared_taps_b[4][9:0], shared_taps_b[3][9:0], shared_taps_b[2][9:0], shared_taps_b[1][9:0], shared_taps_b[0][9:0]}),
-    .odd(1'b0), .odd_next(1'b0), .left_edge(luma_left), .right_edge(luma_right), .result(shared_by));
+    .first(reduce_start), .width(lane_width), .result(shared_by));
   anoa_reduce_lane #(.BITS(10), .CHROMA(1'b1)) u_shared_bc (
     .clk(shared_clk), .tap({shared_taps_b[4][19:10], shared_taps_b[3][19:10], shared_taps_b[2][19:10], shared_taps_b[1][19:10], shared_taps_b[0][19:10]}),
-    .odd(chroma_odd), .odd_next(chroma_odd_next), .left_edge(chroma_left), .right_edge(chroma_right),
-    .result(shared_bc));
+    .first(reduce_start), .width(lane_width), .result(shared_bc));
   anoa_reduce_lane #(.BITS(8), .CHROMA(1'b0)) u_shared_weight (
-    .clk(shared_clk), .tap(shared_taps_weight),
-    .odd(1'b0), .odd_next(1'b0), .left_edge(luma_left), .right_edge(luma_right), .result(shared_out_weight));
+    .clk(shared_clk), .tap(shared_taps_weight), .first(reduce_start), .width(lane_width), .result(shared_out_weight));
 
   assign shared_out_a = {shared_ac, shared_ay};
   assign shared_out_b = {shared_bc, shared_by};

@@ -1,36 +1,43 @@
 module anoa_reduce_lane #(
   parameter int BITS = 10,
-  parameter bit CHROMA = 1'b0
+  parameter bit CHROMA = 1'b0,
+  parameter bit BACK_TO_BACK = 1'b0
 ) (
   input  logic                 clk,
   input  logic [4:0][BITS-1:0] tap,
-  input  logic                 odd,
-  input  logic                 odd_next,
-  input  logic                 left_edge,
-  input  logic                 right_edge,
+  input  logic                 first,
+  input  logic [7:0]           width,
   output logic [BITS-1:0]      result
 );
 
   localparam int SUM = BITS + 4;
   localparam int TOTAL = BITS + 8;
 
-  // the taps are registered before the vertical sum, and the rounding is folded into the horizontal
-  // sum in place of a result register, so the lane latency is unchanged; the column phase and edges
-  // come from the engine, one set for all its lanes
+  // every input is registered before the vertical sum, and the rounding is folded into the
+  // horizontal sum in place of a result register, so the lane latency is unchanged
   logic [4:0][BITS-1:0] tap_q;
+  logic                 first_q;
+  logic [7:0]           width_q;
 
   always_ff @(posedge clk) begin
     tap_q <= tap;
+    first_q <= first;
+    width_q <= width;
   end
 
   // vertical 1-4-6-4-1
   logic [SUM-1:0] vertical;
   logic [8:0][SUM-1:0] history;
   logic [9:0][SUM-1:0] window;
+  logic [8:0] newest;
+  logic [8:0] newest_next;
+
+  assign newest_next = first_q ? 9'd0 : (newest == 9'd511 ? newest : newest + 9'd1);
 
   always_ff @(posedge clk) begin
     vertical <= SUM'(tap_q[0]) + SUM'(tap_q[4]) + (SUM'(tap_q[1]) << 2) + (SUM'(tap_q[3]) << 2)
               + (SUM'(tap_q[2]) << 2) + (SUM'(tap_q[2]) << 1);
+    newest <= newest_next;
   end
 
   always_ff @(posedge clk) begin
@@ -39,6 +46,35 @@ module anoa_reduce_lane #(
 
   // window[0] is the newest column
   assign window = {history, vertical};
+
+  // back-to-back rows restart the column count while the last outputs of the row
+  // before are still formed, so its right edge is found on a count that runs on
+  logic [8:0] tail;
+  logic [8:0] tail_next;
+
+  assign tail_next = first_q ? newest + 9'd1 : tail + 9'd1;
+
+  always_ff @(posedge clk) begin
+    tail <= tail_next;
+  end
+
+  // edges decoded a column ahead, from the next count and the next width
+  logic       odd_next;
+  logic [8:0] right_next;
+  logic       left_edge;
+  logic       right_edge;
+  logic       odd;
+
+  always_comb begin
+    odd_next = CHROMA && newest_next[1];
+    right_next = (!CHROMA || newest_next[1]) ? 9'(width) + 9'd2 : 9'(width);
+  end
+
+  always_ff @(posedge clk) begin
+    odd <= odd_next;
+    left_edge <= newest_next == (odd_next ? 9'd6 : 9'd4);
+    right_edge <= (newest_next == right_next) || (BACK_TO_BACK && tail_next == right_next);
+  end
 
   // positions of the five horizontal taps in the window
   logic [4:0][3:0] position;
