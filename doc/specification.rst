@@ -203,7 +203,8 @@ Flow control and throughput
 ---------------------------
 
 One advance enable moves the whole pipeline and the slot table. It is high when the output FIFO has room and, except
-during a flush, both input FIFOs hold a pixel. ``m_axis_tready`` is registered at its pin. A refused beat
+during a flush, both input FIFOs hold a pixel. Room is counted from the FIFO's fill before the beat that leaves in the
+same cycle, so that ``m_axis_tready`` reaches no pipeline enable within one cycle. ``m_axis_tready`` is registered at its pin. A refused beat
 (``m_axis_tvalid`` high and the pin register low) is copied into one stall register for each unit region, which
 drives the clock gates, pipeline enables and SRAM loads of that region. Each input ready is a register of its own,
 set from the refused-beat term, the room in that source's FIFO for every beat in flight, and the flush. Each input

@@ -38,7 +38,9 @@ module anoa_stream_out (
   assign accepted = tvalid && tready;
   assign load = (count != 4'd0) && (!tvalid || accepted);
   assign after = count + 4'(push) - 4'(load);
-  assign room = after <= 4'(DEPTH - 4);
+
+  // room leaves out this cycle's load, so that the tready pin reaches no pipeline enable in the same cycle
+  assign room = count + 4'(push) <= 4'(DEPTH - 4);
   // the stripe counter takes the completion a cycle late, away from the tready pin
   always_ff @(posedge clk) begin
     if (reset) begin

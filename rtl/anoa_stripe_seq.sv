@@ -121,19 +121,21 @@ module anoa_stripe_seq
   endfunction
 
   // heights of every level, and the period's place against the rows, registered from the next
-  // period and row count
-  logic [12:0] height [4];
+  // period and row count; level 0 is the row count itself
+  logic [3:0][12:0] height;
+  logic [3:1][12:0] coarse_height;
   logic [12:0] period_d;
   logic [11:0] rows_d;
   logic        in_rows;
   logic        next_in_rows;
   logic        drain_period;
 
+  assign height = {coarse_height, 13'(rows)};
+
   always_ff @(posedge clk) begin
-    height[0] <= 13'(rows_d);
-    height[1] <= 13'((rows_d + 12'd1) >> 1);
-    height[2] <= 13'((rows_d + 12'd3) >> 2);
-    height[3] <= 13'((rows_d + 12'd7) >> 3);
+    coarse_height[1] <= 13'((rows_d + 12'd1) >> 1);
+    coarse_height[2] <= 13'((rows_d + 12'd3) >> 2);
+    coarse_height[3] <= 13'((rows_d + 12'd7) >> 3);
     in_rows <= period_d < 13'(rows_d);
     next_in_rows <= 13'(period_d + 13'd1) < 13'(rows_d);
     drain_period <= period_d == 13'(rows_d) + 13'(LATENCY);
@@ -324,36 +326,48 @@ module anoa_stripe_seq
   end
 
   // the candidate rows of the shared jobs and their period tests are registered beside the target,
-  // from its next value, so that only the height tests follow the register
+  // from its next value, so that only the height tests follow the register; taking a multiple of
+  // eight or more off the target leaves its low bits, so only the bits above them are registered
   logic [1:0]       reduce_hit;
   logic [1:0][12:0] reduce_candidate;
   logic [2:0]       band_hit;
   logic [2:0][12:0] band_candidate;
   logic             collapse_hit;
   logic [12:0]      collapse_candidate;
+  logic [12:0]      reduce_candidate_q;
+  logic [2:1][12:0] band_candidate_q;
+  logic [9:0]       band_high;
+  logic [7:0]       collapse_high;
 
   always_ff @(posedge clk) begin
     reduce_hit[0] <= target_d[1:0] == 2'd3 && target_d >= 13'd7;
-    reduce_candidate[0] <= (target_d - 13'd7) >> 2;
+    reduce_candidate_q <= (target_d - 13'd7) >> 2;
     reduce_hit[1] <= NUM_BANDS == 4 && target_d[2:0] == 3'd0 && target_d >= 13'd16;
-    reduce_candidate[1] <= (target_d - 13'd16) >> 3;
     if (NUM_BANDS == 4) begin
       band_hit[0] <= !target_d[0] && target_d >= 13'd16;
-      band_candidate[0] <= (target_d - 13'd16) >> 1;
+      band_high <= 10'((target_d - 13'd16) >> 4);
       band_hit[1] <= target_d[1:0] == 2'd3 && target_d >= 13'd27;
-      band_candidate[1] <= (target_d - 13'd27) >> 2;
+      band_candidate_q[1] <= (target_d - 13'd27) >> 2;
       band_hit[2] <= target_d[2:0] == 3'd1 && target_d >= 13'd17;
-      band_candidate[2] <= (target_d - 13'd17) >> 3;
+      band_candidate_q[2] <= (target_d - 13'd17) >> 3;
     end else begin
       band_hit[0] <= target_d[1:0] == 2'd0 && target_d >= 13'd8;
-      band_candidate[0] <= (target_d - 13'd8) >> 2;
+      band_high <= 10'((target_d - 13'd8) >> 3);
       band_hit[1] <= target_d[0] && target_d >= 13'd13;
-      band_candidate[1] <= (target_d - 13'd13) >> 1;
+      band_candidate_q[1] <= (target_d - 13'd13) >> 1;
       band_hit[2] <= 1'b0;
-      band_candidate[2] <= '0;
+      band_candidate_q[2] <= '0;
     end
     collapse_hit <= NUM_BANDS == 4 && !target_d[0] && target_d >= 13'd32;
-    collapse_candidate <= (target_d - 13'd32) >> 1;
+    collapse_high <= 8'((target_d - 13'd32) >> 5);
+  end
+
+  always_comb begin
+    reduce_candidate[0] = reduce_candidate_q;
+    reduce_candidate[1] = 13'({band_high, target[3]});
+    band_candidate[0] = (NUM_BANDS == 4) ? 13'({band_high, target[3:1]}) : 13'({band_high, target[2]});
+    band_candidate[2:1] = band_candidate_q;
+    collapse_candidate = 13'({collapse_high, target[4:1]});
   end
 
   // level-0 reduce: taps are rows target-4 .. target, the last one live
@@ -469,9 +483,15 @@ module anoa_stripe_seq
     .select(reduce_map_d)
   );
 
-  // shared band and collapse jobs
+  // shared band and collapse jobs; a band job's level and start follow from its kind
+  function automatic logic [1:0] job_level(input logic [1:0] kind);
+    if (NUM_BANDS == 4) begin
+      return kind + 2'd1;
+    end
+    return (kind == KIND_TOP) ? 2'd2 : 2'd1;
+  endfunction
+
   logic        band_valid_d;
-  logic        band_late_d;
   logic [1:0]  band_job_d;
   logic [1:0]  band_level_d;
   logic [12:0] band_row_d;
@@ -488,9 +508,7 @@ module anoa_stripe_seq
 
   always_comb begin
     band_valid_d = 1'b0;
-    band_late_d = 1'b0;
     band_job_d = KIND_BAND;
-    band_level_d = 2'd1;
     band_row_d = '0;
     collapse_valid_d = 1'b0;
     collapse_row_d = collapse_candidate;
@@ -502,32 +520,27 @@ module anoa_stripe_seq
       if (band_hit[1] && band_candidate[1] < height[2]) begin
         band_valid_d = 1'b1;
         band_job_d = KIND_FUSE;
-        band_level_d = 2'd2;
         band_row_d = band_candidate[1];
       end
       if (band_hit[2] && band_candidate[2] < height[3]) begin
         band_valid_d = 1'b1;
-        band_late_d = 1'b1;
         band_job_d = KIND_TOP;
-        band_level_d = 2'd3;
         band_row_d = band_candidate[2];
       end
       collapse_valid_d = collapse_hit && collapse_row_d < height[1];
     end else begin
       if (band_hit[0] && band_candidate[0] < height[2]) begin
         band_valid_d = 1'b1;
-        band_late_d = 1'b1;
         band_job_d = KIND_TOP;
-        band_level_d = 2'd2;
         band_row_d = band_candidate[0];
       end
       if (band_hit[1] && band_candidate[1] < height[1]) begin
         band_valid_d = 1'b1;
         band_job_d = KIND_FUSE;
-        band_level_d = 2'd1;
         band_row_d = band_candidate[1];
       end
     end
+    band_level_d = job_level(band_job_d);
     for (int tap = 0; tap < 3; tap++) begin
       band_taps[tap] = reflect($signed({1'b0, band_row_d >> 1}) - 14'sd1 + 14'(tap), height[band_level_d + 2'd1]);
       collapse_taps[tap] = reflect($signed({1'b0, collapse_row_d >> 1}) - 14'sd1 + 14'(tap), height[2]);
@@ -578,9 +591,9 @@ module anoa_stripe_seq
   logic [4:0] reduce_used;
   logic [4:0][2:0] reduce_map;
   logic  band_valid;
-  logic  band_late;
   logic [1:0] band_job;
   logic [1:0] band_level;
+  logic  band_late;
   logic [12:0] band_row;
   logic [2:0][12:0] band_rows;
   logic [2:0] band_used;
@@ -608,15 +621,12 @@ module anoa_stripe_seq
     output_map <= output_map_d;
     reduce_valid <= reduce_valid_d;
     reduce_late <= reduce_late_d;
-    reduce_level <= reduce_level_d;
     reduce_row <= reduce_row_d;
     reduce_rows <= reduce_rows_d;
     reduce_used <= reduce_used_d;
     reduce_map <= reduce_map_d;
     band_valid <= band_valid_d;
-    band_late <= band_late_d;
     band_job <= band_job_d;
-    band_level <= band_level_d;
     band_row <= band_row_d;
     band_rows <= band_rows_d;
     band_used <= band_used_d;
@@ -627,6 +637,11 @@ module anoa_stripe_seq
     collapse_used <= collapse_used_d;
     collapse_map <= collapse_map_d;
   end
+
+  // levels and starts follow from the job: only the late reduce is at level 2
+  assign reduce_level = reduce_late ? 2'd2 : 2'd1;
+  assign band_level = job_level(band_job);
+  assign band_late = band_job == KIND_TOP;
 
   // memory map
   function automatic logic [7:0] source_address(input logic [1:0] level, input logic [12:0] row);
