@@ -137,6 +137,46 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0
      - 4 router violations; ``drc`` and ``lvs`` pass
      - 23,126 (``signoff`` ``cell_area_um2``)
+   * - `flow13 <rtl_freeze.rst>`_
+     - placement repair, all eight RTL commits of the register clean-up
+     - −125.6
+     - −6.62
+     - not judged
+     - not routed
+     - not run
+     - about 20,676 (28,401 with the SRAMs)
+   * - `V1 <rtl_freeze.rst>`_
+     - placement repair, reduce lanes with their own column counts
+     - −69.7
+     - −0.28
+     - not judged
+     - not routed
+     - not run
+     - about 20,734 (28,459 with the SRAMs)
+   * - `V2 <rtl_freeze.rst>`_
+     - placement repair, sequencer duplicates back too
+     - −0.9
+     - −0.002
+     - not judged
+     - not routed
+     - not run
+     - about 20,775 (28,500 with the SRAMs)
+   * - `V2 routed globally <rtl_freeze.rst>`_
+     - global route (flow of 32b4192: slew margins, leaf buffers moved)
+     - −45.0
+     - −0.32
+     - +9.0 (both corners, global-route parasitics)
+     - 0
+     - not run
+     - about 23,236 (30,961 with the SRAMs)
+   * - `flow14 <rtl_freeze.rst>`_
+     - placement repair, RTL of 7b33e29 (frozen)
+     - −12.2
+     - −0.015
+     - not judged
+     - not routed
+     - not run
+     - about 20,843 (28,568 with the SRAMs)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

@@ -1,0 +1,73 @@
+RTL freeze
+==========
+
+The register comparison of ``signoff`` (check ``rtl``) left 1,769 of 25,692 registers of flow12 unproved, because
+synthesis recoded two state registers, folded constant registers and merged equal ones (`routed <routed.rst>`_).
+Eight RTL commits (e54d37d to 250086a) removed the stored duplicates and constants and turned off FSM recoding in
+synthesis. On the placed design they cost timing, so four builds of ``make repair`` were compared, each from
+synthesis, with the flow of commit 88d8d01 (slew margin in the placement repair, SRAM stack gap). Setup is at SS in
+``func`` with ideal clocks and placement parasitics, read after the last detailed placement of the stage. V1 and V2 ran on 4 threads and the others on 10; V1 on
+10 threads gave the same slack to the picosecond.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 12 12 12 14
+
+   * - Build
+     - RTL
+     - WNS (ps)
+     - TNS (ns)
+     - Cells
+     - ``rtl`` check
+   * - flow13
+     - all eight commits (3b9556c)
+     - −125.6
+     - −6.62
+     - 141,761
+     - 0 differing and 0 unmatched on an unplaced database of its synthesis (run on the branch before the merge,
+       not repeated)
+   * - V1
+     - without 2d5fa67 (reduce lanes keep their own column counts)
+     - −69.7
+     - −0.28
+     - 142,410
+     - passes on its floorplan database
+   * - V2
+     - without 2d5fa67 and fefbdbf (sequencer duplicates back)
+     - −0.9
+     - −0.002
+     - 142,172
+     - 1,444 of 25,475 registers differ, 506 without a partner
+   * - flow14
+     - V1 with the output FIFO's room taken before the leaving beat (7b33e29)
+     - −12.2
+     - −0.015
+     - 143,560
+     - passes on its floorplan database (173 of 76,845 points on random cycles)
+
+In flow13 the two worst paths were new. The level-0 reduce engine's shared left-edge flag fanned out to the tap
+selects of five lanes, and the last gate drove the far sum register through 25.5 fF::
+
+    u_reduce.u_level0_columns.luma_left$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)   43.8   43.8
+    _141480_/Y (XNOR2x2_ASAP7_75t_SL)      25.5 fF   137.0   68.8  931.7
+    u_reduce.u_level0_weight.sum[14]$_DFF_P_/D       210.5   54.9  986.6
+    slack (VIOLATED)                                              -125.6
+
+Before the shared counts (flow12), each lane had its own column count and edge flags, which synthesis cannot merge
+because each count is a loop of its own. V1 gives the lanes their counts back; the ``rtl`` check still passes.
+
+In V1 the worst paths ran from ``m_axis_tready`` to the eight advance copies (−69.7 ps at ``advance_expand``). The
+output FIFO counted its room after the beat leaving in the same cycle, so the pin passed through the FIFO count
+into ``advance_next`` and across the die within one cycle of its 380 ps input budget. flow14 counts the room from
+the fill before that beat. The FIFO then asks for a stall one cycle earlier when it holds four beats and one leaves,
+which the workload never reaches: the bench passes 16 of 16 items at 752 output pixels per 1,000 cycles, the
+ready-to-ready latency stays at 2 cycles at most, and coverage and mutants pass with the four known survivors.
+
+V2 met placement timing but failed the ``rtl`` check, so it was not taken. The same build was carried through the
+clock tree and global route to judge the flow changes of commit 32b4192: at global route setup −45.0 ps, TNS
+−0.32 ns, hold +9.0 ps, no overflow, against −56.5 ps, −0.29 ns and +8.9 ps in flow12.
+
+The RTL of flow14 (commit 7b33e29) is frozen. Its worst placed path is in the sequencer (``u_seq.target[3]`` to
+``u_seq.reduce_map[14]``, −12.2 ps); placement repair of flow12 ended at −2.6 ps.
+
+Not run: the ``rtl`` check on a routed database of this RTL, and any build past global route.

@@ -18,8 +18,13 @@ The block is **not signed off**. `make signoff BUILD=build/flow12 THREADS=8 SIGN
 clone of commit 4088a81: 24 checks pass, among them lock, drc, lvs and ir, and setup (−3.9 ps at one endpoint),
 hold at FF (−0.1 ps at one input), slew, clock slew, the register comparison with the RTL and four router spacing
 misses stay open, each with its row in `signoff/pending`. Its verdict was SIGNOFF FAIL only because the `record`
-check found the pending row of the record that this run wrote (`runs/signoff.csv`); that row is gone since. RTL freeze has not been declared, since the register comparison calls for RTL changes
-(see Open).
+check found the pending row of the record that this run wrote (`runs/signoff.csv`); that row is gone since.
+
+RTL freeze is declared at commit 7b33e29. Its RTL stores no duplicated or constant registers, so that the register
+comparison passes (on the floorplan database of flow14), keeps a column count in every reduce lane, and counts the
+output FIFO's room without the beat that leaves in the same cycle (`runs/rtl_freeze.rst`). Later RTL changes need a
+reason from a report, a review or a failing test. The frozen RTL has been placed and repaired (flow14, setup
+−12.2 ps with ideal clocks) but not routed yet, so the routed figures below are still those of flow12.
 
 ## Targets and results
 
@@ -27,7 +32,7 @@ Figures come from that run (build folder flow12) unless the row says otherwise. 
 detailed route were taken from the build folder of `make finish BUILD=build/flow12 THREADS=10` on commit 269bc32,
 because their inputs have the same content at 4088a81 (the flow reruns a stage only when the content of its inputs
 changes); the ECO, finish, GDS, `signoff run` and the project's own checks ran anew. The RTL is that of commit
-0b64568, unchanged since.
+0b64568, before the freeze.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -40,10 +45,10 @@ changes); the ECO, finish, GDS, `signoff run` and the project's own checks ran a
 | Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs (`bench_max_ready_latency_cycles`) | bench |
 | Utilization of the base outline | 50% | 50.0% synthesized, 54.9% as placed | flow12, `scripts/check_floorplan.tcl` |
 | SLVT share of cells | at most 35% | 11.2% of 166,764 cells in the final database | flow12, `scripts/check_floorplan.tcl` |
-| Cells (size limit 1.5 x 100,000) | 150,000 | 141,225 after synthesis (`size` passes); 166,764 in the final database with the tree, 13,675 + 4,043 hold buffers | flow12 |
+| Cells (size limit 1.5 x 100,000) | 150,000 | 141,225 after synthesis (`size` passes); 166,764 in the final database with the tree, 13,675 + 4,043 hold buffers; 141,285 after synthesis of the frozen RTL (flow14) | flow12, flow14 |
 | Signal routing | M1 to M7 | M2 to M7; `drc` and `lvs` pass; the router's 4 M4 spacing misses at SRAM pins stay | flow12 |
 | Static IR drop with 1.2 mW per SRAM | 3% per rail | passes with the bump feed (`signoff` `ir`) | flow12 |
-| Coverage | 90% lines and branches | 100% of 1,339 lines, 99.6% of 502 branches | `signoff run --only coverage` on 0b64568; passes in flow12 |
+| Coverage | 90% lines and branches | 100% of 1,339 lines, 99.6% of 507 branches | `signoff run --only coverage` on the frozen RTL (7b33e29) |
 | Second revision: strip, 55% utilization, 20% of cells moved | 55%, 20% | cut, legalization and `scripts/check_shrink.tcl` passed on the global-route database of flow11: 45 rows (12.15 um), 8.2% of cells moved; the cut also runs on the routed ECO database of flow12; not yet routed (`runs/second_revision.rst`) | flow11 global route |
 
 ## Status
@@ -86,13 +91,15 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   driver is already SLVT.
 - `routing`: the router's four M4 spacing misses at the lowest pin of `u_sram_2` and `u_sram_3` of both line
   buffers.
-- `rtl`: 1,769 of 25,692 registers not shown equal to the RTL. No functional difference was found: synthesis
-  recoded two state registers of the sequencer to one-hot under their old names, folded registers that are
-  constant in every reachable state, merged equal registers, and tied registers without reset that the check starts
-  at 0; outputs, macro inputs, clocks and resets are all proved equal, and the bench passes on the netlists
-  (`runs/routed.rst`). Synthesis without FSM recoding (`-nofsm`) brings the differing registers from 118 to 75 on a
-  synthesized netlist; the rest needs RTL that stores no constant or duplicated bits. Those RTL changes come before
-  RTL freeze, which is therefore not declared.
+- `rtl` failed on flow12 (1,769 of 25,692 registers not shown equal, from synthesis merging duplicated and constant
+  registers, `runs/routed.rst`). On the frozen RTL it passes on the floorplan database of flow14, with 173 of 76,845
+  compare points resting on random cycles; it has not run on a routed database of that RTL.
+- The frozen RTL has run through placement repair only: flow14 ends there at −12.2 ps (`u_seq.target[3]` to
+  `u_seq.reduce_map[14]`). Its clock tree, routing, ECO and `make signoff` are the next runs. The flow changes made
+  for flow12's misses (slew margins of 10% and 15% in the placement and global-route repairs, leaf clock buffers
+  moved to the middle of their registers, port budgets read again on every clock swap of the ECO, and stacked SRAMs
+  0.48 um apart against the router's spacing misses) have been run up to global route (build V2 in
+  `runs/rtl_freeze.rst`), not through a detailed route.
 - The four-state check runs on a gate netlist, since Icarus 13 cannot elaborate a variable index into an array of
   two packed dimensions followed by a further select; in it `m_axis_tdata[19:0]` is unknown while valid (the
   output data register of `u_stream_out` has no reset), which the check judges as pessimism of the gate models.
@@ -103,8 +110,8 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   see it.
 - A full setup repair after the clock tree with both corners loaded did not finish a pass in 45 minutes, so the
   clock-repair stage gives setup one bounded pass (`runs/clock_tree.rst`).
-- Mutants pass the check's threshold on commit 0b64568 (28 of 30 drawn over all modules, 18 of 20 in control logic)
-  with four survivors that the check could not prove equivalent. By the arguments and probes in `runs/mutants.rst`
+- Mutants pass the check's threshold on commit 0b64568 and again on the frozen RTL (28 of 30 drawn over all
+  modules, 18 of 20 in control logic) with the same four survivors that the check could not prove equivalent. By the arguments and probes in `runs/mutants.rst`
   none of them can change a port, so no test catches them: the range check of the sequencer's level-0 port mask
   (`g0_used_d`) stuck at 1, whose index is always in range; `tick && advance && return_3` stuck at 1 in the enable
   of entry 2 of band read port 2, which replaces only word 0 of a level-1 row, a word that no output beat uses;
