@@ -70,4 +70,8 @@ clock tree and global route to judge the flow changes of commit 32b4192: at glob
 The RTL of flow14 (commit 7b33e29) is frozen. Its worst placed path is in the sequencer (``u_seq.target[3]`` to
 ``u_seq.reduce_map[14]``, −12.2 ps); placement repair of flow12 ended at −2.6 ps.
 
+On the placement-repair netlist of flow14, ``make scan-flush`` passes all 16 chains and ``make x-check`` passes all
+8 control outputs; as before, ``m_axis_tdata[19:0]`` is unknown while valid in the four-state run, from the output
+data register without reset.
+
 Not run: the ``rtl`` check on a routed database of this RTL, and any build past global route.
