@@ -10,11 +10,14 @@ foreach vt {LVT RVT SLVT} {
 }
 open_stage $flow_build/8_detail_route.odb {slow fast typical}
 set ::clock_tree_built 1
-read_constraints constraints/anoa_svc_func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
+
+# the parasitics come ahead of the constraints, so that the port budgets count from the extracted clock arrivals;
+# read the other way round (4088a81), the budgets made port hold 3 ps better than sign-off found
 foreach corner {slow fast typical} {
     read_spef -corner $corner $flow_build/8_detail_route.spef
 }
+read_constraints constraints/anoa_svc_func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
 file mkdir $flow_build/reports
 report_worst_slack -max
 report_worst_slack -min
@@ -155,34 +158,23 @@ proc timing_state {} {
         expr {$value * 1e12}
     }]
 }
-# The port budgets count from the mean register clock arrival, which a clock cell's swap moves, so they are read
-# again for every trial. At 4088a81 they were not, and sign-off found an input 0.4 ps closer to a hold miss.
-proc read_port_budgets {} {
-    utl::teeStringBegin
-    uplevel #0 [list source constraints/anoa_svc_ports.sdc]
-    set messages [utl::teeStringEnd]
-    if {[regexp {\[WARNING STA-\d+\]} $messages]} {
-        error "eco: warnings while reading the port budgets"
-    }
-}
 # gain and loss in ps: the least setup gain to keep the swap, and the most TNS that it may cost
+set clock_swaps {}
 proc try_swap {inst master gain loss} {
-    global swapped
+    global swapped clock_swaps
     lassign [timing_state] setup tns hold
     set old [$inst getMaster]
     $inst swapMaster $master
-    read_port_budgets
     lassign [timing_state] new_setup new_tns new_hold
-    # hold keeps what it had, or 5 ps: sign-off read the worst hold of flow12, at an input port, 3 ps below this
-    # session's worst
+    # hold keeps what it had, or 5 ps, since sign-off read hold up to 3 ps below the flow on flow12
     if {$new_setup >= $setup + $gain && $new_tns >= $tns - $loss && ($new_hold >= 5.0 || $new_hold >= $hold - 0.01)} {
         if {![dict exists $swapped [$inst getName]]} {
             dict set swapped [$inst getName] [$old getName]
         }
+        lappend clock_swaps [list $inst $old]
         return 1
     }
     $inst swapMaster $old
-    read_port_budgets
     return 0
 }
 
@@ -206,6 +198,8 @@ proc clock_chain {inst} {
     }
     return $chain
 }
+
+set hold_before_clocks [expr {[sta::worst_slack_cmd min] * 1e12}]
 
 # setup: the launch branch of the worst path is made faster and its capture branch slower, where the rest of the
 # block allows it
@@ -293,6 +287,35 @@ for {set round 0} {$round < 3} {incr round} {
     }
 }
 puts "eco: [llength [clock_pins_over 60.0]] clock pins over 60 ps"
+
+# The port budgets count from the register nearest the mean clock arrival, which the clock swaps moved, so they are
+# read again, and the last clock swaps are undone while hold at the ports is worse than before them.
+proc read_port_budgets {} {
+    utl::teeStringBegin
+    uplevel #0 [list source constraints/anoa_svc_ports.sdc]
+    set messages [utl::teeStringEnd]
+    if {[regexp {\[WARNING STA-\d+\]} $messages]} {
+        error "eco: warnings while reading the port budgets"
+    }
+}
+read_port_budgets
+set undone 0
+while {[llength $clock_swaps] > 0} {
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+    if {$hold >= 5.0 || $hold >= $hold_before_clocks - 0.01} {
+        break
+    }
+    lassign [lindex $clock_swaps end] inst old
+    set clock_swaps [lrange $clock_swaps 0 end-1]
+    $inst swapMaster $old
+    if {[dict exists $swapped [$inst getName]] && [dict get $swapped [$inst getName]] eq [$old getName]} {
+        dict unset swapped [$inst getName]
+    }
+    read_port_budgets
+    incr undone
+}
+puts [format "eco: port budgets read again, %d clock swaps undone, hold %.1f ps against %.1f ps before the clock swaps" \
+    $undone [expr {[sta::worst_slack_cmd min] * 1e12}] $hold_before_clocks]
 
 set report [open $flow_build/reports/eco_swaps.rpt w]
 foreach {name old} $swapped {

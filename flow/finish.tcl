@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] settings.tcl]
 
 open_stage $flow_build/9_eco.odb {slow fast}
 set ::clock_tree_built 1
-read_constraints constraints/anoa_svc_func.sdc
 file mkdir $flow_build/reports
 
 # fill in every Vt, so that the implant of each row segment is continuous
@@ -29,6 +28,9 @@ write_spef $flow_build/final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $flow_build/final.spef
 }
+
+# the constraints follow the parasitics, so that the port budgets count from the extracted clock arrivals
+read_constraints constraints/anoa_svc_func.sdc
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -177,6 +177,14 @@ parasitics are estimated from placement, so these figures are estimates.
      - not routed
      - not run
      - about 20,843 (28,568 with the SRAMs)
+   * - `flow14 routed globally <rtl_freeze.rst>`_
+     - global route, frozen RTL
+     - −40.7
+     - −0.20
+     - +8.4 (both corners, global-route parasitics)
+     - 0
+     - not run
+     - about 23,429 (31,154 with the SRAMs)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

@@ -70,8 +70,47 @@ clock tree and global route to judge the flow changes of commit 32b4192: at glob
 The RTL of flow14 (commit 7b33e29) is frozen. Its worst placed path is in the sequencer (``u_seq.target[3]`` to
 ``u_seq.reduce_map[14]``, −12.2 ps); placement repair of flow12 ended at −2.6 ps.
 
+flow14 went on through the clock tree and global route (``make global-route BUILD=build/flow14 THREADS=10``,
+74 minutes for the global-route stage). The clock-tree stage split 16 clock gates into 192 more copies and moved 44
+leaf buffers to the middle of their registers. At global route, on global-route parasitics at both corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * - Figure
+     - flow12
+     - V2
+     - flow14
+   * - Setup WNS (ps)
+     - −56.5
+     - −45.0
+     - −40.7
+   * - Setup TNS (ns)
+     - −0.29
+     - −0.32
+     - −0.20
+   * - Hold (ps)
+     - +8.9
+     - +9.0
+     - +8.4
+   * - Overflow
+     - 0
+     - 0
+     - 0
+   * - M2 usage
+     - 62.7%
+     - 63.0%
+     - 62.7%
+
+The worst paths of flow14 at global route::
+
+    u_reduce.u_shared_ac.right_edge -> u_reduce.u_shared_ac.sum[16]           -40.7
+    u_collapse.u_chroma_taps.first_edge -> u_collapse.u_shared_c.sum[18]      -27.5
+    u_seq.band_high[5] -> u_seq.reduce_used[4]                                -17.2
+
 On the placement-repair netlist of flow14, ``make scan-flush`` passes all 16 chains and ``make x-check`` passes all
 8 control outputs; as before, ``m_axis_tdata[19:0]`` is unknown while valid in the four-state run, from the output
 data register without reset.
 
-Not run: the ``rtl`` check on a routed database of this RTL, and any build past global route.
+Not run: the ``rtl`` check on a routed database of this RTL, and any stage of flow14 after global route.

@@ -105,9 +105,12 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   output data register of `u_stream_out` has no reset), which the check judges as pessimism of the gate models.
 - `slack` also holds the hold miss at FF, −0.1 ps at the input `s_axis_b_tdata[12]`. The port budgets count from
   the mean clock arrival at the registers, and the ECO's faster clock buffers moved that mean 0.4 ps earlier, so
-  the input now arrives earlier against a register clock that did not move. The ECO's session fixes the input
-  delays when it reads the constraints and reads that path 3 ps better than `signoff`, so its hold guard did not
-  see it.
+  the input now arrives earlier against a register clock that did not move. The ECO's session read the constraints
+  before the parasitics, so its port budgets counted from unextracted clock arrivals and it read that path 3 ps
+  better than `signoff`, and its hold guard did not see it. The ECO and finish stages now read the parasitics
+  first, and the ECO reads the budgets again after its clock swaps and undoes the last ones while port hold is
+  worse; on flow12's routed database its session then starts at +0.3 ps, the figure that `signoff` read before
+  the ECO. No routed run has used these stages yet.
 - A full setup repair after the clock tree with both corners loaded did not finish a pass in 45 minutes, so the
   clock-repair stage gives setup one bounded pass (`runs/clock_tree.rst`).
 - Mutants pass the check's threshold on commit 0b64568 and again on the frozen RTL (28 of 30 drawn over all
