@@ -382,6 +382,22 @@ reads the constraints, and reads this path 3 ps better than ``signoff``, so its 
 not see it. The remaining slew misses have SLVT drivers, and the six clock pins of ``u_reduce.u_level0_weight`` sit
 at the end of one long leaf wire, whose driver went to SL and brought the slew from 61.6 to 60.7 ps.
 
+The 3 ps came from the order of reading: the ECO's session read the constraints before the SPEF, so the register
+nearest the mean clock arrival, from which the port budgets count, was chosen on unextracted timing. With the SPEF
+read first (commit 97f6404), the ECO's session on flow12's detailed-route database starts at +0.3 ps hold, the
+figure that ``signoff`` read before the ECO, instead of +3.5 ps. The same stage now reads the budgets again after
+its clock swaps and undoes the last ones while port hold is worse than before them. Run on a copy of flow12's
+detailed-route database (build folder ecotest14, 4 threads), it undid 20 of the 22 clock swaps and ended at setup
+−17.0 ps and hold +0.3 ps::
+
+   eco: clock round 0, u_reduce.u_shared_bc.sum\[17\]$_DFF_P_ at -23.7 ps, 7 clock cells swapped
+   eco: clock slew round 0, 32 clock pins over 58 ps, 15 drivers, 15 swapped
+   eco: port budgets read again, 20 clock swaps undone, hold 0.3 ps against 0.3 ps before the clock swaps
+
+So on flow12 the setup gain of the clock swaps (−23.7 to −3.9 ps) was bought with the port hold margin, which is
+only +0.3 ps at FF. The stages before routing also read their constraints before any parasitics exist, and their
+hold repair (10 ps margin) judged the port paths on that reference; those stages have not been changed.
+
 Summary of the run (signoff 1.6d)::
 
    PASS  lock, size, structure, design, bench, placement, grid, equiv, coverage, crossings, lvs, macros,

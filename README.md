@@ -109,8 +109,11 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   before the parasitics, so its port budgets counted from unextracted clock arrivals and it read that path 3 ps
   better than `signoff`, and its hold guard did not see it. The ECO and finish stages now read the parasitics
   first, and the ECO reads the budgets again after its clock swaps and undoes the last ones while port hold is
-  worse; on flow12's routed database its session then starts at +0.3 ps, the figure that `signoff` read before
-  the ECO. No routed run has used these stages yet.
+  worse. Run on a copy of flow12's routed database, its session starts at +0.3 ps, the figure that `signoff` read
+  before the ECO, and it undid 20 of its 22 clock swaps, ending at setup −17.0 ps and hold +0.3 ps
+  (`runs/routed.rst`): the setup gain of the clock swaps was bought with the port hold margin. The stages before
+  routing still read their constraints before any parasitics exist, so their hold repair judged the port paths on
+  a reference register chosen from unextracted timing.
 - A full setup repair after the clock tree with both corners loaded did not finish a pass in 45 minutes, so the
   clock-repair stage gives setup one bounded pass (`runs/clock_tree.rst`).
 - Mutants pass the check's threshold on commit 0b64568 and again on the frozen RTL (28 of 30 drawn over all
