@@ -113,4 +113,8 @@ On the placement-repair netlist of flow14, ``make scan-flush`` passes all 16 cha
 8 control outputs; as before, ``m_axis_tdata[19:0]`` is unknown while valid in the four-state run, from the output
 data register without reset.
 
+The 0.48 um gap between stacked SRAMs doubled the floorplan's PDN-0110 warnings (M4 to M5 vias not inserted at the
+SRAMs' power pins, 110 in flow12, 220 in flow14); the power-grid check of the stage still finds every VDD shape
+connected (PSM-0040). The ``grid`` and ``ir`` checks of ``signoff`` have not run on it.
+
 Not run: the ``rtl`` check on a routed database of this RTL, and any stage of flow14 after global route.
