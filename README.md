@@ -23,8 +23,9 @@ check found the pending row of the record that this run wrote (`runs/signoff.csv
 RTL freeze is declared at commit 7b33e29. Its RTL stores no duplicated or constant registers, so that the register
 comparison passes (on the floorplan database of flow14), keeps a column count in every reduce lane, and counts the
 output FIFO's room without the beat that leaves in the same cycle (`runs/rtl_freeze.rst`). Later RTL changes need a
-reason from a report, a review or a failing test. The frozen RTL has been placed and repaired (flow14, setup
-−12.2 ps with ideal clocks) but not routed yet, so the routed figures below are still those of flow12.
+reason from a report, a review or a failing test. The frozen RTL has been carried through global route (flow14:
+setup −40.7 ps, hold +8.4 ps, no overflow) but not routed in detail yet, so the routed figures below are still
+those of flow12.
 
 ## Targets and results
 
@@ -94,8 +95,9 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
 - `rtl` failed on flow12 (1,769 of 25,692 registers not shown equal, from synthesis merging duplicated and constant
   registers, `runs/routed.rst`). On the frozen RTL it passes on the floorplan database of flow14, with 173 of 76,845
   compare points resting on random cycles; it has not run on a routed database of that RTL.
-- The frozen RTL has run through placement repair only: flow14 ends there at −12.2 ps (`u_seq.target[3]` to
-  `u_seq.reduce_map[14]`). Its clock tree, routing, ECO and `make signoff` are the next runs. The flow changes made
+- The frozen RTL has run through global route only: flow14 ends placement repair at −12.2 ps (`u_seq.target[3]`
+  to `u_seq.reduce_map[14]`) and global route at −40.7 ps, TNS −0.20 ns, hold +8.4 ps, no overflow. Its
+  detailed route, ECO and `make signoff` are the next runs. The flow changes made
   for flow12's misses (slew margins of 10% and 15% in the placement and global-route repairs, leaf clock buffers
   moved to the middle of their registers, port budgets read again on every clock swap of the ECO, and stacked SRAMs
   0.48 um apart against the router's spacing misses) have been run up to global route (build V2 in
