@@ -299,6 +299,85 @@ proc read_port_budgets {} {
     }
 }
 read_port_budgets
+
+# Hold below 1 ps is met on trial by Vt alone: the data cells of the path go one Vt slower, then the capture
+# register, then the capture register's leaf clock buffer one Vt faster. A swap stays only if the endpoint gains,
+# worst hold, setup and TNS get no worse, and it is undone if re-read port budgets make hold worse.
+proc slower {master} {
+    foreach {from to} {SL L L R} {
+        if {[string match *_$from [$master getName]]} {
+            return [twin $master $to]
+        }
+    }
+    return NULL
+}
+proc try_hold_swap {inst master endpoint} {
+    global swapped hold_swaps
+    set before [get_property $endpoint slack_min]
+    lassign [timing_state] setup tns hold
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    lassign [timing_state] new_setup new_tns new_hold
+    if {[get_property $endpoint slack_min] > $before + 0.05 && $new_hold >= $hold && $new_setup >= $setup
+            && $new_tns >= $tns} {
+        if {![dict exists $swapped [$inst getName]]} {
+            dict set swapped [$inst getName] [$old getName]
+        } elseif {[dict get $swapped [$inst getName]] eq [$master getName]} {
+            dict unset swapped [$inst getName]
+        }
+        lappend hold_swaps [list $inst $old]
+        return 1
+    }
+    $inst swapMaster $old
+    return 0
+}
+proc repair_hold_by_vt {} {
+    global swapped hold_swaps
+    set hold_swaps {}
+    set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set misses [find_timing_paths -path_delay min -slack_max 1.0 -group_path_count 200 -endpoint_path_count 1]
+    foreach path_end $misses {
+        set endpoint [$path_end pin]
+        set candidates {}
+        foreach pin [[$path_end path] pins] {
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[$inst findITerm CLK] eq "NULL" && ![in_clock_tree $inst]} {
+                lappend candidates $inst [slower [$inst getMaster]]
+            }
+        }
+        if {![$endpoint is_top_level_port]} {
+            set capture [sta::sta_to_db_inst [$endpoint instance]]
+            if {[$capture findITerm CLK] ne "NULL"} {
+                lappend candidates $capture [slower [$capture getMaster]]
+                set leaf [lindex [clock_chain $capture] 0]
+                lappend candidates $leaf [twin [$leaf getMaster] SL]
+            }
+        }
+        foreach {inst master} $candidates {
+            if {$master ne "NULL" && $master ne [$inst getMaster] && [try_hold_swap $inst $master $endpoint]} {
+                break
+            }
+        }
+    }
+    set swaps [llength $hold_swaps]
+    read_port_budgets
+    while {[llength $hold_swaps] > 0 && [sta::worst_slack_cmd min] * 1e12 < $hold_before - 0.01} {
+        lassign [lindex $hold_swaps end] inst old
+        set hold_swaps [lrange $hold_swaps 0 end-1]
+        $inst swapMaster $old
+        if {[dict exists $swapped [$inst getName]] && [dict get $swapped [$inst getName]] eq [$old getName]} {
+            dict unset swapped [$inst getName]
+        }
+        read_port_budgets
+    }
+    puts [format "eco: hold by Vt, %d endpoints under 1 ps, %d swapped, %d kept, hold %.1f ps against %.1f ps" \
+        [llength $misses] $swaps [llength $hold_swaps] [expr {[sta::worst_slack_cmd min] * 1e12}] $hold_before]
+}
+repair_hold_by_vt
+
 set undone 0
 while {[llength $clock_swaps] > 0} {
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -313,6 +392,9 @@ while {[llength $clock_swaps] > 0} {
     }
     read_port_budgets
     incr undone
+}
+if {[sta::worst_slack_cmd min] * 1e12 < 1.0} {
+    repair_hold_by_vt
 }
 puts [format "eco: port budgets read again, %d clock swaps undone, hold %.1f ps against %.1f ps before the clock swaps" \
     $undone [expr {[sta::worst_slack_cmd min] * 1e12}] $hold_before_clocks]
