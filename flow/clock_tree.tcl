@@ -202,9 +202,14 @@ foreach entry $sram_clocks {
     lappend sram_taps [list $sram $buffer $pin_x $pin_y $tap_buffer_delay]
 }
 
-# the tap source is chosen from the estimated buffer and wire delay first, then twice more from the measured one
+# The tap source is chosen from the estimated buffer delay first, then twice more from the measured one, among
+# the tree nets within 60 um of the SRAM pin. In flow14 the choice had no reach limit, and its last round took a
+# branch net 230 um away for two SRAMs, whose clock then came 60 ps behind the registers with a slew of 342 ps at SS.
+# Each SRAM keeps the source that measured closest to the target lead.
+set tap_reach [expr {60.0 * $dbu}]
+set best_taps [dict create]
 proc choose_taps {} {
-    global sram_taps candidates register_mean sram_lead dbu
+    global sram_taps candidates register_mean sram_lead dbu tap_reach
     set target [expr {$register_mean - $sram_lead}]
     set updated {}
     foreach tap $sram_taps {
@@ -215,14 +220,18 @@ proc choose_taps {} {
         }
         set best ""
         set best_cost 1e30
-        foreach candidate $candidates {
-            lassign $candidate inst net x y time
-            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-            set cost [expr {abs($time + $delay - $target) + 0.05 * $distance}]
-            if {$cost < $best_cost} {
-                set best_cost $cost
-                set best $candidate
+        foreach reach [list $tap_reach 1e30] {
+            foreach candidate $candidates {
+                lassign $candidate inst net x y time
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$distance > $reach} continue
+                set cost [expr {abs($time + $delay - $target) + 0.2 * $distance / $dbu}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best $candidate
+                }
             }
+            if {$best ne ""} break
         }
         set input [$buffer findITerm A]
         if {[$input getNet] ne "NULL"} {
@@ -234,7 +243,7 @@ proc choose_taps {} {
     set sram_taps $updated
 }
 proc measure_taps {} {
-    global sram_taps register_mean
+    global sram_taps register_mean best_taps sram_lead
     sta::worst_slack_cmd max
     set updated {}
     foreach tap $sram_taps {
@@ -244,9 +253,16 @@ proc measure_taps {} {
             continue
         }
         set time [arrival [$sram getName]/clk]
+        set lead [expr {$register_mean - $time}]
+        set source [[$buffer findITerm A] getNet]
         puts [format "sram tap: %s from %s, clock at %.1f ps, %.1f ps ahead of the registers" [$sram getName] \
-            [[[$buffer findITerm A] getNet] getName] $time [expr {$register_mean - $time}]]
-        lappend updated [list $sram $buffer $pin_x $pin_y [expr {$time - $source_time}] [expr {$register_mean - $time}]]
+            [$source getName] $time $lead]
+        set name [$sram getName]
+        if {![dict exists $best_taps $name] || abs($lead - $sram_lead) < abs([lindex [dict get $best_taps $name] 1] - $sram_lead)} {
+            dict set best_taps $name [list $source $lead]
+        }
+        set delay [expr {$time - [arrival [$buffer getName]/A]}]
+        lappend updated [list $sram $buffer $pin_x $pin_y $delay $lead]
     }
     set sram_taps $updated
 }
@@ -256,12 +272,22 @@ for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     measure_taps
 }
+foreach tap $sram_taps {
+    lassign $tap sram buffer
+    set source [lindex [dict get $best_taps [$sram getName]] 0]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $source} {
+        $input disconnect
+        $input connect $source
+    }
+}
+estimate_parasitics -placement
 sta::worst_slack_cmd max
 foreach tap $sram_taps {
-    set sram [lindex $tap 0]
+    lassign $tap sram buffer
     set time [arrival [$sram getName]/clk]
-    puts [format "sram tap: %s clock at %.1f ps, %.1f ps ahead of the registers" [$sram getName] $time \
-        [expr {$register_mean - $time}]]
+    puts [format "sram tap: %s from %s, clock at %.1f ps, %.1f ps ahead of the registers" [$sram getName] \
+        [[[$buffer findITerm A] getNet] getName] $time [expr {$register_mean - $time}]]
 }
 global_connect
 
