@@ -529,7 +529,8 @@ Clock tree
 ``clk`` and ``ring_clk`` enter on the west edge above group A. The ``clk`` tree is balanced over the register sinks,
 and the SRAM clock pins are tapped about 60 ps ahead of them. The early tap gives the SRAM reads 60 ps more time and
 gives the SRAM inputs their 50 ps of hold without rows of hold buffers, leaving about 20 ps of hold slack at FF
-(estimate). The clock gates are part of the tree. The root and branch buffers are placed outside the north strip, so
+(estimate). Each tap buffer stands at its SRAM's clock pin and is fed from a tree net within 60 um of it, so that
+the wire into the tap keeps the slew limit. The clock gates are part of the tree. The root and branch buffers are placed outside the north strip, so
 that they stay in place in the second revision.
 
 If the SDC limits the slew on clock paths, the tree is built to meet that limit at the slow corner. The slew is

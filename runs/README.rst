@@ -185,6 +185,14 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0
      - not run
      - about 23,429 (31,154 with the SRAMs)
+   * - `flow14 routed <frozen_route.rst>`_
+     - detailed route (10 threads), ECO, finish, ``make signoff`` at 6fdd3ad
+     - +0.2 (−31.9 before the ECO)
+     - 0.0 (−0.071 before the ECO)
+     - +1.1 (−2.9 before the ECO)
+     - 0
+     - 0 (``drc`` on 96 windows, ``routing`` and ``lvs`` pass)
+     - 23,264 (cell area in ``signoff.csv``)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged
