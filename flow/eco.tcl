@@ -158,16 +158,81 @@ proc timing_state {} {
         expr {$value * 1e12}
     }]
 }
+# Registers on port paths must clock within 5% of the period of the mean arrival. Sign-off found one 49.4 ps early
+# on flow14 after the clock swaps, so each swap is judged against the mean as measured before the clock rounds,
+# with 1 ps kept for the mean's own move, and the whole is measured again at the end.
+set port_skew_limit [expr {0.05 * [sta::time_sta_ui [[sta::find_clock clk] period]]}]
+set port_clock_pins {}
+proc register_clock_pin {pin} {
+    if {[$pin is_top_level_port]} {
+        return ""
+    }
+    set inst [$pin instance]
+    if {[string match ICG* [get_property $inst ref_name]]} {
+        return ""
+    }
+    return [get_pins -quiet [get_full_name $inst]/CLK]
+}
+set inputs [get_ports {s_axis_* m_axis_tready scan_in*}]
+foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+    lappend port_clock_pins {*}[register_clock_pin [$path_end pin]]
+}
+# an output path's pins run from the port back to the launching register and its clock
+set outputs [get_ports {s_axis_*_tready m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid scan_out*}]
+foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 10000 -endpoint_path_count 500 \
+                       -unique_paths_to_endpoint] {
+    foreach pin [[$path_end path] pins] {
+        set clock_pin [register_clock_pin $pin]
+        if {$clock_pin ne ""} {
+            lappend port_clock_pins {*}$clock_pin
+            break
+        }
+    }
+}
+set port_clock_pins [lsort -unique $port_clock_pins]
+proc measure_clock_mean {} {
+    global clock_mean
+    lassign [::clock_arrival::measure clk] name pins clock_mean
+}
+# the register furthest from the mean and its offset in ps, early when negative
+proc worst_port_register {} {
+    global port_clock_pins clock_mean
+    set worst_pin ""
+    set worst 0.0
+    foreach pin $port_clock_pins {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $times clk]} continue
+        dict for {corner time} [dict get $times clk] {
+            set offset [expr {($time - [dict get $clock_mean $corner]) * 1e12}]
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+                set worst_pin $pin
+            }
+        }
+    }
+    return [list $worst_pin $worst]
+}
+proc port_skew {} {
+    return [expr {abs([lindex [worst_port_register] 1])}]
+}
+measure_clock_mean
+set skew_before_clocks [port_skew]
+puts [format "eco: %d registers on port paths, skew %.1f ps against %.2f ps" [llength $port_clock_pins] \
+    $skew_before_clocks $port_skew_limit]
+
 # gain and loss in ps: the least setup gain to keep the swap, and the most TNS that it may cost
 set clock_swaps {}
 proc try_swap {inst master gain loss} {
-    global swapped clock_swaps
+    global swapped clock_swaps port_skew_limit
     lassign [timing_state] setup tns hold
+    set skew [port_skew]
     set old [$inst getMaster]
     $inst swapMaster $master
     lassign [timing_state] new_setup new_tns new_hold
+    set new_skew [port_skew]
     # hold keeps what it had, or 5 ps, since sign-off read hold up to 3 ps below the flow on flow12
-    if {$new_setup >= $setup + $gain && $new_tns >= $tns - $loss && ($new_hold >= 5.0 || $new_hold >= $hold - 0.01)} {
+    if {$new_setup >= $setup + $gain && $new_tns >= $tns - $loss && ($new_hold >= 5.0 || $new_hold >= $hold - 0.01)
+            && ($new_skew <= $port_skew_limit - 1.0 || $new_skew <= $skew)} {
         if {![dict exists $swapped [$inst getName]]} {
             dict set swapped [$inst getName] [$old getName]
         }
@@ -312,14 +377,16 @@ proc slower {master} {
     return NULL
 }
 proc try_hold_swap {inst master endpoint} {
-    global swapped hold_swaps
+    global swapped hold_swaps port_skew_limit
     set before [get_property $endpoint slack_min]
     lassign [timing_state] setup tns hold
+    set skew [port_skew]
     set old [$inst getMaster]
     $inst swapMaster $master
     lassign [timing_state] new_setup new_tns new_hold
+    set new_skew [port_skew]
     if {[get_property $endpoint slack_min] > $before + 0.05 && $new_hold >= $hold && $new_setup >= $setup
-            && $new_tns >= $tns} {
+            && $new_tns >= $tns && ($new_skew <= $port_skew_limit - 1.0 || $new_skew <= $skew)} {
         if {![dict exists $swapped [$inst getName]]} {
             dict set swapped [$inst getName] [$old getName]
         } elseif {[dict get $swapped [$inst getName]] eq [$master getName]} {
@@ -330,6 +397,16 @@ proc try_hold_swap {inst master endpoint} {
     }
     $inst swapMaster $old
     return 0
+}
+proc undo_last_swap {list_name} {
+    global swapped
+    upvar #0 $list_name swaps
+    lassign [lindex $swaps end] inst old
+    set swaps [lrange $swaps 0 end-1]
+    $inst swapMaster $old
+    if {[dict exists $swapped [$inst getName]] && [dict get $swapped [$inst getName]] eq [$old getName]} {
+        dict unset swapped [$inst getName]
+    }
 }
 proc repair_hold_by_vt {} {
     global swapped hold_swaps
@@ -365,31 +442,66 @@ proc repair_hold_by_vt {} {
     set swaps [llength $hold_swaps]
     read_port_budgets
     while {[llength $hold_swaps] > 0 && [sta::worst_slack_cmd min] * 1e12 < $hold_before - 0.01} {
-        lassign [lindex $hold_swaps end] inst old
-        set hold_swaps [lrange $hold_swaps 0 end-1]
-        $inst swapMaster $old
-        if {[dict exists $swapped [$inst getName]] && [dict get $swapped [$inst getName]] eq [$old getName]} {
-            dict unset swapped [$inst getName]
-        }
+        undo_last_swap hold_swaps
         read_port_budgets
     }
     puts [format "eco: hold by Vt, %d endpoints under 1 ps, %d swapped, %d kept, hold %.1f ps against %.1f ps" \
         [llength $misses] $swaps [llength $hold_swaps] [expr {[sta::worst_slack_cmd min] * 1e12}] $hold_before]
 }
-repair_hold_by_vt
 
+# A register on a port path beyond the limit gets its leaf clock buffer one Vt slower when it is early, or faster
+# when it is late, on trial. Clock swaps are undone only while they made the skew worse than before them.
+measure_clock_mean
+for {set round 0} {$round < 10 && [port_skew] > $port_skew_limit - 1.0} {incr round} {
+    lassign [worst_port_register] pin offset
+    set leaf ""
+    foreach inst [clock_chain [sta::sta_to_db_inst [$pin instance]]] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            set leaf $inst
+            break
+        }
+    }
+    if {$leaf eq ""} {
+        break
+    }
+    set master [expr {$offset < 0 ? [slower [$leaf getMaster]] : [twin [$leaf getMaster] SL]}]
+    set skew [port_skew]
+    lassign [timing_state] setup tns hold
+    if {$master eq "NULL" || $master eq [$leaf getMaster]} {
+        break
+    }
+    set old [$leaf getMaster]
+    $leaf swapMaster $master
+    measure_clock_mean
+    lassign [timing_state] new_setup new_tns new_hold
+    if {[port_skew] < $skew - 0.1 && $new_setup >= $setup && $new_tns >= $tns
+            && ($new_hold >= 5.0 || $new_hold >= $hold - 0.01)} {
+        if {![dict exists $swapped [$leaf getName]]} {
+            dict set swapped [$leaf getName] [$old getName]
+        }
+        puts [format "eco: port skew, %s from %s to %s, %.1f ps to %.1f ps" [$leaf getName] [$old getName] \
+            [$master getName] $skew [port_skew]]
+    } else {
+        $leaf swapMaster $old
+        measure_clock_mean
+        break
+    }
+}
 set undone 0
+while {[llength $clock_swaps] > 0 && [port_skew] > $port_skew_limit && [port_skew] > $skew_before_clocks} {
+    undo_last_swap clock_swaps
+    measure_clock_mean
+    incr undone
+}
+puts [format "eco: port register skew %.1f ps against %.2f ps, %.1f ps before the clock swaps" [port_skew] \
+    $port_skew_limit $skew_before_clocks]
+repair_hold_by_vt
 while {[llength $clock_swaps] > 0} {
     set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     if {$hold >= 5.0 || $hold >= $hold_before_clocks - 0.01} {
         break
     }
-    lassign [lindex $clock_swaps end] inst old
-    set clock_swaps [lrange $clock_swaps 0 end-1]
-    $inst swapMaster $old
-    if {[dict exists $swapped [$inst getName]] && [dict get $swapped [$inst getName]] eq [$old getName]} {
-        dict unset swapped [$inst getName]
-    }
+    undo_last_swap clock_swaps
     read_port_budgets
     incr undone
 }

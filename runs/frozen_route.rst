@@ -82,8 +82,9 @@ the routed database (164 of 76,866 compare points rest on 20,000 random cycles).
 ``signoff.csv``: 141,274 cells after synthesis, 23,264 um2 of cells, 94.7 mW at TT on the workload.
 
 The project's own checks in the same ``make signoff``: ``scripts/check_floorplan.tcl`` passes all its checks on the
-final database (SLVT 11.3% of 168,931 cells, pins on their sides, stream order), and ``make scan-flush`` passes all
-16 chains on the final netlist.
+final database (SLVT 11.3% of 168,931 cells, pins on their sides, stream order), ``make scan-flush`` passes all
+16 chains on the final netlist (215 s), and ``make x-check`` passes 8 of 8 control outputs known after reset (260 s;
+``m_axis_tdata[19:0]`` unknown while valid, from the output data register without reset, as before).
 
 Misses and their causes
 -----------------------
@@ -100,11 +101,33 @@ The other two slew misses share the net ``u_blend.u_shared_c.weight[4]``, driven
 already SLVT, so only a larger cell and a new route can mend them.
 
 The clock-pin slew miss is a register on ``clknet_4_8__leaf_clk_regs``, a branch net with registers on it, whose
-driver the ECO had already made SLVT. The port-register skew miss is ``u_collapse.u_shared_y.sum[17]``, 49.4 ps
-ahead of the mean at SS against 47.15 ps. The ECO swapped 18 clock buffers without judging that skew, and how far
-they moved this register has not been measured. The ECO now measures the skew of the registers on port paths on
-every clock swap, against the mean before the clock rounds with 1 ps kept for the mean's own move. At the end it
-measures again and undoes clock swaps while the skew is over.
+driver the ECO had already made SLVT.
 
-Not run: the four-state check on the final netlist (it had not ended when the landing was made; it passed on the
-placement-repair netlist of flow14), and any stage after the ECO with the two flow changes above.
+The port-register skew miss is ``u_collapse.u_shared_y.sum[17]``, the first register of scan chain 10, 49.4 ps
+ahead of the mean at SS against 47.15 ps. The ECO had not judged that skew. It now measures it for the registers
+on the paths of the stream and scan ports of ``clk`` (121 found this way; ``signoff`` counts 105). Every clock swap
+is judged against it, and a register beyond the limit gets its leaf clock buffer one Vt slower when early, or faster
+when late, on the same trial as the other clock swaps. Clock swaps are undone only while they made it worse than
+before them.
+
+ECO with the port-skew step on a copy (ecotest15)
+--------------------------------------------------
+
+The ECO of commit 6fdd3ad plus that step ran on a copy of flow14's detailed-route database and SPEF
+(``FLOW_BUILD=build/ecotest15``, 4 threads, 561 s), and the finish stage after it::
+
+   eco: 121 registers on port paths, skew 50.3 ps against 47.15 ps
+   eco: clock round 0, u_reduce.u_shared_ac.sum\[16\]$_DFF_P_ at -22.7 ps, 5 clock cells swapped
+   eco: clock slew round 0, 24 clock pins over 58 ps, 14 drivers, 13 swapped
+   eco: port skew, clkbuf_2_1__f_u_collapse.shared_clk from BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_R, 49.4 ps to 44.2 ps
+   eco: port register skew 44.2 ps against 47.15 ps, 50.3 ps before the clock swaps
+   eco: hold by Vt, 1 endpoints under 1 ps, 1 swapped, 1 kept, hold 1.1 ps against -1.9 ps
+   eco: 92 cells in another Vt
+   worst slack max 0.22
+   worst slack min 1.10
+
+The skew was over the limit before any clock swap (50.3 ps), so the clock swaps did not cause it. The ECO read
+49.4 ps after its clock rounds, the figure that ``signoff`` found. One swap to RVT of the leaf buffer above the
+register brings it to 44.2 ps, and setup, TNS and hold stay as they were.
+
+Not run: any stage after the clock tree with the two flow changes above.

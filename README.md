@@ -71,8 +71,8 @@ Closed:
   violation; fill, extraction, DEF, netlist and GDS by KLayout.
 - ECO by Vt swaps on the routed database (`flow/eco.tcl`): 90 cells swapped, wires and parasitics unchanged, setup
   from −31.9 to +0.2 ps and hold from −2.9 to +1.1 ps (`runs/frozen_route.rst`).
-- The floorplan, scan, SLVT and pin checks of `scripts/check_floorplan.tcl` and the scan flush through all 16
-  chains pass on the final database and netlist of flow14.
+- The floorplan, scan, SLVT and pin checks of `scripts/check_floorplan.tcl`, the scan flush through all 16 chains
+  and the four-state check after reset pass on the final database and netlist of flow14.
 - Hand-off views (`make views`: abstract LEF, Liberty at SS, FF and TT one corner a session, SDC of both modes,
   copies of netlist, GDS and SPEF, checked by `scripts/check_views.py`), tried on the global-route database of
   flow10 only (`doc/integration.rst`).
@@ -86,11 +86,12 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   tree with it has not reached detailed route. The other two share the net of an OR4x1 that is already SLVT, which
   only resizing with a new route mends.
 - `clocks`: one register on the branch net `clknet_4_8__leaf_clk_regs` at 65.0 ps clock slew at TT, and
-  `u_collapse.u_shared_y.sum[17]`, a register on a port path, 49.4 ps ahead of the mean arrival at SS. The ECO swapped
-  18 clock buffers without judging that skew; it now measures it on every clock swap and undoes swaps while it is
-  over, which has not yet run in a `make signoff`.
-- The four-state check on the final netlist of flow14 had not ended at the landing; it passed on the
-  placement-repair netlist of flow14 (8 of 8 control outputs known after reset). It runs on a gate netlist, since
+  `u_collapse.u_shared_y.sum[17]`, the first register of scan chain 10, 49.4 ps ahead of the mean arrival at SS
+  (50.3 ps before any ECO swap). The ECO now repairs that skew by the Vt of the register's leaf clock buffer; on a
+  copy of flow14's routed database it brought the skew to 44.2 ps with setup and hold unchanged
+  (`runs/frozen_route.rst`), which has not yet run in a `make signoff`.
+- The four-state check passes on the final netlist of flow14 (8 of 8 control outputs known after reset). It runs on a
+  gate netlist, since
   Icarus 13 cannot elaborate a variable index into an array of two packed dimensions followed by a further select;
   in it `m_axis_tdata[19:0]` is unknown while valid (the output data register of `u_stream_out` has no reset),
   which the check judges as pessimism of the gate models.
