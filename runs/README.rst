@@ -193,6 +193,14 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0
      - 0 (``drc`` on 96 windows, ``routing`` and ``lvs`` pass)
      - 23,264 (cell area in ``signoff.csv``)
+   * - `flow15 <frozen_route.rst>`_
+     - global route, frozen RTL, SRAM taps within 60 um (6787957)
+     - −43.6
+     - −0.16
+     - +7.6 (both corners, global-route parasitics)
+     - 0
+     - not run
+     - about 23,319 (31,044 with the SRAMs)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

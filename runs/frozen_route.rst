@@ -130,4 +130,28 @@ The skew was over the limit before any clock swap (50.3 ps), so the clock swaps 
 49.4 ps after its clock rounds, the figure that ``signoff`` found. One swap to RVT of the leaf buffer above the
 register brings it to 44.2 ps, and setup, TNS and hold stay as they were.
 
-Not run: any stage after the clock tree with the two flow changes above.
+Finished on that copy and checked with ``signoff run signoff/anoa_svc.toml -D build=build/ecotest15 --only
+slack,clocks,electrical --out build/signoff/ecotest15``: ``slack`` passes all 36 items, every ``port_skew`` item of
+``clocks`` passes (43.96 ps at SS, ``u_collapse.u_shared_y.window[76]``, 0 of 105 over), and the clock-pin slew at
+TT (65.0 ps, one pin) and the four slew pins of ``electrical`` stay as in flow14.
+
+Clock tree with the new taps, to global route (flow15)
+------------------------------------------------------
+
+The flow of commit 6787957 (the new tap choice) was run from flow14's placement-repair database in a separate
+checkout under the same build name, so that the earlier stages were reused by their content hashes (``make
+global-route BUILD=build/flow14 THREADS=8``). The taps came out exactly as in the trial, 39.4 to 68.2 ps ahead of the
+registers, each from a net within 60 um. At global route:
+
+==========================  ==========  ==========
+Figure                      flow14      flow15
+==========================  ==========  ==========
+Setup WNS (ps)              −40.7       −43.6
+Setup TNS (ns)              −0.20       −0.16
+Hold (ps)                   +8.4        +7.6
+Overflow                    0           0
+M2 usage                    62.7%       62.5%
+==========================  ==========  ==========
+
+The worst paths are the same kind as before: ``u_reduce.u_shared_ac.right_edge`` to ``sum[16]`` (−43.6 ps) and
+``u_seq.target[3]`` to ``reduce_used[4]`` (−27.0 ps). Its detailed route has not run.

@@ -82,14 +82,16 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
 - `electrical`: two of the four slew misses are the inputs of the clock taps of `u_line_b.u_sram_2` and `u_sram_3`,
   which the clock-tree stage hung on a branch net 230 um away, so that those SRAMs clock 60 ps behind the
   registers. The stage now chooses the tap source among tree nets within 60 um; run alone on flow14's
-  placement-repair database it puts every SRAM 39 to 68 ps ahead of the registers, and the build from the clock
-  tree with it has not reached detailed route. The other two share the net of an OR4x1 that is already SLVT, which
+  placement-repair database it puts every SRAM 39 to 68 ps ahead of the registers. The build from the clock tree
+  with it (flow15) reached global route at setup −43.6 ps, TNS −0.16 ns, hold +7.6 ps, no overflow; its detailed
+  route has not run. The other two share the net of an OR4x1 that is already SLVT, which
   only resizing with a new route mends.
 - `clocks`: one register on the branch net `clknet_4_8__leaf_clk_regs` at 65.0 ps clock slew at TT, and
   `u_collapse.u_shared_y.sum[17]`, the first register of scan chain 10, 49.4 ps ahead of the mean arrival at SS
   (50.3 ps before any ECO swap). The ECO now repairs that skew by the Vt of the register's leaf clock buffer; on a
-  copy of flow14's routed database it brought the skew to 44.2 ps with setup and hold unchanged
-  (`runs/frozen_route.rst`), which has not yet run in a `make signoff`.
+  copy of flow14's routed database it brought the skew to 44.2 ps with setup and hold unchanged, and `signoff`
+  passes every port-skew item on that copy (43.96 ps at SS, `runs/frozen_route.rst`); it has not yet run in a
+  `make signoff`.
 - The four-state check passes on the final netlist of flow14 (8 of 8 control outputs known after reset). It runs on a
   gate netlist, since
   Icarus 13 cannot elaborate a variable index into an array of two packed dimensions followed by a further select;
