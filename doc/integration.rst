@@ -130,9 +130,13 @@ drivers in front.
 The Liberty arcs include the block's clock tree, whose insertion delay at ``clk`` and ``ring_clk`` is given as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, so the top balances its tree to them. The arcs carry neither
 the on-chip variation derate nor the clock uncertainty of the constraints, which the top applies itself. Two groups
-of ports have no arc: ``scan_en`` and ``test_mode``, which ``func`` holds at 0, and ``tdata[23:20]`` of all three
-streams, which are ignored on the inputs and zero on the output. ``VDD`` and ``VSS`` appear as plain input pins
+of ports have no arc: ``scan_en`` and ``test_mode``, which ``func`` holds at 0, together with ``scan_out``, which is
+held low while ``test_mode`` is 0, and ``tdata[23:20]`` of all three streams, which are ignored on the inputs and zero
+on the output. ``VDD`` and ``VSS`` appear as plain input pins
 without arcs, because ``write_timing_model`` writes no supply pins.
+
+On the final database of run flow14 the slow view gives ``clk`` an insertion delay of 248.5 to 419.7 ps and
+``m_axis_tdata`` a clock-to-output of 675.3 to 760.0 ps, and the fast view 163.5 to 300.1 ps and 418.8 to 475.6 ps (run record "Routed block of the frozen RTL").
 
 In the SDC views, the port budgets count from the register whose clock arrival was nearest the mean, and that
 register is named by ``-reference_pin``. The SDC views keep the driving cells and loads. The typical view takes the

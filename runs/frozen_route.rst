@@ -135,6 +135,21 @@ slack,clocks,electrical --out build/signoff/ecotest15``: ``slack`` passes all 36
 ``clocks`` passes (43.96 ps at SS, ``u_collapse.u_shared_y.window[76]``, 0 of 105 over), and the clock-pin slew at
 TT (65.0 ps, one pin) and the four slew pins of ``electrical`` stay as in flow14.
 
+Hand-off views
+--------------
+
+``make db-views BUILD=build/flow14views VIEWS_DB=build/flow14v/final.odb VIEWS_SPEF=build/flow14v/final.spef
+VIEWS_DIR=build/flow14v/views THREADS=2`` wrote the LEF, the Liberty views at SS, FF and TT and the SDC of both
+modes from a copy of flow14's final database and SPEF. ``scripts/check_views.py`` first failed with 48 misses, every
+``scan_out`` without an arc in each Liberty view: the scan outputs are held low while ``test_mode`` is 0, which
+``func`` holds. With them listed among the ports without arcs, the check passes::
+
+   anoa_svc_slow.lib: 153 pins, arcs at 4 fF
+     clk                max_clock_tree_path                  419.7 ps  (1)
+     clk                min_clock_tree_path                  248.5 ps  (1)
+     m_axis_tdata[*]    rising_edge          from clk        675.3 to   760.0 ps  (20)
+   views: PASS, 0 failures
+
 Clock tree with the new taps, to global route (flow15)
 ------------------------------------------------------
 

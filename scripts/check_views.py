@@ -27,10 +27,10 @@ DESIGN = "anoa_svc"
 CORNERS = ("fast", "typical", "slow")
 MODES = ("func", "shift")
 CLOCKS = ("clk", "ring_clk")
-# held by case analysis in func, and the tdata bits that the interface ignores on the inputs and ties to zero on
-# the output (doc/interface.rst)
-UNTIMED = {"scan_en", "test_mode"} | {f"{bus}[{bit}]" for bus in ("s_axis_a_tdata", "s_axis_b_tdata",
-                                                                    "m_axis_tdata") for bit in range(20, 24)}
+# held by case analysis in func, the scan outputs that are held low while test_mode is 0, and the tdata bits that
+# the interface ignores on the inputs and ties to zero on the output (interface, section "Ports")
+UNTIMED = {"scan_en", "test_mode"} | {f"scan_out[{chain}]" for chain in range(16)} | {
+    f"{bus}[{bit}]" for bus in ("s_axis_a_tdata", "s_axis_b_tdata", "m_axis_tdata") for bit in range(20, 24)}
 SUPPLIES = {"VDD", "VSS"}
 
 

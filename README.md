@@ -74,8 +74,10 @@ Closed:
 - The floorplan, scan, SLVT and pin checks of `scripts/check_floorplan.tcl`, the scan flush through all 16 chains
   and the four-state check after reset pass on the final database and netlist of flow14.
 - Hand-off views (`make views`: abstract LEF, Liberty at SS, FF and TT one corner a session, SDC of both modes,
-  copies of netlist, GDS and SPEF, checked by `scripts/check_views.py`), tried on the global-route database of
-  flow10 only (`doc/integration.rst`).
+  copies of netlist, GDS and SPEF, checked by `scripts/check_views.py`). The views written from the database pass
+  the check on a copy of flow14's final database and SPEF (`make db-views` with `VIEWS_DB` and `VIEWS_SPEF` set to
+  the copy), once `scan_out`, which is held low in `func`, was listed among the ports without arcs
+  (`doc/integration.rst`).
 
 Open (the misses stand in `signoff/pending` too, under the keys named):
 
