@@ -30,7 +30,9 @@ reason from a report, a review or a failing test.
 Figures come from that run (build folder flow14, commit 6fdd3ad) unless the row says otherwise. Its stages up to
 placement repair were built from the same files in a separate checkout and reused by their content hashes, and
 detailed route, ECO and finish ran by `make` in the build folder before `make signoff` reused them; `signoff run`
-and the project's own checks ran in the `make signoff`.
+and the project's own checks ran in the `make signoff`. Later commits change the clock-tree stage's SRAM taps
+(6787957) and add the ECO's port-skew step (97128f1), so a `make signoff` at the current commit
+reruns from the clock tree; it has not been run.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
