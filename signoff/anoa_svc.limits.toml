@@ -73,3 +73,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_output_pixels_per_kcycle"
 min = 745
+
+# outline of the base revision: 50% utilization of the frozen RTL's synthesized cells
+# (45,572 um2 at 1.6:1), with 1% for synthesis changes
+[[goal]]
+figure = "die_area_um2"
+max = 46000
