@@ -23,7 +23,7 @@ check-schedule:
 check-signoff:
 	signoff run signoff/anoa_svc.toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci
 
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks clock-figures clock-figures-bad
 
 # the full sign-off from a clean build: the flow to GDS, the command in full, then the project's own checks;
 # every part runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -40,7 +40,24 @@ own-checks:
 	    || status=1; \
 	$(MAKE) scan-flush NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) x-check NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) clock-figures BUILD=$(BUILD) || status=1; \
 	exit $$status
+
+# insertion delay and skew of both clocks at the registers, SRAMs and clock gates, from the final database
+clock-figures:
+	mkdir -p $(BUILD)/logs
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/clock_insertion.log \
+	    scripts/clock_insertion.tcl
+
+# bad input: the final database with one SRAM's clk pin cut, which must stop the figures
+clock-figures-bad:
+	mkdir -p $(BUILD)/logs
+	CHECK_DB=$(BUILD)/final.odb BAD_DB=$(BUILD)/clock_tap_cut.odb $(OPENROAD) -log $(BUILD)/logs/clock_tap_cut.log \
+	    tests/cases/clock_tap_cut.tcl
+	if CHECK_DB=$(BUILD)/clock_tap_cut.odb CHECK_SPEF=$(BUILD)/final.spef $(STAGE_ENV) $(OPENROAD) scripts/clock_insertion.tcl \
+	    > $(BUILD)/logs/clock_insertion_bad.log 2>&1; then \
+	    echo "clock_insertion passed an SRAM with its clock pin cut"; exit 1; fi
+	grep "clock_insertion: no propagated clock arrival at .*/clk" $(BUILD)/logs/clock_insertion_bad.log
 
 # gate-level checks on a netlist, by default the one written from the placement-repair database; any other
 # netlist of anoa_svc with ASAP7 cells (a routed build/flow/<stage>.v, build/flow/1_synth.v) is given by NETLIST.

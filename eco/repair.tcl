@@ -37,31 +37,9 @@ foreach net [$block getNets] {
     }
 }
 
-# sizing and buffering only, so that the netlist stays equivalent to the base's
-set repair_options {-skip_pin_swap -skip_gate_cloning}
+source [file join [file dirname [info script]] resize.tcl]
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -skip_last_gasp {*}$repair_options
-repair_timing -hold -hold_margin 5 -repair_tns 100 {*}$repair_options
-
-# new and resized cells are legalized around every other cell, which stays locked; a swap of Vt keeps the
-# footprint and the pins, so such a cell stays locked and keeps its wires
-proc footprint {master_name} {
-    return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name ""]
-}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+repair_in_place $masters
 
 # wires of every net whose connections or cell footprints changed are routed again
 set changed 0

@@ -43,11 +43,11 @@ $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/power_g
 $(eval $(call stamp,scan,$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(SETTINGS)))
 $(eval $(call stamp,place,$(BUILD)/3_scan.odb flow/global_place.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,repair,$(BUILD)/4_place.odb flow/repair.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,clock_tree,$(BUILD)/5_repair.odb flow/clock_tree.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,clock_tree,$(BUILD)/5_repair.odb flow/clock_tree.tcl flow/port_registers.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,clock_repair,$(BUILD)/6_clock_tree.odb flow/clock_repair.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,global_route,$(BUILD)/6_clock_repair.odb flow/global_route.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,detail_route,$(BUILD)/7_global_route.odb flow/detail_route.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,eco,$(BUILD)/8_detail_route.odb flow/extract.tcl flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,eco,$(BUILD)/8_detail_route.odb flow/extract.tcl flow/eco.tcl flow/port_registers.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,finish,$(BUILD)/9_eco.odb flow/finish.tcl $(SETTINGS) $(CONSTRAINTS)))
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.hash
@@ -190,14 +190,14 @@ $(VIEWS_DIR)/anoa_svc.spef: $(BUILD)/final.spef
 SHRINK := $(BUILD)/shrink
 SHRINK_STAGES := $(SHRINK)/1_outline.odb $(SHRINK)/2_legalize.odb $(SHRINK)/3_route.odb $(SHRINK)/4_repair.odb
 
-.PHONY: shrink check-shrink check-shrink-bad shrink-bump-sources shrink-views
+.PHONY: shrink shrink-trial check-shrink check-shrink-bad shrink-bump-sources shrink-views
 
 shrink: $(SHRINK)/final.gds
 
 $(eval $(call stamp,shrink_outline,$(BUILD)/9_eco.odb eco/outline.tcl $(SETTINGS)))
 $(eval $(call stamp,shrink_legalize,$(SHRINK)/1_outline.odb eco/legalize.tcl $(SETTINGS)))
 $(eval $(call stamp,shrink_route,$(SHRINK)/2_legalize.odb eco/route.tcl $(SETTINGS)))
-$(eval $(call stamp,shrink_repair,$(SHRINK)/3_route.odb eco/repair.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,shrink_repair,$(SHRINK)/3_route.odb eco/repair.tcl eco/resize.tcl $(SETTINGS) $(CONSTRAINTS)))
 $(eval $(call stamp,shrink_finish,$(SHRINK)/4_repair.odb eco/finish.tcl $(SETTINGS) $(CONSTRAINTS)))
 
 $(SHRINK)/1_outline.odb: $(BUILD)/stamps/shrink_outline.hash
@@ -215,6 +215,16 @@ $(SHRINK)/4_repair.odb: $(BUILD)/stamps/shrink_repair.hash
 
 $(SHRINK)/final.odb: $(BUILD)/stamps/shrink_finish.hash
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/finish.log eco/finish.tcl
+
+# the cut, legalization and repair of the second revision on the base's global routes, read before the base's
+# detailed route so that one placement serves both revisions
+TRIAL := $(BUILD)/trial
+shrink-trial: $(BUILD)/7_global_route.odb
+	mkdir -p $(TRIAL)/shrink/logs
+	SHRINK_BASE=$< FLOW_BUILD=$(TRIAL) FLOW_THREADS=$(THREADS) $(TIME) $(OPENROAD) \
+	    -log $(TRIAL)/shrink/logs/1_outline.log eco/outline.tcl
+	FLOW_BUILD=$(TRIAL) FLOW_THREADS=$(THREADS) $(TIME) $(OPENROAD) -log $(TRIAL)/shrink/logs/2_legalize.log eco/legalize.tcl
+	FLOW_BUILD=$(TRIAL) FLOW_THREADS=$(THREADS) $(TIME) $(OPENROAD) -log $(TRIAL)/shrink/logs/2_trial.log eco/trial.tcl
 
 # the base's GDS rule, run on the shrink folder; -o keeps that make from rebuilding the base flow there
 $(SHRINK)/final.gds: $(SHRINK)/final.odb

@@ -92,10 +92,13 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# the platform estimates clock wires at 51 ohm/um, and the tree runs on M5 with its 19 ohm/um
+# The platform estimates clock wires at 51 ohm/um, and the tree runs on M5 with its 19 ohm/um. Leaf clusters
+# are kept to 16 registers within 20 um: in flow14 a routed leaf of 26 registers had 59.0 ps at TT and 65.4 ps at
+# SS on its clock pins, against the 60 ps limit.
 set_wire_rc -clock -layer M5
+set leaf_size 16
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 -balance_levels \
+    -sink_clustering_enable -sink_clustering_size $leaf_size -sink_clustering_max_diameter 20 -balance_levels \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
 
@@ -132,6 +135,102 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock tree: $leaf_moves leaf buffers moved to their registers"
+
+# leaf nets by the clock gate or port that they descend from through buffers
+proc clock_source {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+proc clock_loads {net} {
+    set registers {}
+    set tree 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} {
+            incr tree
+        } else {
+            lappend registers $iterm
+        }
+    }
+    return [list $registers $tree]
+}
+set leaf_nets [dict create]
+set branch_registers {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lassign [clock_loads $net] registers tree
+    if {[llength $registers] == 0} continue
+    if {$tree > 0} {
+        lappend branch_registers {*}$registers
+        continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend leaf_nets [clock_source $net] [list $net $x $y [llength $registers]]
+}
+
+# a register that the tree hung on a branch net, among buffer inputs, takes the nearest leaf net of its own gate;
+# in flow14 one such register had 65.0 ps at TT against the 60 ps limit
+set leaf_limit [expr {$leaf_size + 4}]
+# the leaf net of the source, within reach and with room, whose score (a lambda of net and distance) is least
+proc best_leaf {iterm source reach score} {
+    global leaf_nets leaf_limit
+    lassign [$iterm getAvgXY] - x y
+    set best ""
+    set best_score ""
+    set index 0
+    foreach leaf [dict get $leaf_nets $source] {
+        lassign $leaf net leaf_x leaf_y count
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$count < $leaf_limit && $distance <= $reach && $net ne [$iterm getNet]} {
+            set value [apply $score $net $distance]
+            if {$value ne "" && ($best_score eq "" || $value < $best_score)} {
+                set best $index
+                set best_score $value
+            }
+        }
+        incr index
+    }
+    return [list $best $best_score]
+}
+proc move_to_leaf {iterm source index} {
+    global leaf_nets
+    set leaves [dict get $leaf_nets $source]
+    set leaf [lindex $leaves $index]
+    $iterm disconnect
+    $iterm connect [lindex $leaf 0]
+    lset leaf 3 [expr {[lindex $leaf 3] + 1}]
+    dict set leaf_nets $source [lreplace $leaves $index $index $leaf]
+}
+set branch_moves 0
+foreach iterm $branch_registers {
+    set source [clock_source [$iterm getNet]]
+    if {![dict exists $leaf_nets $source]} {
+        puts "clock tree: [[$iterm getInst] getName] stays on a branch net, since $source has no leaf net"
+        continue
+    }
+    set index [lindex [best_leaf $iterm $source 1e12 {{net distance} {return $distance}}] 0]
+    if {$index eq ""} continue
+    move_to_leaf $iterm $source $index
+    incr branch_moves
+}
+puts "clock tree: [llength $branch_registers] registers on branch nets, $branch_moves moved to leaf nets"
 detailed_placement
 estimate_parasitics -placement
 
@@ -156,6 +255,128 @@ proc ungated {net} {
     }
     return 0
 }
+
+# A clock gate's subtree is shallower than the ungated tree, and in flow14 its registers clocked up to 40 ps ahead
+# of the mean at SS, among them the port register that ended 49.4 ps early. A gate whose registers clock more
+# than 15 ps early on average gets a delay buffer at its output, up to three rounds.
+proc registers_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match BUF* $master]} {
+            lappend pins {*}[registers_below [[$load findITerm Y] getNet]]
+        } elseif {![regexp {^(INV|ICG)} $master] && ![[$load getMaster] isBlock]} {
+            lappend pins [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+proc gate_offset {gate} {
+    global clock_mean
+    set offsets {}
+    foreach pin [registers_below [[$gate findITerm GCLK] getNet]] {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $times clk slow]} {
+            lappend offsets [expr {([dict get $times clk slow] - [dict get $clock_mean slow]) * 1e12}]
+        }
+    }
+    if {[llength $offsets] == 0} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+}
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set gate_delays 0
+for {set round 0} {$round < 3} {incr round} {
+    lassign [::clock_arrival::measure clk] - - clock_mean
+    set early {}
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set offset [gate_offset $gate]
+        if {$offset ne "" && $offset < -15.0} {
+            lappend early $gate
+        }
+    }
+    if {[llength $early] == 0} break
+    foreach gate $early {
+        set net [[$gate findITerm GCLK] getNet]
+        set name "[$gate getName]_delay_$round"
+        set delayed [odb::dbNet_create $block "${name}_net"]
+        $delayed setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $delayed
+            }
+        }
+        set buffer [odb::dbInst_create $block $delay_master $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        lassign [$gate getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr gate_delays
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "clock tree: round $round, [llength $early] clock gates more than 15 ps early get a delay buffer"
+}
+puts "clock tree: $gate_delays gate delay buffers"
+
+# Registers on port paths must clock within 5% of the period of the mean arrival, 47.15 ps. In flow14 one was
+# 50.3 ps early before the ECO. A port register more than 20 ps from the mean takes the leaf net of its own gate,
+# within 25 um, whose registers clock nearest the mean.
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_pins [port_register_clock_pins]
+lassign [::clock_arrival::measure clk] - - clock_mean
+set port_target 20.0
+set port_reach [expr {25 * $dbu}]
+set leaf_offsets [dict create]
+proc leaf_offset {net} {
+    global clock_mean leaf_offsets
+    set name [$net getName]
+    if {![dict exists $leaf_offsets $name]} {
+        set iterm [lindex [lindex [clock_loads $net] 0] 0]
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        dict set leaf_offsets $name [clock_offset $pin $clock_mean]
+    }
+    return [dict get $leaf_offsets $name]
+}
+proc port_skew {} {
+    global port_pins clock_mean
+    set worst 0.0
+    foreach pin $port_pins {
+        set offset [clock_offset $pin $clock_mean]
+        if {$offset ne "" && abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+    }
+    return $worst
+}
+set skew_before [port_skew]
+set port_moves 0
+foreach pin $port_pins {
+    set offset [clock_offset $pin $clock_mean]
+    if {$offset eq "" || abs($offset) <= $port_target} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set source [clock_source [$iterm getNet]]
+    if {![dict exists $leaf_nets $source]} continue
+    lassign [best_leaf $iterm $source $port_reach {{net distance} {
+        set offset [leaf_offset $net]
+        return [expr {$offset eq "" ? "" : abs($offset)}]
+    }}] best best_offset
+    if {$best ne "" && $best_offset < abs($offset) - 5.0} {
+        move_to_leaf $iterm $source $best
+        incr port_moves
+    }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+lassign [::clock_arrival::measure clk] - - clock_mean
+puts [format "clock tree: %d registers on port paths, %d moved to other leaf nets, worst %.1f ps from the mean, %.1f ps before" \
+    [llength $port_pins] $port_moves [port_skew] $skew_before]
 
 sta::worst_slack_cmd max
 set register_arrivals {}

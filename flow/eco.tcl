@@ -162,34 +162,8 @@ proc timing_state {} {
 # on flow14 after the clock swaps, so each swap is judged against the mean as measured before the clock rounds,
 # with 1 ps kept for the mean's own move, and the whole is measured again at the end.
 set port_skew_limit [expr {0.05 * [sta::time_sta_ui [[sta::find_clock clk] period]]}]
-set port_clock_pins {}
-proc register_clock_pin {pin} {
-    if {[$pin is_top_level_port]} {
-        return ""
-    }
-    set inst [$pin instance]
-    if {[string match ICG* [get_property $inst ref_name]]} {
-        return ""
-    }
-    return [get_pins -quiet [get_full_name $inst]/CLK]
-}
-set inputs [get_ports {s_axis_* m_axis_tready scan_in*}]
-foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
-    lappend port_clock_pins {*}[register_clock_pin [$path_end pin]]
-}
-# an output path's pins run from the port back to the launching register and its clock
-set outputs [get_ports {s_axis_*_tready m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid scan_out*}]
-foreach path_end [find_timing_paths -to $outputs -path_delay max -group_path_count 10000 -endpoint_path_count 500 \
-                       -unique_paths_to_endpoint] {
-    foreach pin [[$path_end path] pins] {
-        set clock_pin [register_clock_pin $pin]
-        if {$clock_pin ne ""} {
-            lappend port_clock_pins {*}$clock_pin
-            break
-        }
-    }
-}
-set port_clock_pins [lsort -unique $port_clock_pins]
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_clock_pins [port_register_clock_pins]
 proc measure_clock_mean {} {
     global clock_mean
     lassign [::clock_arrival::measure clk] name pins clock_mean
@@ -200,14 +174,10 @@ proc worst_port_register {} {
     set worst_pin ""
     set worst 0.0
     foreach pin $port_clock_pins {
-        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        if {![dict exists $times clk]} continue
-        dict for {corner time} [dict get $times clk] {
-            set offset [expr {($time - [dict get $clock_mean $corner]) * 1e12}]
-            if {abs($offset) > abs($worst)} {
-                set worst $offset
-                set worst_pin $pin
-            }
+        set offset [clock_offset $pin $clock_mean]
+        if {$offset ne "" && abs($offset) > abs($worst)} {
+            set worst $offset
+            set worst_pin $pin
         }
     }
     return [list $worst_pin $worst]
@@ -222,14 +192,16 @@ puts [format "eco: %d registers on port paths, skew %.1f ps against %.2f ps" [ll
 
 # gain and loss in ps: the least setup gain to keep the swap, and the most TNS that it may cost
 set clock_swaps {}
+# setup, TNS, hold and port skew before and after a swap, which stays made
+proc swap_on_trial {inst master} {
+    set before [list {*}[timing_state] [port_skew]]
+    $inst swapMaster $master
+    return [list {*}$before {*}[timing_state] [port_skew]]
+}
 proc try_swap {inst master gain loss} {
     global swapped clock_swaps port_skew_limit
-    lassign [timing_state] setup tns hold
-    set skew [port_skew]
     set old [$inst getMaster]
-    $inst swapMaster $master
-    lassign [timing_state] new_setup new_tns new_hold
-    set new_skew [port_skew]
+    lassign [swap_on_trial $inst $master] setup tns hold skew new_setup new_tns new_hold new_skew
     # hold keeps what it had, or 5 ps, since sign-off read hold up to 3 ps below the flow on flow12
     if {$new_setup >= $setup + $gain && $new_tns >= $tns - $loss && ($new_hold >= 5.0 || $new_hold >= $hold - 0.01)
             && ($new_skew <= $port_skew_limit - 1.0 || $new_skew <= $skew)} {
@@ -379,12 +351,8 @@ proc slower {master} {
 proc try_hold_swap {inst master endpoint} {
     global swapped hold_swaps port_skew_limit
     set before [get_property $endpoint slack_min]
-    lassign [timing_state] setup tns hold
-    set skew [port_skew]
     set old [$inst getMaster]
-    $inst swapMaster $master
-    lassign [timing_state] new_setup new_tns new_hold
-    set new_skew [port_skew]
+    lassign [swap_on_trial $inst $master] setup tns hold skew new_setup new_tns new_hold new_skew
     if {[get_property $endpoint slack_min] > $before + 0.05 && $new_hold >= $hold && $new_setup >= $setup
             && $new_tns >= $tns && ($new_skew <= $port_skew_limit - 1.0 || $new_skew <= $skew)} {
         if {![dict exists $swapped [$inst getName]]} {

@@ -20,10 +20,13 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# flow12 routed with 567 pins up to 23% over the slow-corner slew limit, so the slews get a margin here
-repair_design -slew_margin 15
+# Slews get a margin of 30% on the global routes. flow12 routed with 567 pins up to 23% over the slow-corner limit,
+# and in flow14 an OR4x1 drove a 104 um net at 269 ps here and at 343 ps once routed, under the 15% margin then in
+# use. The timing repairs can take out buffers and add hold buffers, so the slews are repaired again after them.
+repair_design -slew_margin 30
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 10 -repair_tns 100
+repair_design -slew_margin 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/congestion_repair.rpt
