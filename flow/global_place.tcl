@@ -4,7 +4,28 @@ open_stage $flow_build/3_scan.odb slow
 read_constraints constraints/anoa_svc_func.sdc
 set block [ord::get_db_block]
 
+# The north strip is placed at 20% density, so that the second revision moves few cells out of it. With the
+# whole core at 70% (flow14) the strip held 12,600 cells and the cut moved 8.7% of all cells by 19 um on average;
+# the cut, its legalization and sizing and buffering then ended at -188 ps with the rows below too full for the
+# added buffers. At 20% it holds 2,300 and the cut moves 1.5% by 9 um. The blockage is taken out before the
+# cells are legalized, because the detailed placer treats a partial blockage as a full one.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+}
+set core_width [expr {double([$core dx]) / $dbu}]
+set free_area [expr {$core_width * [$core dy] / $dbu - $macro_area}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set strip_bottom [expr {$core_top - 0.09 * $free_area / $core_width}]
+set strip_blockage [odb::dbBlockage_create $block [$core xMin] [expr {round($strip_bottom * $dbu)}] [$core xMax] [$core yMax]]
+$strip_blockage setMaxDensity 20
 global_placement -timing_driven -routability_driven -density 0.70 -skip_io
+odb::dbBlockage_destroy $strip_blockage
 
 # clock domain of each scan flop, traced back through buffers and clock gates to a clock pin
 proc clock_source {net} {
