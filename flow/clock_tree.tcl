@@ -21,18 +21,24 @@ set core_width [expr {double([$core dx]) / $dbu}]
 set free_area [expr {$core_width * [$core dy] / $dbu - $macro_area}]
 set strip_bottom [expr {round(([$core yMax] - 0.09 * $free_area / $core_width * $dbu))}]
 
-# a clock gate with many sinks is split by location, so that no gated branch is much deeper than an ungated
-# cluster; otherwise the tree puts every gate's clock pin ahead of the registers by the deepest branch's delay
+# A clock gate is split by location until each copy has at most 64 sinks within 40 um, so that no gated subtree is
+# much deeper or wider than an ungated cluster. Otherwise the tree puts every gate's clock pin ahead of the registers
+# by the deepest branch's delay, and in flow16 a copy of u_expand's gate that drove registers over 80 by 70 um had
+# 56 ps at TT on its clock pins on the global routes.
 set gate_sinks 64
+set gate_reach [expr {40.0 * $dbu}]
 proc split_sinks {sinks} {
-    global gate_sinks
-    if {[llength $sinks] <= $gate_sinks} {
+    global gate_sinks gate_reach
+    if {[llength $sinks] < 16} {
         return [list $sinks]
     }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $gate_sinks && max($width, $height) <= $gate_reach} {
+        return [list $sinks]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
     set half [expr {[llength $sorted] / 2}]
     return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
@@ -48,8 +54,8 @@ foreach gate [$block getInsts] {
         lassign [$iterm getAvgXY] - x y
         lappend sinks [list $iterm $x $y]
     }
-    if {[llength $sinks] <= 3 * $gate_sinks / 2} continue
     set groups [split_sinks $sinks]
+    if {[llength $groups] == 1} continue
     set copy 0
     foreach group $groups {
         if {$copy == 0} {

@@ -1,0 +1,62 @@
+Base placement for both revisions
+=================================
+
+The second revision cuts the north strip off the routed base and legalizes the strip's cells into the rows below,
+with every other cell locked, and may then only size and buffer. Before the base is routed again, that cut was
+tried on the base's global-route database, so that one placement serves both revisions.
+
+Cut of flow15's global-route database (trial16)
+-----------------------------------------------
+
+flow15 is the frozen RTL with the clock-tree stage of commit 6787957, placed with the whole core at a target
+density of 70%. The cut and legalization are ``eco/outline.tcl`` and ``eco/legalize.tcl`` of commit 3831cc3, run
+with ``SHRINK_BASE`` set to a copy of flow15's ``7_global_route.odb`` (4 threads). The repair was a first version of
+``eco/trial.tcl``: ``repair_design -slew_margin 15``, setup and hold repair without pin swaps or gate cloning, then
+a legalization of the new cells with every other cell locked::
+
+   outline: strip 12.344 um, 45 rows cut, 12.150 um, core top 167.400 -> 155.250 um
+   legalize: 13735 of 167431 standard cells stand in the strip (8.2%)
+   legalized HPWL        1139389.5 u      (839785.4 u before the cut, +36%)
+   Final HPWL             1040051.2 u     (after improve_placement)
+   trial: after legalization
+   worst slack max -544.38
+   worst slack min -16.98
+   tns max -53339.35
+   [INFO RSZ-0038] Inserted 227 buffers in 114 nets.
+       final |      16 |    4479 |      571 |      0 |     0 |    +0.3% | -187.923 |   -44892.4 |    -4977.8 |     59 | u_seq.reduce_used\[4\]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 156 hold buffers.
+   [INFO DPL-0034] Detailed placement failed on the following 27 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+The cut left 704 slew and capacitance violations, the worst of them at the scan-enable pins of registers that moved.
+Sizing and buffering took setup from -544 ps to -188 ps and stopped there, and 27 of the new buffers found no site,
+because the rows below the strip were about 60% full before they took the strip's cells. So the second revision
+cannot close on that base by the means that the specification allows for it.
+
+Cause and change
+----------------
+
+The cause is the number of cells that live in the strip: 12,582 of 141,274 after placement, the strip 51% full.
+Every one of them moves in the second revision. The strip was placed at the same density as the rest of the core
+because the plan kept the base's whole outline usable (design review, DR10).
+
+Placements were compared on the frozen RTL's scan database (the same for flow14 to flow17), each global placement with the flow's options, a
+detailed placement, and the second revision's cut and locked legalization after it, with timing from the
+placement estimate. The scripts were kept in the build folder and are not part of the project::
+
+   p0, the whole core at 70%:
+   variant: 12582 of 141274 cells in the strip, strip 50.6% full, band of 15 um below 59.8% full
+   cut: 12280 of 141274 cells moved (8.7%), mean 18.8 um, largest 118.4 um
+   tns max -376860.50 before the cut, -405986.81 after
+
+   p3, a partial blockage of 20% over the strip during global placement:
+   variant: 2256 of 141274 cells in the strip, strip 10.2% full, band of 15 um below 63.7% full
+   cut: 2085 of 141274 cells moved (1.5%), mean 8.9 um, largest 44.2 um
+   tns max -379189.69 before the cut, -379210.78 after
+
+A blockage left in place through the detailed placement emptied the strip altogether (p1: 0 cells), since the
+detailed placer treats a partial blockage as a full one, and a second blockage of 50% over the 15 um band below
+(p4) left that band 34% full and the base's TNS 10% worse. The change taken is p3, in ``flow/global_place.tcl``
+(commit 64ee2dc): the strip is placed at 20% density and the blockage is removed before legalization. The base
+keeps its whole outline, its utilization stays 50%, and the strip still holds cells.
