@@ -87,6 +87,9 @@ layout: DR9 has run on it, and DR10 on the routed base up to the legalization of
      - medium
      - Every macro stands at least 15 um below the strip, and the source groups stand against the west and east
        edges. A placement blockage over the whole strip was not taken, because the base must use its full outline.
+       The strip is placed at 20% density instead, since with the whole core at 70% the cut of flow15's global
+       routes moved 8.2% of the cells and sizing and buffering stopped at −188 ps with 27 new cells left without a
+       site.
      - The floorplan check in CI (the highest SRAM 28.82 um below the strip in run flow11) and the second
        revision's ``cells_moved`` figure: 13,594 of 166,743 cells (8.2%) on the global-route database of flow11
        and 13,612 of 166,764 (8.2%) on the routed ECO database of flow12, largest move 78.4 um (run record

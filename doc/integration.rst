@@ -138,6 +138,90 @@ without arcs, because ``write_timing_model`` writes no supply pins.
 On the final database of run flow14 the slow view gives ``clk`` an insertion delay of 248.5 to 419.7 ps and
 ``m_axis_tdata`` a clock-to-output of 675.3 to 760.0 ps, and the fast view 163.5 to 300.1 ps and 418.8 to 475.6 ps (run record "Routed block of the frozen RTL").
 
+The clock tree's own figures come from ``make clock-figures`` (``scripts/clock_insertion.tcl``), which reads the
+final database with its SPEF and gives the latest arrival of the rising edge from the clock port at every
+register, SRAM and clock-gate clock pin. On the final database of run flow14:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 10 12 12 12 16
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Pins
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Mean less the registers' (ps)
+   * - ``clk``
+     - SS
+     - registers
+     - 24,658
+     - 338.6
+     - 395.6
+     - 450.1
+     - 
+   * - ``clk``
+     - SS
+     - SRAMs
+     - 11
+     - 294.6
+     - 335.7
+     - 415.2
+     - −59.9
+   * - ``clk``
+     - SS
+     - clock gates
+     - 395
+     - 226.3
+     - 296.7
+     - 360.8
+     - −98.9
+   * - ``clk``
+     - FF
+     - registers
+     - 24,658
+     - 206.5
+     - 241.6
+     - 288.2
+     - 
+   * - ``clk``
+     - FF
+     - SRAMs
+     - 11
+     - 185.5
+     - 216.6
+     - 293.3
+     - −25.0
+   * - ``clk``
+     - FF
+     - clock gates
+     - 395
+     - 145.6
+     - 186.8
+     - 240.1
+     - −54.8
+   * - ``ring_clk``
+     - SS
+     - registers
+     - 145
+     - 133.3
+     - 138.8
+     - 142.9
+     - 
+   * - ``ring_clk``
+     - FF
+     - registers
+     - 145
+     - 78.3
+     - 84.5
+     - 89.2
+     - 
+
+The skew over the registers of ``clk`` is 111.5 ps at SS and 81.6 ps at FF, and the SRAMs clock 59.9 ps ahead of
+the registers on average at SS.
+
 In the SDC views, the port budgets count from the register whose clock arrival was nearest the mean, and that
 register is named by ``-reference_pin``. The SDC views keep the driving cells and loads. The typical view takes the
 cells' TT libraries, and the SRAM has only its typical view at every corner.

@@ -79,8 +79,15 @@ $(BUILD)/6_clock_repair.odb: $(BUILD)/stamps/clock_repair.hash
 $(BUILD)/7_global_route.odb: $(BUILD)/stamps/global_route.hash
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/7_global_route.log flow/global_route.tcl
 
+# The router's memory grows with the share of the block routed and not with its threads: 4, 6 and 10 threads all
+# held 15 GB at 10% of the first iteration and 27 to 29 GB at 20%, and flow14 peaked at 47.5 GB. Its thread count is
+# pinned for repeatable routes, nothing else may run beside it, and its peak is kept in the stage's time report.
+ROUTE_THREADS ?= 10
 $(BUILD)/8_detail_route.odb: $(BUILD)/stamps/detail_route.hash
-	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/8_detail_route.log flow/detail_route.tcl
+	mkdir -p $(BUILD)/logs
+	FLOW_BUILD=$(BUILD) FLOW_THREADS=$(ROUTE_THREADS) /usr/bin/time -v -o $(BUILD)/logs/8_detail_route.time \
+	    openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(BUILD)/logs/8_detail_route.log flow/detail_route.tcl
+	grep -E "Elapsed|Maximum resident" $(BUILD)/logs/8_detail_route.time
 
 $(BUILD)/9_eco.odb: $(BUILD)/stamps/eco.hash
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/9_extract.log flow/extract.tcl
