@@ -201,6 +201,30 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0
      - not run
      - about 23,319 (31,044 with the SRAMs)
+   * - `trial16 <base_placement.rst>`_
+     - second revision's cut, legalization and repair on flow15's global routes
+     - −187.9 (after the cut −544.4)
+     - −44.9 (after the cut −53.3)
+     - −17.0 after the cut; hold repair done, 27 cells without a site
+     - not routed again
+     - not run
+     - not recorded (8.2% of the cells moved)
+   * - `flow16 <closure.rst>`_
+     - global route, flow15's placement, clock tree of 25cea07
+     - −26.3
+     - −0.14
+     - +6.8 (both corners, global-route parasitics)
+     - 0
+     - not run
+     - about 23,332 (31,057 with the SRAMs)
+   * - `flow17 <closure.rst>`_
+     - global route, strip at 20% density (64ee2dc), clock tree of d03b066
+     - −20.5
+     - −0.12
+     - +9.0 (both corners, global-route parasitics)
+     - 0
+     - not run
+     - about 23,352 (31,077 with the SRAMs)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

@@ -60,3 +60,37 @@ detailed placer treats a partial blockage as a full one, and a second blockage o
 (p4) left that band 34% full and the base's TNS 10% worse. The change taken is p3, in ``flow/global_place.tcl``
 (commit 64ee2dc): the strip is placed at 20% density and the blockage is removed before legalization. The base
 keeps its whole outline, its utilization stays 50%, and the strip still holds cells.
+
+Cut of flow17's global-route database
+-------------------------------------
+
+flow17 is the frozen RTL placed with the strip at 20% (``runs/closure.rst``). ``make shrink-trial
+BUILD=build/flow14 THREADS=4`` at commit 7486b06, in flow17's build folder, while its detailed route ran::
+
+   legalize: 2560 of 166724 standard cells stand in the strip (1.5%)
+   legalized HPWL         884014.3 u      (864883.5 u before the cut, +2.2%)
+   Final HPWL             880085.2 u      (after improve_placement)
+   trial: after legalization
+   worst slack max -45.41
+   worst slack min 5.39
+   tns max -512.56
+   [INFO RSZ-0038] Inserted 16 buffers in 10 nets.      (13 slew violations)
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -34.959 |    -7435.3 |     -371.5 |     43 | u_seq.next_in_rows$_DFF_P_/D
+   [WARNING GRT-0304] Fail to restore routing segments from guides for net _055533_. The following pins are not covered: _214749_/Y .
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (215, 85) usage=65535 limit=3300
+
+Against trial16 the cut moves 1.5% of the cells instead of 8.2%, the wire grows 2% instead of 36%, and setup after
+the cut is −45 ps (the base −20.5 ps) instead of −544 ps, with hold still met and 13 slew violations instead of 704.
+
+The setup repair stopped at its first step. The legalization's incremental global route had left one net with
+guides that no longer reached a moved pin, and the repair's own incremental routing then failed on it. The trial
+now routes every net globally again before the repair (``eco/trial.tcl``). Its repair has not run yet on flow17,
+because it was not run beside the detailed route, whose memory leaves no room. The same fault can reach the second
+revision's repair on the routed base (``eco/repair.tcl``), which has not run.
+
+Decision
+--------
+
+The base of record is placed with the strip at 20% density (flow17). The cut of its global routes moves 1.5% of
+the cells, against the 20% allowed, and leaves setup 25 ps below the base's, which the ECO's means have closed
+before; the full repair of that cut is still to be read.

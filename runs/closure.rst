@@ -120,3 +120,56 @@ thread count does not set the peak, and no thread count leaves 6 GB free. Fewer 
 about fivefold and were dropped. What the router keeps per routed region has not been found. The route stays at
 10 threads (``ROUTE_THREADS``), nothing else runs beside it, and ``/usr/bin/time -v`` writes its peak into
 ``logs/8_detail_route.time``.
+
+flow17: the base of record, through global route
+-------------------------------------------------
+
+flow17 is the frozen RTL built from global placement with the strip at 20% density (commit 64ee2dc,
+``runs/base_placement.rst``) and the clock tree of commit d03b066, each stage at 8 threads, in a build folder whose
+synthesis, floorplan and scan databases are flow14's by content hash::
+
+   clock gates: 60 split into 283 more copies
+   clock tree: 5 registers on branch nets, 5 moved to leaf nets
+   clock tree: round 0, 48 clock gates more than 15 ps early get a delay buffer
+   clock tree: 58 gate delay buffers
+   clock tree: 121 registers on port paths, 0 moved to other leaf nets, worst 17.8 ps from the mean, 17.8 ps before
+   worst slack max -20.47       (global route, after its repairs)
+   worst slack min 8.99
+   tns max -115.11
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Figure at global route
+     - flow15
+     - flow16
+     - flow17
+   * - Setup at SS (ps), TNS (ns)
+     - −43.6, −0.16
+     - −26.3, −0.14
+     - −20.5, −0.12
+   * - Hold at FF (ps)
+     - +7.6
+     - +6.8
+     - +9.0
+   * - Worst register clock pin at SS, at TT (ps)
+     - 83.0, 70.5
+     - 62.4, 56.4
+     - 39.6, 31.9
+   * - Placement repair: setup (ps), TNS (ns)
+     - −12.2, −0.015
+     - same placement as flow15
+     - −13.7, −0.032
+   * - M2 usage, overflow
+     - 62.5%, 0
+     - 62.6%, 0
+     - 63.8%, 0
+   * - Global-route wire
+     - not recorded
+     - 1,246,926 um
+     - 1,269,303 um
+
+The worst paths at global route are ``u_seq.coarse_height[33]`` to ``u_seq.reduce_map[14]`` (−20.5 ps) and
+``u_reduce.u_shared_ac.history[2]`` to ``u_reduce.u_shared_ac.sum[16]`` (−20.1 ps); the ECO on the routed database
+has closed gaps of this size before (flow14: −31.9 ps to +0.2 ps). Its detailed route started at 10 threads.

@@ -30,9 +30,10 @@ reason from a report, a review or a failing test.
 Figures come from that run (build folder flow14, commit 6fdd3ad) unless the row says otherwise. Its stages up to
 placement repair were built from the same files in a separate checkout and reused by their content hashes, and
 detailed route, ECO and finish ran by `make` in the build folder before `make signoff` reused them; `signoff run`
-and the project's own checks ran in the `make signoff`. Later commits change the clock-tree stage's SRAM taps
-(6787957) and add the ECO's port-skew step (97128f1), so a `make signoff` at the current commit
-reruns from the clock tree; it has not been run.
+and the project's own checks ran in the `make signoff`. Later commits change the placement (the north strip at
+20% density), the clock tree, the global route's slew repair and the ECO (`runs/closure.rst`,
+`runs/base_placement.rst`), so a `make signoff` at the current commit reruns from global placement. Run flow17 is
+that build; it has reached global route and has not been signed off.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -83,19 +84,19 @@ Closed:
 
 Open (the misses stand in `signoff/pending` too, under the keys named):
 
-- `electrical`: two of the four slew misses are the inputs of the clock taps of `u_line_b.u_sram_2` and `u_sram_3`,
-  which the clock-tree stage hung on a branch net 230 um away, so that those SRAMs clock 60 ps behind the
-  registers. The stage now chooses the tap source among tree nets within 60 um; run alone on flow14's
-  placement-repair database it puts every SRAM 39 to 68 ps ahead of the registers. The build from the clock tree
-  with it (flow15) reached global route at setup −43.6 ps, TNS −0.16 ns, hold +7.6 ps, no overflow; its detailed
-  route has not run. The other two share the net of an OR4x1 that is already SLVT, which
-  only resizing with a new route mends.
-- `clocks`: one register on the branch net `clknet_4_8__leaf_clk_regs` at 65.0 ps clock slew at TT, and
-  `u_collapse.u_shared_y.sum[17]`, the first register of scan chain 10, 49.4 ps ahead of the mean arrival at SS
-  (50.3 ps before any ECO swap). The ECO now repairs that skew by the Vt of the register's leaf clock buffer; on a
-  copy of flow14's routed database it brought the skew to 44.2 ps with setup and hold unchanged, and `signoff`
-  passes every port-skew item on that copy (43.96 ps at SS, `runs/frozen_route.rst`); it has not yet run in a
-  `make signoff`.
+- `electrical` (flow14): two of the four slew misses are the inputs of the clock taps of `u_line_b.u_sram_2` and
+  `u_sram_3`, which flow14's clock-tree stage hung on a branch net 230 um away; the stage now chooses the tap source
+  among tree nets within 60 um. The other two share the net of an OR4x1 that drives 104 um, which the global
+  route's slew repair let through at 269 ps under a 15% margin; the margin is now 30%, applied again after the
+  timing repairs. Both fixes are in flow17, which has not been routed yet.
+- `clocks` (flow14): one register on a branch net at 65.0 ps clock slew at TT, and one port register 49.4 ps from
+  the mean arrival at SS. The clock-tree stage now keeps every register on a leaf net, builds leaf clusters of 16
+  registers within 20 um, splits clock gates to 64 sinks within 40 um, delays gated subtrees that clock early, and
+  moves port registers to leaf nets near the mean; in flow17 the worst port register stands 17.8 ps from the mean
+  after the tree (placement estimate). The ECO's Vt step for port skew stays as the last resort.
+- The detailed route's memory grows with the share of the block routed, not with its thread count (15 GB at 10% of
+  the first iteration for 4, 6 and 10 threads, 47.5 GB peak in flow14 on a 48 GB machine), so no thread count leaves
+  6 GB free; the cause inside the router has not been found (`runs/closure.rst`).
 - The four-state check passes on the final netlist of flow14 (8 of 8 control outputs known after reset). It runs on a
   gate netlist, since
   Icarus 13 cannot elaborate a variable index into an array of two packed dimensions followed by a further select;
@@ -119,9 +120,11 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification explains
   in section "Size and band count".
 - The second revision (the north strip by ECO, `eco/`) has been run through the cut, the pin move, the grid trim
-  and the legalization on global-route databases, and its cut on the routed ECO database of flow12, which wrote the
-  bump feed `signoff/anoa_svc_shrink.bumps.toml` (`runs/second_revision.rst`). Its routing, timing repair, fill, GDS
-  and views wait for a routed second revision. Its `signoff` configuration (`signoff/anoa_svc_shrink.toml`, with
+  and the legalization on global-route databases, and its cut on the routed ECO database of flow12
+  (`runs/second_revision.rst`). On flow15's global routes, with the strip placed like the rest of the core, the cut
+  moved 8.2% of the cells and sizing and buffering ended at −188 ps with 27 new cells left without a site, so the
+  base now places the strip at 20% density (`runs/base_placement.rst`). Its routing, timing repair, fill, GDS and
+  views wait for a routed base of record. Its `signoff` configuration (`signoff/anoa_svc_shrink.toml`, with
   `[frozen]` against the base's ECO database) passes `signoff validate` and has not been run.
 
 ## Building and testing
@@ -137,7 +140,8 @@ lock,design,bench,coverage,mutants`, synthesis through global placement with the
 KLayout); `make signoff` runs them all from a clean build and then `signoff run signoff/anoa_svc.toml` in full and
 the project's own checks, and `SIGNOFF_ARGS=--record` makes that run renew `runs/signoff.csv`. The ECO changes only
 the Vt of cells on the routed database, so that no wire moves (`runs/routed.rst`). Every stage writes its database under `build/flow/` and reruns only when the content of
-its inputs changes. `THREADS` sets the thread count (8 by default). `make bump-sources` writes the bump feed of the
+its inputs changes. `THREADS` sets the thread count (8 by default), and `ROUTE_THREADS` the detailed route's (10), whose peak memory
+`/usr/bin/time -v` writes to `logs/8_detail_route.time`. Nothing else should run beside the detailed route. `make bump-sources` writes the bump feed of the
 drop analysis from the floorplan.
 
 The second revision is built by `make shrink` from the base's ECO database `build/flow/9_eco.odb`, before fill.
@@ -145,6 +149,8 @@ Its stages `eco/outline.tcl`, `eco/legalize.tcl`, `eco/route.tcl`, `eco/repair.t
 `build/flow/shrink/1_outline.odb` to `final.odb`, and the base's GDS rule writes `final.gds` there. `make
 check-shrink` compares it with the base (pins, macros, clock root and branch buffers, cells moved, cells inside the
 new core, utilization), and `make check-shrink-bad` shows that check failing on a copy with one south pin moved.
+`make shrink-trial` runs the cut, the legalization and the sizing and buffering (`eco/trial.tcl`) on the base's
+global-route database instead, under `trial/`, to judge the base placement before it is routed.
 `make shrink-bump-sources` writes `signoff/anoa_svc_shrink.bumps.toml`, `make views shrink-views` the abstract and
 the timing views of both revisions. The second revision's `signoff` configuration, `signoff/anoa_svc_shrink.toml`,
 includes the locked limits and that bump feed and repeats the base's modes, port budgets, crossings, allowances and
@@ -161,6 +167,9 @@ placement); `make signoff` runs them on the final netlist:
 - `make x-check NETLIST=...`: four-state run under Icarus through reset, a ring access and a stripe; no control
   output may be unknown after reset. `X_SEEDS=8` also runs the netlist from 8 random starts under Verilator, to
   tell a register without reset from pessimism of the gate models.
+- `make clock-figures`: insertion delay (minimum, mean, maximum) and skew of both clocks at the register, SRAM and
+  clock-gate clock pins, at SS and FF, from the final database and its SPEF; it fails on a sink without a
+  propagated arrival, which `make clock-figures-bad` shows on a copy with one SRAM's clock pin cut.
 
 Tools the project needs: `signoff` (the sign-off command of this machine, which is the project's sign-off),
 OpenROAD, OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator,
