@@ -93,7 +93,9 @@ layout: DR9 has run on it, and DR10 on the routed base up to the legalization of
      - The floorplan check in CI (the highest SRAM 28.82 um below the strip in run flow11) and the second
        revision's ``cells_moved`` figure: 13,594 of 166,743 cells (8.2%) on the global-route database of flow11
        and 13,612 of 166,764 (8.2%) on the routed ECO database of flow12, largest move 78.4 um (run record
-       "Second revision by ECO"); the second revision's routing and sign-off have not run yet
+       "Second revision by ECO"). With the strip at 20% density, the cut of flow17's global routes moved 2,560 of
+       166,724 cells (1.5%) and left setup at −45.4 ps and hold met before its repair (run record "Base placement
+       for both revisions"); the second revision's routing and sign-off have not run yet
    * - DR11
      - The plan compared 0.47 pixel a cycle with the whole clock, while a frame at 60 frames a second needs about
        0.64 of the clock.

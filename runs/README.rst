@@ -225,6 +225,14 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0
      - not run
      - about 23,352 (31,077 with the SRAMs)
+   * - `flow17 routed <closure.rst>`_
+     - detailed route (10 threads), ECO and finish at 71abec6; ``signoff`` not run
+     - +0.9 (−13.7 before the ECO)
+     - 0.0 (−0.050 before the ECO)
+     - +4.6 (+4.7 before the ECO)
+     - 0
+     - 0 router violations, 0 antenna violations; ``drc`` not run
+     - about 23,352 (31,077 with the SRAMs)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

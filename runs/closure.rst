@@ -173,3 +173,73 @@ synthesis, floorplan and scan databases are flow14's by content hash::
 The worst paths at global route are ``u_seq.coarse_height[33]`` to ``u_seq.reduce_map[14]`` (−20.5 ps) and
 ``u_reduce.u_shared_ac.history[2]`` to ``u_reduce.u_shared_ac.sum[16]`` (−20.1 ps); the ECO on the routed database
 has closed gaps of this size before (flow14: −31.9 ps to +0.2 ps). Its detailed route started at 10 threads.
+
+flow17 detailed route
+---------------------
+
+``make detail-route BUILD=build/flow14`` (``ROUTE_THREADS`` 10, commit 7486b06), with nothing else running beside it
+once its first iteration began::
+
+   [INFO DRT-0199]   Number of violations = 47577.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 7178.
+   [INFO DRT-0199]   Number of violations = 5252.
+   [INFO DRT-0199]   Number of violations = 162.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 990611 um.
+   Total number of vias = 1727470.
+   [INFO DRT-0267] cpu time = 21:13:16, elapsed time = 02:14:03, memory = 42392.81 (MB), peak = 47466.70 (MB)
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 2:21:30
+   Maximum resident set size (kbytes): 48605896
+
+The route took 6 iterations and 2 h 21 min (flow14: the same count and 2 h 31 min) and left no violation and no
+antenna violation. Its peak of 48.6 GB resident (46.4 GiB) again used the whole memory of the machine, as the
+probes foretold: on this machine a route of this block leaves no memory for anything else.
+
+flow17 ECO
+----------
+
+``make finish BUILD=build/flow14 THREADS=8`` at commit 71abec6 ran extraction, the ECO (``flow/eco.tcl`` with the
+shared swap trial of commit 25cea07, 394 s) and the finish stage::
+
+   worst slack max -13.73         (extracted, before the ECO)
+   worst slack min 4.65
+   tns max -50.01
+   eco: setup round 0, 14 endpoints, 77 cells swapped
+   eco: 121 registers on port paths, skew 15.3 ps against 47.15 ps
+   eco: clock slew round 0, 11 clock pins over 58 ps, 11 drivers, 11 swapped
+   eco: 0 clock pins over 60 ps
+   eco: port register skew 22.3 ps against 47.15 ps, 15.3 ps before the clock swaps
+   eco: 92 cells in another Vt
+   worst slack max 0.88
+   worst slack min 4.63
+   tns max 0.00
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Routed and extracted, in the flow's timing
+     - flow14
+     - flow17
+   * - Setup at SS before, after the ECO (ps)
+     - −31.9, +0.2
+     - −13.7, +0.9
+   * - Hold at FF before, after the ECO (ps)
+     - −2.9, +1.1
+     - +4.7, +4.6
+   * - Port-register skew before any clock swap, after the ECO (ps)
+     - 50.3, 49.4
+     - 15.3, 22.3
+   * - Slew drivers swapped by the ECO
+     - 3
+     - 0
+   * - Cells swapped
+     - 90
+     - 92
+
+The worst setup path after the ECO runs from ``u_band.u_ports.reads[6].u_port.offset[2]`` to
+``u_collapse.sum_y[8]``. No slew driver needed a swap, and the port-register skew comes from the tree. The ECO still
+swaps 11 clock drivers for clock-pin slews over 58 ps at TT, so the tree's margin at TT is not yet what the routed
+layout keeps; ``signoff`` has not judged flow17.

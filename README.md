@@ -9,9 +9,10 @@ in ASAP7, top module `anoa_svc`, with the core clock `clk` at 943 ps (1.06 GHz),
 
 ![Routed block](runs/routed.png)
 
-The picture is the final database of run flow14 (`runs/frozen_route.rst`): four SRAMs of source A on the west edge,
+The picture is the final database of run flow17 (`runs/closure.rst`), which has not yet been signed off: four SRAMs
+of source A on the west edge,
 four of source B on the east edge, the weight SRAM and the two band SRAMs north of the centre, all stream pins on
-the south edge; signal and clock wires are shown, the supply grid is not.
+the south edge, and the north strip placed at 20% density; signal and clock wires are shown, the supply grid is not.
 
 The block is **not signed off**. `make signoff BUILD=build/flow14 THREADS=10 SIGNOFF_ARGS=--record` ran from a clean
 clone of commit 6fdd3ad on the frozen RTL. Setup and hold are met in both modes at every corner, and `drc`, `lvs`,
@@ -33,7 +34,9 @@ detailed route, ECO and finish ran by `make` in the build folder before `make si
 and the project's own checks ran in the `make signoff`. Later commits change the placement (the north strip at
 20% density), the clock tree, the global route's slew repair and the ECO (`runs/closure.rst`,
 `runs/base_placement.rst`), so a `make signoff` at the current commit reruns from global placement. Run flow17 is
-that build; it has reached global route and has not been signed off.
+that build: detailed route with no violation left (990,611 um, 2 h 21 min at 10 threads, 48.6 GB peak), and after
+its ECO setup +0.9 ps at SS, hold +4.6 ps at FF, TNS 0, port-register skew 22.3 ps, no clock pin over 60 ps at TT,
+in the flow's timing (commit 71abec6). `signoff` has not yet judged it.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -88,12 +91,13 @@ Open (the misses stand in `signoff/pending` too, under the keys named):
   `u_sram_3`, which flow14's clock-tree stage hung on a branch net 230 um away; the stage now chooses the tap source
   among tree nets within 60 um. The other two share the net of an OR4x1 that drives 104 um, which the global
   route's slew repair let through at 269 ps under a 15% margin; the margin is now 30%, applied again after the
-  timing repairs. Both fixes are in flow17, which has not been routed yet.
+  timing repairs. Both fixes are in flow17, whose ECO found no slew driver to swap.
 - `clocks` (flow14): one register on a branch net at 65.0 ps clock slew at TT, and one port register 49.4 ps from
   the mean arrival at SS. The clock-tree stage now keeps every register on a leaf net, builds leaf clusters of 16
   registers within 20 um, splits clock gates to 64 sinks within 40 um, delays gated subtrees that clock early, and
-  moves port registers to leaf nets near the mean; in flow17 the worst port register stands 17.8 ps from the mean
-  after the tree (placement estimate). The ECO's Vt step for port skew stays as the last resort.
+  moves port registers to leaf nets near the mean; in flow17 the worst port register stands 15.3 ps from the mean
+  on the routed database before any ECO swap (flow14: 50.3 ps). The ECO's Vt step for port skew stays as the last
+  resort.
 - The detailed route's memory grows with the share of the block routed, not with its thread count (15 GB at 10% of
   the first iteration for 4, 6 and 10 threads, 47.5 GB peak in flow14 on a 48 GB machine), so no thread count leaves
   6 GB free; the cause inside the router has not been found (`runs/closure.rst`).
