@@ -79,7 +79,29 @@ switch $view {
         load_parasitics {slow fast}
         set ::clock_tree_built 1
         read_constraints constraints/anoa_svc_$view.sdc
-        write_sdc -no_timestamp $views_dir/${design_name}_$view.sdc
+        set sdc $views_dir/${design_name}_$view.sdc
+        write_sdc -no_timestamp $sdc
+
+        # the budgets' reference registers and their clock arrivals head the file, which names nothing outside it
+        set lines {}
+        sta::worst_slack_cmd max
+        foreach key [lsort [array names ::clock_arrival::chosen]] {
+            lassign [split $key ,] clock label
+            set pin $::clock_arrival::chosen($key)
+            set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            set arrivals [lmap {corner time} [dict get $times $clock] {format "%.1f ps at %s" [expr {$time * 1e12}] $corner}]
+            lappend lines "# $clock: port budgets count from the clock arrival at $label, [join $arrivals {, }]"
+        }
+        if {[llength $lines] == 0} {
+            error "views: no reference register was chosen for the port budgets"
+        }
+        set file [open $sdc]
+        set text [read $file]
+        close $file
+        set file [open $sdc w]
+        puts $file [join $lines "\n"]
+        puts -nonewline $file $text
+        close $file
     }
     default {
         error "views: VIEW is lef, slow, fast, typical, func or shift, not '$view'"
