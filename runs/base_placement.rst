@@ -88,9 +88,21 @@ now routes every net globally again before the repair (``eco/trial.tcl``). Its r
 because it was not run beside the detailed route, whose memory leaves no room. The same fault can reach the second
 revision's repair on the routed base (``eco/repair.tcl``), which has not run.
 
+The fixed trial ran again on flow17's global routes after its detailed route (commit 71abec6). With every net
+routed globally again after the cut::
+
+   trial: after legalization
+   worst slack max -27.74
+   worst slack min 5.73
+   tns max -296.53
+   [INFO RSZ-0038] Inserted 44 buffers in 23 nets.
+
+so the cut costs 7 ps of setup against the base's −20.5 ps on the same kind of routes. Its setup and hold repair
+was still running when this record was written, and its result is not recorded here.
+
 Decision
 --------
 
 The base of record is placed with the strip at 20% density (flow17). The cut of its global routes moves 1.5% of
-the cells, against the 20% allowed, and leaves setup 25 ps below the base's, which the ECO's means have closed
-before; the full repair of that cut is still to be read.
+the cells, against the 20% allowed, and leaves setup 7 ps below the base's on fresh global routes, which the ECO's means have
+closed before; the full repair of that cut is still to be read.
