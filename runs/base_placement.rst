@@ -82,13 +82,11 @@ BUILD=build/flow14 THREADS=4`` at commit 7486b06, in flow17's build folder, whil
 Against trial16 the cut moves 1.5% of the cells instead of 8.2%, the wire grows 2% instead of 36%, and setup after
 the cut is −45 ps (the base −20.5 ps) instead of −544 ps, with hold still met and 13 slew violations instead of 704.
 
-The setup repair stopped at its first step. The legalization's incremental global route had left one net with
-guides that no longer reached a moved pin, and the repair's own incremental routing then failed on it. The trial
-now routes every net globally again before the repair (``eco/trial.tcl``). Its repair has not run yet on flow17,
-because it was not run beside the detailed route, whose memory leaves no room. The same fault can reach the second
-revision's repair on the routed base (``eco/repair.tcl``), which has not run.
+The setup repair stopped at its first step. The first guess was that the legalization's incremental global route
+had left one net with guides that no longer reached a moved pin. So the trial now routes every net globally again
+before the repair (``eco/trial.tcl``).
 
-The fixed trial ran again on flow17's global routes after its detailed route (commit 71abec6). With every net
+That trial ran again on flow17's global routes after its detailed route (commit 71abec6). With every net
 routed globally again after the cut::
 
    trial: after legalization
@@ -97,12 +95,21 @@ routed globally again after the cut::
    tns max -296.53
    [INFO RSZ-0038] Inserted 44 buffers in 23 nets.
 
-so the cut costs 7 ps of setup against the base's −20.5 ps on the same kind of routes. Its setup and hold repair
-was still running when this record was written, and its result is not recorded here.
+so the cut costs 7 ps of setup against the base's −20.5 ps on the same kind of routes. The setup repair then
+stopped again at its first step, with the same underflow on another edge::
+
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -27.744 |    -7457.1 |     -276.0 |     38 | u_collapse.u_level0_y.sum\[17\]$_DFF_P_/D
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (216, 223) usage=65535 limit=3400
+
+A fresh global route does not avoid it, so the guides that the legalization left were not the cause. The fault lies
+in the incremental global route during a repair on the cut outline, whose cause has not been found. The same
+sequence is the second revision's repair (``eco/repair.tcl``), so it must be resolved there before that revision can
+run. No repaired figure of the cut exists yet.
 
 Decision
 --------
 
 The base of record is placed with the strip at 20% density (flow17). The cut of its global routes moves 1.5% of
 the cells, against the 20% allowed, and leaves setup 7 ps below the base's on fresh global routes, which the ECO's means have
-closed before; the full repair of that cut is still to be read.
+closed before. The repair of that cut has not run to its end (GRT-0229 above), so the decision rests on the
+figures after the cut.
