@@ -23,7 +23,7 @@ check-schedule:
 check-signoff:
 	signoff run signoff/anoa_svc.toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci
 
-.PHONY: signoff own-checks clock-figures clock-figures-bad
+.PHONY: signoff shrink-signoff own-checks clock-figures clock-figures-bad
 
 # the full sign-off from a clean build: the flow to GDS, the command in full, then the project's own checks;
 # every part runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
@@ -41,6 +41,18 @@ own-checks:
 	$(MAKE) scan-flush NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) x-check NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) clock-figures BUILD=$(BUILD) || status=1; \
+	exit $$status
+
+# the second revision's sign-off: its ECO stages from the base's routed ECO database, the command in full on its
+# configuration, then its own checks (outline, pins, cells moved, utilization) and the gate-level checks
+shrink-signoff:
+	$(MAKE) shrink BUILD=$(BUILD) THREADS=$(THREADS)
+	status=0; \
+	signoff run signoff/anoa_svc_shrink.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) check-shrink BUILD=$(BUILD) || status=1; \
+	$(MAKE) scan-flush NETLIST=$(SHRINK)/final.v || status=1; \
+	$(MAKE) x-check NETLIST=$(SHRINK)/final.v || status=1; \
+	$(MAKE) clock-figures BUILD=$(SHRINK) || status=1; \
 	exit $$status
 
 # insertion delay and skew of both clocks at the registers, SRAMs and clock gates, from the final database

@@ -38,7 +38,6 @@ foreach net [$block getNets] {
 }
 
 source [file join [file dirname [info script]] resize.tcl]
-global_route -start_incremental
 repair_in_place $masters
 
 # wires of every net whose connections or cell footprints changed are routed again
@@ -76,4 +75,5 @@ if {![design_is_routed]} {
 }
 
 global_connect
-write_db $shrink_build/4_repair.odb
+# under the base's name for its routed stage, which the base's extraction, ECO and finish read
+write_db $shrink_build/8_detail_route.odb

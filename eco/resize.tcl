@@ -6,6 +6,10 @@ proc footprint {master_name} {
 # and are repaired again after the timing repairs, which can take buffers out. New and resized cells are then
 # legalized around every other cell, which stays locked; a swap of Vt keeps the footprint and the pins, so such a
 # cell stays locked and keeps its wires. masters holds each instance's master name from before.
+# The repairs run with the global router's incremental mode closed, as in the base's global-route stage: on
+# global-route parasitics the resizer keeps its own incremental routing, and with the mode also opened around it
+# (flow17's trial) a rerouted net was taken off its edges twice, and the router stopped with GRT-0229 on an edge
+# usage of 65535. The mode opens for the legalization only, and the caller closes it.
 proc repair_in_place {masters} {
     set repair_options {-skip_pin_swap -skip_gate_cloning}
     repair_design -slew_margin 30
@@ -22,6 +26,7 @@ proc repair_in_place {masters} {
             lappend locked $inst
         }
     }
+    global_route -start_incremental
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED

@@ -35,7 +35,6 @@ foreach inst [$block getInsts] {
 }
 
 source [file join [file dirname [info script]] resize.tcl]
-global_route -start_incremental
 repair_in_place $masters
 global_route -end_incremental -congestion_report_file $shrink_build/reports/congestion_trial.rpt
 

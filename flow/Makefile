@@ -193,9 +193,11 @@ $(VIEWS_DIR)/anoa_svc.gds: $(BUILD)/final.gds
 $(VIEWS_DIR)/anoa_svc.spef: $(BUILD)/final.spef
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
-# second revision: the north strip taken off the routed base by ECO, each stage under $(SHRINK)
+# second revision: the north strip taken off the routed base by ECO, each stage under $(SHRINK). From its routed
+# and repaired database on, the folder takes the base's stage names, so that the base's extraction, Vt-swap ECO,
+# finish and GDS sessions run on it unchanged (-o keeps that make from rebuilding the base flow there).
 SHRINK := $(BUILD)/shrink
-SHRINK_STAGES := $(SHRINK)/1_outline.odb $(SHRINK)/2_legalize.odb $(SHRINK)/3_route.odb $(SHRINK)/4_repair.odb
+SHRINK_STAGES := $(SHRINK)/1_outline.odb $(SHRINK)/2_legalize.odb $(SHRINK)/3_route.odb $(SHRINK)/8_detail_route.odb
 
 .PHONY: shrink shrink-trial check-shrink check-shrink-bad shrink-bump-sources shrink-views
 
@@ -205,7 +207,6 @@ $(eval $(call stamp,shrink_outline,$(BUILD)/9_eco.odb eco/outline.tcl $(SETTINGS
 $(eval $(call stamp,shrink_legalize,$(SHRINK)/1_outline.odb eco/legalize.tcl $(SETTINGS)))
 $(eval $(call stamp,shrink_route,$(SHRINK)/2_legalize.odb eco/route.tcl $(SETTINGS)))
 $(eval $(call stamp,shrink_repair,$(SHRINK)/3_route.odb eco/repair.tcl eco/resize.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,shrink_finish,$(SHRINK)/4_repair.odb eco/finish.tcl $(SETTINGS) $(CONSTRAINTS)))
 
 $(SHRINK)/1_outline.odb: $(BUILD)/stamps/shrink_outline.hash
 	mkdir -p $(SHRINK)/logs
@@ -214,14 +215,19 @@ $(SHRINK)/1_outline.odb: $(BUILD)/stamps/shrink_outline.hash
 $(SHRINK)/2_legalize.odb: $(BUILD)/stamps/shrink_legalize.hash
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/2_legalize.log eco/legalize.tcl
 
+# the incremental detailed routes load the whole block, so the base router's memory rule holds for them too
 $(SHRINK)/3_route.odb: $(BUILD)/stamps/shrink_route.hash
-	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/3_route.log eco/route.tcl
+	FLOW_BUILD=$(BUILD) FLOW_THREADS=$(ROUTE_THREADS) /usr/bin/time -v -o $(SHRINK)/logs/3_route.time \
+	    openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(SHRINK)/logs/3_route.log eco/route.tcl
+	grep -E "Elapsed|Maximum resident" $(SHRINK)/logs/3_route.time
 
-$(SHRINK)/4_repair.odb: $(BUILD)/stamps/shrink_repair.hash
-	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/4_repair.log eco/repair.tcl
+$(SHRINK)/8_detail_route.odb: $(BUILD)/stamps/shrink_repair.hash
+	FLOW_BUILD=$(BUILD) FLOW_THREADS=$(ROUTE_THREADS) /usr/bin/time -v -o $(SHRINK)/logs/4_repair.time \
+	    openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(SHRINK)/logs/4_repair.log eco/repair.tcl
+	grep -E "Elapsed|Maximum resident" $(SHRINK)/logs/4_repair.time
 
-$(SHRINK)/final.odb: $(BUILD)/stamps/shrink_finish.hash
-	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/finish.log eco/finish.tcl
+$(SHRINK)/final.odb $(SHRINK)/final.gds: $(SHRINK)/8_detail_route.odb
+	$(MAKE) -f flow/Makefile BUILD=$(SHRINK) THREADS=$(THREADS) -o $(SHRINK)/8_detail_route.odb $(SHRINK)/final.gds
 
 # the cut, legalization and repair of the second revision on the base's global routes, read before the base's
 # detailed route so that one placement serves both revisions
@@ -233,15 +239,11 @@ shrink-trial: $(BUILD)/7_global_route.odb
 	FLOW_BUILD=$(TRIAL) FLOW_THREADS=$(THREADS) $(TIME) $(OPENROAD) -log $(TRIAL)/shrink/logs/2_legalize.log eco/legalize.tcl
 	FLOW_BUILD=$(TRIAL) FLOW_THREADS=$(THREADS) $(TIME) $(OPENROAD) -log $(TRIAL)/shrink/logs/2_trial.log eco/trial.tcl
 
-# the base's GDS rule, run on the shrink folder; -o keeps that make from rebuilding the base flow there
-$(SHRINK)/final.gds: $(SHRINK)/final.odb
-	rm -f $@
-	$(MAKE) -f flow/Makefile BUILD=$(SHRINK) -o $(SHRINK)/final.odb $@
-
 check-shrink: $(SHRINK)/final.odb
 	CHECK_DB=$< $(STAGE_ENV) $(OPENROAD) -log $(SHRINK)/logs/check_shrink.log scripts/check_shrink.tcl
 
-# the check must fail on a second revision whose first south pin stands one track off its place
+# the check must fail on a second revision whose first south pin stands one track off its place, and on its SLVT
+# share with half the other cells swapped to SLVT
 check-shrink-bad: $(SHRINK)/final.odb
 	CHECK_DB=$< BAD_DB=$(SHRINK)/pin_moved.odb $(STAGE_ENV) $(OPENROAD) -log $(SHRINK)/logs/pin_moved.log \
 	    tests/cases/shrink_pin_moved.tcl
@@ -249,6 +251,7 @@ check-shrink-bad: $(SHRINK)/final.odb
 	    > $(SHRINK)/logs/check_shrink_bad.log 2>&1; then \
 	    echo "check_shrink passed a moved south pin"; exit 1; fi
 	grep "FAIL  pins_in_place" $(SHRINK)/logs/check_shrink_bad.log
+	grep "FAIL  slvt_share" $(SHRINK)/logs/check_shrink_bad.log
 
 # the bump feed of the smaller die keeps the SoC's bump grid over the base outline
 shrink-bump-sources: $(SHRINK)/1_outline.odb

@@ -233,6 +233,15 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0
      - 0 router violations, 0 antenna violations; ``drc`` not run
      - about 23,352 (31,077 with the SRAMs)
+   * - `trial17 <base_placement.rst>`_
+     - second revision's cut, legalization and repair on flow17's global routes, incremental mode closed during
+       the repair
+     - −16.8 (after the cut −27.7)
+     - −0.058 (after the cut −0.297)
+     - +10.0 (after the cut +5.7)
+     - 0 slew violations after the repair; not routed again
+     - not run
+     - 31,091 with the SRAMs (1.5% of the cells moved)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

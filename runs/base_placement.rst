@@ -101,15 +101,46 @@ stopped again at its first step, with the same underflow on another edge::
           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -27.744 |    -7457.1 |     -276.0 |     38 | u_collapse.u_level0_y.sum\[17\]$_DFF_P_/D
    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (216, 223) usage=65535 limit=3400
 
-A fresh global route does not avoid it, so the guides that the legalization left were not the cause. The fault lies
-in the incremental global route during a repair on the cut outline, whose cause has not been found. The same
-sequence is the second revision's repair (``eco/repair.tcl``), so it must be resolved there before that revision can
-run. No repaired figure of the cut exists yet.
+A fresh global route does not avoid it, so the guides that the legalization left were not the cause.
+
+Cause and fix
+-------------
+
+The trial opened the global router's incremental mode before the repair, so that the legalization inside the repair
+would reroute the nets it touched. The base's global-route stage runs the same repairs with that mode closed and opens
+it only around its legalization, and it never met the underflow. On global-route parasitics the resizer keeps an
+incremental global route of its own while it sizes and buffers; with the mode also opened around it, a net that the
+resizer rerouted was taken off its edges twice, and the edge usage wrapped below zero to 65535. The repair
+(``repair_in_place`` in ``eco/resize.tcl``, shared by the trial and the second revision's repair) now opens the mode
+only for the legalization, after the sizing and buffering, as the base stage does.
+
+The trial ran again on the same legalized cut of flow17's global routes (``eco/trial.tcl`` alone, 4 threads, 29 min,
+peak 5.6 GB by ``/usr/bin/time -v``), to its end::
+
+   trial: after legalization
+   worst slack max -27.74
+   worst slack min 5.73
+   tns max -296.53
+   [INFO RSZ-0038] Inserted 44 buffers in 23 nets.           (26 slew violations)
+       final |      10 |     263 |       80 |      0 |     0 |    +0.0% |  -16.146 |    -6768.4 |      -33.0 |      4 | u_reduce.u_shared_ac.sum\[16\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 145 hold buffers.
+   trial: 259 cells added, 241 resized
+   trial: after repair
+   worst slack max -16.76
+   worst slack min 10.00
+   tns max -57.91
+
+No pin is left over its slew limit (``report_check_types -max_slew -max_capacitance -violators`` lists none), and the
+legalization of the 314 new and resized cells moved them 27.2 um at most, with no failure. The five worst setup
+paths after the repair are u_seq.coarse_height[33] to u_seq.reduce_map[14] (−16.8 ps), reduce_rows[54], [53] and
+reduce_used[4] (−8.4, −4.6, −4.1 ps), and u_reduce.u_shared_ac.newest[1] to sum[16] (−16.6 ps): the same sequencer
+and reduce-lane paths that lead the base's own global-route figures (−20.5 ps). So on global routes the repaired cut
+is 3.7 ps better than the base was before its detailed route and ECO.
 
 Decision
 --------
 
 The base of record is placed with the strip at 20% density (flow17). The cut of its global routes moves 1.5% of
-the cells, against the 20% allowed, and leaves setup 7 ps below the base's on fresh global routes, which the ECO's means have
-closed before. The repair of that cut has not run to its end (GRT-0229 above), so the decision rests on the
-figures after the cut.
+the cells, against the 20% allowed, and leaves setup 7 ps below the base's on fresh global routes. Sizing and
+buffering then bring it to −16.8 ps with hold at +10.0 ps and no slew violation, which is better than the base at the
+same stage, so the base placement stands for both revisions.

@@ -460,18 +460,8 @@ foreach inst [$block getInsts] {
 judge clock_gates [expr {$gates > 0 && [llength $bad] == 0}] [expr {[llength $bad] ? [join $bad ", "] : "$gates gates on scan_en"}]
 
 # SLVT share of the standard cells, taps and fill aside
-set counted 0
-set slvt 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match FILLER* [$master getName]]} continue
-    incr counted
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-        incr slvt
-    }
-}
-set share [expr {100.0 * $slvt / max($counted, 1)}]
-judge slvt_share [expr {$counted > 0 && $share <= 35.0}] [format "%.1f%% of %d cells are SLVT, 35%% allowed" $share $counted]
+source [file join [file dirname [info script]] slvt_share.tcl]
+judge_slvt_share $block
 
 # routing layers of the flow
 judge routing_layers [expr {$max_routing_layer eq "M7"}] "signals on $min_routing_layer to $max_routing_layer"

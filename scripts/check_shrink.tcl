@@ -229,6 +229,10 @@ judge utilization [expr {abs($utilization - 0.55) <= 0.005}] \
     [format "%.2f%% of %.0f um2 from the synthesized cells against 55%%, %.2f%% as placed" \
     [expr {100 * $utilization}] $free_area [expr {100 * $placed_area / $free_area}]]
 
+# SLVT share of the standard cells, taps and fill aside, as for the base
+source [file join [file dirname [info script]] slvt_share.tcl]
+judge_slvt_share $shrink
+
 if {$failures} {
     puts "check_shrink: $failures checks failed on $shrink_path"
     exit 1

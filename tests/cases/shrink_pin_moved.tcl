@@ -1,4 +1,6 @@
-# bad input of scripts/check_shrink.tcl: the second revision with s_axis_a_tdata[0] one M5 track east
+# bad input of scripts/check_shrink.tcl: the second revision with s_axis_a_tdata[0] one M5 track east, and every
+# other standard cell that has an SLVT twin swapped to it (the twins share layout and pins), which puts the SLVT
+# share over its 35%
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set bterm [$block findBTerm {s_axis_a_tdata[0]}]
@@ -10,4 +12,14 @@ odb::dbBPin_destroy $bpin
 set bpin [odb::dbBPin_create $bterm]
 odb::dbBox_create $bpin {*}$shape
 $bpin setPlacementStatus $status
+set db [ord::get_db]
+set index 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $name -> stem]} continue
+    set twin [$db findMaster ${stem}SL]
+    if {$twin ne "NULL" && [incr index] % 2 == 0} {
+        $inst swapMaster $twin
+    }
+}
 write_db $::env(BAD_DB)
