@@ -23,13 +23,15 @@ check-schedule:
 check-signoff:
 	signoff run signoff/anoa_svc.toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci
 
-.PHONY: signoff shrink-signoff own-checks clock-figures clock-figures-bad
+.PHONY: signoff shrink-signoff shift-gated-clocks own-checks clock-figures clock-figures-bad
 
-# the full sign-off from a clean build: the flow to GDS, the command in full, then the project's own checks;
-# every part runs, and the target fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# the full sign-off from a clean build: the flow to GDS, the hand-off views (three sessions of 4 threads side by
+# side), the command in full, then the project's own checks; every part runs, and the target fails if any of them
+# failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff:
 	$(MAKE) finish BUILD=$(BUILD) THREADS=$(THREADS)
 	status=0; \
+	$(MAKE) -j3 views BUILD=$(BUILD) THREADS=4 || status=1; \
 	signoff run signoff/anoa_svc.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks BUILD=$(BUILD) || status=1; \
 	exit $$status
@@ -48,12 +50,19 @@ own-checks:
 shrink-signoff:
 	$(MAKE) shrink BUILD=$(BUILD) THREADS=$(THREADS)
 	status=0; \
+	$(MAKE) -j3 shrink-views BUILD=$(BUILD) THREADS=4 || status=1; \
 	signoff run signoff/anoa_svc_shrink.toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) check-shrink BUILD=$(BUILD) || status=1; \
 	$(MAKE) scan-flush NETLIST=$(SHRINK)/final.v || status=1; \
 	$(MAKE) x-check NETLIST=$(SHRINK)/final.v || status=1; \
 	$(MAKE) clock-figures BUILD=$(SHRINK) || status=1; \
 	exit $$status
+
+# shift mode: scan registers whose SI pin is untimed with scan_en held at 1, and the scan hops timed with it free
+shift-gated-clocks:
+	mkdir -p $(BUILD)/logs
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef $(STAGE_ENV) $(OPENROAD) \
+	    -log $(BUILD)/logs/shift_gated_clocks.log scripts/shift_gated_clocks.tcl
 
 # insertion delay and skew of both clocks at the registers, SRAMs and clock gates, from the final database
 clock-figures:

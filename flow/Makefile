@@ -154,6 +154,7 @@ VIEWS_DIR ?= $(BUILD)/views
 VIEW_CORNERS := slow fast typical
 VIEW_MODES := func shift
 DB_VIEWS := $(VIEWS_DIR)/anoa_svc.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/anoa_svc_$(corner).lib) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/anoa_svc_shift_$(corner).lib) \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/anoa_svc_$(mode).sdc)
 view_env = VIEW=$(1) VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_DIR=$(VIEWS_DIR) $(STAGE_ENV)
 
@@ -262,4 +263,4 @@ shrink-bump-sources: $(SHRINK)/1_outline.odb
 # -o keeps that make from rebuilding the base flow there
 shrink-views: $(SHRINK)/final.odb
 	$(MAKE) -f flow/Makefile BUILD=$(SHRINK) -o $(SHRINK)/final.odb -o $(SHRINK)/final.spef \
-	    VIEWS_DB=$(SHRINK)/final.odb VIEWS_SPEF=$(SHRINK)/final.spef VIEWS_DIR=$(SHRINK)/views db-views
+	    VIEWS_DB=$(SHRINK)/final.odb VIEWS_SPEF=$(SHRINK)/final.spef VIEWS_DIR=$(SHRINK)/views views

@@ -1,4 +1,5 @@
-# hand-off views, one a session: VIEW is lef, a corner (slow, fast, typical) or a mode (func, shift)
+# hand-off views, one a session: VIEW is lef, a corner (slow, fast, typical) for the func Liberty view, shift_ and a
+# corner for the shift Liberty view, or a mode (func, shift) for its SDC
 source [file join [file dirname [info script]] settings.tcl]
 
 proc from_env {name default} {
@@ -54,12 +55,23 @@ switch $view {
         read_db $database
         write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
     }
-    slow - fast - typical {
-        # with several corners loaded, the fast view gets the slow clock-to-output
-        open_stage $database $view
-        load_parasitics $view
+    slow - fast - typical - shift_slow - shift_fast - shift_typical {
+        # with several corners loaded, the fast view gets the slow clock-to-output, so each corner has its session.
+        # The func views leave scan_out without arcs, since it is held low while test_mode is 0; the shift views
+        # give the scan ports' arcs for chip-level test timing.
+        set corner [lindex [split $view _] end]
+        set mode [expr {[string match shift_* $view] ? "shift" : "func"}]
+        open_stage $database $corner
+        load_parasitics $corner
         set ::clock_tree_built 1
-        read_constraints_without_drivers constraints/anoa_svc_func.sdc
+        read_constraints_without_drivers constraints/anoa_svc_$mode.sdc
+        # With scan_en held at 1, OpenSTA carries no clock through the clock gates, whose SE pins are on scan_en, so
+        # the shift mode leaves 22,294 of 24,803 scan registers of flow17 unclocked (scripts/shift_gated_clocks.tcl)
+        # and most scan ports without arcs. The shift views are written with scan_en free, which times every scan
+        # hop and gives scan_en its own arcs.
+        if {$mode eq "shift"} {
+            unset_case_analysis [get_ports scan_en]
+        }
         report_worst_slack -max
         report_worst_slack -min
         set liberty $views_dir/${design_name}_$view.lib
@@ -104,6 +116,6 @@ switch $view {
         close $file
     }
     default {
-        error "views: VIEW is lef, slow, fast, typical, func or shift, not '$view'"
+        error "views: VIEW is lef, slow, fast, typical, shift_slow, shift_fast, shift_typical, func or shift, not '$view'"
     }
 }

@@ -5,13 +5,14 @@
 
 1. The abstract LEF (anoa_svc.lef): every signal pin has its shapes on one layer at one edge of the block. The
    side and layer of each port group are printed, and the layers of the supply pins.
-2. Each Liberty view (anoa_svc_CORNER.lib): every line a complete statement, and the same ports as the LEF, in the
-   same directions. The clock tree's insertion delay, every output's arc from its clock and every input's setup
-   and hold are printed by port group, as a range at the load given (4 fF by default, the constraints' set_load).
-   A port without any arc fails, except those that the func mode leaves untimed (UNTIMED below).
-3. Between corners: each clock-to-output and clock-tree arc is shorter at fast than at slow, and typical lies
-   between them. A view written with several corners loaded breaks this, since the fast view then gets the slow
-   corner's clock-to-output.
+2. Each Liberty view, func (anoa_svc_CORNER.lib) and shift (anoa_svc_shift_CORNER.lib) at slow, typical and fast:
+   every line a complete statement, and the same ports as the LEF, in the same directions. The clock tree's
+   insertion delay, every output's arc from its clock and every input's setup and hold are printed by port group,
+   as a range at the load given (4 fF by default, the constraints' set_load). A port without any arc fails, except
+   those that the view's mode leaves untimed (UNTIMED below).
+3. Between corners of one mode: each clock-to-output and clock-tree arc is shorter at fast than at slow, and
+   typical lies between them. A view written with several corners loaded breaks this, since the fast view then
+   gets the slow corner's clock-to-output.
 4. Each SDC (anoa_svc_MODE.sdc): both clocks, and set_driving_cell on the inputs, which the hand-off SDC keeps
    (only the Liberty views are written without it).
 
@@ -27,10 +28,16 @@ DESIGN = "anoa_svc"
 CORNERS = ("fast", "typical", "slow")
 MODES = ("func", "shift")
 CLOCKS = ("clk", "ring_clk")
-# held by case analysis in func, the scan outputs that are held low while test_mode is 0, and the tdata bits that
-# the interface ignores on the inputs and ties to zero on the output (interface, section "Ports")
-UNTIMED = {"scan_en", "test_mode"} | {f"scan_out[{chain}]" for chain in range(16)} | {
-    f"{bus}[{bit}]" for bus in ("s_axis_a_tdata", "s_axis_b_tdata", "m_axis_tdata") for bit in range(20, 24)}
+# in both modes test_mode, held by case analysis, and the tdata bits that the interface ignores on the inputs and
+# ties to zero on the output (interface, section "Ports"); in func also scan_en, held at 0, and the scan outputs,
+# held low while test_mode is 0. The shift views leave scan_en free (flow/views.tcl), so it has arcs there.
+IGNORED = {f"{bus}[{bit}]" for bus in ("s_axis_a_tdata", "s_axis_b_tdata", "m_axis_tdata") for bit in range(20, 24)}
+UNTIMED = {
+    "func": {"scan_en", "test_mode"} | {f"scan_out[{chain}]" for chain in range(16)} | IGNORED,
+    "shift": {"test_mode"} | IGNORED,
+}
+# the Liberty file of each mode at a corner
+LIBERTY = {"func": "{design}_{corner}.lib", "shift": "{design}_shift_{corner}.lib"}
 SUPPLIES = {"VDD", "VSS"}
 
 
@@ -194,7 +201,7 @@ def arcs(cell, load):
     return found
 
 
-def check_liberty(path, lef_pins, load, failures):
+def check_liberty(path, mode, lef_pins, load, failures):
     pins = arcs(read_liberty(path), load)
     corner = os.path.basename(path)[len(DESIGN) + 1:-len(".lib")]
     print(f"{os.path.basename(path)}: {len(pins)} pins, arcs at {load:g} fF")
@@ -212,7 +219,7 @@ def check_liberty(path, lef_pins, load, failures):
             continue
         if not pin["arcs"]:
             untimed.append(name)
-            if name not in UNTIMED:
+            if name not in UNTIMED[mode]:
                 failures.append(f"{corner}: {name} has no timing arc")
         for (related, kind), value in pin["arcs"].items():
             summary.setdefault((group_name(name), related, kind), []).append(value)
@@ -224,8 +231,8 @@ def check_liberty(path, lef_pins, load, failures):
     return pins
 
 
-def check_corners(views, failures):
-    """Every clock-to-output and clock-tree arc grows from fast through typical to slow."""
+def check_corners(mode, views, failures):
+    """Every clock-to-output and clock-tree arc of one mode grows from fast through typical to slow."""
     present = [corner for corner in CORNERS if corner in views]
     if "fast" not in present or "slow" not in present:
         return
@@ -236,13 +243,13 @@ def check_corners(views, failures):
                 continue
             values = [views[corner].get(name, {"arcs": {}})["arcs"].get(key) for corner in present]
             if None in values:
-                failures.append(f"corners: {name} {key[1]} is missing at some corner")
+                failures.append(f"corners {mode}: {name} {key[1]} is missing at some corner")
                 continue
             compared += 1
             if values != sorted(values) or values[0] >= values[-1]:
-                failures.append(f"corners: {name} {key[1]} is not shortest at fast: "
+                failures.append(f"corners {mode}: {name} {key[1]} is not shortest at fast: "
                                 + ", ".join(f"{c} {v:.1f}" for c, v in zip(present, values)))
-    print(f"corners {', '.join(present)}: {compared} clock-to-output and clock-tree arcs compared")
+    print(f"corners {mode} {', '.join(present)}: {compared} clock-to-output and clock-tree arcs compared")
 
 
 # ---------------------------------------------------------------------------------------------------------- SDC
@@ -270,14 +277,15 @@ def main():
     failures = []
     try:
         lef_pins = check_lef(os.path.join(args.views, f"{DESIGN}.lef"), failures)
-        views = {}
-        for corner in CORNERS:
-            path = os.path.join(args.views, f"{DESIGN}_{corner}.lib")
-            if os.path.exists(path):
-                views[corner] = check_liberty(path, lef_pins, args.load, failures)
-            elif corner != "typical":
-                failures.append(f"no Liberty view at {corner}")
-        check_corners(views, failures)
+        for mode in MODES:
+            views = {}
+            for corner in CORNERS:
+                path = os.path.join(args.views, LIBERTY[mode].format(design=DESIGN, corner=corner))
+                if os.path.exists(path):
+                    views[corner] = check_liberty(path, mode, lef_pins, args.load, failures)
+                else:
+                    failures.append(f"no {mode} Liberty view at {corner}")
+            check_corners(mode, views, failures)
         for mode in MODES:
             path = os.path.join(args.views, f"{DESIGN}_{mode}.sdc")
             if os.path.exists(path):

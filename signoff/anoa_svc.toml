@@ -11,6 +11,19 @@ synth = "$build/1_synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
+# the committed hand-off views of the base (views/base/), equal to the ones that make views builds from this run
+[[rebuilt]]
+committed = "views/base/anoa_svc.lef"
+built = "$build/views/anoa_svc.lef"
+
+[[rebuilt]]
+committed = "views/base/anoa_svc_*.lib"
+built = "$build/views/anoa_svc_*.lib"
+
+[[rebuilt]]
+committed = "views/base/anoa_svc_*.sdc"
+built = "$build/views/anoa_svc_*.sdc"
+
 [[macro]]
 name = "fakeram_256x64"
 

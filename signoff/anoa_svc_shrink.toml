@@ -22,6 +22,19 @@ keep = ["ports", "logic", "pins", "pin_order"]
 except = ["scan_in", "scan_out", "scan_en", "test_mode"]
 reason = "the north pins move down with the edge by the rows cut, in their base order"
 
+# the committed hand-off views of the second revision (views/shrink/), equal to the ones that make shrink-views builds from this run
+[[rebuilt]]
+committed = "views/shrink/anoa_svc.lef"
+built = "$build/shrink/views/anoa_svc.lef"
+
+[[rebuilt]]
+committed = "views/shrink/anoa_svc_*.lib"
+built = "$build/shrink/views/anoa_svc_*.lib"
+
+[[rebuilt]]
+committed = "views/shrink/anoa_svc_*.sdc"
+built = "$build/shrink/views/anoa_svc_*.sdc"
+
 [[macro]]
 name = "fakeram_256x64"
 

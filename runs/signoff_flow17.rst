@@ -1,0 +1,121 @@
+Sign-off of flow17, the base revision
+=====================================
+
+``make signoff BUILD=build/flow14 THREADS=10 SIGNOFF_ARGS=--record`` ran from a clean clone of commit c1084d3, with
+``build`` linked to flow17's build folder. Every stage from synthesis to the GDS was reused by its content hash
+(no stage reported changed inputs), so the run was the sign-off command in full on flow17's final database and GDS,
+then the project's own checks. Records of the stages: ``runs/closure.rst`` (global route, detailed route, ECO) and
+``runs/base_placement.rst`` (the placement that serves both revisions).
+
+Verdict
+-------
+
+::
+
+   SIGNOFF FAIL anoa_svc (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna,
+   rebuilt, levels, record
+
+Every item of ``clocks`` and ``electrical`` passed. Each check failed on one item only, ``pending/*``: the rows
+that flow14's misses had left in ``signoff/pending`` now had nothing under them::
+
+   fail pending/*: nothing fails under the pending row anoa_svc:electrical: remove the row
+   fail pending/*: nothing fails under the pending row anoa_svc:clocks: remove the row
+
+The rows were removed in commit ad8f2d0. The run's verdict is not SIGNOFF PASS, so flow17 is signed off only by the
+next ``make signoff`` at a commit without those rows, on the same build.
+
+Figures of the run (``runs/signoff.csv`` from its ``--record``)
+-------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Result
+   * - setup, func, SS
+     - +0.878 ps, u_band.u_ports.reads[6].u_port.offset[2] to u_collapse.sum_y[8]
+   * - setup, func, TT / FF
+     - +174.9 ps / +261.1 ps, m_axis_tready to u_stream_out.count[3]
+   * - hold, func, SS / TT
+     - +4.63 ps / +7.59 ps, u_seq.reduce_map[14] to u_reduce.u_level0_ay.sum[8] (SI)
+   * - hold, func, FF
+     - +4.90 ps, u_expand.u_chroma_taps.third_edge to u_expand.u_shared_ac.window[83] (SI)
+   * - output setup / hold, func, SS
+     - +159.3 ps (u_stream_out.tdata[12] to m_axis_tdata[12]) / +154.5 ps (ring_out_data[1])
+   * - shift, SS / TT / FF
+     - setup +5,220.6 / +5,287.4 / +5,324.5 ps; hold +4.63 / +7.59 / +4.90 ps (the func hold paths);
+       output hold at scan_out[3] +101.2 / +68.2 / +47.4 ps. See the shift-mode gap below.
+   * - slew at SS (limit 320 ps)
+     - 0 pins over; worst 291.2 ps at u_blend.u_shared_y.weight_1[4]/D (flow14: 343 ps, over)
+   * - clock-pin slew at TT (limit 60 ps)
+     - 29.2 ps at u_band.u_ports.writes[1].u_port.stored[4]/CLK; 0 of 24,803 over (flow14: 65.0 ps)
+   * - port-register skew, clk, SS / TT / FF (limit 47.15 ps)
+     - 22.3 / 12.3 / 14.4 ps; 0 of 105 port registers over (flow14: 49.4 ps at SS)
+   * - clock arrival, clk, SS / TT / FF
+     - 361.5 / 270.4 / 220.6 ps (mean over the registers); clock skew 57.4 ps
+   * - routing
+     - 0 opens of 165,553 nets, 0 shorts, 0 rule violations, nothing above M7; 990,612 um, 1,727,470 vias
+   * - drc
+     - 0 violations on 96 of 476 windows; 79,512 markers in 17 rules that stock blocks break too, not judged
+   * - IR drop (limit 3%)
+     - VDD 1.39% (9.75 mV at clkbuf_5_1_0_clk_regs), VSS 1.28% (8.96 mV), static, at the bump feed of
+       ``signoff/anoa_svc.bumps.toml``
+   * - power at TT on the workload
+     - 96.3 mW (SRAMs 46.2, clock 19.7, leakage 1.7)
+   * - outline, cells
+     - die 270.054 x 168.750 um (45,571.6 um2, goal at most 46,000), 166,724 placed cells, 23,186.9 um2 of cells
+   * - lvs, equiv, rtl, gatesim
+     - pass (``rtl``: 167 of 76,887 compare points rest on 20,000 random cycles, as the check notes)
+
+Congestion (from the stages, ``runs/closure.rst``): global route with no overflow, M2 at 63.8%; the detailed route
+ended with 0 violations after 6 iterations, in 2 h 21 min at 10 threads, with a peak resident size of 48.6 GB
+(``logs/8_detail_route.time``). The routed picture is ``runs/routed.png``.
+
+Own checks in the same run
+--------------------------
+
+- ``check_floorplan`` on the final database: all pass; utilization 50.0% of 36,669 um2 from the synthesized cells,
+  SLVT 11.2% of 166,724 cells (at most 35%).
+- Scan flush on the final netlist: 16 of 16 chains pass (15 chains of 1,643 to 1,644 flops on clk, 145 on ring_clk).
+- Four-state check after reset (Icarus): 8 of 8 control outputs known.
+- Clock figures (``scripts/clock_insertion.tcl``), insertion delay from the clock port in ps, min / mean / max and
+  skew:
+
+  ================  ======  ===============================  ======
+  clk, SS           pins    min / mean / max                 skew
+  ================  ======  ===============================  ======
+  registers         24,658  361.5 / 389.7 / 425.2            63.7
+  SRAMs             11      319.6 / 323.4 / 326.6            7.0
+  clock gates       486     257.4 / 294.6 / 336.4            79.0
+  clk, FF registers 24,658  220.2 / 236.6 / 255.6            35.3
+  ring_clk, SS      145     176.9 / 180.5 / 184.3            7.4
+  ring_clk, FF      145     120.8 / 124.1 / 127.7            6.9
+  ================  ======  ===============================  ======
+
+  flow14 had 338.6 / 395.6 / 450.1 ps and a skew of 111.5 ps at the clk registers at SS.
+
+The shift-mode gap
+------------------
+
+The shift Liberty views (``flow/views.tcl``) first came out with no arc at 9 of the 16 scan inputs and 12 of the
+scan outputs. The cause is in the shift constraints: they hold ``scan_en`` at 1 by case analysis, and the clock
+gates' SE pins are on ``scan_en``. With that constant, OpenSTA no longer carries the clock through ICGx1 from CLK to
+GCLK as a clock, so every register behind a clock gate is unclocked in shift. ``scripts/shift_gated_clocks.tcl`` on
+flow17's final database and SPEF::
+
+   shift: scan_en held at 1: 22294 of 24803 scan registers with an untimed SI pin
+   worst slack max 5219.27
+   worst slack min 7.17
+   shift: scan_en free: 0 of 24803 scan registers with an untimed SI pin
+   shift, scan_en free:
+   worst slack max 5219.27
+   worst slack min 4.63
+   tns max 0.00
+
+So the sign-off's shift mode, with the constraints as they are, times the SI hops of only 2,509 of the 24,803 scan
+registers. With ``scan_en`` left free every hop is timed, and setup and hold are met at both corners (hold +4.6 ps
+at SS and +4.9 ps at FF, the func hold paths). The scan flush covers the chains' order and function at zero delay,
+not their timing. The shift views are now written with ``scan_en`` free. The shift constraints themselves are not
+changed in this build, because every SDC is an input of every stage from placement on, and the change would rebuild
+flow17; the item stays open for the next build.
