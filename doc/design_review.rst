@@ -79,7 +79,8 @@ layout: DR9 has run on it, and DR10 on the routed base up to the legalization of
        1.08% on VDD (7.53 mV) and 1.15% on VSS (8.06 mV), against 3% (run record "Routed block"). The first full
        run stopped on a stale feed whose points missed the M9 straps; the feed was generated again. On the
        routed block of the frozen RTL (run flow14, after its ECO), 1.37% on VDD and 1.51% on VSS (run record
-       "Routed block of the frozen RTL")
+       "Routed block of the frozen RTL"); on the base of record (run flow17), 1.39% on VDD and 1.28% on VSS (run
+       record "Sign-off of flow17, the base revision")
    * - DR10
      - A row of macros right below the strip over 117 of the 200 um leaves about 2,600 of the strip's 4,500 cells
        without rows beneath them. The second revision would either fill the open columns to 100% or move far more

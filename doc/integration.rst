@@ -69,7 +69,9 @@ readies fall at most four cycles after a refused output beat.
 
 The block's signals use M1 to M7. Its grid uses M5, M6, M8 and M9, with the supply pins on M9. The static drop
 was judged with the SoC's bumps on an assumed 40 um grid for each rail over the block, each feeding a 16 um
-footprint on the M9 straps. The block draws about 70 mW (estimate).
+footprint on the M9 straps. On that feed the drop of the base revision is 1.39% on VDD and 1.28% on VSS against 3%
+(run flow17's sign-off). The block draws 96.3 mW at TT on the specification's workload in ``func`` (46.2 mW of it in
+the SRAMs, 19.7 mW in the clock tree, 1.7 mW leakage; run flow17's sign-off, with 1.2 mW assumed per SRAM).
 
 Scan
 ----
@@ -79,6 +81,13 @@ The block has full scan with 16 chains. Chains 0 to 14 are on ``clk`` and chain 
 its data. In functional use ``scan_en`` and ``test_mode`` are held at 0. In the ``shift`` mode both are 1 and
 both clocks run at 10 ns, and every clock gate is open. The delivered netlist holds the stitched chains, while the
 RTL drives ``scan_out`` low.
+
+The ``shift`` constraints hold ``scan_en`` at 1 by case analysis. The clock gates' SE pins are on ``scan_en``, and
+with that constant the timer carries no clock through them, so the shift mode as delivered times the SI hop of only
+2,509 of the 24,803 scan registers (run record "Sign-off of flow17, the base revision", section "The shift-mode
+gap"). With ``scan_en`` left free every hop is timed, and on flow17 hold is then met by +4.6 ps at SS and +4.9 ps at
+FF. Chip-level test timing should therefore use the shift Liberty views (below), which are written with ``scan_en``
+free, or leave ``scan_en`` free in its own shift constraints.
 
 Views
 -----
@@ -107,9 +116,12 @@ parasitics (``final.spef``), with one OpenROAD session for each view written fro
      - ``write_abstract_lef -bloat_occupied_layers``, with each pin on its layer at its edge, ``VDD`` and ``VSS``
        on the M9 straps, and M1 to M9 obstructed over the whole block
    * - ``anoa_svc_slow.lib``, ``anoa_svc_fast.lib``, ``anoa_svc_typical.lib``
-     - Liberty at SS, FF and TT
+     - Liberty at SS, FF and TT, ``func``
      - ``write_timing_model``, one session a corner with only that corner's libraries loaded, the SPEF, and the
        ``func`` constraints without ``set_driving_cell``
+   * - ``anoa_svc_shift_slow.lib``, ``anoa_svc_shift_fast.lib``, ``anoa_svc_shift_typical.lib``
+     - Liberty at SS, FF and TT, ``shift``
+     - As the ``func`` views, with the ``shift`` constraints and ``scan_en`` left free, for chip-level test timing
    * - ``anoa_svc.v``
      - Netlist
      - Copy of ``final.v``, without fill, taps and supply ports
@@ -130,21 +142,62 @@ drivers in front.
 The Liberty arcs include the block's clock tree, whose insertion delay at ``clk`` and ``ring_clk`` is given as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, so the top balances its tree to them. The arcs carry neither
 the on-chip variation derate nor the clock uncertainty of the constraints, which the top applies itself. Two groups
-of ports have no arc: ``scan_en`` and ``test_mode``, which ``func`` holds at 0, together with ``scan_out``, which is
-held low while ``test_mode`` is 0, and ``tdata[23:20]`` of all three streams, which are ignored on the inputs and zero
-on the output. ``VDD`` and ``VSS`` appear as plain input pins
+of ports have no arc in the ``func`` views: ``scan_en`` and ``test_mode``, which ``func`` holds at 0, together with
+``scan_out``, which is held low while ``test_mode`` is 0, and ``tdata[23:20]`` of all three streams, which are ignored
+on the inputs and zero on the output. The ``shift`` views give arcs on every scan port and on ``scan_en``; only
+``test_mode`` and ``tdata[23:20]`` have none there. ``VDD`` and ``VSS`` appear as plain input pins
 without arcs, because ``write_timing_model`` writes no supply pins.
 
-On the final database of run flow14 the slow view gives ``clk`` an insertion delay of 248.5 to 419.7 ps and
-``m_axis_tdata`` a clock-to-output of 675.3 to 760.0 ps, and the fast view 163.5 to 300.1 ps and 418.8 to 475.6 ps (run record "Routed block of the frozen RTL").
-
-The clock tree's own figures come from ``make clock-figures`` (``scripts/clock_insertion.tcl``), which reads the
-final database with its SPEF and gives the latest arrival of the rising edge from the clock port at every
-register, SRAM and clock-gate clock pin. On the final database of run flow14:
+Port timing of the base revision, from its views on the final database of run flow17, at 4 fF (ps; setup and hold
+are the block's own requirement at the pin, relative to the clock at the port):
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 14 10 12 12 12 16
+   :widths: 34 22 22 22
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay (min to max)
+     - 269.3 to 389.5
+     - 207.7 to 296.3
+     - 172.8 to 244.0
+   * - ``ring_clk`` insertion delay
+     - 147.7 to 172.4
+     - 120.4 to 141.6
+     - 105.3 to 124.5
+   * - ``m_axis_tdata`` clock to output
+     - 657.9 to 712.8
+     - 495.6 to 546.1
+     - 402.9 to 446.5
+   * - ``s_axis_a_tdata`` setup / hold
+     - −131.0 to −84.2 / 138.4 to 182.8
+     - −112.7 to −72.4 / 106.9 to 147.2
+     - −101.4 to −65.7 / 93.5 to 128.7
+   * - ``ring_out_data`` clock to output
+     - 361.2 to 413.2
+     - 265.0 to 302.4
+     - 211.7 to 242.0
+   * - ``scan_out`` clock to output (``shift`` view)
+     - 483.8 to 524.4
+     - 
+     - 283.6 to 307.7
+   * - ``scan_en`` setup / hold to ``clk`` (``shift`` view)
+     - 2,307.6 / 313.9
+     - 
+     - 1,557.4 / 199.7
+
+``scan_en`` drives every scan register and clock gate, which is why its setup is long; it is static while the chains
+shift. ``scripts/check_views.py`` prints the full table for every port group.
+
+The clock tree's own figures come from ``make clock-figures`` (``scripts/clock_insertion.tcl``), which reads the
+final database with its SPEF and gives the latest arrival of the rising edge from the clock port at every
+register, SRAM and clock-gate clock pin. On the final database of run flow17 (sign-off run of the base):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 10 12 12 12 12 16
 
    * - Clock
      - Corner
@@ -153,74 +206,82 @@ register, SRAM and clock-gate clock pin. On the final database of run flow14:
      - Min (ps)
      - Mean (ps)
      - Max (ps)
+     - Skew (ps)
      - Mean less the registers' (ps)
    * - ``clk``
      - SS
      - registers
      - 24,658
-     - 338.6
-     - 395.6
-     - 450.1
+     - 361.5
+     - 389.7
+     - 425.2
+     - 63.7
      - 
    * - ``clk``
      - SS
      - SRAMs
      - 11
-     - 294.6
-     - 335.7
-     - 415.2
-     - −59.9
+     - 319.6
+     - 323.4
+     - 326.6
+     - 7.0
+     - −66.3
    * - ``clk``
      - SS
      - clock gates
-     - 395
-     - 226.3
-     - 296.7
-     - 360.8
-     - −98.9
+     - 486
+     - 257.4
+     - 294.6
+     - 336.4
+     - 79.0
+     - −95.1
    * - ``clk``
      - FF
      - registers
      - 24,658
-     - 206.5
-     - 241.6
-     - 288.2
+     - 220.2
+     - 236.6
+     - 255.6
+     - 35.3
      - 
    * - ``clk``
      - FF
      - SRAMs
      - 11
-     - 185.5
-     - 216.6
-     - 293.3
-     - −25.0
+     - 196.5
+     - 200.7
+     - 203.8
+     - 7.3
+     - −35.9
    * - ``clk``
      - FF
      - clock gates
-     - 395
-     - 145.6
-     - 186.8
-     - 240.1
-     - −54.8
+     - 486
+     - 163.5
+     - 184.0
+     - 207.2
+     - 43.6
+     - −52.6
    * - ``ring_clk``
      - SS
      - registers
      - 145
-     - 133.3
-     - 138.8
-     - 142.9
+     - 176.9
+     - 180.5
+     - 184.3
+     - 7.4
      - 
    * - ``ring_clk``
      - FF
      - registers
      - 145
-     - 78.3
-     - 84.5
-     - 89.2
+     - 120.8
+     - 124.1
+     - 127.7
+     - 6.9
      - 
 
-The skew over the registers of ``clk`` is 111.5 ps at SS and 81.6 ps at FF, and the SRAMs clock 59.9 ps ahead of
-the registers on average at SS.
+The SRAMs clock 66.3 ps ahead of the registers on average at SS.
 
 In the SDC views, the port budgets count from the register whose clock arrival was nearest the mean, and that
 register is named by ``-reference_pin``. The SDC views keep the driving cells and loads. The typical view takes the
