@@ -65,10 +65,11 @@ puts "repair: wires of $changed nets destroyed"
 global_route -end_incremental -congestion_report_file $shrink_build/reports/congestion_repair.rpt
 
 set route_options [list -droute_end_iter 64 -verbose 1 -output_drc $shrink_build/reports/repair_drc.rpt]
-detailed_route {*}$route_options
+source [file join [file dirname [info script]] droute.tcl]
+route_with_retries $route_options
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route {*}$route_options
+    route_with_retries $route_options
 }
 if {![design_is_routed]} {
     error "repair: nets are left unrouted"

@@ -206,8 +206,8 @@ shrink: $(SHRINK)/final.gds
 
 $(eval $(call stamp,shrink_outline,$(BUILD)/9_eco.odb eco/outline.tcl $(SETTINGS)))
 $(eval $(call stamp,shrink_legalize,$(SHRINK)/1_outline.odb eco/legalize.tcl $(SETTINGS)))
-$(eval $(call stamp,shrink_route,$(SHRINK)/2_legalize.odb eco/route.tcl $(SETTINGS)))
-$(eval $(call stamp,shrink_repair,$(SHRINK)/3_route.odb eco/repair.tcl eco/resize.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,shrink_route,$(SHRINK)/2_legalize.odb eco/route.tcl eco/droute.tcl $(SETTINGS)))
+$(eval $(call stamp,shrink_repair,$(SHRINK)/3_route.odb eco/repair.tcl eco/resize.tcl eco/droute.tcl $(SETTINGS) $(CONSTRAINTS)))
 
 $(SHRINK)/1_outline.odb: $(BUILD)/stamps/shrink_outline.hash
 	mkdir -p $(SHRINK)/logs
