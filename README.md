@@ -9,52 +9,51 @@ in ASAP7, top module `anoa_svc`, with the core clock `clk` at 943 ps (1.06 GHz),
 
 ![Routed block](runs/routed.png)
 
-The picture is the final database of run flow17 (`runs/closure.rst`), which has not yet been signed off: four SRAMs
-of source A on the west edge,
-four of source B on the east edge, the weight SRAM and the two band SRAMs north of the centre, all stream pins on
-the south edge, and the north strip placed at 20% density; signal and clock wires are shown, the supply grid is not.
+The picture is the final database of run flow17, the base revision: four SRAMs of source A on the west edge, four of
+source B on the east edge, the weight SRAM and the two band SRAMs north of the centre, all stream pins on the south
+edge, and the north strip placed at 20% density; signal and clock wires are shown, the supply grid is not.
 
-The block is **not signed off**. `make signoff BUILD=build/flow14 THREADS=10 SIGNOFF_ARGS=--record` ran from a clean
-clone of commit 6fdd3ad on the frozen RTL. Setup and hold are met in both modes at every corner, and `drc`, `lvs`,
-`routing`, `rtl` and `ir` pass among 25 checks. Two checks stay open, each with its row in `signoff/pending`:
-`electrical` (4 pins over the slew limit at SS) and `clocks` (one clock pin at 65.0 ps at TT, one port register
-49.4 ps from the mean arrival against 47.15 ps). The verdict line read SIGNOFF FAIL because the `slack` and
-`routing` checks found their pending rows with nothing left under them; those rows are removed.
+The base revision (`signoff/anoa_svc.toml`) has run through `make signoff BUILD=build/flow14 THREADS=10
+SIGNOFF_ARGS=--record` from a clean clone of commit c1084d3, on flow17's build. Every item of every check passed:
+setup and hold in both modes at SS, TT and FF, slew, clock slew and port-register skew, `drc`, `lvs`, `routing`, `ir`
+and the rest, 27 checks in all. The verdict still read SIGNOFF FAIL, because `clocks` and `electrical` each failed
+on one item: the rows that flow14's misses had left in `signoff/pending`, with nothing left under them. Those rows
+are removed (commit ad8f2d0), so the base is signed off only once `make signoff` runs again on the same build at a
+later commit (run record "Sign-off of flow17, the base revision").
+
+The second revision (the north strip taken off by ECO) is being routed; it has not been signed off.
 
 RTL freeze is declared at commit 7b33e29. Its RTL stores no duplicated or constant registers, so that the register
-comparison passes (on the routed database of flow14), keeps a column count in every reduce lane, and counts the
-output FIFO's room without the beat that leaves in the same cycle (`runs/rtl_freeze.rst`). Later RTL changes need a
-reason from a report, a review or a failing test.
+comparison passes, keeps a column count in every reduce lane, and counts the output FIFO's room without the beat
+that leaves in the same cycle (`runs/rtl_freeze.rst`). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
-Figures come from that run (build folder flow14, commit 6fdd3ad) unless the row says otherwise. Its stages up to
-placement repair were built from the same files in a separate checkout and reused by their content hashes, and
-detailed route, ECO and finish ran by `make` in the build folder before `make signoff` reused them; `signoff run`
-and the project's own checks ran in the `make signoff`. Later commits change the placement (the north strip at
-20% density), the clock tree, the global route's slew repair and the ECO (`runs/closure.rst`,
-`runs/base_placement.rst`), so a `make signoff` at the current commit reruns from global placement. Run flow17 is
-that build: detailed route with no violation left (990,611 um, 2 h 21 min at 10 threads, 48.6 GB peak), and after
-its ECO setup +0.9 ps at SS, hold +4.6 ps at FF, TNS 0, port-register skew 22.3 ps, no clock pin over 60 ps at TT,
-in the flow's timing (commit 71abec6). `signoff` has not yet judged it.
+Base revision: figures from `make signoff` at commit c1084d3 on flow17's build (`runs/signoff.csv`, run record
+`runs/signoff_flow17.rst`) unless the row says otherwise. The stages were built at commits 64ee2dc to 71abec6 in
+the same build folder and reused by their content hashes.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Base revision, measured | Run |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | +0.2 ps (`u_line_b.u_ports.reads[7].u_port.head[0]` to `u_expand.band_by[9]`), against −31.9 ps before the ECO | flow14 |
-| Setup of `ring_clk` paths, ring ports 4.5 ns outside | WNS >= 0 | met in `signoff` `slack` | flow14 |
-| Hold, 8 ps uncertainty | WNS >= 0 | +1.1 ps at FF (`u_seq.source_read_sram[20]` to `u_line_a.u_ports.reads[10].u_port.pending_sram[0]`), against −2.9 ps before the ECO | flow14 |
-| Slew | 0.32 ns | 4 pins over at SS, worst 0.343 ns; 2 at TT and FF (two SRAM clock tap inputs) | flow14 |
-| Clock-pin slew at TT | 60 ps | 65.0 ps at 1 of 24,803 clock pins | flow14 |
-| Registers on port paths from the mean clock arrival | 5% of the period, 47.15 ps | 49.4 ps at SS at 1 of 105 registers; met at TT and FF | flow14 |
+| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | +0.88 ps (`u_band.u_ports.reads[6].u_port.offset[2]` to `u_collapse.sum_y[8]`), −13.7 ps before the ECO | flow17 |
+| Setup at TT and FF | WNS >= 0 | +174.9 ps, +261.1 ps | flow17 |
+| Hold, 8 ps uncertainty, SS / TT / FF | WNS >= 0 | +4.63 / +7.59 / +4.90 ps | flow17 |
+| `shift` at 10 ns, SS to FF | WNS >= 0 | setup +5,220 ps, hold +4.63 ps; only 2,509 of 24,803 scan hops are timed by the mode's constraints (listed below) | flow17 |
+| Slew, every corner | 0.32 ns | 0 pins over; worst 0.291 ns at SS | flow17 |
+| Clock-pin slew at TT | 60 ps | 29.2 ps, 0 of 24,803 over | flow17 |
+| Registers on port paths from the mean clock arrival | 5% of the period, 47.15 ps | 22.3 ps at SS, 12.3 ps at TT, 14.4 ps at FF | flow17 |
 | Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles | bench, workload |
 | Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs (`bench_max_ready_latency_cycles`) | bench |
-| Utilization of the base outline | 50% | 50.0% synthesized | flow14, `scripts/check_floorplan.tcl` |
-| SLVT share of cells | at most 35% | 11.3% of 168,931 cells in the final database | flow14, `scripts/check_floorplan.tcl` |
-| Cells (size limit 1.5 x 100,000) | 150,000 | 141,274 after synthesis (`size` passes); 168,931 in the final database with the tree and the hold buffers | flow14 |
-| Signal routing | M1 to M7 | M2 to M7; `routing`, `drc` and `lvs` pass, no router violation left | flow14 |
-| Static IR drop with 1.2 mW per SRAM | 3% per rail | 1.37% on VDD, 1.51% on VSS with the bump feed | flow14 |
-| Coverage | 90% lines and branches | 100% of 1,339 lines, 99.6% of 507 branches | `signoff run --only coverage` on the frozen RTL (7b33e29) |
-| Second revision: strip, 55% utilization, 20% of cells moved | 55%, 20% | cut, legalization and `scripts/check_shrink.tcl` passed on the global-route database of flow11: 45 rows (12.15 um), 8.2% of cells moved; the cut also runs on the routed ECO database of flow12; not yet routed (`runs/second_revision.rst`) | flow11 global route |
+| Utilization of the base outline | 50% | 50.0% of 36,669 um2 from the synthesized cells | flow17, `scripts/check_floorplan.tcl` |
+| Die area | at most 46,000 um2 | 45,571.6 um2 (270.054 x 168.750 um) | flow17 |
+| SLVT share of cells | at most 35% | 11.2% of 166,724 cells in the final database | flow17, `scripts/check_floorplan.tcl` |
+| Cells (size limit 1.5 x 100,000) | 150,000 | 141,274 after synthesis (`size` passes); 166,724 placed with the tree and the hold buffers | flow17 |
+| Signal routing | M1 to M7 | M2 to M7; 990,612 um, 0 opens, 0 shorts, 0 rule violations; `drc` and `lvs` pass | flow17 |
+| Static IR drop with 1.2 mW per SRAM | 3% per rail | 1.39% on VDD, 1.28% on VSS with the bump feed | flow17 |
+| Power at TT on the workload | (reported) | 96.3 mW | flow17 |
+| Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | flow17's `make signoff` |
+| Clock insertion delay, clk at SS (own figures) | (reported) | registers 361.5 / 389.7 / 425.2 ps, skew 63.7 ps | flow17, `make clock-figures` |
 
 ## Status
 
@@ -69,67 +68,49 @@ Closed:
   project's fault (late input readies, caught by the testbench) pass, and coverage runs in CI.
 - Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, all run on the
   full design, the ECO included.
-- `make signoff` of the frozen RTL from a clean clone (see above). Passed in `signoff`: lock, size, design,
-  structure, bench, coverage, equiv, crossings, placement, lvs, gatesim, mutants, drc, grid, parasitics, corners,
-  macros, rtl, power, constrained, exceptions, sdc, ir, goals and faults. Its figures are the record in
-  `runs/signoff.csv`.
-- Routing: detailed route of the full block in 2 h 31 min on 10 threads with no violation left and no antenna
-  violation; fill, extraction, DEF, netlist and GDS by KLayout.
-- ECO by Vt swaps on the routed database (`flow/eco.tcl`): 90 cells swapped, wires and parasitics unchanged, setup
-  from −31.9 to +0.2 ps and hold from −2.9 to +1.1 ps (`runs/frozen_route.rst`).
-- The floorplan, scan, SLVT and pin checks of `scripts/check_floorplan.tcl`, the scan flush through all 16 chains
-  and the four-state check after reset pass on the final database and netlist of flow14.
-- Hand-off views (`make views`: abstract LEF, Liberty at SS, FF and TT one corner a session, SDC of both modes,
-  copies of netlist, GDS and SPEF, checked by `scripts/check_views.py`). The views written from the database pass
-  the check on a copy of flow14's final database and SPEF (`make db-views` with `VIEWS_DB` and `VIEWS_SPEF` set to
-  the copy), once `scan_out`, which is held low in `func`, was listed among the ports without arcs
-  (`doc/integration.rst`).
+- The base revision's build flow17: every item of `signoff run` in full passes on it (above). Own checks in the same
+  run: `scripts/check_floorplan.tcl` all pass, scan flush 16 of 16 chains, four-state check 8 of 8 control outputs,
+  clock figures.
+- Closure of flow14's misses at their causes (`runs/closure.rst`): every register on a leaf net, leaf clusters of 16
+  within 20 um, clock gates split to 64 sinks within 40 um, delay buffers on gated subtrees that clock early, port
+  registers moved to leaf nets near the mean, and a 30% slew margin at global route.
+- Base placement for both revisions (`runs/base_placement.rst`): the strip at 20% density; the second revision's
+  cut of flow17's global routes moved 1.5% of the cells, and sizing and buffering brought it to −16.8 ps with hold
+  at +10.0 ps and no slew violation, better than the base at the same stage.
+- Hand-off views of the base (`views/base/`, `make views`): abstract LEF, Liberty of `func` and `shift` at SS, TT and
+  FF, one corner a session, and SDC of both modes, checked by `scripts/check_views.py` and compared by `signoff`'s
+  `rebuilt` check; netlist, GDS and SPEF are built by the same target.
 
-Open (the misses stand in `signoff/pending` too, under the keys named):
+Open:
 
-- `electrical` (flow14): two of the four slew misses are the inputs of the clock taps of `u_line_b.u_sram_2` and
-  `u_sram_3`, which flow14's clock-tree stage hung on a branch net 230 um away; the stage now chooses the tap source
-  among tree nets within 60 um. The other two share the net of an OR4x1 that drives 104 um, which the global
-  route's slew repair let through at 269 ps under a 15% margin; the margin is now 30%, applied again after the
-  timing repairs. Both fixes are in flow17, whose ECO found no slew driver to swap.
-- `clocks` (flow14): one register on a branch net at 65.0 ps clock slew at TT, and one port register 49.4 ps from
-  the mean arrival at SS. The clock-tree stage now keeps every register on a leaf net, builds leaf clusters of 16
-  registers within 20 um, splits clock gates to 64 sinks within 40 um, delays gated subtrees that clock early, and
-  moves port registers to leaf nets near the mean; in flow17 the worst port register stands 15.3 ps from the mean
-  on the routed database before any ECO swap (flow14: 50.3 ps). The ECO's Vt step for port skew stays as the last
-  resort.
+- The base's SIGNOFF PASS needs `make signoff` at a commit without flow14's pending rows (above).
+- The second revision: its first detailed route on flow17's cut stopped with DRT-1231 (a pin without access point on
+  a net whose wires were kept); its routes now route such a net anew and run again. Its repair, ECO, finish, views
+  and sign-off follow.
+- Shift-mode constraints: they hold `scan_en` at 1, and the timer then carries no clock through the clock gates,
+  whose SE pins are on `scan_en`. So the `shift` mode times the SI hop of only 2,509 of the 24,803 scan registers.
+  With `scan_en` free (`make shift-gated-clocks`) every hop is timed and met, hold +4.6 ps at SS and +4.9 ps at FF
+  on flow17. The constraints are not changed in this build, since every SDC is an input of every stage from
+  placement on; the shift Liberty views are written with `scan_en` free.
 - The detailed route's memory grows with the share of the block routed, not with its thread count (15 GB at 10% of
-  the first iteration for 4, 6 and 10 threads, 47.5 GB peak in flow14 on a 48 GB machine), so no thread count leaves
-  6 GB free; the cause inside the router has not been found (`runs/closure.rst`).
-- The four-state check passes on the final netlist of flow14 (8 of 8 control outputs known after reset). It runs on a
-  gate netlist, since
-  Icarus 13 cannot elaborate a variable index into an array of two packed dimensions followed by a further select;
-  in it `m_axis_tdata[19:0]` is unknown while valid (the output data register of `u_stream_out` has no reset),
-  which the check judges as pessimism of the gate models.
-- Hold at the ports is thin: the port budgets count from the mean clock arrival at the registers, and the stages
-  before routing read their constraints before any parasitics exist, so their hold repair judges the port paths on
-  a reference register chosen from unextracted timing. The ECO reads the parasitics first and met hold at +1.1 ps
-  by one Vt swap.
+  the first iteration for 4, 6 and 10 threads, 48.6 GB peak in flow17 on a 48 GB machine with 24 GB of swap), so no
+  thread count leaves 6 GB free; the cause inside the router has not been found (`runs/closure.rst`).
+- The four-state check runs on a gate netlist, since Icarus 13 cannot elaborate a variable index into an array of
+  two packed dimensions followed by a further select; in it `m_axis_tdata[19:0]` is unknown while valid (the output
+  data register of `u_stream_out` has no reset), which the check judges as pessimism of the gate models.
 - A full setup repair after the clock tree with both corners loaded did not finish a pass in 45 minutes, so the
   clock-repair stage gives setup one bounded pass (`runs/clock_tree.rst`).
-- Mutants pass the check's threshold on commit 0b64568 and again on the frozen RTL (28 of 30 drawn over all
-  modules, 18 of 20 in control logic) with the same four survivors that the check could not prove equivalent. By the arguments and probes in `runs/mutants.rst`
+- Mutants pass the check's threshold on the frozen RTL (28 of 30 drawn over all modules, 18 of 20 in control logic)
+  with four survivors that the check could not prove equivalent. By the arguments and probes in `runs/mutants.rst`
   none of them can change a port, so no test catches them: the range check of the sequencer's level-0 port mask
   (`g0_used_d`) stuck at 1, whose index is always in range; `tick && advance && return_3` stuck at 1 in the enable
   of entry 2 of band read port 2, which replaces only word 0 of a level-1 row, a word that no output beat uses;
   `output_active` set to 1 in reset and while idle, which no collapse start reads; and the reset value of the weight
   SRAM's pin enable, which replays one write of the abandoned stripe that the next stripe overwrites before
   reading it.
-- Size: 141,274 cells (flow14) against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too and
+- Size: 141,274 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too and
   are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification explains
   in section "Size and band count".
-- The second revision (the north strip by ECO, `eco/`) has been run through the cut, the pin move, the grid trim
-  and the legalization on global-route databases, and its cut on the routed ECO database of flow12
-  (`runs/second_revision.rst`). On flow15's global routes, with the strip placed like the rest of the core, the cut
-  moved 8.2% of the cells and sizing and buffering ended at −188 ps with 27 new cells left without a site, so the
-  base now places the strip at 20% density (`runs/base_placement.rst`). Its routing, timing repair, fill, GDS and
-  views wait for a routed base of record. Its `signoff` configuration (`signoff/anoa_svc_shrink.toml`, with
-  `[frozen]` against the base's ECO database) passes `signoff validate` and has not been run.
 
 ## Building and testing
 
@@ -141,26 +122,29 @@ It runs the model check, the slot-table check, `signoff run signoff/anoa_svc.tom
 lock,design,bench,coverage,mutants`, synthesis through global placement with the floorplan and scan check, and
 `signoff run --early` on the placed database. The flow's stages after that are `make repair`, `clock-tree`,
 `clock-repair`, `global-route`, `detail-route`, `eco` and `finish` (fill, extraction, netlist, DEF and GDS by
-KLayout); `make signoff` runs them all from a clean build and then `signoff run signoff/anoa_svc.toml` in full and
-the project's own checks, and `SIGNOFF_ARGS=--record` makes that run renew `runs/signoff.csv`. The ECO changes only
+KLayout); `make signoff` runs them all from a clean build, writes the hand-off views (`make views`, three sessions of
+4 threads side by side), then runs `signoff run signoff/anoa_svc.toml` in full and the project's own checks, and `SIGNOFF_ARGS=--record` makes that run renew `runs/signoff.csv`. The ECO changes only
 the Vt of cells on the routed database, so that no wire moves (`runs/routed.rst`). Every stage writes its database under `build/flow/` and reruns only when the content of
 its inputs changes. `THREADS` sets the thread count (8 by default), and `ROUTE_THREADS` the detailed route's (10), whose peak memory
 `/usr/bin/time -v` writes to `logs/8_detail_route.time`. Nothing else should run beside the detailed route. `make bump-sources` writes the bump feed of the
 drop analysis from the floorplan.
 
 The second revision is built by `make shrink` from the base's ECO database `build/flow/9_eco.odb`, before fill.
-Its stages `eco/outline.tcl`, `eco/legalize.tcl`, `eco/route.tcl`, `eco/repair.tcl` and `eco/finish.tcl` write
-`build/flow/shrink/1_outline.odb` to `final.odb`, and the base's GDS rule writes `final.gds` there. `make
-check-shrink` compares it with the base (pins, macros, clock root and branch buffers, cells moved, cells inside the
-new core, utilization), and `make check-shrink-bad` shows that check failing on a copy with one south pin moved.
+Its stages `eco/outline.tcl`, `eco/legalize.tcl`, `eco/route.tcl` (incremental detailed route) and `eco/repair.tcl`
+(sizing and buffering on global-route parasitics, legalization, incremental detailed route) write
+`build/flow/shrink/1_outline.odb` to `8_detail_route.odb`. From there the folder takes the base's stage names, and the
+base's extraction, Vt-swap ECO, finish and GDS sessions write `9_eco.odb`, `final.odb` and `final.gds` there. The
+detailed routes destroy the wires of a net whose pin the router finds without access point and run again
+(`eco/droute.tcl`). `make check-shrink` compares it with the base (outline, pins, macros, clock root and branch
+buffers, cells moved, cells inside the new core, utilization, SLVT share), and `make check-shrink-bad` shows that
+check failing on a copy with one south pin moved and half the cells swapped to SLVT. `make shrink-signoff` builds it,
+writes its views (`make shrink-views`), runs `signoff run signoff/anoa_svc_shrink.toml` in full and its own checks.
 `make shrink-trial` runs the cut, the legalization and the sizing and buffering (`eco/trial.tcl`) on the base's
 global-route database instead, under `trial/`, to judge the base placement before it is routed.
-`make shrink-bump-sources` writes `signoff/anoa_svc_shrink.bumps.toml`, `make views shrink-views` the abstract and
-the timing views of both revisions. The second revision's `signoff` configuration, `signoff/anoa_svc_shrink.toml`,
-includes the locked limits and that bump feed and repeats the base's modes, port budgets, crossings, allowances and
-scan insertion. Its `[frozen]` table starts from `build/flow/9_eco.odb` and keeps the ports, the logic, the pin
-shapes (the 34 north pins excepted) and the pin order, and a goal holds the cells moved to 20%. It passes
-`signoff validate` and has not been run, since no routed second revision exists yet.
+`make shrink-bump-sources` writes `signoff/anoa_svc_shrink.bumps.toml`. The second revision's `signoff`
+configuration includes the locked limits and that bump feed and repeats the base's modes, port budgets, crossings,
+allowances and scan insertion. Its `[frozen]` table starts from `build/flow/9_eco.odb` and keeps the ports, the
+logic, the pin shapes (the 34 north pins excepted) and the pin order, and a goal holds the cells moved to 20%.
 
 The project's own gate-level checks are not in `make ci` (each takes minutes at full size, and CI stops at global
 placement); `make signoff` runs them on the final netlist:
@@ -195,3 +179,4 @@ Icarus Verilog, KLayout, Python 3 with numpy, and GNU make.
 | `scripts/` | Slot-table generator, the floorplan and scan check, the second revision's check, the bump-feed and view generators |
 | `signoff/` | `signoff` configuration, the specification's limits, the bump feed and the pending list |
 | `runs/` | Table of runs and a record of each run that decided something |
+| `views/` | Committed hand-off views of each revision (abstract, Liberty, SDC), written by `make views` and `make shrink-views` |
