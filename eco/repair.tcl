@@ -66,10 +66,10 @@ global_route -end_incremental -congestion_report_file $shrink_build/reports/cong
 
 set route_options [list -droute_end_iter 64 -verbose 1 -output_drc $shrink_build/reports/repair_drc.rpt]
 source [file join [file dirname [info script]] droute.tcl]
-route_with_retries $route_options
+route_once $route_options $shrink_build/reports/repair_retry.txt
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    route_with_retries $route_options
+    detailed_route {*}$route_options
 }
 if {![design_is_routed]} {
     error "repair: nets are left unrouted"

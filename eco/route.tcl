@@ -16,11 +16,11 @@ puts "route: $unrouted nets to route"
 set route_options [list -droute_end_iter 64 -verbose 1 -output_drc $shrink_build/reports/route_drc.rpt \
     -drc_report_iter_step 8]
 source [file join [file dirname [info script]] droute.tcl]
-route_with_retries $route_options
+route_once $route_options $shrink_build/reports/route_retry.txt
 
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    route_with_retries $route_options
+    detailed_route {*}$route_options
 }
 check_antennas -report_file $shrink_build/reports/route_antennas.rpt
 if {![design_is_routed]} {

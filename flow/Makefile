@@ -217,15 +217,25 @@ $(SHRINK)/2_legalize.odb: $(BUILD)/stamps/shrink_legalize.hash
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/2_legalize.log eco/legalize.tcl
 
 # the incremental detailed routes load the whole block, so the base router's memory rule holds for them too
+# Each attempt is a session of its own (eco/droute.tcl): exit code 3 lists the net of a pin that the router found
+# without access point, and the next attempt routes that net anew; at most 8 attempts. Each attempt keeps its log
+# and its time report.
+define shrink_route_attempts
+	mkdir -p $(SHRINK)/reports
+	rm -f $(SHRINK)/reports/$(2)_retry.txt
+	for attempt in 1 2 3 4 5 6 7 8; do \
+	    FLOW_BUILD=$(BUILD) FLOW_THREADS=$(ROUTE_THREADS) /usr/bin/time -v -o $(SHRINK)/logs/$(1)_$$attempt.time \
+	        openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(SHRINK)/logs/$(1)_$$attempt.log eco/$(2).tcl; \
+	    status=$$?; grep -E "Elapsed|Maximum resident" $(SHRINK)/logs/$(1)_$$attempt.time; \
+	    if [ $$status -eq 0 ]; then exit 0; elif [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; echo "$(2): 8 attempts stopped at pins without access point"; exit 1
+endef
+
 $(SHRINK)/3_route.odb: $(BUILD)/stamps/shrink_route.hash
-	FLOW_BUILD=$(BUILD) FLOW_THREADS=$(ROUTE_THREADS) /usr/bin/time -v -o $(SHRINK)/logs/3_route.time \
-	    openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(SHRINK)/logs/3_route.log eco/route.tcl
-	grep -E "Elapsed|Maximum resident" $(SHRINK)/logs/3_route.time
+	$(call shrink_route_attempts,3_route,route)
 
 $(SHRINK)/8_detail_route.odb: $(BUILD)/stamps/shrink_repair.hash
-	FLOW_BUILD=$(BUILD) FLOW_THREADS=$(ROUTE_THREADS) /usr/bin/time -v -o $(SHRINK)/logs/4_repair.time \
-	    openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(SHRINK)/logs/4_repair.log eco/repair.tcl
-	grep -E "Elapsed|Maximum resident" $(SHRINK)/logs/4_repair.time
+	$(call shrink_route_attempts,4_repair,repair)
 
 $(SHRINK)/final.odb $(SHRINK)/final.gds: $(SHRINK)/8_detail_route.odb
 	$(MAKE) -f flow/Makefile BUILD=$(SHRINK) THREADS=$(THREADS) -o $(SHRINK)/8_detail_route.odb $(SHRINK)/final.gds
