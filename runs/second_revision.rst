@@ -119,3 +119,67 @@ feed of the smaller die from it.
 The routing, repair and finish stages of the second revision have not run on it: the detailed route that follows
 re-lays the 14,580 nets inside a database of the full block, which took 47 GB on the base, and it did not fit in this
 session beside the base's sign-off run.
+
+On the routed base of record, flow17
+------------------------------------
+
+``make shrink BUILD=build/flow14 THREADS=8`` in flow17's build folder (commits ad8f2d0 and e899add), from flow17's
+ECO database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30
+
+   * - Figure
+     - flow17 routed base
+   * - Strip, rows cut, tap cells removed
+     - 12.344 um, 45 (12.150 um), 320
+   * - Supply shapes removed, straps shortened
+     - 9,534, 203
+   * - Cells in the strip and moved
+     - 2,560 of 166,724 (1.5%)
+   * - Largest move, mean move
+     - 49.4 um, 0.2 um
+   * - HPWL before the cut, after legalization, after ``improve_placement``
+     - 864,884 um, 884,014 um (+2.2%), 880,085 um (+1.8%)
+   * - Nets whose wires were destroyed
+     - 2,973 on moved cells, 24 others (2,997 to route)
+
+The placement at 20% density in the strip (``runs/base_placement.rst``) thus cut the moved cells from 8.2% to 1.5%
+and the wire growth from 24% to 1.8% against flow12's routed base.
+
+The incremental detailed route (``eco/route.tcl``, 10 threads) is the first route of the second revision. Its first
+attempt stopped 7 minutes into the first iteration, at 20%, with 38.8 GB in use::
+
+   [ERROR DRT-1231] Pin u_reduce.u_shared_by.tap_q\[29\]$_DFF_P_/SE does not have access point
+
+The pin's cell had not moved, and its net (``net2001``, a branch of ``scan_en``, 47 pins) kept its wires; every
+pin of the database had a preferred access point, and pin access ended with none missing. Destroying that net's
+wires and routing again (commit e899add, a second attempt in the same session) passed the point:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25
+
+   * - Iteration
+     - Violations
+     - Time
+   * - 0
+     - 11,530
+     - 34 min 54 s
+   * - 1
+     - 3,663
+     - 36 min 53 s
+
+The route was stopped by hand in its third iteration, after 1 h 41 min of the stage, to free the machine for the
+base's sign-off run; so the second revision has no routed database yet. Two findings from it:
+
+- Memory: the second attempt started from 11.5 GB that the first had not given back (2 GB after pin access in the
+  first), and the stage peaked at 47.98 GB (``/usr/bin/time -v``) on a 48 GB machine. Each attempt now runs in a
+  session of its own (commit b19baa9): a session that stops with DRT-1231 lists the pin's net in
+  ``reports/route_retry.txt`` and ends with exit code 3, and the make rule starts the next, which destroys the wires
+  of every listed net before it routes.
+- The route is not incremental in its cost: each iteration sweeps the whole block in about 35 minutes, the first
+  left 11,530 violations for 2,997 rerouted nets, and the base's own route needed six iterations. The next run
+  should read where those violations lie (``-output_drc`` is written only at the end or every 8 iterations) before
+  it is judged a fault of the cut or of the router.
