@@ -4,7 +4,8 @@ anoa-svc design review
 The plan was reviewed before design work by working concrete cases through it. Findings DR1 to DR11 come from the
 first review of the plan, and R1 to R6 from a second set of cases worked through the revised plan. Every finding
 below was fixed in the plan, and the table gives the test or run that covers it. DR9 and DR10 need the routed
-layout: DR9 has run on it, and DR10 on the routed base up to the legalization of the second revision.
+layout: DR9 has run on it, and DR10 on the routed base up to the legalization of the second revision and two
+iterations of its detailed route.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +96,11 @@ layout: DR9 has run on it, and DR10 on the routed base up to the legalization of
        revision's ``cells_moved`` figure: 13,594 of 166,743 cells (8.2%) on the global-route database of flow11
        and 13,612 of 166,764 (8.2%) on the routed ECO database of flow12, largest move 78.4 um (run record
        "Second revision by ECO"). With the strip at 20% density, the cut of flow17's global routes moved 2,560 of
-       166,724 cells (1.5%) and left setup at −45.4 ps and hold met before its repair (run record "Base placement
-       for both revisions"); the second revision's routing and sign-off have not run yet
+       166,724 cells (1.5%), and sizing and buffering on fresh global routes ended at −16.8 ps with hold at +10.0 ps
+       and no slew violation (run record "Base placement for both revisions", trial17). The cut of flow17's routed
+       ECO database moved the same 2,560 cells, largest move 49.4 um, wire +1.8% (run record "Second revision by
+       ECO"); its detailed route was stopped after two iterations, so the second revision's routing and sign-off
+       have not ended yet
    * - DR11
      - The plan compared 0.47 pixel a cycle with the whole clock, while a frame at 60 frames a second needs about
        0.64 of the clock.
