@@ -291,6 +291,11 @@ Second revision
 ---------------
 
 The base revision keeps the full outline until the SoC floorplan review approves the growth of the depth engine to
-the north. The second revision then gives up a strip along the north edge, about 7.8 um (estimate). Its south, west
-and east pins are exactly where they are in the base, and its north pins move down with the edge in the same
-order. The netlist is equivalent to the frozen RTL, and only cell sizes and buffers differ from the base.
+the north. The second revision then gives up a strip along the north edge: 45 rows, 12.150 um, so that its die is
+270.054 x 156.600 um (base 270.054 x 168.750 um) and its core ends at 155.250 um (base 167.400 um), from the cut of
+run flow17. Its south, west and east pins are exactly where they are in the base, and its 34 north pins
+(``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) move down by 12.150 um in the same order on the same layer.
+The netlist is equivalent to the frozen RTL, and only cell sizes and buffers differ from the base.
+
+The second revision has not been routed to its end or signed off yet, so its views, clock figures and port timing
+are not given here; the base's figures above do not stand for it.
