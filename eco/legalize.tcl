@@ -31,7 +31,6 @@ puts [format "legalize: %d of %d standard cells stand in the strip (%.1f%%)" [ll
 # the default reach of 100 rows leaves some cells of the strip without a site where the rows below are full;
 # the legal sites are taken nearest first, so the swaps of improve_placement among the strip's own cells then
 # win back about a quarter of the wire length that the move added
-source [file join [file dirname [info script]] layers.tcl]
 global_route -start_incremental
 detailed_placement -max_displacement {120 80} -report_file_name $shrink_build/reports/legalize.json
 improve_placement

@@ -7,7 +7,6 @@ read_constraints constraints/anoa_svc_func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 file mkdir $shrink_build/reports
-source [file join [file dirname [info script]] layers.tcl]
 
 # parasitics of the rerouted layout, one model for both corners
 define_process_corner -ext_model_index 0 X

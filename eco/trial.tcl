@@ -21,7 +21,9 @@ proc report_state {label} {
 # Every net is routed globally again, with the base's layer adjustments. On flow17 the repair inside the routes
 # that the legalization left stopped with GRT-0228 (an edge usage of 65535) after GRT-0304, a net whose guides no
 # longer reached a pin that had moved.
-source [file join [file dirname [info script]] layers.tcl]
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-M7 0.15
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $shrink_build/reports/congestion_trial_cut.rpt
 estimate_parasitics -global_routing

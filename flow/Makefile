@@ -205,9 +205,9 @@ SHRINK_STAGES := $(SHRINK)/1_outline.odb $(SHRINK)/2_legalize.odb $(SHRINK)/3_ro
 shrink: $(SHRINK)/final.gds
 
 $(eval $(call stamp,shrink_outline,$(BUILD)/9_eco.odb eco/outline.tcl $(SETTINGS)))
-$(eval $(call stamp,shrink_legalize,$(SHRINK)/1_outline.odb eco/legalize.tcl eco/layers.tcl $(SETTINGS)))
+$(eval $(call stamp,shrink_legalize,$(SHRINK)/1_outline.odb eco/legalize.tcl $(SETTINGS)))
 $(eval $(call stamp,shrink_route,$(SHRINK)/2_legalize.odb eco/route.tcl eco/droute.tcl $(SETTINGS)))
-$(eval $(call stamp,shrink_repair,$(SHRINK)/3_route.odb eco/repair.tcl eco/resize.tcl eco/droute.tcl eco/layers.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,shrink_repair,$(SHRINK)/3_route.odb eco/repair.tcl eco/resize.tcl eco/droute.tcl $(SETTINGS) $(CONSTRAINTS)))
 
 $(SHRINK)/1_outline.odb: $(BUILD)/stamps/shrink_outline.hash
 	mkdir -p $(SHRINK)/logs

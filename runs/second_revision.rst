@@ -180,10 +180,6 @@ base's sign-off run; so the second revision has no routed database yet. Two find
   ``reports/route_retry.txt`` and ends with exit code 3, and the make rule starts the next, which destroys the wires
   of every listed net before it routes.
 - The route is not incremental in its cost: each iteration sweeps the whole block in about 35 minutes, the first
-  left 11,530 violations for 2,997 rerouted nets, and the base's own route needed six iterations. Reading the
-  stages afterwards showed that the legalization's incremental global route, which lays the guides of those nets,
-  ran without the base's layer adjustments (M2 0.6, M3 0.45, M4 to M7 0.15), so it planned them against the full
-  capacity of M2 and M3, which the base keeps partly free for pin access. The adjustments are now set in every
-  global route of the second revision (``eco/layers.tcl``, commit after 1d44840). Where the violations lay was not
-  read (``-output_drc`` is written only at the end or every 8 iterations), so this cause is inferred, and the next
-  route of the cut shows whether it holds.
+  left 11,530 violations for 2,997 rerouted nets, and the base's own route needed six iterations. The next run
+  should read where those violations lie (``-output_drc`` is written only at the end or every 8 iterations) before
+  it is judged a fault of the cut or of the router.
