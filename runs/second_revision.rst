@@ -180,6 +180,10 @@ base's sign-off run; so the second revision has no routed database yet. Two find
   ``reports/route_retry.txt`` and ends with exit code 3, and the make rule starts the next, which destroys the wires
   of every listed net before it routes.
 - The route is not incremental in its cost: each iteration sweeps the whole block in about 35 minutes, the first
-  left 11,530 violations for 2,997 rerouted nets, and the base's own route needed six iterations. The next run
-  should read where those violations lie (``-output_drc`` is written only at the end or every 8 iterations) before
-  it is judged a fault of the cut or of the router.
+  left 11,530 violations for 2,997 rerouted nets, and the base's own route needed six iterations. Where the
+  violations lay was not read (``-output_drc`` is written only at the end or every 8 iterations). One suspect was
+  tried and ruled out: the legalization's incremental global route, which lays the guides of those nets, runs
+  without the base's layer adjustments (M2 0.6, M3 0.45, M4 to M7 0.15). Run again with them set (commit c318ed8,
+  reverted), it wrote a database identical to the first, byte for byte, so the adjustments do not reach the
+  incremental route's guides and are not the cause. The guides of the 2,997 nets run 14,280 um on M2, 18,681 um on
+  M3, 17,380 um on M4, 11,674 um on M5, 9,863 um on M6 and 41 um on M7 (and 6,659 um of pin access on M1).
