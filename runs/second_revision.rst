@@ -187,3 +187,7 @@ base's sign-off run; so the second revision has no routed database yet. Two find
   reverted), it wrote a database identical to the first, byte for byte, so the adjustments do not reach the
   incremental route's guides and are not the cause. The guides of the 2,997 nets run 14,280 um on M2, 18,681 um on
   M3, 17,380 um on M4, 11,674 um on M5, 9,863 um on M6 and 41 um on M7 (and 6,659 um of pin access on M1).
+  A suspect not yet tried: the 2,560 moved cells were legalized into rows under the kept wires of other nets, so
+  their pins can meet those wires on M1 to M3, which the router only mends by rerouting the neighbours iteration by
+  iteration. Destroying the wires of nets that cross a moved cell's footprint on those layers before the route
+  would test it.
