@@ -233,6 +233,15 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0
      - 0 router violations, 0 antenna violations; ``drc`` not run
      - about 23,352 (31,077 with the SRAMs)
+   * - `flow17 signed off <signoff_flow17.rst>`_
+     - ``make signoff --record`` from clean clones at c1084d3 (FAIL on two stale pending rows only) and at 62319f8:
+       SIGNOFF PASS, 30 checks
+     - +0.88 at SS
+     - 0.0
+     - +4.63 at SS, +4.90 at FF
+     - 0
+     - 0 (``routing``, ``drc`` on 96 windows and ``lvs`` pass)
+     - 23,186.9 (cell area in ``signoff.csv``)
    * - `trial17 <base_placement.rst>`_
      - second revision's cut, legalization and repair on flow17's global routes, incremental mode closed during
        the repair
@@ -242,6 +251,15 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0 slew violations after the repair; not routed again
      - not run
      - 31,091 with the SRAMs (1.5% of the cells moved)
+   * - `second revision on flow17 <second_revision.rst>`_
+     - cut, legalization and incremental detailed route on flow17's ECO database, route stopped by hand after two
+       iterations
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 3,663 router violations after iteration 1
+     - not recorded (1.5% of the cells moved)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

@@ -21,8 +21,19 @@ that flow14's misses had left in ``signoff/pending`` now had nothing under them:
    fail pending/*: nothing fails under the pending row anoa_svc:electrical: remove the row
    fail pending/*: nothing fails under the pending row anoa_svc:clocks: remove the row
 
-The rows were removed in commit ad8f2d0. The run's verdict is not SIGNOFF PASS, so flow17 is signed off only by the
-next ``make signoff`` at a commit without those rows, on the same build.
+The rows were removed in commit ad8f2d0.
+
+Run of record: ``make signoff`` at 62319f8
+------------------------------------------
+
+``make signoff BUILD=build/flow14 THREADS=10 SIGNOFF_ARGS=--record`` ran again from a clean clone of commit 62319f8,
+on the same build (every stage reused by its content hash; the hand-off views were written anew, since their
+script had changed). It wrote the same 16 figures to ``runs/signoff.csv`` as the run above, and ended::
+
+   SIGNOFF PASS anoa_svc: 30 passed; not applicable: frozen, antenna, levels, record
+
+``rebuilt`` passed 9 of 9 items: the committed views in ``views/base/`` equal the ones the run wrote. The figures
+below hold for both runs.
 
 Figures of the run (``runs/signoff.csv`` from its ``--record``)
 -------------------------------------------------------------
@@ -75,6 +86,8 @@ ended with 0 violations after 6 iterations, in 2 h 21 min at 10 threads, with a 
 Own checks in the same run
 --------------------------
 
+Both runs gave the same results; the run of record at 62319f8 exited 0 (the sign-off and every own check passed).
+
 - ``check_floorplan`` on the final database: all pass; utilization 50.0% of 36,669 um2 from the synthesized cells,
   SLVT 11.2% of 166,724 cells (at most 35%).
 - Scan flush on the final netlist: 16 of 16 chains pass (15 chains of 1,643 to 1,644 flops on clk, 145 on ring_clk).
@@ -94,6 +107,15 @@ Own checks in the same run
   ================  ======  ===============================  ======
 
   flow14 had 338.6 / 395.6 / 450.1 ps and a skew of 111.5 ps at the clk registers at SS.
+
+Views of the run of record
+--------------------------
+
+``make views`` in the run of record wrote, from the final database and SPEF: ``anoa_svc.gds`` 236,499,918 bytes,
+``anoa_svc.spef`` 275,713,358 bytes and ``anoa_svc.v`` 38,367,325 bytes (built, not committed), and the committed
+views of ``views/base/``: ``anoa_svc.lef`` 27,393 bytes, the func Liberty views of 92,891 to 93,120 bytes, the
+shift Liberty views of 109,824 to 110,117 bytes, and ``anoa_svc_func.sdc`` 72,319 and ``anoa_svc_shift.sdc`` 67,049
+bytes. ``scripts/check_views.py`` passed on them, and ``rebuilt`` found the committed ones equal.
 
 The shift-mode gap
 ------------------

@@ -13,15 +13,17 @@ The picture is the final database of run flow17, the base revision: four SRAMs o
 source B on the east edge, the weight SRAM and the two band SRAMs north of the centre, all stream pins on the south
 edge, and the north strip placed at 20% density; signal and clock wires are shown, the supply grid is not.
 
-The base revision (`signoff/anoa_svc.toml`) has run through `make signoff BUILD=build/flow14 THREADS=10
-SIGNOFF_ARGS=--record` from a clean clone of commit c1084d3, on flow17's build. Every item of every check passed:
-setup and hold in both modes at SS, TT and FF, slew, clock slew and port-register skew, `drc`, `lvs`, `routing`, `ir`
-and the rest, 27 checks in all. The verdict still read SIGNOFF FAIL, because `clocks` and `electrical` each failed
-on one item: the rows that flow14's misses had left in `signoff/pending`, with nothing left under them. Those rows
-are removed (commit ad8f2d0), so the base is signed off only once `make signoff` runs again on the same build at a
-later commit (run record "Sign-off of flow17, the base revision").
+The base revision is **signed off**: `make signoff BUILD=build/flow14 THREADS=10 SIGNOFF_ARGS=--record` from a clean
+clone of commit 62319f8, on flow17's build, ended in `SIGNOFF PASS anoa_svc: 30 passed` (not applicable: frozen,
+antenna, levels, record). Setup and hold are met in both modes at SS, TT and FF, with no slew, clock-slew or
+port-skew miss, and `drc`, `lvs`, `routing`, `ir` and `rebuilt` pass among the 30 (run record "Sign-off of flow17,
+the base revision"). An earlier run at c1084d3 on the same build had failed only on two rows left in
+`signoff/pending` by flow14's misses, with nothing under them; they are removed.
 
-The second revision (the north strip taken off by ECO) is being routed; it has not been signed off.
+The second revision (the north strip taken off by ECO, `signoff/anoa_svc_shrink.toml`) is **not signed off**: its
+cut and legalization ran on flow17's routed ECO database, and its first incremental detailed route was stopped
+after two iterations (`runs/second_revision.rst`). Release 1.0, which needs both revisions signed off, has not been
+made.
 
 RTL freeze is declared at commit 7b33e29. Its RTL stores no duplicated or constant registers, so that the register
 comparison passes, keeps a column count in every reduce lane, and counts the output FIFO's room without the beat
@@ -30,9 +32,10 @@ failing test.
 
 ## Targets and results
 
-Base revision: figures from `make signoff` at commit c1084d3 on flow17's build (`runs/signoff.csv`, run record
-`runs/signoff_flow17.rst`) unless the row says otherwise. The stages were built at commits 64ee2dc to 71abec6 in
-the same build folder and reused by their content hashes.
+Base revision: figures from `make signoff` at commit 62319f8 on flow17's build (`runs/signoff.csv`, run record
+`runs/signoff_flow17.rst`) unless the row says otherwise; the run at c1084d3 on the same build gave the same
+figures. The stages were built at commits 64ee2dc to 71abec6 in the same build folder and reused by their content
+hashes. The second revision has no measured figures yet.
 
 | Target (specification) | Limit | Base revision, measured | Run |
 | --- | --- | --- | --- |
@@ -68,8 +71,8 @@ Closed:
   project's fault (late input readies, caught by the testbench) pass, and coverage runs in CI.
 - Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, all run on the
   full design, the ECO included.
-- The base revision's build flow17: every item of `signoff run` in full passes on it (above). Own checks in the same
-  run: `scripts/check_floorplan.tcl` all pass, scan flush 16 of 16 chains, four-state check 8 of 8 control outputs,
+- The base revision, signed off: `make signoff` at 62319f8 on flow17's build ends in SIGNOFF PASS (above). Own
+  checks in the same run: `scripts/check_floorplan.tcl` all pass, scan flush 16 of 16 chains, four-state check 8 of 8 control outputs,
   clock figures.
 - Closure of flow14's misses at their causes (`runs/closure.rst`): every register on a leaf net, leaf clusters of 16
   within 20 um, clock gates split to 64 sinks within 40 um, delay buffers on gated subtrees that clock early, port
@@ -83,10 +86,13 @@ Closed:
 
 Open:
 
-- The base's SIGNOFF PASS needs `make signoff` at a commit without flow14's pending rows (above).
 - The second revision: its first detailed route on flow17's cut stopped with DRT-1231 (a pin without access point on
-  a net whose wires were kept); its routes now route such a net anew and run again. Its repair, ECO, finish, views
-  and sign-off follow.
+  a net whose wires were kept); routed again with that net's wires destroyed, it left 11,530 violations after its
+  first iteration and 3,663 after its second, at about 35 minutes an iteration and 48 GB, and was stopped to free
+  the machine for the base's sign-off. Each route attempt now runs in a session of its own. The cause of the
+  violations has not been read; the suspect is the kept wires over the 2,560 moved cells. Its repair, ECO, finish,
+  views (`views/shrink/`, named under `[[rebuilt]]` in its configuration but not yet written) and sign-off follow,
+  and so does release 1.0.
 - Shift-mode constraints: they hold `scan_en` at 1, and the timer then carries no clock through the clock gates,
   whose SE pins are on `scan_en`. So the `shift` mode times the SI hop of only 2,509 of the 24,803 scan registers.
   With `scan_en` free (`make shift-gated-clocks`) every hop is timed and met, hold +4.6 ps at SS and +4.9 ps at FF
