@@ -76,7 +76,71 @@ proc wire_top {wire} {
     }
     return $top
 }
+# The moved cells were legalized into rows under the kept wires of other nets, which had been routed over empty
+# sites. On flow17's cut 2,245 of the 2,560 moved cells lay under the M2 or M3 wires of 4,410 nets that they do not
+# connect, and the route's first iteration left 11,530 violations. Nets with an M2 segment over a moved cell, where
+# its pins are reached, are routed again too.
+set moved_cells {}
+foreach entry $strip_cells {
+    lassign $entry inst location
+    if {[$inst getLocation] ne $location} {
+        lappend moved_cells $inst
+    }
+}
+set bin 5000
+array set moved_bins {}
+foreach inst $moved_cells {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+            lappend moved_bins($x,$y) [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+proc crosses_moved_cell {x0 y0 x1 y1 own_cells} {
+    global moved_bins bin
+    for {set x [expr {min($x0, $x1) / $bin}]} {$x <= max($x0, $x1) / $bin} {incr x} {
+        for {set y [expr {min($y0, $y1) / $bin}]} {$y <= max($y0, $y1) / $bin} {incr y} {
+            if {![info exists moved_bins($x,$y)]} continue
+            foreach cell $moved_bins($x,$y) {
+                lassign $cell name cx0 cy0 cx1 cy1
+                if {$name ni $own_cells && max($x0, $x1) > $cx0 && min($x0, $x1) < $cx1
+                    && max($y0, $y1) > $cy0 && min($y0, $y1) < $cy1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+proc m2_over_moved_cell {net} {
+    global decoder
+    set own_cells [lmap iterm [$net getITerms] {[$iterm getInst] getName}]
+    $decoder begin [$net getWire]
+    set layer ""
+    set previous ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE]} {
+            set layer [[$decoder getLayer] getName]
+            set previous ""
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set point [$decoder getPoint]
+            if {$layer eq "M2" && $previous ne "" && [crosses_moved_cell {*}$previous {*}$point $own_cells]} {
+                return 1
+            }
+            set previous $point
+        } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+            # the path goes on from the via's point on its top layer
+            set layer [[$via getTopLayer] getName]
+        }
+    }
+    return 0
+}
+
 set other_nets [dict create]
+set over_moved 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[[$bterm getBBox] yMax] == $die_top && ![$net isSpecial] && ![dict exists $moved_nets [$net getName]]} {
@@ -94,8 +158,12 @@ foreach net [$block getNets] {
     }
     if {$outside} {
         dict set other_nets [$net getName] $net
+    } elseif {[$net getWire] ne "NULL" && [m2_over_moved_cell $net]} {
+        dict set other_nets [$net getName] $net
+        incr over_moved
     }
 }
+puts "legalize: $over_moved nets with M2 wires over [llength $moved_cells] moved cells"
 foreach net [concat [dict values $moved_nets] [dict values $other_nets]] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -187,7 +187,11 @@ base's sign-off run; so the second revision has no routed database yet. Two find
   reverted), it wrote a database identical to the first, byte for byte, so the adjustments do not reach the
   incremental route's guides and are not the cause. The guides of the 2,997 nets run 14,280 um on M2, 18,681 um on
   M3, 17,380 um on M4, 11,674 um on M5, 9,863 um on M6 and 41 um on M7 (and 6,659 um of pin access on M1).
-  A suspect not yet tried: the 2,560 moved cells were legalized into rows under the kept wires of other nets, so
-  their pins can meet those wires on M1 to M3, which the router only mends by rerouting the neighbours iteration by
-  iteration. Destroying the wires of nets that cross a moved cell's footprint on those layers before the route
-  would test it.
+  The next suspect: the 2,560 moved cells were legalized into rows under the kept wires of other nets, which had
+  been routed over empty sites, so the cells' pins meet those wires where they are reached. A probe on the
+  legalized database (``2_legalize.odb``, wires decoded segment by segment) found 2,245 of the 2,560 moved cells
+  under the M2 or M3 wires of 4,410 nets that they do not connect (9,041 M2 and 10,105 M3 segments). The
+  legalization now also destroys the wires of every net with an M2 segment over a moved cell and hands it to the
+  global router by name, as it does for nets with wires above the new core. Run alone on flow17's cut (4
+  threads, in a scratch folder): 2,761 such nets, 2,785 other nets in all, so 5,758 nets go to the detailed route
+  instead of 2,997. Whether that lowers the route's violations is for its next run to show.
