@@ -89,8 +89,10 @@ Open:
 - The second revision: its first detailed route on flow17's cut stopped with DRT-1231 (a pin without access point on
   a net whose wires were kept); routed again with that net's wires destroyed, it left 11,530 violations after its
   first iteration and 3,663 after its second, at about 35 minutes an iteration and 48 GB, and was stopped to free
-  the machine for the base's sign-off. Each route attempt now runs in a session of its own. The cause of the
-  violations has not been read; the suspect is the kept wires over the 2,560 moved cells. Its repair, ECO, finish,
+  the machine for the base's sign-off. Each route attempt now runs in a session of its own. Where the
+  violations lay was not read; 2,245 of the 2,560 moved cells lie under kept M2 or M3 wires of other nets, so the
+  legalization now also reroutes the 2,761 nets whose M2 wires run over a moved cell, which no route has tried
+  yet. Its repair, ECO, finish,
   views (`views/shrink/`, named under `[[rebuilt]]` in its configuration but not yet written) and sign-off follow,
   and so does release 1.0.
 - Shift-mode constraints: they hold `scan_en` at 1, and the timer then carries no clock through the clock gates,
