@@ -35,6 +35,14 @@ script had changed). It wrote the same 16 figures to ``runs/signoff.csv`` as the
 ``rebuilt`` passed 9 of 9 items: the committed views in ``views/base/`` equal the ones the run wrote. The figures
 below hold for both runs.
 
+``signoff run signoff/anoa_svc.toml -D build=build/flow14 --release --out build/signoff/release`` then ran on the
+same build from the same clone (62319f8)::
+
+   SIGNOFF PASS anoa_svc: 31 passed; not applicable: frozen, antenna, levels
+
+Its report marks the run as a release run, with no check left out; ``record`` compared the 18 recorded figures with
+``runs/signoff.csv`` and passed. The release bars added no miss, so ``signoff/pending`` stays empty.
+
 Figures of the run (``runs/signoff.csv`` from its ``--record``)
 -------------------------------------------------------------
 

@@ -18,7 +18,8 @@ clone of commit 62319f8, on flow17's build, ended in `SIGNOFF PASS anoa_svc: 30 
 antenna, levels, record). Setup and hold are met in both modes at SS, TT and FF, with no slew, clock-slew or
 port-skew miss, and `drc`, `lvs`, `routing`, `ir` and `rebuilt` pass among the 30 (run record "Sign-off of flow17,
 the base revision"). An earlier run at c1084d3 on the same build had failed only on two rows left in
-`signoff/pending` by flow14's misses, with nothing under them; they are removed.
+`signoff/pending` by flow14's misses, with nothing under them; they are removed. `signoff run signoff/anoa_svc.toml --release` on the same
+build at the same commit ended in `SIGNOFF PASS anoa_svc: 31 passed`.
 
 The second revision (the north strip taken off by ECO, `signoff/anoa_svc_shrink.toml`) is **not signed off**: its
 cut and legalization ran on flow17's routed ECO database, and its first incremental detailed route was stopped
