@@ -2,7 +2,8 @@ Second revision by ECO
 ======================
 
 The second revision gives up the north strip of the base outline by an ECO on the routed base database. The
-stages are ``eco/outline.tcl``, ``eco/legalize.tcl``, ``eco/route.tcl``, ``eco/repair.tcl`` and ``eco/finish.tcl``
+stages are ``eco/outline.tcl``, ``eco/legalize.tcl``, ``eco/route.tcl`` and ``eco/repair.tcl``, then the base's
+extraction, ECO, finish and GDS sessions in the second revision's folder (``eco/finish.tcl`` until commit ad8f2d0)
 (``make shrink``), each with 4 threads, and ``scripts/check_shrink.tcl`` compares the result with the base
 (``make check-shrink``). The rules are derived in the specification, section "Second revision".
 
