@@ -1,23 +1,25 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set shrink_build $flow_build/shrink
-open_stage $shrink_build/3_route.odb {slow fast}
+open_stage $shrink_build/2_legalize.odb {slow fast}
 set ::clock_tree_built 1
 read_constraints constraints/anoa_svc_func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 file mkdir $shrink_build/reports
 
-# parasitics of the rerouted layout, one model for both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $shrink_build/3_route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $shrink_build/3_route.spef
+# Sizing and buffering are judged on global routes, before the one incremental detailed route. The global
+# router takes its routes from the guides in the database: the base's guides for the nets that keep their wires
+# and the legalization's for the nets that it routed again.
+proc report_state {label} {
+    estimate_parasitics -global_routing
+    puts "repair: $label"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
 }
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_state "after legalization"
 
 proc connections {net} {
     set terms [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
@@ -64,17 +66,63 @@ foreach net [$block getNets] {
 puts "repair: wires of $changed nets destroyed"
 global_route -end_incremental -congestion_report_file $shrink_build/reports/congestion_repair.rpt
 
-set route_options [list -droute_end_iter 64 -verbose 1 -output_drc $shrink_build/reports/repair_drc.rpt]
-source [file join [file dirname [info script]] droute.tcl]
-route_once $route_options $shrink_build/reports/repair_retry.txt
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_options
+# every net that the detailed route will take must have guides over each of its pins; a net without them is
+# routed again globally by name
+proc covers_pins {net} {
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    if {[llength $boxes] == 0} {
+        return 0
+    }
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set pin [$term getBBox]
+        set covered 0
+        foreach box $boxes {
+            if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin] && [$box yMin] <= [$pin yMax]
+                && [$box yMax] >= [$pin yMin]} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            return 0
+        }
+    }
+    return 1
 }
-if {![design_is_routed]} {
-    error "repair: nets are left unrouted"
+set to_route 0
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    incr to_route
+    if {![covers_pins $net]} {
+        lappend unguided $net
+    }
+}
+puts "repair: $to_route nets to route, [llength $unguided] of them without guides over every pin"
+foreach net $unguided {
+    $net clearGuides
+    grt::add_net_to_route $net
+}
+if {[llength $unguided] > 0} {
+    global_route -congestion_report_file $shrink_build/reports/congestion_repair_unguided.rpt
+    set left [lsearch -all -inline -not [lmap net $unguided {covers_pins $net}] 1]
+    if {[llength $left] > 0} {
+        error "repair: [llength $left] nets still without guides over every pin"
+    }
 }
 
-global_connect
-# under the base's name for its routed stage, which the base's extraction, ECO and finish read
-write_db $shrink_build/8_detail_route.odb
+report_state "after sizing and buffering"
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+puts "repair: $added cells added, $resized resized"
+write_db $shrink_build/3_repair.odb

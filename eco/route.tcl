@@ -1,11 +1,11 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set shrink_build $flow_build/shrink
-open_stage $shrink_build/2_legalize.odb slow
+open_stage $shrink_build/3_repair.odb slow
 file mkdir $shrink_build/reports
 
-# the router keeps every wire of the base and routes the nets that the legalization left without one, along
-# the guides of its incremental global route
+# the router keeps every wire of the base and routes the nets that the legalization and the repair left without
+# one, along their guides
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -28,4 +28,5 @@ if {![design_is_routed]} {
 }
 
 global_connect
-write_db $shrink_build/3_route.odb
+# under the base's name for its routed stage, which the base's extraction, ECO and finish read
+write_db $shrink_build/8_detail_route.odb

@@ -198,7 +198,7 @@ $(VIEWS_DIR)/anoa_svc.spef: $(BUILD)/final.spef
 # and repaired database on, the folder takes the base's stage names, so that the base's extraction, Vt-swap ECO,
 # finish and GDS sessions run on it unchanged (-o keeps that make from rebuilding the base flow there).
 SHRINK := $(BUILD)/shrink
-SHRINK_STAGES := $(SHRINK)/1_outline.odb $(SHRINK)/2_legalize.odb $(SHRINK)/3_route.odb $(SHRINK)/8_detail_route.odb
+SHRINK_STAGES := $(SHRINK)/1_outline.odb $(SHRINK)/2_legalize.odb $(SHRINK)/3_repair.odb $(SHRINK)/8_detail_route.odb
 
 .PHONY: shrink shrink-trial check-shrink check-shrink-bad shrink-bump-sources shrink-views
 
@@ -206,8 +206,8 @@ shrink: $(SHRINK)/final.gds
 
 $(eval $(call stamp,shrink_outline,$(BUILD)/9_eco.odb eco/outline.tcl $(SETTINGS)))
 $(eval $(call stamp,shrink_legalize,$(SHRINK)/1_outline.odb eco/legalize.tcl $(SETTINGS)))
-$(eval $(call stamp,shrink_route,$(SHRINK)/2_legalize.odb eco/route.tcl eco/droute.tcl $(SETTINGS)))
-$(eval $(call stamp,shrink_repair,$(SHRINK)/3_route.odb eco/repair.tcl eco/resize.tcl eco/droute.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,shrink_repair,$(SHRINK)/2_legalize.odb eco/repair.tcl eco/resize.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,shrink_route,$(SHRINK)/3_repair.odb eco/route.tcl eco/droute.tcl $(SETTINGS)))
 
 $(SHRINK)/1_outline.odb: $(BUILD)/stamps/shrink_outline.hash
 	mkdir -p $(SHRINK)/logs
@@ -231,11 +231,11 @@ define shrink_route_attempts
 	done; echo "$(2): 8 attempts stopped at pins without access point"; exit 1
 endef
 
-$(SHRINK)/3_route.odb: $(BUILD)/stamps/shrink_route.hash
-	$(call shrink_route_attempts,3_route,route)
+$(SHRINK)/3_repair.odb: $(BUILD)/stamps/shrink_repair.hash
+	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/3_repair.log eco/repair.tcl
 
-$(SHRINK)/8_detail_route.odb: $(BUILD)/stamps/shrink_repair.hash
-	$(call shrink_route_attempts,4_repair,repair)
+$(SHRINK)/8_detail_route.odb: $(BUILD)/stamps/shrink_route.hash
+	$(call shrink_route_attempts,8_route,route)
 
 $(SHRINK)/final.odb $(SHRINK)/final.gds: $(SHRINK)/8_detail_route.odb
 	$(MAKE) -f flow/Makefile BUILD=$(SHRINK) THREADS=$(THREADS) -o $(SHRINK)/8_detail_route.odb $(SHRINK)/final.gds
