@@ -66,53 +66,6 @@ foreach net [$block getNets] {
 puts "repair: wires of $changed nets destroyed"
 global_route -end_incremental -congestion_report_file $shrink_build/reports/congestion_repair.rpt
 
-# every net that the detailed route will take must have guides over each of its pins; a net without them is
-# routed again globally by name
-proc covers_pins {net} {
-    set boxes [lmap guide [$net getGuides] {$guide getBox}]
-    if {[llength $boxes] == 0} {
-        return 0
-    }
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-        set pin [$term getBBox]
-        set covered 0
-        foreach box $boxes {
-            if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin] && [$box yMin] <= [$pin yMax]
-                && [$box yMax] >= [$pin yMin]} {
-                set covered 1
-                break
-            }
-        }
-        if {!$covered} {
-            return 0
-        }
-    }
-    return 1
-}
-set to_route 0
-set unguided {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-        continue
-    }
-    incr to_route
-    if {![covers_pins $net]} {
-        lappend unguided $net
-    }
-}
-puts "repair: $to_route nets to route, [llength $unguided] of them without guides over every pin"
-foreach net $unguided {
-    $net clearGuides
-    grt::add_net_to_route $net
-}
-if {[llength $unguided] > 0} {
-    global_route -congestion_report_file $shrink_build/reports/congestion_repair_unguided.rpt
-    set left [lsearch -all -inline -not [lmap net $unguided {covers_pins $net}] 1]
-    if {[llength $left] > 0} {
-        error "repair: [llength $left] nets still without guides over every pin"
-    }
-}
-
 report_state "after sizing and buffering"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1

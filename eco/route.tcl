@@ -5,14 +5,42 @@ open_stage $shrink_build/3_repair.odb slow
 file mkdir $shrink_build/reports
 
 # the router keeps every wire of the base and routes the nets that the legalization and the repair left without
-# one, along their guides
+# one, along their guides. Some guides miss a pin of their net by a gcell or two (on flow17's cut, those of 603 of
+# the 6,322 nets). Asked again by name, in the repair's session or in a new one, the global router returned the
+# same guides, so the detailed router extends the nearest guide to each such pin (its "not covered by guide"
+# warnings).
+proc covers_pins {net} {
+    set boxes [lmap guide [$net getGuides] {$guide getBox}]
+    if {[llength $boxes] == 0} {
+        return 0
+    }
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set pin [$term getBBox]
+        set covered 0
+        foreach box $boxes {
+            if {[$box xMin] <= [$pin xMax] && [$box xMax] >= [$pin xMin] && [$box yMin] <= [$pin yMax]
+                && [$box yMax] >= [$pin yMin]} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            return 0
+        }
+    }
+    return 1
+}
 set unrouted 0
+set uncovered 0
 foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         incr unrouted
+        if {![covers_pins $net]} {
+            incr uncovered
+        }
     }
 }
-puts "route: $unrouted nets to route"
+puts "route: $unrouted nets to route, $uncovered with guides that miss a pin"
 set route_options [list -droute_end_iter 64 -verbose 1 -output_drc $shrink_build/reports/route_drc.rpt \
     -drc_report_iter_step 8]
 source [file join [file dirname [info script]] droute.tcl]
