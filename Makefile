@@ -23,7 +23,7 @@ check-schedule:
 check-signoff:
 	signoff run signoff/anoa_svc.toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci
 
-.PHONY: signoff shrink-signoff shift-gated-clocks own-checks clock-figures clock-figures-bad
+.PHONY: signoff shrink-signoff shift-gated-clocks own-checks clock-figures clock-figures-bad pin-tables
 
 # the full sign-off from a clean build: the flow to GDS, the hand-off views (three sessions of 4 threads side by
 # side), the command in full, then the project's own checks; every part runs, and the target fails if any of them
@@ -57,6 +57,11 @@ shrink-signoff:
 	$(MAKE) x-check NETLIST=$(SHRINK)/final.v || status=1; \
 	$(MAKE) clock-figures BUILD=$(SHRINK) || status=1; \
 	exit $$status
+
+# pin tables of the integration notes, from the committed abstracts
+pin-tables:
+	python3 scripts/pin_table.py views/base/anoa_svc.lef doc/generated/pins_base.csv
+	python3 scripts/pin_table.py views/shrink/anoa_svc.lef doc/generated/pins_shrink.csv
 
 # shift mode: scan registers whose SI pin is untimed with scan_en held at 1, and the scan hops timed with it free
 shift-gated-clocks:

@@ -10,3 +10,4 @@ anoa-svc is the multiband seam blender of the surround-view SoC, one flat hard b
    interface
    integration
    design_review
+   release_notes

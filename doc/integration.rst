@@ -67,6 +67,11 @@ The stream pins follow the switch from west to east. For each bit index i from 0
 each control signal in the order ``tuser[0]``, ``tuser[1]``, ``tlast``, ``tvalid``, ``tready``. Both input
 readies fall at most four cycles after a refused output beat.
 
+Every signal pin of the base revision is listed with its edge, its place in the order along the edge, its layer
+and its centre in ``doc/generated/pins_base.csv``, which ``make pin-tables`` writes from the committed abstract.
+The base has 95 pins on the south edge, 13 on the west, 34 on the north and 9 on the east, all on M5 (south,
+north) and M4 (west, east).
+
 The block's signals use M1 to M7. Its grid uses M5, M6, M8 and M9, with the supply pins on M9. The static drop
 was judged with the SoC's bumps on an assumed 40 um grid for each rail over the block, each feeding a 16 um
 footprint on the M9 straps. On that feed the drop of the base revision is 1.39% on VDD and 1.28% on VSS against 3%

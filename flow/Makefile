@@ -137,9 +137,10 @@ layout-image: $(BUILD)/5_repair.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=5_repair $(STAGE_ENV) $(OPENROAD) flow/layout_image.tcl
 	convert $(BUILD)/5_repair.png -resize 700x -colors 64 runs/placed.png
 
+ROUTED_IMAGE ?= runs/routed.png
 routed-image: $(BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=final $(STAGE_ENV) $(OPENROAD) flow/layout_image.tcl
-	convert $(BUILD)/final.png -resize 700x -colors 64 runs/routed.png
+	convert $(BUILD)/final.png -resize 700x -colors 64 $(ROUTED_IMAGE)
 
 # the bump feed for the drop analysis, from the straps of the floorplan
 bump-sources: $(BUILD)/2_floorplan.odb
@@ -200,7 +201,7 @@ $(VIEWS_DIR)/anoa_svc.spef: $(BUILD)/final.spef
 SHRINK := $(BUILD)/shrink
 SHRINK_STAGES := $(SHRINK)/1_outline.odb $(SHRINK)/2_legalize.odb $(SHRINK)/3_repair.odb $(SHRINK)/8_detail_route.odb
 
-.PHONY: shrink shrink-trial check-shrink check-shrink-bad shrink-bump-sources shrink-views
+.PHONY: shrink shrink-trial check-shrink check-shrink-bad shrink-bump-sources shrink-views shrink-image
 
 shrink: $(SHRINK)/final.gds
 
@@ -271,6 +272,9 @@ shrink-bump-sources: $(SHRINK)/1_outline.odb
 
 # the hand-off views of the second revision, by the same sessions as the base's, in its own folder;
 # -o keeps that make from rebuilding the base flow there
+shrink-image: $(SHRINK)/final.odb
+	$(MAKE) -f flow/Makefile BUILD=$(SHRINK) -o $(SHRINK)/final.odb ROUTED_IMAGE=runs/routed_shrink.png routed-image
+
 shrink-views: $(SHRINK)/final.odb
 	$(MAKE) -f flow/Makefile BUILD=$(SHRINK) -o $(SHRINK)/final.odb -o $(SHRINK)/final.spef \
 	    VIEWS_DB=$(SHRINK)/final.odb VIEWS_SPEF=$(SHRINK)/final.spef VIEWS_DIR=$(SHRINK)/views views

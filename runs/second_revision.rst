@@ -196,3 +196,40 @@ base's sign-off run; so the second revision has no routed database yet. Two find
   global router by name, as it does for nets with wires above the new core. Run alone on flow17's cut (4
   threads, in a scratch folder): 2,761 such nets, 2,785 other nets in all, so 5,758 nets go to the detailed route
   instead of 2,997. Whether that lowers the route's violations is for its next run to show.
+
+Run shrink18: sizing before the one detailed route
+--------------------------------------------------
+
+Each detailed route of the second revision sweeps the whole block at about 35 minutes an iteration, so the stage
+order that routed before and after the repair needed two such routes. The order is now that of the base: the
+repair (``eco/repair.tcl``) sizes and buffers on global routes right after the legalization, and one incremental
+detailed route (``eco/route.tcl``) follows (commit 3758dd1). The repair takes its parasitics from the guides stored
+in the legalized database, the base's for the nets that keep their wires and the legalization's for the 5,758 nets
+that it routed again. ``make shrink BUILD=build/flow14 THREADS=8`` in flow17's build folder, from the legalization
+of commit 5eb54d6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Setup at SS (ps)
+     - TNS (ns)
+     - Hold (ps)
+   * - after the legalization, on its guides
+     - −32.9
+     - −0.220
+     - +2.9
+   * - after sizing and buffering
+     - −16.9
+     - −0.032
+     - +8.9
+
+The repair added 150 cells (44 setup and 35 slew buffers less 7 removed, 78 hold buffers) and resized 153 (126 of
+them by Vt), in 5 minutes. The legalization of the new and resized cells moved 196 cells, at most 27.2 um.
+
+The route then has 6,322 nets without wires. The guides of 603 of them miss a pin by one or two gcells. Those nets
+were routed again by name, in the repair's session and then in a session of its own, and 483 still missed a pin
+both times (``_002282_``, for one, has its nearest guide 0.78 um east of a pin). So the
+stage no longer tries: the detailed router extends the nearest guide to such a pin, and the route stage counts
+them. The cause inside the global router was not found.
