@@ -4,11 +4,23 @@ set shrink_build $flow_build/shrink
 open_stage $shrink_build/3_repair.odb slow
 file mkdir $shrink_build/reports
 
-# the router keeps every wire of the base and routes the nets that the legalization and the repair left without
-# one, along their guides. Some guides miss a pin of their net by a gcell or two (on flow17's cut, those of 603 of
-# the 6,322 nets). Asked again by name, in the repair's session or in a new one, the global router returned the
-# same guides, so the detailed router extends the nearest guide to each such pin (its "not covered by guide"
-# warnings).
+# Every signal wire is destroyed, and the whole block is routed from its guides, as the base is. On flow17's cut an
+# incremental route that kept the base's wires stopped with DRT-1231 at the SE pin of an unmoved register on a net
+# with kept wires, once in its first iteration and once in its third, after 1 h 37 min. Each stop starts the route
+# again, and an iteration sweeps the whole block in about 35 minutes with or without the kept wires.
+set block [ord::get_db_block]
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "route: wires of $destroyed nets destroyed"
+
+# Some guides miss a pin of their net by a gcell or two (on flow17's cut, those of 603 of the 6,322 nets that the
+# legalization and the repair left without wires). Routed again by name, in the repair's session or in a new one,
+# 483 of them still missed one, so the detailed router extends the nearest guide to each such pin.
 proc covers_pins {net} {
     set boxes [lmap guide [$net getGuides] {$guide getBox}]
     if {[llength $boxes] == 0} {
@@ -30,17 +42,17 @@ proc covers_pins {net} {
     }
     return 1
 }
-set unrouted 0
+set to_route 0
 set uncovered 0
-foreach net [[ord::get_db_block] getNets] {
+foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
+        incr to_route
         if {![covers_pins $net]} {
             incr uncovered
         }
     }
 }
-puts "route: $unrouted nets to route, $uncovered with guides that miss a pin"
+puts "route: $to_route nets to route, $uncovered with guides that miss a pin"
 set route_options [list -droute_end_iter 64 -verbose 1 -output_drc $shrink_build/reports/route_drc.rpt \
     -drc_report_iter_step 8]
 source [file join [file dirname [info script]] droute.tcl]

@@ -217,7 +217,7 @@ $(SHRINK)/1_outline.odb: $(BUILD)/stamps/shrink_outline.hash
 $(SHRINK)/2_legalize.odb: $(BUILD)/stamps/shrink_legalize.hash
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/2_legalize.log eco/legalize.tcl
 
-# the incremental detailed routes load the whole block, so the base router's memory rule holds for them too
+# the detailed route loads the whole block, so the base router's memory rule holds for it too
 # Each attempt is a session of its own (eco/droute.tcl): exit code 3 lists the net of a pin that the router found
 # without access point, and the next attempt routes that net anew; at most 8 attempts. Each attempt keeps its log
 # and its time report.
