@@ -9,7 +9,7 @@ Release 1.0
 -----------
 
 Release 1.0 has not been made. It needs both revisions signed off from one commit, and the second revision has not
-yet been routed to its end. Until then the base revision's views in ``views/base/`` are the ones to integrate
+been signed off. Until then the base revision's views in ``views/base/`` are the ones to integrate
 against, and ``views/shrink/`` does not exist.
 
 What ships
@@ -89,13 +89,13 @@ Runs of record
        in ``views/base/`` equal the ones that run wrote (``rebuilt``, 9 of 9). The built views measured 236,499,918
        bytes of GDS, 275,713,358 bytes of SPEF and 38,367,325 bytes of netlist.
    * - Second revision
-     - None yet. Its stages up to the incremental detailed route ran on the ECO database of flow17 (run shrink18,
-       run record "Second revision by ECO").
+     - None yet. Its stages through the detailed route ran on the ECO database of flow17 in run shrink18, which
+       routed with 0 violations (run record "Second revision by ECO"); its ECO, finish and sign-off have not run.
 
 Open items
 ----------
 
-- The second revision's detailed route, extraction, Vt-swap ECO, finish, views and sign-off.
+- The second revision's Vt-swap ECO, finish, views and sign-off.
 - Release 1.0 from one commit, with both revisions' ``make signoff`` runs and ``--release`` runs from a clean clone.
 - The ``shift`` constraints hold ``scan_en`` at 1, so they time the scan hop of only 2,509 of the 24,803 scan
   registers. The ``shift`` Liberty views are written with ``scan_en`` free and time every hop (integration notes,

@@ -260,6 +260,15 @@ parasitics are estimated from placement, so these figures are estimates.
      - not judged
      - 3,663 router violations after iteration 1
      - not recorded (1.5% of the cells moved)
+   * - `shrink18 <second_revision.rst>`_
+     - second revision on flow17's ECO database: cut, legalization, sizing and buffering on the stored guides, then
+       a detailed route of the whole block (two incremental attempts stopped at DRT-1231); ECO and finish not run
+     - −16.9 before the route (after the cut −32.9)
+     - −0.032 before the route (after the cut −0.220)
+     - +8.9 before the route (after the cut +2.9)
+     - not reported (603 nets with guides that miss a pin)
+     - 0 after 6 iterations of the full route (49,790 after the first), 0 antenna violations
+     - not recorded (1.5% of the cells moved, 150 added)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

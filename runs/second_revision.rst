@@ -233,3 +233,84 @@ were routed again by name, in the repair's session and then in a session of its 
 both times (``_002282_``, for one, has its nearest guide 0.78 um east of a pin). So the
 stage no longer tries: the detailed router extends the nearest guide to such a pin, and the route stage counts
 them. The cause inside the global router was not found.
+
+The incremental detailed route that followed kept the base's wires and routed the 6,322 nets without one. Its
+first attempt stopped at 20% of the first iteration, at the same pin as the route of the old stage order::
+
+   [ERROR DRT-1231] Pin u_reduce.u_shared_by.tap_q\[29\]$_DFF_P_/SE does not have access point
+
+The second attempt, with that net's wires destroyed, ran two iterations and stopped in the third, 1 h 37 min in,
+at a peak of 47.9 GB::
+
+   [INFO DRT-0199]   Number of violations = 15355.
+   [INFO DRT-0199]   Number of violations = 2809.
+   [ERROR DRT-1231] Pin u_expand.u_shared_ay.window\[20\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_line_b.u_ports.reads\[2\].u_port.pending_sram\[0\]$_DFFE_PP_/SE does not have access point
+
+Every stop of the second revision's routes so far (four, at three pins) was at the SE pin of a register that had
+not moved, on a branch net of ``scan_en`` with kept wires: ``net2001``, ``net1772`` and ``net2029``, of 45 to 48
+pins, each driven by a BUFx16f. The stop can come in any iteration, and it throws away every iteration before it,
+while an incremental iteration sweeps the whole block in about 35 minutes, as a full one does. So the route now
+destroys every signal wire and routes the block from its guides (commit 79aeef7), as the base's own route does; the
+base's full route never stopped at a pin.
+
+The ``[frozen]`` exception
+--------------------------
+
+``except`` in the second revision's ``[frozen]`` table names ``scan_in``, ``scan_out``, ``scan_en`` and
+``test_mode``. To see how the check applies it, ``signoff run --only frozen`` ran with a copy of the configuration
+whose final database was the base's own (flow17's ``final.odb`` against its ``9_eco.odb``, which differ only by
+fill), so that nothing had changed::
+
+   FAIL  frozen       4 of 5 items passed, 205 s
+           fail listed: 4 frozen.except names that match no change: scan_in, scan_out, scan_en, test_mode
+
+``ports``, ``logic``, ``pins`` and ``pin_order`` passed with 0 changes. So ``except`` takes out only changes that the
+check prints under those names, and each name must match one. Which changes it takes out of the second revision,
+and whether any of them is in ``logic``, is to be read from the second revision's own run, which has not reached
+sign-off yet.
+
+Run shrink18: the route of the whole block
+------------------------------------------
+
+``eco/route.tcl`` destroyed the wires of 159,373 nets and routed all 165,695 from their guides (10 threads), with no
+stop at a pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Iteration
+     - Violations
+     - Time
+     - Base (flow17)
+   * - 0
+     - 49,790
+     - 34 min 7 s
+     - 47,577
+   * - 1
+     - 7,511
+     - 48 min 29 s
+     - 7,178
+   * - 2
+     - 6,165
+     - 40 min 54 s
+     - 5,252
+   * - 3
+     - 116
+     - 24 min 55 s
+     - 162
+   * - 4
+     - 1
+     - 1 min 42 s
+     - 6
+   * - 5
+     - 0
+     - 4 s
+     - 0
+
+The detailed route took 2 h 30 min, and the stage 2 h 39 min with pin access, at a peak of 48.85 GB
+(``/usr/bin/time -v``). It laid 1,010,701 um of wire (base 990,612 um) and 1,754,939 vias, and ``check_antennas``
+found no violation. The base's extraction then ran in the same folder. Its Vt-swap ECO was stopped after 82 s to
+end the session, so the routed database ``8_detail_route.odb`` and its SPEF are the last stage of this run.
+The routed timing, the ECO, the finish and the sign-off are not run yet.

@@ -21,10 +21,11 @@ the base revision"). An earlier run at c1084d3 on the same build had failed only
 `signoff/pending` by flow14's misses, with nothing under them; they are removed. `signoff run signoff/anoa_svc.toml --release` on the same
 build at the same commit ended in `SIGNOFF PASS anoa_svc: 31 passed`.
 
-The second revision (the north strip taken off by ECO, `signoff/anoa_svc_shrink.toml`) is **not signed off**: its
-cut and legalization ran on flow17's routed ECO database, and its first incremental detailed route was stopped
-after two iterations (`runs/second_revision.rst`). Release 1.0, which needs both revisions signed off, has not been
-made.
+The second revision (the north strip taken off by ECO, `signoff/anoa_svc_shrink.toml`) is **not signed off**: in run
+shrink18 its cut, legalization and repair ran on flow17's ECO database, and its detailed route of the whole block
+ended with 0 violations after 6 iterations. Its Vt-swap ECO, finish, views and sign-off have not run
+(`runs/second_revision.rst`). Release 1.0, which needs both revisions signed off, has not been made
+(`doc/release_notes.rst`).
 
 RTL freeze is declared at commit 7b33e29. Its RTL stores no duplicated or constant registers, so that the register
 comparison passes, keeps a column count in every reduce lane, and counts the output FIFO's room without the beat
@@ -87,15 +88,14 @@ Closed:
 
 Open:
 
-- The second revision: its first detailed route on flow17's cut stopped with DRT-1231 (a pin without access point on
-  a net whose wires were kept); routed again with that net's wires destroyed, it left 11,530 violations after its
-  first iteration and 3,663 after its second, at about 35 minutes an iteration and 48 GB, and was stopped to free
-  the machine for the base's sign-off. Each route attempt now runs in a session of its own. Where the
-  violations lay was not read; 2,245 of the 2,560 moved cells lie under kept M2 or M3 wires of other nets, so the
-  legalization now also reroutes the 2,761 nets whose M2 wires run over a moved cell, which no route has tried
-  yet. Its repair, ECO, finish,
-  views (`views/shrink/`, named under `[[rebuilt]]` in its configuration but not yet written) and sign-off follow,
-  and so does release 1.0.
+- The second revision (run shrink18): sizing and buffering on the legalized database's guides left setup at
+  −16.9 ps and hold at +8.9 ps, and the detailed route of the whole block ended with 0 violations and 0 antenna
+  violations (1,010,701 um, 2 h 39 min, peak 48.85 GB). Two incremental routes that kept the base's wires had each
+  stopped with DRT-1231 at SE pins of unmoved registers on `scan_en` branch nets, once after 1 h 37 min, so the
+  route now lays every net from its guides. The guides of 603 of the rerouted nets miss a pin by a gcell or two,
+  which the router bridges; the cause in the global router was not found. Its Vt-swap ECO, finish, views
+  (`views/shrink/`, named under `[[rebuilt]]` in its configuration but not yet written, so `make pin-tables` also
+  stops there), sign-off and the reading of its `[frozen]` output follow, and so does release 1.0.
 - Shift-mode constraints: they hold `scan_en` at 1, and the timer then carries no clock through the clock gates,
   whose SE pins are on `scan_en`. So the `shift` mode times the SI hop of only 2,509 of the 24,803 scan registers.
   With `scan_en` free (`make shift-gated-clocks`) every hop is timed and met, hold +4.6 ps at SS and +4.9 ps at FF
@@ -136,18 +136,21 @@ KLayout); `make signoff` runs them all from a clean build, writes the hand-off v
 the Vt of cells on the routed database, so that no wire moves (`runs/routed.rst`). Every stage writes its database under `build/flow/` and reruns only when the content of
 its inputs changes. `THREADS` sets the thread count (8 by default), and `ROUTE_THREADS` the detailed route's (10), whose peak memory
 `/usr/bin/time -v` writes to `logs/8_detail_route.time`. Nothing else should run beside the detailed route. `make bump-sources` writes the bump feed of the
-drop analysis from the floorplan.
+drop analysis from the floorplan, and `make pin-tables` the pin tables of the integration notes
+(`doc/generated/pins_*.csv`) from the committed abstracts.
 
 The second revision is built by `make shrink` from the base's ECO database `build/flow/9_eco.odb`, before fill.
-Its stages `eco/outline.tcl`, `eco/legalize.tcl`, `eco/route.tcl` (incremental detailed route) and `eco/repair.tcl`
-(sizing and buffering on global-route parasitics, legalization, incremental detailed route) write
-`build/flow/shrink/1_outline.odb` to `8_detail_route.odb`. From there the folder takes the base's stage names, and the
-base's extraction, Vt-swap ECO, finish and GDS sessions write `9_eco.odb`, `final.odb` and `final.gds` there. The
-detailed routes destroy the wires of a net whose pin the router finds without access point and run again
-(`eco/droute.tcl`). `make check-shrink` compares it with the base (outline, pins, macros, clock root and branch
-buffers, cells moved, cells inside the new core, utilization, SLVT share), and `make check-shrink-bad` shows that
-check failing on a copy with one south pin moved and half the cells swapped to SLVT. `make shrink-signoff` builds it,
-writes its views (`make shrink-views`), runs `signoff run signoff/anoa_svc_shrink.toml` in full and its own checks.
+Its stages `eco/outline.tcl` (cut, pin move, grid trim), `eco/legalize.tcl` (the strip's cells into the rows
+below, every other cell locked), `eco/repair.tcl` (sizing and buffering on the global routes stored in the
+legalized database) and `eco/route.tcl` (detailed route of the whole block from its guides) write
+`build/flow/shrink/1_outline.odb` to `8_detail_route.odb`. From there the folder takes the base's stage names, and
+the base's extraction, Vt-swap ECO, finish and GDS sessions write `9_eco.odb`, `final.odb` and `final.gds` there.
+A detailed route that stops at a pin without access point lists the pin's net and runs again in a new session
+(`eco/droute.tcl`). `make check-shrink` compares the result with the base (outline, pins, macros, clock root and
+branch buffers, cells moved, cells inside the new core, utilization, SLVT share), and `make check-shrink-bad` shows
+that check failing on a copy with one south pin moved and half the cells swapped to SLVT. `make shrink-signoff`
+builds it, writes its views (`make shrink-views`), runs `signoff run signoff/anoa_svc_shrink.toml` in full and its
+own checks, and `make shrink-image` draws `runs/routed_shrink.png`.
 `make shrink-trial` runs the cut, the legalization and the sizing and buffering (`eco/trial.tcl`) on the base's
 global-route database instead, under `trial/`, to judge the base placement before it is routed.
 `make shrink-bump-sources` writes `signoff/anoa_svc_shrink.bumps.toml`. The second revision's `signoff`
@@ -176,7 +179,7 @@ Icarus Verilog, KLayout, Python 3 with numpy, and GNU make.
 
 | Path | Contents |
 | --- | --- |
-| `doc/` | Specification, interface, integration notes, design review, generated slot tables |
+| `doc/` | Specification, interface, integration notes, design review, release notes, generated slot and pin tables |
 | `rtl/` | The design; `anoa_schedule_pkg.sv` is written by `scripts/slot_table.py --emit` |
 | `model/` | Reference model and the generator of the directed cases |
 | `tests/cases/` | Directed cases written by `model/make_cases.py` |
