@@ -270,11 +270,11 @@ shrink-bump-sources: $(SHRINK)/1_outline.odb
 	BUMP_DB=$< BUMP_GRID_DB=$(BUILD)/2_floorplan.odb BUMP_OUT=signoff/anoa_svc_shrink.bumps.toml $(STAGE_ENV) \
 	    $(OPENROAD) -log $(SHRINK)/logs/bump_sources.log scripts/bump_sources.tcl
 
-# the hand-off views of the second revision, by the same sessions as the base's, in its own folder;
-# -o keeps that make from rebuilding the base flow there
 shrink-image: $(SHRINK)/final.odb
 	$(MAKE) -f flow/Makefile BUILD=$(SHRINK) -o $(SHRINK)/final.odb ROUTED_IMAGE=runs/routed_shrink.png routed-image
 
+# the hand-off views of the second revision, by the same sessions as the base's, in its own folder;
+# -o keeps that make from rebuilding the base flow there
 shrink-views: $(SHRINK)/final.odb
 	$(MAKE) -f flow/Makefile BUILD=$(SHRINK) -o $(SHRINK)/final.odb -o $(SHRINK)/final.spef \
 	    VIEWS_DB=$(SHRINK)/final.odb VIEWS_SPEF=$(SHRINK)/final.spef VIEWS_DIR=$(SHRINK)/views views

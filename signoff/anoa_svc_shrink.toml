@@ -14,9 +14,9 @@ gds = "$build/shrink/final.gds"
 
 # outline, placement and clock tree are left out, because the cut moves the die edge and legalizes the strip's
 # cells, leaf clock buffers and clock gates among them. scripts/check_shrink.tcl holds the macros and the root
-# and branch buffers in place. except names changes as the check prints them, and a name that matches no change
-# fails it: on the base's own ECO and final databases, where nothing changed, the check printed "4 frozen.except
-# names that match no change". Which changes the four names take out of the second revision is read from its run.
+# and branch buffers in place. except takes out only the changes that the check prints under these names: on
+# the second revision of run shrink18 it took out the 34 north pin shapes ("pins: frozen.except allows 34
+# changes"), and ports, logic and pin_order passed with 0 changes, so the scan logic stays in the comparison.
 [frozen]
 start = "$build/9_eco.odb"
 keep = ["ports", "logic", "pins", "pin_order"]
