@@ -30,12 +30,14 @@ detail-route: $(BUILD)/8_detail_route.odb
 eco: $(BUILD)/9_eco.odb
 finish: $(BUILD)/final.gds
 
-# a stage reruns when the content of its inputs changes, so each stamp is rewritten only on a new hash
+# a stage reruns when the content of its inputs changes, so each stamp is rewritten only on a new hash. The new
+# hash is written under the shell's process id, because two makes on one build folder (the sign-off of each
+# revision) check the same stamps, and one would otherwise remove the other's file.
 define stamp
 $(BUILD)/stamps/$(1).hash: $(2) FORCE
 	@mkdir -p $$(dir $$@)
-	@sha256sum $(2) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@sha256sum $(2) | sha256sum > $$@.$$$$$$$$.new; \
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; echo "$(1): inputs changed"; fi
 endef
 
 $(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk))
@@ -168,8 +170,9 @@ db-views: $(DB_VIEWS)
 
 $(eval $(call stamp,views,$(VIEWS_DB) $(VIEWS_SPEF) flow/views.tcl $(SETTINGS) $(CONSTRAINTS)))
 
-# finish.tcl writes the SPEF along with the final database
-$(BUILD)/final.spef: $(BUILD)/final.odb ;
+# finish.tcl writes the SPEF and the netlists along with the final database. The netlists must not fall to the
+# gate-netlist rule, which would write final.v again with the fill and tap cells.
+$(BUILD)/final.spef $(BUILD)/final.v $(BUILD)/final_pg.v: $(BUILD)/final.odb ;
 
 $(VIEWS_DIR)/anoa_svc.lef: $(BUILD)/stamps/views.hash
 	@mkdir -p $(BUILD)/logs
