@@ -4,8 +4,8 @@ anoa-svc design review
 The plan was reviewed before design work by working concrete cases through it. Findings DR1 to DR11 come from the
 first review of the plan, and R1 to R6 from a second set of cases worked through the revised plan. Every finding
 below was fixed in the plan, and the table gives the test or run that covers it. DR9 and DR10 need the routed
-layout: DR9 has run on it, and DR10 on the routed base up to the legalization of the second revision and two
-iterations of its detailed route.
+layout, and both have run on it: DR9 in the sign-off of both revisions, DR10 in the second revision of run
+shrink18.
 
 .. list-table::
    :header-rows: 1
@@ -80,8 +80,10 @@ iterations of its detailed route.
        1.08% on VDD (7.53 mV) and 1.15% on VSS (8.06 mV), against 3% (run record "Routed block"). The first full
        run stopped on a stale feed whose points missed the M9 straps; the feed was generated again. On the
        routed block of the frozen RTL (run flow14, after its ECO), 1.37% on VDD and 1.51% on VSS (run record
-       "Routed block of the frozen RTL"); on the base of record (run flow17), 1.39% on VDD and 1.28% on VSS (run
-       record "Sign-off of flow17, the base revision")
+       "Routed block of the frozen RTL"); on the base of record (run flow17), 1.39% on VDD and 1.28% on VSS, and
+       1.42% and 1.28% at release 1.0 on the feed written again from flow17's grid (run record "Sign-off of
+       flow17, the base revision"); on the second revision (run shrink18), 1.42% and 1.28% (run record "Second
+       revision by ECO")
    * - DR10
      - A row of macros right below the strip over 117 of the 200 um leaves about 2,600 of the strip's 4,500 cells
        without rows beneath them. The second revision would either fill the open columns to 100% or move far more
@@ -99,8 +101,9 @@ iterations of its detailed route.
        166,724 cells (1.5%), and sizing and buffering on fresh global routes ended at −16.8 ps with hold at +10.0 ps
        and no slew violation (run record "Base placement for both revisions", trial17). The cut of flow17's routed
        ECO database moved the same 2,560 cells, largest move 49.4 um, wire +1.8% (run record "Second revision by
-       ECO"); its detailed route was stopped after two iterations, so the second revision's routing and sign-off
-       have not ended yet
+       ECO"). In run shrink18 the second revision was cut from flow17's routed ECO database, routed and signed off:
+       2,581 of 166,724 cells moved (``shrink_cells_moved_pct`` 1.55 against 20), utilization 54.87% against 55%,
+       setup +0.04 ps and hold +5.2 ps, ``SIGNOFF PASS`` at release 1.0 (run record "Second revision by ECO")
    * - DR11
      - The plan compared 0.47 pixel a cycle with the whole clock, while a frame at 60 frames a second needs about
        0.64 of the clock.

@@ -68,14 +68,15 @@ each control signal in the order ``tuser[0]``, ``tuser[1]``, ``tlast``, ``tvalid
 readies fall at most four cycles after a refused output beat.
 
 Every signal pin of the base revision is listed with its edge, its place in the order along the edge, its layer
-and its centre in ``doc/generated/pins_base.csv``, which ``make pin-tables`` writes from the committed abstract.
+and its centre in ``doc/generated/pins_base.csv``, and of the second revision in ``doc/generated/pins_shrink.csv``,
+which ``make pin-tables`` writes from the committed abstracts.
 The base has 95 pins on the south edge, 13 on the west, 34 on the north and 9 on the east, all on M5 (south,
 north) and M4 (west, east).
 
 The block's signals use M1 to M7. Its grid uses M5, M6, M8 and M9, with the supply pins on M9. The static drop
 was judged with the SoC's bumps on an assumed 40 um grid for each rail over the block, each feeding a 16 um
-footprint on the M9 straps. On that feed the drop of the base revision is 1.39% on VDD and 1.28% on VSS against 3%
-(run flow17's sign-off). The block draws 96.3 mW at TT on the specification's workload in ``func`` (46.2 mW of it in
+footprint on the M9 straps. On that feed the drop of the base revision is 1.42% on VDD and 1.28% on VSS against 3%
+(run flow17, sign-off at release 1.0). The block draws 96.3 mW at TT on the specification's workload in ``func`` (46.2 mW of it in
 the SRAMs, 19.7 mW in the clock tree, 1.7 mW leakage; run flow17's sign-off, with 1.2 mW assumed per SRAM).
 
 Scan
@@ -91,7 +92,7 @@ The ``shift`` constraints hold ``scan_en`` at 1 by case analysis. The clock gate
 with that constant the timer carries no clock through them, so the shift mode as delivered times the SI hop of only
 2,509 of the 24,803 scan registers (run record "Sign-off of flow17, the base revision", section "The shift-mode
 gap"). With ``scan_en`` left free every hop is timed, and on flow17 hold is then met by +4.6 ps at SS and +4.9 ps at
-FF. Chip-level test timing should therefore use the shift Liberty views (below), which are written with ``scan_en``
+FF, and on the second revision by at least +5.2 ps at both corners. Chip-level test timing should therefore use the shift Liberty views (below), which are written with ``scan_en``
 free, or leave ``scan_en`` free in its own shift constraints.
 
 Views
@@ -296,11 +297,134 @@ Second revision
 ---------------
 
 The base revision keeps the full outline until the SoC floorplan review approves the growth of the depth engine to
-the north. The second revision then gives up a strip along the north edge: 45 rows, 12.150 um, so that its die is
-270.054 x 156.600 um (base 270.054 x 168.750 um) and its core ends at 155.250 um (base 167.400 um), from the cut of
-run flow17. Its south, west and east pins are exactly where they are in the base, and its 34 north pins
-(``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) move down by 12.150 um in the same order on the same layer.
-The netlist is equivalent to the frozen RTL, and only cell sizes and buffers differ from the base.
+the north. The second revision then gives up a strip along the north edge of 45 rows (12.150 um), the rows that 9%
+of the base's free area needs (12.34 um). Its die is 270.054 x 156.600 um (42,290.5 um2) and its core 267.354 x
+153.900 um, against 270.054 x 168.750 um and a core ending at 167.400 um in the base. Its south, west and east pins
+are exactly where they are in the base, and its 34 north pins (``scan_en``, ``test_mode``, ``scan_in``,
+``scan_out``) are 12.150 um lower, in the same order and on the same layer. ``doc/generated/pins_shrink.csv`` lists
+every pin as the base's table does, and differs from it only in those 34 rows. The eleven SRAMs and the root and
+branch buffers of the clock tree stand where they stand in the base. The netlist is equivalent to the frozen RTL,
+and only cell sizes and buffers differ from the base: 157 cells were added, 7 removed and 158 resized, and 2,581
+of the base's 166,724 cells moved (1.55%). Utilization is 54.87% of the smaller core less the macros.
 
-The second revision has not been routed to its end or signed off yet, so its views, clock figures and port timing
-are not given here; the base's figures above do not stand for it.
+The figures below come from the second revision's final database of run shrink18, from its views (``views/shrink/``)
+and from its sign-off at release 1.0. The supply pins, the grid layers and the routing layers are those of the
+base. The drop was judged on the SoC's bump grid of the base, which keeps its place over the smaller die. No bump
+footprint of the base reaches into the strip, so the feed is the base's own (24 VDD and 21 VSS bumps, the same 267
+points on the M9 straps): 1.42% on VDD and 1.28% on VSS against 3%. The block draws 96.5 mW at TT
+on the workload in ``func`` (46.2 mW in the SRAMs, 19.8 mW in the clock tree, 1.7 mW leakage).
+
+Port timing of the second revision at 4 fF (ps, as in the base's table):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay (min to max)
+     - 269.0 to 391.4
+     - 207.6 to 297.7
+     - 172.6 to 249.7
+   * - ``ring_clk`` insertion delay
+     - 150.9 to 183.0
+     - 122.8 to 151.2
+     - 107.3 to 133.8
+   * - ``m_axis_tdata`` clock to output
+     - 666.1 to 717.2
+     - 502.9 to 549.7
+     - 409.5 to 449.6
+   * - ``s_axis_a_tdata`` setup / hold
+     - −145.2 to −89.0 / 144.0 to 196.3
+     - −123.4 to −74.0 / 109.7 to 157.4
+     - −112.4 to −67.1 / 95.1 to 139.0
+   * - ``ring_out_data`` clock to output
+     - 383.7 to 484.7
+     - 279.0 to 351.9
+     - 220.1 to 276.2
+   * - ``scan_out`` clock to output from ``clk`` (``shift`` view)
+     - 498.1 to 560.2
+     - 
+     - 292.5 to 330.7
+   * - ``scan_en`` setup / hold to ``clk`` (``shift`` view)
+     - 2,346.4 / 310.0
+     - 
+     - 1,585.3 / 199.5
+
+``ring_out_data`` leaves up to 71 ps later than in the base at SS, since the ring's nine output registers stood in the strip
+and were legalized 24 to 37 um further south. Every arc stays well inside the 4.5 ns ring budget.
+
+Clock figures of the second revision (``make clock-figures`` on its final database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 10 12 12 12 12 16
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Pins
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+     - Mean less the registers' (ps)
+   * - ``clk``
+     - SS
+     - registers
+     - 24,658
+     - 364.3
+     - 390.7
+     - 427.4
+     - 63.1
+     - 
+   * - ``clk``
+     - SS
+     - SRAMs
+     - 11
+     - 319.3
+     - 324.0
+     - 327.8
+     - 8.4
+     - −66.8
+   * - ``clk``
+     - SS
+     - clock gates
+     - 486
+     - 258.2
+     - 295.5
+     - 338.6
+     - 80.4
+     - −95.3
+   * - ``clk``
+     - FF
+     - registers
+     - 24,658
+     - 220.6
+     - 237.2
+     - 259.8
+     - 39.2
+     - 
+   * - ``ring_clk``
+     - SS
+     - registers
+     - 145
+     - 180.3
+     - 187.8
+     - 196.2
+     - 15.9
+     - 
+   * - ``ring_clk``
+     - FF
+     - registers
+     - 145
+     - 123.0
+     - 129.1
+     - 137.4
+     - 14.5
+     - 
+
+The registers on port paths lie within 27.4 ps of the mean clock arrival at SS (47.15 ps allowed), and the clock
+pins' slew is at most 45.5 ps at TT (60 ps allowed). Setup at SS is met by +0.04 ps and hold at FF by +5.2 ps.

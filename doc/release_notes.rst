@@ -8,9 +8,10 @@ the edge. Both are built by the Makefile of this repository from a clean checkou
 Release 1.0
 -----------
 
-Release 1.0 has not been made. It needs both revisions signed off from one commit, and the second revision has not
-been signed off. Until then the base revision's views in ``views/base/`` are the ones to integrate
-against, and ``views/shrink/`` does not exist.
+Release 1.0 is the commit that adds the second revision's recorded figures to ``runs/signoff.csv`` after commit
+d0ed479. It differs from d0ed479 only in documents and that file. Both revisions were signed off from clean clones
+of d0ed479, and their views in ``views/base/`` and ``views/shrink/`` are the ones that those runs rebuilt and
+compared.
 
 What ships
 ----------
@@ -76,6 +77,12 @@ abstract, Liberty and SDC files.
 Runs of record
 --------------
 
+Both runs used one build folder, in which the base's stages come from run flow17 and the second revision's from
+run shrink18, reused by their content hashes. The base's finish session ran again in the base's run, because the
+netlist that the base had been handed off with at 62319f8 held the fill and tap cells (a rule for the gate-level
+checks had written ``final.v`` again from the final database, 408,145 such instances); commit d0ed479 makes the
+netlists outputs of the finish session. The final database that it wrote is byte for byte the earlier one, and its SPEF differs only in the date line.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -83,20 +90,46 @@ Runs of record
    * - Revision
      - Run
    * - Base
-     - ``make signoff BUILD=build/flow14 THREADS=10 SIGNOFF_ARGS=--record`` from a clean clone of commit 62319f8, on
-       the build of run flow17, ended in ``SIGNOFF PASS anoa_svc: 30 passed``, and ``signoff run
-       signoff/anoa_svc.toml --release`` on the same build in ``SIGNOFF PASS anoa_svc: 31 passed``. The committed views
-       in ``views/base/`` equal the ones that run wrote (``rebuilt``, 9 of 9). The built views measured 236,499,918
-       bytes of GDS, 275,713,358 bytes of SPEF and 38,367,325 bytes of netlist.
+     - ``make signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone of d0ed479 ended in
+       ``SIGNOFF PASS anoa_svc: 30 passed``, with the project's own checks passing (run record "Sign-off of
+       flow17, the base revision").
    * - Second revision
-     - None yet. Its stages through the detailed route ran on the ECO database of flow17 in run shrink18, which
-       routed with 0 violations (run record "Second revision by ECO"); its ECO, finish and sign-off have not run.
+     - ``make shrink-signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone of d0ed479
+       ended in ``SIGNOFF PASS anoa_svc_shrink: 30 passed``, with ``scripts/check_shrink.tcl``, the scan flush,
+       the four-state check and the clock figures passing (run record "Second revision by ECO", run shrink18).
+       ``signoff run signoff/anoa_svc_shrink.toml --release`` failed only on ``record``, because
+       ``runs/signoff.csv`` held no row of the second revision until the release commit. ``make signoff`` and
+       ``make shrink-signoff`` with ``SIGNOFF_ARGS=--release`` run again on the release commit.
+
+The built views that are not committed measured:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - File
+     - Base (bytes)
+     - Second revision (bytes)
+     - Built by
+   * - ``anoa_svc.gds``
+     - 236,499,918
+     - 231,407,376
+     - ``flow/Makefile``, KLayout from ``final.def``
+   * - ``anoa_svc.spef``
+     - 275,713,358
+     - 280,013,663
+     - ``flow/finish.tcl``
+   * - ``anoa_svc.v``
+     - 21,941,543
+     - 21,953,352
+     - ``flow/finish.tcl``
 
 Open items
 ----------
 
-- The second revision's Vt-swap ECO, finish, views and sign-off.
-- Release 1.0 from one commit, with both revisions' ``make signoff`` runs and ``--release`` runs from a clean clone.
 - The ``shift`` constraints hold ``scan_en`` at 1, so they time the scan hop of only 2,509 of the 24,803 scan
-  registers. The ``shift`` Liberty views are written with ``scan_en`` free and time every hop (integration notes,
-  section "Scan").
+  registers in both revisions. The ``shift`` Liberty views are written with ``scan_en`` free and time every hop
+  (integration notes, section "Scan").
+- The second revision's setup margin at SS is +0.04 ps, on one path of the weight SRAM's write ports.
+- The second revision's detailed route lays every signal net again from its guides (2 h 39 min), because an
+  incremental route that kept the base's wires stopped at pins without access point.

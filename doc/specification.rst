@@ -669,11 +669,11 @@ The search reaches 120 um sideways and 80 um down, because the rows right below 
 strip's cells are then swapped among themselves to shorten their wires. Every net on a moved cell gets a new global
 route from the incremental global route, which knows the routes of all others. The nets of the north pins and any
 net whose wires reach above the new core or whose guides reach above the new die are routed globally by name.
-The detailed router then routes the nets left without wires and keeps every other wire of the base.
-
-Timing is repaired at both corners by sizing and buffering only, without pin swaps or cloned gates. New and resized
-cells are legalized with every other cell locked, and the nets whose cells or connections changed are routed
-again. Fill, extraction, the netlist, the DEF and the GDS follow as in the base.
+Timing is then repaired at both corners by sizing and buffering only, without pin swaps or cloned gates, on the
+global routes stored in the legalized database. New and resized cells are legalized with every other cell locked,
+and their nets are routed globally again. The detailed router then lays every signal net from its guides, as in the
+base, because a detailed route that kept the base's wires stopped at SE pins without access point. The base's
+extraction, Vt-swap ECO, fill, netlist, DEF and GDS follow.
 
 Checks of the second revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

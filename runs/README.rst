@@ -234,8 +234,8 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0 router violations, 0 antenna violations; ``drc`` not run
      - about 23,352 (31,077 with the SRAMs)
    * - `flow17 signed off <signoff_flow17.rst>`_
-     - ``make signoff --record`` from clean clones at c1084d3 (FAIL on two stale pending rows only) and at 62319f8:
-       SIGNOFF PASS, 30 checks
+     - ``make signoff --record`` from clean clones at c1084d3 (FAIL on two stale pending rows only), at 62319f8
+       (SIGNOFF PASS, 30 checks) and at d0ed479 (SIGNOFF PASS, 30 checks)
      - +0.88 at SS
      - 0.0
      - +4.63 at SS, +4.90 at FF
@@ -261,14 +261,16 @@ parasitics are estimated from placement, so these figures are estimates.
      - 3,663 router violations after iteration 1
      - not recorded (1.5% of the cells moved)
    * - `shrink18 <second_revision.rst>`_
-     - second revision on flow17's ECO database: cut, legalization, sizing and buffering on the stored guides, then
-       a detailed route of the whole block (two incremental attempts stopped at DRT-1231); ECO and finish not run
-     - −16.9 before the route (after the cut −32.9)
-     - −0.032 before the route (after the cut −0.220)
-     - +8.9 before the route (after the cut +2.9)
-     - not reported (603 nets with guides that miss a pin)
-     - 0 after 6 iterations of the full route (49,790 after the first), 0 antenna violations
-     - not recorded (1.5% of the cells moved, 150 added)
+     - second revision on flow17's ECO database: cut, legalization, sizing and buffering on the stored guides, a
+       detailed route of the whole block (two incremental attempts stopped at DRT-1231), the base's Vt-swap ECO and
+       finish; ``make shrink-signoff --record`` from clean clones at 2857601 and at d0ed479:
+       SIGNOFF PASS, 30 checks
+     - +0.04 at SS (−6.70 before the ECO, −16.9 before the route, −32.9 after the cut)
+     - 0.0 (−0.032 before the route)
+     - +11.49 at SS, +5.23 at FF
+     - 0 router violations after 6 iterations (603 nets with guides that miss a pin, bridged by the router)
+     - 0 (``routing``, ``drc`` on 90 windows and ``lvs`` pass), 0 antenna violations
+     - 23,201.5 (``signoff.csv``; 1.55% of the cells moved, 157 added)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

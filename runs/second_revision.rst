@@ -2,10 +2,10 @@ Second revision by ECO
 ======================
 
 The second revision gives up the north strip of the base outline by an ECO on the routed base database. The
-stages are ``eco/outline.tcl``, ``eco/legalize.tcl``, ``eco/route.tcl`` and ``eco/repair.tcl``, then the base's
-extraction, ECO, finish and GDS sessions in the second revision's folder (``eco/finish.tcl`` until commit ad8f2d0)
-(``make shrink``), each with 4 threads, and ``scripts/check_shrink.tcl`` compares the result with the base
-(``make check-shrink``). The rules are derived in the specification, section "Second revision".
+stages are ``eco/outline.tcl`` (cut, pin move, grid trim), ``eco/legalize.tcl``, ``eco/repair.tcl`` (sizing and
+buffering on the stored guides) and ``eco/route.tcl``, then the base's extraction, Vt-swap ECO, finish and GDS
+sessions in the second revision's folder (``make shrink``), and ``scripts/check_shrink.tcl`` compares the result
+with the base (``make check-shrink``). The rules are derived in the specification, section "Second revision".
 
 Development on global-route databases
 -------------------------------------
@@ -266,9 +266,8 @@ fill), so that nothing had changed::
            fail listed: 4 frozen.except names that match no change: scan_in, scan_out, scan_en, test_mode
 
 ``ports``, ``logic``, ``pins`` and ``pin_order`` passed with 0 changes. So ``except`` takes out only changes that the
-check prints under those names, and each name must match one. Which changes it takes out of the second revision,
-and whether any of them is in ``logic``, is to be read from the second revision's own run, which has not reached
-sign-off yet.
+check prints under those names, and each name must match one. What it takes out of the second revision is read in section "Run
+shrink18: ECO, views and sign-off" below.
 
 Run shrink18: the route of the whole block
 ------------------------------------------
@@ -312,5 +311,132 @@ stop at a pin:
 The detailed route took 2 h 30 min, and the stage 2 h 39 min with pin access, at a peak of 48.85 GB
 (``/usr/bin/time -v``). It laid 1,010,701 um of wire (base 990,612 um) and 1,754,939 vias, and ``check_antennas``
 found no violation. The base's extraction then ran in the same folder. Its Vt-swap ECO was stopped after 82 s to
-end the session, so the routed database ``8_detail_route.odb`` and its SPEF are the last stage of this run.
-The routed timing, the ECO, the finish and the sign-off are not run yet.
+end that session and was run again in the next one.
+
+Run shrink18: ECO, views and sign-off
+-------------------------------------
+
+``make shrink BUILD=build/flow14 THREADS=8`` reused the routed database by its hash and ran the base's extraction,
+Vt-swap ECO, finish and GDS sessions in the shrink folder. The route had left setup at −6.70 ps at SS, and the ECO
+swapped 5 cells in one round::
+
+   worst slack max -6.70
+   worst slack min 5.22
+   eco: setup round 0, 1 endpoints, 5 cells swapped
+   eco: 121 registers on port paths, skew 27.4 ps against 47.15 ps
+   eco: 0 clock pins over 60 ps
+   eco: hold by Vt, 0 endpoints under 1 ps, 0 swapped, 0 kept, hold 5.2 ps against 5.2 ps
+   worst slack max 0.04
+   tns max 0.00
+
+``make shrink-views`` wrote the views in 6 minutes (three sessions of 4 threads), and ``scripts/check_views.py``
+passed them: an abstract of 270.054 x 156.600 um with 153 pins, six Liberty views with the arcs of the base's, and
+both SDC files. ``make check-shrink`` passed every item::
+
+   PASS  outline: die 270.054 x 156.600 um, 12.150 um (45 rows) off the north edge of die and core
+   PASS  pins_in_place: 95 south, 13 west and 9 east pins in place, 34 north pins lowered by 12.15 um
+   PASS  north_order: 34 north pins in the base order
+   PASS  clock_buffers: 1249 root and branch buffers unchanged
+   PASS  cells_moved: 2581 moved and 7 removed of 166724 standard cells, 1.6% (20% allowed), 157 added
+   PASS  utilization: 54.87% of 33421 um2 from the synthesized cells against 55%, 69.42% as placed
+   PASS  slvt_share: 11.3% of 166874 cells are SLVT, 35% allowed
+
+``signoff run --only frozen`` on the second revision printed what the exception takes out::
+
+   PASS  frozen       5 of 5 items passed, 211 s
+           pass ports: 0 changes
+           pass logic: 0 changes
+           pass pins: 0 changes
+           pass pin_order: 0 changes
+           pass listed: 0 frozen.except names that match no change
+           note: pins: frozen.except allows 34 changes
+   figures: cells_added=157 cells_removed=7 cells_resized=158 cells_moved=2581 nets_rerouted=80722
+
+The same check with a copy of the configuration that has no ``except`` failed on exactly those 34 pins, with
+``logic`` still at 0 changes::
+
+   FAIL  frozen       3 of 4 items passed, 201 s
+           fail pins: 34 changes: scan_en (was M5 132.624 168.35 132.648 168.75, is M5 132.624 156.2 132.648 156.6), ...
+
+So the exception leaves the scan logic in the comparison and takes out only the moved north pin shapes, which is
+the set that the configuration needs. Its comment now says so.
+
+Two faults outside the second revision were found while its views were read, and fixed before the sign-off:
+
+- The bump feeds of both revisions had been written from flow12's floorplan, whose M9 straps lie up to 0.378 um
+  off those of flow17. ``make bump-sources`` and ``make shrink-bump-sources`` wrote them again (commit 2857601).
+  Both now hold the same 267 points, because no bump footprint of the base reaches into the strip.
+- The gate-level checks' netlist rule had written each revision's ``final.v`` again from the final database,
+  with the fill and tap cells, and the base's views had copied that netlist. ``final.v`` is now an output of the
+  finish session (commit d0ed479).
+
+A first ``make shrink-signoff`` from a clean clone of 2857601 ended in ``SIGNOFF PASS anoa_svc_shrink: 30 passed``
+with every own check passing. The run of record is the one at d0ed479:
+
+``make shrink-signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone of d0ed479, with
+``build`` linked to the build folder of flow17 and shrink18. ``make shrink`` found every stage current by its hash,
+and ``shrink-views`` found the views current, so the run was the command in full on the final database and GDS
+of shrink18, then the own checks::
+
+   PASS  frozen       5 of 5 items passed, 451 s
+           note: pins: frozen.except allows 34 changes
+   PASS  slack        36 of 36 items passed, 1424 s
+   PASS  ir           2 of 2 items passed, 2162 s
+   PASS  routing      5 of 5 items passed, 2636 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS anoa_svc_shrink: 30 passed; not applicable: antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Second revision (shrink18)
+     - Base (flow17)
+   * - Setup at SS / TT / FF (ps)
+     - +0.04 / +174.2 / +262.3
+     - +0.88 / +174.9 / +261.1
+   * - Hold at SS / TT / FF (ps)
+     - +11.49 / +9.65 / +5.23
+     - +4.63 / +7.59 / +4.90
+   * - Worst slew at SS (ns)
+     - 0.293
+     - 0.291
+   * - Clock-pin slew at TT (ps)
+     - 45.5
+     - 29.2
+   * - Port-register skew at SS (ps)
+     - 27.4
+     - 22.3
+   * - IR drop VDD / VSS
+     - 1.42% / 1.28%
+     - 1.39% / 1.28%
+   * - Power at TT on the workload (mW)
+     - 96.5
+     - 96.3
+   * - Die (um2)
+     - 42,290.5
+     - 45,571.6
+   * - Wire (um)
+     - 1,010,701
+     - 990,612
+   * - Cells moved or removed
+     - 1.55% (2,581 moved, 7 removed, 157 added)
+     -
+
+The worst setup path is ``u_weight.u_ports.writes[2].u_port.count[0]`` to
+``u_weight.u_ports.writes[0].u_port.head_word[17]``, at +0.041 ps. The own checks of the same run passed:
+``scripts/check_shrink.tcl`` (every item above), the scan flush (16 of 16 chains), the four-state check (8 of 8
+control outputs) and the clock figures (registers on ``clk`` at SS 364.3 / 390.7 / 427.4 ps, skew 63.1 ps). The
+scan flush and the four-state check read the second revision's ``final.v`` as the old netlist rule had written it
+again in the run at 2857601, with the fill and tap cells, since that revision's finish session was not run again;
+the delivered netlist in ``build/flow14/shrink/views/`` is the finish session's own, without them.
+
+``signoff run signoff/anoa_svc_shrink.toml --release`` from another clean clone of d0ed479 on the same build passed
+every check but one::
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for anoa_svc_shrink: run once with --record, and commit it
+   SIGNOFF FAIL anoa_svc_shrink (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+The 17 figures that the run of record wrote are committed with the release commit.

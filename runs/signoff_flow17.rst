@@ -120,10 +120,44 @@ Views of the run of record
 --------------------------
 
 ``make views`` in the run of record wrote, from the final database and SPEF: ``anoa_svc.gds`` 236,499,918 bytes,
-``anoa_svc.spef`` 275,713,358 bytes and ``anoa_svc.v`` 38,367,325 bytes (built, not committed), and the committed
+``anoa_svc.spef`` 275,713,358 bytes and ``anoa_svc.v`` 38,367,325 bytes (built, not committed; that netlist
+held the fill and tap cells, see section "Release 1.0"), and the committed
 views of ``views/base/``: ``anoa_svc.lef`` 27,393 bytes, the func Liberty views of 92,891 to 93,120 bytes, the
 shift Liberty views of 109,824 to 110,117 bytes, and ``anoa_svc_func.sdc`` 72,319 and ``anoa_svc_shift.sdc`` 67,049
 bytes. ``scripts/check_views.py`` passed on them, and ``rebuilt`` found the committed ones equal.
+
+Release 1.0: ``make signoff`` at d0ed479
+----------------------------------------
+
+The netlist of the views above was read while the second revision's views were checked. It held 408,145 fill and
+tap instances, because the pattern rule that writes a stage's netlist for the gate-level checks had written
+``final.v`` again from the final database (the gate checks of the run give ``NETLIST=build/flow14/final.v``, and
+in a clean clone the rule's script is newer than the build). Commit d0ed479 makes ``final.v`` and ``final_pg.v``
+outputs of the finish session, whose ``write_verilog -remove_cells`` leaves fill and taps out. The finish stamp was
+removed from the build folder so that the session ran again.
+
+``make signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone of d0ed479 then ran the
+finish session (245 s; the final database came out byte for byte the same, and the SPEF differs only in its date
+line), the GDS, the views (the hand-off SPEF's new date changed the views' hash, and the rebuilt LEF, Liberty and
+SDC equal the committed ones), and the command in full::
+
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 1625 s
+   PASS  ir           2 of 2 items passed, 1672 s
+   PASS  routing      5 of 5 items passed, 2796 s
+   PASS  faults       1 of 1 items passed, 197 s
+   SIGNOFF PASS anoa_svc: 30 passed; not applicable: frozen, antenna, levels, record
+
+Every figure is as above except the drop on VDD, 1.42% (9.97 mV at clkbuf_5_1_0_clk_regs) instead of 1.39%,
+because the bump feed had been written again from flow17's grid (commit 2857601); VSS stays at 1.28%. The 16
+recorded figures are unchanged. The own checks of the same run passed with the results of the section above:
+``check_floorplan`` all pass, scan flush 16 of 16 chains, four-state check 8 of 8 outputs, and the same clock
+figures. The hand-off netlist is now 21,941,543 bytes.
+
+``signoff run signoff/anoa_svc.toml -D build=build/flow14 --release --out build/signoff/release_base`` from another
+clean clone of d0ed479 was stopped after ``slack`` (every check before it had passed), because the second
+revision's release run needs its recorded figures committed, so both release runs were moved to the release
+commit.
 
 The shift-mode gap
 ------------------

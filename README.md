@@ -7,25 +7,29 @@ result into the 96 output columns of each stripe, at one pixel a clock on each s
 in ASAP7, top module `anoa_svc`, with the core clock `clk` at 943 ps (1.06 GHz), the register-ring clock
 `ring_clk` at 10 ns, and eleven `fakeram_256x64` SRAMs.
 
-![Routed block](runs/routed.png)
+<img src="runs/routed.png" width="420" alt="Base revision, routed"> <img src="runs/routed_shrink.png" width="420" alt="Second revision, routed">
 
-The picture is the final database of run flow17, the base revision: four SRAMs of source A on the west edge, four of
-source B on the east edge, the weight SRAM and the two band SRAMs north of the centre, all stream pins on the south
-edge, and the north strip placed at 20% density; signal and clock wires are shown, the supply grid is not.
+The pictures are the final databases of the base revision (run flow17, left) and of the second revision (run
+shrink18, right), at the same scale: four SRAMs of source A on the west edge, four of source B on the east edge,
+the weight SRAM and the two band SRAMs north of the centre, and all stream pins on the south edge. The second
+revision has given up the north strip of 45 rows (12.15 um), and its 34 scan pins have moved down with the edge.
+Signal and clock wires are shown, the supply grid is not.
 
-The base revision is **signed off**: `make signoff BUILD=build/flow14 THREADS=10 SIGNOFF_ARGS=--record` from a clean
-clone of commit 62319f8, on flow17's build, ended in `SIGNOFF PASS anoa_svc: 30 passed` (not applicable: frozen,
-antenna, levels, record). Setup and hold are met in both modes at SS, TT and FF, with no slew, clock-slew or
-port-skew miss, and `drc`, `lvs`, `routing`, `ir` and `rebuilt` pass among the 30 (run record "Sign-off of flow17,
-the base revision"). An earlier run at c1084d3 on the same build had failed only on two rows left in
-`signoff/pending` by flow14's misses, with nothing under them; they are removed. `signoff run signoff/anoa_svc.toml --release` on the same
-build at the same commit ended in `SIGNOFF PASS anoa_svc: 31 passed`.
+**Release 1.0** is the commit that adds the second revision's recorded figures to `runs/signoff.csv` after commit
+d0ed479, from which it differs only in documents and that file. Both revisions were signed off from clean clones of
+d0ed479, on the build of runs flow17 and shrink18:
 
-The second revision (the north strip taken off by ECO, `signoff/anoa_svc_shrink.toml`) is **not signed off**: in run
-shrink18 its cut, legalization and repair ran on flow17's ECO database, and its detailed route of the whole block
-ended with 0 violations after 6 iterations. Its Vt-swap ECO, finish, views and sign-off have not run
-(`runs/second_revision.rst`). Release 1.0, which needs both revisions signed off, has not been made
-(`doc/release_notes.rst`).
+- base: `make signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--record` ended in `SIGNOFF PASS anoa_svc:
+  30 passed`;
+- second revision: `make shrink-signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--record` ended in `SIGNOFF PASS
+  anoa_svc_shrink: 30 passed`; `signoff run signoff/anoa_svc_shrink.toml --release` failed only on `record`, because
+  `runs/signoff.csv` held no row of the second revision yet.
+
+`make signoff` and `make shrink-signoff` with `SIGNOFF_ARGS=--release` run again on the release commit.
+
+The project's own checks passed in both runs (floorplan or second-revision check, scan flush of 16 chains,
+four-state check, clock figures), and `signoff/pending` is empty. The records are `runs/signoff_flow17.rst` and
+`runs/second_revision.rst`, and the release notes (`doc/release_notes.rst`) give what ships.
 
 RTL freeze is declared at commit 7b33e29. Its RTL stores no duplicated or constant registers, so that the register
 comparison passes, keeps a column count in every reduce lane, and counts the output FIFO's room without the beat
@@ -34,31 +38,34 @@ failing test.
 
 ## Targets and results
 
-Base revision: figures from `make signoff` at commit 62319f8 on flow17's build (`runs/signoff.csv`, run record
-`runs/signoff_flow17.rst`) unless the row says otherwise; the run at c1084d3 on the same build gave the same
-figures. The stages were built at commits 64ee2dc to 71abec6 in the same build folder and reused by their content
-hashes. The second revision has no measured figures yet.
+Figures from the two sign-off runs at commit d0ed479 (`runs/signoff.csv`), unless the row names
+another run. The base's stages were built in flow17 at commits 64ee2dc to 71abec6 and the second revision's in
+shrink18 at commits 3758dd1 to 79aeef7, in one build folder, and reused by their content hashes; the base's finish
+session ran again at d0ed479 to write its netlist without fill.
 
-| Target (specification) | Limit | Base revision, measured | Run |
+| Target (specification) | Limit | Base revision (flow17) | Second revision (shrink18) |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | +0.88 ps (`u_band.u_ports.reads[6].u_port.offset[2]` to `u_collapse.sum_y[8]`), −13.7 ps before the ECO | flow17 |
-| Setup at TT and FF | WNS >= 0 | +174.9 ps, +261.1 ps | flow17 |
-| Hold, 8 ps uncertainty, SS / TT / FF | WNS >= 0 | +4.63 / +7.59 / +4.90 ps | flow17 |
-| `shift` at 10 ns, SS to FF | WNS >= 0 | setup +5,220 ps, hold +4.63 ps; only 2,509 of 24,803 scan hops are timed by the mode's constraints (listed below) | flow17 |
-| Slew, every corner | 0.32 ns | 0 pins over; worst 0.291 ns at SS | flow17 |
-| Clock-pin slew at TT | 60 ps | 29.2 ps, 0 of 24,803 over | flow17 |
-| Registers on port paths from the mean clock arrival | 5% of the period, 47.15 ps | 22.3 ps at SS, 12.3 ps at TT, 14.4 ps at FF | flow17 |
-| Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles | bench, workload |
-| Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs (`bench_max_ready_latency_cycles`) | bench |
-| Utilization of the base outline | 50% | 50.0% of 36,669 um2 from the synthesized cells | flow17, `scripts/check_floorplan.tcl` |
-| Die area | at most 46,000 um2 | 45,571.6 um2 (270.054 x 168.750 um) | flow17 |
-| SLVT share of cells | at most 35% | 11.2% of 166,724 cells in the final database | flow17, `scripts/check_floorplan.tcl` |
-| Cells (size limit 1.5 x 100,000) | 150,000 | 141,274 after synthesis (`size` passes); 166,724 placed with the tree and the hold buffers | flow17 |
-| Signal routing | M1 to M7 | M2 to M7; 990,612 um, 0 opens, 0 shorts, 0 rule violations; `drc` and `lvs` pass | flow17 |
-| Static IR drop with 1.2 mW per SRAM | 3% per rail | 1.39% on VDD, 1.28% on VSS with the bump feed | flow17 |
-| Power at TT on the workload | (reported) | 96.3 mW | flow17 |
-| Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | flow17's `make signoff` |
-| Clock insertion delay, clk at SS (own figures) | (reported) | registers 361.5 / 389.7 / 425.2 ps, skew 63.7 ps | flow17, `make clock-figures` |
+| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | +0.88 ps (−13.7 ps before the ECO) | +0.04 ps (−6.70 ps before the ECO) |
+| Setup at TT and FF | WNS >= 0 | +174.9 ps, +261.1 ps | +174.2 ps, +262.3 ps |
+| Hold, 8 ps uncertainty, SS / TT / FF | WNS >= 0 | +4.63 / +7.59 / +4.90 ps | +11.49 / +9.65 / +5.23 ps |
+| `shift` at 10 ns, SS to FF | WNS >= 0 | setup +5,220 ps, hold +4.63 ps (2,509 of 24,803 scan hops timed, see Open) | setup +5,149 ps, hold +5.23 ps (same gap) |
+| Slew, every corner | 0.32 ns | 0 pins over; worst 0.291 ns at SS | 0 pins over; worst 0.293 ns at SS |
+| Clock-pin slew at TT | 60 ps | 29.2 ps, 0 of 24,803 over | 45.5 ps, 0 of 24,803 over |
+| Registers on port paths from the mean clock arrival | 5% of the period, 47.15 ps | 22.3 / 12.3 / 14.4 ps at SS / TT / FF | 27.4 / 19.5 / 21.6 ps |
+| Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles (bench, workload) | same RTL and bench |
+| Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs | same |
+| Utilization | 50% base, 55% after the strip | 50.0% of 36,669 um2 (`scripts/check_floorplan.tcl`) | 54.87% of 33,421 um2 (`scripts/check_shrink.tcl`) |
+| Die area | at most 46,000 um2 | 45,571.6 um2 (270.054 x 168.750 um) | 42,290.5 um2 (270.054 x 156.600 um) |
+| Strip | 9% of the free area | 12.34 um needed, 45 rows (12.15 um) cut | south, west and east pins, SRAMs and 1,249 root and branch buffers in place |
+| Standard cells moved by the cut | at most 20% | | 1.55% (`shrink_cells_moved_pct`; 2,581 moved, 7 removed, 157 added) |
+| SLVT share of cells | at most 35% | 11.2% of 166,724 cells | 11.3% of 166,874 cells |
+| Cells (size limit 1.5 x 100,000) | 150,000 | 141,274 after synthesis; 166,724 placed with the tree and the hold buffers | 166,874 placed |
+| Signal routing | M1 to M7 | M2 to M7; 990,612 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass | M2 to M7; 1,010,701 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass |
+| Netlist against the frozen RTL | equivalent, sizing and buffering only | `equiv` and `rtl` pass | `equiv`, `rtl` pass; `[frozen]` logic 0 changes, only the 34 north pin shapes excepted |
+| Static IR drop with 1.2 mW per SRAM | 3% per rail | 1.42% on VDD, 1.28% on VSS (1.39% on VDD at 62319f8, on the bump feed of an older grid) | 1.42% on VDD, 1.28% on VSS |
+| Power at TT on the workload | (reported) | 96.3 mW | 96.5 mW |
+| Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | same |
+| Clock insertion delay, clk at SS (own figures) | (reported) | registers 361.5 / 389.7 / 425.2 ps, skew 63.7 ps | registers 364.3 / 390.7 / 427.4 ps, skew 63.1 ps |
 
 ## Status
 
@@ -73,34 +80,44 @@ Closed:
   project's fault (late input readies, caught by the testbench) pass, and coverage runs in CI.
 - Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, all run on the
   full design, the ECO included.
-- The base revision, signed off: `make signoff` at 62319f8 on flow17's build ends in SIGNOFF PASS (above). Own
-  checks in the same run: `scripts/check_floorplan.tcl` all pass, scan flush 16 of 16 chains, four-state check 8 of 8 control outputs,
-  clock figures.
+- Both revisions, signed off at release 1.0 (above), with their own checks in the same runs:
+  `scripts/check_floorplan.tcl` or `scripts/check_shrink.tcl` all pass, scan flush 16 of 16 chains, four-state
+  check 8 of 8 control outputs, clock figures. The base was first signed off at 62319f8 (`SIGNOFF PASS anoa_svc: 30
+  passed`, run record "Sign-off of flow17, the base revision").
 - Closure of flow14's misses at their causes (`runs/closure.rst`): every register on a leaf net, leaf clusters of 16
   within 20 um, clock gates split to 64 sinks within 40 um, delay buffers on gated subtrees that clock early, port
   registers moved to leaf nets near the mean, and a 30% slew margin at global route.
 - Base placement for both revisions (`runs/base_placement.rst`): the strip at 20% density; the second revision's
   cut of flow17's global routes moved 1.5% of the cells, and sizing and buffering brought it to −16.8 ps with hold
   at +10.0 ps and no slew violation, better than the base at the same stage.
-- Hand-off views of the base (`views/base/`, `make views`): abstract LEF, Liberty of `func` and `shift` at SS, TT and
-  FF, one corner a session, and SDC of both modes, checked by `scripts/check_views.py` and compared by `signoff`'s
-  `rebuilt` check; netlist, GDS and SPEF are built by the same target.
+- The second revision by ECO on flow17's routed ECO database (`runs/second_revision.rst`, run shrink18): cut,
+  legalization of the strip's cells with every other cell locked, sizing and buffering on the stored guides
+  (−32.9 to −16.9 ps), a detailed route of the whole block from its guides (0 violations after 6 iterations,
+  2 h 39 min, peak 48.85 GB), and the base's Vt-swap ECO (−6.70 to +0.04 ps, 5 cells swapped). The `[frozen]`
+  table's exception takes out only the 34 north pin shapes (`pins: frozen.except allows 34 changes`); without it
+  the same check fails on those 34 pins, and `logic` has 0 changes either way.
+- Hand-off views of both revisions (`views/base/`, `views/shrink/`, `make views`, `make shrink-views`): abstract
+  LEF, Liberty of `func` and `shift` at SS, TT and FF, one corner a session, and SDC of both modes, checked by
+  `scripts/check_views.py` and compared by `signoff`'s `rebuilt` check; netlist, GDS and SPEF are built by the same
+  targets. Pin tables of both abstracts are in `doc/generated/` (`make pin-tables`).
 
 Open:
 
-- The second revision (run shrink18): sizing and buffering on the legalized database's guides left setup at
-  −16.9 ps and hold at +8.9 ps, and the detailed route of the whole block ended with 0 violations and 0 antenna
-  violations (1,010,701 um, 2 h 39 min, peak 48.85 GB). Two incremental routes that kept the base's wires had each
-  stopped with DRT-1231 at SE pins of unmoved registers on `scan_en` branch nets, once after 1 h 37 min, so the
-  route now lays every net from its guides. The guides of 603 of the rerouted nets miss a pin by a gcell or two,
-  which the router bridges; the cause in the global router was not found. Its Vt-swap ECO, finish, views
-  (`views/shrink/`, named under `[[rebuilt]]` in its configuration but not yet written, so `make pin-tables` also
-  stops there), sign-off and the reading of its `[frozen]` output follow, and so does release 1.0.
 - Shift-mode constraints: they hold `scan_en` at 1, and the timer then carries no clock through the clock gates,
   whose SE pins are on `scan_en`. So the `shift` mode times the SI hop of only 2,509 of the 24,803 scan registers.
   With `scan_en` free (`make shift-gated-clocks`) every hop is timed and met, hold +4.6 ps at SS and +4.9 ps at FF
   on flow17. The constraints are not changed in this build, since every SDC is an input of every stage from
-  placement on; the shift Liberty views are written with `scan_en` free.
+  placement on; the shift Liberty views of both revisions are written with `scan_en` free.
+  On the second revision `make shift-gated-clocks` at d0ed479 gives the same counts (22,294 hops untimed with
+  `scan_en` held, 0 with it free), and with `scan_en` free hold is at least +5.2 ps over SS and FF.
+- Second revision's route: an incremental detailed route that keeps the base's wires stopped with DRT-1231 at SE
+  pins of unmoved registers on `scan_en` branch nets in both attempts of shrink18 (once after 1 h 37 min), so the
+  route lays every signal net from its guides, 2 h 39 min at a peak of 48.85 GB. After the repair the guides of 603
+  of the rerouted nets miss a pin by a gcell or two, which the detailed router bridges; the cause in the global
+  router was not found (`runs/second_revision.rst`).
+- The second revision's setup margin at SS is +0.04 ps after the Vt-swap ECO (one path,
+  `u_weight.u_ports.writes[2].u_port.count[0]` to `u_weight.u_ports.writes[0].u_port.head_word[17]`), so any
+  further change to it needs its timing read again.
 - The detailed route's memory grows with the share of the block routed, not with its thread count (15 GB at 10% of
   the first iteration for 4, 6 and 10 threads, 48.6 GB peak in flow17 on a 48 GB machine with 24 GB of swap), so no
   thread count leaves 6 GB free; the cause inside the router has not been found (`runs/closure.rst`).
