@@ -8,9 +8,10 @@ the edge. Both are built by the Makefile of this repository from a clean checkou
 Release 1.0
 -----------
 
-Release 1.0 is the commit that adds the second revision's recorded figures to ``runs/signoff.csv`` after commit
-d0ed479. It differs from d0ed479 only in documents and that file. Both revisions were signed off from clean clones
-of d0ed479, and their views in ``views/base/`` and ``views/shrink/`` are the ones that those runs rebuilt and
+Release 1.0 is commit adba88c. ``make signoff`` and ``make shrink-signoff`` with ``SIGNOFF_ARGS=--release`` from
+clean clones of it ended in ``SIGNOFF PASS anoa_svc: 31 passed`` and ``SIGNOFF PASS anoa_svc_shrink: 31 passed``, with every own check passing. The figures were
+recorded from clean clones of d0ed479, which differs from adba88c only in documents and ``runs/signoff.csv``, and the
+views in ``views/base/`` and ``views/shrink/`` are the ones that those runs rebuilt and
 compared.
 
 What ships
@@ -98,8 +99,7 @@ netlists outputs of the finish session. The final database that it wrote is byte
        ended in ``SIGNOFF PASS anoa_svc_shrink: 30 passed``, with ``scripts/check_shrink.tcl``, the scan flush,
        the four-state check and the clock figures passing (run record "Second revision by ECO", run shrink18).
        ``signoff run signoff/anoa_svc_shrink.toml --release`` failed only on ``record``, because
-       ``runs/signoff.csv`` held no row of the second revision until the release commit. ``make signoff`` and
-       ``make shrink-signoff`` with ``SIGNOFF_ARGS=--release`` run again on the release commit.
+       ``runs/signoff.csv`` held no row of the second revision until adba88c.
 
 The built views that are not committed measured:
 

@@ -235,7 +235,8 @@ parasitics are estimated from placement, so these figures are estimates.
      - about 23,352 (31,077 with the SRAMs)
    * - `flow17 signed off <signoff_flow17.rst>`_
      - ``make signoff --record`` from clean clones at c1084d3 (FAIL on two stale pending rows only), at 62319f8
-       (SIGNOFF PASS, 30 checks) and at d0ed479 (SIGNOFF PASS, 30 checks)
+       (SIGNOFF PASS, 30 checks) and at d0ed479 (SIGNOFF PASS, 30 checks); with ``--release`` at adba88c, release
+       1.0 (SIGNOFF PASS, 31 checks)
      - +0.88 at SS
      - 0.0
      - +4.63 at SS, +4.90 at FF
@@ -264,7 +265,7 @@ parasitics are estimated from placement, so these figures are estimates.
      - second revision on flow17's ECO database: cut, legalization, sizing and buffering on the stored guides, a
        detailed route of the whole block (two incremental attempts stopped at DRT-1231), the base's Vt-swap ECO and
        finish; ``make shrink-signoff --record`` from clean clones at 2857601 and at d0ed479:
-       SIGNOFF PASS, 30 checks
+       SIGNOFF PASS, 30 checks; with ``--release`` at adba88c, release 1.0: SIGNOFF PASS, 31 checks
      - +0.04 at SS (−6.70 before the ECO, −16.9 before the route, −32.9 after the cut)
      - 0.0 (−0.032 before the route)
      - +11.49 at SS, +5.23 at FF

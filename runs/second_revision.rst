@@ -439,4 +439,7 @@ every check but one::
            error run: runs/signoff.csv has no row for anoa_svc_shrink: run once with --record, and commit it
    SIGNOFF FAIL anoa_svc_shrink (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
 
-The 17 figures that the run of record wrote are committed with the release commit.
+The 17 figures that the run of record wrote were committed in adba88c, the release commit. From a clean clone of it,
+``make shrink-signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--release`` reused every stage and view and ended in
+``SIGNOFF PASS anoa_svc_shrink: 31 passed; not applicable: antenna, levels, faults``, and ``check_shrink``, the scan
+flush, the four-state check and the clock figures passed again.

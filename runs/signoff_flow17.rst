@@ -159,6 +159,11 @@ clean clone of d0ed479 was stopped after ``slack`` (every check before it had pa
 revision's release run needs its recorded figures committed, so both release runs were moved to the release
 commit.
 
+At the release commit adba88c, ``make signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--release`` from a clean
+clone reused every stage and view by its hash and ended in ``SIGNOFF PASS anoa_svc: 31 passed; not applicable:
+frozen, antenna, levels``, with ``record`` comparing the recorded figures, and every own check passing again. The
+second revision's run ran beside it on the same build.
+
 The shift-mode gap
 ------------------
 

@@ -15,9 +15,15 @@ the weight SRAM and the two band SRAMs north of the centre, and all stream pins 
 revision has given up the north strip of 45 rows (12.15 um), and its 34 scan pins have moved down with the edge.
 Signal and clock wires are shown, the supply grid is not.
 
-**Release 1.0** is the commit that adds the second revision's recorded figures to `runs/signoff.csv` after commit
-d0ed479, from which it differs only in documents and that file. Both revisions were signed off from clean clones of
-d0ed479, on the build of runs flow17 and shrink18:
+**Release 1.0 is commit adba88c.** Both revisions are signed off from clean clones of it, on the build of runs
+flow17 and shrink18:
+
+- `make signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--release` ended in `SIGNOFF PASS anoa_svc: 31 passed`;
+- `make shrink-signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--release` ended in `SIGNOFF PASS anoa_svc_shrink:
+  31 passed`.
+
+Every own check passed in both. The figures were recorded by the same targets with `SIGNOFF_ARGS=--record` from
+clean clones of d0ed479, which differs from adba88c only in documents and `runs/signoff.csv`:
 
 - base: `make signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--record` ended in `SIGNOFF PASS anoa_svc:
   30 passed`;
@@ -25,11 +31,10 @@ d0ed479, on the build of runs flow17 and shrink18:
   anoa_svc_shrink: 30 passed`; `signoff run signoff/anoa_svc_shrink.toml --release` failed only on `record`, because
   `runs/signoff.csv` held no row of the second revision yet.
 
-`make signoff` and `make shrink-signoff` with `SIGNOFF_ARGS=--release` run again on the release commit.
-
 The project's own checks passed in both runs (floorplan or second-revision check, scan flush of 16 chains,
 four-state check, clock figures), and `signoff/pending` is empty. The records are `runs/signoff_flow17.rst` and
-`runs/second_revision.rst`, and the release notes (`doc/release_notes.rst`) give what ships.
+`runs/second_revision.rst`, and the release notes (`doc/release_notes.rst`) give what ships. Commits after
+adba88c change only documents.
 
 RTL freeze is declared at commit 7b33e29. Its RTL stores no duplicated or constant registers, so that the register
 comparison passes, keeps a column count in every reduce lane, and counts the output FIFO's room without the beat
