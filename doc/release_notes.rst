@@ -9,10 +9,10 @@ Release 1.0
 -----------
 
 Release 1.0 is commit adba88c. ``make signoff`` and ``make shrink-signoff`` with ``SIGNOFF_ARGS=--release`` from
-clean clones of it ended in ``SIGNOFF PASS anoa_svc: 31 passed`` and ``SIGNOFF PASS anoa_svc_shrink: 31 passed``, with every own check passing. The figures were
-recorded from clean clones of d0ed479, which differs from adba88c only in documents and ``runs/signoff.csv``, and the
-views in ``views/base/`` and ``views/shrink/`` are the ones that those runs rebuilt and
-compared.
+clean clones of it ended in ``SIGNOFF PASS anoa_svc: 31 passed`` and ``SIGNOFF PASS anoa_svc_shrink: 31 passed``,
+with every own check passing. The figures were recorded from clean clones of d0ed479, which differs from adba88c
+only in documents and ``runs/signoff.csv``, and the views in ``views/base/`` and ``views/shrink/`` are the ones that
+those runs rebuilt and compared.
 
 What ships
 ----------
@@ -78,11 +78,12 @@ abstract, Liberty and SDC files.
 Runs of record
 --------------
 
-Both runs used one build folder, in which the base's stages come from run flow17 and the second revision's from
-run shrink18, reused by their content hashes. The base's finish session ran again in the base's run, because the
-netlist that the base had been handed off with at 62319f8 held the fill and tap cells (a rule for the gate-level
-checks had written ``final.v`` again from the final database, 408,145 such instances); commit d0ed479 makes the
-netlists outputs of the finish session. The final database that it wrote is byte for byte the earlier one, and its SPEF differs only in the date line.
+Both runs used one build folder, in which the base's stages come from run flow17 and the second revision's from run
+shrink18, reused by their content hashes. The base's finish session ran again in the base's run, because the netlist
+that the base had been handed off with at 62319f8 held the fill and tap cells (a rule for the gate-level checks had
+written ``final.v`` again from the final database, 408,145 such instances); commit d0ed479 makes the netlists
+outputs of the finish session. The final database that it wrote is byte for byte the earlier one, and its SPEF
+differs only in the date line.
 
 .. list-table::
    :header-rows: 1
