@@ -13,6 +13,9 @@ OPENROAD := openroad -threads $(THREADS) -no_init -exit
 TIME = /usr/bin/time -f "$@: %e s"
 
 STAGE_ENV := FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS)
+# each stage's stamp names the constraint files that the stage reads: the functional SDC and the two files that it
+# sources. The shift SDC is read only by the views and by the shift check, so a change to it rebuilds no stage.
+FUNC_CONSTRAINTS := constraints/anoa_svc_func.sdc constraints/anoa_svc_ports.sdc constraints/anoa_svc_exceptions.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
@@ -43,14 +46,14 @@ endef
 $(eval $(call stamp,synth,$(RTL_FILES) flow/config.mk))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl flow/power_grid.tcl $(SETTINGS)))
 $(eval $(call stamp,scan,$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(SETTINGS)))
-$(eval $(call stamp,place,$(BUILD)/3_scan.odb flow/global_place.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,repair,$(BUILD)/4_place.odb flow/repair.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,clock_tree,$(BUILD)/5_repair.odb flow/clock_tree.tcl flow/port_registers.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,clock_repair,$(BUILD)/6_clock_tree.odb flow/clock_repair.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,global_route,$(BUILD)/6_clock_repair.odb flow/global_route.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,detail_route,$(BUILD)/7_global_route.odb flow/detail_route.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,eco,$(BUILD)/8_detail_route.odb flow/extract.tcl flow/eco.tcl flow/port_registers.tcl $(SETTINGS) $(CONSTRAINTS)))
-$(eval $(call stamp,finish,$(BUILD)/9_eco.odb flow/finish.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,place,$(BUILD)/3_scan.odb flow/global_place.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)))
+$(eval $(call stamp,repair,$(BUILD)/4_place.odb flow/repair.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)))
+$(eval $(call stamp,clock_tree,$(BUILD)/5_repair.odb flow/clock_tree.tcl flow/port_registers.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)))
+$(eval $(call stamp,clock_repair,$(BUILD)/6_clock_tree.odb flow/clock_repair.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)))
+$(eval $(call stamp,global_route,$(BUILD)/6_clock_repair.odb flow/global_route.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)))
+$(eval $(call stamp,detail_route,$(BUILD)/7_global_route.odb flow/detail_route.tcl $(SETTINGS)))
+$(eval $(call stamp,eco,$(BUILD)/8_detail_route.odb flow/extract.tcl flow/eco.tcl flow/port_registers.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)))
+$(eval $(call stamp,finish,$(BUILD)/9_eco.odb flow/finish.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)))
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.hash
 	rm -rf $(ORFS_WORK)
@@ -210,7 +213,7 @@ shrink: $(SHRINK)/final.gds
 
 $(eval $(call stamp,shrink_outline,$(BUILD)/9_eco.odb eco/outline.tcl $(SETTINGS)))
 $(eval $(call stamp,shrink_legalize,$(SHRINK)/1_outline.odb eco/legalize.tcl $(SETTINGS)))
-$(eval $(call stamp,shrink_repair,$(SHRINK)/2_legalize.odb eco/repair.tcl eco/resize.tcl $(SETTINGS) $(CONSTRAINTS)))
+$(eval $(call stamp,shrink_repair,$(SHRINK)/2_legalize.odb eco/repair.tcl eco/resize.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)))
 $(eval $(call stamp,shrink_route,$(SHRINK)/3_repair.odb eco/route.tcl eco/droute.tcl $(SETTINGS)))
 
 $(SHRINK)/1_outline.odb: $(BUILD)/stamps/shrink_outline.hash
