@@ -23,7 +23,7 @@ check-schedule:
 check-signoff:
 	signoff run signoff/anoa_svc.toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci
 
-.PHONY: signoff shrink-signoff shift-gated-clocks own-checks clock-figures clock-figures-bad pin-tables
+.PHONY: signoff shrink-signoff shift-gated-clocks shift-gated-clocks-bad own-checks clock-figures clock-figures-bad pin-tables
 
 # the full sign-off from a clean build: the flow to GDS, the hand-off views (three sessions of 4 threads side by
 # side), the command in full, then the project's own checks; every part runs, and the target fails if any of them
@@ -43,6 +43,7 @@ own-checks:
 	$(MAKE) scan-flush NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) x-check NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) clock-figures BUILD=$(BUILD) || status=1; \
+	$(MAKE) shift-gated-clocks BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 # the second revision's sign-off: its ECO stages from the base's routed ECO database, the command in full on its
@@ -55,7 +56,9 @@ shrink-signoff:
 	$(MAKE) check-shrink BUILD=$(BUILD) || status=1; \
 	$(MAKE) scan-flush NETLIST=$(SHRINK)/final.v || status=1; \
 	$(MAKE) x-check NETLIST=$(SHRINK)/final.v || status=1; \
-	$(MAKE) clock-figures BUILD=$(SHRINK) || status=1; \
+	$(MAKE) clock-figures BUILD=$(SHRINK) CLOCK_SUBTREES=$(SHRINK)/reports/moved_clock_buffers.txt || status=1; \
+	$(MAKE) clock-figures BUILD=$(BUILD) CLOCK_SUBTREES=$(SHRINK)/reports/moved_clock_buffers.txt || status=1; \
+	$(MAKE) shift-gated-clocks BUILD=$(SHRINK) || status=1; \
 	exit $$status
 
 # pin tables of the integration notes, from the committed abstracts
@@ -63,17 +66,30 @@ pin-tables:
 	python3 scripts/pin_table.py views/base/anoa_svc.lef doc/generated/pins_base.csv
 	python3 scripts/pin_table.py views/shrink/anoa_svc.lef doc/generated/pins_shrink.csv
 
-# shift mode: scan registers whose SI pin is untimed with scan_en held at 1, and the scan hops timed with it free
+# shift mode: every register clock pin clocked and every SI pin and scan port timed under the shift constraints
+# (SHIFT_SDC), with setup and hold at SS, TT and FF; fails on any pin left unclocked or untimed
+SHIFT_SDC ?= constraints/anoa_svc_shift.sdc
 shift-gated-clocks:
 	mkdir -p $(BUILD)/logs
-	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef $(STAGE_ENV) $(OPENROAD) \
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef SHIFT_SDC=$(SHIFT_SDC) $(STAGE_ENV) $(OPENROAD) \
 	    -log $(BUILD)/logs/shift_gated_clocks.log scripts/shift_gated_clocks.tcl
 
-# insertion delay and skew of both clocks at the registers, SRAMs and clock gates, from the final database
+# bad input: release 1.0's shift constraints, which hold scan_en at 1 and so stop the clock at every clock gate
+shift-gated-clocks-bad:
+	mkdir -p $(BUILD)/logs
+	if CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef SHIFT_SDC=tests/cases/shift_release_1_0.sdc \
+	    $(STAGE_ENV) $(OPENROAD) scripts/shift_gated_clocks.tcl > $(BUILD)/logs/shift_gated_clocks_bad.log 2>&1; then \
+	    echo "shift_gated_clocks passed release 1.0's shift constraints"; exit 1; fi
+	grep "shift: FAIL .* untimed SI pins" $(BUILD)/logs/shift_gated_clocks_bad.log
+	grep "shift: FAIL .* unclocked clock pins" $(BUILD)/logs/shift_gated_clocks_bad.log
+
+# insertion delay and skew of both clocks at the registers, SRAMs and clock gates, from the final database, and
+# below each clock buffer listed in the file CLOCK_SUBTREES
+CLOCK_SUBTREES ?=
 clock-figures:
 	mkdir -p $(BUILD)/logs
-	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef $(STAGE_ENV) $(OPENROAD) -log $(BUILD)/logs/clock_insertion.log \
-	    scripts/clock_insertion.tcl
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef CLOCK_SUBTREES=$(CLOCK_SUBTREES) $(STAGE_ENV) $(OPENROAD) \
+	    -log $(BUILD)/logs/clock_insertion.log scripts/clock_insertion.tcl
 
 # bad input: the final database with one SRAM's clk pin cut, which must stop the figures
 clock-figures-bad:

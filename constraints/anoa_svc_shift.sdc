@@ -3,8 +3,12 @@
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# scan enable held high: every flop shifts SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free. Shifting holds it at 1, but the clock gates take it on their SE pin, and with a constant there
+# the timer carries no clock through ICGx1, so every register behind a gate, its SI hop included, would be unclocked
+# (release 1.0 held it, and timed the SI hop of 2,509 of 24,803 scan registers). Holding it only at the registers'
+# scan muxes would name each of them. Left free, both inputs of every scan mux are timed at the shift clock: each SI
+# hop, and the D paths too, which at 10 ns only add checks. The shift Liberty views are written the same way.
+
 # test mode held high while shifting
 set_case_analysis 1 [get_ports test_mode]
 
@@ -19,4 +23,12 @@ set core_reset_bound 10000
 set ring_reset_bound 10000
 
 source [file join [file dirname [info script]] anoa_svc_ports.sdc]
+
+# scan_en comes from the tester through the same pads and routing as the scan inputs, so it takes their budget, on
+# both clocks, since it selects the scan mux of the registers of both
+set_input_delay {*}$core_clock -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_clock -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
+
 source [file join [file dirname [info script]] anoa_svc_exceptions.sdc]

@@ -22,16 +22,22 @@ set free_area [expr {$core_width * [$core dy] / $dbu - $macro_area}]
 set strip_height [expr {0.09 * $free_area / $core_width}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# only rows that lie wholly inside the strip are cut, so the row that holds its lower edge stays; the clock
-# tree legalized some branch buffers into that row
-set strip_rows [expr {int(floor($strip_height * $dbu / $row_height))}]
+# whole rows are cut, rounding up, so that the outline gives up at least the 9%: the row that holds the strip's lower
+# edge lies mostly inside the strip and goes with it (release 1.0 kept it, and its 45 rows gave up 8.86%)
+set strip_rows [expr {int(ceil($strip_height * $dbu / $row_height))}]
 set cut [expr {$strip_rows * $row_height}]
 set old_top [$core yMax]
 set new_top [expr {$old_top - $cut}]
+set strip_edge [expr {$old_top - $strip_height * $dbu}]
 puts [format "outline: strip %.3f um, %d rows cut, %.3f um, core top %.3f -> %.3f um" \
     $strip_height $strip_rows [expr {double($cut) / $dbu}] [expr {double($old_top) / $dbu}] [expr {double($new_top) / $dbu}]]
+puts [format "outline: strip %.1f um2 of %.1f um2 free, %.2f%%" [expr {$core_width * $cut / $dbu}] $free_area \
+    [expr {100.0 * $core_width * $cut / $dbu / $free_area}]]
 
-# macros and the clock tree's root and branch buffers must already stand below the cut
+# Macros and the clock tree's root and branch buffers must stand below the cut, except the tree's buffers in the
+# lowest cut row: that row straddles the strip's edge and lies mostly inside it, and the tree legalized some buffers
+# into it. Those are left unfixed in place, and the legalization puts them on the nearest free site below the new
+# core edge, with their nets routed again; their names go to reports/moved_clock_buffers.txt.
 proc drives_tree {inst} {
     set net [[$inst findITerm Y] getNet]
     foreach iterm [$net getITerms] {
@@ -42,14 +48,31 @@ proc drives_tree {inst} {
     }
     return 0
 }
+set edge_buffers {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    set held [expr {[[$inst getMaster] isBlock] || ([string match BUF* $name] && [string match clkbuf* [$inst getName]]
-        && [drives_tree $inst])}]
-    if {$held && [[$inst getBBox] yMax] > $new_top} {
+    set macro [[$inst getMaster] isBlock]
+    set buffer [expr {[string match BUF* $name] && [string match clkbuf* [$inst getName]] && [drives_tree $inst]}]
+    set box [$inst getBBox]
+    if {!($macro || $buffer) || [$box yMax] <= $new_top} continue
+    if {$buffer && [$box yMin] >= $new_top && [$box yMax] <= $new_top + $row_height} {
+        lappend edge_buffers $inst
+        puts [format "outline: clock buffer %s (%s) stands in the lowest cut row at (%.3f, %.3f) um, %.3f um of its \
+            %.3f um below the strip's edge" [$inst getName] $name [expr {double([$box xMin]) / $dbu}] \
+            [expr {double([$box yMin]) / $dbu}] [expr {double(min([$box yMax], $strip_edge) - [$box yMin]) / $dbu}] \
+            [expr {double([$box dy]) / $dbu}]]
+        $inst setPlacementStatus PLACED
+    } else {
         error "outline: [$inst getName] reaches into the strip"
     }
 }
+file mkdir $shrink_build/reports
+set file [open $shrink_build/reports/moved_clock_buffers.txt w]
+foreach inst $edge_buffers {
+    puts $file [$inst getName]
+}
+close $file
+puts "outline: [llength $edge_buffers] clock root and branch buffers in the lowest cut row are to be legalized below it"
 
 # die and core
 set north_pins {}

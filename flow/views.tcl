@@ -65,13 +65,8 @@ switch $view {
         load_parasitics $corner
         set ::clock_tree_built 1
         read_constraints_without_drivers constraints/anoa_svc_$mode.sdc
-        # With scan_en held at 1, OpenSTA carries no clock through the clock gates, whose SE pins are on scan_en, so
-        # the shift mode leaves 22,294 of 24,803 scan registers of flow17 unclocked (scripts/shift_gated_clocks.tcl)
-        # and most scan ports without arcs. The shift views are written with scan_en free, which times every scan
-        # hop and gives scan_en its own arcs.
-        if {$mode eq "shift"} {
-            unset_case_analysis [get_ports scan_en]
-        }
+        # The shift constraints leave scan_en free (a constant on the clock gates' SE pins stops the clock at every
+        # gate in OpenSTA), so the shift views time every scan hop and give scan_en its own arcs.
         report_worst_slack -max
         report_worst_slack -min
         set liberty $views_dir/${design_name}_$view.lib

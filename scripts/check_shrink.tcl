@@ -37,7 +37,8 @@ proc listed {items} {
     return $shown
 }
 
-# outline: the die and the core lose the same whole number of rows at the top, nothing else
+# outline: the die and the core lose the same whole number of rows at the top, nothing else, and the strip takes at
+# least 9% of the base's free area (core less SRAMs), as the requirements ask
 set base_die [$base getDieArea]
 set base_core [$base getCoreArea]
 set die [$shrink getDieArea]
@@ -46,9 +47,20 @@ set cut [expr {[$base_die yMax] - [$die yMax]}]
 set row_height [[[lindex [$shrink getRows] 0] getSite] getHeight]
 set same_sides [expr {[$die xMin] == [$base_die xMin] && [$die xMax] == [$base_die xMax] && [$die yMin] == [$base_die yMin]
     && [$core xMin] == [$base_core xMin] && [$core xMax] == [$base_core xMax] && [$core yMin] == [$base_core yMin]}]
-judge outline [expr {$cut > 0 && $cut % $row_height == 0 && [$base_core yMax] - [$core yMax] == $cut && $same_sides}] \
-    [format "die %.3f x %.3f um, %.3f um (%d rows) off the north edge of die and core" \
-    [um [$die dx]] [um [$die dy]] [um $cut] [expr {$cut / $row_height}]]
+set base_macro_area 0.0
+foreach inst [$base getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set base_macro_area [expr {$base_macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+set base_free [expr {[um [$base_core dx]] * [um [$base_core dy]] - $base_macro_area}]
+set strip_area [expr {[um [$base_core dx]] * [um $cut]}]
+set strip_share [expr {$strip_area / $base_free}]
+judge outline [expr {$cut > 0 && $cut % $row_height == 0 && [$base_core yMax] - [$core yMax] == $cut && $same_sides
+    && $strip_share >= 0.09}] \
+    [format "die %.3f x %.3f um, %.3f um (%d rows) off the north edge of die and core; strip %.1f um2 of the base's %.1f um2 free, %.2f%% (at least 9%%)" \
+    [um [$die dx]] [um [$die dy]] [um $cut] [expr {$cut / $row_height}] $strip_area $base_free [expr {100 * $strip_share}]]
 
 # pins: south, west and east exactly in place, north ones lowered by the cut in the same order on the same layer
 proc pin_shapes {bterm dy} {
@@ -139,7 +151,10 @@ proc pin_net {inst pin} {
     }
     return [[$iterm getNet] getName]
 }
+# A buffer may move only out of the lowest cut row, which straddles the strip's 9% edge and lies mostly inside the
+# strip, to a place wholly below the new core edge, with its cell and nets unchanged; each such move is named.
 set changed {}
+set edge_moves {}
 set branches 0
 foreach inst [$base getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]] || ![drives_tree $inst]} continue
@@ -147,16 +162,30 @@ foreach inst [$base getInsts] {
     set other [$shrink findInst [$inst getName]]
     if {$other eq "NULL"} {
         lappend changed "[$inst getName] removed"
-    } elseif {[$other getLocation] ne [$inst getLocation] || [$other getOrient] ne [$inst getOrient]} {
-        lappend changed "[$inst getName] moved"
-    } elseif {[[$other getMaster] getName] ne [[$inst getMaster] getName]} {
+        continue
+    }
+    if {[[$other getMaster] getName] ne [[$inst getMaster] getName]} {
         lappend changed "[$inst getName] resized"
     } elseif {[pin_net $other A] ne [pin_net $inst A] || [pin_net $other Y] ne [pin_net $inst Y]} {
         lappend changed "[$inst getName] reconnected"
+    } elseif {[$other getLocation] ne [$inst getLocation] || [$other getOrient] ne [$inst getOrient]} {
+        set was [$inst getBBox]
+        set now [$other getBBox]
+        set in_edge_row [expr {[$was yMin] >= [$core yMax] && [$was yMax] <= [$core yMax] + $row_height}]
+        if {$in_edge_row && [$now yMax] <= [$core yMax]} {
+            lappend edge_moves [format "%s from (%.3f, %.3f) in the lowest cut row to (%.3f, %.3f), %.3f um" \
+                [$inst getName] [um [$was xMin]] [um [$was yMin]] [um [$now xMin]] [um [$now yMin]] \
+                [um [expr {abs([$now xMin] - [$was xMin]) + abs([$now yMin] - [$was yMin])}]]]
+        } else {
+            lappend changed "[$inst getName] moved from outside the lowest cut row"
+        }
     }
 }
+foreach move $edge_moves {
+    puts "      clock buffer moved out of the strip: $move"
+}
 judge clock_buffers [expr {$branches > 0 && [llength $changed] == 0}] \
-    [expr {[llength $changed] ? [listed $changed] : "$branches root and branch buffers unchanged"}]
+    [expr {[llength $changed] ? [listed $changed] : "$branches root and branch buffers: [expr {$branches - [llength $edge_moves]}] unchanged, [llength $edge_moves] moved out of the lowest cut row (each named above), none resized or reconnected"}]
 
 # share of standard cells moved or removed, taps and fill aside
 proc standard {inst} {
@@ -225,8 +254,9 @@ while {[gets $source line] >= 0} {
 }
 close $source
 set utilization [expr {$synth_area / $free_area}]
-judge utilization [expr {abs($utilization - 0.55) <= 0.005}] \
-    [format "%.2f%% of %.0f um2 from the synthesized cells against 55%%, %.2f%% as placed" \
+# the tolerance of 0.05 points takes the rounding of the cut to whole rows, and fails a strip one row short (54.87%)
+judge utilization [expr {abs($utilization - 0.55) <= 0.0005}] \
+    [format "%.2f%% of %.0f um2 from the synthesized cells against 55%% (0.05 points allowed), %.2f%% as placed" \
     [expr {100 * $utilization}] $free_area [expr {100 * $placed_area / $free_area}]]
 
 # SLVT share of the standard cells, taps and fill aside, as for the base

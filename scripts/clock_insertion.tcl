@@ -75,6 +75,7 @@ dict for {pin group} $group_of {
         foreach clock $clocks {
             if {[dict exists $arrivals $clock $corner]} {
                 lappend times($clock,$corner,$group) [dict get $arrivals $clock $corner]
+                set pin_time([get_full_name $pin],$clock,$corner) [dict get $arrivals $clock $corner]
                 lappend times($clock,$corner,all) [dict get $arrivals $clock $corner]
                 set reached 1
             }
@@ -132,6 +133,64 @@ foreach clock {clk ring_clk} {
             set offset [expr {$group in {sram gates} ? [format %+.1f [expr {$mean - $register_mean}]] : "-"}]
             lappend lines [format "%-9s %-6s %-10s %6d %8.1f %8.1f %8.1f %8.1f %15s" \
                 $clock $corner $group [llength $values] $low $mean $high [expr {$high - $low}] $offset]
+        }
+    }
+}
+
+# CLOCK_SUBTREES names a file of clock buffers (the second revision's outline lists those that it moved out of the
+# strip); for each, the arrival at its input and the insertion delay and skew at the sinks below it, through buffers,
+# inverters and clock gates, so that the same list read on the base and on the second revision compares them
+proc subtree_sinks {inst} {
+    global group_of
+    set sinks {}
+    set net [[$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "GCLK"}]] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set load [$iterm getInst]
+        set name "[$load getName]/[[$iterm getMTerm] getName]"
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && [dict exists $group_of $pin]} {
+            lappend sinks $name
+        }
+        set master [[$load getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]} {
+            lappend sinks {*}[subtree_sinks $load]
+        }
+    }
+    return $sinks
+}
+if {[info exists ::env(CLOCK_SUBTREES)] && $::env(CLOCK_SUBTREES) ne ""} {
+    set file [open $::env(CLOCK_SUBTREES)]
+    set names [split [string trim [read $file]] "\n"]
+    close $file
+    lappend lines "" "subtrees of the clock buffers listed in $::env(CLOCK_SUBTREES), clk, in ps"
+    lappend lines [format "%-44s %-6s %8s %6s %8s %8s %8s %8s" buffer corner input sinks min mean max skew]
+    foreach name $names {
+        if {$name eq ""} continue
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            error "clock_insertion: no instance $name, listed in $::env(CLOCK_SUBTREES)"
+        }
+        set sinks [subtree_sinks $inst]
+        set input [rising_arrivals [get_pins $name/A]]
+        foreach corner $corners {
+            set values {}
+            foreach sink $sinks {
+                if {[info exists pin_time($sink,clk,$corner)]} {
+                    lappend values $pin_time($sink,clk,$corner)
+                }
+            }
+            if {[llength $values] == 0 || ![dict exists $input clk $corner]} {
+                error "clock_insertion: no clk arrivals below $name at the $corner corner"
+            }
+            set low [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            lappend lines [format "%-44s %-6s %8.1f %6d %8.1f %8.1f %8.1f %8.1f" $name $corner \
+                [dict get $input clk $corner] [llength $values] $low \
+                [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $high [expr {$high - $low}]]
         }
     }
 }
