@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
         puts [format "outline: clock buffer %s (%s) stands in the lowest cut row at (%.3f, %.3f) um, %.3f um of its \
             %.3f um below the strip's edge" [$inst getName] $name [expr {double([$box xMin]) / $dbu}] \
             [expr {double([$box yMin]) / $dbu}] [expr {double(min([$box yMax], $strip_edge) - [$box yMin]) / $dbu}] \
-            [expr {double([$box dy]) / $dbu}]]
+            [expr {double([$box getDY]) / $dbu}]]
         $inst setPlacementStatus PLACED
     } else {
         error "outline: [$inst getName] reaches into the strip"

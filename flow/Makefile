@@ -51,7 +51,7 @@ $(eval $(call stamp,repair,$(BUILD)/4_place.odb flow/repair.tcl $(SETTINGS) $(FU
 $(eval $(call stamp,clock_tree,$(BUILD)/5_repair.odb flow/clock_tree.tcl flow/port_registers.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)))
 $(eval $(call stamp,clock_repair,$(BUILD)/6_clock_tree.odb flow/clock_repair.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)))
 $(eval $(call stamp,global_route,$(BUILD)/6_clock_repair.odb flow/global_route.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)))
-$(eval $(call stamp,detail_route,$(BUILD)/7_global_route.odb flow/detail_route.tcl $(SETTINGS)))
+$(eval $(call stamp,detail_route,$(BUILD)/7_global_route.odb flow/detail_route.tcl flow/malloc_trim.c $(SETTINGS)))
 $(eval $(call stamp,eco,$(BUILD)/8_detail_route.odb flow/extract.tcl flow/eco.tcl flow/port_registers.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)))
 $(eval $(call stamp,finish,$(BUILD)/9_eco.odb flow/finish.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)))
 
@@ -84,14 +84,25 @@ $(BUILD)/6_clock_repair.odb: $(BUILD)/stamps/clock_repair.hash
 $(BUILD)/7_global_route.odb: $(BUILD)/stamps/global_route.hash
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/7_global_route.log flow/global_route.tcl
 
-# The router's memory grows with the share of the block routed and not with its threads: 4, 6 and 10 threads all
-# held 15 GB at 10% of the first iteration and 27 to 29 GB at 20%, and flow14 peaked at 47.5 GB. Its thread count is
-# pinned for repeatable routes, nothing else may run beside it, and its peak is kept in the stage's time report.
+# The router's memory: the router takes 30 GB or more for a while (guide preparation, and each batch of workers of
+# the first iterations) and frees it, but glibc keeps freed chunks in its arenas, where they are not used again
+# whole and are returned to the system only by malloc_trim. On flow19's global routes, 25.5 of 36.3 GB that malloc
+# held early in the first iteration were free chunks (malloc_info), and the stage peaked near 49 GB. The session
+# therefore runs with flow/malloc_trim.c preloaded, a thread that calls malloc_trim(0) every 10 s; it moves no
+# allocation, so the route is the same. Its thread count is pinned for repeatable routes, nothing else may run
+# beside it, and its peak is kept in the stage's time report.
 ROUTE_THREADS ?= 10
-$(BUILD)/8_detail_route.odb: $(BUILD)/stamps/detail_route.hash
+MALLOC_TRIM := $(abspath $(BUILD))/malloc_trim.so
+ROUTE_ENV = env LD_PRELOAD=$(MALLOC_TRIM) MALLOC_TRIM_SECONDS=10
+$(MALLOC_TRIM): flow/malloc_trim.c
+	@mkdir -p $(dir $@)
+	gcc -O2 -shared -fPIC -o $@ $< -lpthread
+
+$(BUILD)/8_detail_route.odb: $(BUILD)/stamps/detail_route.hash | $(MALLOC_TRIM)
 	mkdir -p $(BUILD)/logs
 	FLOW_BUILD=$(BUILD) FLOW_THREADS=$(ROUTE_THREADS) /usr/bin/time -v -o $(BUILD)/logs/8_detail_route.time \
-	    openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(BUILD)/logs/8_detail_route.log flow/detail_route.tcl
+	    $(ROUTE_ENV) openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(BUILD)/logs/8_detail_route.log \
+	    flow/detail_route.tcl
 	grep -E "Elapsed|Maximum resident" $(BUILD)/logs/8_detail_route.time
 
 $(BUILD)/9_eco.odb: $(BUILD)/stamps/eco.hash
@@ -214,7 +225,7 @@ shrink: $(SHRINK)/final.gds
 $(eval $(call stamp,shrink_outline,$(BUILD)/9_eco.odb eco/outline.tcl $(SETTINGS)))
 $(eval $(call stamp,shrink_legalize,$(SHRINK)/1_outline.odb eco/legalize.tcl $(SETTINGS)))
 $(eval $(call stamp,shrink_repair,$(SHRINK)/2_legalize.odb eco/repair.tcl eco/resize.tcl $(SETTINGS) $(FUNC_CONSTRAINTS)))
-$(eval $(call stamp,shrink_route,$(SHRINK)/3_repair.odb eco/route.tcl eco/droute.tcl $(SETTINGS)))
+$(eval $(call stamp,shrink_route,$(SHRINK)/3_repair.odb eco/route.tcl eco/droute.tcl flow/malloc_trim.c $(SETTINGS)))
 
 $(SHRINK)/1_outline.odb: $(BUILD)/stamps/shrink_outline.hash
 	mkdir -p $(SHRINK)/logs
@@ -232,7 +243,7 @@ define shrink_route_attempts
 	rm -f $(SHRINK)/reports/$(2)_retry.txt
 	for attempt in 1 2 3 4 5 6 7 8; do \
 	    FLOW_BUILD=$(BUILD) FLOW_THREADS=$(ROUTE_THREADS) /usr/bin/time -v -o $(SHRINK)/logs/$(1)_$$attempt.time \
-	        openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(SHRINK)/logs/$(1)_$$attempt.log eco/$(2).tcl; \
+	        $(ROUTE_ENV) openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(SHRINK)/logs/$(1)_$$attempt.log eco/$(2).tcl; \
 	    status=$$?; grep -E "Elapsed|Maximum resident" $(SHRINK)/logs/$(1)_$$attempt.time; \
 	    if [ $$status -eq 0 ]; then exit 0; elif [ $$status -ne 3 ]; then exit $$status; fi; \
 	done; echo "$(2): 8 attempts stopped at pins without access point"; exit 1
@@ -241,7 +252,7 @@ endef
 $(SHRINK)/3_repair.odb: $(BUILD)/stamps/shrink_repair.hash
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/3_repair.log eco/repair.tcl
 
-$(SHRINK)/8_detail_route.odb: $(BUILD)/stamps/shrink_route.hash
+$(SHRINK)/8_detail_route.odb: $(BUILD)/stamps/shrink_route.hash | $(MALLOC_TRIM)
 	$(call shrink_route_attempts,8_route,route)
 
 $(SHRINK)/final.odb $(SHRINK)/final.gds: $(SHRINK)/8_detail_route.odb

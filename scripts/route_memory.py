@@ -4,7 +4,8 @@
 Starts openroad on scripts/route_probe.tcl (or on a stage script given with --script), samples the session's
 VmRSS and VmSwap from /proc every --interval seconds, and reads the router's progress lines from the log
 ('Start Nth ... iteration', 'Completing N% with V violations', 'elapsed time = ..., memory = M (MB)').
-With --stop ITER:PERCENT the session is ended once the router reports that share of that iteration. Writes one
+With --stop ITER:PERCENT the session is ended once the router reports that share of that iteration, and with
+--max-rss GB once its resident and swapped size passes that. Writes one
 CSV row a sample (seconds, rss_gb, swap_gb, iteration, percent) and prints the resident size at each router line.
 Extra environment for the session (PROBE_SESSION, MALLOC_*, LD_PRELOAD) is passed with --env NAME=VALUE.
 Exit status: that of the session, or 0 when it was stopped at --stop; 2 when no progress line was ever read.
@@ -41,6 +42,7 @@ def main():
     parser.add_argument("--script", default="scripts/route_probe.tcl")
     parser.add_argument("--stop", help="ITER:PERCENT at which to end the session")
     parser.add_argument("--interval", type=float, default=5.0)
+    parser.add_argument("--max-rss", type=float, help="GB of resident size at which to end the session")
     parser.add_argument("--env", action="append", default=[])
     args = parser.parse_args()
 
@@ -91,6 +93,12 @@ def main():
             writer.writerow([f"{time.time() - started:.0f}", f"{rss:.3f}", f"{swap:.3f}", iteration, percent])
             out.flush()
             if stop and (iteration, percent) >= stop:
+                os.killpg(process.pid, signal.SIGTERM)
+                stopped = True
+                break
+            if args.max_rss and rss + swap > args.max_rss:
+                print(f"route_memory {args.name}: {rss + swap:.2f} GB resident and swapped passes --max-rss, ended "
+                      f"at iteration {iteration}, {percent}%", flush=True)
                 os.killpg(process.pid, signal.SIGTERM)
                 stopped = True
                 break

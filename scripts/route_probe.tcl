@@ -46,12 +46,18 @@ switch $session {
 }
 probe_mark layers
 
-# the guides that the router reads: their number, total area and the nets that have them
+# the guides that the router reads: their number, total area and the nets that have them. Counting them makes a Tcl
+# object of each, about 1.6 GB at full size, which PROBE_GUIDES=0 leaves out.
+if {[info exists ::env(PROBE_GUIDES)] && !$::env(PROBE_GUIDES)} {
+    set guides_counted 0
+} else {
+    set guides_counted 1
+}
 set guides 0
 set guide_area 0.0
 set guided_nets 0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach net [[ord::get_db_block] getNets] {
+foreach net [expr {$guides_counted ? [[ord::get_db_block] getNets] : {}}] {
     set net_guides [$net getGuides]
     if {[llength $net_guides] > 0} {
         incr guided_nets
@@ -62,8 +68,10 @@ foreach net [[ord::get_db_block] getNets] {
         set guide_area [expr {$guide_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
     }
 }
-puts [format "probe: guides %d on %d nets, total area %.0f um2" $guides $guided_nets $guide_area]
-probe_mark guides
+if {$guides_counted} {
+    puts [format "probe: guides %d on %d nets, total area %.0f um2" $guides $guided_nets $guide_area]
+    probe_mark guides
+}
 
 set options [expr {[info exists ::env(PROBE_OPTIONS)] ? $::env(PROBE_OPTIONS) : \
     "-droute_end_iter 64 -verbose 1 -output_drc $flow_build/reports/probe_drc.rpt -drc_report_iter_step 8"}]
