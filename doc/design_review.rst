@@ -3,7 +3,8 @@ anoa-svc design review
 
 The plan was reviewed before design work by working concrete cases through it. Findings DR1 to DR11 come from the
 first review of the plan, and R1 to R6 from a second set of cases worked through the revised plan. Every finding
-below was fixed in the plan, and the table gives the test or run that covers it. DR9 and DR10 need the routed
+below was fixed in the plan, and the table gives the test or run that covers it. Findings F1 to F3 come from a
+reading of release 1.0 against the requirements; the table says for each what has run and what is still to run. DR9 and DR10 need the routed
 layout, and both have run on it: DR9 in the sign-off of both revisions, DR10 in the second revision of run
 shrink18.
 
@@ -153,3 +154,35 @@ shrink18.
      - Cb sample q and Cr sample q both use W(k) at column 2q. The blend lane holds the weight of the even column
        for the odd one.
      - Model self-test and every directed case
+   * - F1
+     - The second revision's outline cut only the rows wholly inside the strip: 45 rows, 12.150 um, 8.86% of the
+       free area against 9%, and a utilization of 54.87% against 55%. The neighbor's growth, sized to the full
+       strip, would overlap the block by 0.19 um along the whole north edge.
+     - high
+     - Whole rows rounding up: 46 rows, 12.420 um, 9.06%. Clock buffers that the tree legalized into the lowest
+       cut row, which lies mostly inside the strip, are legalized below the new core edge and named.
+       ``check_shrink`` judges the strip's share (at least 9%) and utilization within 0.05 points of 55%.
+     - ``check_shrink`` fails both items on release 1.0's 45-row outline of flow19's global routes and passes them on
+       the 46-row one (run record "Release 1.1"); trial19 on flow19's global routes: 2,802 cells moved (1.7%), one
+       clock buffer moved 2.9 um, setup −17.96 ps and hold +9.67 ps after repair. The routed second revision and
+       its sign-off are still to run.
+   * - F2
+     - The ``shift`` constraints held ``scan_en`` at 1. With that constant on the clock gates' SE pins the timer
+       carries no clock through them, so the ``shift`` mode timed the SI hop of 2,509 of 24,803 scan registers, and
+       the shift SDC disagreed with the shift Liberty views.
+     - high
+     - ``scan_en`` is left free in ``shift`` with the scan budget of 3 ns on both clocks. The stage stamps name
+       only the constraint files that each stage reads, so the shift SDC rebuilds no stage.
+     - ``make shift-gated-clocks`` (in ``make signoff`` and ``make shrink-signoff``) and ``make
+       shift-gated-clocks-bad``: on flow19's placement repair database, release 1.0's constraints leave 21,303 clock
+       pins unclocked, 22,294 SI pins and 21 scan ports untimed, and the new ones none (run record "Release 1.1").
+       The routed figures and the rebuilt shift views are still to run.
+   * - F3
+     - The detailed route peaked at 48.6 to 48.85 GB on a machine of 48 GiB and fitted only with a swap file that
+       the build does not set up.
+     - medium
+     - Measured: early in the first iteration 25.5 of the 36.3 GB that glibc's malloc held were free chunks
+       (``malloc_info``). The route runs with ``flow/malloc_trim.c`` preloaded, which returns free chunks every
+       10 s.
+     - Route probes of flow19 (``scripts/route_memory.py``, run record "Release 1.1") and the peak of the route
+       stage in ``logs/8_detail_route.time``

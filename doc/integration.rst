@@ -88,12 +88,13 @@ its data. In functional use ``scan_en`` and ``test_mode`` are held at 0. In the 
 both clocks run at 10 ns, and every clock gate is open. The delivered netlist holds the stitched chains, while the
 RTL drives ``scan_out`` low.
 
-The ``shift`` constraints hold ``scan_en`` at 1 by case analysis. The clock gates' SE pins are on ``scan_en``, and
-with that constant the timer carries no clock through them, so the shift mode as delivered times the SI hop of only
-2,509 of the 24,803 scan registers (run record "Sign-off of flow17, the base revision", section "The shift-mode
-gap"). With ``scan_en`` left free every hop is timed, and on flow17 hold is then met by +4.6 ps at SS and +4.9 ps at
-FF, and on the second revision by at least +5.2 ps at both corners. Chip-level test timing should therefore use the shift Liberty views (below), which are written with ``scan_en``
-free, or leave ``scan_en`` free in its own shift constraints.
+The ``shift`` constraints leave ``scan_en`` free and give it the scan inputs' budget of 3 ns on both clocks. A
+constant 1 on it, the shift condition, would also sit on every clock gate's SE pin, and the timer then carries no
+clock through the gates: release 1.0's ``shift`` constraints held it so and timed the SI hop of only 2,509 of the
+24,803 scan registers. Free, it lets the timer time every SI hop and the D paths too, at the shift clock, and the
+``shift`` SDC and Liberty views agree. Chip-level test timing can read either. ``make shift-gated-clocks`` checks
+that no register or clock-gate clock pin is left without a clock and no SI pin or scan port without setup and hold
+checks, and reports shift setup and hold at SS, TT and FF.
 
 Views
 -----
@@ -297,8 +298,17 @@ Second revision
 ---------------
 
 The base revision keeps the full outline until the SoC floorplan review approves the growth of the depth engine to
-the north. The second revision then gives up a strip along the north edge of 45 rows (12.150 um), the rows that 9%
-of the base's free area needs (12.34 um). Its die is 270.054 x 156.600 um (42,290.5 um2) and its core 267.354 x
+the north. The second revision then gives up a strip along the north edge that takes 9% of the base's free area,
+12.344 um. Cut as whole rows rounding up, that is 46 rows (12.420 um, 3,320.5 um2 or 9.06%), and the die becomes
+270.054 x 156.330 um, with the north pins 12.420 um lower. That second revision has been cut, legalized and
+repaired on the base's global routes (run trial19: 2,802 cells moved, 1.7%; setup −17.96 ps and hold +9.67 ps at
+global route; utilization 54.99%), but it has not been routed or signed off yet, so the views in ``views/shrink/``
+and the figures below are still those of release 1.0.
+
+Release 1.0's second revision (run shrink18), which the rest of this section describes, cut only the rows wholly
+inside the strip: 45 rows (12.150 um, 8.86% of the free area, utilization 54.87%). Its strip is 0.19 um short of
+what the requirements ask, so the neighbor's growth would overlap it along the whole north edge; that is a miss of
+release 1.0. Its die is 270.054 x 156.600 um (42,290.5 um2) and its core 267.354 x
 153.900 um, against 270.054 x 168.750 um and a core ending at 167.400 um in the base. Its south, west and east pins
 are exactly where they are in the base, and its 34 north pins (``scan_en``, ``test_mode``, ``scan_in``,
 ``scan_out``) are 12.150 um lower, in the same order and on the same layer. ``doc/generated/pins_shrink.csv`` lists

@@ -5,6 +5,26 @@ anoa-svc ships in two revisions from one frozen RTL. The base revision has the f
 gives up a strip along the north edge by an ECO on the base's routed database, and its north pins move down with
 the edge. Both are built by the Makefile of this repository from a clean checkout and the installed tools.
 
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 is not made yet. It corrects three faults of release 1.0, found by reading it against the
+requirements (design review F1 to F3, run record "Release 1.1"):
+
+- The second revision's strip: release 1.0 cut 45 rows (12.150 um, 8.86% of the free area, utilization 54.87%),
+  one row short of the 9% that the requirements ask. Release 1.1 cuts whole rows rounding up, 46 rows (12.420 um,
+  9.06%, utilization 54.99%), moves the one clock buffer that stood in the lowest cut row below the new edge, and
+  ``check_shrink`` fails a strip under 9%. Its die becomes 270.054 x 156.330 um, and its north pins move 12.420 um.
+- The ``shift`` mode: release 1.0's constraints held ``scan_en`` at 1, which stops the clock at every clock gate in
+  the timer, so its ``shift`` sign-off timed the SI hop of 2,509 of 24,803 scan registers, and its shift SDC view
+  disagreed with its shift Liberty views. Release 1.1 leaves ``scan_en`` free with the scan budget, and
+  ``make shift-gated-clocks`` fails on any unclocked clock pin, untimed SI pin or scan port.
+- The detailed route's memory: release 1.0's routes peaked near 49 GB and fitted a 48 GiB machine only with swap
+  added by hand. Release 1.1 runs the route with a thread that returns glibc's free chunks to the system.
+
+Release 1.0 stays as described below, with those two misses: its second revision's strip and utilization, and
+its ``shift`` mode's untimed scan hops.
+
 Release 1.0
 -----------
 
@@ -128,9 +148,10 @@ The built views that are not committed measured:
 Open items
 ----------
 
-- The ``shift`` constraints hold ``scan_en`` at 1, so they time the scan hop of only 2,509 of the 24,803 scan
-  registers in both revisions. The ``shift`` Liberty views are written with ``scan_en`` free and time every hop
-  (integration notes, section "Scan").
+- Miss: the ``shift`` constraints hold ``scan_en`` at 1, so they time the scan hop of only 2,509 of the 24,803 scan
+  registers in both revisions. The ``shift`` Liberty views are written with ``scan_en`` free and time every hop.
+- Miss: the second revision's strip is 45 rows, 12.150 um, 8.86% of the free area against 9%, and its
+  utilization 54.87% against 55%.
 - The second revision's setup margin at SS is +0.04 ps, on one path of the weight SRAM's write ports.
 - The second revision's detailed route lays every signal net again from its guides (2 h 39 min), because an
   incremental route that kept the base's wires stopped at pins without access point.

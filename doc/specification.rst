@@ -267,7 +267,7 @@ ring side of the crossings.
    * - ``shift``
      - 10 ns
      - 10 ns
-     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``test_mode`` = 1; ``scan_en`` free, with the scan ports' budget of 3 ns on both clocks
 
 Each reset pin passes a plain two-stage ``anoa_sync`` in its own domain, and every flip-flop resets synchronously,
 because no ASAP7 scan flop has an asynchronous reset. The datapath registers need no reset, and the valid and state
@@ -294,6 +294,13 @@ flop can be metastable after a capture and would drive ``scan_out`` directly.
 Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``anoa_clock_gate``, one gate for each pipeline group, driven by
 the stall register of its region. The SE pin of every gate is tied to ``scan_en``, so all gates are open during
 shift.
+
+The ``shift`` constraints leave ``scan_en`` free rather than holding it at 1. With a constant on the gates' SE
+pins the timer carries no clock through ``ICGx1``, so every register behind a gate and its SI hop would be
+unclocked: release 1.0 held ``scan_en`` at 1 and its ``shift`` mode timed the SI hop of 2,509 of the 24,803 scan
+registers. Left free, both inputs of each scan mux are timed at the shift clock, the SI hops and the D paths, and
+``scan_en`` itself is timed from the tester's budget of 3 ns, as a scan input. ``make shift-gated-clocks`` fails on
+any register or gate clock pin that no clock reaches and on any SI pin or scan port without setup and hold checks.
 
 Schedule and memory map
 -----------------------
@@ -628,32 +635,40 @@ Strip and outline
 ~~~~~~~~~~~~~~~~~
 
 The ECO starts from the routed base before fill. The strip height is the floorplan's, 0.09 of the free area over
-the core width, and only the rows that lie wholly inside it are cut::
+the core width, and whole rows are cut, rounding up, so that the outline gives up at least 9% of the free area::
 
-    rows cut = floor(0.09 A_free / (core width x 0.27 um))
+    rows cut = ceil(0.09 A_free / (core width x 0.27 um))
 
-The row that holds the lower edge of the strip stays, because the clock tree legalizes some branch buffers into it.
-Die and core lose the same height, so the die keeps its margin of 1.35 um on every side. The second revision's
-utilization is the synthesized cell area over A_free − rows cut x 0.27 um x core width.
+The lowest cut row straddles the strip's edge and lies mostly inside the strip (0.194 of its 0.27 um at flow19's
+floorplan), so it goes with the strip. The clock tree keeps its root and branch buffers below the strip's edge, but
+it can legalize a few into that row; those are the only clock buffers that the ECO may move. The outline lists
+them (``reports/moved_clock_buffers.txt``), leaves them unfixed, and the legalization puts each on the nearest free
+site below the new core edge with its nets routed again. Die and core lose the same height, so the die keeps its
+margin of 1.35 um on every side. The second revision's utilization is the synthesized cell area over
+A_free − rows cut x 0.27 um x core width.
+
+Release 1.0 cut only the rows that lay wholly inside the strip (``floor`` in place of ``ceil``): 45 rows, 12.150 um,
+3,248 um2 or 8.86% of the free area, and a utilization of 54.87%. That strip was 0.19 um short of the 9% that the
+requirements ask for, so the neighbor's growth would have overlapped the block along its whole width.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Quantity (flow11 floorplan)
+   * - Quantity (flow19 floorplan, the same as flow17's)
      - Value
    * - Core
-     - 267.732 x 166.320 um
+     - 267.354 x 166.050 um
    * - Free area for cells
-     - 36,805 um2
+     - 36,669.5 um2
    * - Strip, 9% of the free area
-     - 12.37 um
+     - 12.344 um
    * - Rows cut
-     - 45, 12.15 um, 8.84% of the free area
+     - 46, 12.420 um, 3,320.5 um2, 9.06% of the free area
    * - Second revision's die
-     - 270.432 x 156.870 um
-   * - Utilization, synthesized cells of 18,406 um2
-     - 50.0% on the base outline, 54.9% on the second revision's
+     - 270.054 x 156.330 um
+   * - Utilization, synthesized cells
+     - 50.0% on the base outline, 54.99% on the second revision's
 
 North pins keep their layer, x position and size and are lowered by the cut. The supply grid loses every rail,
 strap and via above the new core top, and each upright strap that crosses it ends on its last via below it, except
@@ -681,12 +696,15 @@ Checks of the second revision
 ``scripts/check_shrink.tcl`` compares the second revision with the database the ECO started from, and fails when
 any of these rules is broken:
 
-* Die and core lose the same whole number of rows at the north edge, and nothing else changes on the outline.
+* Die and core lose the same whole number of rows at the north edge, nothing else changes on the outline, and
+  the strip (rows cut x row height x core width) is at least 9% of the base's free area.
 * Every south, west and east pin has exactly its base shapes, and every north pin its base shapes lowered by the
   cut, in the base order along the edge.
 * The eleven SRAMs keep location and orientation.
 * Every root and branch buffer of the clock tree (a ``clkbuf`` buffer that drives a buffer or a clock gate) keeps
-  its location, orientation, cell and nets.
+  its cell and nets, and its location and orientation unless it stood in the lowest cut row and now lies wholly
+  below the new core edge; each such move is named with its old and new place.
 * At most 20% of the base's standard cells, taps and fill aside, are moved or removed.
 * Every instance lies inside the new core.
-* The synthesized cells take 55% of the new free area, within 0.5 points.
+* The synthesized cells take 55% of the new free area, within 0.05 points, which the rounding to whole rows
+  needs and a strip one row short (54.87%) fails.

@@ -272,6 +272,23 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0 router violations after 6 iterations (603 nets with guides that miss a pin, bridged by the router)
      - 0 (``routing``, ``drc`` on 90 windows and ``lvs`` pass), 0 antenna violations
      - 23,201.5 (``signoff.csv``; 1.55% of the cells moved, 157 added)
+   * - `flow19 <release_1_1.rst>`_
+     - global route from an empty build at 84de726 (stage stamps narrowed to the constraints each reads), the same
+       scripts as flow17; detailed route with the allocator trim started at e7b54eb
+     - −20.47
+     - −0.115
+     - +8.99 (both corners, global-route parasitics)
+     - 0
+     - not run
+     - about 23,352 (31,077 with the SRAMs)
+   * - `trial19 <release_1_1.rst>`_
+     - second revision's cut of 46 rows (9.06% of the free area), legalization and repair on flow19's global routes
+     - −17.96 (after the cut −47.06)
+     - −0.079 (after the cut −0.409)
+     - +9.67 (after the cut +4.99)
+     - 0 slew violations after the repair; not routed again
+     - not run
+     - 31,092 with the SRAMs (1.7% of the cells moved)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

@@ -1,0 +1,210 @@
+Release 1.1
+===========
+
+Release 1.0 (adba88c) signed off both revisions, but a reading of it against the requirements found three faults:
+the second revision's strip was one row short of 9% of the free area, the ``shift`` mode timed the SI hop of only
+2,509 of 24,803 scan registers, and the detailed route fitted the machine only with a swap file that the build does
+not set up. This record gives what was changed for each, what has run, and what is still to run. The findings are
+F1 to F3 of the design review.
+
+Build flow19
+------------
+
+flow19 is an empty build folder (``BUILD=build/flow14``, linked to a folder under /var/cache) on a new machine of
+the project's kind (15 cores, 48 GiB), at commit 84de726, with ``make global-route BUILD=build/flow14 THREADS=8``.
+Its scripts are flow17's; only the stage stamps changed (below), and those decide when a stage runs, not what it
+does. Stage times: floorplan 101 s, scan 3 s, global placement 84 s, placement repair 1,305 s, clock tree 466 s,
+clock repair 568 s, global route 4,361 s.
+
+At global route flow19 gives flow17's figures: setup −20.47 ps (flow17 −20.5), TNS −0.115 ns (−0.12), hold
++8.99 ps (+9.0), no overflow, M2 at 63.80% (63.8%), 1,269,303 um of global wire. flow17's databases are not on this
+machine, so the two were compared by these figures and not byte by byte.
+
+Stage stamps
+------------
+
+Each stage's stamp named every file in ``constraints/``, so a change to the shift SDC would have rebuilt the design
+from placement on. Each stamp now names the files that its stage reads: the functional SDC and the two files that
+it sources for placement, placement repair, clock tree, clock repair, global route, the ECO, finish and the second
+revision's repair; none for the detailed route, which reads no SDC; all four for the views, which read both modes.
+Every stamp whose list changed (those eight stages and the detailed route) has a new hash, so on a build of
+release 1.0 those stages run once more; their scripts and inputs are unchanged. In flow19 every stage ran anyway,
+from an empty folder.
+
+Shift mode (F2)
+---------------
+
+``constraints/anoa_svc_shift.sdc`` now leaves ``scan_en`` free and gives it the scan inputs' budget (3 ns) on both
+clocks. ``make shift-gated-clocks`` (``scripts/shift_gated_clocks.tcl``) fails on any register or clock-gate clock
+pin that no clock edge reaches, any SI pin without a setup or hold check and any scan port (``scan_in``,
+``scan_out``, ``scan_en``) left untimed, and reports shift setup and hold at SS, TT and FF. It runs in ``make
+signoff`` and ``make shrink-signoff``. ``make shift-gated-clocks-bad`` runs it on release 1.0's shift SDC, copied
+to ``tests/cases/shift_release_1_0.sdc``, and expects it to fail.
+
+Both were run on flow19's placement repair database with parasitics estimated from placement
+(``CHECK_SPEF=estimate``):
+
+.. code-block:: text
+
+   release 1.0's shift SDC (tests/cases/shift_release_1_0.sdc):
+   shift: 21303 of 25017 register and clock-gate clock pins reached by no clock
+   shift: 22294 of 24803 scan registers with an SI pin lacking a setup or hold check
+   shift: 21 of 33 scan ports untimed
+   shift: FAIL 21303 unclocked clock pins, first: u_band.u_ports.reads[0].u_port.head[0]$_SDFF_PP0_/CLK, ...
+   shift: FAIL 22294 untimed SI pins, first: advance_band$_DFF_P_/SI, ...
+   shift: FAIL 21 untimed scan ports, first: scan_in[10], scan_in[9], scan_in[8], scan_in[7], scan_in[6]
+
+   constraints/anoa_svc_shift.sdc:
+   shift: 0 of 25017 register and clock-gate clock pins reached by no clock
+   shift: 0 of 24803 scan registers with an SI pin lacking a setup or hold check
+   shift: 0 of 33 scan ports untimed
+
+OpenSTA's ``clocks`` property of a pin still named ``clk`` at the clock pins behind the gates with ``scan_en`` held,
+so a first version of the check that read it passed release 1.0's SDC; the check now reads whether any arrival
+reaches the pin. On flow19's clock-tree database (before hold repair, estimated parasitics) the new SDC gave:
+
+.. code-block:: text
+
+   shift: 0 of 25300 register and clock-gate clock pins reached by no clock
+   shift: 0 of 24803 scan registers with an SI pin lacking a setup or hold check
+   shift: 0 of 33 scan ports untimed
+   shift: slow    setup   4199.6 ps  hold  -79.1 ps over all endpoints;  SI pins: setup   6750.4 ps  hold  -79.1 ps
+   shift: typical setup   4931.3 ps  hold  -78.5 ps over all endpoints;  SI pins: setup   6808.1 ps  hold  -78.5 ps
+   shift: fast    setup   5282.6 ps  hold  -76.7 ps over all endpoints;  SI pins: setup   6838.2 ps  hold  -76.7 ps
+
+The hold misses there come before the clock repair, which repairs hold with ``scan_en`` at 0, where the SI hops of
+every register are timed as well. The shift figures of the routed revisions, their counts under release 1.0's
+SDC, and the rebuilt shift SDC views are still to run. ``signoff run --only lock,design,bench,coverage,mutants``
+and ``signoff run --early`` on flow19's placement both pass with the new SDC (``sdc`` 21 of 21, ``constrained`` 19
+of 19).
+
+Strip of the second revision (F1)
+---------------------------------
+
+``eco/outline.tcl`` cut ``floor(strip / row)`` rows, the rows wholly inside the strip. It now cuts
+``ceil(strip / row)``, and ``scripts/check_shrink.tcl`` judges the strip's share of the base's free area (at least
+9%) and utilization within 0.05 points of 55%. A clock root or branch buffer that the tree legalized into the lowest
+cut row, which straddles the strip's edge, is left unfixed by the outline, legalized below the new core edge and
+listed in ``reports/moved_clock_buffers.txt``; ``check_shrink`` names each such move, and ``make shrink-signoff``
+reports the insertion delay and skew below each listed buffer on both revisions (``make clock-figures
+CLOCK_SUBTREES=...``).
+
+Release 1.0's outline script (``git show adba88c:eco/outline.tcl``) was run on flow19's global-route database, and
+``check_shrink`` read its outline against that database:
+
+.. code-block:: text
+
+   FAIL  outline: die 270.054 x 156.600 um, 12.150 um (45 rows) off the north edge of die and core; strip 3248.4 um2 of the base's 36669.5 um2 free, 8.86% (at least 9%)
+   FAIL  utilization: 54.87% of 33421 um2 from the synthesized cells against 55% (0.05 points allowed), 69.38% as placed
+
+The third item that failed there, ``inside_core``, fails on any outline before legalization. The same check on the
+46-row outline passes both:
+
+.. code-block:: text
+
+   PASS  outline: die 270.054 x 156.330 um, 12.420 um (46 rows) off the north edge of die and core; strip 3320.5 um2 of the base's 36669.5 um2 free, 9.06% (at least 9%)
+   PASS  utilization: 54.99% of 33349 um2 from the synthesized cells against 55% (0.05 points allowed), 69.53% as placed
+
+shrink18's 45-row database, which release 1.0 shipped, is not on this machine, so the failing case is release
+1.0's script on flow19 rather than shrink18 itself; the figures are the same as shrink18's (54.87%, 12.150 um).
+
+trial19, ``make shrink-trial BUILD=build/flow14 THREADS=4`` on flow19's global routes (27 min):
+
+.. code-block:: text
+
+   outline: strip 12.344 um, 46 rows cut, 12.420 um, core top 167.400 -> 154.980 um
+   outline: strip 3320.5 um2 of 36669.5 um2 free, 9.06%
+   outline: clock buffer clkbuf_2_2__f_u_weight.u_ports.writes\[0\].u_port.slots\[1\].entry_clk_split_1 (BUFx12f_ASAP7_75t_L) stands in the lowest cut row at (92.718, 154.980) um, 0.076 um of its 0.270 um below the strip's edge
+   outline: 46 row segments and 327 taps removed
+   legalize: 2802 of 166724 standard cells stand in the strip (1.7%)
+   legalize: 2802 of 166724 standard cells moved (1.7%, 20% allowed)
+   legalize: wires of 3323 nets on moved cells and 1 other nets destroyed
+   trial: after legalization: worst slack max -47.06, worst slack min 4.99, tns max -408.87
+   trial: 274 cells added, 219 resized
+   trial: after repair: worst slack max -17.96, worst slack min 9.67, tns max -78.72
+
+``check_shrink`` on trial19's legalized database against flow19's global routes passed every item:
+
+.. code-block:: text
+
+   clock buffer moved out of the strip: clkbuf_2_2__f_u_weight.u_ports.writes\[0\].u_port.slots\[1\].entry_clk_split_1 from (92.718, 154.980) in the lowest cut row to (95.094, 154.440), 2.916 um
+   PASS  clock_buffers: 1249 root and branch buffers: 1248 unchanged, 1 moved out of the lowest cut row (each named above), none resized or reconnected
+   PASS  cells_moved: 2802 moved and 0 removed of 166724 standard cells, 1.7% (20% allowed), 0 added
+   PASS  utilization: 54.99% of 33349 um2 from the synthesized cells against 55% (0.05 points allowed), 69.53% as placed
+
+At the same stage trial17 (45 rows) gave −16.8 ps and hold +10.0 ps with 2,560 cells moved. The moved buffer's
+subtree figures, the routed second revision and its sign-off are still to run.
+
+Memory of the detailed route (F3)
+---------------------------------
+
+``scripts/route_memory.py`` runs a session on ``scripts/route_probe.tcl``, samples its VmRSS and VmSwap every 5 s,
+reads the router's progress lines and ends the session at a given point or size. The probe session loads what the
+route stage loads (the slow corner's Liberty, the database, dont_use, wire RC, routing layers) and calls
+``detailed_route`` with the stage's options, on flow19's global routes at 10 threads.
+
+Steps before the router, from the probe's own lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Resident size
+   * - Start of the session
+     - 0.08 GB
+   * - After the slow corner's Liberty
+     - 0.30 to 0.36 GB
+   * - After the database
+     - 0.59 to 0.65 GB
+   * - After counting the guides in Tcl
+     - 2.26 to 2.51 GB (the Tcl objects of 1.7 million guides; later probes left the count out)
+   * - After pin access (router's line)
+     - 1.28 GB without the guide count, 6 min 21 s
+
+The guides: 1,716,190 on 165,545 nets, 1,111,132 um2 in all layers together (24 times the die). The Liberty adds
+0.3 GB and the database 0.3 GB, so what the session holds besides the router is small; a session with only the
+database (``PROBE_SESSION=bare``) was not run to the route.
+
+The first iteration begins within a minute of pin access (track assignment took 30 s in the stage run). Resident
+size by seconds from the start of the session (router on 10 threads; the probes ran one or two at a time):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Probe
+     - Resident size, GB
+   * - glibc as installed
+     - 480 s 11.3, 540 s 17.8, 600 s 25.3, 660 s 30.3, 720 to 960 s 31.9, 1,080 s 33.9, 1,200 s 35.9
+   * - with ``flow/malloc_trim.c``
+     - 480 s 3.2, 540 s 10.8, 600 s 17.5, 660 s 24.5, 720 s 31.3, 780 s 6.9, 900 s 15.6, 1,020 s 25.8, 1,140 s
+       35.0, 1,200 s 6.3
+
+At 1,200 s the probe without trimming was read with ``malloc_info`` through gdb: malloc held 36.3 GB, of which
+25.5 GB were free chunks (731 chunks, about 35 MB each), spread over the ten worker threads' arenas at about 2.3 GB
+free of 3.1 GB each; 28.4 GB of the resident size lay in 681 mappings of at most 64 MB, the arenas' heaps. So the
+router frees most of what a batch of workers takes, but glibc keeps it: a large free chunk inside an arena heap goes
+back to the system only through ``malloc_trim``. With a thread that calls ``malloc_trim(0)`` every 10 s, preloaded
+into the session, the resident size fell from 31 GB to 7 GB and from 35 GB to 6 GB at the end of each batch. The
+trim moves no allocation, so the router's work is the same.
+
+Two other allocator settings were tried and dropped: jemalloc (preloaded) reached 22.4 GB in the first batch, where
+the probe's limit ended it, so it was not judged; glibc with a fixed mmap threshold of 128 kB took 22 min for pin
+access against 6 to 7 min.
+
+The route stage now runs with ``flow/malloc_trim.c`` preloaded (``make`` builds it with gcc into the build folder,
+and its source is an input of the route stamps of both revisions). flow19's detailed route started at e7b54eb with
+``make detail-route BUILD=build/flow14 THREADS=8`` (10 route threads). Its router lines so far: 10% of the first
+iteration at 15.14 GB (flow17 15.1 GB), 20% at 27.63 GB (flow17 27.5 GB), 30% at 8.47 GB (flow17 32.5 GB). The batch
+that ends near 25% holds about 31 GB while it runs; that part is in use, not kept. The stage's peak from
+``/usr/bin/time -v`` and its swap use are still to be read.
+
+Still to run
+------------
+
+* flow19's detailed route to its end, its peak resident size and swap, and whether its wires equal flow17's
+  (990,611 um, 1,727,470 vias); then the ECO, finish, views and ``make signoff``.
+* The second revision from flow19's ECO database with 46 rows, its route (with the trim) and ``make
+  shrink-signoff``, the moved buffer's subtree figures, and the rebuilt views of both revisions.
+* Release 1.1 from one commit.

@@ -15,6 +15,27 @@ the weight SRAM and the two band SRAMs north of the centre, and all stream pins 
 revision has given up the north strip of 45 rows (12.15 um), and its 34 scan pins have moved down with the edge.
 Signal and clock wires are shown, the supply grid is not.
 
+**Release 1.1 is in progress and not yet made.** A reading of release 1.0 against the requirements found three
+faults, which are misses of release 1.0 (design review F1 to F3, run record `runs/release_1_1.rst`):
+
+- The second revision's strip is 45 rows (12.150 um, 8.86% of the free area, utilization 54.87%), one row short of
+  the 9% that the requirements ask; the neighbor's growth would overlap it by 0.19 um. The outline now cuts 46 rows
+  (12.420 um, 9.06%, utilization 54.99%), and `check_shrink` fails a strip under 9%. That second revision has run
+  only on the base's global routes (trial19); it is not routed or signed off, so the second revision's column
+  below and `views/shrink/` are still release 1.0's.
+- The `shift` constraints held `scan_en` at 1, which stops the clock at every clock gate in the timer, so the
+  `shift` mode timed the SI hop of 2,509 of 24,803 scan registers. They now leave `scan_en` free, and `make
+  shift-gated-clocks` fails on any unclocked clock pin, untimed SI pin or scan port (release 1.0's constraints:
+  21,303, 22,294 and 21 on flow19's placement). The routed shift figures and the shift SDC views are not yet
+  rebuilt.
+- The detailed route peaked at 48.6 to 48.85 GB on a 48 GiB machine. Early in its first iteration 25.5 of the 36.3 GB
+  that glibc's malloc held were free chunks; the route now runs with a trim thread preloaded
+  (`flow/malloc_trim.c`), and flow19's route with it (started at e7b54eb) fell from 27.6 GB at 20% of the first
+  iteration to 8.5 GB at 30%, where flow17 held 32.5 GB. Its peak is still to be read.
+
+The base's figures below are unchanged by these fixes: its scripts are the same, and flow19, built from an empty
+folder with the new stage stamps, gave flow17's figures at global route (−20.47 ps, hold +8.99 ps, no overflow).
+
 **Release 1.0 is commit adba88c.** Both revisions are signed off from clean clones of it, on the build of runs
 flow17 and shrink18:
 
@@ -32,7 +53,8 @@ clean clones of d0ed479, which differs from adba88c only in documents and `runs/
   `runs/signoff.csv` held no row of the second revision yet.
 
 The project's own checks passed in both runs (floorplan or second-revision check, scan flush of 16 chains,
-four-state check, clock figures), and `signoff/pending` is empty. The records are `runs/signoff_flow17.rst` and
+four-state check, clock figures), and `signoff/pending` was empty then; it now lists release 1.0's two misses
+above as the project's own rows (no `signoff` check fails under them). The records are `runs/signoff_flow17.rst` and
 `runs/second_revision.rst`, and the release notes (`doc/release_notes.rst`) give what ships. Commits after
 adba88c change only documents.
 
@@ -53,15 +75,15 @@ session ran again at d0ed479 to write its netlist without fill.
 | Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | +0.88 ps (−13.7 ps before the ECO) | +0.04 ps (−6.70 ps before the ECO) |
 | Setup at TT and FF | WNS >= 0 | +174.9 ps, +261.1 ps | +174.2 ps, +262.3 ps |
 | Hold, 8 ps uncertainty, SS / TT / FF | WNS >= 0 | +4.63 / +7.59 / +4.90 ps | +11.49 / +9.65 / +5.23 ps |
-| `shift` at 10 ns, SS to FF | WNS >= 0 | setup +5,220 ps, hold +4.63 ps (2,509 of 24,803 scan hops timed, see Open) | setup +5,149 ps, hold +5.23 ps (same gap) |
+| `shift` at 10 ns, SS to FF | WNS >= 0, every scan hop timed | setup +5,220 ps, hold +4.63 ps; **miss of release 1.0**: 2,509 of 24,803 scan hops timed (see Open) | setup +5,149 ps, hold +5.23 ps; **same miss** |
 | Slew, every corner | 0.32 ns | 0 pins over; worst 0.291 ns at SS | 0 pins over; worst 0.293 ns at SS |
 | Clock-pin slew at TT | 60 ps | 29.2 ps, 0 of 24,803 over | 45.5 ps, 0 of 24,803 over |
 | Registers on port paths from the mean clock arrival | 5% of the period, 47.15 ps | 22.3 / 12.3 / 14.4 ps at SS / TT / FF | 27.4 / 19.5 / 21.6 ps |
 | Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles (bench, workload) | same RTL and bench |
 | Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs | same |
-| Utilization | 50% base, 55% after the strip | 50.0% of 36,669 um2 (`scripts/check_floorplan.tcl`) | 54.87% of 33,421 um2 (`scripts/check_shrink.tcl`) |
+| Utilization | 50% base, 55% after the strip | 50.0% of 36,669 um2 (`scripts/check_floorplan.tcl`) | **miss of release 1.0**: 54.87% of 33,421 um2; 54.99% of 33,349 um2 with 46 rows (trial19, not routed) |
 | Die area | at most 46,000 um2 | 45,571.6 um2 (270.054 x 168.750 um) | 42,290.5 um2 (270.054 x 156.600 um) |
-| Strip | 9% of the free area | 12.34 um needed, 45 rows (12.15 um) cut | south, west and east pins, SRAMs and 1,249 root and branch buffers in place |
+| Strip | 9% of the free area | 12.344 um needed | **miss of release 1.0**: 45 rows (12.150 um, 8.86%) cut; 46 rows (12.420 um, 9.06%) in trial19, not routed. South, west and east pins, SRAMs and 1,249 root and branch buffers in place in shrink18 |
 | Standard cells moved by the cut | at most 20% | | 1.55% (`shrink_cells_moved_pct`; 2,581 moved, 7 removed, 157 added) |
 | SLVT share of cells | at most 35% | 11.2% of 166,724 cells | 11.3% of 166,874 cells |
 | Cells (size limit 1.5 x 100,000) | 150,000 | 141,274 after synthesis; 166,724 placed with the tree and the hold buffers | 166,874 placed |
@@ -108,13 +130,14 @@ Closed:
 
 Open:
 
-- Shift-mode constraints: they hold `scan_en` at 1, and the timer then carries no clock through the clock gates,
-  whose SE pins are on `scan_en`. So the `shift` mode times the SI hop of only 2,509 of the 24,803 scan registers.
-  With `scan_en` free (`make shift-gated-clocks`) every hop is timed and met, hold +4.6 ps at SS and +4.9 ps at FF
-  on flow17. The constraints are not changed in this build, since every SDC is an input of every stage from
-  placement on; the shift Liberty views of both revisions are written with `scan_en` free.
-  On the second revision `make shift-gated-clocks` at d0ed479 gives the same counts (22,294 hops untimed with
-  `scan_en` held, 0 with it free), and with `scan_en` free hold is at least +5.2 ps over SS and FF.
+- Release 1.1 (above): flow19's detailed route, ECO, finish, views and `make signoff`; the second revision with 46
+  rows from flow19's ECO database, its route and `make shrink-signoff`; the rebuilt views of both revisions (the
+  second revision's abstract, pin table, Liberty and SDC, and both revisions' shift SDC); the moved clock buffer's
+  subtree figures; release 1.1 from one commit. Until then the committed shift SDC views are release 1.0's, written
+  with `scan_en` held, and disagree with `constraints/anoa_svc_shift.sdc`.
+- Release 1.0's misses (F1, F2 above) stay misses of that release. With `scan_en` free, release 1.0's
+  `make shift-gated-clocks` measured every hop timed and met, hold +4.6 ps at SS and +4.9 ps at FF on flow17 and
+  at least +5.2 ps on shrink18.
 - Second revision's route: an incremental detailed route that keeps the base's wires stopped with DRT-1231 at SE
   pins of unmoved registers on `scan_en` branch nets in both attempts of shrink18 (once after 1 h 37 min), so the
   route lays every signal net from its guides, 2 h 39 min at a peak of 48.85 GB. After the repair the guides of 603
@@ -123,9 +146,12 @@ Open:
 - The second revision's setup margin at SS is +0.04 ps after the Vt-swap ECO (one path,
   `u_weight.u_ports.writes[2].u_port.count[0]` to `u_weight.u_ports.writes[0].u_port.head_word[17]`), so any
   further change to it needs its timing read again.
-- The detailed route's memory grows with the share of the block routed, not with its thread count (15 GB at 10% of
-  the first iteration for 4, 6 and 10 threads, 48.6 GB peak in flow17 on a 48 GB machine with 24 GB of swap), so no
-  thread count leaves 6 GB free; the cause inside the router has not been found (`runs/closure.rst`).
+- The detailed route's memory: release 1.0's routes peaked at 48.6 GB (flow17) and 48.85 GB (shrink18) on a 48 GiB
+  machine with 24 GB of swap added by hand. The cause measured is glibc keeping the freed chunks of each batch of
+  workers (25.5 of 36.3 GB free early in the first iteration), and the route now trims them every 10 s. A batch
+  still holds about 31 GB while it runs (27.6 GB at 20% of the first iteration), so the machine needs that much
+  free; the peak of a whole route with the trim is still to be read (`runs/release_1_1.rst`). The flow sets up no
+  swap.
 - The four-state check runs on a gate netlist, since Icarus 13 cannot elaborate a variable index into an array of
   two packed dimensions followed by a further select; in it `m_axis_tdata[19:0]` is unknown while valid (the output
   data register of `u_stream_out` has no reset), which the check judges as pessimism of the gate models.
@@ -156,8 +182,12 @@ lock,design,bench,coverage,mutants`, synthesis through global placement with the
 KLayout); `make signoff` runs them all from a clean build, writes the hand-off views (`make views`, three sessions of
 4 threads side by side), then runs `signoff run signoff/anoa_svc.toml` in full and the project's own checks, and `SIGNOFF_ARGS=--record` makes that run renew `runs/signoff.csv`. The ECO changes only
 the Vt of cells on the routed database, so that no wire moves (`runs/routed.rst`). Every stage writes its database under `build/flow/` and reruns only when the content of
-its inputs changes. `THREADS` sets the thread count (8 by default), and `ROUTE_THREADS` the detailed route's (10), whose peak memory
-`/usr/bin/time -v` writes to `logs/8_detail_route.time`. Nothing else should run beside the detailed route. `make bump-sources` writes the bump feed of the
+its inputs changes: its scripts, the settings, the database before it and the constraint files that it reads (the
+shift SDC is read only by the views and the shift check). `THREADS` sets the thread count (8 by default), and `ROUTE_THREADS` the detailed route's (10), whose peak memory
+`/usr/bin/time -v` writes to `logs/8_detail_route.time`. The route runs with `flow/malloc_trim.c` preloaded (make
+builds it with gcc), which hands the allocator's free chunks back to the system every 10 s. Nothing else should run
+beside the detailed route, and the machine needs the memory of one batch of its workers free, about 31 GB on this
+design (`runs/release_1_1.rst`). `make bump-sources` writes the bump feed of the
 drop analysis from the floorplan, and `make pin-tables` the pin tables of the integration notes
 (`doc/generated/pins_*.csv`) from the committed abstracts.
 
@@ -191,7 +221,14 @@ placement); `make signoff` runs them on the final netlist:
   tell a register without reset from pessimism of the gate models.
 - `make clock-figures`: insertion delay (minimum, mean, maximum) and skew of both clocks at the register, SRAM and
   clock-gate clock pins, at SS and FF, from the final database and its SPEF; it fails on a sink without a
-  propagated arrival, which `make clock-figures-bad` shows on a copy with one SRAM's clock pin cut.
+  propagated arrival, which `make clock-figures-bad` shows on a copy with one SRAM's clock pin cut. With
+  `CLOCK_SUBTREES=FILE` it also reports the sinks below each clock buffer listed in the file.
+- `make shift-gated-clocks`: under the `shift` constraints, fails on any register or clock-gate clock pin that no
+  clock reaches and on any SI pin or scan port without setup and hold checks, and reports shift setup and hold at
+  SS, TT and FF; `make shift-gated-clocks-bad` shows it failing on release 1.0's shift constraints
+  (`tests/cases/shift_release_1_0.sdc`).
+- `scripts/route_memory.py` with `scripts/route_probe.tcl`: resident size of a detailed-route session over its
+  steps, ended at a given share of an iteration or size.
 
 Tools the project needs: `signoff` (the sign-off command of this machine, which is the project's sign-off),
 OpenROAD, OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator,
@@ -204,7 +241,7 @@ Icarus Verilog, KLayout, Python 3 with numpy, and GNU make.
 | `doc/` | Specification, interface, integration notes, design review, release notes, generated slot and pin tables |
 | `rtl/` | The design; `anoa_schedule_pkg.sv` is written by `scripts/slot_table.py --emit` |
 | `model/` | Reference model and the generator of the directed cases |
-| `tests/cases/` | Directed cases written by `model/make_cases.py` |
+| `tests/cases/` | Directed cases written by `model/make_cases.py`, and the project's bad inputs of its checks |
 | `tests/faults/` | Deliberate faults that `signoff` plants to see the project's checks fail |
 | `tb/` | Testbench and the simulation models of the SRAM and the clock gate |
 | `constraints/` | SDC for the `func` and `shift` modes |
