@@ -8,7 +8,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 file mkdir $shrink_build/reports
 
-# Sizing and buffering are judged on global routes, before the one incremental detailed route. The global
+# Sizing and buffering are judged on global routes, before the detailed route of the whole block. The global
 # router takes its routes from the guides in the database: the base's guides for the nets that keep their wires
 # and the legalization's for the nets that it routed again.
 proc report_state {label} {
