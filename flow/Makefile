@@ -92,6 +92,9 @@ $(BUILD)/7_global_route.odb: $(BUILD)/stamps/global_route.hash
 # allocation, so the route is the same. Its thread count is pinned for repeatable routes, nothing else may run
 # beside it, and its peak is kept in the stage's time report.
 ROUTE_THREADS ?= 10
+# available memory that the route stage needs before it starts, swap not counted (scripts/memory_check.py)
+ROUTE_MEMORY_GB ?= 40
+ROUTE_MEMORY_CHECK = python3 scripts/memory_check.py --need $(ROUTE_MEMORY_GB) --stage "detailed route"
 MALLOC_TRIM := $(abspath $(BUILD))/malloc_trim.so
 ROUTE_ENV = env LD_PRELOAD=$(MALLOC_TRIM) MALLOC_TRIM_SECONDS=10
 $(MALLOC_TRIM): flow/malloc_trim.c
@@ -99,6 +102,7 @@ $(MALLOC_TRIM): flow/malloc_trim.c
 	gcc -O2 -shared -fPIC -o $@ $< -lpthread
 
 $(BUILD)/8_detail_route.odb: $(BUILD)/stamps/detail_route.hash | $(MALLOC_TRIM)
+	$(ROUTE_MEMORY_CHECK)
 	mkdir -p $(BUILD)/logs
 	FLOW_BUILD=$(BUILD) FLOW_THREADS=$(ROUTE_THREADS) /usr/bin/time -v -o $(BUILD)/logs/8_detail_route.time \
 	    $(ROUTE_ENV) openroad -threads $(ROUTE_THREADS) -no_init -exit -log $(BUILD)/logs/8_detail_route.log \
@@ -253,6 +257,7 @@ $(SHRINK)/3_repair.odb: $(BUILD)/stamps/shrink_repair.hash
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(SHRINK)/logs/3_repair.log eco/repair.tcl
 
 $(SHRINK)/8_detail_route.odb: $(BUILD)/stamps/shrink_route.hash | $(MALLOC_TRIM)
+	$(ROUTE_MEMORY_CHECK)
 	$(call shrink_route_attempts,8_route,route)
 
 $(SHRINK)/final.odb $(SHRINK)/final.gds: $(SHRINK)/8_detail_route.odb
