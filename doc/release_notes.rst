@@ -20,7 +20,10 @@ requirements (design review F1 to F3, run record "Release 1.1"):
   disagreed with its shift Liberty views. Release 1.1 leaves ``scan_en`` free with the scan budget, and
   ``make shift-gated-clocks`` fails on any unclocked clock pin, untimed SI pin or scan port.
 - The detailed route's memory: release 1.0's routes peaked near 49 GB and fitted a 48 GiB machine only with swap
-  added by hand. Release 1.1 runs the route with a thread that returns glibc's free chunks to the system.
+  added by hand. Release 1.1 runs the route with a thread that returns glibc's free chunks to the system, and the
+  route stage checks the available memory before it starts. Each batch of the router's workers still holds up to
+  45 GB while it runs, so the route needs a 48 GiB machine with nothing else running; the target of about 42 GB is
+  missed.
 
 Release 1.0 stays as described below, with those two misses: its second revision's strip and utilization, and
 its ``shift`` mode's untimed scan hops.

@@ -84,16 +84,17 @@ $(BUILD)/6_clock_repair.odb: $(BUILD)/stamps/clock_repair.hash
 $(BUILD)/7_global_route.odb: $(BUILD)/stamps/global_route.hash
 	$(STAGE_ENV) $(TIME) $(OPENROAD) -log $(BUILD)/logs/7_global_route.log flow/global_route.tcl
 
-# The router's memory: the router takes 30 GB or more for a while (guide preparation, and each batch of workers of
-# the first iterations) and frees it, but glibc keeps freed chunks in its arenas, where they are not used again
-# whole and are returned to the system only by malloc_trim. On flow19's global routes, 25.5 of 36.3 GB that malloc
-# held early in the first iteration were free chunks (malloc_info), and the stage peaked near 49 GB. The session
-# therefore runs with flow/malloc_trim.c preloaded, a thread that calls malloc_trim(0) every 10 s; it moves no
-# allocation, so the route is the same. Its thread count is pinned for repeatable routes, nothing else may run
-# beside it, and its peak is kept in the stage's time report.
+# The router's memory: each batch of the router's workers (a quarter of the block's clips, made at once and kept
+# until the batch ends) holds 31 to 45 GB while it runs, and the router frees it; but glibc kept the freed chunks in
+# its arenas (on flow19's global routes, 25.5 of the 36.3 GB that malloc held early in the first iteration were
+# free), and flow17's route peaked at 48.6 GB. The session therefore runs with flow/malloc_trim.c preloaded, a
+# thread that calls malloc_trim(0) every 10 s; it moves no allocation, so the route is the same (flow19's first
+# iteration ended with flow17's 47,577 violations). The largest batch still peaks near 45 GB, inside the router, so
+# the stage checks the available memory before it starts. Its thread count is pinned for repeatable routes, nothing
+# else may run beside it, and its peak is kept in the stage's time report.
 ROUTE_THREADS ?= 10
 # available memory that the route stage needs before it starts, swap not counted (scripts/memory_check.py)
-ROUTE_MEMORY_GB ?= 40
+ROUTE_MEMORY_GB ?= 45
 ROUTE_MEMORY_CHECK = python3 scripts/memory_check.py --need $(ROUTE_MEMORY_GB) --stage "detailed route"
 MALLOC_TRIM := $(abspath $(BUILD))/malloc_trim.so
 ROUTE_ENV = env LD_PRELOAD=$(MALLOC_TRIM) MALLOC_TRIM_SECONDS=10

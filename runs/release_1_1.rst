@@ -13,7 +13,8 @@ Build flow19
 flow19 is an empty build folder (``BUILD=build/flow14``, linked to a folder under /var/cache) on a new machine of
 the project's kind (15 cores, 48 GiB), at commit 84de726, with ``make global-route BUILD=build/flow14 THREADS=8``.
 Its scripts are flow17's; only the stage stamps changed (below), and those decide when a stage runs, not what it
-does. Stage times: floorplan 101 s, scan 3 s, global placement 84 s, placement repair 1,305 s, clock tree 466 s,
+does. A swap file of 24 GB was added to this machine by hand as a guard for the route; the flow does not set one
+up, and the route's use of it is read from ``/proc/vmstat`` (``pswpout``). Stage times: floorplan 101 s, scan 3 s, global placement 84 s, placement repair 1,305 s, clock tree 466 s,
 clock repair 568 s, global route 4,361 s.
 
 At global route flow19 gives flow17's figures: setup −20.47 ps (flow17 −20.5), TNS −0.115 ns (−0.12), hold
@@ -195,16 +196,55 @@ access against 6 to 7 min.
 
 The route stage now runs with ``flow/malloc_trim.c`` preloaded (``make`` builds it with gcc into the build folder,
 and its source is an input of the route stamps of both revisions). flow19's detailed route started at e7b54eb with
-``make detail-route BUILD=build/flow14 THREADS=8`` (10 route threads). Its router lines so far: 10% of the first
-iteration at 15.14 GB (flow17 15.1 GB), 20% at 27.63 GB (flow17 27.5 GB), 30% at 8.47 GB (flow17 32.5 GB). The batch
-that ends near 25% holds about 31 GB while it runs; that part is in use, not kept. The stage's peak from
-``/usr/bin/time -v`` and its swap use are still to be read.
+``make detail-route BUILD=build/flow14 THREADS=8`` (10 route threads), with its resident size sampled every 10 s.
+The router's lines of the first iteration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Share of iteration 0
+     - Violations
+     - flow19, with the trim
+     - flow17, without it (as recorded)
+   * - 10%
+     - 0
+     - 15.14 GB
+     - 15.1 GB
+   * - 20%
+     - 0
+     - 27.63 GB
+     - 27.5 GB
+   * - 30%
+     - 10,405
+     - 8.47 GB
+     - 32.5 GB
+   * - 100%
+     - 30,903
+     - 9.98 GB, peak 44.98 GB
+     - 43.2 GB, peak 45.0 GB
+
+The first iteration ended with 47,577 violations, flow17's count. The resident size rose and fell four times in
+it, with peaks of 31.0, 35.2, 40.9 and 43.7 GB in the 10 s samples (44.98 GB by the router's own peak), and fell to
+5 to 10 GB between them. The first rise of the second iteration reached 43.8 GB.
+
+So the trim removes what glibc kept, but not the peak. The four rises are the router's four batches of an
+iteration: it makes every worker of a batch (the workers of one of four interleaved groups of clips, a quarter of
+the block) before any of them ends, and each keeps its grids until the batch ends. The thread count does not
+change that, as release 1.0's probes at 4, 6 and 10 threads showed (15 GB at 10% for each), and neither the batch
+size nor the clip size is an option of ``detailed_route``. A batch of the last quarter holds about 45 GB, so the
+target of about 42 GB is not met. The stage now checks before it starts that ``ROUTE_MEMORY_GB`` of memory is
+available, swap not counted (``scripts/memory_check.py``, 45 GB by default), and stops with a plain message otherwise; asked for 100
+GB on this machine it printed::
+
+   memory_check: FAIL detailed route: needs 100.0 GB of available memory; the machine has 47.2 GB, 20.6 GB available, 24.0 GB of swap free. Free memory, or use a machine with more, before this stage; swap does not count.
 
 Still to run
 ------------
 
 * flow19's detailed route to its end, its peak resident size and swap, and whether its wires equal flow17's
   (990,611 um, 1,727,470 vias); then the ECO, finish, views and ``make signoff``.
+* A route whose peak stays near 42 GB: the batch size is inside the router.
 * The second revision from flow19's ECO database with 46 rows, its route (with the trim) and ``make
   shrink-signoff``, the moved buffer's subtree figures, and the rebuilt views of both revisions.
 * Release 1.1 from one commit.

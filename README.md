@@ -28,10 +28,12 @@ faults, which are misses of release 1.0 (design review F1 to F3, run record `run
   shift-gated-clocks` fails on any unclocked clock pin, untimed SI pin or scan port (release 1.0's constraints:
   21,303, 22,294 and 21 on flow19's placement). The routed shift figures and the shift SDC views are not yet
   rebuilt.
-- The detailed route peaked at 48.6 to 48.85 GB on a 48 GiB machine. Early in its first iteration 25.5 of the 36.3 GB
-  that glibc's malloc held were free chunks; the route now runs with a trim thread preloaded
-  (`flow/malloc_trim.c`), and flow19's route with it (started at e7b54eb) fell from 27.6 GB at 20% of the first
-  iteration to 8.5 GB at 30%, where flow17 held 32.5 GB. Its peak is still to be read.
+- The detailed route peaked at 48.6 to 48.85 GB on a 48 GiB machine. Measured: glibc kept the freed chunks of the
+  router's batches of workers (25.5 of 36.3 GB free early in the first iteration), and each batch, a quarter of the
+  block's workers made at once, holds 31 to 45 GB while it runs. The route now runs with a trim thread preloaded
+  (`flow/malloc_trim.c`), which brings it back to 5 to 10 GB between batches, but the batch itself is inside the
+  router: flow19's first iteration still peaked at 44.98 GB, as flow17's did, so the target of about 42 GB is
+  missed. The route stage checks the available memory before it starts (`ROUTE_MEMORY_GB`).
 
 The base's figures below are unchanged by these fixes: its scripts are the same, and flow19, built from an empty
 folder with the new stage stamps, gave flow17's figures at global route (−20.47 ps, hold +8.99 ps, no overflow).
@@ -147,11 +149,10 @@ Open:
   `u_weight.u_ports.writes[2].u_port.count[0]` to `u_weight.u_ports.writes[0].u_port.head_word[17]`), so any
   further change to it needs its timing read again.
 - The detailed route's memory: release 1.0's routes peaked at 48.6 GB (flow17) and 48.85 GB (shrink18) on a 48 GiB
-  machine with 24 GB of swap added by hand. The cause measured is glibc keeping the freed chunks of each batch of
-  workers (25.5 of 36.3 GB free early in the first iteration), and the route now trims them every 10 s. A batch
-  still holds about 31 GB while it runs (27.6 GB at 20% of the first iteration), so the machine needs that much
-  free; the peak of a whole route with the trim is still to be read (`runs/release_1_1.rst`). The flow sets up no
-  swap.
+  machine with 24 GB of swap added by hand. With the trim, the peak is the largest batch of the router's workers,
+  44.98 GB in flow19's first iteration, against a target of about 42 GB; neither the batch size nor the clip size is
+  an option of `detailed_route`, and the thread count does not change it (`runs/release_1_1.rst`). The stage stops
+  before it starts when less than `ROUTE_MEMORY_GB` is available. The flow sets up no swap.
 - The four-state check runs on a gate netlist, since Icarus 13 cannot elaborate a variable index into an array of
   two packed dimensions followed by a further select; in it `m_axis_tdata[19:0]` is unknown while valid (the output
   data register of `u_stream_out` has no reset), which the check judges as pessimism of the gate models.
@@ -186,8 +187,9 @@ its inputs changes: its scripts, the settings, the database before it and the co
 shift SDC is read only by the views and the shift check). `THREADS` sets the thread count (8 by default), and `ROUTE_THREADS` the detailed route's (10), whose peak memory
 `/usr/bin/time -v` writes to `logs/8_detail_route.time`. The route runs with `flow/malloc_trim.c` preloaded (make
 builds it with gcc), which hands the allocator's free chunks back to the system every 10 s. Nothing else should run
-beside the detailed route, and the machine needs the memory of one batch of its workers free, about 31 GB on this
-design (`runs/release_1_1.rst`). `make bump-sources` writes the bump feed of the
+beside the detailed route: the route needs the memory of one batch of its workers, 45 GB at the largest on this
+design, and the stage checks that `ROUTE_MEMORY_GB` (45 GB) is available before it starts, swap not counted
+(`scripts/memory_check.py`), so it needs a machine of 48 GiB with nothing else running (`runs/release_1_1.rst`). `make bump-sources` writes the bump feed of the
 drop analysis from the floorplan, and `make pin-tables` the pin tables of the integration notes
 (`doc/generated/pins_*.csv`) from the committed abstracts.
 
