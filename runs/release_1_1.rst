@@ -226,7 +226,9 @@ The router's lines of the first iteration:
 
 The first iteration ended with 47,577 violations, flow17's count. The resident size rose and fell four times in
 it, with peaks of 31.0, 35.2, 40.9 and 43.7 GB in the 10 s samples (44.98 GB by the router's own peak), and fell to
-5 to 10 GB between them. The first rise of the second iteration reached 43.8 GB.
+5 to 10 GB between them. The second iteration ended with 7,178 violations and the router's peak line at 45.29 GB
+(flow17: 47.7 GB in its second iteration); its four rises reached 43.8, 43.6, 44.0 and 43.8 GB in the samples.
+No page went to swap (``pswpout`` 0).
 
 So the trim removes what glibc kept, but not the peak. The four rises are the router's four batches of an
 iteration: it makes every worker of a batch (the workers of one of four interleaved groups of clips, a quarter of

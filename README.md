@@ -32,8 +32,8 @@ faults, which are misses of release 1.0 (design review F1 to F3, run record `run
   router's batches of workers (25.5 of 36.3 GB free early in the first iteration), and each batch, a quarter of the
   block's workers made at once, holds 31 to 45 GB while it runs. The route now runs with a trim thread preloaded
   (`flow/malloc_trim.c`), which brings it back to 5 to 10 GB between batches, but the batch itself is inside the
-  router: flow19's first iteration still peaked at 44.98 GB, as flow17's did, so the target of about 42 GB is
-  missed. The route stage checks the available memory before it starts (`ROUTE_MEMORY_GB`).
+  router: flow19's first iteration still peaked at 44.98 GB, as flow17's did, and its second at 45.29 GB (flow17
+  47.7 GB), with no page swapped, so the target of about 42 GB is missed. The route stage checks the available memory before it starts (`ROUTE_MEMORY_GB`).
 
 The base's figures below are unchanged by these fixes: its scripts are the same, and flow19, built from an empty
 folder with the new stage stamps, gave flow17's figures at global route (−20.47 ps, hold +8.99 ps, no overflow).
