@@ -228,7 +228,8 @@ The first iteration ended with 47,577 violations, flow17's count. The resident s
 it, with peaks of 31.0, 35.2, 40.9 and 43.7 GB in the 10 s samples (44.98 GB by the router's own peak), and fell to
 5 to 10 GB between them. The second iteration ended with 7,178 violations and the router's peak line at 45.29 GB
 (flow17: 47.7 GB in its second iteration); its four rises reached 43.8, 43.6, 44.0 and 43.8 GB in the samples.
-No page went to swap (``pswpout`` 0).
+The third iteration ended with 5,252 violations, its peak under the second's. No page went to swap (``pswpout``
+0). The route was in its fourth iteration when this record was written (2 h 15 min after the stage started).
 
 So the trim removes what glibc kept, but not the peak. The four rises are the router's four batches of an
 iteration: it makes every worker of a batch (the workers of one of four interleaved groups of clips, a quarter of
