@@ -184,8 +184,8 @@ shrink18.
      - Measured: early in the first iteration 25.5 of the 36.3 GB that glibc's malloc held were free chunks
        (``malloc_info``); the route now runs with ``flow/malloc_trim.c`` preloaded, which returns them every 10 s.
        Each batch of the router's workers still holds up to 45 GB while it runs, which is inside the router, so the
-       stage checks the available memory before it starts (``ROUTE_MEMORY_GB``, 45 GB) and stops with a plain
+       stage checks the available memory before it starts (``ROUTE_MEMORY_GB``, 45 GiB) and stops with a plain
        message. Open: the target of about 42 GB is missed.
-     - Route probes of flow19 (``scripts/route_memory.py``) and flow19's route stage, whose first iteration peaked
-       at 44.98 GB with the trim, as flow17's did without it (run record "Release 1.1"); ``scripts/memory_check.py``
-       seen failing with 100 GB asked
+     - Route probes of flow19 (``scripts/route_memory.py``) and flow19's route stage with the trim: peak
+       46,374,852 kB by ``/usr/bin/time -v`` (flow17 48.6 GB), flow17's wires exactly, nothing swapped (run record
+       "Release 1.1"); ``scripts/memory_check.py`` seen failing with 100 GiB asked

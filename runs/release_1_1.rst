@@ -197,7 +197,7 @@ access against 6 to 7 min.
 The route stage now runs with ``flow/malloc_trim.c`` preloaded (``make`` builds it with gcc into the build folder,
 and its source is an input of the route stamps of both revisions). flow19's detailed route started at e7b54eb with
 ``make detail-route BUILD=build/flow14 THREADS=8`` (10 route threads), with its resident size sampled every 10 s.
-The router's lines of the first iteration:
+The router's lines of the first iteration (its ``memory = ... (MB)`` divided by 1,000; the router counts MiB):
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +228,12 @@ The first iteration ended with 47,577 violations, flow17's count. The resident s
 it, with peaks of 31.0, 35.2, 40.9 and 43.7 GB in the 10 s samples (44.98 GB by the router's own peak), and fell to
 5 to 10 GB between them. The second iteration ended with 7,178 violations and the router's peak line at 45.29 GB
 (flow17: 47.7 GB in its second iteration); its four rises reached 43.8, 43.6, 44.0 and 43.8 GB in the samples.
-The third iteration ended with 5,252 violations, its peak under the second's. No page went to swap (``pswpout``
-0). The route was in its fourth iteration when this record was written (2 h 15 min after the stage started).
+The third iteration ended with 5,252 violations, its peak under the second's, and the sixth with 0. The route laid
+990,611 um of wire and 1,727,470 vias, flow17's figures exactly, with 0 antenna violations, in 2 h 22 min of
+routing and 2 h 31 min 42 s for the stage. ``/usr/bin/time -v`` read a peak of 46,374,852 kB (flow17 48.6 GB and
+shrink18 48,849,728 kB by the same reading; the router's own lines count in MiB, 45,288 MB). No page went to swap
+(``pswpout`` 0), and the peak stayed 3.1 GB under the machine's MemTotal of 49,487,520 kB. The trim took 2.5 GB off
+release 1.0's peak and left the largest batch of the router as the peak: the target of about 42 GB is missed.
 
 So the trim removes what glibc kept, but not the peak. The four rises are the router's four batches of an
 iteration: it makes every worker of a batch (the workers of one of four interleaved groups of clips, a quarter of
@@ -237,7 +241,7 @@ the block) before any of them ends, and each keeps its grids until the batch end
 change that, as release 1.0's probes at 4, 6 and 10 threads showed (15 GB at 10% for each), and neither the batch
 size nor the clip size is an option of ``detailed_route``. A batch of the last quarter holds about 45 GB, so the
 target of about 42 GB is not met. The stage now checks before it starts that ``ROUTE_MEMORY_GB`` of memory is
-available, swap not counted (``scripts/memory_check.py``, 45 GB by default), and stops with a plain message otherwise; asked for 100
+available, swap not counted (``scripts/memory_check.py``, 45 GiB by default, against the route's 44.2 GiB), and stops with a plain message otherwise; asked for 100
 GB on this machine it printed::
 
    memory_check: FAIL detailed route: needs 100.0 GB of available memory; the machine has 47.2 GB, 20.6 GB available, 24.0 GB of swap free. Free memory, or use a machine with more, before this stage; swap does not count.
@@ -245,8 +249,7 @@ GB on this machine it printed::
 Still to run
 ------------
 
-* flow19's detailed route to its end, its peak resident size and swap, and whether its wires equal flow17's
-  (990,611 um, 1,727,470 vias); then the ECO, finish, views and ``make signoff``.
+* flow19's ECO, finish, views and ``make signoff``.
 * A route whose peak stays near 42 GB: the batch size is inside the router.
 * The second revision from flow19's ECO database with 46 rows, its route (with the trim) and ``make
   shrink-signoff``, the moved buffer's subtree figures, and the rebuilt views of both revisions.

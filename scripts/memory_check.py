@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Stops a heavy stage before it starts when the machine lacks the memory that it needs.
 
-Reads MemAvailable from /proc/meminfo and fails with a plain message when it is under --need GB. Swap does not count:
+Reads MemAvailable from /proc/meminfo and fails with a plain message when it is under --need GiB. Swap does not count:
 the detailed route is to run without it.
 """
 import argparse
@@ -10,7 +10,7 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--need", type=float, required=True, help="GB of available memory that the stage needs")
+    parser.add_argument("--need", type=float, required=True, help="GiB of available memory that the stage needs")
     parser.add_argument("--stage", required=True)
     args = parser.parse_args()
     values = {}
@@ -22,8 +22,8 @@ def main():
         if key not in values:
             print(f"memory_check: no {key} in /proc/meminfo")
             return 1
-    line = (f"{args.stage}: needs {args.need:.1f} GB of available memory; the machine has {values['MemTotal']:.1f} GB, "
-            f"{values['MemAvailable']:.1f} GB available, {values['SwapFree']:.1f} GB of swap free")
+    line = (f"{args.stage}: needs {args.need:.1f} GiB of available memory; the machine has {values['MemTotal']:.1f} GiB, "
+            f"{values['MemAvailable']:.1f} GiB available, {values['SwapFree']:.1f} GiB of swap free")
     if values["MemAvailable"] < args.need:
         print(f"memory_check: FAIL {line}. Free memory, or use a machine with more, before this stage; "
               f"swap does not count.")

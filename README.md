@@ -32,8 +32,9 @@ faults, which are misses of release 1.0 (design review F1 to F3, run record `run
   router's batches of workers (25.5 of 36.3 GB free early in the first iteration), and each batch, a quarter of the
   block's workers made at once, holds 31 to 45 GB while it runs. The route now runs with a trim thread preloaded
   (`flow/malloc_trim.c`), which brings it back to 5 to 10 GB between batches, but the batch itself is inside the
-  router: flow19's first iteration still peaked at 44.98 GB, as flow17's did, and its second at 45.29 GB (flow17
-  47.7 GB), with no page swapped, so the target of about 42 GB is missed. The route stage checks the available memory before it starts (`ROUTE_MEMORY_GB`).
+  router: flow19's route peaked at 46,374,852 kB (`/usr/bin/time -v`; flow17 48.6 GB, shrink18 48,849,728 kB) with
+  no page swapped, and laid flow17's wires exactly (990,611 um, 1,727,470 vias), so the target of about 42 GB is
+  missed. The route stage checks the available memory before it starts (`ROUTE_MEMORY_GB`).
 
 The base's figures below are unchanged by these fixes: its scripts are the same, and flow19, built from an empty
 folder with the new stage stamps, gave flow17's figures at global route (−20.47 ps, hold +8.99 ps, no overflow).
@@ -149,8 +150,8 @@ Open:
   `u_weight.u_ports.writes[2].u_port.count[0]` to `u_weight.u_ports.writes[0].u_port.head_word[17]`), so any
   further change to it needs its timing read again.
 - The detailed route's memory: release 1.0's routes peaked at 48.6 GB (flow17) and 48.85 GB (shrink18) on a 48 GiB
-  machine with 24 GB of swap added by hand. With the trim, the peak is the largest batch of the router's workers,
-  44.98 GB in flow19's first iteration, against a target of about 42 GB; neither the batch size nor the clip size is
+  machine with 24 GB of swap added by hand. With the trim, the peak is the largest batch of the router's workers:
+  flow19's route peaked at 46,374,852 kB (44.2 GiB) with nothing swapped, against a target of about 42 GB; neither the batch size nor the clip size is
   an option of `detailed_route`, and the thread count does not change it (`runs/release_1_1.rst`). The stage stops
   before it starts when less than `ROUTE_MEMORY_GB` is available. The flow sets up no swap.
 - The four-state check runs on a gate netlist, since Icarus 13 cannot elaborate a variable index into an array of
@@ -187,8 +188,8 @@ its inputs changes: its scripts, the settings, the database before it and the co
 shift SDC is read only by the views and the shift check). `THREADS` sets the thread count (8 by default), and `ROUTE_THREADS` the detailed route's (10), whose peak memory
 `/usr/bin/time -v` writes to `logs/8_detail_route.time`. The route runs with `flow/malloc_trim.c` preloaded (make
 builds it with gcc), which hands the allocator's free chunks back to the system every 10 s. Nothing else should run
-beside the detailed route: the route needs the memory of one batch of its workers, 45 GB at the largest on this
-design, and the stage checks that `ROUTE_MEMORY_GB` (45 GB) is available before it starts, swap not counted
+beside the detailed route: the route needs the memory of one batch of its workers, the largest on this
+design (44.2 GiB in flow19), and the stage checks that `ROUTE_MEMORY_GB` (45 GiB) is available before it starts, swap not counted
 (`scripts/memory_check.py`), so it needs a machine of 48 GiB with nothing else running (`runs/release_1_1.rst`). `make bump-sources` writes the bump feed of the
 drop analysis from the floorplan, and `make pin-tables` the pin tables of the integration notes
 (`doc/generated/pins_*.csv`) from the committed abstracts.
