@@ -171,12 +171,14 @@ shrink18.
        carries no clock through them, so the ``shift`` mode timed the SI hop of 2,509 of 24,803 scan registers, and
        the shift SDC disagreed with the shift Liberty views.
      - high
-     - ``scan_en`` is left free in ``shift`` with the scan budget of 3 ns on both clocks. The stage stamps name
-       only the constraint files that each stage reads, so the shift SDC rebuilds no stage.
+     - ``scan_en`` is held at 1 in ``shift`` only at the scan registers' SE pins and left free at the port and the
+       clock gates, with the scan budget of 3 ns on both clocks. The stage stamps name only the constraint files
+       that each stage reads, so the shift SDC rebuilds no stage.
      - ``make shift-gated-clocks`` (in ``make signoff`` and ``make shrink-signoff``) and ``make
        shift-gated-clocks-bad``: on flow19's placement repair database, release 1.0's constraints leave 21,303 clock
-       pins unclocked, 22,294 SI pins and 21 scan ports untimed, and the new ones none (run record "Release 1.1").
-       The routed figures and the rebuilt shift views are still to run.
+       pins unclocked, 22,294 SI pins and 21 scan ports untimed, and the new ones none; on flow19's final database
+       the same, with shift hold +4.6 / +7.6 / +4.9 ps at SS / TT / FF (run record "Release 1.1"). The second
+       revision and the rebuilt shift views are still to run.
    * - F3
      - The detailed route peaked at 48.6 to 48.85 GB on a machine of 48 GiB and fitted only with a swap file that
        the build does not set up.

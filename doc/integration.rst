@@ -88,11 +88,14 @@ its data. In functional use ``scan_en`` and ``test_mode`` are held at 0. In the 
 both clocks run at 10 ns, and every clock gate is open. The delivered netlist holds the stitched chains, while the
 RTL drives ``scan_out`` low.
 
-The ``shift`` constraints leave ``scan_en`` free and give it the scan inputs' budget of 3 ns on both clocks. A
-constant 1 on it, the shift condition, would also sit on every clock gate's SE pin, and the timer then carries no
-clock through the gates: release 1.0's ``shift`` constraints held it so and timed the SI hop of only 2,509 of the
-24,803 scan registers. Free, it lets the timer time every SI hop and the D paths too, at the shift clock, and the
-``shift`` SDC and Liberty views agree. Chip-level test timing can read either. ``make shift-gated-clocks`` checks
+The ``shift`` constraints hold ``scan_en`` at 1 at the SE pin of every scan register and leave it free at the port
+and at the clock gates, with the scan inputs' budget of 3 ns on both clocks. A constant 1 at the port would also
+sit on every clock gate's SE pin, and the timer then carries no clock through the gates: release 1.0's ``shift``
+constraints held it so and timed the SI hop of only 2,509 of the 24,803 scan registers. Now every SI hop is timed
+at the shift clock, and ``scan_en`` to the gates' SE pins. On flow19's final database (``make shift-gated-clocks``)
+shift hold is +4.6 / +7.6 / +4.9 ps at SS / TT / FF and setup at least +4,209.7 ps. The shift Liberty views of
+release 1.0 were written with ``scan_en`` free everywhere; those of release 1.1 are to be written from these
+constraints. ``make shift-gated-clocks`` checks
 that no register or clock-gate clock pin is left without a clock and no SI pin or scan port without setup and hold
 checks, and reports shift setup and hold at SS, TT and FF.
 

@@ -17,7 +17,8 @@ requirements (design review F1 to F3, run record "Release 1.1"):
   ``check_shrink`` fails a strip under 9%. Its die becomes 270.054 x 156.330 um, and its north pins move 12.420 um.
 - The ``shift`` mode: release 1.0's constraints held ``scan_en`` at 1, which stops the clock at every clock gate in
   the timer, so its ``shift`` sign-off timed the SI hop of 2,509 of 24,803 scan registers, and its shift SDC view
-  disagreed with its shift Liberty views. Release 1.1 leaves ``scan_en`` free with the scan budget, and
+  disagreed with its shift Liberty views. Release 1.1 holds ``scan_en`` at 1 only at the scan registers' SE pins, leaves it free at the port and the
+  clock gates with the scan budget, and
   ``make shift-gated-clocks`` fails on any unclocked clock pin, untimed SI pin or scan port.
 - The detailed route's memory: release 1.0's routes peaked near 49 GB and fitted a 48 GiB machine only with swap
   added by hand. Release 1.1 runs the route with a thread that returns glibc's free chunks to the system, and the

@@ -267,7 +267,7 @@ ring side of the crossings.
    * - ``shift``
      - 10 ns
      - 10 ns
-     - ``test_mode`` = 1; ``scan_en`` free, with the scan ports' budget of 3 ns on both clocks
+     - ``test_mode`` = 1; ``scan_en`` = 1 at every scan register's SE pin, free at the port and the clock gates
 
 Each reset pin passes a plain two-stage ``anoa_sync`` in its own domain, and every flip-flop resets synchronously,
 because no ASAP7 scan flop has an asynchronous reset. The datapath registers need no reset, and the valid and state
@@ -295,12 +295,16 @@ Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``anoa_clock_gate``, one gate for
 the stall register of its region. The SE pin of every gate is tied to ``scan_en``, so all gates are open during
 shift.
 
-The ``shift`` constraints leave ``scan_en`` free rather than holding it at 1. With a constant on the gates' SE
-pins the timer carries no clock through ``ICGx1``, so every register behind a gate and its SI hop would be
-unclocked: release 1.0 held ``scan_en`` at 1 and its ``shift`` mode timed the SI hop of 2,509 of the 24,803 scan
-registers. Left free, both inputs of each scan mux are timed at the shift clock, the SI hops and the D paths, and
-``scan_en`` itself is timed from the tester's budget of 3 ns, as a scan input. ``make shift-gated-clocks`` fails on
-any register or gate clock pin that no clock reaches and on any SI pin or scan port without setup and hold checks.
+The ``shift`` constraints hold ``scan_en`` at 1 only where it selects the scan mux, at the SE pin of every scan
+register, and leave it free at the port and at the clock gates. With a constant on the gates' SE pins the timer
+carries no clock through ``ICGx1``, so every register behind a gate and its SI hop would be unclocked: release 1.0
+held ``scan_en`` at 1 at the port, and its ``shift`` mode timed the SI hop of 2,509 of the 24,803 scan registers.
+Free at the gates, ``scan_en`` is timed from the port to their SE pins with the tester's budget of 3 ns, as a scan
+input. Held at the registers, the mode times each SI hop and leaves out the D paths and the ``scan_en`` to SE paths,
+which do not switch while the chains shift. With ``scan_en`` free at the registers too, those SE paths missed hold by
+up to 29.3 ps at SS near the ``scan_en`` port (flow19), paths of the change between shift and capture, which is not
+one of the two modes. ``make shift-gated-clocks`` fails on any register or clock-gate clock pin that no clock reaches
+and on any SI pin or scan port without setup and hold checks.
 
 Schedule and memory map
 -----------------------

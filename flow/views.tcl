@@ -65,7 +65,7 @@ switch $view {
         load_parasitics $corner
         set ::clock_tree_built 1
         read_constraints_without_drivers constraints/anoa_svc_$mode.sdc
-        # The shift constraints leave scan_en free (a constant on the clock gates' SE pins stops the clock at every
+        # The shift constraints leave scan_en free at the clock gates (a constant on their SE pins stops the clock at every
         # gate in OpenSTA), so the shift views time every scan hop and give scan_en its own arcs.
         report_worst_slack -max
         report_worst_slack -min

@@ -35,8 +35,9 @@ from an empty folder.
 Shift mode (F2)
 ---------------
 
-``constraints/anoa_svc_shift.sdc`` now leaves ``scan_en`` free and gives it the scan inputs' budget (3 ns) on both
-clocks. ``make shift-gated-clocks`` (``scripts/shift_gated_clocks.tcl``) fails on any register or clock-gate clock
+``constraints/anoa_svc_shift.sdc`` first left ``scan_en`` free everywhere and gave it the scan inputs' budget (3 ns)
+on both clocks (f5259ae); it now also holds it at 1 at the SE pin of every scan register (below).
+``make shift-gated-clocks`` (``scripts/shift_gated_clocks.tcl``) fails on any register or clock-gate clock
 pin that no clock edge reaches, any SI pin without a setup or hold check and any scan port (``scan_in``,
 ``scan_out``, ``scan_en``) left untimed, and reports shift setup and hold at SS, TT and FF. It runs in ``make
 signoff`` and ``make shrink-signoff``. ``make shift-gated-clocks-bad`` runs it on release 1.0's shift SDC, copied
@@ -74,8 +75,36 @@ reaches the pin. On flow19's clock-tree database (before hold repair, estimated 
    shift: fast    setup   5282.6 ps  hold  -76.7 ps over all endpoints;  SI pins: setup   6838.2 ps  hold  -76.7 ps
 
 The hold misses there come before the clock repair, which repairs hold with ``scan_en`` at 0, where the SI hops of
-every register are timed as well. The shift figures of the routed revisions, their counts under release 1.0's
-SDC, and the rebuilt shift SDC views are still to run. ``signoff run --only lock,design,bench,coverage,mutants``
+every register are timed as well.
+
+On flow19's final database (after the ECO and finish, below) the same check with ``scan_en`` free everywhere passed
+its coverage items but read shift hold of −31.7 / −27.2 / −22.8 ps at SS / TT / FF over all endpoints, against
++4.6 / +7.6 / +4.9 ps at the SI pins. A slow-corner session listed 11 hold misses, all from the ``scan_en`` port to
+SE pins of the band SRAM's write-port registers near it, the worst −29.3 ps: ``scan_en`` (input delay 0 at the
+reference register's clock arrival of 335.3 ps) through ``input101`` (BUFx8, 29 loads) to
+``u_band.u_ports.writes[1].u_port.slots[0].word[49]$_DFF_P_/SE``, whose clock arrives at 411.1 ps. Release 1.0
+never timed these paths (``scan_en`` had no input delay and was held in both modes). They switch only at the change
+between shift and capture, which is not one of the two modes, while ``scan_en`` stays at 1 through the shift. So
+the constraints now hold ``scan_en`` at 1 at every scan register's SE pin, the scan mux's select, and leave it free
+at the port and at the clock gates, whose SE pins must not hold a constant. ``make shift-gated-clocks`` on the final
+database with them:
+
+.. code-block:: text
+
+   shift: 0 of 25300 register and clock-gate clock pins reached by no clock
+   shift: 0 of 24803 scan registers with an SI pin lacking a setup or hold check
+   shift: 0 of 33 scan ports untimed
+   shift: slow    setup   4209.7 ps  hold    4.6 ps over all endpoints;  SI pins: setup   6705.8 ps  hold    4.6 ps
+   shift: typical setup   4793.8 ps  hold    7.6 ps over all endpoints;  SI pins: setup   6798.2 ps  hold    7.6 ps
+   shift: fast    setup   5127.5 ps  hold    4.9 ps over all endpoints;  SI pins: setup   6848.9 ps  hold    4.9 ps
+   shift: every clock pin clocked, every SI pin and scan port timed under constraints/anoa_svc_shift.sdc
+
+and ``make shift-gated-clocks-bad`` on it failed as it must, with 21,303 unclocked clock pins and 22,294 untimed SI
+pins under release 1.0's constraints. ``signoff run --early`` on flow19's placement passes with the new
+constraints (``sdc`` 21 of 21, ``constrained`` 19 of 19; 101,480 timed endpoints against 126,280). A shift SDC
+view written from them by ``flow/views.tcl`` (one session, into a scratch folder) holds 24,804 ``set_case_analysis``
+lines, 2.2 MB against release 1.0's 67 kB; it is not committed yet. The second revision's shift figures and counts
+and the rebuilt views are still to run. ``signoff run --only lock,design,bench,coverage,mutants``
 and ``signoff run --early`` on flow19's placement both pass with the new SDC (``sdc`` 21 of 21, ``constrained`` 19
 of 19).
 
@@ -249,7 +278,8 @@ GB on this machine it printed::
 Still to run
 ------------
 
-* flow19's ECO, finish, views and ``make signoff``.
+* flow19's views and ``make signoff``. Its ECO and finish have run (``make finish``): the Vt-swap ECO gave setup
+  +0.88 ps, TNS 0 and hold +4.63 ps with 92 cells swapped and port-register skew 22.3 ps, flow17's figures.
 * A route whose peak stays near 42 GB: the batch size is inside the router.
 * The second revision from flow19's ECO database with 46 rows, its route (with the trim) and ``make
   shrink-signoff``, the moved buffer's subtree figures, and the rebuilt views of both revisions.

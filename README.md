@@ -23,11 +23,12 @@ faults, which are misses of release 1.0 (design review F1 to F3, run record `run
   (12.420 um, 9.06%, utilization 54.99%), and `check_shrink` fails a strip under 9%. That second revision has run
   only on the base's global routes (trial19); it is not routed or signed off, so the second revision's column
   below and `views/shrink/` are still release 1.0's.
-- The `shift` constraints held `scan_en` at 1, which stops the clock at every clock gate in the timer, so the
-  `shift` mode timed the SI hop of 2,509 of 24,803 scan registers. They now leave `scan_en` free, and `make
-  shift-gated-clocks` fails on any unclocked clock pin, untimed SI pin or scan port (release 1.0's constraints:
-  21,303, 22,294 and 21 on flow19's placement). The routed shift figures and the shift SDC views are not yet
-  rebuilt.
+- The `shift` constraints held `scan_en` at 1 at the port, which stops the clock at every clock gate in the
+  timer, so the `shift` mode timed the SI hop of 2,509 of 24,803 scan registers. They now hold it at 1 only at the
+  scan registers' SE pins and leave it free at the port and the clock gates, and `make shift-gated-clocks` fails
+  on any unclocked clock pin, untimed SI pin or scan port. On flow19's final database release 1.0's constraints
+  leave 21,303 clock pins unclocked and 22,294 SI pins untimed; the new ones none, with shift hold +4.6 / +7.6 /
+  +4.9 ps at SS / TT / FF. The shift SDC and Liberty views are not yet rebuilt.
 - The detailed route peaked at 48.6 to 48.85 GB on a 48 GiB machine. Measured: glibc kept the freed chunks of the
   router's batches of workers (25.5 of 36.3 GB free early in the first iteration), and each batch, a quarter of the
   block's workers made at once, holds 31 to 45 GB while it runs. The route now runs with a trim thread preloaded
