@@ -177,8 +177,8 @@ shrink18.
      - ``make shift-gated-clocks`` (in ``make signoff`` and ``make shrink-signoff``) and ``make
        shift-gated-clocks-bad``: on flow19's placement repair database, release 1.0's constraints leave 21,303 clock
        pins unclocked, 22,294 SI pins and 21 scan ports untimed, and the new ones none; on flow19's final database
-       the same, with shift hold +4.6 / +7.6 / +4.9 ps at SS / TT / FF (run record "Release 1.1"). The second
-       revision and the rebuilt shift views are still to run.
+       the same, with shift hold +4.6 / +7.6 / +4.9 ps at SS / TT / FF, and ``signoff run --only timing`` passes
+       there (run record "Release 1.1"). The second revision and the rebuilt shift views are still to run.
    * - F3
      - The detailed route peaked at 48.6 to 48.85 GB on a machine of 48 GiB and fitted only with a swap file that
        the build does not set up.

@@ -103,8 +103,23 @@ and ``make shift-gated-clocks-bad`` on it failed as it must, with 21,303 unclock
 pins under release 1.0's constraints. ``signoff run --early`` on flow19's placement passes with the new
 constraints (``sdc`` 21 of 21, ``constrained`` 19 of 19; 101,480 timed endpoints against 126,280). A shift SDC
 view written from them by ``flow/views.tcl`` (one session, into a scratch folder) holds 24,804 ``set_case_analysis``
-lines, 2.2 MB against release 1.0's 67 kB; it is not committed yet. The second revision's shift figures and counts
-and the rebuilt views are still to run. ``signoff run --only lock,design,bench,coverage,mutants``
+lines, 2.2 MB against release 1.0's 67 kB; it is not committed yet.
+
+``signoff run signoff/anoa_svc.toml -D build=build/flow14 --only timing`` (its own ``--out``) on flow19's final
+database at ff0e5b0 read both modes with these constraints and passed all eight checks of the group (``slack`` 36
+of 36, ``clocks`` 16 of 16, ``constrained`` 19 of 19, ``sdc`` 21 of 21, ``exceptions``, ``corners``,
+``parasitics``, ``electrical``), in 18 min:
+
+.. code-block:: text
+
+   setup_slack_shift_SS_ns 4.209675   setup_slack_shift_TT_ns 4.793797   setup_slack_shift_FF_ns 5.12748
+   hold_slack_shift_SS_ns 0.004628    hold_slack_shift_TT_ns 0.007587    hold_slack_shift_FF_ns 0.004903
+   setup_slack_func_SS_ns 0.000878    hold_slack_func_SS_ns 0.004628     hold_slack_func_FF_ns 0.004903
+   timed_endpoints=1.0233e+05 exceptions=12 excepted_endpoints=1132
+
+Release 1.0's recorded shift figures were setup +5,220 ps and hold +4.63 ps over the 2,509 hops then timed. This
+is not a sign-off: the rest of the checks, the views and the own checks of ``make signoff`` have not run on
+flow19. The second revision's shift figures and counts and the rebuilt views are still to run. ``signoff run --only lock,design,bench,coverage,mutants``
 and ``signoff run --early`` on flow19's placement both pass with the new SDC (``sdc`` 21 of 21, ``constrained`` 19
 of 19).
 

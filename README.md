@@ -28,7 +28,9 @@ faults, which are misses of release 1.0 (design review F1 to F3, run record `run
   scan registers' SE pins and leave it free at the port and the clock gates, and `make shift-gated-clocks` fails
   on any unclocked clock pin, untimed SI pin or scan port. On flow19's final database release 1.0's constraints
   leave 21,303 clock pins unclocked and 22,294 SI pins untimed; the new ones none, with shift hold +4.6 / +7.6 /
-  +4.9 ps at SS / TT / FF. The shift SDC and Liberty views are not yet rebuilt.
+  +4.9 ps at SS / TT / FF, and `signoff run --only timing` on that database passes all eight timing checks in both
+  modes (not a sign-off: the other checks have not run on flow19). The shift SDC and Liberty views are not yet
+  rebuilt.
 - The detailed route peaked at 48.6 to 48.85 GB on a 48 GiB machine. Measured: glibc kept the freed chunks of the
   router's batches of workers (25.5 of 36.3 GB free early in the first iteration), and each batch, a quarter of the
   block's workers made at once, holds 31 to 45 GB while it runs. The route now runs with a trim thread preloaded
@@ -79,7 +81,7 @@ session ran again at d0ed479 to write its netlist without fill.
 | Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | +0.88 ps (−13.7 ps before the ECO) | +0.04 ps (−6.70 ps before the ECO) |
 | Setup at TT and FF | WNS >= 0 | +174.9 ps, +261.1 ps | +174.2 ps, +262.3 ps |
 | Hold, 8 ps uncertainty, SS / TT / FF | WNS >= 0 | +4.63 / +7.59 / +4.90 ps | +11.49 / +9.65 / +5.23 ps |
-| `shift` at 10 ns, SS to FF | WNS >= 0, every scan hop timed | setup +5,220 ps, hold +4.63 ps; **miss of release 1.0**: 2,509 of 24,803 scan hops timed (see Open) | setup +5,149 ps, hold +5.23 ps; **same miss** |
+| `shift` at 10 ns, SS to FF | WNS >= 0, every scan hop timed | setup +5,220 ps, hold +4.63 ps; **miss of release 1.0**: 2,509 of 24,803 scan hops timed (see Open). With the new constraints on flow19 (`signoff --only timing`, not a sign-off): every hop timed, setup +4,209.7 / +4,793.8 / +5,127.5 ps, hold +4.63 / +7.59 / +4.90 ps at SS / TT / FF | setup +5,149 ps, hold +5.23 ps; **same miss** |
 | Slew, every corner | 0.32 ns | 0 pins over; worst 0.291 ns at SS | 0 pins over; worst 0.293 ns at SS |
 | Clock-pin slew at TT | 60 ps | 29.2 ps, 0 of 24,803 over | 45.5 ps, 0 of 24,803 over |
 | Registers on port paths from the mean clock arrival | 5% of the period, 47.15 ps | 22.3 / 12.3 / 14.4 ps at SS / TT / FF | 27.4 / 19.5 / 21.6 ps |
