@@ -177,8 +177,16 @@ trial19, ``make shrink-trial BUILD=build/flow14 THREADS=4`` on flow19's global r
    PASS  cells_moved: 2802 moved and 0 removed of 166724 standard cells, 1.7% (20% allowed), 0 added
    PASS  utilization: 54.99% of 33349 um2 from the synthesized cells against 55% (0.05 points allowed), 69.53% as placed
 
-At the same stage trial17 (45 rows) gave −16.8 ps and hold +10.0 ps with 2,560 cells moved. The moved buffer's
-subtree figures, the routed second revision and its sign-off are still to run.
+At the same stage trial17 (45 rows) gave −16.8 ps and hold +10.0 ps with 2,560 cells moved.
+
+The second revision's first stages then ran on flow19's ECO database at ff0e5b0 (``make
+build/flow14/shrink/3_repair.odb BUILD=build/flow14 THREADS=8``, 6 min for the repair): the same cut and the same
+clock buffer in the lowest cut row; 2,802 of 166,724 cells moved (1.7%); the wires of 3,323 nets on moved cells
+and of 3,193 others (3,166 with M2 wires over moved cells) destroyed; after legalization setup −56.47 ps, TNS
+−0.342 ns, hold −6.66 ps, with slew misses on the ``scan_en`` branches of the moved registers; after sizing and
+buffering (180 cells added, 152 resized) setup −16.90 ps, TNS −0.032 ns, hold +8.94 ps and no slew miss.
+shrink18 (45 rows) stood at −16.9 ps, −0.032 ns and +8.9 ps at the same point. Its detailed route, ECO, finish,
+views and sign-off, and the moved buffer's subtree figures, are still to run.
 
 Memory of the detailed route (F3)
 ---------------------------------
@@ -296,6 +304,7 @@ Still to run
 * flow19's views and ``make signoff``. Its ECO and finish have run (``make finish``): the Vt-swap ECO gave setup
   +0.88 ps, TNS 0 and hold +4.63 ps with 92 cells swapped and port-register skew 22.3 ps, flow17's figures.
 * A route whose peak stays near 42 GB: the batch size is inside the router.
-* The second revision from flow19's ECO database with 46 rows, its route (with the trim) and ``make
-  shrink-signoff``, the moved buffer's subtree figures, and the rebuilt views of both revisions.
+* The second revision with 46 rows from its repaired database (``build/flow14/shrink/3_repair.odb``): its route
+  (with the trim), ECO, finish and ``make shrink-signoff``, the moved buffer's subtree figures, and the rebuilt
+  views of both revisions.
 * Release 1.1 from one commit.

@@ -21,8 +21,9 @@ faults, which are misses of release 1.0 (design review F1 to F3, run record `run
 - The second revision's strip is 45 rows (12.150 um, 8.86% of the free area, utilization 54.87%), one row short of
   the 9% that the requirements ask; the neighbor's growth would overlap it by 0.19 um. The outline now cuts 46 rows
   (12.420 um, 9.06%, utilization 54.99%), and `check_shrink` fails a strip under 9%. That second revision has run
-  only on the base's global routes (trial19); it is not routed or signed off, so the second revision's column
-  below and `views/shrink/` are still release 1.0's.
+  on the base's global routes (trial19) and, on flow19's ECO database, to its repair (setup −16.90 ps, hold
+  +8.94 ps, as shrink18 at that point); it is not routed or signed off, so the second revision's column below and
+  `views/shrink/` are still release 1.0's.
 - The `shift` constraints held `scan_en` at 1 at the port, which stops the clock at every clock gate in the
   timer, so the `shift` mode timed the SI hop of 2,509 of 24,803 scan registers. They now hold it at 1 only at the
   scan registers' SE pins and leave it free at the port and the clock gates, and `make shift-gated-clocks` fails
