@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
     if {!($macro || $buffer) || [$box yMax] <= $new_top} continue
     if {$buffer && [$box yMin] >= $new_top && [$box yMax] <= $new_top + $row_height} {
         lappend edge_buffers $inst
-        puts [format "outline: clock buffer %s (%s) stands in the lowest cut row at (%.3f, %.3f) um, %.3f um of its \
+        puts [format "outline: clock buffer %s (%s) stands in the lowest cut row at (%.3f, %.3f) um, %.3f um of its\
             %.3f um below the strip's edge" [$inst getName] $name [expr {double([$box xMin]) / $dbu}] \
             [expr {double([$box yMin]) / $dbu}] [expr {double(min([$box yMax], $strip_edge) - [$box yMin]) / $dbu}] \
             [expr {double([$box getDY]) / $dbu}]]

@@ -105,6 +105,23 @@ switch $view {
         set file [open $sdc]
         set text [read $file]
         close $file
+
+        # write_sdc spells the shift mode's hold on every scan register's SE pin out pin by pin (2 MB); the view
+        # keeps the constraints' one query instead, after checking that it names the same pins
+        set scan_enables [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] \
+            -filter "lib_pin_name == SE"]
+        set pattern {set_case_analysis 1 \[get_pins \{[^\}]*/SE\}\]\n}
+        set held [regsub -all $pattern $text "" text]
+        if {$view eq "shift"} {
+            if {$held != [llength $scan_enables]} {
+                error "views: $held SE pins held in the shift SDC, against [llength $scan_enables] scan registers"
+            }
+            append text "set_case_analysis 1 \[get_pins -of_objects \[get_cells -hierarchical * -filter \"ref_name =~ SDFH*\"\]\
+                -filter \"lib_pin_name == SE\"\]\n"
+        } elseif {$held != 0} {
+            error "views: $held SE pins held in the $view SDC"
+        }
+
         set file [open $sdc w]
         puts $file [join $lines "\n"]
         puts -nonewline $file $text
