@@ -287,6 +287,7 @@ check-shrink-bad: $(SHRINK)/final.odb
 	    echo "check_shrink passed a moved south pin"; exit 1; fi
 	grep "FAIL  pins_in_place" $(SHRINK)/logs/check_shrink_bad.log
 	grep "FAIL  slvt_share" $(SHRINK)/logs/check_shrink_bad.log
+	grep "FAIL  clock_buffers: .* resized from" $(SHRINK)/logs/check_shrink_bad.log
 
 # the bump feed of the smaller die keeps the SoC's bump grid over the base outline
 shrink-bump-sources: $(SHRINK)/1_outline.odb

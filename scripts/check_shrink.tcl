@@ -152,9 +152,18 @@ proc pin_net {inst pin} {
     return [[$iterm getNet] getName]
 }
 # A buffer may move only out of the lowest cut row, which straddles the strip's 9% edge and lies mostly inside the
-# strip, to a place wholly below the new core edge, with its cell and nets unchanged; each such move is named.
+# strip, to a place wholly below the new core edge, with its cell and nets unchanged; each such move is named. The
+# Vt-swap ECO may swap a buffer for its twin in another Vt, whose layout and pins are the same, so it stays where
+# it is; each such swap is named too, and any other change of cell fails.
+proc vt_stem {master} {
+    if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem]} {
+        return $stem
+    }
+    return $master
+}
 set changed {}
 set edge_moves {}
+set vt_swaps {}
 set branches 0
 foreach inst [$base getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]] || ![drives_tree $inst]} continue
@@ -164,9 +173,16 @@ foreach inst [$base getInsts] {
         lappend changed "[$inst getName] removed"
         continue
     }
-    if {[[$other getMaster] getName] ne [[$inst getMaster] getName]} {
-        lappend changed "[$inst getName] resized"
-    } elseif {[pin_net $other A] ne [pin_net $inst A] || [pin_net $other Y] ne [pin_net $inst Y]} {
+    set was_master [[$inst getMaster] getName]
+    set master [[$other getMaster] getName]
+    if {[vt_stem $master] ne [vt_stem $was_master]} {
+        lappend changed "[$inst getName] resized from $was_master to $master"
+        continue
+    }
+    if {$master ne $was_master} {
+        lappend vt_swaps "[$inst getName] from $was_master to $master"
+    }
+    if {[pin_net $other A] ne [pin_net $inst A] || [pin_net $other Y] ne [pin_net $inst Y]} {
         lappend changed "[$inst getName] reconnected"
     } elseif {[$other getLocation] ne [$inst getLocation] || [$other getOrient] ne [$inst getOrient]} {
         set was [$inst getBBox]
@@ -184,8 +200,11 @@ foreach inst [$base getInsts] {
 foreach move $edge_moves {
     puts "      clock buffer moved out of the strip: $move"
 }
+foreach swap $vt_swaps {
+    puts "      clock buffer swapped in place for its Vt twin: $swap"
+}
 judge clock_buffers [expr {$branches > 0 && [llength $changed] == 0}] \
-    [expr {[llength $changed] ? [listed $changed] : "$branches root and branch buffers: [expr {$branches - [llength $edge_moves]}] unchanged, [llength $edge_moves] moved out of the lowest cut row (each named above), none resized or reconnected"}]
+    [expr {[llength $changed] ? [listed $changed] : "$branches root and branch buffers: [expr {$branches - [llength $edge_moves]}] in place, [llength $edge_moves] moved out of the lowest cut row, [llength $vt_swaps] swapped for a Vt twin (each named above), none resized or reconnected"}]
 
 # share of standard cells moved or removed, taps and fill aside
 proc standard {inst} {

@@ -1,6 +1,6 @@
-# bad input of scripts/check_shrink.tcl: the second revision with s_axis_a_tdata[0] one M5 track east, and every
+# bad input of scripts/check_shrink.tcl: the second revision with s_axis_a_tdata[0] one M5 track east, every
 # other standard cell that has an SLVT twin swapped to it (the twins share layout and pins), which puts the SLVT
-# share over its 35%
+# share over its 35%, and one leaf clock buffer resized to BUFx2
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set bterm [$block findBTerm {s_axis_a_tdata[0]}]
@@ -22,4 +22,13 @@ foreach inst [$block getInsts] {
         $inst swapMaster $twin
     }
 }
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]
+        && [regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+        $inst swapMaster [$db findMaster BUFx2_ASAP7_75t_$vt]
+        puts "bad input: [$inst getName] resized to BUFx2_ASAP7_75t_$vt"
+        break
+    }
+}
+
 write_db $::env(BAD_DB)

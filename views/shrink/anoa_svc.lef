@@ -8,7 +8,7 @@ END UNITS
 MACRO anoa_svc
   FOREIGN anoa_svc 0 0 ;
   CLASS BLOCK ;
-  SIZE 270.054 BY 156.6 ;
+  SIZE 270.054 BY 156.33 ;
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -950,7 +950,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.624 156.2 132.648 156.6 ;
+        RECT  132.624 155.93 132.648 156.33 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -958,7 +958,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  9.792 156.2 9.816 156.6 ;
+        RECT  9.792 155.93 9.816 156.33 ;
     END
   END scan_in[0]
   PIN scan_in[10]
@@ -966,7 +966,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  188.016 156.2 188.04 156.6 ;
+        RECT  188.016 155.93 188.04 156.33 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -974,7 +974,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  205.824 156.2 205.848 156.6 ;
+        RECT  205.824 155.93 205.848 156.33 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -982,7 +982,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  223.68 156.2 223.704 156.6 ;
+        RECT  223.68 155.93 223.704 156.33 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -990,7 +990,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  241.488 156.2 241.512 156.6 ;
+        RECT  241.488 155.93 241.512 156.33 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -998,7 +998,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  259.296 156.2 259.32 156.6 ;
+        RECT  259.296 155.93 259.32 156.33 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1006,7 +1006,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  4.368 156.2 4.392 156.6 ;
+        RECT  4.368 155.93 4.392 156.33 ;
     END
   END scan_in[15]
   PIN scan_in[1]
@@ -1014,7 +1014,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.6 156.2 27.624 156.6 ;
+        RECT  27.6 155.93 27.624 156.33 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1022,7 +1022,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  45.408 156.2 45.432 156.6 ;
+        RECT  45.408 155.93 45.432 156.33 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1030,7 +1030,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.264 156.2 63.288 156.6 ;
+        RECT  63.264 155.93 63.288 156.33 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1038,7 +1038,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  81.072 156.2 81.096 156.6 ;
+        RECT  81.072 155.93 81.096 156.33 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1046,7 +1046,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.88 156.2 98.904 156.6 ;
+        RECT  98.88 155.93 98.904 156.33 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1054,7 +1054,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  116.736 156.2 116.76 156.6 ;
+        RECT  116.736 155.93 116.76 156.33 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1062,7 +1062,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  134.544 156.2 134.568 156.6 ;
+        RECT  134.544 155.93 134.568 156.33 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1070,7 +1070,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.352 156.2 152.376 156.6 ;
+        RECT  152.352 155.93 152.376 156.33 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -1078,7 +1078,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  170.208 156.2 170.232 156.6 ;
+        RECT  170.208 155.93 170.232 156.33 ;
     END
   END scan_in[9]
   PIN scan_out[0]
@@ -1086,7 +1086,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  10.752 156.2 10.776 156.6 ;
+        RECT  10.752 155.93 10.776 156.33 ;
     END
   END scan_out[0]
   PIN scan_out[10]
@@ -1094,7 +1094,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  188.976 156.2 189 156.6 ;
+        RECT  188.976 155.93 189 156.33 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1102,7 +1102,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  206.784 156.2 206.808 156.6 ;
+        RECT  206.784 155.93 206.808 156.33 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1110,7 +1110,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  224.64 156.2 224.664 156.6 ;
+        RECT  224.64 155.93 224.664 156.33 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1118,7 +1118,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  242.448 156.2 242.472 156.6 ;
+        RECT  242.448 155.93 242.472 156.33 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1126,7 +1126,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  260.256 156.2 260.28 156.6 ;
+        RECT  260.256 155.93 260.28 156.33 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1134,7 +1134,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  5.328 156.2 5.352 156.6 ;
+        RECT  5.328 155.93 5.352 156.33 ;
     END
   END scan_out[15]
   PIN scan_out[1]
@@ -1142,7 +1142,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.56 156.2 28.584 156.6 ;
+        RECT  28.56 155.93 28.584 156.33 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1150,7 +1150,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  46.368 156.2 46.392 156.6 ;
+        RECT  46.368 155.93 46.392 156.33 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1158,7 +1158,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.224 156.2 64.248 156.6 ;
+        RECT  64.224 155.93 64.248 156.33 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1166,7 +1166,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  82.032 156.2 82.056 156.6 ;
+        RECT  82.032 155.93 82.056 156.33 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1174,7 +1174,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.84 156.2 99.864 156.6 ;
+        RECT  99.84 155.93 99.864 156.33 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1182,7 +1182,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  117.696 156.2 117.72 156.6 ;
+        RECT  117.696 155.93 117.72 156.33 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1190,7 +1190,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.504 156.2 135.528 156.6 ;
+        RECT  135.504 155.93 135.528 156.33 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1198,7 +1198,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.312 156.2 153.336 156.6 ;
+        RECT  153.312 155.93 153.336 156.33 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1206,7 +1206,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  171.168 156.2 171.192 156.6 ;
+        RECT  171.168 155.93 171.192 156.33 ;
     END
   END scan_out[9]
   PIN test_mode
@@ -1214,7 +1214,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.424 156.2 137.448 156.6 ;
+        RECT  137.424 155.93 137.448 156.33 ;
     END
   END test_mode
   PIN VSS
@@ -1222,35 +1222,35 @@ MACRO anoa_svc
     USE GROUND ;
     PORT
       LAYER M9 ;
-        RECT  0.75 0.75 2.35 155.259 ;
-        RECT  6.75 0.75 8.35 155.259 ;
-        RECT  12.75 0.75 14.35 155.259 ;
-        RECT  18.75 0.75 20.35 155.259 ;
-        RECT  24.75 0.75 26.35 155.259 ;
-        RECT  30.75 0.75 32.35 155.259 ;
-        RECT  36.75 0.75 38.35 155.259 ;
-        RECT  46.198 0.75 47.798 155.259 ;
-        RECT  58.198 0.75 59.798 155.259 ;
-        RECT  70.198 0.75 71.798 155.259 ;
-        RECT  82.198 0.75 83.798 155.259 ;
-        RECT  94.198 0.75 95.798 155.259 ;
-        RECT  106.198 0.75 107.798 155.259 ;
-        RECT  118.198 0.75 119.798 155.259 ;
-        RECT  130.198 0.75 131.798 155.259 ;
-        RECT  142.198 0.75 143.798 155.259 ;
-        RECT  154.198 0.75 155.798 155.259 ;
-        RECT  166.198 0.75 167.798 155.259 ;
-        RECT  178.198 0.75 179.798 155.259 ;
-        RECT  190.198 0.75 191.798 155.259 ;
-        RECT  202.198 0.75 203.798 155.259 ;
-        RECT  214.198 0.75 215.798 155.259 ;
-        RECT  222.636 0.75 224.236 155.259 ;
-        RECT  228.636 0.75 230.236 155.259 ;
-        RECT  234.636 0.75 236.236 155.259 ;
-        RECT  240.636 0.75 242.236 155.259 ;
-        RECT  246.636 0.75 248.236 155.259 ;
-        RECT  252.636 0.75 254.236 155.259 ;
-        RECT  258.636 0.75 260.236 155.259 ;
+        RECT  0.75 0.75 2.35 154.989 ;
+        RECT  6.75 0.75 8.35 154.989 ;
+        RECT  12.75 0.75 14.35 154.989 ;
+        RECT  18.75 0.75 20.35 154.989 ;
+        RECT  24.75 0.75 26.35 154.989 ;
+        RECT  30.75 0.75 32.35 154.989 ;
+        RECT  36.75 0.75 38.35 154.989 ;
+        RECT  46.198 0.75 47.798 154.989 ;
+        RECT  58.198 0.75 59.798 154.989 ;
+        RECT  70.198 0.75 71.798 154.989 ;
+        RECT  82.198 0.75 83.798 154.989 ;
+        RECT  94.198 0.75 95.798 154.989 ;
+        RECT  106.198 0.75 107.798 154.989 ;
+        RECT  118.198 0.75 119.798 154.989 ;
+        RECT  130.198 0.75 131.798 154.989 ;
+        RECT  142.198 0.75 143.798 154.989 ;
+        RECT  154.198 0.75 155.798 154.989 ;
+        RECT  166.198 0.75 167.798 154.989 ;
+        RECT  178.198 0.75 179.798 154.989 ;
+        RECT  190.198 0.75 191.798 154.989 ;
+        RECT  202.198 0.75 203.798 154.989 ;
+        RECT  214.198 0.75 215.798 154.989 ;
+        RECT  222.636 0.75 224.236 154.989 ;
+        RECT  228.636 0.75 230.236 154.989 ;
+        RECT  234.636 0.75 236.236 154.989 ;
+        RECT  240.636 0.75 242.236 154.989 ;
+        RECT  246.636 0.75 248.236 154.989 ;
+        RECT  252.636 0.75 254.236 154.989 ;
+        RECT  258.636 0.75 260.236 154.989 ;
     END
   END VSS
   PIN VDD
@@ -1258,68 +1258,68 @@ MACRO anoa_svc
     USE POWER ;
     PORT
       LAYER M9 ;
-        RECT  3.75 1.341 5.35 155.259 ;
-        RECT  9.75 1.341 11.35 155.259 ;
-        RECT  15.75 1.341 17.35 155.259 ;
-        RECT  21.75 1.341 23.35 155.259 ;
-        RECT  27.75 1.341 29.35 155.259 ;
-        RECT  33.75 1.341 35.35 155.259 ;
-        RECT  39.75 1.341 41.35 155.259 ;
-        RECT  49.198 1.341 50.798 155.259 ;
-        RECT  61.198 1.341 62.798 155.259 ;
-        RECT  73.198 1.341 74.798 155.259 ;
-        RECT  85.198 1.341 86.798 155.259 ;
-        RECT  97.198 1.341 98.798 155.259 ;
-        RECT  109.198 1.341 110.798 155.259 ;
-        RECT  121.198 1.341 122.798 155.259 ;
-        RECT  133.198 1.341 134.798 155.259 ;
-        RECT  145.198 1.341 146.798 155.259 ;
-        RECT  157.198 1.341 158.798 155.259 ;
-        RECT  169.198 1.341 170.798 155.259 ;
-        RECT  181.198 1.341 182.798 155.259 ;
-        RECT  193.198 1.341 194.798 155.259 ;
-        RECT  205.198 1.341 206.798 155.259 ;
-        RECT  217.198 1.341 218.798 155.259 ;
-        RECT  225.636 1.341 227.236 155.259 ;
-        RECT  231.636 1.341 233.236 155.259 ;
-        RECT  237.636 1.341 239.236 155.259 ;
-        RECT  243.636 1.341 245.236 155.259 ;
-        RECT  249.636 1.341 251.236 155.259 ;
-        RECT  255.636 1.341 257.236 155.259 ;
-        RECT  261.636 1.341 263.236 155.259 ;
+        RECT  3.75 1.341 5.35 154.989 ;
+        RECT  9.75 1.341 11.35 154.989 ;
+        RECT  15.75 1.341 17.35 154.989 ;
+        RECT  21.75 1.341 23.35 154.989 ;
+        RECT  27.75 1.341 29.35 154.989 ;
+        RECT  33.75 1.341 35.35 154.989 ;
+        RECT  39.75 1.341 41.35 154.989 ;
+        RECT  49.198 1.341 50.798 154.989 ;
+        RECT  61.198 1.341 62.798 154.989 ;
+        RECT  73.198 1.341 74.798 154.989 ;
+        RECT  85.198 1.341 86.798 154.989 ;
+        RECT  97.198 1.341 98.798 154.989 ;
+        RECT  109.198 1.341 110.798 154.989 ;
+        RECT  121.198 1.341 122.798 154.989 ;
+        RECT  133.198 1.341 134.798 154.989 ;
+        RECT  145.198 1.341 146.798 154.989 ;
+        RECT  157.198 1.341 158.798 154.989 ;
+        RECT  169.198 1.341 170.798 154.989 ;
+        RECT  181.198 1.341 182.798 154.989 ;
+        RECT  193.198 1.341 194.798 154.989 ;
+        RECT  205.198 1.341 206.798 154.989 ;
+        RECT  217.198 1.341 218.798 154.989 ;
+        RECT  225.636 1.341 227.236 154.989 ;
+        RECT  231.636 1.341 233.236 154.989 ;
+        RECT  237.636 1.341 239.236 154.989 ;
+        RECT  243.636 1.341 245.236 154.989 ;
+        RECT  249.636 1.341 251.236 154.989 ;
+        RECT  255.636 1.341 257.236 154.989 ;
+        RECT  261.636 1.341 263.236 154.989 ;
     END
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
     LAYER LVTP ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
     LAYER RVTN ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
     LAYER RVTP ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
     LAYER SLVTN ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
     LAYER SLVTP ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
     LAYER M1 ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
     LAYER M2 ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
     LAYER M3 ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
     LAYER M4 ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
     LAYER M5 ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
     LAYER M6 ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
     LAYER M7 ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
     LAYER M8 ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
     LAYER M9 ;
-     RECT  0 0 270.054 156.6 ;
+     RECT  0 0 270.054 156.33 ;
   END
 END anoa_svc
 END LIBRARY
