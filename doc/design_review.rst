@@ -163,9 +163,10 @@ shrink18.
        cut row, which lies mostly inside the strip, are legalized below the new core edge and named.
        ``check_shrink`` judges the strip's share (at least 9%) and utilization within 0.05 points of 55%.
      - ``check_shrink`` fails both items on release 1.0's 45-row outline of flow19's global routes and passes them on
-       the 46-row one (run record "Release 1.1"); trial19 on flow19's global routes: 2,802 cells moved (1.7%), one
-       clock buffer moved 2.9 um, setup −17.96 ps and hold +9.67 ps after repair. The routed second revision and
-       its sign-off are still to run.
+       the 46-row one (run record "Release 1.1"). Run shrink19 (46 rows, routed): ``check_shrink`` passes every
+       item (9.06%, 54.99%, 2,827 cells moved, one clock buffer moved 2.9 um and named). Its sign-off at 4f4ed44
+       failed only the clock-pin slew at TT (82.8 ps against 60 ps, 21 pins on two leaf clock nets that the
+       legalization stretched); the repair stage now splits such nets, and the route with it is still to run.
    * - F2
      - The ``shift`` constraints held ``scan_en`` at 1. With that constant on the clock gates' SE pins the timer
        carries no clock through them, so the ``shift`` mode timed the SI hop of 2,509 of 24,803 scan registers, and
@@ -176,18 +177,20 @@ shrink18.
        that each stage reads, so the shift SDC rebuilds no stage.
      - ``make shift-gated-clocks`` (in ``make signoff`` and ``make shrink-signoff``) and ``make
        shift-gated-clocks-bad``: on flow19's placement repair database, release 1.0's constraints leave 21,303 clock
-       pins unclocked, 22,294 SI pins and 21 scan ports untimed, and the new ones none; on flow19's final database
-       the same, with shift hold +4.6 / +7.6 / +4.9 ps at SS / TT / FF, and ``signoff run --only timing`` passes
-       there (run record "Release 1.1"). The second revision and the rebuilt shift views are still to run.
+       pins unclocked, 22,294 SI pins and 21 scan ports untimed, and the new ones none. In the sign-off runs at
+       4f4ed44 both revisions have every clock pin clocked and every SI pin and scan port timed, ``signoff`` passes
+       both modes' timing (shift hold at least +4.63 ps on the base and +5.51 ps on the second revision), and the shift
+       views of both revisions are rebuilt (run record "Release 1.1").
    * - F3
      - The detailed route peaked at 48.6 to 48.85 GB on a machine of 48 GiB and fitted only with a swap file that
        the build does not set up.
      - medium
      - Measured: early in the first iteration 25.5 of the 36.3 GB that glibc's malloc held were free chunks
        (``malloc_info``); the route now runs with ``flow/malloc_trim.c`` preloaded, which returns them every 10 s.
-       Each batch of the router's workers still holds up to 45 GB while it runs, which is inside the router, so the
-       stage checks the available memory before it starts (``ROUTE_MEMORY_GB``, 45 GiB) and stops with a plain
+       Each batch of the router's workers still holds up to 45.5 GiB while it runs, which is inside the router, so
+       the stage checks the available memory before it starts (``ROUTE_MEMORY_GB``, 45.5 GiB) and stops with a plain
        message. Open: the target of about 42 GB is missed.
-     - Route probes of flow19 (``scripts/route_memory.py``) and flow19's route stage with the trim: peak
-       46,374,852 kB by ``/usr/bin/time -v`` (flow17 48.6 GB), flow17's wires exactly, nothing swapped (run record
-       "Release 1.1"); ``scripts/memory_check.py`` seen failing with 100 GiB asked
+     - Route probes of flow19 (``scripts/route_memory.py``) and the route stages of flow19 and shrink19 with the
+       trim: peaks 46,374,852 and 47,690,880 kB by ``/usr/bin/time -v`` (flow17 48.6 GB, shrink18 48.85 GB), flow17's
+       wires exactly in flow19, nothing swapped (run record "Release 1.1"); ``scripts/memory_check.py`` seen failing
+       with 100 GiB asked

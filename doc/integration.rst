@@ -194,12 +194,13 @@ are the block's own requirement at the pin, relative to the clock at the port):
      - 
      - 283.6 to 307.7
    * - ``scan_en`` setup / hold to ``clk`` (``shift`` view)
-     - 2,307.6 / 313.9
+     - 2,256.3 / 48.4
      - 
-     - 1,557.4 / 199.7
+     - 1,510.5 / 52.9
 
-``scan_en`` drives every scan register and clock gate, which is why its setup is long; it is static while the chains
-shift. ``scripts/check_views.py`` prints the full table for every port group.
+In the ``shift`` views the arcs of ``scan_en`` end at the clock gates only, because the shift constraints hold it
+at 1 at the scan registers' SE pins. It is static while the chains shift, which is why its setup may be long.
+``scripts/check_views.py`` prints the full table for every port group.
 
 The clock tree's own figures come from ``make clock-figures`` (``scripts/clock_insertion.tcl``), which reads the
 final database with its SPEF and gives the latest arrival of the rising edge from the clock port at every
@@ -302,30 +303,31 @@ Second revision
 
 The base revision keeps the full outline until the SoC floorplan review approves the growth of the depth engine to
 the north. The second revision then gives up a strip along the north edge that takes 9% of the base's free area,
-12.344 um. Cut as whole rows rounding up, that is 46 rows (12.420 um, 3,320.5 um2 or 9.06%), and the die becomes
-270.054 x 156.330 um, with the north pins 12.420 um lower. That second revision has been cut, legalized and
-repaired on the base's global routes (run trial19: 2,802 cells moved, 1.7%; setup −17.96 ps and hold +9.67 ps at
-global route; utilization 54.99%), but it has not been routed or signed off yet, so the views in ``views/shrink/``
-and the figures below are still those of release 1.0.
+12.344 um. It is cut as whole rows rounding up, 46 rows (12.420 um, 3,320.5 um2 or 9.06%), so the die is
+270.054 x 156.330 um (42,217.5 um2) and its core 267.354 x 153.630 um, against 270.054 x 168.750 um and a core
+ending at 167.400 um in the base. Its south, west and east pins are exactly where they are in the base, and its 34
+north pins (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) are 12.420 um lower, in the same order and on
+the same layer. ``doc/generated/pins_shrink.csv`` lists every pin as the base's table does, and differs from it
+only in those 34 rows. The eleven SRAMs stand where they stand in the base, and so do the root and branch buffers
+of the clock tree but one: ``clkbuf_2_2__f_u_weight.u_ports.writes[0].u_port.slots[1].entry_clk_split_1`` stood in
+the lowest cut row, which lies mostly inside the strip, and was legalized 2.9 um away, below the new core edge.
+Four clock buffers were swapped in place for their SLVT twins by the Vt-swap ECO. The netlist is equivalent to the
+frozen RTL, and only cell sizes and buffers differ from the base: 187 cells were added and 7 removed, and 2,827 of
+the base's 166,724 cells moved (1.7%). Utilization is 54.99% of the smaller core less the macros.
 
-Release 1.0's second revision (run shrink18), which the rest of this section describes, cut only the rows wholly
-inside the strip: 45 rows (12.150 um, 8.86% of the free area, utilization 54.87%). Its strip is 0.19 um short of
-what the requirements ask, so the neighbor's growth would overlap it along the whole north edge; that is a miss of
-release 1.0. Its die is 270.054 x 156.600 um (42,290.5 um2) and its core 267.354 x
-153.900 um, against 270.054 x 168.750 um and a core ending at 167.400 um in the base. Its south, west and east pins
-are exactly where they are in the base, and its 34 north pins (``scan_en``, ``test_mode``, ``scan_in``,
-``scan_out``) are 12.150 um lower, in the same order and on the same layer. ``doc/generated/pins_shrink.csv`` lists
-every pin as the base's table does, and differs from it only in those 34 rows. The eleven SRAMs and the root and
-branch buffers of the clock tree stand where they stand in the base. The netlist is equivalent to the frozen RTL,
-and only cell sizes and buffers differ from the base: 157 cells were added, 7 removed and 158 resized, and 2,581
-of the base's 166,724 cells moved (1.55%). Utilization is 54.87% of the smaller core less the macros.
+Release 1.0's second revision (run shrink18) cut only the rows wholly inside the strip, 45 rows (12.150 um, 8.86%
+of the free area, utilization 54.87%), with a die of 270.054 x 156.600 um. Its strip was 0.19 um short of what the
+requirements ask, so the neighbor's growth would have overlapped it along the whole north edge; that is a miss of
+release 1.0, corrected in release 1.1.
 
-The figures below come from the second revision's final database of run shrink18, from its views (``views/shrink/``)
-and from its sign-off at release 1.0. The supply pins, the grid layers and the routing layers are those of the
-base. The drop was judged on the SoC's bump grid of the base, which keeps its place over the smaller die. No bump
-footprint of the base reaches into the strip, so the feed is the base's own (24 VDD and 21 VSS bumps, the same 267
-points on the M9 straps): 1.42% on VDD and 1.28% on VSS against 3%. The block draws 96.5 mW at TT
-on the workload in ``func`` (46.2 mW in the SRAMs, 19.8 mW in the clock tree, 1.7 mW leakage).
+The figures below come from the second revision's final database of run shrink19, from its views
+(``views/shrink/``) and from its sign-off run at 4f4ed44. The supply pins, the grid layers and the routing layers
+are those of the base. The drop was judged on the SoC's bump grid of the base, which keeps its place over the
+smaller die. No bump footprint of the base reaches into the strip, so the feed is the base's own (24 VDD and 21
+VSS bumps, the same 267 points on the M9 straps): 1.42% on VDD and 1.28% on VSS against 3%. The block draws
+96.5 mW at TT on the workload in ``func``. The second revision of release 1.1 is not signed off: run shrink19 misses
+the clock-pin slew limit at TT on two leaf clock nets (82.8 ps against 60 ps), and its figures here change when it
+is routed again with those nets split.
 
 Port timing of the second revision at 4 fF (ps, as in the base's table):
 
@@ -338,36 +340,36 @@ Port timing of the second revision at 4 fF (ps, as in the base's table):
      - TT
      - FF
    * - ``clk`` insertion delay (min to max)
-     - 269.0 to 391.4
-     - 207.6 to 297.7
-     - 172.6 to 249.7
+     - 269.7 to 392.0
+     - 208.1 to 302.8
+     - 173.1 to 253.7
    * - ``ring_clk`` insertion delay
-     - 150.9 to 183.0
-     - 122.8 to 151.2
-     - 107.3 to 133.8
+     - 153.6 to 186.9
+     - 124.9 to 154.8
+     - 109.1 to 137.1
    * - ``m_axis_tdata`` clock to output
-     - 666.1 to 717.2
-     - 502.9 to 549.7
-     - 409.5 to 449.6
+     - 668.0 to 721.4
+     - 504.1 to 554.5
+     - 410.4 to 454.4
    * - ``s_axis_a_tdata`` setup / hold
-     - −145.2 to −89.0 / 144.0 to 196.3
-     - −123.4 to −74.0 / 109.7 to 157.4
-     - −112.4 to −67.1 / 95.1 to 139.0
+     - −154.0 to −86.2 / 140.6 to 208.8
+     - −131.0 to −73.7 / 108.3 to 168.2
+     - −118.5 to −66.5 / 94.3 to 150.6
    * - ``ring_out_data`` clock to output
-     - 383.7 to 484.7
-     - 279.0 to 351.9
-     - 220.1 to 276.2
+     - 400.8 to 477.3
+     - 291.2 to 349.9
+     - 229.5 to 276.1
    * - ``scan_out`` clock to output from ``clk`` (``shift`` view)
-     - 498.1 to 560.2
+     - 504.6 to 600.4
      - 
-     - 292.5 to 330.7
+     - 296.4 to 365.1
    * - ``scan_en`` setup / hold to ``clk`` (``shift`` view)
-     - 2,346.4 / 310.0
+     - 2,317.1 / 12.5
      - 
-     - 1,585.3 / 199.5
+     - 1,565.9 / 15.6
 
-``ring_out_data`` leaves up to 71 ps later than in the base at SS, since the ring's nine output registers stood in the strip
-and were legalized 24 to 37 um further south. Every arc stays well inside the 4.5 ns ring budget.
+``ring_out_data`` leaves up to 64 ps later than in the base at SS, since the ring's nine output registers stood in
+the strip and were legalized further south. Every arc stays well inside the 4.5 ns ring budget.
 
 Clock figures of the second revision (``make clock-figures`` on its final database):
 
@@ -388,56 +390,77 @@ Clock figures of the second revision (``make clock-figures`` on its final databa
      - SS
      - registers
      - 24,658
-     - 364.3
-     - 390.7
-     - 427.4
-     - 63.1
+     - 359.1
+     - 390.6
+     - 429.9
+     - 70.8
      - 
    * - ``clk``
      - SS
      - SRAMs
      - 11
-     - 319.3
-     - 324.0
-     - 327.8
-     - 8.4
-     - −66.8
+     - 320.3
+     - 324.3
+     - 327.7
+     - 7.4
+     - −66.3
    * - ``clk``
      - SS
      - clock gates
      - 486
-     - 258.2
-     - 295.5
-     - 338.6
-     - 80.4
+     - 258.4
+     - 295.3
+     - 337.8
+     - 79.3
      - −95.3
    * - ``clk``
      - FF
      - registers
      - 24,658
-     - 220.6
-     - 237.2
-     - 259.8
-     - 39.2
+     - 220.0
+     - 237.1
+     - 265.1
+     - 45.0
      - 
+   * - ``clk``
+     - FF
+     - SRAMs
+     - 11
+     - 197.0
+     - 201.2
+     - 204.5
+     - 7.6
+     - −35.9
+   * - ``clk``
+     - FF
+     - clock gates
+     - 486
+     - 164.1
+     - 184.4
+     - 207.9
+     - 43.9
+     - −52.8
    * - ``ring_clk``
      - SS
      - registers
      - 145
-     - 180.3
-     - 187.8
-     - 196.2
-     - 15.9
+     - 183.1
+     - 191.8
+     - 200.3
+     - 17.1
      - 
    * - ``ring_clk``
      - FF
      - registers
      - 145
-     - 123.0
-     - 129.1
-     - 137.4
-     - 14.5
+     - 124.8
+     - 132.7
+     - 140.8
+     - 16.0
      - 
 
-The registers on port paths lie within 27.4 ps of the mean clock arrival at SS (47.15 ps allowed), and the clock
-pins' slew is at most 45.5 ps at TT (60 ps allowed). Setup at SS is met by +0.04 ps and hold at FF by +5.2 ps.
+The registers on port paths lie within 35.7 ps of the mean clock arrival at SS (47.15 ps allowed). The clock pins'
+slew reaches 82.8 ps at TT against 60 ps on 21 registers of two leaf clock nets, which is the second revision's open
+miss. Setup at SS is met by +1.02 ps and hold at FF by +5.5 ps. The one clock buffer that moved out of the lowest cut
+row (``clkbuf_2_2__f_u_weight.u_ports.writes[0].u_port.slots[1].entry_clk_split_1``) clocks its 11 registers
+7.4 ps later than in the base at SS, with a skew of 1.5 ps against 1.6 ps.

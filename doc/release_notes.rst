@@ -5,11 +5,11 @@ anoa-svc ships in two revisions from one frozen RTL. The base revision has the f
 gives up a strip along the north edge by an ECO on the base's routed database, and its north pins move down with
 the edge. Both are built by the Makefile of this repository from a clean checkout and the installed tools.
 
-Release 1.1 (in progress)
--------------------------
+Release 1.1 (not made)
+----------------------
 
-Release 1.1 is not made yet. It corrects three faults of release 1.0, found by reading it against the
-requirements (design review F1 to F3, run record "Release 1.1"):
+Release 1.1 is not made. It corrects three faults of release 1.0, found by reading it against the requirements
+(design review F1 to F3, run record "Release 1.1"):
 
 - The second revision's strip: release 1.0 cut 45 rows (12.150 um, 8.86% of the free area, utilization 54.87%),
   one row short of the 9% that the requirements ask. Release 1.1 cuts whole rows rounding up, 46 rows (12.420 um,
@@ -17,17 +17,41 @@ requirements (design review F1 to F3, run record "Release 1.1"):
   ``check_shrink`` fails a strip under 9%. Its die becomes 270.054 x 156.330 um, and its north pins move 12.420 um.
 - The ``shift`` mode: release 1.0's constraints held ``scan_en`` at 1, which stops the clock at every clock gate in
   the timer, so its ``shift`` sign-off timed the SI hop of 2,509 of 24,803 scan registers, and its shift SDC view
-  disagreed with its shift Liberty views. Release 1.1 holds ``scan_en`` at 1 only at the scan registers' SE pins, leaves it free at the port and the
-  clock gates with the scan budget, and
-  ``make shift-gated-clocks`` fails on any unclocked clock pin, untimed SI pin or scan port.
+  disagreed with its shift Liberty views. Release 1.1 holds ``scan_en`` at 1 only at the scan registers' SE pins
+  and leaves it free at the port and the clock gates with the scan budget. ``make shift-gated-clocks`` fails on any
+  unclocked clock pin, untimed SI pin or scan port, and the shift views are written from these constraints.
 - The detailed route's memory: release 1.0's routes peaked near 49 GB and fitted a 48 GiB machine only with swap
   added by hand. Release 1.1 runs the route with a thread that returns glibc's free chunks to the system, and the
   route stage checks the available memory before it starts. Each batch of the router's workers still holds up to
-  45 GB while it runs, so the route needs a 48 GiB machine with nothing else running; the target of about 42 GB is
-  missed.
+  45.5 GiB while it runs, so the route needs a 48 GiB machine with nothing else running; the target of about 42 GB
+  is missed.
 
-Release 1.0 stays as described below, with those two misses: its second revision's strip and utilization, and
-its ``shift`` mode's untimed scan hops.
+Both revisions were built again in one build folder (base run flow19, second revision run shrink19), and the
+sign-off targets ran with ``SIGNOFF_ARGS=--record`` from clean clones of 4f4ed44:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Revision
+     - Run
+   * - Base
+     - ``make signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--record`` ended in ``SIGNOFF PASS anoa_svc: 29
+       passed``, with the project's own checks passing, the new shift check among them. Its views in
+       ``views/base/`` are flow19's: the abstract and the ``func`` views are byte for byte release 1.0's, and the
+       ``shift`` views are new.
+   * - Second revision
+     - ``make shrink-signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--record`` ended in ``SIGNOFF FAIL
+       anoa_svc_shrink: 28 passed; failed: clocks``: 21 of 24,803 clock pins reach 82.8 ps of slew at TT against
+       60 ps, on two leaf clock nets whose registers the legalization pulled from the strip up to 51 um from their
+       buffer. Every own check passed. Its views in ``views/shrink/`` are shrink19's.
+
+The repair stage of the second revision now splits such clock nets. Judged on shrink19's legalized database, it
+split four and left no clock pin over 60 ps at SS on the global routes; the route with it and the sign-off are
+still to run. Release 1.1 will be made once both revisions pass with ``--release`` from one commit.
+
+The views built in shrink19 that are not committed measured 231,947,442 B (GDS), 281,363,686 B (SPEF) and
+21,955,516 B (netlist); the base's are release 1.0's sizes, with a SPEF 2 B shorter in its date line.
 
 Release 1.0
 -----------
@@ -35,8 +59,10 @@ Release 1.0
 Release 1.0 is commit adba88c. ``make signoff`` and ``make shrink-signoff`` with ``SIGNOFF_ARGS=--release`` from
 clean clones of it ended in ``SIGNOFF PASS anoa_svc: 31 passed`` and ``SIGNOFF PASS anoa_svc_shrink: 31 passed``,
 with every own check passing. The figures were recorded from clean clones of d0ed479, which differs from adba88c
-only in documents and ``runs/signoff.csv``, and the views in ``views/base/`` and ``views/shrink/`` are the ones that
-those runs rebuilt and compared.
+only in documents and ``runs/signoff.csv``, and the views that those runs rebuilt and compared are in
+``views/base/`` and ``views/shrink/`` of adba88c. Two misses of release 1.0 were found later and are corrected in
+release 1.1: its second revision's strip and utilization, and its ``shift`` mode's untimed scan hops (open items of
+release 1.0, below).
 
 What ships
 ----------
@@ -69,7 +95,8 @@ writes. The GDS, the netlist and the SPEF are built and not committed.
      - Liberty of the ``func`` mode at SS, TT and FF
    * - ``anoa_svc_shift_slow.lib``, ``anoa_svc_shift_typical.lib``, ``anoa_svc_shift_fast.lib``
      - yes
-     - Liberty of the ``shift`` mode at SS, TT and FF, with ``scan_en`` free
+     - Liberty of the ``shift`` mode at SS, TT and FF, with ``scan_en`` held at the scan registers' SE pins and
+       free at the clock gates (release 1.0: free everywhere)
    * - ``anoa_svc_func.sdc``, ``anoa_svc_shift.sdc``
      - yes
      - Constraints of each mode, self-contained, with the clock arrival that the port budgets assume
@@ -99,8 +126,8 @@ Rebuilding the views
 Each stage reruns only when the content of its inputs changes. The committed views are copies of the built
 abstract, Liberty and SDC files.
 
-Runs of record
---------------
+Runs of record of release 1.0
+------------------------------
 
 Both runs used one build folder, in which the base's stages come from run flow17 and the second revision's from run
 shrink18, reused by their content hashes. The base's finish session ran again in the base's run, because the netlist
@@ -149,8 +176,8 @@ The built views that are not committed measured:
      - 21,953,352
      - ``flow/finish.tcl``
 
-Open items
-----------
+Open items of release 1.0
+-------------------------
 
 - Miss: the ``shift`` constraints hold ``scan_en`` at 1, so they time the scan hop of only 2,509 of the 24,803 scan
   registers in both revisions. The ``shift`` Liberty views are written with ``scan_en`` free and time every hop.

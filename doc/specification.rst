@@ -689,8 +689,11 @@ strip's cells are then swapped among themselves to shorten their wires. Every ne
 route from the incremental global route, which knows the routes of all others. The nets of the north pins and any
 net whose wires reach above the new core or whose guides reach above the new die are routed globally by name.
 Timing is then repaired at both corners by sizing and buffering only, without pin swaps or cloned gates, on the
-global routes stored in the legalized database. New and resized cells are legalized with every other cell locked,
-and their nets are routed globally again. The detailed router then lays every signal net from its guides, as in the
+global routes stored in the legalized database. A leaf clock net with two or more clock pins over 60 ps at SS on
+those routes was stretched by the legalization, whose moves reach 51 um, and is split in two by location: the far
+half of its registers gets a copy of the leaf buffer, driven from the leaf buffer's own input, so the registers
+keep their depth in the tree and the leaf buffer keeps its place. New and resized cells are legalized with every
+other cell locked, and their nets are routed globally again. The detailed router then lays every signal net from its guides, as in the
 base, because a detailed route that kept the base's wires stopped at SE pins without access point. The base's
 extraction, Vt-swap ECO, fill, netlist, DEF and GDS follow.
 
@@ -707,7 +710,8 @@ any of these rules is broken:
 * The eleven SRAMs keep location and orientation.
 * Every root and branch buffer of the clock tree (a ``clkbuf`` buffer that drives a buffer or a clock gate) keeps
   its cell and nets, and its location and orientation unless it stood in the lowest cut row and now lies wholly
-  below the new core edge; each such move is named with its old and new place.
+  below the new core edge; each such move is named with its old and new place. A swap for the cell's twin in
+  another Vt, which has the same layout and pins, is sizing in place and is named too.
 * At most 20% of the base's standard cells, taps and fill aside, are moved or removed.
 * Every instance lies inside the new core.
 * The synthesized cells take 55% of the new free area, within 0.05 points, which the rounding to whole rows

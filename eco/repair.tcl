@@ -42,6 +42,87 @@ foreach net [$block getNets] {
 source [file join [file dirname [info script]] resize.tcl]
 repair_in_place $masters
 
+# Leaf clock nets that the legalization stretched. It pulls the strip's registers up to 51 um from their leaf
+# buffer, and two such nets of shrink19 broke the clock slew limit at TT once routed (82.8 ps). A net with two or
+# more clock pins over 60 ps at SS on the global routes is split in two by location: the far half gets a copy of
+# the leaf buffer on the same input net, so that its registers keep their depth in the tree, and the leaf buffer
+# stays where it is.
+proc location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+set stretched [dict create]
+foreach pin [get_pins -quiet {*/CLK */clk}] {
+    if {[get_property $pin slew_max] > 60.0} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        dict lappend stretched [sta::sta_to_db_inst [$driver instance]] $pin
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set splits 0
+dict for {leaf pins} $stretched {
+    if {[llength $pins] < 2 || ![string match BUF* [[$leaf getMaster] getName]]} continue
+    set sinks {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend sinks $iterm
+        }
+    }
+
+    # two-means with one centre held at the leaf buffer, starting from its farthest sink
+    set home [location [$leaf findITerm Y]]
+    set center [lindex [lsort -real -decreasing -index 1 \
+        [lmap iterm $sinks {list [location $iterm] [manhattan $home [location $iterm]]}]] 0 0]
+    for {set step 0} {$step < 10} {incr step} {
+        set far {}
+        foreach iterm $sinks {
+            if {[manhattan [location $iterm] $center] < [manhattan [location $iterm] $home]} {
+                lappend far $iterm
+            }
+        }
+        set xs [lmap iterm $far {lindex [location $iterm] 0}]
+        set ys [lmap iterm $far {lindex [location $iterm] 1}]
+        set center [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $far]))}] \
+            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $far]))}]]
+    }
+    if {[llength $far] == 0 || [llength $far] == [llength $sinks]} continue
+
+    set name [$leaf getName]_split
+    set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $copy setLocation {*}$center
+    $copy setPlacementStatus PLACED
+    incr splits
+    puts [format "repair: %s split, %d of %d sinks to %s at (%.1f, %.1f) um, %d sinks over 60 ps before" \
+        [$leaf getName] [llength $far] [llength $sinks] $name [expr {[lindex $center 0] / double($dbu)}] \
+        [expr {[lindex $center 1] / double($dbu)}] [llength $pins]]
+}
+puts "repair: $splits leaf clock nets split"
+
+# the copies are legalized around every other cell
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_split [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
 # wires of every net whose connections or cell footprints changed are routed again
 set changed 0
 foreach net [$block getNets] {
@@ -67,6 +148,14 @@ puts "repair: wires of $changed nets destroyed"
 global_route -end_incremental -congestion_report_file $shrink_build/reports/congestion_repair.rpt
 
 report_state "after sizing and buffering"
+set over 0
+foreach pin [get_pins -quiet {*/CLK */clk}] {
+    if {[get_property $pin slew_max] > 60.0} {
+        incr over
+        puts "repair: clock pin [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps"
+    }
+}
+puts "repair: $over clock pins over 60 ps at SS"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 set added [expr {[llength [$block getInsts]] - [dict size $masters]}]

@@ -93,8 +93,9 @@ $(BUILD)/7_global_route.odb: $(BUILD)/stamps/global_route.hash
 # the stage checks the available memory before it starts. Its thread count is pinned for repeatable routes, nothing
 # else may run beside it, and its peak is kept in the stage's time report.
 ROUTE_THREADS ?= 10
-# available memory that the route stage needs before it starts, swap not counted (scripts/memory_check.py)
-ROUTE_MEMORY_GB ?= 45
+# available memory that the route stage needs before it starts, swap not counted (scripts/memory_check.py): the
+# larger peak of the two revisions' routes, 45.5 GiB in shrink19 (flow19 44.2 GiB)
+ROUTE_MEMORY_GB ?= 45.5
 ROUTE_MEMORY_CHECK = python3 scripts/memory_check.py --need $(ROUTE_MEMORY_GB) --stage "detailed route"
 MALLOC_TRIM := $(abspath $(BUILD))/malloc_trim.so
 ROUTE_ENV = env LD_PRELOAD=$(MALLOC_TRIM) MALLOC_TRIM_SECONDS=10

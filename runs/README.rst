@@ -274,13 +274,15 @@ parasitics are estimated from placement, so these figures are estimates.
      - 23,201.5 (``signoff.csv``; 1.55% of the cells moved, 157 added)
    * - `flow19 <release_1_1.rst>`_
      - global route from an empty build at 84de726 (stage stamps narrowed to the constraints each reads), the same
-       scripts as flow17; detailed route with the allocator trim started at e7b54eb
-     - −20.47
-     - −0.115
-     - +8.99 (both corners, global-route parasitics)
+       scripts as flow17; detailed route with the allocator trim at e7b54eb (flow17's wires exactly, peak
+       46,374,852 kB), ECO and finish; ``make signoff --record`` from a clean clone at 4f4ed44 with the new shift
+       constraints: SIGNOFF PASS, 29 checks
+     - +0.88 at SS (−20.47 at global route)
+     - 0.0 (−0.115 at global route)
+     - +4.63 at SS, +4.90 at FF (+8.99 at global route)
      - 0
-     - not run
-     - about 23,352 (31,077 with the SRAMs)
+     - 0 (``routing``, ``drc`` on 96 windows and ``lvs`` pass), 0 antenna violations
+     - 23,186.9 (``signoff.csv``)
    * - `trial19 <release_1_1.rst>`_
      - second revision's cut of 46 rows (9.06% of the free area), legalization and repair on flow19's global routes
      - −17.96 (after the cut −47.06)
@@ -289,6 +291,17 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0 slew violations after the repair; not routed again
      - not run
      - 31,092 with the SRAMs (1.7% of the cells moved)
+   * - `shrink19 <release_1_1.rst>`_
+     - second revision of 46 rows on flow19's ECO database: cut, legalization, sizing and buffering, a detailed
+       route of the whole block with the allocator trim (peak 47,690,880 kB), the base's Vt-swap ECO and finish;
+       ``make shrink-signoff --record`` from a clean clone at 4f4ed44: SIGNOFF FAIL on ``clocks`` only (clock-pin
+       slew at TT 82.8 ps against 60 ps, 21 pins on two stretched leaf clock nets)
+     - +1.02 at SS (−8.96 before the ECO, −16.90 before the route, −56.47 after the cut)
+     - 0.0 (−0.032 before the route)
+     - +12.00 at SS, +5.51 at FF
+     - 0 router violations after 8 passes
+     - 0 (``routing``, ``drc`` on 90 windows and ``lvs`` pass), 0 antenna violations
+     - 23,205 (``signoff.csv``; 1.70% of the cells moved, 187 added)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

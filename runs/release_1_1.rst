@@ -185,8 +185,210 @@ clock buffer in the lowest cut row; 2,802 of 166,724 cells moved (1.7%); the wir
 and of 3,193 others (3,166 with M2 wires over moved cells) destroyed; after legalization setup −56.47 ps, TNS
 −0.342 ns, hold −6.66 ps, with slew misses on the ``scan_en`` branches of the moved registers; after sizing and
 buffering (180 cells added, 152 resized) setup −16.90 ps, TNS −0.032 ns, hold +8.94 ps and no slew miss.
-shrink18 (45 rows) stood at −16.9 ps, −0.032 ns and +8.9 ps at the same point. Its detailed route, ECO, finish,
-views and sign-off, and the moved buffer's subtree figures, are still to run.
+shrink18 (45 rows) stood at −16.9 ps, −0.032 ns and +8.9 ps at the same point.
+
+Second revision, shrink19
+-------------------------
+
+shrink19 is the second revision of 46 rows in flow19's build folder. ``make shrink BUILD=build/flow14 THREADS=8``
+at a90d322 ran the outline again (its message had lost a double space; its database came out the same, so the
+legalization and the repair were reused by content), then the detailed route of the whole block from its guides
+with the trim, then the base's extraction, Vt-swap ECO, finish and GDS in the shrink folder. Nothing else ran
+beside the route. ``scripts/memory_check.py`` read 45.6 GiB available before it started.
+
+The route ran eight passes, with 50,240, 7,840, 5,920, 166, 6, 1, 1 and 0 violations (shrink18: 49,790, 7,511,
+6,165, 116, 1, 0). It laid 1,017,557 um of wire and 1,760,869 vias (shrink18: 1,010,701 um), with 0 antenna
+violations, in 2 h 22 min 34 s of routing and 2 h 30 min 34 s for the stage. ``/usr/bin/time -v`` read a peak of
+47,690,880 kB (45.5 GiB; the router's own peak line 46,573 MB, in the second pass), 0.1 GiB under what was
+available at the start, and no page went to swap (``pswpout`` 0). shrink18 peaked at 48,849,728 kB without the
+trim. The stage's memory check now asks for 45.5 GiB (``ROUTE_MEMORY_GB``), the larger of the two revisions'
+peaks.
+
+The Vt-swap ECO::
+
+   worst slack max -8.96
+   worst slack min 5.99
+   tns max -13.66
+   eco: setup round 0, 5 endpoints, 29 cells swapped
+   ...
+   eco: setup round 5, 1 endpoints, 1 cells swapped
+   eco: 121 registers on port paths, skew 35.6 ps against 47.15 ps
+   eco: clock round 0, u_seq.reduce_map\[14\]$_DFF_P_ at -4.2 ps, 2 clock cells swapped
+   eco: clock slew round 0, 35 clock pins over 58 ps, 3 drivers, 3 swapped
+   eco: clock slew round 1, 27 clock pins over 58 ps, 3 drivers, 0 swapped
+   eco: 25 clock pins over 60 ps
+   eco: hold by Vt, 0 endpoints under 1 ps, 0 swapped, 0 kept, hold 5.5 ps against 5.5 ps
+   eco: 45 cells in another Vt
+   worst slack max 1.02
+   worst slack min 5.51
+   tns max 0.00
+
+The ECO reads the clock slew as the worst over the three corners it loads, so the 25 clock pins over 60 ps are at
+SS; the limit is judged at TT by the sign-off (below).
+
+``make check-shrink`` first failed ``clock_buffers``: the ECO had swapped four clock buffers for their twins in
+another Vt (``clkbuf_leaf_53_clk_regs``, ``clkbuf_leaf_113_clk_regs`` and ``clkbuf_leaf_124_clk_regs`` from
+BUFx8 LVT to SLVT for the clock slew, and ``clkbuf_3_6_0_clk_regs`` from BUFx12f LVT to SLVT in the clock round),
+and the check took any change of cell as a resize. A Vt twin has the same layout and pins, so such a buffer stays
+where it is, which is what the requirements hold, and the change is sizing. The check now names each such swap and
+still fails any other change of cell; ``make check-shrink-bad`` also resizes one leaf buffer to BUFx2 and sees the
+item fail (``FAIL  clock_buffers: clkbuf_leaf_0_clk resized from BUFx8_ASAP7_75t_L to BUFx2_ASAP7_75t_SL``). Then
+every item passed::
+
+   PASS  outline: die 270.054 x 156.330 um, 12.420 um (46 rows) off the north edge of die and core; strip 3320.5 um2 of the base's 36669.5 um2 free, 9.06% (at least 9%)
+   PASS  pins_in_place: 95 south, 13 west and 9 east pins in place, 34 north pins lowered by 12.42 um
+   PASS  north_order: 34 north pins in the base order
+   PASS  macros_in_place: 11 SRAMs in place
+         clock buffer moved out of the strip: clkbuf_2_2__f_u_weight.u_ports.writes\[0\].u_port.slots\[1\].entry_clk_split_1 from (92.718, 154.980) in the lowest cut row to (95.094, 154.440), 2.916 um
+   PASS  clock_buffers: 1249 root and branch buffers: 1248 in place, 1 moved out of the lowest cut row, 4 swapped for a Vt twin (each named above), none resized or reconnected
+   PASS  cells_moved: 2827 moved and 7 removed of 166724 standard cells, 1.7% (20% allowed), 187 added
+   PASS  inside_core: 459873 instances inside the core
+   PASS  utilization: 54.99% of 33349 um2 from the synthesized cells against 55% (0.05 points allowed), 69.58% as placed
+   PASS  slvt_share: 11.3% of 166904 cells are SLVT, 35% allowed
+
+Views
+-----
+
+``make -j3 views BUILD=build/flow14 THREADS=3`` and ``make -j3 shrink-views BUILD=build/flow14 THREADS=4`` wrote
+the views of both revisions, and ``scripts/check_views.py`` passed both. In the base, the abstract, the ``func``
+Liberty views and the ``func`` SDC came out byte for byte release 1.0's; the shift views changed. ``scan_en`` has
+no ring_clk arcs any more (no ring register's SE pin is timed from it) and its clk hold arc fell from 302.4 to
+44.4 ps at SS, because its paths now end at the clock gates only. The shift SDC lost ``set_case_analysis 1
+[get_ports scan_en]`` and gained the scan budget on ``scan_en`` and the hold at the SE pins; its port budgets count
+from another reference register (361.6 ps at SS against 356.3 ps), since the mean clock arrival now includes every
+register behind a clock gate. ``write_sdc`` spells the SE hold out pin by pin (24,804 lines, 2.2 MB), so
+``flow/views.tcl`` writes the constraints' one query in its place, after checking that it names as many pins
+(73 kB). In the second revision every view changed with the cut. All were committed at 4f4ed44.
+
+Sign-off runs at 4f4ed44
+------------------------
+
+``make signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--record`` and ``make shrink-signoff BUILD=build/flow14
+THREADS=8 SIGNOFF_ARGS=--record`` ran side by side from two clean clones of 4f4ed44 under /tmp, each with ``build``
+linked to the build folder of flow19 and shrink19. Every stage of both revisions was reused by its content hash, and
+so were the views, which had been written with the same scripts before the runs; ``rebuilt`` compared 9 of 9 in
+each. The clones had no lock beside them, so ``lock`` was not applicable.
+
+The base::
+
+   SIGNOFF PASS anoa_svc: 29 passed; not applicable: lock, frozen, antenna, levels, record
+
+with ``scripts/check_floorplan.tcl`` (all items), the scan flush (16 of 16 chains), the four-state check (8 of 8),
+the clock figures and ``make shift-gated-clocks`` passing. Its figures are release 1.0's but for two:
+``timed_endpoints`` rose from 101,842 to 102,328 and ``excepted_endpoints`` from 160 to 1,132, since the shift mode
+now times every scan register and the exceptions' endpoints among them.
+
+The second revision::
+
+   FAIL  clocks       14 of 16 items passed, 2647 s
+           fail slew/func/TT: 82.771 ps (at most 60), u_cfg.core_status_hold[12]$_DFFE_PP_/CLK; 21 of 24803 pins over
+           fail slew/shift/TT: 82.771 ps (at most 60), u_cfg.core_status_hold[12]$_DFFE_PP_/CLK; 21 of 24803 pins over
+   SIGNOFF FAIL anoa_svc_shrink (not signed off): 28 passed; failed: clocks; not applicable: lock, antenna, levels, faults, record
+
+Every other check passed (``slack`` 36 of 36 with setup +1.02 / +168.6 / +255.0 ps and hold +12.00 / +9.00 /
++5.51 ps at SS / TT / FF; ``frozen`` with ``logic`` at 0 changes and the 34 north pin shapes excepted; ``ir`` 1.42%
+and 1.28%; ``routing``, ``drc`` on 90 windows and ``lvs``), and so did ``check_shrink``, the scan flush, the
+four-state check and ``make shift-gated-clocks``::
+
+   shift: 0 of 25300 register and clock-gate clock pins reached by no clock
+   shift: 0 of 24803 scan registers with an SI pin lacking a setup or hold check
+   shift: 0 of 33 scan ports untimed
+   shift: slow    setup   4133.9 ps  hold   12.0 ps over all endpoints;  SI pins: setup   6671.7 ps  hold   12.0 ps
+   shift: typical setup   4724.7 ps  hold    9.0 ps over all endpoints;  SI pins: setup   6777.4 ps  hold    9.0 ps
+   shift: fast    setup   5060.6 ps  hold    5.5 ps over all endpoints;  SI pins: setup   6836.7 ps  hold    5.5 ps
+
+The clock figures failed in both runs on their new subtree part: ``subtree_sinks`` named the sinks by their
+database names, with escaped brackets, and looked them up under the timer's names, so it found no arrival below
+the moved buffer and stopped (``no clk arrivals below ... at the slow corner``). It now takes the timer's name.
+``make clock-figures`` with ``CLOCK_SUBTREES`` then passed on both revisions; the subtree of the moved buffer came
+out 7.4 ps later at its input and at its sinks, with its skew unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 12 36
+
+   * - Revision
+     - Corner
+     - Input (ps)
+     - Sinks
+     - Min / mean / max, skew (ps)
+   * - Base (flow19)
+     - SS
+     - 365.1
+     - 11
+     - 388.6 / 389.6 / 390.2, 1.6
+   * - Second revision (shrink19)
+     - SS
+     - 372.5
+     - 11
+     - 396.0 / 396.9 / 397.4, 1.5
+   * - Base (flow19)
+     - FF
+     - 221.9
+     - 11
+     - 235.5 / 236.4 / 237.1, 1.6
+   * - Second revision (shrink19)
+     - FF
+     - 225.7
+     - 11
+     - 239.0 / 240.0 / 240.6, 1.6
+
+Clock-pin slew of the second revision
+-------------------------------------
+
+The 21 pins over 60 ps at TT hang on two leaf clock nets, read on shrink19's final database with its SPEF at TT:
+
+.. code-block:: text
+
+   driver clkbuf_leaf_126_clk_regs BUFx8_ASAP7_75t_SL at (251.2, 144.7): 18 pins, bbox x 239.2..267.1 y 106.5..149.4
+   driver clkbuf_leaf_53_clk_regs BUFx8_ASAP7_75t_SL at (25.8, 154.4): 18 pins, bbox x 2.1..29.8 y 123.2..154.6
+
+The first drives ``stripe_count[10]`` to ``[14]`` and ``u_cfg.core_status_hold``, the second registers of
+``u_stream_a``. Both buffers stand just below the new core edge (154.98 um), and their registers stood in the strip.
+The legalization put them in the rows below, up to 51 um from the buffer; in flow19 no clock net of more than 13
+sinks reaches further than 29 um from its driver. The
+Vt-swap ECO swapped both buffers to SLVT for their slew (``clock slew round 0, 35 clock pins over 58 ps, 3 drivers,
+3 swapped``) and had nothing left to swap. shrink18, with one row less to clear, had 45.5 ps at most. On the
+repaired database of shrink19, with parasitics estimated from the global routes at SS, the same nets read 104.0 and
+92.8 ps and ``clkbuf_leaf_124_clk_regs`` 74.3 ps, where flow19's global routes had no register clock pin over 50 ps,
+so the miss can be seen at the repair stage, before the route.
+
+The second revision's repair stage (``eco/repair.tcl``) now splits such nets after sizing and buffering: a net
+with two or more clock pins over 60 ps at SS on the global routes is cut in two by location (two-means, with one
+centre held at the leaf buffer), and the far half gets a copy of the leaf buffer on the leaf buffer's input net,
+placed at its centroid and legalized with every other cell locked. The registers keep their depth in the tree, and
+no root or branch buffer moves. The stage was run on shrink19's legalized database in a scratch folder, outside
+``make``, with ``FLOW_THREADS=8``::
+
+   repair: clkbuf_leaf_126_clk_regs split, 10 of 17 sinks to clkbuf_leaf_126_clk_regs_split at (250.7, 114.6) um, 17 sinks over 60 ps before
+   repair: clkbuf_leaf_124_clk_regs split, 5 of 16 sinks to clkbuf_leaf_124_clk_regs_split at (234.1, 139.3) um, 8 sinks over 60 ps before
+   repair: clkbuf_4_15__f_ring_clk split, 10 of 11 sinks to clkbuf_4_15__f_ring_clk_split at (246.4, 126.1) um, 2 sinks over 60 ps before
+   repair: clkbuf_leaf_53_clk_regs split, 11 of 17 sinks to clkbuf_leaf_53_clk_regs_split at (5.9, 141.5) um, 12 sinks over 60 ps before
+   repair: 4 leaf clock nets split
+   repair: after sizing and buffering
+   worst slack max -16.90
+   worst slack min 8.58
+   tns max -31.57
+   repair: 0 clock pins over 60 ps at SS
+   repair: 184 cells added, 152 resized
+
+against shrink19's repair at the same point: setup −16.90 ps, hold +8.94 ps, TNS −0.032 ns, 180 cells added. A
+second run of the stage with the script as committed printed the same lines, and ``check_shrink`` passed every
+item on its database (2,827 cells moved and 191 added, 1,248 root and branch buffers in place and 1 moved out of
+the lowest cut row, utilization 54.99%). A
+first version split the nets before sizing and buffering and stopped in ``repair_design`` with ``EST-0104
+inconsistent parasitics state``, even with the global routes of the new nets made incrementally and the parasitics
+estimated again; the split now follows the repair. The estimate on the global routes is pessimistic for the SRAMs'
+one-load clock taps (56 to 67 ps at SS in both flow19 and shrink19, under 60 ps once routed), which are not split,
+since a net of one load cannot be. The route, ECO, finish and sign-off of the second revision with this repair are
+still to run; until then ``make shrink`` at this commit rebuilds the second revision from the repair stage on.
+
+Release 1.0's shift constraints on shrink19's final database (``make shift-gated-clocks-bad
+BUILD=build/flow14/shrink``) fail as on the base, with the same counts::
+
+   shift: 21303 of 25300 register and clock-gate clock pins reached by no clock
+   shift: 22294 of 24803 scan registers with an SI pin lacking a setup or hold check
+   shift: 21 of 33 scan ports untimed
 
 Memory of the detailed route (F3)
 ---------------------------------
@@ -301,10 +503,8 @@ GB on this machine it printed::
 Still to run
 ------------
 
-* flow19's views and ``make signoff``. Its ECO and finish have run (``make finish``): the Vt-swap ECO gave setup
-  +0.88 ps, TNS 0 and hold +4.63 ps with 92 cells swapped and port-register skew 22.3 ps, flow17's figures.
+* The second revision with the clock split in its repair stage: ``make shrink`` (repair, route of about 2.5 h,
+  ECO, finish), its views and ``make shrink-signoff``, with the copies' subtree figures.
+* Release 1.1: ``make signoff`` and ``make shrink-signoff`` with ``SIGNOFF_ARGS=--record`` and then ``--release``
+  from clean clones of one commit.
 * A route whose peak stays near 42 GB: the batch size is inside the router.
-* The second revision with 46 rows from its repaired database (``build/flow14/shrink/3_repair.odb``): its route
-  (with the trim), ECO, finish and ``make shrink-signoff``, the moved buffer's subtree figures, and the rebuilt
-  views of both revisions.
-* Release 1.1 from one commit.

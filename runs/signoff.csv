@@ -5,7 +5,7 @@ anoa_svc,bench_ready_latency_cycles,1
 anoa_svc,cell_area_um2,23186.9
 anoa_svc,core_area_um2,44394.1
 anoa_svc,die_area_um2,45571.6
-anoa_svc,excepted_endpoints,160
+anoa_svc,excepted_endpoints,1132
 anoa_svc,exceptions,12
 anoa_svc,hold_slack_ns,0.004628
 anoa_svc,max_delays_ns,10.943
@@ -13,22 +13,22 @@ anoa_svc,period_ns,0.943
 anoa_svc,power_mw,96.2998
 anoa_svc,setup_slack_ns,0.000878
 anoa_svc,synth_cells,141274
-anoa_svc,timed_endpoints,101842
+anoa_svc,timed_endpoints,102328
 anoa_svc,wire_length_um,990612
 anoa_svc_shrink,bench_cycles,13506
 anoa_svc_shrink,bench_output_pixels_per_kcycle,752
 anoa_svc_shrink,bench_ready_latency_cycles,1
-anoa_svc_shrink,cell_area_um2,23201.5
-anoa_svc_shrink,core_area_um2,41145.8
-anoa_svc_shrink,die_area_um2,42290.5
-anoa_svc_shrink,excepted_endpoints,160
+anoa_svc_shrink,cell_area_um2,23205
+anoa_svc_shrink,core_area_um2,41073.6
+anoa_svc_shrink,die_area_um2,42217.5
+anoa_svc_shrink,excepted_endpoints,1132
 anoa_svc_shrink,exceptions,12
-anoa_svc_shrink,hold_slack_ns,0.005225
+anoa_svc_shrink,hold_slack_ns,0.005513
 anoa_svc_shrink,max_delays_ns,10.943
 anoa_svc_shrink,period_ns,0.943
-anoa_svc_shrink,power_mw,96.4582
-anoa_svc_shrink,setup_slack_ns,4.1e-05
-anoa_svc_shrink,shrink_cells_moved_pct,1.55227
+anoa_svc_shrink,power_mw,96.5209
+anoa_svc_shrink,setup_slack_ns,0.001018
+anoa_svc_shrink,shrink_cells_moved_pct,1.69982
 anoa_svc_shrink,synth_cells,141274
-anoa_svc_shrink,timed_endpoints,101842
-anoa_svc_shrink,wire_length_um,1.0107e+06
+anoa_svc_shrink,timed_endpoints,102328
+anoa_svc_shrink,wire_length_um,1.01756e+06

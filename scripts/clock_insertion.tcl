@@ -153,7 +153,7 @@ proc subtree_sinks {inst} {
         set name "[$load getName]/[[$iterm getMTerm] getName]"
         set pin [get_pins -quiet $name]
         if {$pin ne "" && [dict exists $group_of $pin]} {
-            lappend sinks $name
+            lappend sinks [get_full_name $pin]
         }
         set master [[$load getMaster] getName]
         if {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]} {
