@@ -383,6 +383,12 @@ one-load clock taps (56 to 67 ps at SS in both flow19 and shrink19, under 60 ps 
 since a net of one load cannot be. The route, ECO, finish and sign-off of the second revision with this repair are
 still to run; until then ``make shrink`` at this commit rebuilds the second revision from the repair stage on.
 
+The miss stands in ``signoff/pending`` as ``anoa_svc_shrink:clocks:slew/*``. ``signoff run
+signoff/anoa_svc_shrink.toml --only clocks`` on shrink19 at 320b7e0 then read both items as open::
+
+   OPEN  clocks       14 of 16 items passed, 1064 s
+           fail slew/func/TT: 82.771 ps (at most 60), u_cfg.core_status_hold[12]$_DFFE_PP_/CLK; 21 of 24803 pins over [open: ...]
+
 Release 1.0's shift constraints on shrink19's final database (``make shift-gated-clocks-bad
 BUILD=build/flow14/shrink``) fail as on the base, with the same counts::
 
