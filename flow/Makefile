@@ -206,18 +206,19 @@ $(VIEWS_DIR)/anoa_svc_%.sdc: $(BUILD)/stamps/views.hash
 	@mkdir -p $(BUILD)/logs
 	$(call view_env,$*) $(TIME) $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/views.tcl
 
-$(VIEWS_DIR)/anoa_svc.v: $(BUILD)/final.odb
+# copied whenever the content differs, since shrink-views marks the final database and SPEF as old
+$(VIEWS_DIR)/anoa_svc.v: $(BUILD)/final.odb FORCE
 	@mkdir -p $(VIEWS_DIR)
-	cp $(BUILD)/final.v $@
+	cmp -s $(BUILD)/final.v $@ || cp $(BUILD)/final.v $@
 
-$(VIEWS_DIR)/anoa_svc.gds: $(BUILD)/final.gds
+$(VIEWS_DIR)/anoa_svc.gds: $(BUILD)/final.gds FORCE
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 # the extraction has one model for every corner, so one SPEF serves both
-$(VIEWS_DIR)/anoa_svc.spef: $(BUILD)/final.spef
+$(VIEWS_DIR)/anoa_svc.spef: $(BUILD)/final.spef FORCE
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 # second revision: the north strip taken off the routed base by ECO, each stage under $(SHRINK). From its routed
 # and repaired database on, the folder takes the base's stage names, so that the base's extraction, Vt-swap ECO,
 # finish and GDS sessions run on it unchanged (-o keeps that make from rebuilding the base flow there).

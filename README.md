@@ -10,7 +10,7 @@ in ASAP7, top module `anoa_svc`, with the core clock `clk` at 943 ps (1.06 GHz),
 <img src="runs/routed.png" width="420" alt="Base revision, routed"> <img src="runs/routed_shrink.png" width="420" alt="Second revision, routed">
 
 The pictures are the final databases of the base revision (run flow19, left) and of the second revision (run
-shrink19, right), at the same scale: four SRAMs of source A on the west edge, four of source B on the east edge,
+shrink20, right), at the same scale: four SRAMs of source A on the west edge, four of source B on the east edge,
 the weight SRAM and the two band SRAMs north of the centre, and all stream pins on the south edge. The second
 revision has given up the north strip of 46 rows (12.42 um), and its 34 scan pins have moved down with the edge.
 Signal and clock wires are shown, the supply grid is not.
@@ -30,6 +30,13 @@ clones of commit 4f4ed44:
   figures, which stopped on a fault in their new report of the moved buffer's subtree; with the fault fixed they
   passed when run again. The slew is a miss, listed in `signoff/pending`, so the second revision of release 1.1 is
   not signed off.
+
+The second revision was then built again with the clock split in its repair stage (run shrink20, `make shrink
+BUILD=build/flow14 THREADS=8` at 550be65): the repair split the four leaf clock nets, the detailed route ended
+with 0 violations, and the ECO took setup from −5.76 to +0.18 ps with hold at +5.10 ps and no clock pin over
+60 ps. `signoff run signoff/anoa_svc_shrink.toml --only clocks` on it passes the clock-pin slew at TT, 50.1 ps
+against 60 ps, so its row in `signoff/pending` is removed. Its views are committed; its full sign-off has not run
+yet, so the targets table below still gives shrink19's figures.
 
 The three faults and where they stand:
 
