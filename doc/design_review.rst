@@ -166,7 +166,9 @@ shrink18.
        the 46-row one (run record "Release 1.1"). Run shrink19 (46 rows, routed): ``check_shrink`` passes every
        item (9.06%, 54.99%, 2,827 cells moved, one clock buffer moved 2.9 um and named). Its sign-off at 4f4ed44
        failed only the clock-pin slew at TT (82.8 ps against 60 ps, 21 pins on two leaf clock nets that the
-       legalization stretched); the repair stage now splits such nets, and the route with it is still to run.
+       legalization stretched), so the repair stage now splits such nets. Run shrink20, with four nets split:
+       ``check_shrink`` passes every item, and ``make shrink-signoff`` with ``--release`` at d3aff03 gives
+       ``SIGNOFF PASS anoa_svc_shrink: 31 passed`` with clock-pin slew 50.1 ps at TT.
    * - F2
      - The ``shift`` constraints held ``scan_en`` at 1. With that constant on the clock gates' SE pins the timer
        carries no clock through them, so the ``shift`` mode timed the SI hop of 2,509 of 24,803 scan registers, and
@@ -178,9 +180,10 @@ shrink18.
      - ``make shift-gated-clocks`` (in ``make signoff`` and ``make shrink-signoff``) and ``make
        shift-gated-clocks-bad``: on flow19's placement repair database, release 1.0's constraints leave 21,303 clock
        pins unclocked, 22,294 SI pins and 21 scan ports untimed, and the new ones none. In the sign-off runs at
-       4f4ed44 both revisions have every clock pin clocked and every SI pin and scan port timed, ``signoff`` passes
-       both modes' timing (shift hold at least +4.63 ps on the base and +5.51 ps on the second revision), and the shift
-       views of both revisions are rebuilt (run record "Release 1.1").
+       4f4ed44, and in the release runs at d3aff03, both revisions have every clock pin clocked and every SI pin and
+       scan port timed, ``signoff`` passes both modes' timing (shift hold at least +4.63 ps on the base and +5.10 ps
+       on the second revision in the release runs), and the shift views of both revisions are rebuilt (run record
+       "Release 1.1").
    * - F3
      - The detailed route peaked at 48.6 to 48.85 GB on a machine of 48 GiB and fitted only with a swap file that
        the build does not set up.
@@ -190,7 +193,7 @@ shrink18.
        Each batch of the router's workers still holds up to 45.5 GiB while it runs, which is inside the router, so
        the stage checks the available memory before it starts (``ROUTE_MEMORY_GB``, 45.5 GiB) and stops with a plain
        message. Open: the target of about 42 GB is missed.
-     - Route probes of flow19 (``scripts/route_memory.py``) and the route stages of flow19 and shrink19 with the
-       trim: peaks 46,374,852 and 47,690,880 kB by ``/usr/bin/time -v`` (flow17 48.6 GB, shrink18 48.85 GB), flow17's
-       wires exactly in flow19, nothing swapped (run record "Release 1.1"); ``scripts/memory_check.py`` seen failing
-       with 100 GiB asked
+     - Route probes of flow19 (``scripts/route_memory.py``) and the route stages of flow19, shrink19 and shrink20
+       with the trim: peaks 46,374,852, 47,690,880 and 47,689,132 kB by ``/usr/bin/time -v`` (flow17 48.6 GB,
+       shrink18 48.85 GB), flow17's wires exactly in flow19, nothing swapped in flow19 and shrink19 (run record
+       "Release 1.1"); ``scripts/memory_check.py`` seen failing with 100 GiB asked

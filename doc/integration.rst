@@ -311,23 +311,23 @@ the same layer. ``doc/generated/pins_shrink.csv`` lists every pin as the base's 
 only in those 34 rows. The eleven SRAMs stand where they stand in the base, and so do the root and branch buffers
 of the clock tree but one: ``clkbuf_2_2__f_u_weight.u_ports.writes[0].u_port.slots[1].entry_clk_split_1`` stood in
 the lowest cut row, which lies mostly inside the strip, and was legalized 2.9 um away, below the new core edge.
-Four clock buffers were swapped in place for their SLVT twins by the Vt-swap ECO. The netlist is equivalent to the
-frozen RTL, and only cell sizes and buffers differ from the base: 187 cells were added and 7 removed, and 2,827 of
-the base's 166,724 cells moved (1.7%). Utilization is 54.99% of the smaller core less the macros.
+One leaf clock buffer (``clkbuf_leaf_113_clk_regs``) was swapped in place for its SLVT twin by the Vt-swap ECO.
+Four leaf clock nets whose registers were legalized out of the strip far from their buffer are split, each by a
+copy of its leaf buffer (named ``<buffer>_split``) on the same input net, which drives the far half of the
+registers. The netlist is equivalent to the frozen RTL, and only cell sizes and buffers differ from the base: 191
+cells were added and 7 removed, and 2,827 of the base's 166,724 cells moved (1.7%). Utilization is 54.99% of the smaller core less the macros.
 
 Release 1.0's second revision (run shrink18) cut only the rows wholly inside the strip, 45 rows (12.150 um, 8.86%
 of the free area, utilization 54.87%), with a die of 270.054 x 156.600 um. Its strip was 0.19 um short of what the
 requirements ask, so the neighbor's growth would have overlapped it along the whole north edge; that is a miss of
 release 1.0, corrected in release 1.1.
 
-The figures below come from the second revision's final database of run shrink19, from its views
-(``views/shrink/``) and from its sign-off run at 4f4ed44. The supply pins, the grid layers and the routing layers
+The figures below come from the second revision's final database of run shrink20, from its views
+(``views/shrink/``) and from its release run at d3aff03. The supply pins, the grid layers and the routing layers
 are those of the base. The drop was judged on the SoC's bump grid of the base, which keeps its place over the
 smaller die. No bump footprint of the base reaches into the strip, so the feed is the base's own (24 VDD and 21
 VSS bumps, the same 267 points on the M9 straps): 1.42% on VDD and 1.28% on VSS against 3%. The block draws
-96.5 mW at TT on the workload in ``func``. The second revision of release 1.1 is not signed off: run shrink19 misses
-the clock-pin slew limit at TT on two leaf clock nets (82.8 ps against 60 ps), and its figures here change when it
-is routed again with those nets split.
+96.5 mW at TT on the workload in ``func``.
 
 Port timing of the second revision at 4 fF (ps, as in the base's table):
 
@@ -340,35 +340,35 @@ Port timing of the second revision at 4 fF (ps, as in the base's table):
      - TT
      - FF
    * - ``clk`` insertion delay (min to max)
-     - 269.7 to 392.0
-     - 208.1 to 302.8
-     - 173.1 to 253.7
+     - 269.0 to 392.2
+     - 207.6 to 302.8
+     - 172.8 to 254.4
    * - ``ring_clk`` insertion delay
-     - 153.6 to 186.9
-     - 124.9 to 154.8
-     - 109.1 to 137.1
+     - 152.8 to 187.9
+     - 124.2 to 154.4
+     - 108.4 to 135.5
    * - ``m_axis_tdata`` clock to output
-     - 668.0 to 721.4
-     - 504.1 to 554.5
-     - 410.4 to 454.4
+     - 668.2 to 727.5
+     - 504.2 to 559.2
+     - 410.1 to 458.5
    * - ``s_axis_a_tdata`` setup / hold
-     - −154.0 to −86.2 / 140.6 to 208.8
-     - −131.0 to −73.7 / 108.3 to 168.2
-     - −118.5 to −66.5 / 94.3 to 150.6
+     - −153.3 to −82.3 / 136.7 to 205.0
+     - −131.6 to −70.4 / 104.5 to 165.7
+     - −119.2 to −63.6 / 91.0 to 147.3
    * - ``ring_out_data`` clock to output
-     - 400.8 to 477.3
-     - 291.2 to 349.9
-     - 229.5 to 276.1
+     - 398.0 to 478.7
+     - 289.2 to 350.3
+     - 228.0 to 276.2
    * - ``scan_out`` clock to output from ``clk`` (``shift`` view)
-     - 504.6 to 600.4
-     - 
-     - 296.4 to 365.1
+     - 504.0 to 582.7
+     - 370.8 to 431.2
+     - 296.2 to 344.2
    * - ``scan_en`` setup / hold to ``clk`` (``shift`` view)
-     - 2,317.1 / 12.5
-     - 
-     - 1,565.9 / 15.6
+     - 2,314.1 / 10.1
+     - 1,831.8 / 11.6
+     - 1,558.9 / 13.3
 
-``ring_out_data`` leaves up to 64 ps later than in the base at SS, since the ring's nine output registers stood in
+``ring_out_data`` leaves up to 66 ps later than in the base at SS, since the ring's nine output registers stood in
 the strip and were legalized further south. Every arc stays well inside the 4.5 ns ring budget.
 
 Clock figures of the second revision (``make clock-figures`` on its final database):
@@ -390,77 +390,77 @@ Clock figures of the second revision (``make clock-figures`` on its final databa
      - SS
      - registers
      - 24,658
-     - 359.1
+     - 363.5
      - 390.6
-     - 429.9
-     - 70.8
+     - 430.1
+     - 66.6
      - 
    * - ``clk``
      - SS
      - SRAMs
      - 11
-     - 320.3
-     - 324.3
-     - 327.7
-     - 7.4
-     - −66.3
+     - 319.5
+     - 323.7
+     - 327.0
+     - 7.5
+     - −66.9
    * - ``clk``
      - SS
      - clock gates
      - 486
-     - 258.4
-     - 295.3
-     - 337.8
-     - 79.3
-     - −95.3
+     - 257.9
+     - 295.1
+     - 337.5
+     - 79.6
+     - −95.5
    * - ``clk``
      - FF
      - registers
      - 24,658
-     - 220.0
+     - 220.7
      - 237.1
-     - 265.1
-     - 45.0
+     - 264.5
+     - 43.8
      - 
    * - ``clk``
      - FF
      - SRAMs
      - 11
-     - 197.0
-     - 201.2
-     - 204.5
-     - 7.6
-     - −35.9
+     - 196.5
+     - 200.9
+     - 204.3
+     - 7.8
+     - −36.2
    * - ``clk``
      - FF
      - clock gates
      - 486
-     - 164.1
-     - 184.4
-     - 207.9
-     - 43.9
+     - 163.9
+     - 184.3
+     - 207.8
+     - 44.0
      - −52.8
    * - ``ring_clk``
      - SS
      - registers
      - 145
-     - 183.1
-     - 191.8
-     - 200.3
-     - 17.1
+     - 182.2
+     - 191.6
+     - 201.5
+     - 19.3
      - 
    * - ``ring_clk``
      - FF
      - registers
      - 145
-     - 124.8
-     - 132.7
-     - 140.8
-     - 16.0
+     - 124.0
+     - 132.1
+     - 138.4
+     - 14.4
      - 
 
 The registers on port paths lie within 35.7 ps of the mean clock arrival at SS (47.15 ps allowed). The clock pins'
-slew reaches 82.8 ps at TT against 60 ps on 21 registers of two leaf clock nets, which is the second revision's open
-miss. Setup at SS is met by +1.02 ps and hold at FF by +5.5 ps. The one clock buffer that moved out of the lowest cut
-row (``clkbuf_2_2__f_u_weight.u_ports.writes[0].u_port.slots[1].entry_clk_split_1``) clocks its 11 registers
-7.4 ps later than in the base at SS, with a skew of 1.5 ps against 1.6 ps.
+slew reaches 50.1 ps at TT against 60 ps. Setup at SS is met by +0.18 ps and hold at FF by +5.10 ps. The one clock
+buffer that moved out of the lowest cut row
+(``clkbuf_2_2__f_u_weight.u_ports.writes[0].u_port.slots[1].entry_clk_split_1``) clocks its 11 registers 7.2 ps
+later than in the base at SS (mean 396.8 ps against 389.6 ps), with a skew of 0.9 ps against 1.6 ps.

@@ -5,16 +5,22 @@ anoa-svc ships in two revisions from one frozen RTL. The base revision has the f
 gives up a strip along the north edge by an ECO on the base's routed database, and its north pins move down with
 the edge. Both are built by the Makefile of this repository from a clean checkout and the installed tools.
 
-Release 1.1 (not made)
-----------------------
+Release 1.1
+-----------
 
-Release 1.1 is not made. It corrects three faults of release 1.0, found by reading it against the requirements
-(design review F1 to F3, run record "Release 1.1"):
+Release 1.1 is commit d3aff03. ``make signoff`` and ``make shrink-signoff`` with ``SIGNOFF_ARGS=--release``, run
+side by side from clean clones of it, ended in ``SIGNOFF PASS anoa_svc: 31 passed`` and ``SIGNOFF PASS
+anoa_svc_shrink: 31 passed``, with every own check of the project passing in the same runs. It corrects three
+faults of release 1.0, found by reading it against the requirements (design review F1 to F3, run record
+"Release 1.1"):
 
 - The second revision's strip: release 1.0 cut 45 rows (12.150 um, 8.86% of the free area, utilization 54.87%),
   one row short of the 9% that the requirements ask. Release 1.1 cuts whole rows rounding up, 46 rows (12.420 um,
   9.06%, utilization 54.99%), moves the one clock buffer that stood in the lowest cut row below the new edge, and
   ``check_shrink`` fails a strip under 9%. Its die becomes 270.054 x 156.330 um, and its north pins move 12.420 um.
+  The row more to clear pulled registers of four leaf clock nets far from their buffers, so the second revision's
+  repair stage splits each such net with a copy of its leaf buffer, and its clock-pin slew at TT is 50.1 ps
+  against 60 ps.
 - The ``shift`` mode: release 1.0's constraints held ``scan_en`` at 1, which stops the clock at every clock gate in
   the timer, so its ``shift`` sign-off timed the SI hop of 2,509 of 24,803 scan registers, and its shift SDC view
   disagreed with its shift Liberty views. Release 1.1 holds ``scan_en`` at 1 only at the scan registers' SE pins
@@ -26,8 +32,8 @@ Release 1.1 is not made. It corrects three faults of release 1.0, found by readi
   45.5 GiB while it runs, so the route needs a 48 GiB machine with nothing else running; the target of about 42 GB
   is missed.
 
-Both revisions were built again in one build folder (base run flow19, second revision run shrink19), and the
-sign-off targets ran with ``SIGNOFF_ARGS=--record`` from clean clones of 4f4ed44:
+Both release runs used one build folder (``BUILD=build/flow14``), in which no stage and no view was built again:
+each was reused by its content hash, the base's from run flow19 and the second revision's from run shrink20.
 
 .. list-table::
    :header-rows: 1
@@ -36,22 +42,49 @@ sign-off targets ran with ``SIGNOFF_ARGS=--record`` from clean clones of 4f4ed44
    * - Revision
      - Run
    * - Base
-     - ``make signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--record`` ended in ``SIGNOFF PASS anoa_svc: 29
-       passed``, with the project's own checks passing, the new shift check among them. Its views in
-       ``views/base/`` are flow19's: the abstract and the ``func`` views are byte for byte release 1.0's, and the
-       ``shift`` views are new.
+     - ``make signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--release`` ended in ``SIGNOFF PASS anoa_svc: 31
+       passed``, ``lock`` and ``record`` (16 figures equal to ``runs/signoff.csv``) among them, with the project's
+       own checks passing: ``scripts/check_floorplan.tcl``, the scan flush of 16 chains, the four-state check, the
+       clock figures and ``make shift-gated-clocks``. Its views in ``views/base/`` are flow19's: the abstract and
+       the ``func`` views are byte for byte release 1.0's, and the ``shift`` views are new.
    * - Second revision
-     - ``make shrink-signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--record`` ended in ``SIGNOFF FAIL
-       anoa_svc_shrink: 28 passed; failed: clocks``: 21 of 24,803 clock pins reach 82.8 ps of slew at TT against
-       60 ps, on two leaf clock nets whose registers the legalization pulled from the strip up to 51 um from their
-       buffer. Every own check passed. Its views in ``views/shrink/`` are shrink19's.
+     - ``make shrink-signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--release`` ended in ``SIGNOFF PASS
+       anoa_svc_shrink: 31 passed``, with the project's own checks passing: ``scripts/check_shrink.tcl``, the scan
+       flush, the four-state check, the clock figures and ``make shift-gated-clocks``. ``runs/signoff.csv`` holds
+       the figures recorded from shrink19 (the same cut, built without the clock split), and ``record`` found all 17
+       of shrink20's within 2% of them: setup +0.18 ps against +1.02 ps, hold +5.10 ps against +5.51 ps, 1,017,572
+       um of wire against 1,017,557 um, 96.525 mW against 96.521 mW. Every view in ``views/shrink/`` is new.
 
-The repair stage of the second revision now splits such clock nets. Judged on shrink19's legalized database, it
-split four and left no clock pin over 60 ps at SS on the global routes; the route with it and the sign-off are
-still to run. Release 1.1 will be made once both revisions pass with ``--release`` from one commit.
+The built views that are not committed measured:
 
-The views built in shrink19 that are not committed measured 231,947,442 B (GDS), 281,363,686 B (SPEF) and
-21,955,516 B (netlist); the base's are release 1.0's sizes, with a SPEF 2 B shorter in its date line.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - File
+     - Base (bytes)
+     - Second revision (bytes)
+     - Built by
+   * - ``anoa_svc.gds``
+     - 236,499,918
+     - 231,762,620
+     - ``flow/Makefile``, KLayout from ``final.def``
+   * - ``anoa_svc.spef``
+     - 275,713,356
+     - 281,153,955
+     - ``flow/finish.tcl``
+   * - ``anoa_svc.v``
+     - 21,941,543
+     - 21,956,476
+     - ``flow/finish.tcl``
+
+Open items of release 1.1:
+
+- The detailed route's peak memory is 47,689,132 kB in the second revision and 46,374,852 kB in the base against
+  about 42 GB. The peak is one batch of the router's workers, whose size is not an option of ``detailed_route``.
+- The second revision's detailed route lays every signal net again from its guides (2 h 33 min), because an
+  incremental route that kept the base's wires stopped at pins without access point.
+- The setup margin at SS is +0.18 ps in the second revision and +0.88 ps in the base.
 
 Release 1.0
 -----------

@@ -302,6 +302,17 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0 router violations after 8 passes
      - 0 (``routing``, ``drc`` on 90 windows and ``lvs`` pass), 0 antenna violations
      - 23,205 (``signoff.csv``; 1.70% of the cells moved, 187 added)
+   * - `shrink20 <release_1_1.rst>`_
+     - second revision of 46 rows built again from shrink19's legalized database with four leaf clock nets split
+       in the repair stage at 550be65: route (peak 47,689,132 kB), Vt-swap ECO and finish; ``make signoff`` and
+       ``make shrink-signoff`` with ``--release`` from clean clones of d3aff03: SIGNOFF PASS, 31 checks each
+       (release 1.1)
+     - +0.18 at SS (−5.76 before the ECO, −16.90 before the route)
+     - 0.0 (−0.032 before the route)
+     - +11.96 at SS, +5.10 at FF
+     - 0 router violations after 6 passes
+     - 0 (``routing``, ``drc`` and ``lvs`` pass), 0 antenna violations
+     - 23,205.8 (release run's report; 1.70% of the cells moved, 191 added)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

@@ -396,6 +396,63 @@ BUILD=build/flow14/shrink``) fail as on the base, with the same counts::
    shift: 22294 of 24803 scan registers with an SI pin lacking a setup or hold check
    shift: 21 of 33 scan ports untimed
 
+Second revision, shrink20
+-------------------------
+
+shrink20 is the second revision built again with the clock split, in the same build folder, by ``make shrink
+BUILD=build/flow14 THREADS=8`` at 550be65. The outline and the legalization were reused by content; the repair,
+the detailed route, the extraction, the ECO, finish and GDS ran again. Nothing else ran beside the route, which
+started with 46.5 GiB available. The repair printed the scratch run's lines exactly (four nets split, setup
+−16.90 ps, hold +8.58 ps, TNS −31.57 ps, 0 clock pins over 60 ps at SS, 184 cells added and 152 resized) in 371 s.
+
+The route ran six passes, with 49,777, 7,857, 5,982, 129, 7 and 0 violations (shrink19: eight passes). It laid
+1,017,571 um of wire and 1,759,321 vias (shrink19: 1,017,557 um, 1,760,869 vias), with 0 antenna violations, in
+2 h 32 min 58 s for the stage. ``/usr/bin/time -v`` read a peak of 47,689,132 kB (shrink19: 47,690,880 kB), and the
+router's own peak line was 46,571 MB, in the second pass. The router's resident size and ``pswpout`` were sampled
+every 10 s from 15:35, after the first pass, to the end: the samples' peak was 47,375,404 kB, the lowest
+``MemAvailable`` 1,239,628 kB, the router's ``VmSwap`` 0 in every sample, and ``pswpout`` stood at 714,904 pages
+from the first sample to the last. It was not read before the stage, and the counter runs from the machine's
+start, so whether the first pass put pages in swap is not known.
+
+The Vt-swap ECO::
+
+   worst slack max -5.76
+   worst slack min 5.10
+   tns max -5.76
+   eco: setup round 0, 1 endpoints, 4 cells swapped
+   ...
+   eco: setup round 5, 1 endpoints, 2 cells swapped
+   eco: 121 registers on port paths, skew 35.7 ps against 47.15 ps
+   eco: clock round 0, u_seq.reduce_map\[14\]$_DFF_P_ at -2.4 ps, 1 clock cells swapped
+   eco: clock slew round 0, 0 clock pins over 58 ps, 0 drivers, 0 swapped
+   eco: 0 clock pins over 60 ps
+   eco: hold by Vt, 0 endpoints under 1 ps, 0 swapped, 0 kept, hold 5.1 ps against 5.1 ps
+   eco: 17 cells in another Vt
+   worst slack max 0.18
+   worst slack min 5.10
+   tns max 0.00
+
+``make check-shrink`` passed every item. Against shrink19, 191 cells are added (the four copies of leaf buffers),
+and one clock buffer (``clkbuf_leaf_113_clk_regs``, BUFx8 LVT to SLVT) is swapped for its Vt twin, where shrink19's
+ECO swapped four::
+
+   PASS  clock_buffers: 1249 root and branch buffers: 1248 in place, 1 moved out of the lowest cut row, 1 swapped for a Vt twin (each named above), none resized or reconnected
+   PASS  cells_moved: 2827 moved and 7 removed of 166724 standard cells, 1.7% (20% allowed), 191 added
+   PASS  utilization: 54.99% of 33349 um2 from the synthesized cells against 55% (0.05 points allowed), 69.58% as placed
+
+``signoff run signoff/anoa_svc_shrink.toml --only clocks -D build=build/flow14`` on shrink20, in its own output
+folder, passed every clock item and failed only on the pending row, which had nothing left under it::
+
+   pass slew/func/TT: 50.089 ps (at most 60), u_weight.u_ports.writes[0].u_port.head_word[23]$_DFF_P_/CLK; 0 of 24803 pins over
+   fail pending/slew/*: nothing fails under the pending row anoa_svc_shrink:clocks:slew/*: remove the row
+
+The row was removed. ``make -j3 shrink-views BUILD=build/flow14 THREADS=4`` then wrote the views, which
+``scripts/check_views.py`` passed; the abstract came out byte for byte shrink19's, and the Liberty views and the
+SDC changed. It also showed that the views' netlist and SPEF were still shrink19's: ``shrink-views`` marks the
+final database and SPEF as old for its inner make, so their copies were never made again. The copies of the
+netlist, SPEF and GDS are now made whenever their content differs from the source. The sign-off reads the final
+database, netlist and SPEF directly, so no sign-off figure rested on the old copies.
+
 Memory of the detailed route (F3)
 ---------------------------------
 
@@ -506,11 +563,67 @@ GB on this machine it printed::
 
    memory_check: FAIL detailed route: needs 100.0 GB of available memory; the machine has 47.2 GB, 20.6 GB available, 24.0 GB of swap free. Free memory, or use a machine with more, before this stage; swap does not count.
 
+Release runs at d3aff03
+-----------------------
+
+``make signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--release`` and ``make shrink-signoff BUILD=build/flow14
+THREADS=8 SIGNOFF_ARGS=--release`` ran side by side from clean clones of d3aff03 under /work, so that ``lock`` was
+compared, with ``build`` linked to the build folder of flow19 and shrink20. No stage and no view ran again; the
+logs hold no ``inputs changed`` line. Both ended in a pass::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS anoa_svc: 31 passed; not applicable: frozen, antenna, levels
+
+   PASS  clocks       16 of 16 items passed, 2288 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS anoa_svc_shrink: 31 passed; not applicable: antenna, levels, faults
+
+The base's figures equal its record and release 1.0's ``func`` figures. The second revision's were compared with
+the record of shrink19 and lie within 2% of it (setup +0.177 ps against +1.018 ps, within 18.9 ps; hold
++5.099 ps against +5.513 ps; 1,017,572 um against 1,017,557 um of wire; 96.525 against 96.521 mW);
+``runs/signoff.csv`` was not renewed. The second revision's items that changed from shrink19:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - shrink19 (record at 4f4ed44)
+     - shrink20 (release at d3aff03)
+   * - Setup at SS / TT / FF
+     - +1.02 / +168.6 / +255.0 ps
+     - +0.18 / +169.3 / +257.2 ps
+   * - Hold at SS / TT / FF
+     - +12.00 / +9.00 / +5.51 ps
+     - +11.96 / +9.86 / +5.10 ps
+   * - Clock-pin slew at TT
+     - 82.8 ps, 21 of 24,803 pins over 60 ps
+     - 50.1 ps, 0 over
+   * - Port register skew at SS / TT / FF
+     - 35.7 / 24.5 / 26.2 ps
+     - 35.7 / 24.3 / 25.9 ps
+   * - Cells placed, added
+     - 166,904, 187
+     - 166,908, 191
+   * - Clock buffers swapped for their Vt twin
+     - 4
+     - 1
+
+The own checks ran in the same runs and passed: ``check_floorplan`` and ``check_shrink`` (every item), the scan
+flush (16 of 16 chains in each revision), the four-state check (8 of 8 control outputs in each), the clock figures
+and ``make shift-gated-clocks`` (0 unclocked clock pins and 0 untimed SI pins or scan ports in each). The second
+revision's scan flush and four-state check read the netlist of its own finish session (166,919 cells). The clock
+buffer that moved out of the lowest cut row clocks its 11 registers at a mean of 396.8 ps at SS against the base's
+389.6 ps, with a skew of 0.9 ps against 1.6 ps. The shift check of the second revision::
+
+   shift: 0 of 25300 register and clock-gate clock pins reached by no clock
+   shift: 0 of 24803 scan registers with an SI pin lacking a setup or hold check
+   shift: 0 of 33 scan ports untimed
+   shift: slow    setup   4136.9 ps  hold   12.0 ps over all endpoints;  SI pins: setup   6657.3 ps  hold   12.0 ps
+
 Still to run
 ------------
 
-* The second revision with the clock split in its repair stage: ``make shrink`` (repair, route of about 2.5 h,
-  ECO, finish), its views and ``make shrink-signoff``, with the copies' subtree figures.
-* Release 1.1: ``make signoff`` and ``make shrink-signoff`` with ``SIGNOFF_ARGS=--record`` and then ``--release``
-  from clean clones of one commit.
 * A route whose peak stays near 42 GB: the batch size is inside the router.
+* ``runs/signoff.csv`` holds shrink19's figures for the second revision; a ``--record`` run of shrink20 would renew
+  them.

@@ -15,52 +15,36 @@ the weight SRAM and the two band SRAMs north of the centre, and all stream pins 
 revision has given up the north strip of 46 rows (12.42 um), and its 34 scan pins have moved down with the edge.
 Signal and clock wires are shown, the supply grid is not.
 
-**Release 1.1 is not made, and release 1.0 (commit adba88c) is the latest release.** A reading of release 1.0
-against the requirements found three faults (design review F1 to F3, run record `runs/release_1_1.rst`). All three
-are fixed in the flow, and both revisions were built again in one build folder (base run flow19, second revision
-run shrink19) and run through `make signoff` and `make shrink-signoff` with `SIGNOFF_ARGS=--record` from clean
-clones of commit 4f4ed44:
+**Release 1.1 is commit d3aff03.** `make signoff` and `make shrink-signoff` with `SIGNOFF_ARGS=--release`, run
+side by side from clean clones of it, ended in `SIGNOFF PASS anoa_svc: 31 passed` and `SIGNOFF PASS
+anoa_svc_shrink: 31 passed`, with `lock` and `record` passing and every own check of the project passing in the same
+runs. Both runs used one build folder (`BUILD=build/flow14`, a link to a folder under /var/cache), in which no stage
+ran again: every stage and view was reused by its content hash, the base's from run flow19 and the second
+revision's from run shrink20 (release notes, `doc/release_notes.rst`; run record `runs/release_1_1.rst`).
 
-- Base: `SIGNOFF PASS anoa_svc: 29 passed` (`lock` not applicable, since the clone had no lock beside it), with
-  every own check passing. It is signed off with the new `shift` constraints; its `func` figures are release 1.0's.
-- Second revision: `SIGNOFF FAIL anoa_svc_shrink: 28 passed; failed: clocks`, on one item in each mode: 21 of
-  24,803 clock pins have a slew over 60 ps at TT, at most 82.8 ps (`u_cfg.core_status_hold[12]`). They hang on two
-  leaf clock nets (`clkbuf_leaf_126_clk_regs`, `clkbuf_leaf_53_clk_regs`) whose registers stood in the strip and
-  were legalized up to 51 um from their buffer. Every other check passed, and so did every own check but the clock
-  figures, which stopped on a fault in their new report of the moved buffer's subtree; with the fault fixed they
-  passed when run again. The slew is a miss, listed in `signoff/pending`, so the second revision of release 1.1 is
-  not signed off.
-
-The second revision was then built again with the clock split in its repair stage (run shrink20, `make shrink
-BUILD=build/flow14 THREADS=8` at 550be65): the repair split the four leaf clock nets, the detailed route ended
-with 0 violations, and the ECO took setup from −5.76 to +0.18 ps with hold at +5.10 ps and no clock pin over
-60 ps. `signoff run signoff/anoa_svc_shrink.toml --only clocks` on it passes the clock-pin slew at TT, 50.1 ps
-against 60 ps, so its row in `signoff/pending` is removed. Its views are committed; its full sign-off has not run
-yet, so the targets table below still gives shrink19's figures.
-
-The three faults and where they stand:
+Release 1.1 corrects three faults that a reading of release 1.0 (commit adba88c) against the requirements found
+(design review F1 to F3):
 
 - The second revision's strip was 45 rows (12.150 um, 8.86% of the free area, utilization 54.87%), one row short of
   the 9% that the requirements ask. The outline now cuts 46 rows (12.420 um, 9.06%, utilization 54.99%), and
-  `check_shrink` passes every item on shrink19 and fails a strip under 9%. The row more to clear pushed the strip's
-  registers further south and stretched the two leaf clock nets above (shrink18, with 45 rows, had 45.5 ps at most). The repair stage of the second revision now splits any leaf clock net with two or more
-  clock pins over 60 ps at SS on the global routes, with a copy of its buffer placed among the far registers. On
-  shrink19's legalized database it split four nets and left no clock pin over 60 ps there, with setup −16.90 ps and
-  hold +8.58 ps after the repair (shrink19: −16.90 ps, +8.94 ps). The route with it (2.5 h) and the second
-  revision's sign-off have not run, so that revision's figures below are shrink19's, from the repair stage of 4f4ed44.
+  `check_shrink` fails a strip under 9%. The row more to clear pushed the strip's registers further from their leaf
+  clock buffers, so the second revision's repair stage now splits every leaf clock net with two or more clock pins
+  over 60 ps at SS on the global routes, with a copy of its buffer among the far registers. In shrink20 it split
+  four nets, and the clock-pin slew at TT is 50.1 ps against 60 ps (shrink19, built without the split, had
+  82.8 ps).
 - The `shift` constraints held `scan_en` at 1 at the port, which stops the clock at every clock gate in the timer,
   so release 1.0's `shift` mode timed the SI hop of only 2,509 of 24,803 scan registers. They now hold it at 1 only
   at the scan registers' SE pins. In both revisions `make shift-gated-clocks` finds every clock pin clocked and
   every SI hop and scan port timed, and `signoff` passes both modes' timing. The shift views are rebuilt.
 - The detailed route peaked at 48.6 to 48.85 GB on a 48 GiB machine. With the allocator trim
-  (`flow/malloc_trim.c`) it peaked at 46,374,852 kB in flow19 and 47,690,880 kB in shrink19 (`/usr/bin/time -v`),
-  with no page swapped. The target of about 42 GB is missed, because the peak is one batch of the router's workers
-  inside the router. The route stage checks before it starts that `ROUTE_MEMORY_GB` (45.5 GiB) is available.
+  (`flow/malloc_trim.c`) it peaked at 46,374,852 kB in flow19 and 47,689,132 kB in shrink20 (`/usr/bin/time -v`).
+  The target of about 42 GB is missed, because the peak is one batch of the router's workers inside the router.
+  The route stage checks before it starts that `ROUTE_MEMORY_GB` (45.5 GiB) is available.
 
 Release 1.0's second revision (strip and utilization) and its `shift` mode (scan hops) stay misses of that
 release. Release 1.0 was signed off from clean clones of adba88c with `make signoff` and `make shrink-signoff` and
 `SIGNOFF_ARGS=--release` (`SIGNOFF PASS anoa_svc: 31 passed`, `SIGNOFF PASS anoa_svc_shrink: 31 passed`), on the
-build of runs flow17 and shrink18 (release notes, `doc/release_notes.rst`).
+build of runs flow17 and shrink18.
 
 RTL freeze is declared at commit 7b33e29. Its RTL stores no duplicated or constant registers, so that the register
 comparison passes, keeps a column count in every reduce lane, and counts the output FIFO's room without the beat
@@ -69,34 +53,35 @@ failing test.
 
 ## Targets and results
 
-Figures from the two `--record` runs at commit 4f4ed44 (`runs/signoff.csv`), unless the row names another run.
-Every stage of both revisions was built in flow19 and shrink19 at commits 84de726 to a90d322 in one build folder
-and reused by its content hash in those runs; the views were written at 4f4ed44's scripts before them.
+Figures from the two `--release` runs of release 1.1 at commit d3aff03 (report of each run; the base's equal
+`runs/signoff.csv`, and the second revision's lie within its 2% of the figures recorded from shrink19), unless
+the row names another run. Every stage was built in runs flow19 (base) and shrink20 (second revision, from its
+repair stage on at commit 550be65) in one build folder, and reused by its content hash in those runs.
 
-| Target (specification) | Limit | Base revision (flow19) | Second revision (shrink19) |
+| Target (specification) | Limit | Base revision (flow19) | Second revision (shrink20) |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | +0.88 ps (−13.7 ps before the ECO) | +1.02 ps (−8.96 ps before the ECO) |
-| Setup at TT and FF | WNS >= 0 | +174.9 ps, +261.1 ps | +168.6 ps, +255.0 ps |
-| Hold, 8 ps uncertainty, SS / TT / FF | WNS >= 0 | +4.63 / +7.59 / +4.90 ps | +12.00 / +9.00 / +5.51 ps |
-| `shift` at 10 ns, SS / TT / FF | WNS >= 0, every scan hop timed | every hop timed; setup +4,209.7 / +4,793.8 / +5,127.5 ps, hold +4.63 / +7.59 / +4.90 ps | every hop timed; setup +4,133.6 / +4,724.6 / +5,060.5 ps, hold +12.00 / +9.00 / +5.51 ps |
+| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | +0.88 ps (−13.7 ps before the ECO) | +0.18 ps (−5.76 ps before the ECO) |
+| Setup at TT and FF | WNS >= 0 | +174.9 ps, +261.1 ps | +169.3 ps, +257.2 ps |
+| Hold, 8 ps uncertainty, SS / TT / FF | WNS >= 0 | +4.63 / +7.59 / +4.90 ps | +11.96 / +9.86 / +5.10 ps |
+| `shift` at 10 ns, SS / TT / FF | WNS >= 0, every scan hop timed | every hop timed; setup +4,209.7 / +4,793.8 / +5,127.5 ps, hold +4.63 / +7.59 / +4.90 ps | every hop timed; setup +4,136.6 / +4,732.1 / +5,068.2 ps, hold +11.96 / +9.86 / +5.10 ps |
 | Slew, every corner | 0.32 ns | 0 pins over; worst 0.291 ns at SS | 0 pins over; worst 0.292 ns at SS |
-| Clock-pin slew at TT | 60 ps | 29.2 ps, 0 of 24,803 over | **miss**: 82.8 ps, 21 of 24,803 over (release 1.0's shrink18: 45.5 ps) |
-| Registers on port paths from the mean clock arrival | 5% of the period, 47.15 ps | 22.3 / 12.3 / 14.4 ps at SS / TT / FF | 35.7 / 24.5 / 26.2 ps |
+| Clock-pin slew at TT | 60 ps | 29.2 ps, 0 of 24,803 over | 50.1 ps, 0 of 24,803 over (shrink19 without the split: 82.8 ps) |
+| Registers on port paths from the mean clock arrival | 5% of the period, 47.15 ps | 22.3 / 12.3 / 14.4 ps at SS / TT / FF | 35.7 / 24.3 / 25.9 ps |
 | Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles (bench, workload) | same RTL and bench |
 | Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs | same |
 | Utilization | 50% base, 55% after the strip | 50.0% of 36,669 um2 (`scripts/check_floorplan.tcl`) | 54.99% of 33,349 um2 (`scripts/check_shrink.tcl`; release 1.0: 54.87%) |
 | Die area | at most 46,000 um2 | 45,571.6 um2 (270.054 x 168.750 um) | 42,217.5 um2 (270.054 x 156.330 um) |
-| Strip | 9% of the free area | 12.344 um needed | 46 rows, 12.420 um, 9.06% (release 1.0: 45 rows, 8.86%). South, west and east pins and SRAMs in place; 1,248 of 1,249 root and branch buffers in place, 1 moved 2.9 um out of the lowest cut row, 4 swapped in place for their SLVT twin |
-| Standard cells moved by the cut | at most 20% | | 1.70% (`shrink_cells_moved_pct`; 2,827 moved, 7 removed, 187 added) |
-| SLVT share of cells | at most 35% | 11.2% of 166,724 cells | 11.3% of 166,904 cells |
-| Cells (size limit 1.5 x 100,000) | 150,000 | 141,274 after synthesis; 166,724 placed with the tree and the hold buffers | 166,904 placed |
-| Signal routing | M1 to M7 | M2 to M7; 990,612 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass | M2 to M7; 1,017,557 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass |
+| Strip | 9% of the free area | 12.344 um needed | 46 rows, 12.420 um, 9.06% (release 1.0: 45 rows, 8.86%). South, west and east pins and SRAMs in place; 1,248 of 1,249 root and branch buffers in place, 1 moved 2.9 um out of the lowest cut row, 1 swapped in place for its SLVT twin |
+| Standard cells moved by the cut | at most 20% | | 1.70% (`shrink_cells_moved_pct`; 2,827 moved, 7 removed, 191 added) |
+| SLVT share of cells | at most 35% | 11.2% of 166,724 cells | 11.3% of 166,908 cells |
+| Cells (size limit 1.5 x 100,000) | 150,000 | 141,274 after synthesis; 166,724 placed with the tree and the hold buffers | 166,908 placed |
+| Signal routing | M1 to M7 | M2 to M7; 990,612 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass | M2 to M7; 1,017,572 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass |
 | Netlist against the frozen RTL | equivalent, sizing and buffering only | `equiv` and `rtl` pass | `equiv`, `rtl` pass; `[frozen]` logic 0 changes, only the 34 north pin shapes excepted |
 | Static IR drop with 1.2 mW per SRAM | 3% per rail | 1.42% on VDD, 1.28% on VSS | 1.42% on VDD, 1.28% on VSS |
 | Power at TT on the workload | (reported) | 96.3 mW | 96.5 mW |
 | Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | same |
-| Clock insertion delay, clk at SS (own figures) | (reported) | registers 361.5 / 389.7 / 425.2 ps, skew 63.7 ps | registers 359.1 / 390.6 / 429.9 ps, skew 70.8 ps |
-| Detailed route's peak memory (own figure) | about 42 GB | **missed**: 46,374,852 kB | **missed**: 47,690,880 kB |
+| Clock insertion delay, clk at SS (own figures) | (reported) | registers 361.5 / 389.7 / 425.2 ps, skew 63.7 ps | registers 363.5 / 390.6 / 430.1 ps, skew 66.6 ps |
+| Detailed route's peak memory (own figure) | about 42 GB | **missed**: 46,374,852 kB | **missed**: 47,689,132 kB |
 
 ## Status
 
@@ -111,13 +96,11 @@ Closed:
   project's fault (late input readies, caught by the testbench) pass, and coverage runs in CI.
 - Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, all run on the
   full design, the ECO included.
-- Both revisions, signed off at release 1.0 (above), with their own checks in the same runs:
+- Both revisions, signed off at release 1.1 (above, commit d3aff03) and before at release 1.0, with their own
+  checks in the same runs:
   `scripts/check_floorplan.tcl` or `scripts/check_shrink.tcl` all pass, scan flush 16 of 16 chains, four-state
   check 8 of 8 control outputs, clock figures. The base was first signed off at 62319f8 (`SIGNOFF PASS anoa_svc: 30
   passed`, run record "Sign-off of flow17, the base revision").
-- The base revision with the new `shift` constraints (run flow19, `make signoff` with `--record` at 4f4ed44):
-  `SIGNOFF PASS anoa_svc: 29 passed`, with `scripts/check_floorplan.tcl`, the scan flush of 16 chains, the
-  four-state check, the clock figures and `make shift-gated-clocks` passing.
 - Closure of flow14's misses at their causes (`runs/closure.rst`): every register on a leaf net, leaf clusters of 16
   within 20 um, clock gates split to 64 sinks within 40 um, delay buffers on gated subtrees that clock early, port
   registers moved to leaf nets near the mean, and a 30% slew margin at global route.
@@ -126,23 +109,20 @@ Closed:
   at +10.0 ps and no slew violation, better than the base at the same stage.
 - The second revision by ECO on the base's routed ECO database (`runs/second_revision.rst`, `runs/release_1_1.rst`):
   cut, legalization of the strip's cells with every other cell locked, sizing and buffering on the stored guides,
-  a detailed route of the whole block from its guides, and the base's Vt-swap ECO. In shrink19 (46 rows) the route
-  ended with 0 violations after 8 passes in 2 h 31 min, and the ECO took setup from −8.96 to +1.02 ps. The
+  a detailed route of the whole block from its guides, and the base's Vt-swap ECO. In shrink20 (46 rows, leaf clock
+  nets split) the route ended with 0 violations after 6 passes in 2 h 33 min, and the ECO took setup from −5.76 to
+  +0.18 ps. The
   `[frozen]` table's exception takes out only the 34 north pin shapes (`pins: frozen.except allows 34 changes`),
   and `logic` has 0 changes.
 - Hand-off views of both revisions (`views/base/`, `views/shrink/`, `make views`, `make shrink-views`): abstract
   LEF, Liberty of `func` and `shift` at SS, TT and FF, one corner a session, and SDC of both modes, checked by
   `scripts/check_views.py` and compared by `signoff`'s `rebuilt` check; netlist, GDS and SPEF are built by the same
   targets. Pin tables of both abstracts are in `doc/generated/` (`make pin-tables`). The committed views are those of
-  flow19 and shrink19: the base's `func` views are byte for byte release 1.0's, and its `shift` views and every
+  flow19 and shrink20: the base's `func` views are byte for byte release 1.0's, and its `shift` views and every
   view of the second revision were rebuilt.
 
 Open:
 
-- Release 1.1 (above): the second revision misses the clock-pin slew limit at TT in shrink19 (82.8 ps against
-  60 ps, 21 pins on two leaf clock nets), so it is not signed off, and release 1.1 has not been made. The fix in its
-  repair stage is judged at global route only; its route, ECO, finish, views and `make shrink-signoff`, and then
-  both `--release` runs from one commit, are still to run.
 - Release 1.0's misses (F1, F2 above) stay misses of that release.
 - Second revision's route: an incremental detailed route that keeps the base's wires stopped with DRT-1231 at SE
   pins of unmoved registers on `scan_en` branch nets in both attempts of shrink18 (once after 1 h 37 min), so the
@@ -151,10 +131,12 @@ Open:
   not found (`runs/second_revision.rst`).
 - The detailed route's memory: release 1.0's routes peaked at 48.6 GB (flow17) and 48.85 GB (shrink18) on a 48 GiB
   machine with 24 GB of swap added by hand. With the trim, the peak is the largest batch of the router's workers:
-  46,374,852 kB (44.2 GiB) in flow19 and 47,690,880 kB (45.5 GiB) in shrink19, with nothing swapped, against a target
-  of about 42 GB. Neither the batch size nor the clip size is an option of `detailed_route`, and the thread count
-  does not change it (`runs/release_1_1.rst`). The stage stops before it starts when less than `ROUTE_MEMORY_GB` is
-  available; shrink19 started with 45.6 GiB available and peaked 0.1 GiB under it. The flow sets up no swap.
+  46,374,852 kB (44.2 GiB) in flow19, 47,690,880 kB in shrink19 and 47,689,132 kB (45.5 GiB) in shrink20, against a
+  target of about 42 GB. flow19 and shrink19 put no page in swap; in shrink20 nothing went to swap from the end of
+  the first pass on, and the first pass was not sampled. Neither the batch size nor the clip size is an option of
+  `detailed_route`, and the thread count does not change it (`runs/release_1_1.rst`). The stage stops before it
+  starts when less than `ROUTE_MEMORY_GB` is available; shrink20 started with 46.5 GiB available, and at its
+  fullest the machine had 1.2 GiB left. The flow sets up no swap.
 - The four-state check runs on a gate netlist, since Icarus 13 cannot elaborate a variable index into an array of
   two packed dimensions followed by a further select; in it `m_axis_tdata[19:0]` is unknown while valid (the output
   data register of `u_stream_out` has no reset), which the check judges as pessimism of the gate models.
@@ -190,7 +172,7 @@ shift SDC is read only by the views and the shift check). `THREADS` sets the thr
 `/usr/bin/time -v` writes to `logs/8_detail_route.time`. The route runs with `flow/malloc_trim.c` preloaded (make
 builds it with gcc), which hands the allocator's free chunks back to the system every 10 s. Nothing else should run
 beside the detailed route: the route needs the memory of one batch of its workers, the largest on this
-design (45.5 GiB in shrink19, 44.2 GiB in flow19), and the stage checks that `ROUTE_MEMORY_GB` (45.5 GiB) is available before it starts, swap not counted
+design (45.5 GiB in shrink19 and shrink20, 44.2 GiB in flow19), and the stage checks that `ROUTE_MEMORY_GB` (45.5 GiB) is available before it starts, swap not counted
 (`scripts/memory_check.py`), so it needs a machine of 48 GiB with nothing else running (`runs/release_1_1.rst`). `make bump-sources` writes the bump feed of the
 drop analysis from the floorplan, and `make pin-tables` the pin tables of the integration notes
 (`doc/generated/pins_*.csv`) from the committed abstracts.
