@@ -4,7 +4,7 @@ anoa-svc design review
 The plan was reviewed before design work by working concrete cases through it. Findings DR1 to DR11 come from the
 first review of the plan, and R1 to R6 from a second set of cases worked through the revised plan. Every finding
 below was fixed in the plan, and the table gives the test or run that covers it. Findings F1 to F3 come from a
-reading of release 1.0 against the requirements; the table says for each what has run and what is still to run. DR9 and DR10 need the routed
+reading of release 1.0 against the requirements and are closed by release 1.1, but for the route memory of F3. DR9 and DR10 need the routed
 layout, and both have run on it: DR9 in the sign-off of both revisions, DR10 in the second revision of run
 shrink18.
 

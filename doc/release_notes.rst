@@ -50,10 +50,12 @@ each was reused by its content hash, the base's from run flow19 and the second r
    * - Second revision
      - ``make shrink-signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--release`` ended in ``SIGNOFF PASS
        anoa_svc_shrink: 31 passed``, with the project's own checks passing: ``scripts/check_shrink.tcl``, the scan
-       flush, the four-state check, the clock figures and ``make shift-gated-clocks``. ``runs/signoff.csv`` holds
+       flush, the four-state check, the clock figures and ``make shift-gated-clocks``. ``runs/signoff.csv`` then held
        the figures recorded from shrink19 (the same cut, built without the clock split), and ``record`` found all 17
        of shrink20's within 2% of them: setup +0.18 ps against +1.02 ps, hold +5.10 ps against +5.51 ps, 1,017,572
-       um of wire against 1,017,557 um, 96.525 mW against 96.521 mW. Every view in ``views/shrink/`` is new.
+       um of wire against 1,017,557 um, 96.525 mW against 96.521 mW. A run with ``SIGNOFF_ARGS=--record`` from a
+       clean clone of d3aff03 then renewed them from shrink20 (``SIGNOFF PASS anoa_svc_shrink: 30 passed``, record
+       not applicable). Every view in ``views/shrink/`` is new.
 
 The built views that are not committed measured:
 

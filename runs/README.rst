@@ -312,7 +312,7 @@ parasitics are estimated from placement, so these figures are estimates.
      - +11.96 at SS, +5.10 at FF
      - 0 router violations after 6 passes
      - 0 (``routing``, ``drc`` and ``lvs`` pass), 0 antenna violations
-     - 23,205.8 (release run's report; 1.70% of the cells moved, 191 added)
+     - 23,205.8 (``signoff.csv``; 1.70% of the cells moved, 191 added)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

@@ -119,7 +119,7 @@ of 36, ``clocks`` 16 of 16, ``constrained`` 19 of 19, ``sdc`` 21 of 21, ``except
 
 Release 1.0's recorded shift figures were setup +5,220 ps and hold +4.63 ps over the 2,509 hops then timed. This
 is not a sign-off: the rest of the checks, the views and the own checks of ``make signoff`` have not run on
-flow19. The second revision's shift figures and counts and the rebuilt views are still to run. ``signoff run --only lock,design,bench,coverage,mutants``
+flow19 at that point. The second revision's shift figures and counts and the rebuilt views came later (below). ``signoff run --only lock,design,bench,coverage,mutants``
 and ``signoff run --early`` on flow19's placement both pass with the new SDC (``sdc`` 21 of 21, ``constrained`` 19
 of 19).
 
@@ -380,8 +380,8 @@ first version split the nets before sizing and buffering and stopped in ``repair
 inconsistent parasitics state``, even with the global routes of the new nets made incrementally and the parasitics
 estimated again; the split now follows the repair. The estimate on the global routes is pessimistic for the SRAMs'
 one-load clock taps (56 to 67 ps at SS in both flow19 and shrink19, under 60 ps once routed), which are not split,
-since a net of one load cannot be. The route, ECO, finish and sign-off of the second revision with this repair are
-still to run; until then ``make shrink`` at this commit rebuilds the second revision from the repair stage on.
+since a net of one load cannot be. The route, ECO, finish and sign-off of the second revision with this repair ran
+in shrink20 (below).
 
 The miss stands in ``signoff/pending`` as ``anoa_svc_shrink:clocks:slew/*``. ``signoff run
 signoff/anoa_svc_shrink.toml --only clocks`` on shrink19 at 320b7e0 then read both items as open::
@@ -580,8 +580,11 @@ logs hold no ``inputs changed`` line. Both ended in a pass::
 
 The base's figures equal its record and release 1.0's ``func`` figures. The second revision's were compared with
 the record of shrink19 and lie within 2% of it (setup +0.177 ps against +1.018 ps, within 18.9 ps; hold
-+5.099 ps against +5.513 ps; 1,017,572 um against 1,017,557 um of wire; 96.525 against 96.521 mW);
-``runs/signoff.csv`` was not renewed. The second revision's items that changed from shrink19:
++5.099 ps against +5.513 ps; 1,017,572 um against 1,017,557 um of wire; 96.525 against 96.521 mW). After the
+release, ``make shrink-signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--record`` from the clean clone of d3aff03
+ended in ``SIGNOFF PASS anoa_svc_shrink: 30 passed; not applicable: antenna, levels, faults, record`` and renewed
+the second revision's rows of ``runs/signoff.csv`` with shrink20's figures (setup 0.000177 ns, hold 0.005099 ns,
+power 96.5248 mW, 1.01757e+06 um of wire, cell area 23,205.8 um2). The second revision's items that changed from shrink19:
 
 .. list-table::
    :header-rows: 1
@@ -625,5 +628,3 @@ Still to run
 ------------
 
 * A route whose peak stays near 42 GB: the batch size is inside the router.
-* ``runs/signoff.csv`` holds shrink19's figures for the second revision; a ``--record`` run of shrink20 would renew
-  them.

@@ -53,9 +53,10 @@ failing test.
 
 ## Targets and results
 
-Figures from the two `--release` runs of release 1.1 at commit d3aff03 (report of each run; the base's equal
-`runs/signoff.csv`, and the second revision's lie within its 2% of the figures recorded from shrink19), unless
-the row names another run. Every stage was built in runs flow19 (base) and shrink20 (second revision, from its
+Figures from the two `--release` runs of release 1.1 at commit d3aff03 (report of each run, and
+`runs/signoff.csv`: the base's figures equal its record, and the second revision's were recorded by a
+`make shrink-signoff` with `SIGNOFF_ARGS=--record` from a clean clone of d3aff03 after the release, with the same
+figures), unless the row names another run. Every stage was built in runs flow19 (base) and shrink20 (second revision, from its
 repair stage on at commit 550be65) in one build folder, and reused by its content hash in those runs.
 
 | Target (specification) | Limit | Base revision (flow19) | Second revision (shrink20) |
