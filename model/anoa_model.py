@@ -266,7 +266,7 @@ def output_beats(y, c):
     return beats
 
 
-def run_stream(a_beats, b_beats, stripe_rows, num_bands=4):
+def run_stream(a_beats, b_beats, stripe_rows, num_bands=4, after_clean=False):
     check_bands(num_bands)
     rows = effective_rows(stripe_rows)
     output = []
@@ -275,15 +275,22 @@ def run_stream(a_beats, b_beats, stripe_rows, num_bands=4):
     a_index = 0
     b_index = 0
 
+    # after a clean stripe a beat dropped ahead of the next start beat is a lost start marker
+    start_due = after_clean
     while True:
-        a_index = next_start(a_beats, a_index)
-        b_index = next_start(b_beats, b_index)
-        stripe = read_stripe(a_beats, a_index, b_beats, b_index, rows)
+        a_start = next_start(a_beats, a_index)
+        b_start = next_start(b_beats, b_index)
+        if start_due and a_start > a_index:
+            status |= A_START
+        if start_due and b_start > b_index:
+            status |= B_START
+        stripe = read_stripe(a_beats, a_start, b_beats, b_start, rows)
         if stripe is None:
             break
         result = blend_stripe(stripe.a_y, stripe.a_c, stripe.weight, stripe.b_y, stripe.b_c, num_bands)
         output.extend(output_beats(*output_pixels(result)))
         status |= stripe.status
+        start_due = stripe.status == 0
         stripes += 1
         a_index = stripe.a_next
         b_index = stripe.b_next

@@ -185,6 +185,16 @@ def check_stream():
     output, status, stripes = anoa_model.run_stream(junk + a + a[:300], junk[:4] + b + b[:200], 18)
     require(output == reference and status == 0 and stripes == 1, "idle discard or partial stripe")
 
+    # after a clean stripe a beat dropped ahead of the next start beat is a lost start marker, reported once for
+    # that source; after a reset or a framing error such drops are silent
+    output, status, stripes = anoa_model.run_stream(a + junk[:2] + a, b + b, 18)
+    require(output == reference * 2 and status == anoa_model.A_START and stripes == 2, "lost start after a clean stripe")
+    output, status, stripes = anoa_model.run_stream(junk + a, b, 18, after_clean=True)
+    require(output == reference and status == anoa_model.A_START, "lost start at the head of the stream")
+    lost = [make_cases.set_markers(b[0], first=0)] + b[1:]
+    output, status, stripes = anoa_model.run_stream(a + a + a, b + lost + b, 18)
+    require(output == reference * 2 and status == anoa_model.B_START and stripes == 2, "stripe lost on B")
+
     # a row-end marker on B at row 2 column 5 pads the stripe with zeros to 16 rows
     damaged = list(b)
     damaged[2 * 128 + 5] = make_cases.set_markers(damaged[2 * 128 + 5], row_end=1)

@@ -166,7 +166,7 @@ def case_back_to_back():
             stripe_b = junk_beats(noise, 5, 24) + stripe_b
         a += stripe_a
         b += stripe_b
-    return 18, a, b, 0, [18, 18, 18]
+    return 18, a, b, anoa_model.B_START, [18, 18, 18]
 
 
 def error_case(seed, damage, status, first_rows):
@@ -226,6 +226,23 @@ def case_early_error():
     return error_case(36, damage, anoa_model.B_START, 16)
 
 
+# B's third stripe has lost tuser[0] on its first beat, so B drops that whole stripe and every later A stripe
+# meets the next B stripe
+def case_lost_start():
+    rows = 16
+    noise = Noise(16)
+    a = []
+    b = []
+    for index in range(7):
+        stripe_a, stripe_b = random_stripe(noise, rows)
+        if index == 2:
+            stripe_b[0] = set_markers(stripe_b[0], first=0)
+        if index < 6:
+            a += stripe_a
+        b += stripe_b
+    return 16, a, b, anoa_model.B_START, [16] * 6
+
+
 def case_workload():
     rows = 64
     noise = Noise(64)
@@ -255,6 +272,7 @@ CASES = {
     "early_error": case_early_error,
     "workload": case_workload,
     "min_rows": case_min_rows,
+    "lost_start": case_lost_start,
 }
 
 
@@ -275,6 +293,7 @@ def write_hex(path, values, digits):
 def write_case(directory, name):
     stripe_rows, a, b, status, heights = CASES[name]()
     out, model_status, stripes = anoa_model.run_stream(a, b, stripe_rows)
+    after_clean = anoa_model.run_stream(a, b, stripe_rows, after_clean=True)[1]
 
     # the parser must see the damage that the case intends
     if model_status != status or stripes != len(heights):
@@ -286,7 +305,7 @@ def write_case(directory, name):
     write_hex(directory / f"{name}.a.hex", [pack(beat, 32) for beat in a], 9)
     write_hex(directory / f"{name}.b.hex", [pack(beat, 24) for beat in b], 7)
     write_hex(directory / f"{name}.out.hex", [pack(beat, 24) for beat in out], 7)
-    meta = [stripe_rows, len(a), len(b), len(out), model_status, stripes, 0, 0]
+    meta = [stripe_rows, len(a), len(b), len(out), model_status, stripes, after_clean, 0]
     write_hex(directory / f"{name}.meta.hex", meta, 8)
     return meta
 
@@ -301,9 +320,10 @@ def main():
     default = Path(__file__).resolve().parent.parent / "tests" / "cases"
     directory = Path(sys.argv[1]) if len(sys.argv) > 1 else default
     table = write_cases(directory)
-    print(f"{'case':16} {'rows':>5} {'A beats':>8} {'B beats':>8} {'out beats':>9} {'status':>6} {'stripes':>7}")
+    print(f"{'case':16} {'rows':>5} {'A beats':>8} {'B beats':>8} {'out beats':>9} {'status':>6} {'stripes':>7} "
+          f"{'after clean':>11}")
     for name, meta in table.items():
-        print(f"{name:16} {meta[0]:5} {meta[1]:8} {meta[2]:8} {meta[3]:9} {meta[4]:#6x} {meta[5]:7}")
+        print(f"{name:16} {meta[0]:5} {meta[1]:8} {meta[2]:8} {meta[3]:9} {meta[4]:#6x} {meta[5]:7} {meta[6]:#11x}")
     total = sum(meta[1] for meta in table.values())
     print(f"{'total':16} {'':5} {total:8}")
 

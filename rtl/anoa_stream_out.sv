@@ -17,6 +17,7 @@ module anoa_stream_out (
   localparam int DEPTH = 8;
 
   logic                   ready_pin;
+  logic                   valid_pin;
   logic [DEPTH-1:0][26:0] entry;
   logic [3:0]             count;
   logic [3:0]             after;
@@ -25,7 +26,7 @@ module anoa_stream_out (
   logic                   load;
   logic                   accepted;
 
-  // tready is registered at its pin; only a refused beat stalls the block
+  // tready is registered at its pin beside the tvalid that it answered, so only a refused beat stalls the block
   always_ff @(posedge clk) begin
     if (port_reset) begin
       ready_pin <= 1'b0;
@@ -34,7 +35,15 @@ module anoa_stream_out (
     end
   end
 
-  assign stall = tvalid && !ready_pin;
+  always_ff @(posedge clk) begin
+    if (port_reset || reset) begin
+      valid_pin <= 1'b0;
+    end else begin
+      valid_pin <= tvalid;
+    end
+  end
+
+  assign stall = valid_pin && !ready_pin;
   assign accepted = tvalid && tready;
   assign load = (count != 4'd0) && (!tvalid || accepted);
   assign after = count + 4'(push) - 4'(load);

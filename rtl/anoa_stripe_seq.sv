@@ -177,14 +177,43 @@ module anoa_stripe_seq
   // the pair that breaks the framing is not taken as pixels
   assign live = consume && (a_wrong == 3'd0) && (b_wrong == 3'd0);
 
-  assign status_events = mismatch ? {b_wrong, a_wrong} : 6'd0;
-
   // pops: consumed pairs, a pair dropped at the very first beat, and discards
   logic a_discard;
   logic b_discard;
 
   assign a_discard = !consume && a_valid && !a_markers[0];
   assign b_discard = !consume && b_valid && !b_markers[0];
+
+  // after a clean stripe the next beat of each source must start a stripe, and a beat dropped in its place is a
+  // lost start marker; drops after a reset or a framing error, while the sources realign, set no bit
+  logic stripe_clean_end;
+  logic a_start_due;
+  logic b_start_due;
+  logic a_start_lost;
+  logic b_start_lost;
+
+  assign stripe_clean_end = advancing && live && a_expected[2];
+  assign a_start_lost = a_start_due && a_discard;
+  assign b_start_lost = b_start_due && b_discard;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      a_start_due <= 1'b0;
+      b_start_due <= 1'b0;
+    end else if (stripe_clean_end) begin
+      a_start_due <= 1'b1;
+      b_start_due <= 1'b1;
+    end else begin
+      if (a_valid) begin
+        a_start_due <= 1'b0;
+      end
+      if (b_valid) begin
+        b_start_due <= 1'b0;
+      end
+    end
+  end
+
+  assign status_events = (mismatch ? {b_wrong, a_wrong} : 6'd0) | {2'b00, b_start_lost, 2'b00, a_start_lost};
   assign a_pop = (advancing && consume && (!mismatch || first_beat)) || a_discard;
   assign b_pop = (advancing && consume && (!mismatch || first_beat)) || b_discard;
 

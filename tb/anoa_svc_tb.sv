@@ -24,6 +24,7 @@ module anoa_svc_tb;
   localparam int SINK_STRETCH = 2;
   localparam int SINK_AFTER_VALID = 3;
   localparam int SINK_BEFORE_VALID = 4;
+  localparam int SINK_ECHO = 5;
 
   // ports
   logic        clk = 1'b0;
@@ -161,6 +162,7 @@ module anoa_svc_tb;
   int    case_out_start   [MAX_CASES];
   int    case_out_count   [MAX_CASES];
   int    case_status      [MAX_CASES];
+  int    case_status_after [MAX_CASES];
   int    case_stripes     [MAX_CASES];
   int    case_last_stripe [MAX_CASES];
   int    stripe_total = 0;
@@ -197,7 +199,7 @@ module anoa_svc_tb;
         finish_run();
       end
     end
-    if (meta_mem[6][31:0] != 0 || meta_mem[7][31:0] != 0) fail($sformatf("case %s: meta lines 6 and 7 are not zero", name));
+    if (meta_mem[7][31:0] != 0) fail($sformatf("case %s: meta line 7 is not zero", name));
 
     a_count = int'(meta_mem[1][31:0]);
     b_count = int'(meta_mem[2][31:0]);
@@ -237,6 +239,7 @@ module anoa_svc_tb;
     case_out_start[slot] = out_loaded;
     case_out_count[slot] = out_count;
     case_status[slot] = int'(meta_mem[4][31:0]);
+    case_status_after[slot] = int'(meta_mem[6][31:0]);
     case_stripes[slot] = int'(meta_mem[5][31:0]);
     case_last_stripe[slot] = out_loaded;
 
@@ -481,6 +484,7 @@ module anoa_svc_tb;
     case_out_start[slot] = out_loaded;
     case_out_count[slot] = rows * OUTPUT_WIDTH;
     case_status[slot] = 0;
+    case_status_after[slot] = 0;
     case_stripes[slot] = 1;
     case_last_stripe[slot] = out_loaded;
     if (stripe_total < MAX_STRIPES) begin
@@ -631,6 +635,7 @@ module anoa_svc_tb;
           ready = 1'b0;
         end else ready = 1'b1;
       end
+      SINK_ECHO: ready = m_axis_tvalid;
       default: ready = 1'b1;
     endcase
     if (stall_edge == cycle + 1 || sink_block) ready = 1'b0;
@@ -719,6 +724,11 @@ module anoa_svc_tb;
   longint      first_out_edge = -1;
   longint      last_out_edge = -1;
   longint      measured_beats = 0;
+
+  // input readies low inside a stripe, from its second row to its last beat, with the source valid
+  bit          stall_watch = 1'b0;
+  int          stripe_beats_in [2] = '{-1, -1};
+  longint      input_stalls [2] = '{0, 0};
 
   // stall sweep
   bit     sweep_on = 1'b0;
@@ -891,9 +901,17 @@ module anoa_svc_tb;
       end
     end
 
+    if (stall_watch && core_acted) begin
+      if (s_axis_a_tvalid && !s_axis_a_tready && stripe_beats_in[0] >= 128) input_stalls[0]++;
+      if (s_axis_b_tvalid && !s_axis_b_tready && stripe_beats_in[1] >= 128) input_stalls[1]++;
+    end
+
     // input beats
     for (int s = 0; s < 2; s++) begin
       if (fire[s]) begin
+        if (src_beat[s][32]) stripe_beats_in[s] = 1;
+        else if (stripe_beats_in[s] >= 0) stripe_beats_in[s]++;
+        if (src_beat[s][34]) stripe_beats_in[s] = -1;
         src_taken[s] = 1'b1;
         src_accepted[s]++;
         if (src_showing_junk[s]) begin
@@ -1319,22 +1337,28 @@ module anoa_svc_tb;
   // tests
   string directed [$] = '{"smooth", "random_odd", "extremes", "back_to_back", "short_row", "long_row",
                           "mid_start", "missing_last", "early_last", "marker_mismatch", "early_error",
-                          "min_rows"};
-  string clean [$] = '{"smooth", "random_odd", "min_rows", "extremes", "back_to_back", "workload"};
+                          "min_rows", "lost_start"};
+  string clean [$] = '{"smooth", "random_odd", "min_rows", "extremes", "workload"};
   string short_clean [$] = '{"smooth", "random_odd", "min_rows"};
 
-  task automatic test_workload();
+  // output pixels per 1000 cycles over the workload stripe, with both sources valid on every cycle, after
+  // stripes_before completed stripes
+  task automatic run_workload(input int sink, input int stripes_before, output longint figure);
     longint span;
-    longint figure;
     clear_chain();
     load_case("workload");
     model_check_case(0);
     flow_full();
+    sink_mode = sink;
+    first_out_edge = -1;
+    last_out_edge = -1;
+    measured_beats = 0;
     start_chain(0, 0, 1'b0);
     measure_on = 1'b1;
     wait_traffic_done();
     measure_on = 1'b0;
-    check_counts(case_stripes[0], case_status[0]);
+    check_counts(stripes_before + case_stripes[0], case_status[0]);
+    figure = 0;
     if (first_out_edge < 0 || last_out_edge <= first_out_edge) begin
       fail("no output rows to measure");
       return;
@@ -1342,8 +1366,27 @@ module anoa_svc_tb;
     span = last_out_edge - first_out_edge + 1;
     figure = measured_beats * 1000 / span;
     $display("workload: %0d output beats from edge %0d to edge %0d", measured_beats, first_out_edge, last_out_edge);
-    $display("FIGURE output_pixels_per_kcycle %0d", figure);
     if (figure < 745) fail($sformatf("output rate %0d pixels per 1000 cycles, below 745", figure));
+  endtask
+
+  task automatic test_workload();
+    longint figure;
+    run_workload(SINK_READY, 0, figure);
+    $display("FIGURE output_pixels_per_kcycle %0d", figure);
+  endtask
+
+  // a sink that raises m_axis_tready in the cycle in which it sees m_axis_tvalid refuses no beat, so it must
+  // stall nothing
+  task automatic test_echo_sink(input int stripes_before);
+    longint figure;
+    stall_watch = 1'b1;
+    run_workload(SINK_ECHO, stripes_before, figure);
+    stall_watch = 1'b0;
+    $display("echo_sink: output rate %0d pixels per 1000 cycles, input ready low inside the stripe in %0d (A) and %0d (B) cycles",
+             figure, input_stalls[0], input_stalls[1]);
+    if (input_stalls[0] != 0 || input_stalls[1] != 0)
+      fail($sformatf("input ready low inside the stripe in %0d (A) and %0d (B) cycles under a sink that refuses no beat",
+                     input_stalls[0], input_stalls[1]));
   endtask
 
   task automatic test_cases();
@@ -1360,10 +1403,12 @@ module anoa_svc_tb;
       start_chain(0, 0, 1'b0);
       wait_traffic_done();
       total += case_stripes[0];
-      check_counts(total, case_status[0]);
+      check_counts(total, (i == 0) ? case_status[0] : case_status_after[0]);
       $display("case %s: %0d output beats, %0d stripes, status %02h, done at cycle %0d",
                directed[i], case_out_count[0], case_stripes[0], case_status[0], cycle);
     end
+    ring_write(REG_STATUS, 32'h0000_003F);
+    test_echo_sink(total);
   endtask
 
   task automatic flow_randomizer(input int generation);
@@ -1405,7 +1450,7 @@ module anoa_svc_tb;
     for (int i = 0; i < 5; i++) begin
       load_case(pool[i]);
       stripes += case_stripes[i];
-      status |= case_status[i];
+      status |= (i == 0) ? case_status[i] : case_status_after[i];
       $display("backpressure chain %0d: %s", i, pool[i]);
     end
 
@@ -1426,11 +1471,14 @@ module anoa_svc_tb;
   task automatic test_stall_phase();
     string names [$] = '{"workload", "extremes", "back_to_back", "random_odd", "workload", "min_rows"};
     int stripes;
+    int status;
     clear_chain();
     stripes = 0;
+    status = 0;
     foreach (names[i]) begin
       load_case(names[i]);
       stripes += case_stripes[i];
+      status |= (i == 0) ? case_status[i] : case_status_after[i];
     end
     flow_full();
     for (int i = 0; i < 128; i++) sweep_covered[i] = 1'b0;
@@ -1446,7 +1494,7 @@ module anoa_svc_tb;
     gap_sweep_on = 1'b0;
     stall_edge = -1;
     traffic_generation++;
-    check_counts(stripes, 0);
+    check_counts(stripes, status);
     $display("stall sweep: m_axis_tready low at %0d of 128 row offsets, %0d and %0d input gaps",
              sweep_count, src_row[0] / 2, src_row[1] / 2);
     if (sweep_count < 128) fail($sformatf("stall sweep reached %0d of 128 row offsets", sweep_count));
@@ -1799,8 +1847,8 @@ module anoa_svc_tb;
     start_chain(0, 1, 1'b1);
     wait_traffic_done();
     traffic_generation++;
-    check_counts(case_stripes[0] + case_stripes[1], case_status[0] | case_status[1]);
-    value = case_status[0] | case_status[1];
+    check_counts(case_stripes[0] + case_stripes[1], case_status[0] | case_status_after[1]);
+    value = case_status[0] | case_status_after[1];
     if (value == 0 || (value & 32'h1) == 0) fail($sformatf("the framing cases give status %02h, bit 0 is needed", value));
     ring_write(REG_STATUS, 32'h1);
     value &= ~32'h1;
