@@ -66,7 +66,7 @@ pin-tables:
 	python3 scripts/pin_table.py views/base/anoa_svc.lef doc/generated/pins_base.csv
 	python3 scripts/pin_table.py views/shrink/anoa_svc.lef doc/generated/pins_shrink.csv
 
-# shift mode: every register clock pin clocked and every SI pin and scan port timed under the shift constraints
+# shift mode: every register clock pin clocked and every SI and SE pin and scan port timed under the shift constraints
 # (SHIFT_SDC), with setup and hold at SS, TT and FF; fails on any pin left unclocked or untimed
 SHIFT_SDC ?= constraints/anoa_svc_shift.sdc
 shift-gated-clocks:
@@ -74,7 +74,8 @@ shift-gated-clocks:
 	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef SHIFT_SDC=$(SHIFT_SDC) $(STAGE_ENV) $(OPENROAD) \
 	    -log $(BUILD)/logs/shift_gated_clocks.log scripts/shift_gated_clocks.tcl
 
-# bad input: release 1.0's shift constraints, which hold scan_en at 1 and so stop the clock at every clock gate
+# bad inputs: release 1.0's shift constraints, which hold scan_en at 1 and so stop the clock at every clock gate, and
+# release 1.1's, which hold every scan register's SE pin at 1
 shift-gated-clocks-bad:
 	mkdir -p $(BUILD)/logs
 	if CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef SHIFT_SDC=tests/cases/shift_release_1_0.sdc \
@@ -82,6 +83,10 @@ shift-gated-clocks-bad:
 	    echo "shift_gated_clocks passed release 1.0's shift constraints"; exit 1; fi
 	grep "shift: FAIL .* untimed SI pins" $(BUILD)/logs/shift_gated_clocks_bad.log
 	grep "shift: FAIL .* unclocked clock pins" $(BUILD)/logs/shift_gated_clocks_bad.log
+	if CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef SHIFT_SDC=tests/cases/shift_release_1_1.sdc \
+	    $(STAGE_ENV) $(OPENROAD) scripts/shift_gated_clocks.tcl > $(BUILD)/logs/shift_gated_clocks_bad_1_1.log 2>&1; then \
+	    echo "shift_gated_clocks passed release 1.1's shift constraints"; exit 1; fi
+	grep "shift: FAIL .* untimed SE pins" $(BUILD)/logs/shift_gated_clocks_bad_1_1.log
 
 # insertion delay and skew of both clocks at the registers, SRAMs and clock gates, from the final database, and
 # below each clock buffer listed in the file CLOCK_SUBTREES

@@ -3,12 +3,10 @@
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# scan_en is held at 1 where it selects the scan mux, at every scan register's SE pin, and is left free at the port
-# and at the clock gates. The gates take it on their SE pin, and with a constant there the timer carries no clock
-# through ICGx1, so every register behind a gate, its SI hop included, would be unclocked (release 1.0 held it at the
-# port and timed the SI hop of 2,509 of 24,803 scan registers). Free at the gates, it is timed from the port to their
-# SE pins, and every scan register shifts SI as on the tester, where scan_en stays at 1 through the shift; holding it
-# at the registers keeps the D paths and the scan_en to SE paths, which do not switch while shifting, out of the mode.
+# scan_en is timed as a scan input to the clock gates and to every scan register's SE pin. It switches between shift
+# and capture, and a change that reaches an SE pin on the wrong side of that register's clock edge corrupts the
+# loaded pattern or the response. No pin is held on it, since a constant at a clock gate's SE stops the clock there
+# in the timer; the D paths of the scan registers are timed in this mode as well.
 
 # test mode held high while shifting
 set_case_analysis 1 [get_ports test_mode]
@@ -25,14 +23,12 @@ set ring_reset_bound 10000
 
 source [file join [file dirname [info script]] anoa_svc_ports.sdc]
 
-# scan_en comes from the tester through the same pads and routing as the scan inputs, so it takes their budget, on
-# both clocks, since it opens the clock gates and selects the scan mux of the registers of both
+# scan_en comes from the tester through the same pads and routing as the scan inputs, so it takes their budget on
+# both clocks, since it opens the clock gates and selects the scan mux of the registers of both. The SoC must hold
+# it for at least the minimum delay after each clock edge at the port.
 set_input_delay {*}$core_clock -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 set_input_delay {*}$ring_clock -max $scan_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
-
-# every scan mux selects SI
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 source [file join [file dirname [info script]] anoa_svc_exceptions.sdc]

@@ -4,7 +4,7 @@ set shrink_build $flow_build/shrink
 open_stage $shrink_build/2_legalize.odb {slow fast}
 set ::clock_tree_built 1
 read_constraints constraints/anoa_svc_func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
+release_mode_pins
 set block [ord::get_db_block]
 file mkdir $shrink_build/reports
 

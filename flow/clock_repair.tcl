@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage $flow_build/6_clock_tree.odb {slow fast}
 set ::clock_tree_built 1
 read_constraints constraints/anoa_svc_func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
+release_mode_pins
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # the mode pins stay free here, so that the shift paths from each QN to the next SI get their hold repair
-unset_case_analysis [get_ports {scan_en test_mode}]
+release_mode_pins
 
 # north strip, as the floorplan sizes it
 set core [$block getCoreArea]

@@ -17,7 +17,7 @@ foreach corner {slow fast typical} {
     read_spef -corner $corner $flow_build/8_detail_route.spef
 }
 read_constraints constraints/anoa_svc_func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
+release_mode_pins
 file mkdir $flow_build/reports
 report_worst_slack -max
 report_worst_slack -min

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 open_stage $flow_build/6_clock_repair.odb {slow fast}
 set ::clock_tree_built 1
 read_constraints constraints/anoa_svc_func.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
+release_mode_pins
 file mkdir $flow_build/reports
 
 # M2 and M3 carry the pin access under the dense cell rows, so they keep more spare tracks than the upper layers.

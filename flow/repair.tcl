@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 
 # the resizer leaves a net under case analysis unbuffered, and scan_en reaches every flop, so the mode pins
 # are released here to get their buffer trees
-unset_case_analysis [get_ports {scan_en test_mode}]
+release_mode_pins
 
 # one tie cell for each load, and a buffer at every port
 foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {

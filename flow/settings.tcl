@@ -64,3 +64,12 @@ proc read_constraints {sdc} {
         error "constraints: [llength $warnings] warnings in $sdc"
     }
 }
+
+# scan_en and test_mode are released in the flow so that they get their buffer trees. scan_en then takes the shift
+# mode's minimum input delay on both clocks, so that the hold repairs see its paths to the clock gates and the SE
+# pins. It gets no maximum, because its setup is the shift mode's, at 10 ns.
+proc release_mode_pins {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay [get_ports scan_en]
+}

@@ -65,8 +65,8 @@ switch $view {
         load_parasitics $corner
         set ::clock_tree_built 1
         read_constraints_without_drivers constraints/anoa_svc_$mode.sdc
-        # The shift constraints leave scan_en free at the clock gates (a constant on their SE pins stops the clock at every
-        # gate in OpenSTA), so the shift views time every scan hop and give scan_en its own arcs.
+        # the shift constraints leave scan_en free, so the shift views time every scan hop and carry scan_en's setup
+        # and hold to the clock gates and scan registers
         report_worst_slack -max
         report_worst_slack -min
         set liberty $views_dir/${design_name}_$view.lib
@@ -106,20 +106,9 @@ switch $view {
         set text [read $file]
         close $file
 
-        # write_sdc spells the shift mode's hold on every scan register's SE pin out pin by pin (2 MB); the view
-        # keeps the constraints' one query instead, after checking that it names the same pins
-        set scan_enables [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ SDFH*"] \
-            -filter "lib_pin_name == SE"]
-        set pattern {set_case_analysis 1 \[get_pins \{[^\}]*/SE\}\]\n}
-        set held [regsub -all $pattern $text "" text]
-        if {$view eq "shift"} {
-            if {$held != [llength $scan_enables]} {
-                error "views: $held SE pins held in the shift SDC, against [llength $scan_enables] scan registers"
-            }
-            append text "set_case_analysis 1 \[get_pins -of_objects \[get_cells -hierarchical * -filter \"ref_name =~ SDFH*\"\]\
-                -filter \"lib_pin_name == SE\"\]\n"
-        } elseif {$held != 0} {
-            error "views: $held SE pins held in the $view SDC"
+        # scan_en must reach every SE pin in both views, timed in shift and held at 0 through the port in func
+        if {[regexp -line {^set_case_analysis .*/SE\}?\]$} $text line]} {
+            error "views: an SE pin is held in the $view SDC: $line"
         }
 
         set file [open $sdc w]
