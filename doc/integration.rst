@@ -73,11 +73,12 @@ which ``make pin-tables`` writes from the committed abstracts.
 The base has 95 pins on the south edge, 13 on the west, 34 on the north and 9 on the east, all on M5 (south,
 north) and M4 (west, east).
 
-The block's signals use M1 to M7. Its grid uses M5, M6, M8 and M9, with the supply pins on M9. The static drop
-was judged with the SoC's bumps on an assumed 40 um grid for each rail over the block, each feeding a 16 um
-footprint on the M9 straps. On that feed the drop of the base revision is 1.42% on VDD and 1.28% on VSS against 3%
-(run flow17, sign-off at release 1.0). The block draws 96.3 mW at TT on the specification's workload in ``func`` (46.2 mW of it in
-the SRAMs, 19.7 mW in the clock tree, 1.7 mW leakage; run flow17's sign-off, with 1.2 mW assumed per SRAM).
+The block's signals use M1 to M7. Its grid has M1 and M2 rails and M5, M6, M7, M8 and M9 straps, with the supply
+pins on M9. The static drop was judged with the SoC's bumps on an assumed 40 um grid for each rail over the block,
+each feeding a 16 um footprint on the M9 straps. On that feed the drop of the base revision is 1.42% on VDD and
+1.28% on VSS against 3% (run flow17, sign-off at release 1.0). The block draws 96.3 mW at TT on the specification's
+workload in ``func`` (46.2 mW of it in the SRAMs, 19.7 mW in the clock tree, 1.7 mW leakage; run flow17's sign-off,
+with 1.2 mW assumed per SRAM).
 
 Scan
 ----

@@ -203,7 +203,10 @@ The markers of the beat at row i and column c (both counted from 0) must be as f
      - i = H′−1 and j = 95
 
 The block is idle between stripes. While it is idle, a head beat without ``tuser[0]`` is popped and dropped,
-independently on A and B, and sets no status bit. When the head beats of both sources carry ``tuser[0]``, the core
+independently on A and B. After a stripe that ended without a framing error, the next beat of each source must
+carry ``tuser[0]``, and the first beat dropped in its place sets that source's start-marker bit in ``STATUS``
+(bit 0 for A, bit 3 for B), because the two sources are then no longer at the same stripe. Other dropped beats set
+no status bit. When the head beats of both sources carry ``tuser[0]``, the core
 fetches the configuration image from the ring side (see `Configuration transfer`_) and the stripe then begins with
 those two beats.
 
@@ -221,8 +224,8 @@ high, the block consumes one pixel a ``clk`` cycle on each source and sends 96 o
 Only a refused output beat or a full FIFO stalls the block:
 
 * A refused beat is ``m_axis_tvalid`` high and ``m_axis_tready`` low at a rising ``clk`` edge. It stalls the
-  pipeline. After a refused beat at edge k, both input readies are low from edge k+4 at the latest, and they stay
-  low for as long as beats are refused.
+  pipeline. After a refused beat at edge k, even a single one, both input readies are low at an edge no later than
+  k+4, and at every edge from k+4 for as long as beats are refused.
 * ``m_axis_tready`` low while ``m_axis_tvalid`` is low stalls nothing, because the output FIFO fills first. A
   sink may wait for ``m_axis_tvalid`` before it raises ``m_axis_tready``.
 * Each input ready also reflects the room in that source's own FIFO. A gap on one source fills only the other
@@ -265,7 +268,9 @@ either source differ from the expected values. When the first mismatch occurs at
   The exception is a mismatch at row 0, column 0, where both start beats carry ``tuser[0]``. Both are dropped,
   because keeping them would start the same stripe again.
 
-Only the first mismatch of a stripe is recorded. Beats dropped while realigning or while idle set no status bit.
+Only the first mismatch of a stripe is recorded. Beats dropped while realigning after it, and beats dropped after a
+core reset before the first start beat, set no status bit. A beat dropped instead of the start beat after a clean
+stripe sets the start-marker bit (see `Input streams`_).
 The cycles at which the dropped beats are taken are not specified. The next stripe starts after the flush, when
 both heads carry ``tuser[0]``.
 
@@ -326,11 +331,11 @@ byte is byte 0. After byte 5 the next valid byte is byte 0 of a new packet.
      - Data bits [7:0], [15:8], [23:16], [31:24]
 
 The node serves a packet whose node id equals ``RING_NODE_ID`` and whose done bit is 0, and forwards it with the
-done bit set. For a read it replaces bytes 2 to 5 by the value that the register holds in the cycle in which byte 1
-passes the node, so the four data bytes always form one word. For a write it forwards the data unchanged and writes
-the register when byte 5 arrives, so any later packet on the ring sees the new value. An unknown index reads 0 and
-ignores writes, and the packet is still served. Packets for other nodes, or with the done bit already set, pass
-unchanged.
+done bit set. For a read it replaces bytes 2 to 5 by the value that the register holds just after the ``ring_clk``
+edge at which ``ring_in_data`` carries byte 1 (a change at that edge is included), so the four data bytes always
+form one word. For a write it forwards the data unchanged and writes the register when byte 5 arrives, so any later
+packet on the ring sees the new value. An unknown index reads 0 and ignores writes, and the packet is still served.
+Packets for other nodes, or with the done bit already set, pass unchanged.
 
 A burst shorter than six bytes writes no register. Each byte leaves the node before the burst has ended, so a short
 burst whose header the node would serve still leaves with the done bit set and, for a read, with the data bytes that
@@ -378,21 +383,24 @@ Configuration transfer
 The configuration image is ``STRIPE_ROWS``. At every stripe start, when both heads carry ``tuser[0]``, the core
 requests the whole image. It crosses to ``clk`` by a four-phase request and acknowledge through two-stage
 synchronizers, with the data held stable while the request is up. The stripe starts when the image has arrived,
-about 30 to 55 ns after the request (estimate). The running stripe keeps its image, and a write to
-``STRIPE_ROWS`` during a stripe applies from the next stripe start.
+at most six ``ring_clk`` periods (60 ns) after both heads carry ``tuser[0]`` on the idle block. The running stripe
+keeps its image, and a write to ``STRIPE_ROWS`` during a stripe applies from the next stripe start.
 
 A ring write that completes before the ring side samples the request applies to this stripe, otherwise to a later
 one. The sampling happens after the request has passed the ring side's synchronizer. A write whose byte 5 arrives
-before both heads carry ``tuser[0]`` is therefore used by this stripe, and a write that completes after the stripe
-has begun is used by the next one. Between these two points the order is free.
+before both heads carry ``tuser[0]`` is therefore used by this stripe, and a write whose byte 5 arrives more than
+two ``ring_clk`` periods and two ``clk`` cycles (21.9 ns) after both heads carry ``tuser[0]`` on the idle block is
+used by the next one. Between these two points the order is free.
 
 Status transfer
 ---------------
 
 The core sends its framing-error events since the last transfer, together with its stripe count, to the ring side
 by the same kind of handshake, repeated continuously. The ring side ORs the events into ``STATUS`` and copies the
-count into ``STRIPE_COUNT``. An event reaches ``STATUS`` within two transfers, at most about 140 ns (estimate),
-and a completed stripe reaches ``STRIPE_COUNT`` in the same time.
+count into ``STRIPE_COUNT``. An event reaches ``STATUS`` at most 13 ``ring_clk`` periods (130 ns) after the
+``clk`` edge at which the core finds it, and a completed stripe reaches ``STRIPE_COUNT`` at most 14 ``ring_clk``
+periods (140 ns) after its ``tlast`` is accepted, because the core counts the stripe one ``clk`` cycle after the
+acceptance.
 
 A ``STATUS`` write of 1 clears a bit unless an event for that bit arrives in the same ``ring_clk`` cycle, in which
 case the event wins and the bit stays set. An event that arrives in a later cycle sets the bit again.
@@ -415,8 +423,10 @@ first clears the port handshake registers (``s_axis_a_tready``, ``s_axis_b_tread
    * - ``rst_n`` alone
      - Clears the pipeline, the FIFOs, the sequencer and the core's stripe counter. The current input and output
        stripes are abandoned, and the output stops without ``tlast``. Events not yet sent to the ring side are lost.
-       The ring registers keep their values, and ``STRIPE_COUNT`` reads 0 within two status transfers. The first
-       stripe after release fetches a fresh configuration image.
+       The ring registers keep their values, and ``STRIPE_COUNT`` reads 0 at most six ``ring_clk`` periods
+       (60 ns) after ``rst_n`` rises. Until then it can show the count from before the reset, and that count can
+       include a stripe whose ``tlast`` was accepted in the three-edge window. The first stripe after release
+       fetches a fresh configuration image.
      - 40 ns (43 ``clk`` cycles)
    * - ``ring_rst_n`` alone
      - Returns the ring registers to their reset values. ``ring_out_valid`` is low, and a packet in flight is lost.
@@ -426,6 +436,9 @@ first clears the port handshake registers (``s_axis_a_tready``, ``s_axis_b_tread
    * - both
      - Both of the above. The releases can come in either order.
      - 40 ns each
+
+The minimum lengths hold at the rated clocks. ``ring_clk`` may be slower than 10 ns, and both resets must then last
+at least four ``ring_clk`` periods as well.
 
 ``rst_n`` must stay low long enough for the ring side to see the core's requests fall through its synchronizers
 and to drop its acknowledges, which takes up to four ``ring_clk`` periods. The core then leaves reset with both
@@ -438,15 +451,17 @@ which ``rst_n`` is low (the three-edge window). No transfer (``tvalid`` and ``tr
 rising ``clk`` edge if ``rst_n`` was low at the three preceding rising edges. Input beats accepted in the window are
 discarded by the reset, and an output beat accepted in it belongs to the abandoned stripe. In the same way
 ``ring_out_valid`` can be high at the first three rising ``ring_clk`` edges at which ``ring_rst_n`` is low, and is
-low at any edge for which ``ring_rst_n`` was low at the three preceding edges.
+low at any edge for which ``ring_rst_n`` was low at the three preceding edges. Until the reset has passed the
+synchronizer the node forwards and serves bytes as it does outside reset, so these are the bytes that it forwards
+as usual.
 
 An access in the first cycle after a reset ends is legal. On the streams it is not accepted until the input
-readies rise, at the latest at the fourth rising ``clk`` edge after ``rst_n`` rises, and beats before a
-``tuser[0]`` are then dropped as on any idle block. After a core reset both sources must resume at a common stripe
-start, because beats accepted before the reset are lost and the stream carries no stripe number. On the ring, a
-byte sampled at one of the first four ``ring_clk`` edges after ``ring_rst_n`` rises can be dropped (neither
-forwarded nor served). Framing restarts at the reset, so the first valid byte that the node takes is byte 0, and a
-packet cut by the reset must be sent again after an idle cycle.
+readies rise. They rise at the fifth rising ``clk`` edge after ``rst_n`` rises at the latest, so that the first
+beat can be taken at the sixth, and beats before a ``tuser[0]`` are then dropped as on any idle block. After a core
+reset both sources must resume at a common stripe start, because beats accepted before the reset are lost and the
+stream carries no stripe number. On the ring, a byte sampled at one of the first four ``ring_clk`` edges after
+``ring_rst_n`` rises can be dropped (neither forwarded nor served). Framing restarts at the reset, so the first
+valid byte that the node takes is byte 0, and a packet cut by the reset must be sent again after an idle cycle.
 
 Concurrent requests
 -------------------
@@ -463,8 +478,8 @@ Concurrent requests
    * - A ring write to ``STRIPE_ROWS`` during a stripe
      - The stripe keeps its height. The next stripe start fetches the new value.
    * - A ring read of ``STATUS`` or ``STRIPE_COUNT`` and a status transfer
-     - The read returns the value of the cycle in which byte 1 passes the node. A transfer that arrives later shows
-       in the next read.
+     - The read returns the value held just after the edge at which ``ring_in_data`` carries byte 1 (see
+       `Register ring`_). A transfer that arrives later shows in the next read.
    * - A ``STATUS`` write of 1 and an event for the same bit in the same ``ring_clk`` cycle
      - The event wins and the bit stays set.
    * - Two ring packets
@@ -479,8 +494,8 @@ Concurrent requests
      - The starting stripe gets either the value from before the reset or the value after it (the reset value or a
        new write). The order is free.
    * - ``rst_n`` during a status transfer
-     - Events not yet taken by the ring side are lost. ``STRIPE_COUNT`` can show the count from before the reset once
-       more before it shows 0.
+     - Events not yet taken by the ring side are lost. ``STRIPE_COUNT`` can show the count from before the reset
+       until it reads 0 (see `Resets`_).
    * - ``ring_rst_n`` during a status transfer
      - The transfer that the core requested before the ring side left reset is acknowledged and dropped, so its
        events and its count do not reach the cleared registers. Events that occur after it are reported by the next

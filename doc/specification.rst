@@ -204,9 +204,10 @@ Flow control and throughput
 
 One advance enable moves the whole pipeline and the slot table. It is high when the output FIFO has room and, except
 during a flush, both input FIFOs hold a pixel. Room is counted from the FIFO's fill before the beat that leaves in the
-same cycle, so that ``m_axis_tready`` reaches no pipeline enable within one cycle. ``m_axis_tready`` is registered at its pin. A refused beat
-(``m_axis_tvalid`` high and the pin register low) is copied into one stall register for each unit region, which
-drives the clock gates, pipeline enables and SRAM loads of that region. Each input ready is a register of its own,
+same cycle, so that ``m_axis_tready`` reaches no pipeline enable within one cycle. ``m_axis_tready`` is registered
+at its pin, and ``m_axis_tvalid`` is registered beside it at the same edge. A refused beat (both registers taken at
+one edge, ``m_axis_tvalid`` high and ``m_axis_tready`` low) is copied into one stall register for each unit region,
+which drives the clock gates, pipeline enables and SRAM loads of that region. Each input ready is a register of its own,
 set from the refused-beat term, the room in that source's FIFO for every beat in flight, and the flush. Each input
 ready therefore falls at most four cycles after a refused beat, as the three-beat skid buffers of the stream switch
 require, and a gap on one source or a flush cannot overflow the FIFO of the other. The output FIFO holds every beat
@@ -241,8 +242,8 @@ A 3840 x 2160 composite is 40 stripes of 96 output columns. At 60 frames a secon
    * - Share of the 1.0604 GHz clock at D0 = 35
      - 0.64 (estimate)
 
-The margin of 36% covers source gaps, output stalls and the configuration fetch at each stripe start (about 30 to
-55 ns, under 0.02% of a stripe, estimate). The workload run of the testbench measures the rate inside a stripe
+The margin of 36% covers source gaps, output stalls and the configuration fetch at each stripe start (at most
+60 ns, under 0.03% of a stripe). The workload run of the testbench measures the rate inside a stripe
 (``FIGURE output_pixels_per_kcycle``), against the specification's goal of at least 745 output pixels per
 1000 cycles.
 
@@ -609,14 +610,14 @@ so the grid is sized for about 4.2 mW an SRAM. The specification's limit on stat
 rail.
 
 The grid has M1 and M2 rails, M5 and M6 straps over the whole core, including the SRAMs, whose obstructions stop at
-M4, and M8 and M9 straps with the supply pins on M9. The M8 and M9 straps are denser over the source groups, where
-the SRAMs and the channel registers draw most. Signals route on M1 to M7 and nothing above. The drop is judged with
-the feed at the SoC's bumps over the block, an assumed grid of 40 um for each rail, with the VSS grid offset by
-half a pitch in both directions from the VDD grid. Over the base outline this gives 24 VDD and 21 VSS bumps. Each
-bump feeds the M9 straps as a footprint of 16 um rather than as a point, because point feeds on a 40 um grid would
-give about 3% on average and 5% over a source group (estimates). The feed is given to ``signoff`` in
-``power.sources`` as three points on each M9 strap under each bump, written by ``scripts/bump_sources.tcl`` from
-the floorplan into ``signoff/anoa_svc.bumps.toml``.
+M4, sparse M7 straps that join M6 to M8, and M8 and M9 straps with the supply pins on M9. The M8 and M9 straps are
+denser over the source groups, where the SRAMs and the channel registers draw most. Signals route on M1 to M7 and
+nothing above. The drop is judged with the feed at the SoC's bumps over the block, an assumed grid of 40 um for each
+rail, with the VSS grid offset by half a pitch in both directions from the VDD grid. Over the base outline this
+gives 24 VDD and 21 VSS bumps. Each bump feeds the M9 straps as a footprint of 16 um rather than as a point, because
+point feeds on a 40 um grid would give about 3% on average and 5% over a source group (estimates). The feed is given
+to ``signoff`` in ``power.sources`` as three points on each M9 strap under each bump, written by
+``scripts/bump_sources.tcl`` from the floorplan into ``signoff/anoa_svc.bumps.toml``.
 
 Second revision
 ---------------

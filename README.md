@@ -61,10 +61,10 @@ repair stage on at commit 550be65) in one build folder, and reused by its conten
 
 | Target (specification) | Limit | Base revision (flow19) | Second revision (shrink20) |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV | WNS >= 0 | +0.88 ps (−13.7 ps before the ECO) | +0.18 ps (−5.76 ps before the ECO) |
-| Setup at TT and FF | WNS >= 0 | +174.9 ps, +261.1 ps | +169.3 ps, +257.2 ps |
-| Hold, 8 ps uncertainty, SS / TT / FF | WNS >= 0 | +4.63 / +7.59 / +4.90 ps | +11.96 / +9.86 / +5.10 ps |
-| `shift` at 10 ns, SS / TT / FF | WNS >= 0, every scan hop timed | every hop timed; setup +4,209.7 / +4,793.8 / +5,127.5 ps, hold +4.63 / +7.59 / +4.90 ps | every hop timed; setup +4,136.6 / +4,732.1 / +5,068.2 ps, hold +11.96 / +9.86 / +5.10 ps |
+| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV (†) | WNS >= 0 | +0.88 ps (−13.7 ps before the ECO) | +0.18 ps (−5.76 ps before the ECO) |
+| Setup at TT and FF (†) | WNS >= 0 | +174.9 ps, +261.1 ps | +169.3 ps, +257.2 ps |
+| Hold, 8 ps uncertainty, SS / TT / FF (†) | WNS >= 0 | +4.63 / +7.59 / +4.90 ps | +11.96 / +9.86 / +5.10 ps |
+| `shift` at 10 ns, SS / TT / FF (†) | WNS >= 0, every scan hop timed | every hop timed; setup +4,209.7 / +4,793.8 / +5,127.5 ps, hold +4.63 / +7.59 / +4.90 ps | every hop timed; setup +4,136.6 / +4,732.1 / +5,068.2 ps, hold +11.96 / +9.86 / +5.10 ps |
 | Slew, every corner | 0.32 ns | 0 pins over; worst 0.291 ns at SS | 0 pins over; worst 0.292 ns at SS |
 | Clock-pin slew at TT | 60 ps | 29.2 ps, 0 of 24,803 over | 50.1 ps, 0 of 24,803 over (shrink19 without the split: 82.8 ps) |
 | Registers on port paths from the mean clock arrival | 5% of the period, 47.15 ps | 22.3 / 12.3 / 14.4 ps at SS / TT / FF | 35.7 / 24.3 / 25.9 ps |
@@ -78,11 +78,14 @@ repair stage on at commit 550be65) in one build folder, and reused by its conten
 | Cells (size limit 1.5 x 100,000) | 150,000 | 141,274 after synthesis; 166,724 placed with the tree and the hold buffers | 166,908 placed |
 | Signal routing | M1 to M7 | M2 to M7; 990,612 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass | M2 to M7; 1,017,572 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass |
 | Netlist against the frozen RTL | equivalent, sizing and buffering only | `equiv` and `rtl` pass | `equiv`, `rtl` pass; `[frozen]` logic 0 changes, only the 34 north pin shapes excepted |
-| Static IR drop with 1.2 mW per SRAM | 3% per rail | 1.42% on VDD, 1.28% on VSS | 1.42% on VDD, 1.28% on VSS |
-| Power at TT on the workload | (reported) | 96.3 mW | 96.5 mW |
+| Static IR drop with 1.2 mW per SRAM (†) | 3% per rail | 1.42% on VDD, 1.28% on VSS | 1.42% on VDD, 1.28% on VSS |
+| Power at TT on the workload (†) | (reported) | 96.3 mW | 96.5 mW |
 | Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | same |
 | Clock insertion delay, clk at SS (own figures) | (reported) | registers 361.5 / 389.7 / 425.2 ps, skew 63.7 ps | registers 363.5 / 390.6 / 430.1 ps, skew 66.6 ps |
 | Detailed route's peak memory (own figure) | about 42 GB | **missed**: 46,374,852 kB | **missed**: 47,689,132 kB |
+
+(†) These figures are estimates, because they rest on the SRAM's only Liberty view, a typical one (specification,
+section "Timing budgets").
 
 ## Status
 
@@ -139,8 +142,11 @@ Open:
   starts when less than `ROUTE_MEMORY_GB` is available; shrink20 started with 46.5 GiB available, and at its
   fullest the machine had 1.2 GiB left. The flow sets up no swap.
 - The four-state check runs on a gate netlist, since Icarus 13 cannot elaborate a variable index into an array of
-  two packed dimensions followed by a further select; in it `m_axis_tdata[19:0]` is unknown while valid (the output
-  data register of `u_stream_out` has no reset), which the check judges as pessimism of the gate models.
+  two packed dimensions followed by a further select; in it `m_axis_tdata[19:0]` is unknown while valid, which the
+  check judges as pessimism of the gate models. The word counter `sub` of the SRAM write ports has no reset, and
+  synthesis builds its next value as q·¬q, which is 0 in the circuit but stays unknown in four-state simulation.
+  The word address of source B's first write port then becomes unknown, and the first write at it makes the SRAM
+  model spoil every word (run record "Gate-level checks on the placed netlist", section "Four-state check").
 - A full setup repair after the clock tree with both corners loaded did not finish a pass in 45 minutes, so the
   clock-repair stage gives setup one bounded pass (`runs/clock_tree.rst`).
 - Mutants pass the check's threshold on the frozen RTL (28 of 30 drawn over all modules, 18 of 20 in control logic)
