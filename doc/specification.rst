@@ -162,7 +162,10 @@ the pixels of the level above, so one shared engine of each kind serves all coar
 column every second cycle. The engines take fixed turns: each job has a fixed period and start cycle, given in
 section "Schedule and memory map". The sequencer runs one row period of 128 cycles for each source row. Every
 level-0 row r is formed in period r+4, and the odd rows wait one more period in the G0 row buffers, read before they
-are overwritten. Every shared job reads only rows written in an earlier period.
+are overwritten. Every shared job reads only rows written in an earlier period. The rows of each job follow a
+target period that changes once a period, after cycle 64, and the jobs are read at fixed cycles at least 46
+cycles later, so the sequencer forms the job rows in two register stages: the reflected taps, then the map of taps
+to SRAM ports. An assertion (``job_rows_settled``) checks at every read that both stages have settled.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +271,7 @@ ring side of the crossings.
    * - ``shift``
      - 10 ns
      - 10 ns
-     - ``test_mode`` = 1; ``scan_en`` = 1 at every scan register's SE pin, free at the port and the clock gates
+     - ``test_mode`` = 1; ``scan_en`` timed as a scan input
 
 Each reset pin passes a plain two-stage ``anoa_sync`` in its own domain, and every flip-flop resets synchronously,
 because no ASAP7 scan flop has an asynchronous reset. The datapath registers need no reset, and the valid and state
@@ -296,16 +299,15 @@ Clock gating uses ``ICGx1_ASAP7_75t_R`` behind ``anoa_clock_gate``, one gate for
 the stall register of its region. The SE pin of every gate is tied to ``scan_en``, so all gates are open during
 shift.
 
-The ``shift`` constraints hold ``scan_en`` at 1 only where it selects the scan mux, at the SE pin of every scan
-register, and leave it free at the port and at the clock gates. With a constant on the gates' SE pins the timer
-carries no clock through ``ICGx1``, so every register behind a gate and its SI hop would be unclocked: release 1.0
-held ``scan_en`` at 1 at the port, and its ``shift`` mode timed the SI hop of 2,509 of the 24,803 scan registers.
-Free at the gates, ``scan_en`` is timed from the port to their SE pins with the tester's budget of 3 ns, as a scan
-input. Held at the registers, the mode times each SI hop and leaves out the D paths and the ``scan_en`` to SE paths,
-which do not switch while the chains shift. With ``scan_en`` free at the registers too, those SE paths missed hold by
-up to 29.3 ps at SS near the ``scan_en`` port (flow19), paths of the change between shift and capture, which is not
-one of the two modes. ``make shift-gated-clocks`` fails on any register or clock-gate clock pin that no clock reaches
-and on any SI pin or scan port without setup and hold checks.
+In ``shift`` mode ``scan_en`` is a scan input with the tester's budget of 3 ns on both clocks and a minimum input
+delay of 0, and no pin on it is held constant. It is timed from the port to the SE pin of every clock gate and every
+scan register, because it switches between shift and capture, and a change that reaches an SE pin on the wrong side
+of its register's clock edge corrupts the loaded pattern or the response. The mode therefore times each SI hop, the
+D paths of the scan registers and the ``scan_en`` paths at the shift clock. A constant on a clock gate's SE pin
+would stop the clock at that gate in the timer and leave every register behind it unclocked. The flow gives
+``scan_en`` the same minimum input delay in every stage that repairs hold, so the hold repair covers its paths to the
+SE pins. ``make shift-gated-clocks`` fails on any register or clock-gate clock pin that no clock reaches and on any
+SI pin, SE pin or scan port without setup and hold checks.
 
 Schedule and memory map
 -----------------------

@@ -419,6 +419,49 @@ module anoa_stripe_seq
     end
   end
 
+  // The job rows follow the target, which changes once a period, after tick 64, and while a stripe starts. They are
+  // read at ticks 0, 15 to 55, 111 and 127, so the taps of each job are registered ahead of its port map, beside the
+  // job's valid and row registers, to split the job-row logic.
+  logic  reduce0_valid;
+  logic [12:0] reduce0_row;
+  logic [4:0][2:0] reduce0_map;
+  logic [3:0] g0_used;
+  logic  band0_valid;
+  logic [12:0] band0_row;
+  logic [1:0][12:0] band0_rows;
+  logic [1:0] band0_used;
+  logic [2:0][2:0] band0_map;
+  logic  output_valid;
+  logic [12:0] output_row;
+  logic [2:0][12:0] output_rows;
+  logic [2:0] output_used;
+  logic [2:0][2:0] output_map;
+  logic  reduce_valid;
+  logic  reduce_late;
+  logic [1:0] reduce_level;
+  logic [12:0] reduce_row;
+  logic [4:0][12:0] reduce_rows;
+  logic [4:0] reduce_used;
+  logic [4:0][2:0] reduce_map;
+  logic  band_valid;
+  logic [1:0] band_job;
+  logic [1:0] band_level;
+  logic  band_late;
+  logic [12:0] band_row;
+  logic [2:0][12:0] band_rows;
+  logic [2:0] band_used;
+  logic [2:0][2:0] band_map;
+  logic  collapse_valid;
+  logic [12:0] collapse_row;
+  logic [2:0][12:0] collapse_rows;
+  logic [2:0] collapse_used;
+  logic [2:0][2:0] collapse_map;
+  logic [2:0][12:0] band0_taps_q;
+  logic [2:0][12:0] output_taps_q;
+  logic [4:0][12:0] reduce_taps_q;
+  logic [2:0][12:0] band_taps_q;
+  logic [2:0][12:0] collapse_taps_q;
+
   // level-0 band: row target-4 against the level-1 rows around it
   logic        band0_valid_d;
   logic [12:0] band0_row_d;
@@ -437,10 +480,10 @@ module anoa_stripe_seq
   end
 
   anoa_tap_map #(.TAPS(3), .PORTS(2)) u_band0_map (
-    .row(band0_taps),
-    .used({1'b1, 1'b1, !band0_row_d[0]} & {3{band0_valid_d}}),
-    .live_row(reduce0_row_d),
-    .live_used(reduce0_valid_d),
+    .row(band0_taps_q),
+    .used({1'b1, 1'b1, !band0_row[0]} & {3{band0_valid}}),
+    .live_row(reduce0_row),
+    .live_used(reduce0_valid),
     .port_row(band0_rows_d),
     .port_used(band0_used_d),
     .select(band0_map_d)
@@ -464,8 +507,8 @@ module anoa_stripe_seq
   end
 
   anoa_tap_map #(.TAPS(3), .PORTS(3)) u_output_map (
-    .row(output_taps),
-    .used({1'b1, 1'b1, !output_row_d[0]} & {3{output_valid_d}}),
+    .row(output_taps_q),
+    .used({1'b1, 1'b1, !output_row[0]} & {3{output_valid}}),
     .live_row('0),
     .live_used(1'b0),
     .port_row(output_rows_d),
@@ -503,8 +546,8 @@ module anoa_stripe_seq
   end
 
   anoa_tap_map #(.TAPS(5), .PORTS(5)) u_reduce_map (
-    .row(reduce_taps),
-    .used({5{reduce_valid_d}}),
+    .row(reduce_taps_q),
+    .used({5{reduce_valid}}),
     .live_row('0),
     .live_used(1'b0),
     .port_row(reduce_rows_d),
@@ -576,9 +619,17 @@ module anoa_stripe_seq
     end
   end
 
+  always_ff @(posedge clk) begin
+    band0_taps_q <= band0_taps;
+    output_taps_q <= output_taps;
+    reduce_taps_q <= reduce_taps;
+    band_taps_q <= band_taps;
+    collapse_taps_q <= collapse_taps;
+  end
+
   anoa_tap_map #(.TAPS(3), .PORTS(3)) u_band_map (
-    .row(band_taps),
-    .used({1'b1, 1'b1, !band_row_d[0]} & {3{band_valid_d && band_job_d != KIND_TOP}}),
+    .row(band_taps_q),
+    .used({1'b1, 1'b1, !band_row[0]} & {3{band_valid && band_job != KIND_TOP}}),
     .live_row('0),
     .live_used(1'b0),
     .port_row(band_rows_d),
@@ -587,8 +638,8 @@ module anoa_stripe_seq
   );
 
   anoa_tap_map #(.TAPS(3), .PORTS(3)) u_collapse_map (
-    .row(collapse_taps),
-    .used({1'b1, 1'b1, !collapse_row_d[0]} & {3{collapse_valid_d}}),
+    .row(collapse_taps_q),
+    .used({1'b1, 1'b1, !collapse_row[0]} & {3{collapse_valid}}),
     .live_row('0),
     .live_used(1'b0),
     .port_row(collapse_rows_d),
@@ -598,41 +649,6 @@ module anoa_stripe_seq
 
 
   // the job rows follow the target period, which holds for 64 cycles, so they are registered
-  logic  reduce0_valid;
-  logic [12:0] reduce0_row;
-  logic [4:0][2:0] reduce0_map;
-  logic [3:0] g0_used;
-  logic  band0_valid;
-  logic [12:0] band0_row;
-  logic [1:0][12:0] band0_rows;
-  logic [1:0] band0_used;
-  logic [2:0][2:0] band0_map;
-  logic  output_valid;
-  logic [12:0] output_row;
-  logic [2:0][12:0] output_rows;
-  logic [2:0] output_used;
-  logic [2:0][2:0] output_map;
-  logic  reduce_valid;
-  logic  reduce_late;
-  logic [1:0] reduce_level;
-  logic [12:0] reduce_row;
-  logic [4:0][12:0] reduce_rows;
-  logic [4:0] reduce_used;
-  logic [4:0][2:0] reduce_map;
-  logic  band_valid;
-  logic [1:0] band_job;
-  logic [1:0] band_level;
-  logic  band_late;
-  logic [12:0] band_row;
-  logic [2:0][12:0] band_rows;
-  logic [2:0] band_used;
-  logic [2:0][2:0] band_map;
-  logic  collapse_valid;
-  logic [12:0] collapse_row;
-  logic [2:0][12:0] collapse_rows;
-  logic [2:0] collapse_used;
-  logic [2:0][2:0] collapse_map;
-
   always_ff @(posedge clk) begin
     reduce0_valid <= reduce0_valid_d;
     reduce0_row <= reduce0_row_d;
@@ -665,6 +681,25 @@ module anoa_stripe_seq
     collapse_rows <= collapse_rows_d;
     collapse_used <= collapse_used_d;
     collapse_map <= collapse_map_d;
+  end
+
+  // every read of a job's ports and selects finds both job-row stages settled on the current target
+  logic job_read;
+
+  assign job_read = advancing && state == RUN && period != 13'd0
+                    && (tick_first || tick_last || tick_load_level0 || tick_load_late
+                        || tick == 7'(START_REDUCE1 - 1) || tick == 7'(START_REDUCE2 - 1)
+                        || tick == 7'(START_REDUCE1 + 7) || tick == 7'(START_REDUCE2 + 7));
+
+  always_ff @(posedge clk) begin
+    if (!reset && job_read) begin
+      job_rows_settled: assert ({band0_rows, band0_used, band0_map, output_rows, output_used, output_map,
+                                 reduce_rows, reduce_used, reduce_map, band_rows, band_used, band_map,
+                                 collapse_rows, collapse_used, collapse_map}
+                                == {band0_rows_d, band0_used_d, band0_map_d, output_rows_d, output_used_d, output_map_d,
+                                    reduce_rows_d, reduce_used_d, reduce_map_d, band_rows_d, band_used_d, band_map_d,
+                                    collapse_rows_d, collapse_used_d, collapse_map_d});
+    end
   end
 
   // levels and starts follow from the job: only the late reduce is at level 2

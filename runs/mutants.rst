@@ -106,3 +106,23 @@ check does) and passed::
      - 82 replayed writes in ``u_weight.u_sram`` (543 over all eleven SRAMs), none read before it is rewritten
 
 The mutants check's own runs of these four mutants pass as well, which shows the same thing at the ports.
+
+Commit 7ab0af4
+--------------
+
+The stall of ``u_stream_out`` now takes ``m_axis_tvalid`` registered beside the ``tready`` pin register, and
+``u_seq`` reports a start marker lost after a clean stripe. The CI set of checks ran on that commit, on the machine's
+default cores::
+
+   $ signoff run signoff/anoa_svc.toml --only lock,design,bench,coverage,mutants --out build/signoff/rtl_checks
+   PASS  mutants      2 of 2 items passed, 428 s
+           all: 93.333 % (at least 85), 28 of 30 caught (4 others proved equivalent)
+           control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+
+Lines are covered at 100% (1,355) and branches at 99.6% (512 of 514). Three mutants survive, and each is one of the
+mutants argued above, at the lines of this RTL: 27 (all) is the range check of ``g0_used_d`` stuck at 1
+(``rtl/anoa_stripe_seq.sv:417``, mutant 26 above), 33 (all) is ``tick && advance && return_3`` stuck at 1 in entry 2
+of ``u_band`` read port 2 (``rtl/anoa_read_port.sv:248``, mutant 32 above), and 97 (control) is the reset value of
+the weight SRAM's pin enable (``rtl/anoa_sram.sv:44``, mutant 97 above). The new logic of the two fixes (the
+``tvalid`` pin register and the start-marker flags) gave no survivor in this draw. The probes above were not run
+again on this RTL.

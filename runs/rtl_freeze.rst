@@ -118,3 +118,74 @@ SRAMs' power pins, 110 in flow12, 220 in flow14); the power-grid check of the st
 connected (PSM-0040). The ``grid`` and ``ir`` checks of ``signoff`` have not run on it.
 
 Not run: the ``rtl`` check on a routed database of this RTL, and any stage of flow14 after global route.
+
+Second freeze, commit 7ab0af4
+-----------------------------
+
+Two faults of release 1.1's RTL against the interface reopened the freeze. Both fixes are in the core's control and
+add three registers: ``valid_pin`` in ``u_stream_out``, and ``a_start_due`` and ``b_start_due`` in ``u_seq``. The
+start-marker events use the status bits that the status transfer already carries.
+
+* ``u_stream_out`` took the stall as ``tvalid && !ready_pin``: the ``tvalid`` register after an edge with the
+  ``tready`` sampled at that edge. A sink that raises ``tready`` in the cycle in which it sees ``tvalid`` was seen
+  refusing every new beat for one cycle. The stall is now ``valid_pin && !ready_pin``, both taken at one edge.
+* ``u_seq`` dropped every idle head beat without ``tuser[0]`` silently, so a start beat that lost its marker after a
+  clean stripe took its whole stripe with it and left the sources one stripe apart. The first beat dropped in place
+  of a start beat after a clean stripe now sets the source's start-marker bit.
+
+The testbench of commit 7ab0af4 on the RTL of release 1.1 (``signoff run --only bench``)::
+
+   FAIL  bench        14 of 16 items passed, 106 s
+   BENCH FAIL ... STATUS at the end of the traffic: register 02 reads 00000000, expected 00000009   (back_to_back)
+   BENCH FAIL ... STATUS at the end of the traffic: register 02 reads 00000000, expected 00000008   (lost_start)
+   BENCH FAIL ... output rate 601 pixels per 1000 cycles, below 745
+   echo_sink: output rate 601 pixels per 1000 cycles, input ready low inside the stripe in 925 (A) and 925 (B) cycles
+
+On the RTL of 7ab0af4 the same bench passes 16 of 16 items, with 752 pixels per 1,000 cycles under both the
+always-ready sink and the sink whose ``tready`` follows ``tvalid``, and no input ready low inside the stripe. The
+echo sink ran at four bands only, since the testbench's reference is built for four bands; three bands share the
+output stage and were not run.
+
+Job-row register stage, commit of this section
+----------------------------------------------
+
+The placement repair of flow20, the first build of 7ab0af4, stopped at −41.3 ps with ideal clocks, and its
+global-route stage at −66.9 ps (TNS −1.06 ns), against −20.47 ps for flow19 at the same stage. Every worst path
+ran inside ``u_seq`` from the target or the heights to a job's port map (``band_map``, ``band_used``,
+``band_rows``, ``reduce_map``, ``reduce_rows``), 28 cells deep and already SLVT, so the ECO's Vt swaps could not
+have closed it. The synthesized netlists, timed without wires at SS (``report_checks`` on ``1_synth.v``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - RTL
+     - Worst setup (ps)
+     - ``u_seq.band_map[7]`` arrival (ps)
+     - Worst endpoint
+   * - Release 1.1 (c06bc4c)
+     - +54.0
+     - 824.6
+     - ``u_reduce.u_level0_bc.sum[17]``
+   * - 7ab0af4
+     - −1.6
+     - 903.9
+     - ``u_reduce.u_shared_by.sum[15]``
+   * - 7ab0af4 with the tap stage
+     - +121.6
+     - off the top list
+     - ``u_seq.band_taps_q[28]``
+
+The fixes themselves do not touch the job-row logic. Synthesis laid out the sequencer's cones differently after the
+change, and the job-row cone, which had 54 ps in hand at release 1.1, lost it. The cause is the depth of that cone,
+so each job's reflected taps are now registered ahead of its port map (221 registers), beside the job's valid and
+row registers. The job rows follow a target that changes once a period, after cycle 64, and are read at cycles
+111, 127, 0, 15, 23, 31, 47 and 55, at least 46 cycles after a change. The assertion ``job_rows_settled`` checks at
+every read after the first period of a stripe that both stages have settled. In period 0 every job is invalid,
+whatever the heights, so the reads there are not checked. The assertion is live in the testbench: with its
+comparison deliberately off by one, all 12 bench runs fail on it. A probe that moved the target change to cycle 126
+failed every run on ``word_present`` in a weight read port first, so it did not reach this assertion.
+
+On the RTL with the tap stage ``signoff --only lock,design,bench,coverage,mutants`` passes: 16 of 16 bench items,
+lines 100% (1,369), branches 514 of 516, mutants 28 of 30 and 19 of 20, with the survivors of the previous
+section (27, 33 and 97).
