@@ -146,8 +146,8 @@ always-ready sink and the sink whose ``tready`` follows ``tvalid``, and no input
 echo sink ran at four bands only, since the testbench's reference is built for four bands; three bands share the
 output stage and were not run.
 
-Job-row register stage, commit of this section
-----------------------------------------------
+Job-row register stage, commit 2045453
+--------------------------------------
 
 The placement repair of flow20, the first build of 7ab0af4, stopped at −41.3 ps with ideal clocks, and its
 global-route stage at −66.9 ps (TNS −1.06 ns), against −20.47 ps for flow19 at the same stage. Every worst path

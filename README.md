@@ -46,10 +46,14 @@ release. Release 1.0 was signed off from clean clones of adba88c with `make sign
 `SIGNOFF_ARGS=--release` (`SIGNOFF PASS anoa_svc: 31 passed`, `SIGNOFF PASS anoa_svc_shrink: 31 passed`), on the
 build of runs flow17 and shrink18.
 
-RTL freeze is declared at commit 7b33e29. Its RTL stores no duplicated or constant registers, so that the register
-comparison passes, keeps a column count in every reduce lane, and counts the output FIFO's room without the beat
-that leaves in the same cycle (`runs/rtl_freeze.rst`). Later RTL changes need a reason from a report, a review or a
-failing test.
+RTL freeze is declared again at commit 2045453, after two faults that release 1.1's RTL showed against the
+interface: the output stall was taken from a `tvalid` that the sink had not yet seen, so a sink that waits for
+`m_axis_tvalid` stalled the block, and a start beat that lost `tuser[0]` after a clean stripe was dropped silently,
+pairing different stripes of the two sources. Each fix has a test that fails on the previous RTL (design review F4
+and F5). The first layout of the fixed RTL then missed setup by 66.9 ps at global route in the sequencer's job-row
+logic, so that logic gained a register stage (`runs/rtl_freeze.rst`). The first freeze was at commit 7b33e29, whose
+RTL stores no duplicated or constant registers, so that the register comparison passes. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
