@@ -4,7 +4,8 @@ anoa-svc design review
 The plan was reviewed before design work by working concrete cases through it. Findings DR1 to DR11 come from the
 first review of the plan, and R1 to R6 from a second set of cases worked through the revised plan. Every finding
 below was fixed in the plan, and the table gives the test or run that covers it. Findings F1 to F3 come from a
-reading of release 1.0 against the requirements and are closed by release 1.1, but for the route memory of F3. DR9 and DR10 need the routed
+reading of release 1.0 against the requirements and are closed by release 1.1, but for the route memory of F3.
+Findings F4 to F6 come from a reading of release 1.1 against the requirements and the interface. DR9 and DR10 need the routed
 layout, and both have run on it: DR9 in the sign-off of both revisions, DR10 in the second revision of run
 shrink18.
 
@@ -118,7 +119,7 @@ shrink18.
      - Only a refused beat or a full FIFO stalls the pipeline and the input readies. A refused beat still drops both
        input readies within four cycles.
      - ``backpressure``, with a sink that raises ready only after valid and long stretches of ready low while valid
-       is low
+       is low, and the echo sink of run ``cases`` (F4)
    * - R2
      - Realignment drops a mid-stripe ``tuser[0]`` beat and leaves A one stripe ahead of B. A core reset can do the
        same when the sources resume at different stripes.
@@ -126,7 +127,7 @@ shrink18.
      - A ``tuser[0]`` beat that ends a stripe is kept as the first beat of the next. For a core reset, the
        specification states as a system rule that both sources resume at a common stripe start, because accepted
        beats are lost and the stream carries no stripe number.
-     - Case ``mid_start`` and run ``reset_core``
+     - Case ``mid_start`` and run ``reset_core``, and case ``lost_start`` (F5)
    * - R3
      - With odd level-0 rows formed one period early, the level-0 expand and blend lanes get two rows in even
        periods.
@@ -197,3 +198,40 @@ shrink18.
        with the trim: peaks 46,374,852, 47,690,880 and 47,689,132 kB by ``/usr/bin/time -v`` (flow17 48.6 GB,
        shrink18 48.85 GB), flow17's wires exactly in flow19, nothing swapped in flow19 and shrink19 (run record
        "Release 1.1"); ``scripts/memory_check.py`` seen failing with 100 GiB asked
+   * - F4
+     - A sink that raises ``m_axis_tready`` in the cycle in which it sees ``m_axis_tvalid`` refuses no beat, yet
+       each new beat stalled the pipeline and both input readies for one cycle. The stall paired the ``tvalid``
+       register after an edge with the ``tready`` sampled at that edge, before the beat was valid. The workload
+       stripe gave 601 output pixels per 1,000 cycles and 925 cycles of each input ready low inside the stripe.
+     - high
+     - The stall is a refused beat: ``tvalid`` and ``tready`` both registered at the same edge, ``tvalid`` high and
+       ``tready`` low. The refused-beat timing and the four-cycle ready rule are unchanged.
+     - The workload stripe at the end of run ``cases``, under a sink whose ``tready`` equals ``tvalid`` with both
+       sources at full rate: it fails on any input ready low inside a stripe and on a rate under 745. On release
+       1.1's RTL it fails (601, 925 cycles on each source), on the fixed RTL it gives 752 and none.
+   * - F5
+     - A start beat that lost ``tuser[0]`` after a clean stripe was dropped as an idle beat with the rest of its
+       stripe, so every later stripe paired stripe k of one source with stripe k+1 of the other, with ``STATUS`` at
+       0.
+     - high
+     - After a stripe that ended without a framing error, the next beat of each source must carry ``tuser[0]``. A
+       beat dropped in its place sets that source's start-marker bit (bit 0 for A, bit 3 for B). Beats dropped after
+       a core reset before the first start beat, or while realigning after a recorded error, set no bit.
+     - Case ``lost_start`` (B's third stripe without ``tuser[0]``, ``STATUS`` bit 3) in runs ``cases`` and
+       ``backpressure``: on release 1.1's RTL ``STATUS`` reads 0, on the fixed RTL 0x08. The model's self-test
+       checks the rule on both sources, and case ``back_to_back`` now expects the bit for the junk ahead of its third
+       stripe.
+   * - F6
+     - The ``shift`` constraints held every scan register's SE pin at 1 and ``func`` holds ``scan_en`` at 0, so no
+       mode timed ``scan_en`` to the SE pins of the 24,803 scan registers, and the shift Liberty views carried only
+       the clock gates' ``scan_en`` hold. With SE free on flow19's final database, shift hold missed by up to
+       29.3 ps at SS on 11 paths from ``scan_en`` near the port.
+     - high
+     - ``shift`` leaves every SE pin free, with ``scan_en``'s minimum input delay of 0 on both clocks. The flow
+       releases ``scan_en`` with that minimum delay in every stage that repairs hold, so the hold repair sees the
+       paths to the SE pins.
+     - ``make shift-gated-clocks`` fails on any SE pin without setup and hold checks. On the placement of flow20 with
+       estimated parasitics, release 1.1's shift constraints leave all 24,806 SE pins untimed and the new ones none.
+       ``make shift-gated-clocks-bad`` checks both releases' constraints on a final database, and ``signoff`` times
+       both modes at SS, TT and FF; neither has run on a layout of the fixed RTL yet.
+

@@ -89,16 +89,13 @@ its data. In functional use ``scan_en`` and ``test_mode`` are held at 0. In the 
 both clocks run at 10 ns, and every clock gate is open. The delivered netlist holds the stitched chains, while the
 RTL drives ``scan_out`` low.
 
-The ``shift`` constraints hold ``scan_en`` at 1 at the SE pin of every scan register and leave it free at the port
-and at the clock gates, with the scan inputs' budget of 3 ns on both clocks. A constant 1 at the port would also
-sit on every clock gate's SE pin, and the timer then carries no clock through the gates: release 1.0's ``shift``
-constraints held it so and timed the SI hop of only 2,509 of the 24,803 scan registers. Now every SI hop is timed
-at the shift clock, and ``scan_en`` to the gates' SE pins. On flow19's final database (``make shift-gated-clocks``)
-shift hold is +4.6 / +7.6 / +4.9 ps at SS / TT / FF and setup at least +4,209.7 ps. The shift Liberty views of
-release 1.0 were written with ``scan_en`` free everywhere; those of release 1.1 are to be written from these
-constraints. ``make shift-gated-clocks`` checks
-that no register or clock-gate clock pin is left without a clock and no SI pin or scan port without setup and hold
-checks, and reports shift setup and hold at SS, TT and FF.
+In the ``shift`` constraints ``scan_en`` is a scan input on both clocks, with the scan inputs' budget of 3 ns and a
+minimum input delay of 0, counted like every port budget from the block's mean register clock arrival. It is timed
+to the SE pin of every clock gate and every scan register, because it switches between shift and capture. The SoC
+must therefore change ``scan_en`` no earlier than the clock edge that reaches the block's registers, and at least
+3 ns before the next one. Every SI hop and every D path of the scan registers is timed at the shift clock as well.
+``make shift-gated-clocks`` checks that no register or clock-gate clock pin is left without a clock and no SI pin,
+SE pin or scan port without setup and hold checks, and reports shift setup and hold at SS, TT and FF.
 
 Views
 -----
@@ -194,13 +191,17 @@ are the block's own requirement at the pin, relative to the clock at the port):
      - 483.8 to 524.4
      - 
      - 283.6 to 307.7
-   * - ``scan_en`` setup / hold to ``clk`` (``shift`` view)
+   * - ``scan_en`` setup / hold to ``clk`` (``shift`` view, clock gates only)
      - 2,256.3 / 48.4
      - 
      - 1,510.5 / 52.9
 
-In the ``shift`` views the arcs of ``scan_en`` end at the clock gates only, because the shift constraints hold it
-at 1 at the scan registers' SE pins. It is static while the chains shift, which is why its setup may be long.
+The committed ``shift`` views are release 1.1's, whose constraints held ``scan_en`` at 1 at the scan registers'
+SE pins, so their ``scan_en`` arcs end at the clock gates only. Their hold figure understates what the scan
+registers need: on flow19's final database, timed with the SE pins free, shift hold missed by up to 29.3 ps at SS
+on 11 paths from ``scan_en`` to SE pins near the port (run record "Release 1.1"). An SoC must not time ``scan_en``
+against these views. They are to be written again from the ``shift`` constraints above, which time ``scan_en`` to
+every SE pin.
 ``scripts/check_views.py`` prints the full table for every port group.
 
 The clock tree's own figures come from ``make clock-figures`` (``scripts/clock_insertion.tcl``), which reads the
@@ -364,7 +365,7 @@ Port timing of the second revision at 4 fF (ps, as in the base's table):
      - 504.0 to 582.7
      - 370.8 to 431.2
      - 296.2 to 344.2
-   * - ``scan_en`` setup / hold to ``clk`` (``shift`` view)
+   * - ``scan_en`` setup / hold to ``clk`` (``shift`` view, clock gates only)
      - 2,314.1 / 10.1
      - 1,831.8 / 11.6
      - 1,558.9 / 13.3

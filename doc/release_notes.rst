@@ -5,6 +5,23 @@ anoa-svc ships in two revisions from one frozen RTL. The base revision has the f
 gives up a strip along the north edge by an ECO on the base's routed database, and its north pins move down with
 the edge. Both are built by the Makefile of this repository from a clean checkout and the installed tools.
 
+Release 1.2 (not made)
+----------------------
+
+Release 1.2 is to correct three faults of release 1.1 against the requirements and the interface (design review F4
+to F6). The RTL and constraint fixes have landed, with tests that fail on release 1.1. Neither revision has been
+laid out, signed off or given new views from them yet, so the views in ``views/`` are still release 1.1's.
+
+- A sink that raises ``m_axis_tready`` in the cycle in which it sees ``m_axis_tvalid`` stalled the block for a
+  cycle at every new beat: 601 output pixels per 1,000 cycles inside a stripe instead of 752. The stall is now a
+  refused beat only.
+- A start beat that lost ``tuser[0]`` after a clean stripe was dropped with its whole stripe and every later stripe
+  paired stripe k of one source with stripe k+1 of the other, with ``STATUS`` at 0. That drop now sets the
+  source's start-marker bit.
+- The ``shift`` mode held every scan register's SE pin at 1, so no mode timed ``scan_en`` to those pins, and the
+  shift Liberty views carry only the clock gates' ``scan_en`` arcs. ``shift`` now times ``scan_en`` to every SE pin,
+  and the flow repairs hold on those paths.
+
 Release 1.1
 -----------
 
@@ -81,6 +98,11 @@ The built views that are not committed measured:
      - ``flow/finish.tcl``
 
 Open items of release 1.1:
+
+- Misses found after the release (design review F4 to F6): a sink that waits for ``m_axis_tvalid`` lowers the rate
+  to 601 output pixels per 1,000 cycles, a lost start marker after a clean stripe pairs different stripes of the two
+  sources with ``STATUS`` at 0, and ``scan_en`` is not timed to the scan registers' SE pins in any mode, so the
+  ``shift`` views understate its hold requirement.
 
 - The detailed route's peak memory is 47,689,132 kB in the second revision and 46,374,852 kB in the base against
   about 42 GB. The peak is one batch of the router's workers, whose size is not an option of ``detailed_route``.

@@ -431,6 +431,10 @@ the SRAM groups (their word FIFOs, unpacking muxes and arbitration), whose numbe
      - 139,927
      - 24,880
      - 2461bbe
+   * - Four bands, with the sequencer's job-row tap stage
+     - 140,370
+     - 25,023
+     - 2045453
 
 Three bands are 1.5% smaller. Four bands are kept, as the plan has them, since neither count comes near 50,000
 and the fourth band carries the lowest frequencies of the seam. The specification's size limit, 1.5 times

@@ -313,6 +313,22 @@ parasitics are estimated from placement, so these figures are estimates.
      - 0 router violations after 6 passes
      - 0 (``routing``, ``drc`` and ``lvs`` pass), 0 antenna violations
      - 23,205.8 (``signoff.csv``; 1.70% of the cells moved, 191 added)
+   * - `flow20 <release_1_2.rst>`_
+     - global route (stopped in its hold repair), RTL of 7ab0af4 with the stall and start-marker fixes
+     - −66.9 (after the stage's setup repair)
+     - −1.06 (endpoints)
+     - −33.4 before the hold repair
+     - 0
+     - not run
+     - not recorded
+   * - `flow21 <release_1_2.rst>`_
+     - global route, RTL of 2045453 (job-row tap stage)
+     - −34.93
+     - −0.545
+     - +8.25 (both corners, global-route parasitics)
+     - 0
+     - not run
+     - about 23,214 (30,939 with the SRAMs)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

@@ -15,36 +15,31 @@ the weight SRAM and the two band SRAMs north of the centre, and all stream pins 
 revision has given up the north strip of 46 rows (12.42 um), and its 34 scan pins have moved down with the edge.
 Signal and clock wires are shown, the supply grid is not.
 
+**Nothing at HEAD is signed off yet.** Release 1.2 is in progress: it corrects three faults that a reading of
+release 1.1 against the requirements and the interface found (design review F4 to F6, run record
+`runs/release_1_2.rst`), and its RTL and constraint fixes have landed with tests that fail on release 1.1:
+
+- A sink that raises `m_axis_tready` in the cycle in which it sees `m_axis_tvalid` stalled the block for a cycle at
+  every new beat, 601 output pixels per 1,000 cycles inside a stripe. The stall is now a refused beat only (752).
+- A start beat that lost `tuser[0]` after a clean stripe was dropped with its stripe, and every later stripe paired
+  different stripes of the two sources with `STATUS` at 0. The drop now sets the source's start-marker bit.
+- No mode timed `scan_en` to the scan registers' SE pins, so the committed `shift` views understate its hold
+  requirement. `shift` now times it to every SE pin, the flow repairs hold on those paths, and `make
+  shift-gated-clocks` fails on an untimed SE pin.
+
+The base revision of the fixed RTL has run to global route in run flow21 (setup −34.93 ps, TNS −0.545 ns, hold
++8.25 ps at SS and FF on the global routes, no overflow; flow19 stood at −20.47 ps there). Its detailed route, ECO,
+views and sign-off, and the second revision cut from it, have not completed, so the pictures, the targets table,
+`views/` and `runs/signoff.csv` are still those of release 1.1.
+
 **Release 1.1 is commit d3aff03.** `make signoff` and `make shrink-signoff` with `SIGNOFF_ARGS=--release`, run
 side by side from clean clones of it, ended in `SIGNOFF PASS anoa_svc: 31 passed` and `SIGNOFF PASS
 anoa_svc_shrink: 31 passed`, with `lock` and `record` passing and every own check of the project passing in the same
-runs. Both runs used one build folder (`BUILD=build/flow14`, a link to a folder under /var/cache), in which no stage
-ran again: every stage and view was reused by its content hash, the base's from run flow19 and the second
-revision's from run shrink20 (release notes, `doc/release_notes.rst`; run record `runs/release_1_1.rst`).
-
-Release 1.1 corrects three faults that a reading of release 1.0 (commit adba88c) against the requirements found
-(design review F1 to F3):
-
-- The second revision's strip was 45 rows (12.150 um, 8.86% of the free area, utilization 54.87%), one row short of
-  the 9% that the requirements ask. The outline now cuts 46 rows (12.420 um, 9.06%, utilization 54.99%), and
-  `check_shrink` fails a strip under 9%. The row more to clear pushed the strip's registers further from their leaf
-  clock buffers, so the second revision's repair stage now splits every leaf clock net with two or more clock pins
-  over 60 ps at SS on the global routes, with a copy of its buffer among the far registers. In shrink20 it split
-  four nets, and the clock-pin slew at TT is 50.1 ps against 60 ps (shrink19, built without the split, had
-  82.8 ps).
-- The `shift` constraints held `scan_en` at 1 at the port, which stops the clock at every clock gate in the timer,
-  so release 1.0's `shift` mode timed the SI hop of only 2,509 of 24,803 scan registers. They now hold it at 1 only
-  at the scan registers' SE pins. In both revisions `make shift-gated-clocks` finds every clock pin clocked and
-  every SI hop and scan port timed, and `signoff` passes both modes' timing. The shift views are rebuilt.
-- The detailed route peaked at 48.6 to 48.85 GB on a 48 GiB machine. With the allocator trim
-  (`flow/malloc_trim.c`) it peaked at 46,374,852 kB in flow19 and 47,689,132 kB in shrink20 (`/usr/bin/time -v`).
-  The target of about 42 GB is missed, because the peak is one batch of the router's workers inside the router.
-  The route stage checks before it starts that `ROUTE_MEMORY_GB` (45.5 GiB) is available.
-
-Release 1.0's second revision (strip and utilization) and its `shift` mode (scan hops) stay misses of that
-release. Release 1.0 was signed off from clean clones of adba88c with `make signoff` and `make shrink-signoff` and
-`SIGNOFF_ARGS=--release` (`SIGNOFF PASS anoa_svc: 31 passed`, `SIGNOFF PASS anoa_svc_shrink: 31 passed`), on the
-build of runs flow17 and shrink18.
+runs, on the build of runs flow19 (base) and shrink20 (second revision). It corrected the second revision's strip
+(46 rows, 9.06% of the free area), the `shift` mode's untimed scan hops and the route's use of swap, which release
+1.0 (adba88c) had missed (design review F1 to F3, release notes `doc/release_notes.rst`, run record
+`runs/release_1_1.rst`). The route's peak memory of about 46 to 48 GB stays a miss against about 42 GB. The misses
+F4 to F6 above are misses of release 1.1.
 
 RTL freeze is declared again at commit 2045453, after two faults that release 1.1's RTL showed against the
 interface: the output stall was taken from a `tvalid` that the sink had not yet seen, so a sink that waits for
@@ -57,7 +52,8 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures from the two `--release` runs of release 1.1 at commit d3aff03 (report of each run, and
+The table is release 1.1's sign-off, on the RTL of d3aff03; the RTL at HEAD has not reached a sign-off (status,
+below). Figures from the two `--release` runs of release 1.1 at commit d3aff03 (report of each run, and
 `runs/signoff.csv`: the base's figures equal its record, and the second revision's were recorded by a
 `make shrink-signoff` with `SIGNOFF_ARGS=--record` from a clean clone of d3aff03 after the release, with the same
 figures), unless the row names another run. Every stage was built in runs flow19 (base) and shrink20 (second revision, from its
@@ -72,7 +68,7 @@ repair stage on at commit 550be65) in one build folder, and reused by its conten
 | Slew, every corner | 0.32 ns | 0 pins over; worst 0.291 ns at SS | 0 pins over; worst 0.292 ns at SS |
 | Clock-pin slew at TT | 60 ps | 29.2 ps, 0 of 24,803 over | 50.1 ps, 0 of 24,803 over (shrink19 without the split: 82.8 ps) |
 | Registers on port paths from the mean clock arrival | 5% of the period, 47.15 ps | 22.3 / 12.3 / 14.4 ps at SS / TT / FF | 35.7 / 24.3 / 25.9 ps |
-| Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles (bench, workload) | same RTL and bench |
+| Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles (bench, workload); **missed** under a sink whose `tready` follows `tvalid`: 601 (F4; 752 on the RTL at HEAD) | same RTL and bench |
 | Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs | same |
 | Utilization | 50% base, 55% after the strip | 50.0% of 36,669 um2 (`scripts/check_floorplan.tcl`) | 54.99% of 33,349 um2 (`scripts/check_shrink.tcl`; release 1.0: 54.87%) |
 | Die area | at most 46,000 um2 | 45,571.6 um2 (270.054 x 168.750 um) | 42,217.5 um2 (270.054 x 156.330 um) |
@@ -104,8 +100,8 @@ Closed:
   project's fault (late input readies, caught by the testbench) pass, and coverage runs in CI.
 - Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, all run on the
   full design, the ECO included.
-- Both revisions, signed off at release 1.1 (above, commit d3aff03) and before at release 1.0, with their own
-  checks in the same runs:
+- Both revisions of release 1.1's RTL, signed off at release 1.1 (above, commit d3aff03) and before at release
+  1.0, with their own checks in the same runs:
   `scripts/check_floorplan.tcl` or `scripts/check_shrink.tcl` all pass, scan flush 16 of 16 chains, four-state
   check 8 of 8 control outputs, clock figures. The base was first signed off at 62319f8 (`SIGNOFF PASS anoa_svc: 30
   passed`, run record "Sign-off of flow17, the base revision").
@@ -131,7 +127,13 @@ Closed:
 
 Open:
 
-- Release 1.0's misses (F1, F2 above) stay misses of that release.
+- Release 1.2 (design review F4 to F6): the base revision of the RTL at HEAD has run to global route in flow21
+  (`runs/release_1_2.rst`), 34.93 ps short of setup there, which the detailed route and the Vt-swap ECO must
+  close. Its detailed route, ECO and finish, the views of both revisions with `scan_en` timed to
+  every SE pin, the second revision cut again from the new routed base, `make signoff` and `make shrink-signoff`,
+  `make shift-gated-clocks-bad` on a final database, and the renewal of `runs/signoff.csv` have not run. Until
+  they have, the committed `shift` views must not be used for `scan_en` (integration notes, section "Views").
+- Release 1.0's misses (F1, F2 above) stay misses of that release, and release 1.1's misses are F4 to F6.
 - Second revision's route: an incremental detailed route that keeps the base's wires stopped with DRT-1231 at SE
   pins of unmoved registers on `scan_en` branch nets in both attempts of shrink18 (once after 1 h 37 min), so the
   route lays every signal net from its guides, about 2.5 h. After the repair the guides of some hundreds of the
@@ -153,15 +155,15 @@ Open:
   model spoil every word (run record "Gate-level checks on the placed netlist", section "Four-state check").
 - A full setup repair after the clock tree with both corners loaded did not finish a pass in 45 minutes, so the
   clock-repair stage gives setup one bounded pass (`runs/clock_tree.rst`).
-- Mutants pass the check's threshold on the frozen RTL (28 of 30 drawn over all modules, 18 of 20 in control logic)
-  with four survivors that the check could not prove equivalent. By the arguments and probes in `runs/mutants.rst`
-  none of them can change a port, so no test catches them: the range check of the sequencer's level-0 port mask
-  (`g0_used_d`) stuck at 1, whose index is always in range; `tick && advance && return_3` stuck at 1 in the enable
-  of entry 2 of band read port 2, which replaces only word 0 of a level-1 row, a word that no output beat uses;
-  `output_active` set to 1 in reset and while idle, which no collapse start reads; and the reset value of the weight
-  SRAM's pin enable, which replays one write of the abandoned stripe that the next stripe overwrites before
-  reading it.
-- Size: 141,274 cells against the plan's 50,000, inside the limit of 150,000. Three bands were synthesized too and
+- Mutants pass the check's threshold on the RTL at HEAD (28 of 30 drawn over all modules, 19 of 20 in control
+  logic) with three survivors that the check could not prove equivalent. By the arguments and probes in
+  `runs/mutants.rst`, made on the RTL of the first freeze, none of them can change a port, so no test catches them:
+  the range check of the sequencer's level-0 port mask (`g0_used_d`) stuck at 1, whose index is always in range;
+  `tick && advance && return_3` stuck at 1 in the enable of entry 2 of band read port 2, which replaces only word 0
+  of a level-1 row, a word that no output beat uses; and the reset value of the weight SRAM's pin enable, which
+  replays one write of the abandoned stripe that the next stripe overwrites before reading it.
+- Size: 140,370 cells after synthesis of the RTL at HEAD (flow21; release 1.1: 141,274) against the plan's 50,000,
+  inside the limit of 150,000. Three bands were synthesized too and
   are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification explains
   in section "Size and band count".
 
