@@ -319,11 +319,6 @@ copy of its leaf buffer (named ``<buffer>_split``) on the same input net, which 
 registers. The netlist is equivalent to the frozen RTL, and only cell sizes and buffers differ from the base: 191
 cells were added and 7 removed, and 2,827 of the base's 166,724 cells moved (1.7%). Utilization is 54.99% of the smaller core less the macros.
 
-Release 1.0's second revision (run shrink18) cut only the rows wholly inside the strip, 45 rows (12.150 um, 8.86%
-of the free area, utilization 54.87%), with a die of 270.054 x 156.600 um. Its strip was 0.19 um short of what the
-requirements ask, so the neighbor's growth would have overlapped it along the whole north edge; that is a miss of
-release 1.0, corrected in release 1.1.
-
 The figures below come from the second revision's final database of run shrink20, from its views
 (``views/shrink/``) and from its release run at d3aff03. The supply pins, the grid layers and the routing layers
 are those of the base. The drop was judged on the SoC's bump grid of the base, which keeps its place over the

@@ -658,10 +658,6 @@ site below the new core edge with its nets routed again. Die and core lose the s
 margin of 1.35 um on every side. The second revision's utilization is the synthesized cell area over
 A_free − rows cut x 0.27 um x core width.
 
-Release 1.0 cut only the rows that lay wholly inside the strip (``floor`` in place of ``ceil``): 45 rows, 12.150 um,
-3,248 um2 or 8.86% of the free area, and a utilization of 54.87%. That strip was 0.19 um short of the 9% that the
-requirements ask for, so the neighbor's growth would have overlapped the block along its whole width.
-
 .. list-table::
    :header-rows: 1
    :widths: 60 40

@@ -224,9 +224,10 @@ placement); `make signoff` runs them on the final netlist:
   propagated arrival, which `make clock-figures-bad` shows on a copy with one SRAM's clock pin cut. With
   `CLOCK_SUBTREES=FILE` it also reports the sinks below each clock buffer listed in the file.
 - `make shift-gated-clocks`: under the `shift` constraints, fails on any register or clock-gate clock pin that no
-  clock reaches and on any SI pin or scan port without setup and hold checks, and reports shift setup and hold at
-  SS, TT and FF; `make shift-gated-clocks-bad` shows it failing on release 1.0's shift constraints
-  (`tests/cases/shift_release_1_0.sdc`).
+  clock reaches and on any SI pin, SE pin or scan port without setup and hold checks, and reports shift setup and
+  hold at SS, TT and FF over all endpoints, the SI pins and the SE pins; `make shift-gated-clocks-bad` shows it
+  failing on release 1.0's shift constraints (untimed SI pins, `tests/cases/shift_release_1_0.sdc`) and on release
+  1.1's (untimed SE pins, `tests/cases/shift_release_1_1.sdc`).
 - `scripts/route_memory.py` with `scripts/route_probe.tcl`: resident size of a detailed-route session over its
   steps, ended at a given share of an iteration or size.
 
