@@ -81,6 +81,13 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronised in its own domain"
 
+# shift leaves scan_en free, so a capture edge takes each reset pin into its synchroniser's first stage
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset pins, each synchronised in its own domain; in shift the first stages take them at a capture edge, as in func"
+
 # request and acknowledge of the configuration and status handshakes
 [[crossing]]
 scheme = "synchroniser"
