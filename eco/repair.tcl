@@ -54,98 +54,171 @@ proc location {iterm} {
 proc manhattan {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
-set stretched [dict create]
-foreach pin [get_pins -quiet {*/CLK */clk}] {
-    if {[get_property $pin slew_max] > 60.0} {
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        dict lappend stretched [sta::sta_to_db_inst [$driver instance]] $pin
-    }
-}
 set dbu [$block getDbUnitsPerMicron]
-set splits 0
-dict for {leaf pins} $stretched {
-    if {[llength $pins] < 2 || ![string match BUF* [[$leaf getMaster] getName]]} continue
-    set sinks {}
-    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            lappend sinks $iterm
+proc split_stretched_leaves {keep} {
+    global block dbu
+    set stretched [dict create]
+    foreach pin [get_pins -quiet {*/CLK */clk}] {
+        if {[get_property $pin slew_max] > 60.0} {
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            dict lappend stretched [sta::sta_to_db_inst [$driver instance]] $pin
         }
     }
-
-    # two-means with one centre held at the leaf buffer, starting from its farthest sink
-    set home [location [$leaf findITerm Y]]
-    set center [lindex [lsort -real -decreasing -index 1 \
-        [lmap iterm $sinks {list [location $iterm] [manhattan $home [location $iterm]]}]] 0 0]
-    for {set step 0} {$step < 10} {incr step} {
-        set far {}
-        foreach iterm $sinks {
-            if {[manhattan [location $iterm] $center] < [manhattan [location $iterm] $home]} {
-                lappend far $iterm
+    set copies {}
+    dict for {leaf pins} $stretched {
+        if {[llength $pins] < 2 || ![string match BUF* [[$leaf getMaster] getName]]} continue
+        set sinks {}
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                lappend sinks $iterm
             }
         }
-        set xs [lmap iterm $far {lindex [location $iterm] 0}]
-        set ys [lmap iterm $far {lindex [location $iterm] 1}]
-        set center [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $far]))}] \
-            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $far]))}]]
-    }
-    if {[llength $far] == 0 || [llength $far] == [llength $sinks]} continue
 
-    set name [$leaf getName]_split
-    set copy [odb::dbInst_create $block [$leaf getMaster] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-    [$copy findITerm Y] connect $net
-    foreach iterm $far {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    $copy setLocation {*}$center
-    $copy setPlacementStatus PLACED
-    incr splits
-    puts [format "repair: %s split, %d of %d sinks to %s at (%.1f, %.1f) um, %d sinks over 60 ps before" \
-        [$leaf getName] [llength $far] [llength $sinks] $name [expr {[lindex $center 0] / double($dbu)}] \
-        [expr {[lindex $center 1] / double($dbu)}] [llength $pins]]
-}
-puts "repair: $splits leaf clock nets split"
-
-# the copies are legalized around every other cell
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match *_split [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires of every net whose connections or cell footprints changed are routed again
-set changed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    set touched [expr {![dict exists $before $name] || [dict get $before $name] ne [connections $net]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![dict exists $masters [$inst getName]]
-                || [footprint [dict get $masters [$inst getName]]] ne [footprint [[$inst getMaster] getName]]} {
-                set touched 1
-                break
+        # two-means with one centre held at the leaf buffer, starting from its farthest sink
+        set home [location [$leaf findITerm Y]]
+        set center [lindex [lsort -real -decreasing -index 1 \
+            [lmap iterm $sinks {list [location $iterm] [manhattan $home [location $iterm]]}]] 0 0]
+        for {set step 0} {$step < 10} {incr step} {
+            set far {}
+            foreach iterm $sinks {
+                if {[manhattan [location $iterm] $center] < [manhattan [location $iterm] $home]} {
+                    lappend far $iterm
+                }
             }
+            set xs [lmap iterm $far {lindex [location $iterm] 0}]
+            set ys [lmap iterm $far {lindex [location $iterm] 1}]
+            set center [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $far]))}] \
+                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $far]))}]]
+        }
+        if {[llength $far] == 0} continue
+
+        # a leaf buffer that the legalization left at the new core edge, away from every one of its registers,
+        # moves to their centre instead (flow21's cut: clkbuf_leaf_77_clk_regs, 14 of 16 pins over)
+        if {[llength $far] == [llength $sinks]} {
+            $leaf setLocation {*}$center
+            lappend copies $leaf
+            puts [format "repair: %s moved to the centre of its %d sinks at (%.1f, %.1f) um, %d sinks over 60 ps before" \
+                [$leaf getName] [llength $sinks] [expr {[lindex $center 0] / double($dbu)}] \
+                [expr {[lindex $center 1] / double($dbu)}] [llength $pins]]
+            continue
+        }
+
+        set name [$leaf getName]_split
+        while {[$block findInst $name] ne "NULL"} {
+            append name _again
+        }
+        set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+        [$copy findITerm Y] connect $net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation {*}$center
+        $copy setPlacementStatus PLACED
+        lappend copies $copy
+        puts [format "repair: %s split, %d of %d sinks to %s at (%.1f, %.1f) um, %d sinks over 60 ps before" \
+            [$leaf getName] [llength $far] [llength $sinks] $name [expr {[lindex $center 0] / double($dbu)}] \
+            [expr {[lindex $center 1] / double($dbu)}] [llength $pins]]
+    }
+    puts "repair: [llength $copies] leaf clock nets split or their buffer moved"
+
+    # the copies, and the cells that the round added or resized, are legalized around every other cell
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $keep $name] && [lsearch -exact $copies $inst] < 0
+            && [footprint [dict get $keep $name]] eq [footprint [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    if {$touched} {
-        odb::dbWire_destroy [$net getWire]
-        incr changed
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
+    check_placement -verbose
+    return [llength $copies]
 }
-puts "repair: wires of $changed nets destroyed"
+
+# wires of every net whose connections or cell footprints changed since the snapshot are routed again
+proc destroy_changed_wires {snapshot masters} {
+    global block
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        set touched [expr {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [connections $net]}]
+        if {!$touched} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![dict exists $masters [$inst getName]]
+                    || [footprint [dict get $masters [$inst getName]]] ne [footprint [[$inst getMaster] getName]]} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        if {$touched} {
+            odb::dbWire_destroy [$net getWire]
+            incr changed
+        }
+    }
+    puts "repair: wires of $changed nets destroyed"
+}
+
+proc clock_pins_over {} {
+    set over 0
+    foreach pin [get_pins -quiet {*/CLK */clk}] {
+        if {[get_property $pin slew_max] > 60.0} {
+            incr over
+        }
+    }
+    return $over
+}
+proc current_masters {} {
+    global block
+    set current [dict create]
+    foreach inst [$block getInsts] {
+        dict set current [$inst getName] [[$inst getMaster] getName]
+    }
+    return $current
+}
+proc current_connections {} {
+    global block
+    set snapshot [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set snapshot [$net getName] [connections $net]
+        }
+    }
+    return $snapshot
+}
+
+split_stretched_leaves [current_masters]
+destroy_changed_wires $before $masters
 global_route -end_incremental -congestion_report_file $shrink_build/reports/congestion_repair.rpt
+
+# The splits are judged on the parasitics of the routes before them, and the final incremental route can stretch
+# other nets past a limit, as on flow21's cut (28 clock pins over 60 ps at SS and three SE pins of a scan_en
+# branch over the slew limit). Up to two more rounds measure the slews on the new routes, repair the slews again
+# with the incremental mode closed, split the leaf nets that are still over, and route the changes.
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    set over [clock_pins_over]
+    set slews [sta::max_slew_violation_count]
+    puts "repair: round $round, $over clock pins over 60 ps at SS and $slews slew violations on the new routes"
+    if {$over == 0 && $slews == 0} break
+    set snapshot [current_connections]
+    set current [current_masters]
+    repair_design -slew_margin 30
+    global_route -start_incremental
+    split_stretched_leaves $current
+    destroy_changed_wires $snapshot $current
+    global_route -end_incremental -congestion_report_file $shrink_build/reports/congestion_repair_$round.rpt
+}
 
 report_state "after sizing and buffering"
 set over 0
