@@ -232,6 +232,7 @@ shrink18.
        paths to the SE pins.
      - ``make shift-gated-clocks`` fails on any SE pin without setup and hold checks. On the placement of flow20 with
        estimated parasitics, release 1.1's shift constraints leave all 24,806 SE pins untimed and the new ones none.
-       ``make shift-gated-clocks-bad`` checks both releases' constraints on a final database, and ``signoff`` times
-       both modes at SS, TT and FF; neither has run on a layout of the fixed RTL yet.
+       On flow21's final database ``make shift-gated-clocks-bad`` fails both releases' constraints as it must, and
+       the sign-off of the base times every SE pin in ``shift``: hold on the ``scan_en`` paths +107.2, +61.6 and
+       +32.1 ps at SS, TT and FF. The second revision of the fixed RTL has not been built.
 

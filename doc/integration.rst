@@ -75,9 +75,9 @@ north) and M4 (west, east).
 
 The block's signals use M1 to M7. Its grid has M1 and M2 rails and M5, M6, M7, M8 and M9 straps, with the supply
 pins on M9. The static drop was judged with the SoC's bumps on an assumed 40 um grid for each rail over the block,
-each feeding a 16 um footprint on the M9 straps. On that feed the drop of the base revision is 1.42% on VDD and
-1.28% on VSS against 3% (run flow17, sign-off at release 1.0). The block draws 96.3 mW at TT on the specification's
-workload in ``func`` (46.2 mW of it in the SRAMs, 19.7 mW in the clock tree, 1.7 mW leakage; run flow17's sign-off,
+each feeding a 16 um footprint on the M9 straps. On that feed the drop of the base revision is 1.31% on VDD and
+1.54% on VSS against 3% (run flow21's sign-off). The block draws 96.3 mW at TT on the specification's
+workload in ``func`` (46.2 mW of it in the SRAMs, 19.8 mW in the clock tree, 1.7 mW leakage; run flow21's sign-off,
 with 1.2 mW assumed per SRAM).
 
 Scan
@@ -156,7 +156,7 @@ on the inputs and zero on the output. The ``shift`` views give arcs on every sca
 ``test_mode`` and ``tdata[23:20]`` have none there. ``VDD`` and ``VSS`` appear as plain input pins
 without arcs, because ``write_timing_model`` writes no supply pins.
 
-Port timing of the base revision, from its views on the final database of run flow17, at 4 fF (ps; setup and hold
+Port timing of the base revision, from its views on the final database of run flow21, at 4 fF (ps; setup and hold
 are the block's own requirement at the pin, relative to the clock at the port):
 
 .. list-table::
@@ -168,45 +168,44 @@ are the block's own requirement at the pin, relative to the clock at the port):
      - TT
      - FF
    * - ``clk`` insertion delay (min to max)
-     - 269.3 to 389.5
-     - 207.7 to 296.3
-     - 172.8 to 244.0
+     - 278.5 to 402.0
+     - 215.2 to 306.4
+     - 178.9 to 257.1
    * - ``ring_clk`` insertion delay
-     - 147.7 to 172.4
-     - 120.4 to 141.6
-     - 105.3 to 124.5
+     - 118.2 to 139.6
+     - 96.5 to 116.9
+     - 84.2 to 103.8
    * - ``m_axis_tdata`` clock to output
-     - 657.9 to 712.8
-     - 495.6 to 546.1
-     - 402.9 to 446.5
+     - 663.7 to 701.4
+     - 495.8 to 528.0
+     - 400.2 to 429.2
    * - ``s_axis_a_tdata`` setup / hold
-     - −131.0 to −84.2 / 138.4 to 182.8
-     - −112.7 to −72.4 / 106.9 to 147.2
-     - −101.4 to −65.7 / 93.5 to 128.7
+     - −143.5 to −92.4 / 138.8 to 194.8
+     - −119.8 to −74.3 / 108.3 to 153.3
+     - −105.9 to −66.4 / 95.4 to 132.3
    * - ``ring_out_data`` clock to output
-     - 361.2 to 413.2
-     - 265.0 to 302.4
-     - 211.7 to 242.0
-   * - ``scan_out`` clock to output (``shift`` view)
-     - 483.8 to 524.4
-     - 
-     - 283.6 to 307.7
-   * - ``scan_en`` setup / hold to ``clk`` (``shift`` view, clock gates only)
-     - 2,256.3 / 48.4
-     - 
-     - 1,510.5 / 52.9
+     - 343.1 to 358.2
+     - 253.0 to 263.1
+     - 203.6 to 211.7
+   * - ``scan_out`` clock to output from ``clk`` (``shift`` view)
+     - 492.3 to 546.9
+     - 363.9 to 406.8
+     - 292.5 to 327.3
+   * - ``scan_en`` setup / hold to ``clk`` (``shift`` view)
+     - 2,410.6 / 179.9
+     - 1,887.2 / 156.2
+     - 1,590.8 / 147.0
+   * - ``scan_en`` setup / hold to ``ring_clk`` (``shift`` view)
+     - 532.1 / −124.3
+     - 383.9 / −75.6
+     - 301.9 / −44.1
 
-The committed ``shift`` views are release 1.1's, whose constraints held ``scan_en`` at 1 at the scan registers'
-SE pins, so their ``scan_en`` arcs end at the clock gates only. Their hold figure understates what the scan
-registers need: on flow19's final database, timed with the SE pins free, shift hold missed by up to 29.3 ps at SS
-on 11 paths from ``scan_en`` to SE pins near the port (run record "Release 1.1"). An SoC must not time ``scan_en``
-against these views. They are to be written again from the ``shift`` constraints above, which time ``scan_en`` to
-every SE pin.
+The ``scan_en`` arcs are taken over the SE pins of every clock gate and every scan register.
 ``scripts/check_views.py`` prints the full table for every port group.
 
 The clock tree's own figures come from ``make clock-figures`` (``scripts/clock_insertion.tcl``), which reads the
 final database with its SPEF and gives the latest arrival of the rising edge from the clock port at every
-register, SRAM and clock-gate clock pin. On the final database of run flow17 (sign-off run of the base):
+register, SRAM and clock-gate clock pin. On the final database of run flow21 (sign-off run of the base):
 
 .. list-table::
    :header-rows: 1
@@ -224,77 +223,77 @@ register, SRAM and clock-gate clock pin. On the final database of run flow17 (si
    * - ``clk``
      - SS
      - registers
-     - 24,658
-     - 361.5
-     - 389.7
-     - 425.2
-     - 63.7
+     - 24,878
+     - 377.0
+     - 403.5
+     - 432.4
+     - 55.4
      - 
    * - ``clk``
      - SS
      - SRAMs
      - 11
-     - 319.6
-     - 323.4
-     - 326.6
-     - 7.0
-     - −66.3
+     - 331.5
+     - 338.6
+     - 346.9
+     - 15.4
+     - −64.9
    * - ``clk``
      - SS
      - clock gates
-     - 486
-     - 257.4
-     - 294.6
-     - 336.4
-     - 79.0
-     - −95.1
+     - 471
+     - 265.5
+     - 306.3
+     - 338.5
+     - 73.0
+     - −97.2
    * - ``clk``
      - FF
      - registers
-     - 24,658
-     - 220.2
-     - 236.6
-     - 255.6
-     - 35.3
+     - 24,878
+     - 225.6
+     - 244.2
+     - 267.5
+     - 41.8
      - 
    * - ``clk``
      - FF
      - SRAMs
      - 11
-     - 196.5
-     - 200.7
-     - 203.8
-     - 7.3
-     - −35.9
+     - 203.9
+     - 208.8
+     - 213.1
+     - 9.2
+     - −35.4
    * - ``clk``
      - FF
      - clock gates
-     - 486
-     - 163.5
-     - 184.0
-     - 207.2
-     - 43.6
-     - −52.6
+     - 471
+     - 167.6
+     - 190.4
+     - 212.9
+     - 45.3
+     - −53.8
    * - ``ring_clk``
      - SS
      - registers
      - 145
-     - 176.9
-     - 180.5
-     - 184.3
-     - 7.4
+     - 161.6
+     - 165.4
+     - 169.8
+     - 8.2
      - 
    * - ``ring_clk``
      - FF
      - registers
      - 145
-     - 120.8
-     - 124.1
-     - 127.7
-     - 6.9
+     - 103.1
+     - 107.4
+     - 111.4
+     - 8.3
      - 
 
-The SRAMs clock 66.3 ps ahead of the registers on average at SS.
+The SRAMs clock 64.9 ps ahead of the registers on average at SS.
 
 In the SDC views, the port budgets count from the register whose clock arrival was nearest the mean, and that
 register is named by ``-reference_pin``. The SDC views keep the driving cells and loads. The typical view takes the
@@ -302,6 +301,12 @@ cells' TT libraries, and the SRAM has only its typical view at every corner.
 
 Second revision
 ---------------
+
+The second revision of the RTL at HEAD has not been built yet. This section, ``views/shrink/`` and
+``doc/generated/pins_shrink.csv`` describe release 1.1's second revision (run shrink20), cut from release 1.1's
+base, whose die is one site narrower than the base above, so its south and east pins stand 0.048 and 0.054 um west
+of the base's. Its ``shift`` views carry ``scan_en`` arcs to the clock gates only, because release 1.1's shift
+constraints held every scan register's SE pin, so they must not be used to time ``scan_en``.
 
 The base revision keeps the full outline until the SoC floorplan review approves the growth of the depth engine to
 the north. The second revision then gives up a strip along the north edge that takes 9% of the base's free area,

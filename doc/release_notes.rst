@@ -9,8 +9,10 @@ Release 1.2 (not made)
 ----------------------
 
 Release 1.2 is to correct three faults of release 1.1 against the requirements and the interface (design review F4
-to F6). The RTL and constraint fixes have landed, with tests that fail on release 1.1. Neither revision has been
-laid out, signed off or given new views from them yet, so the views in ``views/`` are still release 1.1's.
+to F6). The RTL and constraint fixes have landed, with tests that fail on release 1.1. The base revision has been
+laid out again and passes ``make signoff`` at commit f2a8860, and its views in ``views/base/`` are rebuilt. The
+second revision has not been cut from it yet, so ``views/shrink/`` is still release 1.1's, and release 1.2 is not
+made.
 
 - A sink that raises ``m_axis_tready`` in the cycle in which it sees ``m_axis_tvalid`` stalled the block for a
   cycle at every new beat: 601 output pixels per 1,000 cycles inside a stripe instead of 752. The stall is now a
@@ -21,6 +23,10 @@ laid out, signed off or given new views from them yet, so the views in ``views/`
 - The ``shift`` mode held every scan register's SE pin at 1, so no mode timed ``scan_en`` to those pins, and the
   shift Liberty views carry only the clock gates' ``scan_en`` arcs. ``shift`` now times ``scan_en`` to every SE pin,
   and the flow repairs hold on those paths.
+
+The base's die is one site wider than release 1.1's, 270.108 x 168.750 um, because the sequencer gained 221
+registers. Every south pin stands 0.048 um further east, the east pins move 0.054 um with the east edge, some
+north pins move 0.048 um east, and the west pins stay in place (``doc/generated/pins_base.csv``).
 
 Release 1.1
 -----------

@@ -695,8 +695,11 @@ Timing is then repaired at both corners by sizing and buffering only, without pi
 global routes stored in the legalized database. A leaf clock net with two or more clock pins over 60 ps at SS on
 those routes was stretched by the legalization, whose moves reach 51 um, and is split in two by location: the far
 half of its registers gets a copy of the leaf buffer, driven from the leaf buffer's own input, so the registers
-keep their depth in the tree and the leaf buffer keeps its place. New and resized cells are legalized with every
-other cell locked, and their nets are routed globally again. The detailed router then lays every signal net from its guides, as in the
+keep their depth in the tree and the leaf buffer keeps its place. Where every register lies nearer the centre of
+the registers than the leaf buffer, the leaf buffer moves to that centre instead. New and resized cells are
+legalized with every other cell locked, and their nets are routed globally again. Since that route can stretch
+other nets, up to two more rounds then read the slews on the new routes, repair slews again, split or move what is
+still over, and route the changes. The detailed router then lays every signal net from its guides, as in the
 base, because a detailed route that kept the base's wires stopped at SE pins without access point. The base's
 extraction, Vt-swap ECO, fill, netlist, DEF and GDS follow.
 

@@ -322,13 +322,23 @@ parasitics are estimated from placement, so these figures are estimates.
      - not run
      - not recorded
    * - `flow21 <release_1_2.rst>`_
-     - global route, RTL of 2045453 (job-row tap stage)
-     - −34.93
-     - −0.545
-     - +8.25 (both corners, global-route parasitics)
+     - RTL of 2045453 (job-row tap stage) from synthesis: global route, detailed route (peak 46,112,392 kB), ECO
+       and finish; ``make signoff --record`` from a clean clone at f2a8860: SIGNOFF PASS
+     - +1.63 at SS (−30.26 before the ECO, −34.93 at global route)
+     - 0.0 (−0.545 at global route)
+     - +6.61 at SS, +4.88 at FF (+8.25 at global route)
      - 0
+     - 0 (``routing``, ``drc`` and ``lvs`` pass), 0 antenna violations
+     - 23,048.4 (``signoff.csv``)
+   * - `shrink21 <release_1_2.rst>`_
+     - second revision's cut of 46 rows, legalization and repair on flow21's ECO database, with the repair of
+       1891bac (leaf buffer moved, repeated rounds on the final routes); not routed
+     - −13.63 (after the cut −79.72)
+     - −0.025
+     - +7.25 (after the cut +3.31)
+     - 0 slew violations, 0 clock pins over 60 ps at SS on the global routes
      - not run
-     - about 23,214 (30,939 with the SRAMs)
+     - not recorded (1.8% of the cells moved, 108 added)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

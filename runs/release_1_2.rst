@@ -169,3 +169,129 @@ gate ``u_line_b.u_gate.u_icg_split_13`` whose registers clock 68 ps later than t
 None of them is in the sequencer's job-row logic. The detailed route was started on this database, because flow14
 went from −40.7 ps at global route to +0.2 ps after its route and ECO; whether the Vt-swap ECO closes flow21 is
 not known yet.
+
+The detailed route and the Vt-swap ECO then ran in the same folder (``make eco`` at dd9274b), and ``make finish``
+at 92740b7's scripts, which are dd9274b's. Nothing else ran beside the route. It took ten passes, with 47,344, 7,103, 5,132, 126,
+17, 3, 2, 2, 4 and 0 violations, and laid 983,307 um of wire and 1,706,452 vias, with 0 antenna violations, in
+3 h 24 min 15 s for the stage (flow19: six passes, 2 h 31 min). ``/usr/bin/time -v`` read a peak of 46,112,392 kB
+and the router's own line 45,032 MB. Sampled every 10 s, the lowest ``MemAvailable`` was 2.9 GB and ``pswpout``
+did not move. The ECO read the extracted parasitics and swapped Vt only::
+
+   worst slack max -30.26
+   worst slack min 4.88
+   tns max -348.99
+   eco: setup round 0, 41 endpoints, 222 cells swapped
+   eco: setup round 1, 0 endpoints, 0 cells swapped
+   eco: clock slew round 0, 11 clock pins over 58 ps, 11 drivers, 11 swapped
+   eco: 0 clock pins over 60 ps
+   eco: port register skew 15.7 ps against 47.15 ps, 15.7 ps before the clock swaps
+   eco: hold by Vt, 0 endpoints under 1 ps, 0 swapped, 0 kept, hold 4.8 ps against 4.8 ps
+   eco: 233 cells in another Vt
+   worst slack max 1.63
+   worst slack min 4.84
+   tns max 0.00
+
+Finish gave +1.63 ps of setup and +4.88 ps of hold on the extracted parasitics, and the die is 270.108 x
+168.750 um, one site wider than flow19's, for the 221 tap registers. Every south pin stands 0.048 um further east
+than in release 1.1, and the pin table of the integration notes follows.
+
+Sign-off of flow21
+------------------
+
+The views were written from the final database (``make -j3 views BUILD=build/flow14 THREADS=4``) and committed at
+92740b7. ``make signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--record`` from a clean clone of 92740b7 reused
+every stage by content and failed on one check::
+
+   FAIL  crossings    6 of 7 items passed, 266 s
+           fail unlisted/shift: 2 crossings with no [[crossing]] entry: ring_rst_n (asynchronous) to
+           u_sync_ring_reset.stage_1 (ring_clk), rst_n (asynchronous) to u_sync_reset.stage_1 (clk).
+   SIGNOFF FAIL anoa_svc (not signed off): 29 passed; failed: crossings; not applicable: frozen, antenna, levels, record
+
+The reset crossings were listed for ``func`` only. While ``shift`` held every SE pin at 1, no path led from a reset
+pin to its synchroniser's first stage in that mode. With SE free, a capture edge takes the reset pin there as in
+``func``. Commit f2a8860 lists both for ``shift`` in an entry of their own, in both configurations, and ``signoff
+run --only crossings`` then passed 8 of 8 on flow21.
+
+``make signoff`` with ``--record`` from a clean clone of f2a8860 then ended in ``SIGNOFF PASS anoa_svc: 30 passed; not applicable: frozen, antenna, levels, record``, and every own check
+passed in the same run (4,261 s for the whole target, rc 0). The figures equal those of the first run, which read
+the same database. The own checks of that run: ``check_floorplan`` passed every item (utilization 50.0% of 36,678
+um2, SLVT 11.3% of 164,199 cells, 25,023 scan flops in 16 chains, 471 clock gates on ``scan_en``), scan flush 16
+of 16 chains, the four-state check 8 of 8 control outputs (``m_axis_tdata`` unknown while valid, as before, from
+``u_stream_out.tdata``, which has no reset), clock figures (registers on ``clk`` at SS 377.0 / 403.5 / 432.4 ps,
+skew 55.4 ps) and ``make shift-gated-clocks``. From the report::
+
+   slack | setup/func/SS   0.001635 ns, u_line_a.u_ports.reads[6].u_port.head[1] to u_collapse.blend0_y_port[9]
+   slack | hold/func/SS    0.006608 ns, u_line_b.u_sram_0.pin_address[7] to u_line_b.u_ports.writes[2].u_port.head_word[54]/SI
+   slack | hold/func/FF    0.004875 ns, u_reduce.u_shared_weight.history[3] to u_reduce.u_shared_weight.history[15]
+   slack | setup/shift/SS  3.9622 ns, scan_en to u_line_a.u_ports.reads[11].u_port.slots[1].word[31]/SE
+   clocks | slew/func/TT   32.778 ps (at most 60); 0 of 25023 pins over
+   clocks | port_skew/func/SS/clk   0.015705 ns (at most 0.04715); 0 of 105 port registers over
+   ir | drop/VDD 1.3114 %, drop/VSS 1.5391 % (at most 3)
+   power | total 96.31 mW on the run test=workload, mode func, corner TT
+
+Against release 1.1's record, 51,148 endpoints are excepted instead of 1,132 and 128,188 are timed instead of
+102,328. The 25,023 SE pins are new endpoints of ``shift``, and ``scan_en`` reaches each on both clocks, so its
+arrival on the other clock falls under the clock-crossing bound and hold false path of the exceptions; the count of
+excepted endpoints was not traced pin by pin.
+
+``make shift-gated-clocks`` (in the same run, and before it on its own)::
+
+   shift: 0 of 25023 scan registers with an SE pin lacking a setup or hold check
+   shift: slow    setup 3962.3 ps  hold 6.6 ps over all endpoints;  SI pins: hold 6.6 ps;  SE pins: setup 3962.3 ps  hold 107.2 ps
+   shift: typical setup 4628.9 ps  hold 4.8 ps over all endpoints;  SI pins: hold 4.8 ps;  SE pins: setup 4628.9 ps  hold  61.6 ps
+   shift: fast    setup 5004.8 ps  hold 4.9 ps over all endpoints;  SI pins: hold 4.9 ps;  SE pins: setup 5004.8 ps  hold  32.1 ps
+
+Release 1.1 held the SE pins, and flow19's final database with them free missed shift hold by 29.3 ps. The hold
+repairs of flow21 saw the ``scan_en`` paths, so they now have 32.1 ps in hand at FF. ``make
+shift-gated-clocks-bad`` on flow21's final database failed both bad inputs as it must: release 1.0's constraints
+with ``FAIL 22179 untimed SI pins`` and ``FAIL 21303 unclocked clock pins``, release 1.1's with ``FAIL 25023
+untimed SE pins``.
+
+The shift views give ``scan_en`` a hold requirement of 179.9 ps to ``clk`` at SS (147.0 at FF) and a setup of
+2,410.6 ps, taken over the SE pins of every clock gate and scan register. Release 1.1's views, timed to the clock
+gates only, gave 48.4 ps.
+
+Second revision on flow21: cut, legalization and repair
+--------------------------------------------------------
+
+The second revision's stages up to its repair ran on flow21's ECO database beside the sign-off (``make
+build/flow14/shrink/3_repair.odb BUILD=build/flow14 THREADS=4`` at f2a8860). The cut took 46 rows as before, and
+no root or branch buffer stood in the lowest cut row::
+
+   outline: strip 12.345 um, 46 rows cut, 12.420 um, core top 167.400 -> 154.980 um
+   outline: 0 clock root and branch buffers in the lowest cut row are to be legalized below it
+   legalize: 2934 of 164199 standard cells moved (1.8%, 20% allowed)
+   repair: after legalization
+   worst slack max -79.72
+   worst slack min 3.31
+
+The repair of release 1.1 split two leaf clock nets and ended with 28 clock pins over 60 ps at SS and three SE pins
+of one ``scan_en`` branch over the slew limit (332 ps against 320), on three leaf nets that it had not split
+(shrink20 ended with none)::
+
+   repair: 2 leaf clock nets split
+   worst slack max -18.03
+   worst slack min 6.21
+   repair: 28 clock pins over 60 ps at SS
+
+Two causes were read from the database. The splits are judged on the routes from before the repair, and the
+incremental route at its end stretched two other leaf nets past the limit. And ``clkbuf_leaf_77_clk_regs`` had
+been legalized to the new core edge at y = 154.7 um, while all 16 of its registers lie between 135 and 149 um, so
+the two-means split found every sink in the far half and skipped the net. The repair now moves such a leaf buffer
+to the centre of its sinks, and after the final route runs up to two more rounds that measure the slews on the new
+routes, repair the slews with the incremental mode closed, split what is still over and route the changes::
+
+   repair: clkbuf_leaf_77_clk_regs moved to the centre of its 16 sinks at (82.3, 141.5) um, 14 sinks over 60 ps before
+   repair: 3 leaf clock nets split or their buffer moved
+   repair: round 1, 14 clock pins over 60 ps at SS and 3 slew violations on the new routes
+   repair: 2 leaf clock nets split or their buffer moved
+   repair: round 2, 0 clock pins over 60 ps at SS and 0 slew violations on the new routes
+   worst slack max -13.63
+   worst slack min 7.25
+   tns max -24.95
+   repair: 108 cells added, 113 resized
+
+The stage took 528 s at 4 threads beside the sign-off. ``clkbuf_2_1__f_u_collapse.level0_clk_window_split_3``
+drives only registers, so ``check_shrink`` takes it as a leaf buffer, as it does the ``clkbuf_leaf`` buffers. The
+route, the ECO, the views and ``make shrink-signoff`` have not run on this database, since the route needs the
+machine to itself for about 2.5 to 3.5 h.

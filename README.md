@@ -9,28 +9,31 @@ in ASAP7, top module `anoa_svc`, with the core clock `clk` at 943 ps (1.06 GHz),
 
 <img src="runs/routed.png" width="420" alt="Base revision, routed"> <img src="runs/routed_shrink.png" width="420" alt="Second revision, routed">
 
-The pictures are the final databases of the base revision (run flow19, left) and of the second revision (run
-shrink20, right), at the same scale: four SRAMs of source A on the west edge, four of source B on the east edge,
-the weight SRAM and the two band SRAMs north of the centre, and all stream pins on the south edge. The second
-revision has given up the north strip of 46 rows (12.42 um), and its 34 scan pins have moved down with the edge.
-Signal and clock wires are shown, the supply grid is not.
+The pictures are the final databases of the base revision (run flow21, left) and of the second revision of
+release 1.1 (run shrink20, right), at the same scale: four SRAMs of source A on the west edge, four of source B on
+the east edge, the weight SRAM and the two band SRAMs north of the centre, and all stream pins on the south edge.
+The second revision has given up the north strip of 46 rows (12.42 um), and its 34 scan pins have moved down with
+the edge. Signal and clock wires are shown, the supply grid is not.
 
-**Nothing at HEAD is signed off yet.** Release 1.2 is in progress: it corrects three faults that a reading of
-release 1.1 against the requirements and the interface found (design review F4 to F6, run record
-`runs/release_1_2.rst`), and its RTL and constraint fixes have landed with tests that fail on release 1.1:
+**The base revision at HEAD passes `make signoff`; the second revision of the RTL at HEAD has not been built, so
+release 1.2 is not made and the design at HEAD is not signed off as a whole.** Release 1.2 corrects three faults
+that a reading of release 1.1 against the requirements and the interface found (design review F4 to F6, run record
+`runs/release_1_2.rst`), each with a test that fails on release 1.1:
 
 - A sink that raises `m_axis_tready` in the cycle in which it sees `m_axis_tvalid` stalled the block for a cycle at
   every new beat, 601 output pixels per 1,000 cycles inside a stripe. The stall is now a refused beat only (752).
 - A start beat that lost `tuser[0]` after a clean stripe was dropped with its stripe, and every later stripe paired
   different stripes of the two sources with `STATUS` at 0. The drop now sets the source's start-marker bit.
-- No mode timed `scan_en` to the scan registers' SE pins, so the committed `shift` views understate its hold
-  requirement. `shift` now times it to every SE pin, the flow repairs hold on those paths, and `make
-  shift-gated-clocks` fails on an untimed SE pin.
+- No mode timed `scan_en` to the scan registers' SE pins. `shift` now times it to every SE pin, the flow repairs
+  hold on those paths, and `make shift-gated-clocks` fails on an untimed SE pin.
 
-The base revision of the fixed RTL has run to global route in run flow21 (setup −34.93 ps, TNS −0.545 ns, hold
-+8.25 ps at SS and FF on the global routes, no overflow; flow19 stood at −20.47 ps there). Its detailed route, ECO,
-views and sign-off, and the second revision cut from it, have not completed, so the pictures, the targets table,
-`views/` and `runs/signoff.csv` are still those of release 1.1.
+The base revision of the RTL at HEAD was laid out again in run flow21 and signed off by `make signoff` with
+`SIGNOFF_ARGS=--record` from a clean clone of commit f2a8860 (`SIGNOFF PASS anoa_svc: 30 passed`, every own check passing in
+the same run), which renewed the base's rows of `runs/signoff.csv`; its views in `views/base/` are rebuilt. Its die
+is one site wider than release 1.1's (270.108 um), so every south pin stands 0.048 um further east and the east
+pins 0.054 um (release notes). The second
+revision's column of the table, its picture and `views/shrink/` are still release 1.1's (shrink20, RTL of d3aff03),
+and its `shift` views carry `scan_en` arcs to the clock gates only, so they must not be used for `scan_en`.
 
 **Release 1.1 is commit d3aff03.** `make signoff` and `make shrink-signoff` with `SIGNOFF_ARGS=--release`, run
 side by side from clean clones of it, ended in `SIGNOFF PASS anoa_svc: 31 passed` and `SIGNOFF PASS
@@ -52,37 +55,36 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The table is release 1.1's sign-off, on the RTL of d3aff03; the RTL at HEAD has not reached a sign-off (status,
-below). Figures from the two `--release` runs of release 1.1 at commit d3aff03 (report of each run, and
-`runs/signoff.csv`: the base's figures equal its record, and the second revision's were recorded by a
-`make shrink-signoff` with `SIGNOFF_ARGS=--record` from a clean clone of d3aff03 after the release, with the same
-figures), unless the row names another run. Every stage was built in runs flow19 (base) and shrink20 (second revision, from its
-repair stage on at commit 550be65) in one build folder, and reused by its content hash in those runs.
+The base column is the sign-off of the RTL at HEAD: `make signoff` with `SIGNOFF_ARGS=--record` from a clean clone
+of commit f2a8860 on the build of run flow21 (report of that run, and the base's rows of `runs/signoff.csv`),
+unless the row names another figure. The second revision's column is still release 1.1's, on the RTL of d3aff03:
+its `--release` run at d3aff03 on the build of run shrink20, whose rows of `runs/signoff.csv` a `make
+shrink-signoff` with `SIGNOFF_ARGS=--record` from a clean clone of d3aff03 recorded with the same figures.
 
-| Target (specification) | Limit | Base revision (flow19) | Second revision (shrink20) |
+| Target (specification) | Limit | Base revision (flow21, RTL of 2045453) | Second revision (shrink20, RTL of release 1.1) |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV (†) | WNS >= 0 | +0.88 ps (−13.7 ps before the ECO) | +0.18 ps (−5.76 ps before the ECO) |
-| Setup at TT and FF (†) | WNS >= 0 | +174.9 ps, +261.1 ps | +169.3 ps, +257.2 ps |
-| Hold, 8 ps uncertainty, SS / TT / FF (†) | WNS >= 0 | +4.63 / +7.59 / +4.90 ps | +11.96 / +9.86 / +5.10 ps |
-| `shift` at 10 ns, SS / TT / FF (†) | WNS >= 0, every scan hop timed | every hop timed; setup +4,209.7 / +4,793.8 / +5,127.5 ps, hold +4.63 / +7.59 / +4.90 ps | every hop timed; setup +4,136.6 / +4,732.1 / +5,068.2 ps, hold +11.96 / +9.86 / +5.10 ps |
-| Slew, every corner | 0.32 ns | 0 pins over; worst 0.291 ns at SS | 0 pins over; worst 0.292 ns at SS |
-| Clock-pin slew at TT | 60 ps | 29.2 ps, 0 of 24,803 over | 50.1 ps, 0 of 24,803 over (shrink19 without the split: 82.8 ps) |
-| Registers on port paths from the mean clock arrival | 5% of the period, 47.15 ps | 22.3 / 12.3 / 14.4 ps at SS / TT / FF | 35.7 / 24.3 / 25.9 ps |
-| Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles (bench, workload); **missed** under a sink whose `tready` follows `tvalid`: 601 (F4; 752 on the RTL at HEAD) | same RTL and bench |
-| Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs | same |
-| Utilization | 50% base, 55% after the strip | 50.0% of 36,669 um2 (`scripts/check_floorplan.tcl`) | 54.99% of 33,349 um2 (`scripts/check_shrink.tcl`; release 1.0: 54.87%) |
-| Die area | at most 46,000 um2 | 45,571.6 um2 (270.054 x 168.750 um) | 42,217.5 um2 (270.054 x 156.330 um) |
-| Strip | 9% of the free area | 12.344 um needed | 46 rows, 12.420 um, 9.06% (release 1.0: 45 rows, 8.86%). South, west and east pins and SRAMs in place; 1,248 of 1,249 root and branch buffers in place, 1 moved 2.9 um out of the lowest cut row, 1 swapped in place for its SLVT twin |
+| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV (†) | WNS >= 0 | +1.63 ps (−30.26 ps before the ECO) | +0.18 ps (−5.76 ps before the ECO) |
+| Setup at TT and FF (†) | WNS >= 0 | +216.3 ps, +290.1 ps | +169.3 ps, +257.2 ps |
+| Hold, 8 ps uncertainty, SS / TT / FF (†) | WNS >= 0 | +6.61 / +4.85 / +4.88 ps | +11.96 / +9.86 / +5.10 ps |
+| `shift` at 10 ns, SS / TT / FF (†) | WNS >= 0, every scan hop timed | every hop and every SE pin timed; setup +3,962.2 / +4,628.9 / +5,004.8 ps, hold +6.61 / +4.85 / +4.88 ps; `scan_en` to the SE pins: hold +107.2 / +61.6 / +32.1 ps (`make shift-gated-clocks`) | every hop timed, SE pins held at 1 (F6); setup +4,136.6 / +4,732.1 / +5,068.2 ps, hold +11.96 / +9.86 / +5.10 ps |
+| Slew, every corner | 0.32 ns | 0 pins over; worst 0.290 ns at SS | 0 pins over; worst 0.292 ns at SS |
+| Clock-pin slew at TT | 60 ps | 32.8 ps, 0 of 25,023 over | 50.1 ps, 0 of 24,803 over (shrink19 without the split: 82.8 ps) |
+| Registers on port paths from the mean clock arrival | 5% of the period, 47.15 ps | 15.7 / 11.7 / 14.6 ps at SS / TT / FF | 35.7 / 24.3 / 25.9 ps |
+| Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles (bench, workload), and 752 under a sink whose `tready` follows `tvalid` | 752 on the workload; **missed** under a sink whose `tready` follows `tvalid`: 601 (F4) |
+| Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs | 2 cycles at most |
+| Utilization | 50% base, 55% after the strip | 50.0% of 36,678 um2 (`scripts/check_floorplan.tcl`) | 54.99% of 33,349 um2 (`scripts/check_shrink.tcl`; release 1.0: 54.87%) |
+| Die area | at most 46,000 um2 | 45,580.7 um2 (270.108 x 168.750 um) | 42,217.5 um2 (270.054 x 156.330 um) |
+| Strip | 9% of the free area | 12.345 um needed | 46 rows, 12.420 um, 9.06% (release 1.0: 45 rows, 8.86%). South, west and east pins and SRAMs in place; 1,248 of 1,249 root and branch buffers in place, 1 moved 2.9 um out of the lowest cut row, 1 swapped in place for its SLVT twin |
 | Standard cells moved by the cut | at most 20% | | 1.70% (`shrink_cells_moved_pct`; 2,827 moved, 7 removed, 191 added) |
-| SLVT share of cells | at most 35% | 11.2% of 166,724 cells | 11.3% of 166,908 cells |
-| Cells (size limit 1.5 x 100,000) | 150,000 | 141,274 after synthesis; 166,724 placed with the tree and the hold buffers | 166,908 placed |
-| Signal routing | M1 to M7 | M2 to M7; 990,612 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass | M2 to M7; 1,017,572 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass |
+| SLVT share of cells | at most 35% | 11.3% of 164,199 cells | 11.3% of 166,908 cells |
+| Cells (size limit 1.5 x 100,000) | 150,000 | 140,359 after synthesis (`synth_cells`); 164,199 placed with the tree and the hold buffers | 166,908 placed |
+| Signal routing | M1 to M7 | M2 to M7; 983,307 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass | M2 to M7; 1,017,572 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass |
 | Netlist against the frozen RTL | equivalent, sizing and buffering only | `equiv` and `rtl` pass | `equiv`, `rtl` pass; `[frozen]` logic 0 changes, only the 34 north pin shapes excepted |
-| Static IR drop with 1.2 mW per SRAM (†) | 3% per rail | 1.42% on VDD, 1.28% on VSS | 1.42% on VDD, 1.28% on VSS |
+| Static IR drop with 1.2 mW per SRAM (†) | 3% per rail | 1.31% on VDD, 1.54% on VSS | 1.42% on VDD, 1.28% on VSS |
 | Power at TT on the workload (†) | (reported) | 96.3 mW | 96.5 mW |
-| Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | same |
-| Clock insertion delay, clk at SS (own figures) | (reported) | registers 361.5 / 389.7 / 425.2 ps, skew 63.7 ps | registers 363.5 / 390.6 / 430.1 ps, skew 66.6 ps |
-| Detailed route's peak memory (own figure) | about 42 GB | **missed**: 46,374,852 kB | **missed**: 47,689,132 kB |
+| Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | 100% of lines, 99.6% of branches |
+| Clock insertion delay, clk at SS (own figures) | (reported) | registers 377.0 / 403.5 / 432.4 ps, skew 55.4 ps | registers 363.5 / 390.6 / 430.1 ps, skew 66.6 ps |
+| Detailed route's peak memory (own figure) | about 42 GB | **missed**: 46,112,392 kB | **missed**: 47,689,132 kB |
 
 (†) These figures are estimates, because they rest on the SRAM's only Liberty view, a typical one (specification,
 section "Timing budgets").
@@ -100,6 +102,8 @@ Closed:
   project's fault (late input readies, caught by the testbench) pass, and coverage runs in CI.
 - Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, all run on the
   full design, the ECO included.
+- The base revision of the RTL at HEAD, signed off by `make signoff` at commit f2a8860 on the build of run flow21
+  (above), with its own checks in the same run.
 - Both revisions of release 1.1's RTL, signed off at release 1.1 (above, commit d3aff03) and before at release
   1.0, with their own checks in the same runs:
   `scripts/check_floorplan.tcl` or `scripts/check_shrink.tcl` all pass, scan flush 16 of 16 chains, four-state
@@ -122,17 +126,16 @@ Closed:
   LEF, Liberty of `func` and `shift` at SS, TT and FF, one corner a session, and SDC of both modes, checked by
   `scripts/check_views.py` and compared by `signoff`'s `rebuilt` check; netlist, GDS and SPEF are built by the same
   targets. Pin tables of both abstracts are in `doc/generated/` (`make pin-tables`). The committed views are those of
-  flow19 and shrink20: the base's `func` views are byte for byte release 1.0's, and its `shift` views and every
-  view of the second revision were rebuilt.
+  flow21 (base, rebuilt at 92740b7) and shrink20 (second revision of release 1.1).
 
 Open:
 
-- Release 1.2 (design review F4 to F6): the base revision of the RTL at HEAD has run to global route in flow21
-  (`runs/release_1_2.rst`), 34.93 ps short of setup there, which the detailed route and the Vt-swap ECO must
-  close. Its detailed route, ECO and finish, the views of both revisions with `scan_en` timed to
-  every SE pin, the second revision cut again from the new routed base, `make signoff` and `make shrink-signoff`,
-  `make shift-gated-clocks-bad` on a final database, and the renewal of `runs/signoff.csv` have not run. Until
-  they have, the committed `shift` views must not be used for `scan_en` (integration notes, section "Views").
+- Release 1.2 (design review F4 to F6): the second revision has to be cut again from flow21's ECO database. Its
+  cut, legalization and repair have run in the build folder with the repair of 1891bac (run shrink21 in
+  `runs/release_1_2.rst`: setup −13.63 ps, hold +7.25 ps, no clock pin over 60 ps at SS), but its route
+  (about 2.5 to 3.5 h with the machine to itself), Vt-swap ECO, views and `make shrink-signoff`, and the
+  `--release` runs of both revisions from one commit, have not. Until then `views/shrink/` is release 1.1's, and
+  its `shift` views must not be used for `scan_en` (integration notes, section "Second revision").
 - Release 1.0's misses (F1, F2 above) stay misses of that release, and release 1.1's misses are F4 to F6.
 - Second revision's route: an incremental detailed route that keeps the base's wires stopped with DRT-1231 at SE
   pins of unmoved registers on `scan_en` branch nets in both attempts of shrink18 (once after 1 h 37 min), so the
@@ -141,7 +144,7 @@ Open:
   not found (`runs/second_revision.rst`).
 - The detailed route's memory: release 1.0's routes peaked at 48.6 GB (flow17) and 48.85 GB (shrink18) on a 48 GiB
   machine with 24 GB of swap added by hand. With the trim, the peak is the largest batch of the router's workers:
-  46,374,852 kB (44.2 GiB) in flow19, 47,690,880 kB in shrink19 and 47,689,132 kB (45.5 GiB) in shrink20, against a
+  46,374,852 kB (44.2 GiB) in flow19, 46,112,392 kB in flow21, 47,690,880 kB in shrink19 and 47,689,132 kB (45.5 GiB) in shrink20, against a
   target of about 42 GB. flow19 and shrink19 put no page in swap; in shrink20 nothing went to swap from the end of
   the first pass on, and the first pass was not sampled. Neither the batch size nor the clip size is an option of
   `detailed_route`, and the thread count does not change it (`runs/release_1_1.rst`). The stage stops before it
@@ -162,7 +165,7 @@ Open:
   `tick && advance && return_3` stuck at 1 in the enable of entry 2 of band read port 2, which replaces only word 0
   of a level-1 row, a word that no output beat uses; and the reset value of the weight SRAM's pin enable, which
   replays one write of the abandoned stripe that the next stripe overwrites before reading it.
-- Size: 140,370 cells after synthesis of the RTL at HEAD (flow21; release 1.1: 141,274) against the plan's 50,000,
+- Size: 140,359 cells after synthesis of the RTL at HEAD (`synth_cells` of flow21's sign-off; release 1.1: 141,274) against the plan's 50,000,
   inside the limit of 150,000. Three bands were synthesized too and
   are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification explains
   in section "Size and band count".
@@ -193,7 +196,8 @@ drop analysis from the floorplan, and `make pin-tables` the pin tables of the in
 The second revision is built by `make shrink` from the base's ECO database `build/flow/9_eco.odb`, before fill.
 Its stages `eco/outline.tcl` (cut, pin move, grid trim), `eco/legalize.tcl` (the strip's cells into the rows
 below, every other cell locked), `eco/repair.tcl` (sizing and buffering on the global routes stored in the
-legalized database, and a split of every leaf clock net that the legalization stretched past the clock slew limit) and `eco/route.tcl` (detailed route of the whole block from its guides) write
+legalized database, a split of every leaf clock net that the legalization stretched past the clock slew limit, or a
+move of its buffer when all of its registers lie away from it, repeated on the repair's own routes) and `eco/route.tcl` (detailed route of the whole block from its guides) write
 `build/flow/shrink/1_outline.odb` to `8_detail_route.odb`. From there the folder takes the base's stage names, and
 the base's extraction, Vt-swap ECO, finish and GDS sessions write `9_eco.odb`, `final.odb` and `final.gds` there.
 A detailed route that stops at a pin without access point lists the pin's net and runs again in a new session
