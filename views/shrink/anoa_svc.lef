@@ -8,7 +8,7 @@ END UNITS
 MACRO anoa_svc
   FOREIGN anoa_svc 0 0 ;
   CLASS BLOCK ;
-  SIZE 270.054 BY 156.33 ;
+  SIZE 270.108 BY 156.33 ;
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
@@ -22,7 +22,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  113.424 0 113.448 0.4 ;
+        RECT  113.472 0 113.496 0.4 ;
     END
   END m_axis_tdata[0]
   PIN m_axis_tdata[10]
@@ -30,7 +30,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.824 0 127.848 0.4 ;
+        RECT  127.872 0 127.896 0.4 ;
     END
   END m_axis_tdata[10]
   PIN m_axis_tdata[11]
@@ -38,7 +38,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.264 0 129.288 0.4 ;
+        RECT  129.312 0 129.336 0.4 ;
     END
   END m_axis_tdata[11]
   PIN m_axis_tdata[12]
@@ -46,7 +46,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.704 0 130.728 0.4 ;
+        RECT  130.752 0 130.776 0.4 ;
     END
   END m_axis_tdata[12]
   PIN m_axis_tdata[13]
@@ -54,7 +54,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.144 0 132.168 0.4 ;
+        RECT  132.192 0 132.216 0.4 ;
     END
   END m_axis_tdata[13]
   PIN m_axis_tdata[14]
@@ -62,7 +62,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.584 0 133.608 0.4 ;
+        RECT  133.632 0 133.656 0.4 ;
     END
   END m_axis_tdata[14]
   PIN m_axis_tdata[15]
@@ -70,7 +70,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.024 0 135.048 0.4 ;
+        RECT  135.072 0 135.096 0.4 ;
     END
   END m_axis_tdata[15]
   PIN m_axis_tdata[16]
@@ -78,7 +78,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.464 0 136.488 0.4 ;
+        RECT  136.512 0 136.536 0.4 ;
     END
   END m_axis_tdata[16]
   PIN m_axis_tdata[17]
@@ -86,7 +86,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.904 0 137.928 0.4 ;
+        RECT  137.952 0 137.976 0.4 ;
     END
   END m_axis_tdata[17]
   PIN m_axis_tdata[18]
@@ -94,7 +94,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.344 0 139.368 0.4 ;
+        RECT  139.392 0 139.416 0.4 ;
     END
   END m_axis_tdata[18]
   PIN m_axis_tdata[19]
@@ -102,7 +102,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.784 0 140.808 0.4 ;
+        RECT  140.832 0 140.856 0.4 ;
     END
   END m_axis_tdata[19]
   PIN m_axis_tdata[1]
@@ -110,7 +110,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  114.864 0 114.888 0.4 ;
+        RECT  114.912 0 114.936 0.4 ;
     END
   END m_axis_tdata[1]
   PIN m_axis_tdata[20]
@@ -118,7 +118,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.224 0 142.248 0.4 ;
+        RECT  142.272 0 142.296 0.4 ;
     END
   END m_axis_tdata[20]
   PIN m_axis_tdata[21]
@@ -126,7 +126,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.664 0 143.688 0.4 ;
+        RECT  143.712 0 143.736 0.4 ;
     END
   END m_axis_tdata[21]
   PIN m_axis_tdata[22]
@@ -134,7 +134,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.104 0 145.128 0.4 ;
+        RECT  145.152 0 145.176 0.4 ;
     END
   END m_axis_tdata[22]
   PIN m_axis_tdata[23]
@@ -142,7 +142,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.544 0 146.568 0.4 ;
+        RECT  146.592 0 146.616 0.4 ;
     END
   END m_axis_tdata[23]
   PIN m_axis_tdata[2]
@@ -150,7 +150,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  116.304 0 116.328 0.4 ;
+        RECT  116.352 0 116.376 0.4 ;
     END
   END m_axis_tdata[2]
   PIN m_axis_tdata[3]
@@ -158,7 +158,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  117.744 0 117.768 0.4 ;
+        RECT  117.792 0 117.816 0.4 ;
     END
   END m_axis_tdata[3]
   PIN m_axis_tdata[4]
@@ -166,7 +166,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.184 0 119.208 0.4 ;
+        RECT  119.232 0 119.256 0.4 ;
     END
   END m_axis_tdata[4]
   PIN m_axis_tdata[5]
@@ -174,7 +174,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.624 0 120.648 0.4 ;
+        RECT  120.672 0 120.696 0.4 ;
     END
   END m_axis_tdata[5]
   PIN m_axis_tdata[6]
@@ -182,7 +182,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  122.064 0 122.088 0.4 ;
+        RECT  122.112 0 122.136 0.4 ;
     END
   END m_axis_tdata[6]
   PIN m_axis_tdata[7]
@@ -190,7 +190,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  123.504 0 123.528 0.4 ;
+        RECT  123.552 0 123.576 0.4 ;
     END
   END m_axis_tdata[7]
   PIN m_axis_tdata[8]
@@ -198,7 +198,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.944 0 124.968 0.4 ;
+        RECT  124.992 0 125.016 0.4 ;
     END
   END m_axis_tdata[8]
   PIN m_axis_tdata[9]
@@ -206,7 +206,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.384 0 126.408 0.4 ;
+        RECT  126.432 0 126.456 0.4 ;
     END
   END m_axis_tdata[9]
   PIN m_axis_tlast
@@ -214,7 +214,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.704 0 154.728 0.4 ;
+        RECT  154.752 0 154.776 0.4 ;
     END
   END m_axis_tlast
   PIN m_axis_tready
@@ -222,7 +222,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.584 0 157.608 0.4 ;
+        RECT  157.632 0 157.656 0.4 ;
     END
   END m_axis_tready
   PIN m_axis_tuser[0]
@@ -230,7 +230,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.824 0 151.848 0.4 ;
+        RECT  151.872 0 151.896 0.4 ;
     END
   END m_axis_tuser[0]
   PIN m_axis_tuser[1]
@@ -238,7 +238,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.264 0 153.288 0.4 ;
+        RECT  153.312 0 153.336 0.4 ;
     END
   END m_axis_tuser[1]
   PIN m_axis_tvalid
@@ -246,7 +246,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.144 0 156.168 0.4 ;
+        RECT  156.192 0 156.216 0.4 ;
     END
   END m_axis_tvalid
   PIN ring_clk
@@ -334,7 +334,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  269.654 126.48 270.054 126.504 ;
+        RECT  269.708 126.48 270.108 126.504 ;
     END
   END ring_out_data[0]
   PIN ring_out_data[1]
@@ -342,7 +342,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  269.654 127.44 270.054 127.464 ;
+        RECT  269.708 127.44 270.108 127.464 ;
     END
   END ring_out_data[1]
   PIN ring_out_data[2]
@@ -350,7 +350,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  269.654 128.4 270.054 128.424 ;
+        RECT  269.708 128.4 270.108 128.424 ;
     END
   END ring_out_data[2]
   PIN ring_out_data[3]
@@ -358,7 +358,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  269.654 129.36 270.054 129.384 ;
+        RECT  269.708 129.36 270.108 129.384 ;
     END
   END ring_out_data[3]
   PIN ring_out_data[4]
@@ -366,7 +366,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  269.654 130.32 270.054 130.344 ;
+        RECT  269.708 130.32 270.108 130.344 ;
     END
   END ring_out_data[4]
   PIN ring_out_data[5]
@@ -374,7 +374,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  269.654 131.28 270.054 131.304 ;
+        RECT  269.708 131.28 270.108 131.304 ;
     END
   END ring_out_data[5]
   PIN ring_out_data[6]
@@ -382,7 +382,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  269.654 132.24 270.054 132.264 ;
+        RECT  269.708 132.24 270.108 132.264 ;
     END
   END ring_out_data[6]
   PIN ring_out_data[7]
@@ -390,7 +390,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  269.654 133.2 270.054 133.224 ;
+        RECT  269.708 133.2 270.108 133.224 ;
     END
   END ring_out_data[7]
   PIN ring_out_valid
@@ -398,7 +398,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  269.654 125.52 270.054 125.544 ;
+        RECT  269.708 125.52 270.108 125.544 ;
     END
   END ring_out_valid
   PIN ring_rst_n
@@ -422,7 +422,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  112.464 0 112.488 0.4 ;
+        RECT  112.512 0 112.536 0.4 ;
     END
   END s_axis_a_tdata[0]
   PIN s_axis_a_tdata[10]
@@ -430,7 +430,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  126.864 0 126.888 0.4 ;
+        RECT  126.912 0 126.936 0.4 ;
     END
   END s_axis_a_tdata[10]
   PIN s_axis_a_tdata[11]
@@ -438,7 +438,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  128.304 0 128.328 0.4 ;
+        RECT  128.352 0 128.376 0.4 ;
     END
   END s_axis_a_tdata[11]
   PIN s_axis_a_tdata[12]
@@ -446,7 +446,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  129.744 0 129.768 0.4 ;
+        RECT  129.792 0 129.816 0.4 ;
     END
   END s_axis_a_tdata[12]
   PIN s_axis_a_tdata[13]
@@ -454,7 +454,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  131.184 0 131.208 0.4 ;
+        RECT  131.232 0 131.256 0.4 ;
     END
   END s_axis_a_tdata[13]
   PIN s_axis_a_tdata[14]
@@ -462,7 +462,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.624 0 132.648 0.4 ;
+        RECT  132.672 0 132.696 0.4 ;
     END
   END s_axis_a_tdata[14]
   PIN s_axis_a_tdata[15]
@@ -470,7 +470,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  134.064 0 134.088 0.4 ;
+        RECT  134.112 0 134.136 0.4 ;
     END
   END s_axis_a_tdata[15]
   PIN s_axis_a_tdata[16]
@@ -478,7 +478,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.504 0 135.528 0.4 ;
+        RECT  135.552 0 135.576 0.4 ;
     END
   END s_axis_a_tdata[16]
   PIN s_axis_a_tdata[17]
@@ -486,7 +486,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  136.944 0 136.968 0.4 ;
+        RECT  136.992 0 137.016 0.4 ;
     END
   END s_axis_a_tdata[17]
   PIN s_axis_a_tdata[18]
@@ -494,7 +494,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.384 0 138.408 0.4 ;
+        RECT  138.432 0 138.456 0.4 ;
     END
   END s_axis_a_tdata[18]
   PIN s_axis_a_tdata[19]
@@ -502,7 +502,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  139.824 0 139.848 0.4 ;
+        RECT  139.872 0 139.896 0.4 ;
     END
   END s_axis_a_tdata[19]
   PIN s_axis_a_tdata[1]
@@ -510,7 +510,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  113.904 0 113.928 0.4 ;
+        RECT  113.952 0 113.976 0.4 ;
     END
   END s_axis_a_tdata[1]
   PIN s_axis_a_tdata[20]
@@ -518,7 +518,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.264 0 141.288 0.4 ;
+        RECT  141.312 0 141.336 0.4 ;
     END
   END s_axis_a_tdata[20]
   PIN s_axis_a_tdata[21]
@@ -526,7 +526,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  142.704 0 142.728 0.4 ;
+        RECT  142.752 0 142.776 0.4 ;
     END
   END s_axis_a_tdata[21]
   PIN s_axis_a_tdata[22]
@@ -534,7 +534,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.144 0 144.168 0.4 ;
+        RECT  144.192 0 144.216 0.4 ;
     END
   END s_axis_a_tdata[22]
   PIN s_axis_a_tdata[23]
@@ -542,7 +542,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  145.584 0 145.608 0.4 ;
+        RECT  145.632 0 145.656 0.4 ;
     END
   END s_axis_a_tdata[23]
   PIN s_axis_a_tdata[24]
@@ -550,7 +550,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.024 0 147.048 0.4 ;
+        RECT  147.072 0 147.096 0.4 ;
     END
   END s_axis_a_tdata[24]
   PIN s_axis_a_tdata[25]
@@ -558,7 +558,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.504 0 147.528 0.4 ;
+        RECT  147.552 0 147.576 0.4 ;
     END
   END s_axis_a_tdata[25]
   PIN s_axis_a_tdata[26]
@@ -566,7 +566,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  147.984 0 148.008 0.4 ;
+        RECT  148.032 0 148.056 0.4 ;
     END
   END s_axis_a_tdata[26]
   PIN s_axis_a_tdata[27]
@@ -574,7 +574,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.464 0 148.488 0.4 ;
+        RECT  148.512 0 148.536 0.4 ;
     END
   END s_axis_a_tdata[27]
   PIN s_axis_a_tdata[28]
@@ -582,7 +582,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  148.944 0 148.968 0.4 ;
+        RECT  148.992 0 149.016 0.4 ;
     END
   END s_axis_a_tdata[28]
   PIN s_axis_a_tdata[29]
@@ -590,7 +590,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.424 0 149.448 0.4 ;
+        RECT  149.472 0 149.496 0.4 ;
     END
   END s_axis_a_tdata[29]
   PIN s_axis_a_tdata[2]
@@ -598,7 +598,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  115.344 0 115.368 0.4 ;
+        RECT  115.392 0 115.416 0.4 ;
     END
   END s_axis_a_tdata[2]
   PIN s_axis_a_tdata[30]
@@ -606,7 +606,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  149.904 0 149.928 0.4 ;
+        RECT  149.952 0 149.976 0.4 ;
     END
   END s_axis_a_tdata[30]
   PIN s_axis_a_tdata[31]
@@ -614,7 +614,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.384 0 150.408 0.4 ;
+        RECT  150.432 0 150.456 0.4 ;
     END
   END s_axis_a_tdata[31]
   PIN s_axis_a_tdata[3]
@@ -622,7 +622,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  116.784 0 116.808 0.4 ;
+        RECT  116.832 0 116.856 0.4 ;
     END
   END s_axis_a_tdata[3]
   PIN s_axis_a_tdata[4]
@@ -630,7 +630,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  118.224 0 118.248 0.4 ;
+        RECT  118.272 0 118.296 0.4 ;
     END
   END s_axis_a_tdata[4]
   PIN s_axis_a_tdata[5]
@@ -638,7 +638,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  119.664 0 119.688 0.4 ;
+        RECT  119.712 0 119.736 0.4 ;
     END
   END s_axis_a_tdata[5]
   PIN s_axis_a_tdata[6]
@@ -646,7 +646,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.104 0 121.128 0.4 ;
+        RECT  121.152 0 121.176 0.4 ;
     END
   END s_axis_a_tdata[6]
   PIN s_axis_a_tdata[7]
@@ -654,7 +654,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  122.544 0 122.568 0.4 ;
+        RECT  122.592 0 122.616 0.4 ;
     END
   END s_axis_a_tdata[7]
   PIN s_axis_a_tdata[8]
@@ -662,7 +662,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  123.984 0 124.008 0.4 ;
+        RECT  124.032 0 124.056 0.4 ;
     END
   END s_axis_a_tdata[8]
   PIN s_axis_a_tdata[9]
@@ -670,7 +670,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  125.424 0 125.448 0.4 ;
+        RECT  125.472 0 125.496 0.4 ;
     END
   END s_axis_a_tdata[9]
   PIN s_axis_a_tlast
@@ -678,7 +678,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.744 0 153.768 0.4 ;
+        RECT  153.792 0 153.816 0.4 ;
     END
   END s_axis_a_tlast
   PIN s_axis_a_tready
@@ -686,7 +686,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  156.624 0 156.648 0.4 ;
+        RECT  156.672 0 156.696 0.4 ;
     END
   END s_axis_a_tready
   PIN s_axis_a_tuser[0]
@@ -694,7 +694,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  150.864 0 150.888 0.4 ;
+        RECT  150.912 0 150.936 0.4 ;
     END
   END s_axis_a_tuser[0]
   PIN s_axis_a_tuser[1]
@@ -702,7 +702,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.304 0 152.328 0.4 ;
+        RECT  152.352 0 152.376 0.4 ;
     END
   END s_axis_a_tuser[1]
   PIN s_axis_a_tvalid
@@ -710,7 +710,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.184 0 155.208 0.4 ;
+        RECT  155.232 0 155.256 0.4 ;
     END
   END s_axis_a_tvalid
   PIN s_axis_b_tdata[0]
@@ -718,7 +718,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  112.944 0 112.968 0.4 ;
+        RECT  112.992 0 113.016 0.4 ;
     END
   END s_axis_b_tdata[0]
   PIN s_axis_b_tdata[10]
@@ -726,7 +726,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  127.344 0 127.368 0.4 ;
+        RECT  127.392 0 127.416 0.4 ;
     END
   END s_axis_b_tdata[10]
   PIN s_axis_b_tdata[11]
@@ -734,7 +734,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  128.784 0 128.808 0.4 ;
+        RECT  128.832 0 128.856 0.4 ;
     END
   END s_axis_b_tdata[11]
   PIN s_axis_b_tdata[12]
@@ -742,7 +742,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  130.224 0 130.248 0.4 ;
+        RECT  130.272 0 130.296 0.4 ;
     END
   END s_axis_b_tdata[12]
   PIN s_axis_b_tdata[13]
@@ -750,7 +750,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  131.664 0 131.688 0.4 ;
+        RECT  131.712 0 131.736 0.4 ;
     END
   END s_axis_b_tdata[13]
   PIN s_axis_b_tdata[14]
@@ -758,7 +758,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  133.104 0 133.128 0.4 ;
+        RECT  133.152 0 133.176 0.4 ;
     END
   END s_axis_b_tdata[14]
   PIN s_axis_b_tdata[15]
@@ -766,7 +766,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  134.544 0 134.568 0.4 ;
+        RECT  134.592 0 134.616 0.4 ;
     END
   END s_axis_b_tdata[15]
   PIN s_axis_b_tdata[16]
@@ -774,7 +774,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.984 0 136.008 0.4 ;
+        RECT  136.032 0 136.056 0.4 ;
     END
   END s_axis_b_tdata[16]
   PIN s_axis_b_tdata[17]
@@ -782,7 +782,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.424 0 137.448 0.4 ;
+        RECT  137.472 0 137.496 0.4 ;
     END
   END s_axis_b_tdata[17]
   PIN s_axis_b_tdata[18]
@@ -790,7 +790,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  138.864 0 138.888 0.4 ;
+        RECT  138.912 0 138.936 0.4 ;
     END
   END s_axis_b_tdata[18]
   PIN s_axis_b_tdata[19]
@@ -798,7 +798,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  140.304 0 140.328 0.4 ;
+        RECT  140.352 0 140.376 0.4 ;
     END
   END s_axis_b_tdata[19]
   PIN s_axis_b_tdata[1]
@@ -806,7 +806,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  114.384 0 114.408 0.4 ;
+        RECT  114.432 0 114.456 0.4 ;
     END
   END s_axis_b_tdata[1]
   PIN s_axis_b_tdata[20]
@@ -814,7 +814,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  141.744 0 141.768 0.4 ;
+        RECT  141.792 0 141.816 0.4 ;
     END
   END s_axis_b_tdata[20]
   PIN s_axis_b_tdata[21]
@@ -822,7 +822,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  143.184 0 143.208 0.4 ;
+        RECT  143.232 0 143.256 0.4 ;
     END
   END s_axis_b_tdata[21]
   PIN s_axis_b_tdata[22]
@@ -830,7 +830,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  144.624 0 144.648 0.4 ;
+        RECT  144.672 0 144.696 0.4 ;
     END
   END s_axis_b_tdata[22]
   PIN s_axis_b_tdata[23]
@@ -838,7 +838,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  146.064 0 146.088 0.4 ;
+        RECT  146.112 0 146.136 0.4 ;
     END
   END s_axis_b_tdata[23]
   PIN s_axis_b_tdata[2]
@@ -846,7 +846,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  115.824 0 115.848 0.4 ;
+        RECT  115.872 0 115.896 0.4 ;
     END
   END s_axis_b_tdata[2]
   PIN s_axis_b_tdata[3]
@@ -854,7 +854,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  117.264 0 117.288 0.4 ;
+        RECT  117.312 0 117.336 0.4 ;
     END
   END s_axis_b_tdata[3]
   PIN s_axis_b_tdata[4]
@@ -862,7 +862,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  118.704 0 118.728 0.4 ;
+        RECT  118.752 0 118.776 0.4 ;
     END
   END s_axis_b_tdata[4]
   PIN s_axis_b_tdata[5]
@@ -870,7 +870,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  120.144 0 120.168 0.4 ;
+        RECT  120.192 0 120.216 0.4 ;
     END
   END s_axis_b_tdata[5]
   PIN s_axis_b_tdata[6]
@@ -878,7 +878,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  121.584 0 121.608 0.4 ;
+        RECT  121.632 0 121.656 0.4 ;
     END
   END s_axis_b_tdata[6]
   PIN s_axis_b_tdata[7]
@@ -886,7 +886,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  123.024 0 123.048 0.4 ;
+        RECT  123.072 0 123.096 0.4 ;
     END
   END s_axis_b_tdata[7]
   PIN s_axis_b_tdata[8]
@@ -894,7 +894,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  124.464 0 124.488 0.4 ;
+        RECT  124.512 0 124.536 0.4 ;
     END
   END s_axis_b_tdata[8]
   PIN s_axis_b_tdata[9]
@@ -902,7 +902,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  125.904 0 125.928 0.4 ;
+        RECT  125.952 0 125.976 0.4 ;
     END
   END s_axis_b_tdata[9]
   PIN s_axis_b_tlast
@@ -910,7 +910,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.224 0 154.248 0.4 ;
+        RECT  154.272 0 154.296 0.4 ;
     END
   END s_axis_b_tlast
   PIN s_axis_b_tready
@@ -918,7 +918,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  157.104 0 157.128 0.4 ;
+        RECT  157.152 0 157.176 0.4 ;
     END
   END s_axis_b_tready
   PIN s_axis_b_tuser[0]
@@ -926,7 +926,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  151.344 0 151.368 0.4 ;
+        RECT  151.392 0 151.416 0.4 ;
     END
   END s_axis_b_tuser[0]
   PIN s_axis_b_tuser[1]
@@ -934,7 +934,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.784 0 152.808 0.4 ;
+        RECT  152.832 0 152.856 0.4 ;
     END
   END s_axis_b_tuser[1]
   PIN s_axis_b_tvalid
@@ -942,7 +942,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  155.664 0 155.688 0.4 ;
+        RECT  155.712 0 155.736 0.4 ;
     END
   END s_axis_b_tvalid
   PIN scan_en
@@ -950,7 +950,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  132.624 155.93 132.648 156.33 ;
+        RECT  132.672 155.93 132.696 156.33 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -966,7 +966,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  188.016 155.93 188.04 156.33 ;
+        RECT  188.064 155.93 188.088 156.33 ;
     END
   END scan_in[10]
   PIN scan_in[11]
@@ -974,7 +974,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  205.824 155.93 205.848 156.33 ;
+        RECT  205.872 155.93 205.896 156.33 ;
     END
   END scan_in[11]
   PIN scan_in[12]
@@ -982,7 +982,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  223.68 155.93 223.704 156.33 ;
+        RECT  223.728 155.93 223.752 156.33 ;
     END
   END scan_in[12]
   PIN scan_in[13]
@@ -990,7 +990,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  241.488 155.93 241.512 156.33 ;
+        RECT  241.536 155.93 241.56 156.33 ;
     END
   END scan_in[13]
   PIN scan_in[14]
@@ -998,7 +998,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  259.296 155.93 259.32 156.33 ;
+        RECT  259.344 155.93 259.368 156.33 ;
     END
   END scan_in[14]
   PIN scan_in[15]
@@ -1022,7 +1022,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  45.408 155.93 45.432 156.33 ;
+        RECT  45.456 155.93 45.48 156.33 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1046,7 +1046,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  98.88 155.93 98.904 156.33 ;
+        RECT  98.928 155.93 98.952 156.33 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1062,7 +1062,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  134.544 155.93 134.568 156.33 ;
+        RECT  134.592 155.93 134.616 156.33 ;
     END
   END scan_in[7]
   PIN scan_in[8]
@@ -1070,7 +1070,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  152.352 155.93 152.376 156.33 ;
+        RECT  152.4 155.93 152.424 156.33 ;
     END
   END scan_in[8]
   PIN scan_in[9]
@@ -1094,7 +1094,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  188.976 155.93 189 156.33 ;
+        RECT  189.024 155.93 189.048 156.33 ;
     END
   END scan_out[10]
   PIN scan_out[11]
@@ -1102,7 +1102,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  206.784 155.93 206.808 156.33 ;
+        RECT  206.832 155.93 206.856 156.33 ;
     END
   END scan_out[11]
   PIN scan_out[12]
@@ -1110,7 +1110,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  224.64 155.93 224.664 156.33 ;
+        RECT  224.688 155.93 224.712 156.33 ;
     END
   END scan_out[12]
   PIN scan_out[13]
@@ -1118,7 +1118,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  242.448 155.93 242.472 156.33 ;
+        RECT  242.496 155.93 242.52 156.33 ;
     END
   END scan_out[13]
   PIN scan_out[14]
@@ -1126,7 +1126,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  260.256 155.93 260.28 156.33 ;
+        RECT  260.304 155.93 260.328 156.33 ;
     END
   END scan_out[14]
   PIN scan_out[15]
@@ -1150,7 +1150,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  46.368 155.93 46.392 156.33 ;
+        RECT  46.416 155.93 46.44 156.33 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1174,7 +1174,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  99.84 155.93 99.864 156.33 ;
+        RECT  99.888 155.93 99.912 156.33 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1190,7 +1190,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  135.504 155.93 135.528 156.33 ;
+        RECT  135.552 155.93 135.576 156.33 ;
     END
   END scan_out[7]
   PIN scan_out[8]
@@ -1198,7 +1198,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  153.312 155.93 153.336 156.33 ;
+        RECT  153.36 155.93 153.384 156.33 ;
     END
   END scan_out[8]
   PIN scan_out[9]
@@ -1214,7 +1214,7 @@ MACRO anoa_svc
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  137.424 155.93 137.448 156.33 ;
+        RECT  137.472 155.93 137.496 156.33 ;
     END
   END test_mode
   PIN VSS
@@ -1244,13 +1244,13 @@ MACRO anoa_svc
         RECT  190.198 0.75 191.798 154.989 ;
         RECT  202.198 0.75 203.798 154.989 ;
         RECT  214.198 0.75 215.798 154.989 ;
-        RECT  222.636 0.75 224.236 154.989 ;
-        RECT  228.636 0.75 230.236 154.989 ;
-        RECT  234.636 0.75 236.236 154.989 ;
-        RECT  240.636 0.75 242.236 154.989 ;
-        RECT  246.636 0.75 248.236 154.989 ;
-        RECT  252.636 0.75 254.236 154.989 ;
-        RECT  258.636 0.75 260.236 154.989 ;
+        RECT  222.69 0.75 224.29 154.989 ;
+        RECT  228.69 0.75 230.29 154.989 ;
+        RECT  234.69 0.75 236.29 154.989 ;
+        RECT  240.69 0.75 242.29 154.989 ;
+        RECT  246.69 0.75 248.29 154.989 ;
+        RECT  252.69 0.75 254.29 154.989 ;
+        RECT  258.69 0.75 260.29 154.989 ;
     END
   END VSS
   PIN VDD
@@ -1280,46 +1280,46 @@ MACRO anoa_svc
         RECT  193.198 1.341 194.798 154.989 ;
         RECT  205.198 1.341 206.798 154.989 ;
         RECT  217.198 1.341 218.798 154.989 ;
-        RECT  225.636 1.341 227.236 154.989 ;
-        RECT  231.636 1.341 233.236 154.989 ;
-        RECT  237.636 1.341 239.236 154.989 ;
-        RECT  243.636 1.341 245.236 154.989 ;
-        RECT  249.636 1.341 251.236 154.989 ;
-        RECT  255.636 1.341 257.236 154.989 ;
-        RECT  261.636 1.341 263.236 154.989 ;
+        RECT  225.69 1.341 227.29 154.989 ;
+        RECT  231.69 1.341 233.29 154.989 ;
+        RECT  237.69 1.341 239.29 154.989 ;
+        RECT  243.69 1.341 245.29 154.989 ;
+        RECT  249.69 1.341 251.29 154.989 ;
+        RECT  255.69 1.341 257.29 154.989 ;
+        RECT  261.69 1.341 263.29 154.989 ;
     END
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
     LAYER LVTP ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
     LAYER RVTN ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
     LAYER RVTP ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
     LAYER SLVTN ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
     LAYER SLVTP ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
     LAYER M1 ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
     LAYER M2 ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
     LAYER M3 ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
     LAYER M4 ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
     LAYER M5 ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
     LAYER M6 ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
     LAYER M7 ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
     LAYER M8 ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
     LAYER M9 ;
-     RECT  0 0 270.054 156.33 ;
+     RECT  0 0 270.108 156.33 ;
   END
 END anoa_svc
 END LIBRARY
