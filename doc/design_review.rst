@@ -169,7 +169,9 @@ shrink18.
        failed only the clock-pin slew at TT (82.8 ps against 60 ps, 21 pins on two leaf clock nets that the
        legalization stretched), so the repair stage now splits such nets. Run shrink20, with four nets split:
        ``check_shrink`` passes every item, and ``make shrink-signoff`` with ``--release`` at d3aff03 gives
-       ``SIGNOFF PASS anoa_svc_shrink: 31 passed`` with clock-pin slew 50.1 ps at TT.
+       ``SIGNOFF PASS anoa_svc_shrink: 31 passed`` with clock-pin slew 50.1 ps at TT. Run shrink21, the same cut of
+       flow21: ``check_shrink`` passes every item (9.05%, 55.01%, 2,940 cells moved, no clock buffer moved) and its
+       sign-off passes with clock-pin slew 46.7 ps at TT.
    * - F2
      - The ``shift`` constraints held ``scan_en`` at 1. With that constant on the clock gates' SE pins the timer
        carries no clock through them, so the ``shift`` mode timed the SI hop of 2,509 of 24,803 scan registers, and
@@ -194,10 +196,11 @@ shrink18.
        Each batch of the router's workers still holds up to 45.5 GiB while it runs, which is inside the router, so
        the stage checks the available memory before it starts (``ROUTE_MEMORY_GB``, 45.5 GiB) and stops with a plain
        message. Open: the target of about 42 GB is missed.
-     - Route probes of flow19 (``scripts/route_memory.py``) and the route stages of flow19, shrink19 and shrink20
-       with the trim: peaks 46,374,852, 47,690,880 and 47,689,132 kB by ``/usr/bin/time -v`` (flow17 48.6 GB,
-       shrink18 48.85 GB), flow17's wires exactly in flow19, nothing swapped in flow19 and shrink19 (run record
-       "Release 1.1"); ``scripts/memory_check.py`` seen failing with 100 GiB asked
+     - Route probes of flow19 (``scripts/route_memory.py``) and the route stages of flow19, shrink19, shrink20,
+       flow21 and shrink21 with the trim: peaks 46,374,852, 47,690,880, 47,689,132, 46,112,392 and 47,265,020 kB by
+       ``/usr/bin/time -v`` (flow17 48.6 GB, shrink18 48.85 GB), flow17's wires exactly in flow19, nothing swapped
+       in flow19, shrink19, flow21 and shrink21 (run records "Release 1.1" and "Release 1.2"); ``scripts/memory_check.py``
+       seen failing with 100 GiB asked
    * - F4
      - A sink that raises ``m_axis_tready`` in the cycle in which it sees ``m_axis_tvalid`` refuses no beat, yet
        each new beat stalled the pipeline and both input readies for one cycle. The stall paired the ``tvalid``
@@ -234,5 +237,6 @@ shrink18.
        estimated parasitics, release 1.1's shift constraints leave all 24,806 SE pins untimed and the new ones none.
        On flow21's final database ``make shift-gated-clocks-bad`` fails both releases' constraints as it must, and
        the sign-off of the base times every SE pin in ``shift``: hold on the ``scan_en`` paths +107.2, +61.6 and
-       +32.1 ps at SS, TT and FF. The second revision of the fixed RTL has not been built.
+       +32.1 ps at SS, TT and FF. The second revision of the fixed RTL (shrink21) times every SE pin too, with hold
+       on those paths of +106.5, +61.4 and +32.3 ps.
 

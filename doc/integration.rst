@@ -302,34 +302,28 @@ cells' TT libraries, and the SRAM has only its typical view at every corner.
 Second revision
 ---------------
 
-The second revision of the RTL at HEAD has not been built yet. This section, ``views/shrink/`` and
-``doc/generated/pins_shrink.csv`` describe release 1.1's second revision (run shrink20), cut from release 1.1's
-base, whose die is one site narrower than the base above, so its south and east pins stand 0.048 and 0.054 um west
-of the base's. Its ``shift`` views carry ``scan_en`` arcs to the clock gates only, because release 1.1's shift
-constraints held every scan register's SE pin, so they must not be used to time ``scan_en``.
-
 The base revision keeps the full outline until the SoC floorplan review approves the growth of the depth engine to
 the north. The second revision then gives up a strip along the north edge that takes 9% of the base's free area,
-12.344 um. It is cut as whole rows rounding up, 46 rows (12.420 um, 3,320.5 um2 or 9.06%), so the die is
-270.054 x 156.330 um (42,217.5 um2) and its core 267.354 x 153.630 um, against 270.054 x 168.750 um and a core
+12.345 um. It is cut as whole rows rounding up, 46 rows (12.420 um, 3,321.2 um2 or 9.05%), so the die is
+270.108 x 156.330 um (42,226.0 um2) and its core 267.408 x 153.630 um, against 270.108 x 168.750 um and a core
 ending at 167.400 um in the base. Its south, west and east pins are exactly where they are in the base, and its 34
 north pins (``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``) are 12.420 um lower, in the same order and on
 the same layer. ``doc/generated/pins_shrink.csv`` lists every pin as the base's table does, and differs from it
-only in those 34 rows. The eleven SRAMs stand where they stand in the base, and so do the root and branch buffers
-of the clock tree but one: ``clkbuf_2_2__f_u_weight.u_ports.writes[0].u_port.slots[1].entry_clk_split_1`` stood in
-the lowest cut row, which lies mostly inside the strip, and was legalized 2.9 um away, below the new core edge.
-One leaf clock buffer (``clkbuf_leaf_113_clk_regs``) was swapped in place for its SLVT twin by the Vt-swap ECO.
-Four leaf clock nets whose registers were legalized out of the strip far from their buffer are split, each by a
-copy of its leaf buffer (named ``<buffer>_split``) on the same input net, which drives the far half of the
-registers. The netlist is equivalent to the frozen RTL, and only cell sizes and buffers differ from the base: 191
-cells were added and 7 removed, and 2,827 of the base's 166,724 cells moved (1.7%). Utilization is 54.99% of the smaller core less the macros.
+only in those 34 rows. The eleven SRAMs and all 1,285 root and branch buffers of the clock tree stand where they
+stand in the base, and none of them was resized or swapped. Registers legalized out of the strip far from their
+leaf clock buffer are served in one of two ways. Four leaf clock nets are split, each by a copy of its leaf buffer
+(named ``<buffer>_split``) on the same input net, which drives the far half of the registers. One leaf buffer,
+``clkbuf_leaf_77_clk_regs``, whose 16 registers all ended away from it, was moved to their centre. The netlist is
+equivalent to the frozen RTL, and only cell sizes and buffers differ from the base: 110 cells were added and 2
+removed, and 2,940 of the base's 164,199 cells moved (1.8%). Utilization is 55.01% of the smaller core less the
+macros.
 
-The figures below come from the second revision's final database of run shrink20, from its views
-(``views/shrink/``) and from its release run at d3aff03. The supply pins, the grid layers and the routing layers
-are those of the base. The drop was judged on the SoC's bump grid of the base, which keeps its place over the
-smaller die. No bump footprint of the base reaches into the strip, so the feed is the base's own (24 VDD and 21
-VSS bumps, the same 267 points on the M9 straps): 1.42% on VDD and 1.28% on VSS against 3%. The block draws
-96.5 mW at TT on the workload in ``func``.
+The figures below come from the second revision's final database of run shrink21, from its views
+(``views/shrink/``) and from its sign-off run. The supply pins, the grid layers and the routing layers are those of
+the base. The drop was judged on the SoC's bump grid of the base, which keeps its place over the smaller die. No
+bump footprint of the base reaches into the strip, so the feed is the base's own (24 VDD and 21 VSS bumps, the same
+267 points on the M9 straps): 1.30% on VDD and 1.54% on VSS against 3%. The block draws 96.5 mW at TT on
+the workload in ``func``.
 
 Port timing of the second revision at 4 fF (ps, as in the base's table):
 
@@ -342,36 +336,41 @@ Port timing of the second revision at 4 fF (ps, as in the base's table):
      - TT
      - FF
    * - ``clk`` insertion delay (min to max)
-     - 269.0 to 392.2
-     - 207.6 to 302.8
-     - 172.8 to 254.4
+     - 279.1 to 401.9
+     - 215.8 to 307.3
+     - 179.5 to 257.9
    * - ``ring_clk`` insertion delay
-     - 152.8 to 187.9
-     - 124.2 to 154.4
-     - 108.4 to 135.5
+     - 119.7 to 147.1
+     - 98.4 to 123.5
+     - 86.1 to 109.9
    * - ``m_axis_tdata`` clock to output
-     - 668.2 to 727.5
-     - 504.2 to 559.2
-     - 410.1 to 458.5
+     - 662.9 to 699.5
+     - 495.1 to 527.5
+     - 399.5 to 429.7
    * - ``s_axis_a_tdata`` setup / hold
-     - −153.3 to −82.3 / 136.7 to 205.0
-     - −131.6 to −70.4 / 104.5 to 165.7
-     - −119.2 to −63.6 / 91.0 to 147.3
+     - −143.2 to −99.0 / 144.9 to 194.9
+     - −120.2 to −78.7 / 112.8 to 153.9
+     - −106.7 to −71.1 / 99.7 to 133.0
    * - ``ring_out_data`` clock to output
-     - 398.0 to 478.7
-     - 289.2 to 350.3
-     - 228.0 to 276.2
+     - 384.1 to 447.5
+     - 284.3 to 327.4
+     - 227.7 to 259.9
    * - ``scan_out`` clock to output from ``clk`` (``shift`` view)
-     - 504.0 to 582.7
-     - 370.8 to 431.2
-     - 296.2 to 344.2
-   * - ``scan_en`` setup / hold to ``clk`` (``shift`` view, clock gates only)
-     - 2,314.1 / 10.1
-     - 1,831.8 / 11.6
-     - 1,558.9 / 13.3
+     - 492.4 to 576.8
+     - 364.7 to 425.1
+     - 292.9 to 341.9
+   * - ``scan_en`` setup / hold to ``clk`` (``shift`` view)
+     - 2,419.7 / 183.8
+     - 1,892.3 / 159.5
+     - 1,593.0 / 148.4
+   * - ``scan_en`` setup / hold to ``ring_clk`` (``shift`` view)
+     - 548.4 / −135.2
+     - 393.6 / −78.1
+     - 309.1 / −44.3
 
-``ring_out_data`` leaves up to 66 ps later than in the base at SS, since the ring's nine output registers stood in
-the strip and were legalized further south. Every arc stays well inside the 4.5 ns ring budget.
+``ring_out_data`` leaves up to 89 ps later than in the base at SS, since the ring's nine output registers stood in
+the strip and were legalized further south. Every arc stays well inside the 4.5 ns ring budget. As in the base, the
+``scan_en`` arcs are taken over the SE pins of every clock gate and every scan register.
 
 Clock figures of the second revision (``make clock-figures`` on its final database):
 
@@ -391,78 +390,75 @@ Clock figures of the second revision (``make clock-figures`` on its final databa
    * - ``clk``
      - SS
      - registers
-     - 24,658
-     - 363.5
-     - 390.6
-     - 430.1
-     - 66.6
+     - 24,878
+     - 377.5
+     - 404.1
+     - 433.2
+     - 55.7
      - 
    * - ``clk``
      - SS
      - SRAMs
      - 11
-     - 319.5
-     - 323.7
-     - 327.0
-     - 7.5
-     - −66.9
+     - 332.2
+     - 339.1
+     - 349.7
+     - 17.5
+     - −65.0
    * - ``clk``
      - SS
      - clock gates
-     - 486
-     - 257.9
-     - 295.1
-     - 337.5
-     - 79.6
-     - −95.5
+     - 471
+     - 266.1
+     - 306.9
+     - 339.7
+     - 73.6
+     - −97.2
    * - ``clk``
      - FF
      - registers
-     - 24,658
-     - 220.7
-     - 237.1
-     - 264.5
-     - 43.8
+     - 24,878
+     - 225.9
+     - 244.5
+     - 268.3
+     - 42.4
      - 
    * - ``clk``
      - FF
      - SRAMs
      - 11
-     - 196.5
-     - 200.9
-     - 204.3
-     - 7.8
-     - −36.2
+     - 204.6
+     - 209.1
+     - 214.9
+     - 10.3
+     - −35.4
    * - ``clk``
      - FF
      - clock gates
-     - 486
-     - 163.9
-     - 184.3
-     - 207.8
-     - 44.0
-     - −52.8
+     - 471
+     - 167.6
+     - 190.7
+     - 212.5
+     - 44.9
+     - −53.8
    * - ``ring_clk``
      - SS
      - registers
      - 145
-     - 182.2
-     - 191.6
-     - 201.5
-     - 19.3
+     - 164.1
+     - 169.1
+     - 178.3
+     - 14.3
      - 
    * - ``ring_clk``
      - FF
      - registers
      - 145
-     - 124.0
-     - 132.1
-     - 138.4
-     - 14.4
+     - 105.4
+     - 110.1
+     - 117.7
+     - 12.3
      - 
 
-The registers on port paths lie within 35.7 ps of the mean clock arrival at SS (47.15 ps allowed). The clock pins'
-slew reaches 50.1 ps at TT against 60 ps. Setup at SS is met by +0.18 ps and hold at FF by +5.10 ps. The one clock
-buffer that moved out of the lowest cut row
-(``clkbuf_2_2__f_u_weight.u_ports.writes[0].u_port.slots[1].entry_clk_split_1``) clocks its 11 registers 7.2 ps
-later than in the base at SS (mean 396.8 ps against 389.6 ps), with a skew of 0.9 ps against 1.6 ps.
+The registers on port paths lie within 15.2 ps of the mean clock arrival at SS (47.15 ps allowed). The clock
+pins' slew reaches 46.7 ps at TT against 60 ps. Setup at SS is met by +1.06 ps and hold at FF by +5.46 ps.

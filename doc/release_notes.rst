@@ -5,14 +5,14 @@ anoa-svc ships in two revisions from one frozen RTL. The base revision has the f
 gives up a strip along the north edge by an ECO on the base's routed database, and its north pins move down with
 the edge. Both are built by the Makefile of this repository from a clean checkout and the installed tools.
 
-Release 1.2 (not made)
-----------------------
+Release 1.2
+-----------
 
-Release 1.2 is to correct three faults of release 1.1 against the requirements and the interface (design review F4
-to F6). The RTL and constraint fixes have landed, with tests that fail on release 1.1. The base revision has been
-laid out again and passes ``make signoff`` at commit f2a8860, and its views in ``views/base/`` are rebuilt. The
-second revision has not been cut from it yet, so ``views/shrink/`` is still release 1.1's, and release 1.2 is not
-made.
+Release 1.2 is commit 4d69c79. ``make signoff`` and ``make shrink-signoff`` with ``SIGNOFF_ARGS=--release``, run
+side by side from clean clones of it, ended in ``SIGNOFF PASS anoa_svc: 31 passed`` and ``SIGNOFF PASS
+anoa_svc_shrink: 31 passed``, with every own check of the project passing in the same runs. It corrects three
+faults of release 1.1 against the requirements and the interface (design review F4 to F6, run record "Release
+1.2"):
 
 - A sink that raises ``m_axis_tready`` in the cycle in which it sees ``m_axis_tvalid`` stalled the block for a
   cycle at every new beat: 601 output pixels per 1,000 cycles inside a stripe instead of 752. The stall is now a
@@ -21,12 +21,36 @@ made.
   paired stripe k of one source with stripe k+1 of the other, with ``STATUS`` at 0. That drop now sets the
   source's start-marker bit.
 - The ``shift`` mode held every scan register's SE pin at 1, so no mode timed ``scan_en`` to those pins, and the
-  shift Liberty views carry only the clock gates' ``scan_en`` arcs. ``shift`` now times ``scan_en`` to every SE pin,
-  and the flow repairs hold on those paths.
+  shift Liberty views carried only the clock gates' ``scan_en`` arcs. ``shift`` now times ``scan_en`` to every SE
+  pin, and the flow repairs hold on those paths. The shift views of both revisions give ``scan_en`` a hold
+  requirement to ``clk`` of about 180 ps at SS (179.9 ps in the base, 183.8 ps in the second revision), where
+  release 1.1's gave 48.4 ps and 10.1 ps.
 
-The base's die is one site wider than release 1.1's, 270.108 x 168.750 um, because the sequencer gained 221
-registers. Every south pin stands 0.048 um further east, the east pins move 0.054 um with the east edge, some
-north pins move 0.048 um east, and the west pins stay in place (``doc/generated/pins_base.csv``).
+Both dies are one site wider than release 1.1's, 270.108 x 168.750 um and 270.108 x 156.330 um, because the
+sequencer gained 221 registers. Every south pin stands 0.048 um further east, the east pins move 0.054 um with the
+east edge, some north pins move 0.048 um east, and the west pins stay in place (``doc/generated/pins_base.csv`` and
+``pins_shrink.csv``). The second revision's strip is the same 46 rows (12.420 um, now 9.05% of the free area), and
+its utilization is 55.01%.
+
+Both release runs used one build folder (``BUILD=build/flow14``), in which no stage and no view was built again:
+each was reused by its content hash, the base's from run flow21 and the second revision's from run shrink21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Revision
+     - Run
+   * - Base
+     - ``make signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--release`` ended in ``SIGNOFF PASS anoa_svc: 31
+       passed``, ``lock`` and ``record`` among them, with the project's own checks passing:
+       ``scripts/check_floorplan.tcl``, the scan flush of 16 chains, the four-state check, the clock figures and
+       ``make shift-gated-clocks``.
+   * - Second revision
+     - ``make shrink-signoff BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--release`` ended in ``SIGNOFF PASS
+       anoa_svc_shrink: 31 passed``, ``lock`` and ``record`` among them, with the project's own checks
+       passing: ``scripts/check_shrink.tcl``, the scan flush, the four-state check, the clock figures and ``make
+       shift-gated-clocks``.
 
 Release 1.1
 -----------

@@ -650,7 +650,7 @@ the core width, and whole rows are cut, rounding up, so that the outline gives u
 
     rows cut = ceil(0.09 A_free / (core width x 0.27 um))
 
-The lowest cut row straddles the strip's edge and lies mostly inside the strip (0.194 of its 0.27 um at flow19's
+The lowest cut row straddles the strip's edge and lies mostly inside the strip (0.194 of its 0.27 um at the base
 floorplan), so it goes with the strip. The clock tree keeps its root and branch buffers below the strip's edge, but
 it can legalize a few into that row; those are the only clock buffers that the ECO may move. The outline lists
 them (``reports/moved_clock_buffers.txt``), leaves them unfixed, and the legalization puts each on the nearest free
@@ -662,20 +662,20 @@ A_free − rows cut x 0.27 um x core width.
    :header-rows: 1
    :widths: 60 40
 
-   * - Quantity (flow19 floorplan, the same as flow17's)
+   * - Quantity (flow21 floorplan)
      - Value
    * - Core
-     - 267.354 x 166.050 um
+     - 267.408 x 166.050 um
    * - Free area for cells
-     - 36,669.5 um2
+     - 36,678.5 um2
    * - Strip, 9% of the free area
-     - 12.344 um
+     - 12.345 um
    * - Rows cut
-     - 46, 12.420 um, 3,320.5 um2, 9.06% of the free area
+     - 46, 12.420 um, 3,321.2 um2, 9.05% of the free area
    * - Second revision's die
-     - 270.054 x 156.330 um
+     - 270.108 x 156.330 um
    * - Utilization, synthesized cells
-     - 50.0% on the base outline, 54.99% on the second revision's
+     - 50.0% on the base outline, 55.01% on the second revision's
 
 North pins keep their layer, x position and size and are lowered by the cut. The supply grid loses every rail,
 strap and via above the new core top, and each upright strap that crosses it ends on its last via below it, except

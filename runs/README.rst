@@ -332,13 +332,14 @@ parasitics are estimated from placement, so these figures are estimates.
      - 23,048.4 (``signoff.csv``)
    * - `shrink21 <release_1_2.rst>`_
      - second revision's cut of 46 rows, legalization and repair on flow21's ECO database, with the repair of
-       1891bac (leaf buffer moved, repeated rounds on the final routes); not routed
-     - −13.63 (after the cut −79.72)
-     - −0.025
-     - +7.25 (after the cut +3.31)
-     - 0 slew violations, 0 clock pins over 60 ps at SS on the global routes
-     - not run
-     - not recorded (1.8% of the cells moved, 108 added)
+       1891bac (leaf buffer moved, repeated rounds on the final routes); route (peak 47,265,020 kB), Vt-swap ECO and
+       finish; ``signoff run --record`` from a clean clone at a0dcb4a: SIGNOFF PASS, 30 checks
+     - +1.06 at SS (−8.69 before the ECO, −13.63 before the route, −79.72 after the cut)
+     - 0.0 (−0.025 before the route)
+     - +9.37 at SS, +5.46 at FF
+     - 0 router violations after 6 passes
+     - 0 (``routing``, ``drc`` and ``lvs`` pass), 0 antenna violations
+     - 23,061.9 (``signoff.csv``; 1.79% of the cells moved, 110 added)
    * - `second revision <second_revision.rst>`_
      - cut and legalization on the flow11 global-route database
      - not judged

@@ -292,6 +292,118 @@ routes, repair the slews with the incremental mode closed, split what is still o
    repair: 108 cells added, 113 resized
 
 The stage took 528 s at 4 threads beside the sign-off. ``clkbuf_2_1__f_u_collapse.level0_clk_window_split_3``
-drives only registers, so ``check_shrink`` takes it as a leaf buffer, as it does the ``clkbuf_leaf`` buffers. The
-route, the ECO, the views and ``make shrink-signoff`` have not run on this database, since the route needs the
-machine to itself for about 2.5 to 3.5 h.
+drives only registers, so ``check_shrink`` takes it as a leaf buffer, as it does the ``clkbuf_leaf`` buffers.
+
+Second revision on flow21: route, ECO and sign-off
+--------------------------------------------------
+
+``make shrink BUILD=build/flow14 THREADS=8`` at d48bf8f reused the cut, legalization and repair above by content
+and ran the detailed route, the extraction, the Vt-swap ECO and the finish. Nothing else ran beside the route. It
+took six passes, with 49,174, 7,543, 6,175, 193, 11 and 0 violations, in one attempt, and laid 1,001,602 um of wire
+and 1,734,784 vias with 0 antenna violations in 2 h 55 min 20 s (shrink20: six passes, 2 h 33 min).
+``/usr/bin/time -v`` read a peak of 47,265,020 kB, and ``pswpout`` stayed at 0 from boot to the end of the stage.
+The ECO swapped Vt only, and no clock buffer::
+
+   worst slack max -8.69
+   worst slack min 5.46
+   tns max -37.13
+   eco: setup round 0, 6 endpoints, 29 cells swapped
+   eco: clock slew round 0, 0 clock pins over 58 ps, 0 drivers, 0 swapped
+   eco: port register skew 19.3 ps against 47.15 ps, 19.3 ps before the clock swaps
+   eco: 29 cells in another Vt
+   worst slack max 1.06
+   worst slack min 5.46
+   tns max 0.00
+
+The views were written from the final database (``make -j3 shrink-views BUILD=build/flow14 THREADS=4``, 405 s,
+``views: PASS``) and committed with the pin table and ``runs/routed_shrink.png`` at a0dcb4a. The pin table differs
+from the base's only in the 34 north pins. The shift views give ``scan_en`` a hold requirement of 183.8 ps to
+``clk`` at SS (148.4 at FF) and a setup of 2,419.7 ps, over the SE pins of every clock gate and scan register.
+
+The own checks ran from the same commit beside the sign-off run, all passing::
+
+   PASS  outline: die 270.108 x 156.330 um, 12.420 um (46 rows) off the north edge of die and core; strip 3321.2 um2 of the base's 36678.5 um2 free, 9.05% (at least 9%)
+   PASS  pins_in_place: 95 south, 13 west and 9 east pins in place, 34 north pins lowered by 12.42 um
+   PASS  clock_buffers: 1285 root and branch buffers: 1285 in place, 0 moved out of the lowest cut row, 0 swapped for a Vt twin (each named above), none resized or reconnected
+   PASS  cells_moved: 2940 moved and 2 removed of 164199 standard cells, 1.8% (20% allowed), 110 added
+   PASS  utilization: 55.01% of 33357 um2 from the synthesized cells against 55% (0.05 points allowed), 69.14% as placed
+   PASS  slvt_share: 11.3% of 164307 cells are SLVT, 35% allowed
+   scan_flush: 16 passed, 0 failed
+   x_check: 8 passed, 0 failed
+   shift: 0 of 25023 scan registers with an SE pin lacking a setup or hold check
+   shift: slow    setup   3948.3 ps  hold    9.4 ps over all endpoints;  SI pins: setup   6681.5 ps  hold    9.4 ps;  SE pins: setup   3948.3 ps  hold  106.5 ps
+   shift: typical setup   4620.6 ps  hold    8.7 ps over all endpoints;  SI pins: setup   6782.6 ps  hold    8.7 ps;  SE pins: setup   4620.6 ps  hold   61.4 ps
+   shift: fast    setup   5000.2 ps  hold    5.5 ps over all endpoints;  SI pins: setup   6834.9 ps  hold    5.6 ps;  SE pins: setup   5000.2 ps  hold   32.3 ps
+
+The clock figures of the second revision give the registers on ``clk`` at SS 377.5 / 404.1 / 433.2 ps with a skew
+of 55.7 ps, against 377.0 / 403.5 / 432.4 ps and 55.4 ps in the base. No root or branch buffer moved, so
+``reports/moved_clock_buffers.txt`` is empty and no subtree was compared.
+
+``signoff run signoff/anoa_svc_shrink.toml -D build=build/flow14 --record`` from a clean clone of a0dcb4a, the
+command part of ``make shrink-signoff`` with the own checks above beside it, ended in ``SIGNOFF PASS
+anoa_svc_shrink: 30 passed; not applicable: antenna, levels, faults, record`` in 40 min and renewed the second
+revision's rows of ``runs/signoff.csv`` (4d69c79). From the report::
+
+   slack | setup/func/SS   0.001063 ns, u_seq.target[6] to u_seq.g0_used[1]
+   slack | hold/func/SS    0.00937 ns, u_line_a.u_sram_3.hold[24] to u_line_a.u_sram_3.read_data[24]/SI
+   slack | hold/func/FF    0.005455 ns, u_reduce.u_shared_weight.history[3] to u_reduce.u_shared_weight.history[15]
+   slack | setup/shift/SS  3.9481 ns, scan_en to u_line_a.u_ports.reads[11].u_port.slots[1].word[31]/SE
+   clocks | slew/func/TT   46.686 ps (at most 60); 0 of 25023 pins over
+   clocks | port_skew/func/SS/clk   0.015196 ns (at most 0.04715); 0 of 105 port registers over
+   ir | drop/VDD 1.3041 %, drop/VSS 1.5371 % (at most 3)
+   frozen | ports, logic, pins and pin_order 0 changes
+   goals | shrink_cells_moved_pct 1.7917 (at most 20)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Second revision
+     - shrink20 (release 1.1)
+     - shrink21
+   * - Setup at SS (ps)
+     - +0.18
+     - +1.06
+   * - Hold at FF (ps)
+     - +5.10
+     - +5.46
+   * - ``scan_en`` hold to the SE pins at SS / TT / FF (ps)
+     - not timed (SE held at 1)
+     - +106.5 / +61.4 / +32.3
+   * - Clock-pin slew at TT (ps)
+     - 50.1
+     - 46.7
+   * - Port-register skew at SS (ps)
+     - 35.7
+     - 15.2
+   * - Cells moved
+     - 2,827 (1.70%)
+     - 2,940 (1.79%)
+   * - Wire (um)
+     - 1,017,572
+     - 1,001,602
+   * - IR drop VDD / VSS
+     - 1.42% / 1.28%
+     - 1.30% / 1.54%
+   * - Route's peak (kB)
+     - 47,689,132
+     - 47,265,020
+
+Release runs
+------------
+
+``make signoff`` and ``make shrink-signoff`` with ``BUILD=build/flow14 THREADS=8 SIGNOFF_ARGS=--release`` ran side by
+side from clean clones of 4d69c79, on the one build folder, in which every stage and view was reused by its content
+hash. Both ended with every check of the command passing and every own check passing in the same run::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS anoa_svc: 31 passed; not applicable: frozen, antenna, levels
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS anoa_svc_shrink: 31 passed; not applicable: antenna, levels, faults
+
+The figures that ``record`` compared are those of the recording runs above (setup +1.635 and +1.063 ps, hold
++4.845 and +5.455 ps, 983,307 and 1,001,603 um of wire, 96.31 and 96.52 mW). The base's run took 77 min, with its
+own checks (``check_floorplan``, scan flush 16 of 16, four-state check 8 of 8, clock figures, ``make
+shift-gated-clocks``) after the command, and the second revision's 66 min, with its own checks (``check_shrink``, scan flush 16 of 16, four-state check 8 of 8, clock figures of both
+revisions, ``make shift-gated-clocks``) after the command.

@@ -9,15 +9,18 @@ in ASAP7, top module `anoa_svc`, with the core clock `clk` at 943 ps (1.06 GHz),
 
 <img src="runs/routed.png" width="420" alt="Base revision, routed"> <img src="runs/routed_shrink.png" width="420" alt="Second revision, routed">
 
-The pictures are the final databases of the base revision (run flow21, left) and of the second revision of
-release 1.1 (run shrink20, right), at the same scale: four SRAMs of source A on the west edge, four of source B on
-the east edge, the weight SRAM and the two band SRAMs north of the centre, and all stream pins on the south edge.
-The second revision has given up the north strip of 46 rows (12.42 um), and its 34 scan pins have moved down with
-the edge. Signal and clock wires are shown, the supply grid is not.
+The pictures are the final databases of the base revision (run flow21, left) and of the second revision (run
+shrink21, right), at the same scale: four SRAMs of source A on the west edge, four of source B on the east edge, the
+weight SRAM and the two band SRAMs north of the centre, and all stream pins on the south edge. The second revision
+has given up the north strip of 46 rows (12.42 um), and its 34 scan pins have moved down with the edge. Signal and
+clock wires are shown, the supply grid is not.
 
-**The base revision at HEAD passes `make signoff`; the second revision of the RTL at HEAD has not been built, so
-release 1.2 is not made and the design at HEAD is not signed off as a whole.** Release 1.2 corrects three faults
-that a reading of release 1.1 against the requirements and the interface found (design review F4 to F6, run record
+**Release 1.2 is commit 4d69c79.** `make signoff` and `make shrink-signoff` with `SIGNOFF_ARGS=--release`, run side
+by side from clean clones of it, ended in `SIGNOFF PASS anoa_svc: 31 passed` and `SIGNOFF PASS anoa_svc_shrink:
+31 passed`, with `lock` and `record` passing and every own check of the project passing in the same runs, on
+the build of runs flow21 (base) and shrink21 (second revision). Both revisions are signed off at their targets. The
+route's peak memory of about 46 to 48 GB stays a miss against about 42 GB. Release 1.2 corrects three faults that a
+reading of release 1.1 against the requirements and the interface found (design review F4 to F6, run record
 `runs/release_1_2.rst`), each with a test that fails on release 1.1:
 
 - A sink that raises `m_axis_tready` in the cycle in which it sees `m_axis_tvalid` stalled the block for a cycle at
@@ -27,22 +30,14 @@ that a reading of release 1.1 against the requirements and the interface found (
 - No mode timed `scan_en` to the scan registers' SE pins. `shift` now times it to every SE pin, the flow repairs
   hold on those paths, and `make shift-gated-clocks` fails on an untimed SE pin.
 
-The base revision of the RTL at HEAD was laid out again in run flow21 and signed off by `make signoff` with
-`SIGNOFF_ARGS=--record` from a clean clone of commit f2a8860 (`SIGNOFF PASS anoa_svc: 30 passed`, every own check passing in
-the same run), which renewed the base's rows of `runs/signoff.csv`; its views in `views/base/` are rebuilt. Its die
-is one site wider than release 1.1's (270.108 um), so every south pin stands 0.048 um further east and the east
-pins 0.054 um (release notes). The second
-revision's column of the table, its picture and `views/shrink/` are still release 1.1's (shrink20, RTL of d3aff03),
-and its `shift` views carry `scan_en` arcs to the clock gates only, so they must not be used for `scan_en`.
+Both dies are one site wider than release 1.1's (270.108 um), so every south pin stands 0.048 um further east and
+the east pins 0.054 um (release notes). The views of both revisions in `views/` are rebuilt from flow21 and
+shrink21.
 
-**Release 1.1 is commit d3aff03.** `make signoff` and `make shrink-signoff` with `SIGNOFF_ARGS=--release`, run
-side by side from clean clones of it, ended in `SIGNOFF PASS anoa_svc: 31 passed` and `SIGNOFF PASS
-anoa_svc_shrink: 31 passed`, with `lock` and `record` passing and every own check of the project passing in the same
-runs, on the build of runs flow19 (base) and shrink20 (second revision). It corrected the second revision's strip
-(46 rows, 9.06% of the free area), the `shift` mode's untimed scan hops and the route's use of swap, which release
-1.0 (adba88c) had missed (design review F1 to F3, release notes `doc/release_notes.rst`, run record
-`runs/release_1_1.rst`). The route's peak memory of about 46 to 48 GB stays a miss against about 42 GB. The misses
-F4 to F6 above are misses of release 1.1.
+Release 1.1 is commit d3aff03 and release 1.0 is adba88c. Release 1.1 corrected the second revision's strip (46
+rows, 9% of the free area), the `shift` mode's untimed scan hops and the route's use of swap, which release 1.0 had
+missed (design review F1 to F3, release notes `doc/release_notes.rst`, run record `runs/release_1_1.rst`). The
+misses F4 to F6 above are misses of release 1.1.
 
 RTL freeze is declared again at commit 2045453, after two faults that release 1.1's RTL showed against the
 interface: the output stall was taken from a `tvalid` that the sink had not yet seen, so a sink that waits for
@@ -55,36 +50,36 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The base column is the sign-off of the RTL at HEAD: `make signoff` with `SIGNOFF_ARGS=--record` from a clean clone
-of commit f2a8860 on the build of run flow21 (report of that run, and the base's rows of `runs/signoff.csv`),
-unless the row names another figure. The second revision's column is still release 1.1's, on the RTL of d3aff03:
-its `--release` run at d3aff03 on the build of run shrink20, whose rows of `runs/signoff.csv` a `make
-shrink-signoff` with `SIGNOFF_ARGS=--record` from a clean clone of d3aff03 recorded with the same figures.
+Both columns are release 1.2 (commit 4d69c79). Their figures come from the reports of the runs that recorded
+`runs/signoff.csv`, `make signoff` with `SIGNOFF_ARGS=--record` from a clean clone of f2a8860 for the base (build of
+run flow21) and `signoff run signoff/anoa_svc_shrink.toml --record` from a clean clone of a0dcb4a for the second
+revision (build of run shrink21), and from the own checks. The release runs read the same databases, and their
+`record` check found every figure within 2% of those rows.
 
-| Target (specification) | Limit | Base revision (flow21, RTL of 2045453) | Second revision (shrink20, RTL of release 1.1) |
+| Target (specification) | Limit | Base revision (flow21) | Second revision (shrink21) |
 | --- | --- | --- | --- |
-| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV (†) | WNS >= 0 | +1.63 ps (−30.26 ps before the ECO) | +0.18 ps (−5.76 ps before the ECO) |
-| Setup at TT and FF (†) | WNS >= 0 | +216.3 ps, +290.1 ps | +169.3 ps, +257.2 ps |
-| Hold, 8 ps uncertainty, SS / TT / FF (†) | WNS >= 0 | +6.61 / +4.85 / +4.88 ps | +11.96 / +9.86 / +5.10 ps |
-| `shift` at 10 ns, SS / TT / FF (†) | WNS >= 0, every scan hop timed | every hop and every SE pin timed; setup +3,962.2 / +4,628.9 / +5,004.8 ps, hold +6.61 / +4.85 / +4.88 ps; `scan_en` to the SE pins: hold +107.2 / +61.6 / +32.1 ps (`make shift-gated-clocks`) | every hop timed, SE pins held at 1 (F6); setup +4,136.6 / +4,732.1 / +5,068.2 ps, hold +11.96 / +9.86 / +5.10 ps |
-| Slew, every corner | 0.32 ns | 0 pins over; worst 0.290 ns at SS | 0 pins over; worst 0.292 ns at SS |
-| Clock-pin slew at TT | 60 ps | 32.8 ps, 0 of 25,023 over | 50.1 ps, 0 of 24,803 over (shrink19 without the split: 82.8 ps) |
-| Registers on port paths from the mean clock arrival | 5% of the period, 47.15 ps | 15.7 / 11.7 / 14.6 ps at SS / TT / FF | 35.7 / 24.3 / 25.9 ps |
-| Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles (bench, workload), and 752 under a sink whose `tready` follows `tvalid` | 752 on the workload; **missed** under a sink whose `tready` follows `tvalid`: 601 (F4) |
+| Setup in `func` at SS, 943 ps, 28 ps uncertainty, 5% OCV (†) | WNS >= 0 | +1.63 ps (−30.26 ps before the ECO) | +1.06 ps (−8.69 ps before the ECO) |
+| Setup at TT and FF (†) | WNS >= 0 | +216.3 ps, +290.1 ps | +206.1 ps, +290.2 ps |
+| Hold, 8 ps uncertainty, SS / TT / FF (†) | WNS >= 0 | +6.61 / +4.85 / +4.88 ps | +9.37 / +8.68 / +5.46 ps |
+| `shift` at 10 ns, SS / TT / FF (†) | WNS >= 0, every scan hop timed | every hop and every SE pin timed; setup +3,962.2 / +4,628.9 / +5,004.8 ps, hold +6.61 / +4.85 / +4.88 ps; `scan_en` to the SE pins: hold +107.2 / +61.6 / +32.1 ps (`make shift-gated-clocks`) | every hop and every SE pin timed; setup +3,948.1 / +4,620.6 / +5,000.1 ps, hold +9.37 / +8.68 / +5.46 ps; `scan_en` to the SE pins: hold +106.5 / +61.4 / +32.3 ps |
+| Slew, every corner | 0.32 ns | 0 pins over; worst 0.290 ns at SS | 0 pins over; worst 0.290 ns at SS |
+| Clock-pin slew at TT | 60 ps | 32.8 ps, 0 of 25,023 over | 46.7 ps, 0 of 25,023 over |
+| Registers on port paths from the mean clock arrival | 5% of the period, 47.15 ps | 15.7 / 11.7 / 14.6 ps at SS / TT / FF | 15.2 / 16.7 / 18.7 ps |
+| Throughput inside a stripe | 0.75 pixel a clock | 752 pixels per 1,000 cycles (bench, workload), and 752 under a sink whose `tready` follows `tvalid` | 752 and 752 (the same RTL and bench) |
 | Output ready to both input readies | at most 4 cycles | 2 cycles at most over the bench runs | 2 cycles at most |
-| Utilization | 50% base, 55% after the strip | 50.0% of 36,678 um2 (`scripts/check_floorplan.tcl`) | 54.99% of 33,349 um2 (`scripts/check_shrink.tcl`; release 1.0: 54.87%) |
-| Die area | at most 46,000 um2 | 45,580.7 um2 (270.108 x 168.750 um) | 42,217.5 um2 (270.054 x 156.330 um) |
-| Strip | 9% of the free area | 12.345 um needed | 46 rows, 12.420 um, 9.06% (release 1.0: 45 rows, 8.86%). South, west and east pins and SRAMs in place; 1,248 of 1,249 root and branch buffers in place, 1 moved 2.9 um out of the lowest cut row, 1 swapped in place for its SLVT twin |
-| Standard cells moved by the cut | at most 20% | | 1.70% (`shrink_cells_moved_pct`; 2,827 moved, 7 removed, 191 added) |
-| SLVT share of cells | at most 35% | 11.3% of 164,199 cells | 11.3% of 166,908 cells |
-| Cells (size limit 1.5 x 100,000) | 150,000 | 140,359 after synthesis (`synth_cells`); 164,199 placed with the tree and the hold buffers | 166,908 placed |
-| Signal routing | M1 to M7 | M2 to M7; 983,307 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass | M2 to M7; 1,017,572 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass |
+| Utilization | 50% base, 55% after the strip | 50.0% of 36,678 um2 (`scripts/check_floorplan.tcl`) | 55.01% of 33,357 um2 (`scripts/check_shrink.tcl`) |
+| Die area | at most 46,000 um2 | 45,580.7 um2 (270.108 x 168.750 um) | 42,226.0 um2 (270.108 x 156.330 um) |
+| Strip | 9% of the free area | 12.345 um needed | 46 rows, 12.420 um, 9.05%. South, west and east pins and SRAMs in place; all 1,285 root and branch buffers in place, none resized or swapped |
+| Standard cells moved by the cut | at most 20% | | 1.79% (`shrink_cells_moved_pct`; 2,940 moved, 2 removed, 110 added) |
+| SLVT share of cells | at most 35% | 11.3% of 164,199 cells | 11.3% of 164,307 cells |
+| Cells (size limit 1.5 x 100,000) | 150,000 | 140,359 after synthesis (`synth_cells`); 164,199 placed with the tree and the hold buffers | 164,307 placed |
+| Signal routing | M1 to M7 | M2 to M7; 983,307 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass | M2 to M7; 1,001,603 um, 0 opens, shorts or rule violations; `drc`, `lvs` pass |
 | Netlist against the frozen RTL | equivalent, sizing and buffering only | `equiv` and `rtl` pass | `equiv`, `rtl` pass; `[frozen]` logic 0 changes, only the 34 north pin shapes excepted |
-| Static IR drop with 1.2 mW per SRAM (†) | 3% per rail | 1.31% on VDD, 1.54% on VSS | 1.42% on VDD, 1.28% on VSS |
+| Static IR drop with 1.2 mW per SRAM (†) | 3% per rail | 1.31% on VDD, 1.54% on VSS | 1.30% on VDD, 1.54% on VSS |
 | Power at TT on the workload (†) | (reported) | 96.3 mW | 96.5 mW |
 | Coverage | 90% lines and branches | 100% of lines, 99.6% of branches | 100% of lines, 99.6% of branches |
-| Clock insertion delay, clk at SS (own figures) | (reported) | registers 377.0 / 403.5 / 432.4 ps, skew 55.4 ps | registers 363.5 / 390.6 / 430.1 ps, skew 66.6 ps |
-| Detailed route's peak memory (own figure) | about 42 GB | **missed**: 46,112,392 kB | **missed**: 47,689,132 kB |
+| Clock insertion delay, clk at SS (own figures) | (reported) | registers 377.0 / 403.5 / 432.4 ps, skew 55.4 ps | registers 377.5 / 404.1 / 433.2 ps, skew 55.7 ps |
+| Detailed route's peak memory (own figure) | about 42 GB | **missed**: 46,112,392 kB | **missed**: 47,265,020 kB |
 
 (†) These figures are estimates, because they rest on the SRAM's only Liberty view, a typical one (specification,
 section "Timing budgets").
@@ -102,13 +97,11 @@ Closed:
   project's fault (late input readies, caught by the testbench) pass, and coverage runs in CI.
 - Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, all run on the
   full design, the ECO included.
-- The base revision of the RTL at HEAD, signed off by `make signoff` at commit f2a8860 on the build of run flow21
-  (above), with its own checks in the same run.
-- Both revisions of release 1.1's RTL, signed off at release 1.1 (above, commit d3aff03) and before at release
-  1.0, with their own checks in the same runs:
-  `scripts/check_floorplan.tcl` or `scripts/check_shrink.tcl` all pass, scan flush 16 of 16 chains, four-state
-  check 8 of 8 control outputs, clock figures. The base was first signed off at 62319f8 (`SIGNOFF PASS anoa_svc: 30
-  passed`, run record "Sign-off of flow17, the base revision").
+- Both revisions of the RTL at HEAD, signed off at release 1.2 (above, commit 4d69c79) on the builds of runs flow21
+  and shrink21, and those of earlier RTL at releases 1.1 (d3aff03) and 1.0 (adba88c), each with its own checks in
+  the same runs: `scripts/check_floorplan.tcl` or `scripts/check_shrink.tcl` all pass, scan flush 16 of 16 chains,
+  four-state check 8 of 8 control outputs, clock figures, and `make shift-gated-clocks`. The base was first signed
+  off at 62319f8 (`SIGNOFF PASS anoa_svc: 30 passed`, run record "Sign-off of flow17, the base revision").
 - Closure of flow14's misses at their causes (`runs/closure.rst`): every register on a leaf net, leaf clusters of 16
   within 20 um, clock gates split to 64 sinks within 40 um, delay buffers on gated subtrees that clock early, port
   registers moved to leaf nets near the mean, and a 30% slew margin at global route.
@@ -117,26 +110,19 @@ Closed:
   at +10.0 ps and no slew violation, better than the base at the same stage.
 - The second revision by ECO on the base's routed ECO database (`runs/second_revision.rst`, `runs/release_1_1.rst`):
   cut, legalization of the strip's cells with every other cell locked, sizing and buffering on the stored guides,
-  a detailed route of the whole block from its guides, and the base's Vt-swap ECO. In shrink20 (46 rows, leaf clock
-  nets split) the route ended with 0 violations after 6 passes in 2 h 33 min, and the ECO took setup from −5.76 to
-  +0.18 ps. The
-  `[frozen]` table's exception takes out only the 34 north pin shapes (`pins: frozen.except allows 34 changes`),
+  a detailed route of the whole block from its guides, and the base's Vt-swap ECO. In shrink21 (46 rows, four leaf
+  clock nets split and one leaf buffer moved) the route ended with 0 violations after 6 passes in 2 h 55 min, and
+  the ECO took setup from −8.69 to +1.06 ps. The `[frozen]` table's exception takes out only the 34 north pin shapes (`pins: frozen.except allows 34 changes`),
   and `logic` has 0 changes.
 - Hand-off views of both revisions (`views/base/`, `views/shrink/`, `make views`, `make shrink-views`): abstract
   LEF, Liberty of `func` and `shift` at SS, TT and FF, one corner a session, and SDC of both modes, checked by
   `scripts/check_views.py` and compared by `signoff`'s `rebuilt` check; netlist, GDS and SPEF are built by the same
   targets. Pin tables of both abstracts are in `doc/generated/` (`make pin-tables`). The committed views are those of
-  flow21 (base, rebuilt at 92740b7) and shrink20 (second revision of release 1.1).
+  flow21 (base, rebuilt at 92740b7) and shrink21 (second revision, rebuilt at a0dcb4a).
 
 Open:
 
-- Release 1.2 (design review F4 to F6): the second revision has to be cut again from flow21's ECO database. Its
-  cut, legalization and repair have run in the build folder with the repair of 1891bac (run shrink21 in
-  `runs/release_1_2.rst`: setup −13.63 ps, hold +7.25 ps, no clock pin over 60 ps at SS), but its route
-  (about 2.5 to 3.5 h with the machine to itself), Vt-swap ECO, views and `make shrink-signoff`, and the
-  `--release` runs of both revisions from one commit, have not. Until then `views/shrink/` is release 1.1's, and
-  its `shift` views must not be used for `scan_en` (integration notes, section "Second revision").
-- Release 1.0's misses (F1, F2 above) stay misses of that release, and release 1.1's misses are F4 to F6.
+- Release 1.0's misses (F1 to F3) stay misses of that release, and release 1.1's misses are F4 to F6.
 - Second revision's route: an incremental detailed route that keeps the base's wires stopped with DRT-1231 at SE
   pins of unmoved registers on `scan_en` branch nets in both attempts of shrink18 (once after 1 h 37 min), so the
   route lays every signal net from its guides, about 2.5 h. After the repair the guides of some hundreds of the
@@ -144,8 +130,9 @@ Open:
   not found (`runs/second_revision.rst`).
 - The detailed route's memory: release 1.0's routes peaked at 48.6 GB (flow17) and 48.85 GB (shrink18) on a 48 GiB
   machine with 24 GB of swap added by hand. With the trim, the peak is the largest batch of the router's workers:
-  46,374,852 kB (44.2 GiB) in flow19, 46,112,392 kB in flow21, 47,690,880 kB in shrink19 and 47,689,132 kB (45.5 GiB) in shrink20, against a
-  target of about 42 GB. flow19 and shrink19 put no page in swap; in shrink20 nothing went to swap from the end of
+  46,374,852 kB (44.2 GiB) in flow19, 46,112,392 kB in flow21, 47,690,880 kB in shrink19, 47,689,132 kB (45.5 GiB)
+  in shrink20 and 47,265,020 kB in shrink21, against a target of about 42 GB. flow19, shrink19, flow21 and shrink21
+  put no page in swap; in shrink20 nothing went to swap from the end of
   the first pass on, and the first pass was not sampled. Neither the batch size nor the clip size is an option of
   `detailed_route`, and the thread count does not change it (`runs/release_1_1.rst`). The stage stops before it
   starts when less than `ROUTE_MEMORY_GB` is available; shrink20 started with 46.5 GiB available, and at its
