@@ -4,10 +4,10 @@ include flow/Makefile
 
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci check-model check-schedule check-signoff scan-flush x-check
+.PHONY: ci check-model check-schedule check-signoff bench-3-bands scan-flush x-check
 
 # the test command of every landing
-ci: check-model check-schedule check-signoff ci-place ci-early
+ci: check-model check-schedule check-signoff bench-3-bands ci-place ci-early
 
 check-model:
 	python3 model/check_model.py
@@ -22,6 +22,10 @@ check-schedule:
 
 check-signoff:
 	signoff run signoff/anoa_svc.toml --only $(SIGNOFF_CHECKS) --out build/signoff/ci
+
+# the sign-off bench's twelve runs with NUM_BANDS = 3, against the three-band reference of every case
+bench-3-bands:
+	python3 scripts/bench_bands.py --bands 3 --threads $(THREADS) --out build/bench_3_bands
 
 .PHONY: signoff shrink-signoff shift-gated-clocks shift-gated-clocks-bad own-checks clock-figures clock-figures-bad pin-tables
 

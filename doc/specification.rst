@@ -438,7 +438,8 @@ the SRAM groups (their word FIFOs, unpacking muxes and arbitration), whose numbe
 
 Three bands are 1.5% smaller. Four bands are kept, as the plan has them, since neither count comes near 50,000
 and the fourth band carries the lowest frequencies of the seam. The specification's size limit, 1.5 times
-100,000 cells, holds for both. The figures come from ``make synth`` and ``make synth-3-bands``.
+100,000 cells, holds for both. The figures come from ``make synth`` and ``make synth-3-bands``. The testbench's
+runs are repeated at three bands by ``make bench-3-bands``.
 
 Floorplan
 ---------

@@ -305,6 +305,12 @@ def write_case(directory, name):
     write_hex(directory / f"{name}.a.hex", [pack(beat, 32) for beat in a], 9)
     write_hex(directory / f"{name}.b.hex", [pack(beat, 24) for beat in b], 7)
     write_hex(directory / f"{name}.out.hex", [pack(beat, 24) for beat in out], 7)
+
+    # three bands change the pixels only, never the framing
+    out3, status3, stripes3 = anoa_model.run_stream(a, b, stripe_rows, num_bands=3)
+    if status3 != model_status or stripes3 != stripes or len(out3) != len(out):
+        raise AssertionError(f"{name}: three bands frame the stream differently")
+    write_hex(directory / f"{name}.out3.hex", [pack(beat, 24) for beat in out3], 7)
     meta = [stripe_rows, len(a), len(b), len(out), model_status, stripes, after_clean, 0]
     write_hex(directory / f"{name}.meta.hex", meta, 8)
     return meta

@@ -354,3 +354,6 @@ placed netlist of flow6, where the four-state check failed (record `gate_checks 
 the placement-repair netlist of flow11, where both pass (`routed <routed.rst>`_).
 
 The mutant survivors of the testbench on commit 0b64568 are argued and probed in `mutants <mutants.rst>`_.
+
+The bench's runs at three bands, the fault that they catch and a probe of three-band mutants are recorded in
+`three_bands <three_bands.rst>`_.

@@ -34,8 +34,8 @@ its own for that sink was refused by the ``design`` check (13 runs, at most 12),
 
 The first line is ``back_to_back`` after a clean case, the second ``lost_start``; run ``stall_phase`` fails on
 ``back_to_back`` in the same way. On 7ab0af4 all 16 items pass, and the echo sink gives 752 pixels per 1,000 cycles
-with no input ready low inside the stripe. The testbench's reference model is built for four bands, so the echo
-sink was run at four bands only.
+with no input ready low inside the stripe. The testbench's reference model was then built for four bands, so the echo
+sink was run at four bands only. It has run at three bands since (`three_bands <three_bands.rst>`_).
 
 ``scan_en`` to the SE pins (F6)
 -------------------------------

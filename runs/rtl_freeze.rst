@@ -143,8 +143,8 @@ The testbench of commit 7ab0af4 on the RTL of release 1.1 (``signoff run --only 
 
 On the RTL of 7ab0af4 the same bench passes 16 of 16 items, with 752 pixels per 1,000 cycles under both the
 always-ready sink and the sink whose ``tready`` follows ``tvalid``, and no input ready low inside the stripe. The
-echo sink ran at four bands only, since the testbench's reference is built for four bands; three bands share the
-output stage and were not run.
+echo sink ran at four bands only, since the testbench's reference was then built for four bands; three bands share
+the output stage and were not run. The bench has run at three bands since (`three_bands <three_bands.rst>`_).
 
 Job-row register stage, commit 2045453
 --------------------------------------

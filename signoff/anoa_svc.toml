@@ -117,6 +117,13 @@ name = "ready_late"
 patch = "tests/faults/ready_late.patch"
 fails = "bench"
 
+# the sign-off bench builds the design as configured, with four bands, so three bands have their own runs
+[[fault]]
+name = "band_candidate_3"
+patch = "tests/faults/band_candidate_3.patch"
+command = "make bench-3-bands"
+says = "BENCH FAIL"
+
 # the pixel's bits [23:20] are zero on the output and ignored on both inputs (interface, section "Ports")
 [[allow]]
 what = "constant_output"

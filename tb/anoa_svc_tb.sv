@@ -1,9 +1,11 @@
 `timescale 1ns/1ps
 
-module anoa_svc_tb;
+module anoa_svc_tb #(
+  parameter int NUM_BANDS = 4
+);
 
   localparam logic [5:0]  NODE_ID = 6'h05;
-  localparam logic [31:0] ID_VALUE = 32'h414E_0004;
+  localparam logic [31:0] ID_VALUE = 32'h414E_0000 + NUM_BANDS;
   localparam int          ROWS_RESET = 2160;
   localparam int          MAX_BEATS = 1 << 17;
   localparam int          MAX_CASES = 16;
@@ -13,6 +15,7 @@ module anoa_svc_tb;
   localparam int          OUTPUT_WIDTH = 96;
   localparam real         STATUS_LAG_NS = 140.0;
   localparam real         RING_PERIOD_NS = 10.0;
+  localparam string       OUT_SUFFIX = (NUM_BANDS == 4) ? ".out.hex" : ".out3.hex";
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_STRIPE_ROWS = 8'h01;
@@ -216,7 +219,7 @@ module anoa_svc_tb;
     for (int i = 0; i <= out_count; i++) out_mem[out_loaded + i] = {1'b1, 27'h0};
     $readmemh({base, ".a.hex"}, a_mem, a_loaded);
     $readmemh({base, ".b.hex"}, b_mem, b_loaded);
-    $readmemh({base, ".out.hex"}, out_mem, out_loaded);
+    $readmemh({base, OUT_SUFFIX}, out_mem, out_loaded);
     if (a_mem[a_loaded + a_count - 1][35] || !a_mem[a_loaded + a_count][35]) begin
       fail($sformatf("case %s: %s.a.hex does not hold %0d beats", name, base, a_count));
       finish_run();
@@ -226,7 +229,7 @@ module anoa_svc_tb;
       finish_run();
     end
     if (out_mem[out_loaded + out_count - 1][27] || !out_mem[out_loaded + out_count][27]) begin
-      fail($sformatf("case %s: %s.out.hex does not hold %0d beats", name, base, out_count));
+      fail($sformatf("case %s: %s%s does not hold %0d beats", name, base, OUT_SUFFIX, out_count));
       finish_run();
     end
 
@@ -267,7 +270,7 @@ module anoa_svc_tb;
 
   class stripe_model;
     localparam int PLANES = 10;
-    localparam int LEVELS = 4;
+    localparam int LEVELS = NUM_BANDS;
 
     int plane_data [PLANES][LEVELS][MODEL_ROWS][128];
     int rows = 16;
@@ -424,7 +427,7 @@ module anoa_svc_tb;
         for (int beat = 0; beat < OUTPUT_WIDTH; beat++)
           if (model.beat(row, beat) !== out_mem[out_base + row * OUTPUT_WIDTH + beat][26:0]) wrong++;
     end
-    if (wrong > 0) fail($sformatf("bench model differs from %s.out.hex in %0d beats", case_name[slot], wrong));
+    if (wrong > 0) fail($sformatf("bench model differs from %s%s in %0d beats", case_name[slot], OUT_SUFFIX, wrong));
   endfunction
 
   // a clean stripe of random pixels under blocks of full, empty and random weights, which keeps the bands
@@ -728,6 +731,7 @@ module anoa_svc_tb;
   // input readies low inside a stripe, from its second row to its last beat, with the source valid
   bit          stall_watch = 1'b0;
   int          stripe_beats_in [2] = '{-1, -1};
+  longint      loose_beat_at   [2] = '{-1, -1};
   longint      input_stalls [2] = '{0, 0};
 
   // stall sweep
@@ -909,6 +913,7 @@ module anoa_svc_tb;
     // input beats
     for (int s = 0; s < 2; s++) begin
       if (fire[s]) begin
+        if (!src_beat[s][32] && stripe_beats_in[s] < 0) loose_beat_at[s] = src_accepted[s];
         if (src_beat[s][32]) stripe_beats_in[s] = 1;
         else if (stripe_beats_in[s] >= 0) stripe_beats_in[s]++;
         if (src_beat[s][34]) stripe_beats_in[s] = -1;
@@ -1588,10 +1593,37 @@ module anoa_svc_tb;
                      fresh ? " or 0" : ""));
   endfunction
 
+  function automatic int slot_of_beat(int s, int index);
+    for (int slot = chain_length - 1; slot > 0; slot--)
+      if (index >= ((s == 0) ? case_a_start[slot] : case_b_start[slot])) return slot;
+    return 0;
+  endfunction
+
+  // Events that the core finds after a ring reset reach the cleared STATUS. They come from beats that it
+  // has not yet inspected: those held in the input FIFOs at the reset and those taken until the read. A
+  // start-marker bit needs a beat without tuser[0] taken between stripes, and the other bits come from the
+  // cases that own those beats.
+  function automatic logic [31:0] status_since(int first_slot, longint accepted [2]);
+    logic [31:0] bits;
+    int          last_slot;
+    bits = '0;
+    last_slot = slot_of_beat(0, src_next[0]);
+    if (slot_of_beat(1, src_next[1]) > last_slot) last_slot = slot_of_beat(1, src_next[1]);
+    for (int slot = first_slot; slot <= last_slot; slot++)
+      bits |= (slot == 0) ? case_status[slot] : case_status_after[slot];
+    bits &= ~32'h9;
+    if (loose_beat_at[0] >= accepted[0] - 16) bits |= 32'h1;
+    if (loose_beat_at[1] >= accepted[1] - 16) bits |= 32'h8;
+    return bits;
+  endfunction
+
   task automatic ring_reset_round(input int kind);
     logic [31:0] value;
+    logic [31:0] allowed;
     logic [7:0]  header;
     logic [7:0]  index;
+    int          first_slot;
+    longint      accepted [2];
 
     ring_lock();
     ring_quiet();
@@ -1612,6 +1644,9 @@ module anoa_svc_tb;
     endcase
     random_phase();
     $display("reset_ring: kind %0d, ring_rst_n low at cycle %0d (output beat %0d)", kind, cycle, out_next);
+    first_slot = slot_of_beat(0, src_next[0] - 16);
+    if (slot_of_beat(1, src_next[1] - 16) < first_slot) first_slot = slot_of_beat(1, src_next[1] - 16);
+    accepted = src_accepted;
     ring_reset_pulse();
     ring_quiet();
     ring_busy = 1'b0;
@@ -1619,7 +1654,11 @@ module anoa_svc_tb;
     expect_register(REG_STRIPE_ROWS, ROWS_RESET, "STRIPE_ROWS after a ring reset");
     if (rows_wanted != ROWS_RESET) program_rows(rows_wanted);
     expect_register(REG_ID, ID_VALUE, "ID after a ring reset");
-    expect_register(REG_STATUS, 32'h0, "STATUS after a ring reset");
+    ring_read(REG_STATUS, value);
+    allowed = status_since(first_slot, accepted);
+    if (allowed != 0) $display("reset_ring: STATUS after the ring reset may hold %02h", allowed);
+    if ((value & ~allowed) != 0)
+      fail($sformatf("STATUS after a ring reset reads %08h, where only bits %08h can be set", value, allowed));
     ring_read(REG_STRIPE_COUNT, value);
     check_mirrored_count(value, "STRIPE_COUNT after a ring reset");
   endtask

@@ -94,7 +94,10 @@ Closed:
   on the schedule that the design review rejected.
 - Full RTL in `rtl/`, one module per file, all eleven SRAMs, clock gates and synchronizers behind wrappers.
 - Self-checking testbench `tb/anoa_svc_tb.sv`: 16 of 16 items pass; coverage, mutants (2 of 2 items) and the
-  project's fault (late input readies, caught by the testbench) pass, and coverage runs in CI.
+  project's faults (late input readies, caught by the testbench, and a fault in the three-band branch of the
+  sequencer, caught by `make bench-3-bands`) pass, and coverage runs in CI.
+- The same twelve runs with `NUM_BANDS` = 3 (`make bench-3-bands`, in CI) against three-band vectors of every case:
+  12 of 12 pass, 752 output pixels per 1,000 cycles, readies within 2 cycles (`runs/three_bands.rst`).
 - Constraints by mode and interface in `constraints/`; flow stages from synthesis to GDS in `flow/`, all run on the
   full design, the ECO included.
 - Both revisions of the RTL at HEAD, signed off at release 1.2 (above, commit 4d69c79) on the builds of runs flow21
@@ -152,6 +155,11 @@ Open:
   `tick && advance && return_3` stuck at 1 in the enable of entry 2 of band read port 2, which replaces only word 0
   of a level-1 row, a word that no output beat uses; and the reset value of the weight SRAM's pin enable, which
   replays one write of the abandoned stripe that the next stripe overwrites before reading it.
+- Three bands: the sign-off's `coverage` and `mutants` checks read the design at four bands, so three bands have
+  only the twelve runs of `make bench-3-bands`, with no coverage figure, and no gate-level run or layout. A probe of
+  12 one-line changes to the three-band branches of the sequencer left two survivors, argued in
+  `runs/three_bands.rst` to change no port (not proved): the top band job bounded by the level-1 height instead of
+  the level-2 height, and a W2 row stride of 2 words instead of 4.
 - Size: 140,359 cells after synthesis of the RTL at HEAD (`synth_cells` of flow21's sign-off; release 1.1: 141,274) against the plan's 50,000,
   inside the limit of 150,000. Three bands were synthesized too and
   are 1.5% smaller (130,972 against 132,975 at commit 5e95316); four bands are kept, as the specification explains
@@ -164,7 +172,9 @@ The test command, run by CI through `.ci/run`:
     make ci
 
 It runs the model check, the slot-table check, `signoff run signoff/anoa_svc.toml --only
-lock,design,bench,coverage,mutants`, synthesis through global placement with the floorplan and scan check, and
+lock,design,bench,coverage,mutants`, the bench's twelve runs at three bands (`make bench-3-bands`, which builds a
+copy of the bench whose `dut` takes the bench's `NUM_BANDS`, since the sign-off bench may not override a parameter
+of the design), synthesis through global placement with the floorplan and scan check, and
 `signoff run --early` on the placed database. The flow's stages after that are `make repair`, `clock-tree`,
 `clock-repair`, `global-route`, `detail-route`, `eco` and `finish` (fill, extraction, netlist, DEF and GDS by
 KLayout); `make signoff` runs them all from a clean build, writes the hand-off views (`make views`, three sessions of
@@ -233,7 +243,7 @@ Icarus Verilog, KLayout, Python 3 with numpy, and GNU make.
 | `doc/` | Specification, interface, integration notes, design review, release notes, generated slot and pin tables |
 | `rtl/` | The design; `anoa_schedule_pkg.sv` is written by `scripts/slot_table.py --emit` |
 | `model/` | Reference model and the generator of the directed cases |
-| `tests/cases/` | Directed cases written by `model/make_cases.py`, and the project's bad inputs of its checks |
+| `tests/cases/` | Directed cases written by `model/make_cases.py`, with their outputs at four and three bands, and the project's bad inputs of its checks |
 | `tests/faults/` | Deliberate faults that `signoff` plants to see the project's checks fail |
 | `tb/` | Testbench and the simulation models of the SRAM and the clock gate |
 | `constraints/` | SDC for the `func` and `shift` modes |
