@@ -25,7 +25,7 @@ in ``BENCH PASS`` with no ``BENCH FAIL``, ``%Error`` or failed assertion. ``make
 ``make ci`` includes it. Every run checks the bench model against the three-band vectors of each clean case it
 loads, so the Python model and the bench model agree at three bands as they do at four.
 
-On commit 7febd19's RTL with the bench and cases of this change, 8 threads::
+At commit 1274be3 (its RTL unchanged since release 1.2), 8 threads::
 
    $ make bench-3-bands THREADS=8
    pass  test=workload (0.4 s)
